@@ -1,0 +1,222 @@
+Argentino-LSU integration notes
+===============================
+
+The load-store unit is one flat hard block on ASAP7 with M1 to M7 only. Each
+of the processor's four cores has one, placed against the core's integer
+pipeline, which fills the notch of the block's L outline. This note gives what
+you need to place, connect, reset and program the block. The ports and
+registers are specified in the `interface specification <interface.rst>`_ and
+the structure, floorplan and budgets in the `design specification
+<plan.rst>`_.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Pin
+     - What you provide
+   * - ``clk``
+     - The core clock, 1.111 ns (900 MHz), from the same tree as the integer
+       pipeline and the L2 port, since the request, return and AXI ports are
+       synchronous to it. 10 ns in scan shift.
+   * - ``pclk``
+     - The APB clock, 10 ns (100 MHz), with no phase relation to ``clk``.
+       10 ns in scan shift.
+   * - ``rst_n``
+     - The clk domain's reset, active low. It may fall at any time. The
+       block synchronizes its release, and ``clk`` must run for two edges
+       after release to clear the logic.
+   * - ``presetn``
+     - The pclk domain's reset, active low, with the same rules on ``pclk``.
+   * - ``test_mode``, ``scan_en``
+     - Held at 0 in operation. Both 1 in scan shift, with both resets
+       released.
+
+The two resets are independent. What each one clears, and what the ports do
+during it, is in the interface specification.
+
+Reset the L2 port with ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI slave port of the L2 that faces the block must be reset whenever
+``rst_n`` is, using ``rst_n`` or a copy of it as its ``ARESETn``. A reset of
+the block forgets every outstanding read and write. If the L2 kept them, an R
+beat of an old read would complete the new miss-table entry that reuses its
+ID, and a B response would release a write-back buffer that holds a new line.
+The block takes its AXI valids and readys low as soon as ``rst_n`` falls, so
+the L2 sees no transfer from the edge where the reset arrives.
+
+Outline and pins
+----------------
+
+The outline is a 1.4:1 box with its upper-right quarter notched, about
+283 x 202 um with a 142 x 101 um notch at 53% utilization. Trial synthesis
+sets the final figures, and the abstract carries the L as its boundary. The
+notch is outside the block, with no cells, wires or pins of the block on any
+layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 10 16
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+   * - request and return port 0
+     - notch, vertical edge
+     - M4
+     - 192
+   * - request and return port 1
+     - notch, horizontal edge
+     - M5
+     - 192
+   * - ``clk``, ``rst_n``
+     - notch, next to the inner corner
+     - M5
+     - 2
+   * - AXI4 master
+     - bottom, east of the lower bank group
+     - M5
+     - 404
+   * - APB, ``pclk``, ``presetn``, test ports
+     - left, middle
+     - M4
+     - 115
+
+The pin order within each edge is the flow's pin order file, which is part of
+the hand-off. The integer pipeline's request and return registers should stand
+at the notch edges, because the budget below leaves them 450 ps of the
+cycle.
+
+The block's power grid tops out in vertical M7 straps, each rail's straps
+20 um apart. Connect your grid to them with feed points no more than 20 um
+apart along each strap. That is what the block's static drop of at most 3%
+assumes, and the drop of your grid comes on top of it.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean arrival of
+``clk`` (or ``pclk``) at the block's registers. The block keeps its port
+registers within 30 ps of that mean, so your side must meet the same figure
+against the same reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 22 32
+
+   * - Ports
+     - Outside, in and out
+     - Clock
+     - Driver and load assumed
+   * - ``req*``, ``ret*``
+     - 450 ps
+     - ``clk``
+     - ``BUFx4_ASAP7_75t_L``, 5 fF
+   * - ``m_axi_*``
+     - 610 ps
+     - ``clk``
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - ``apb_*``
+     - 5 ns
+     - ``pclk``
+     - ``BUFx2_ASAP7_75t_L``, 5 fF
+   * - every port in scan shift
+     - 4 ns
+     - its domain's clock
+     - ``BUFx2_ASAP7_75t_L``, 10 fF
+
+The return ports have no ready, so your logic must take up to two returns in
+each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
+cycle, but it can be low in any cycle.
+
+Programming the quotas
+----------------------
+
+Every thread's quota resets to ``MISS_ENTRIES``, so by default any thread may
+hold the whole miss table. A quota is a cap and reserves nothing. To keep a
+thread from being starved of misses by the others, lower the others' quotas
+so that their sum leaves room for it.
+
+#. Read ``CONFIG`` (0x2C) for ``MISS_ENTRIES``.
+#. Write each ``QUOTA[t]`` (0x00 + 4t) with a value from 1 to
+   ``MISS_ENTRIES``. A value outside that range gets PSLVERR and changes
+   nothing.
+#. Read the quotas back if you need to confirm them.
+
+For example, with 16 entries, quotas of 4 for threads 0 and 1 and 1 for
+threads 2 to 7 sum to 14 and keep two entries free for whichever thread
+misses next. A quota can be changed while the block runs. Lowering it below a
+thread's current count frees nothing, and the thread allocates again once it
+is under the new value. A clk-domain reset returns every quota to
+``MISS_ENTRIES``, so program them again after it.
+
+After an AXI error, read ``STATUS`` (0x20). If bit 0 is set, read
+``ERROR_ADDRESS_LOW`` (0x24) and ``ERROR_ADDRESS_HIGH`` (0x28) for the line,
+then write 1 to bit 0 so that the next read error is captured. Bit 1 reports
+write errors, which carry no address.
+
+Coherence
+---------
+
+The block keeps no coherence with the other cores' units. It assumes that
+the L2 copy of a line it caches changes only through its own write-backs.
+Data that two cores write must therefore stay out of memory that their units
+cache, or be handed over by software that knows this.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into
+``build/views/``, and ``make signoff`` rebuilds everything from a clean
+checkout first. Nothing in ``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - File
+     - Notes
+   * - GDS
+     - ``lsu.gds``
+     - merged with the macros' layouts, no shape above M7
+   * - LEF
+     - ``lsu.lef``
+     - abstract with the L boundary and pins on M4 and M5
+   * - Liberty
+     - ``lsu_slow.lib``, ``lsu_fast.lib``, ``lsu_typ.lib``
+     - one per corner, each written in a session of its own
+   * - netlist
+     - ``lsu.v``
+     - routed netlist with the scan chains stitched
+   * - SPEF
+     - ``lsu.spef``
+     - extracted parasitics of the routed block
+   * - SDC
+     - ``lsu_func.sdc``, ``lsu_shift.sdc``
+     - the block's constraints for each mode
+
+Estimates
+---------
+
+These figures are estimates, and each is replaced by a measured one as the
+named step runs:
+
+* cell counts and cell area, and so the outline, until trial synthesis,
+* the T-stage, fill and port timing figures, until the first placed and
+  routed timing reports,
+* every figure that rests on the SRAM macros, whose models are typical-only
+  (clock-to-output, setup, and the 3 mW and 2 mW power of each macro), which
+  stay estimates through sign-off,
+* the static drop of the grid, until sign-off measures it on the routed grid
+  at the sustained workload's activity,
+* the throughput of about 1.85 accesses a cycle, until the testbench's
+  workload run measures it.
+
+The Liberty views carry the macros' typical-only arcs, so your timing of paths
+that end inside the block near a macro is an estimate too.

@@ -1,0 +1,818 @@
+Argentino-LSU interface
+=======================
+
+The load-store unit (``lsu``) serves one eight-thread core of the
+control-plane processor. It takes up to two loads or stores a cycle from the
+thread scheduler, looks them up in a 32 KB write-back data cache, and returns
+load data on two return ports. Misses of all threads share one miss table,
+which reads lines from the L2 over a 128-bit AXI4 master and writes dirty
+lines back over the same port. An APB slave sets a miss quota for each thread
+and reports AXI errors.
+
+This document gives what you see at the ports and registers. The structure
+behind it is in the `design specification <plan.rst>`_.
+
+.. list-table:: Organization
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Cache
+     - 32 KB, 4 ways, 128 sets, 64-byte lines, write-back, write-allocate
+   * - Address fields
+     - tag ``addr[39:13]``, set ``addr[12:6]``, bank ``addr[5:3]``, byte ``addr[2:0]``
+   * - Byte order
+     - little-endian (the byte at the lowest address is in bits [7:0])
+   * - Miss table
+     - ``MISS_ENTRIES`` entries shared by all threads (16; the design accepts 12 to 24)
+   * - Load buffers
+     - four entries for each thread
+   * - Store buffer
+     - eight entries shared by all threads
+   * - Write-back buffers
+     - two
+
+The unit treats every address as ordinary memory. It has no uncached path, no
+fence and no coherence with other cores' units, and it assumes that the L2 copy
+of a line changes only through its own write-backs while it may hold the line.
+
+Ports
+-----
+
+The request, return and AXI ports are synchronous to ``clk``. The APB ports
+are synchronous to ``pclk``. Port N stands for port 0 and port 1, which are
+identical. Widths follow ``MISS_ENTRIES``, where ``IW`` is its base-2
+logarithm rounded up (4 for 16 entries, 5 above 16).
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 12 56
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - Core clock, 1.111 ns (900 MHz) in operation and 10 ns in scan shift.
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - Reset of the clk domain, active low. It takes effect at once and is
+       released through a two-stage synchronizer on ``clk``.
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - APB clock, 10 ns (100 MHz), asynchronous to ``clk``.
+   * - ``presetn``
+     - 1
+     - in
+     - async
+     - Reset of the pclk domain, active low, released through a two-stage
+       synchronizer on ``pclk``.
+
+Request ports
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 12 56
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``reqN_valid``
+     - 1
+     - in
+     - clk
+     - A request is on the port.
+   * - ``reqN_ready``
+     - 1
+     - out
+     - clk
+     - The unit takes the request at the next rising edge. Driven from a
+       flip-flop.
+   * - ``reqN_thread``
+     - 3
+     - in
+     - clk
+     - Thread, 0 to 7.
+   * - ``reqN_store``
+     - 1
+     - in
+     - clk
+     - 1 for a store, 0 for a load.
+   * - ``reqN_size``
+     - 2
+     - in
+     - clk
+     - Base-2 logarithm of the size: 0, 1, 2, 3 for 1, 2, 4, 8 bytes.
+   * - ``reqN_addr``
+     - 40
+     - in
+     - clk
+     - Physical byte address, a multiple of the size.
+   * - ``reqN_wdata``
+     - 64
+     - in
+     - clk
+     - Store data in the low bytes. Not used for loads.
+   * - ``reqN_tag``
+     - 6
+     - in
+     - clk
+     - Destination tag, returned with the load's data. Not used for stores.
+
+Return ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 12 56
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``retN_valid``
+     - 1
+     - out
+     - clk
+     - A load returns in this cycle. The port has no ready, so you must take
+       the return at the next rising edge.
+   * - ``retN_data``
+     - 64
+     - out
+     - clk
+     - Load data, right-aligned and zero-extended.
+   * - ``retN_thread``
+     - 3
+     - out
+     - clk
+     - The load's thread.
+   * - ``retN_tag``
+     - 6
+     - out
+     - clk
+     - The load's tag.
+
+AXI4 master
+~~~~~~~~~~~
+
+Every read is a line fill and every write a line write-back, both as a
+four-beat INCR burst of 16-byte beats on a line-aligned address. Beat k
+carries bytes 16k to 16k+15 of the line, the lowest byte in bits [7:0]. The
+signals of AXI4 that are not listed (lock, cache, prot, QoS, region, user) are
+not driven by the unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 54
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Value or meaning
+   * - ``m_axi_arvalid``
+     - 1
+     - out
+     - clk
+     - Read address valid.
+   * - ``m_axi_arready``
+     - 1
+     - in
+     - clk
+     - Read address ready.
+   * - ``m_axi_arid``
+     - IW
+     - out
+     - clk
+     - Miss-table entry, 0 to ``MISS_ENTRIES`` - 1.
+   * - ``m_axi_araddr``
+     - 40
+     - out
+     - clk
+     - Line address, bits [5:0] zero.
+   * - ``m_axi_arlen``
+     - 8
+     - out
+     - clk
+     - 3 (four beats).
+   * - ``m_axi_arsize``
+     - 3
+     - out
+     - clk
+     - 4 (16 bytes).
+   * - ``m_axi_arburst``
+     - 2
+     - out
+     - clk
+     - 1 (INCR).
+   * - ``m_axi_rvalid``
+     - 1
+     - in
+     - clk
+     - Read data valid.
+   * - ``m_axi_rready``
+     - 1
+     - out
+     - clk
+     - High whenever the clk domain is out of reset.
+   * - ``m_axi_rid``
+     - IW
+     - in
+     - clk
+     - Entry of the read.
+   * - ``m_axi_rdata``
+     - 128
+     - in
+     - clk
+     - Read data beat.
+   * - ``m_axi_rresp``
+     - 2
+     - in
+     - clk
+     - See `AXI error responses`_.
+   * - ``m_axi_rlast``
+     - 1
+     - in
+     - clk
+     - Expected on the fourth beat of each read.
+   * - ``m_axi_awvalid``
+     - 1
+     - out
+     - clk
+     - Write address valid.
+   * - ``m_axi_awready``
+     - 1
+     - in
+     - clk
+     - Write address ready.
+   * - ``m_axi_awid``
+     - 1
+     - out
+     - clk
+     - Write-back buffer, 0 or 1.
+   * - ``m_axi_awaddr``
+     - 40
+     - out
+     - clk
+     - Line address, bits [5:0] zero.
+   * - ``m_axi_awlen``
+     - 8
+     - out
+     - clk
+     - 3 (four beats).
+   * - ``m_axi_awsize``
+     - 3
+     - out
+     - clk
+     - 4 (16 bytes).
+   * - ``m_axi_awburst``
+     - 2
+     - out
+     - clk
+     - 1 (INCR).
+   * - ``m_axi_wvalid``
+     - 1
+     - out
+     - clk
+     - Write data valid.
+   * - ``m_axi_wready``
+     - 1
+     - in
+     - clk
+     - Write data ready.
+   * - ``m_axi_wdata``
+     - 128
+     - out
+     - clk
+     - Write data beat.
+   * - ``m_axi_wstrb``
+     - 16
+     - out
+     - clk
+     - All ones.
+   * - ``m_axi_wlast``
+     - 1
+     - out
+     - clk
+     - High on the fourth beat.
+   * - ``m_axi_bvalid``
+     - 1
+     - in
+     - clk
+     - Write response valid.
+   * - ``m_axi_bready``
+     - 1
+     - out
+     - clk
+     - High whenever the clk domain is out of reset.
+   * - ``m_axi_bid``
+     - 1
+     - in
+     - clk
+     - Write-back buffer of the write.
+   * - ``m_axi_bresp``
+     - 2
+     - in
+     - clk
+     - See `AXI error responses`_.
+
+APB slave
+~~~~~~~~~
+
+The APB slave has the usual APB signals without ``PPROT`` and ``PSTRB``. It
+inserts wait states, as described under `Registers`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 8 58
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``apb_psel``
+     - 1
+     - in
+     - pclk
+     - Select.
+   * - ``apb_penable``
+     - 1
+     - in
+     - pclk
+     - Access phase.
+   * - ``apb_pwrite``
+     - 1
+     - in
+     - pclk
+     - 1 for a write.
+   * - ``apb_paddr``
+     - 8
+     - in
+     - pclk
+     - Byte address of a 32-bit register.
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - pclk
+     - Write data.
+   * - ``apb_prdata``
+     - 32
+     - out
+     - pclk
+     - Read data. Zero except in the cycle that completes a read without error.
+   * - ``apb_pready``
+     - 1
+     - out
+     - pclk
+     - The access completes at the next rising edge of ``pclk``.
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - pclk
+     - The access failed and changed nothing. Valid while ``apb_pready`` is
+       high.
+
+Test ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 0 in operation. 1 in scan, where both reset synchronizers are
+       bypassed and the reset pins act directly.
+   * - ``scan_en``
+     - 1
+     - in
+     - clk, pclk
+     - 0 in operation, 1 to shift. It also enables all clock gates.
+   * - ``scan_in``
+     - 17
+     - in
+     - clk, pclk
+     - Chain inputs. Chains 0 to 15 are clocked by ``clk`` and chain 16 by
+       ``pclk``.
+   * - ``scan_out``
+     - 17
+     - out
+     - clk, pclk
+     - Chain outputs. The RTL drives them low, and the chains are stitched
+       after placement.
+
+In operation you hold ``test_mode`` and ``scan_en`` low. In scan shift both
+are high, both resets are released and both clocks run at 10 ns.
+
+Requests and returns
+--------------------
+
+Handshake
+~~~~~~~~~
+
+A request transfers at a rising edge of ``clk`` at which ``reqN_valid`` and
+``reqN_ready`` are both high. In this document that edge is the edge at which
+the request is accepted. ``reqN_ready`` comes from a flip-flop and does not
+depend on ``reqN_valid`` or the request fields in the same cycle. While ready
+is low the unit ignores the port, so you may change or withdraw a request that
+has not transferred.
+
+Ready is low in these cases, and high otherwise:
+
+* while the clk domain is in reset (see `Resets`_),
+* while the port's retry queue holds a request, for example after a bank
+  conflict or while a request waits for a load-buffer entry,
+* in a cycle whose pipeline slot is taken by a replay or by a fill or eviction
+  bubble,
+* on both ports, when fewer than two store-buffer entries will be free after
+  the current cycle's acceptances.
+
+The exact cycles in which ready is low depend on the unit's state, and your
+logic must not assume them. Ready always rises again once the cause clears,
+provided the L2 answers all reads and writes.
+
+A load returns once, on either return port, with its thread and tag. A store
+has no return and is complete for its own thread once it is accepted. When
+both ports carry the same thread in one cycle, the request on port 0 is the
+older. Returns carry only the thread and tag, so give two outstanding loads of
+one thread different tags if you need to tell them apart.
+
+Timing
+~~~~~~
+
+For a load accepted at edge n that hits and meets no contention (no bank
+conflict, drain write, fill or eviction in its bank, and no older load of its
+thread waiting for its line), the return register is loaded at edge n + 5.
+``retN_valid`` is then high in the cycle after edge n + 5, on the return port
+with the number of the request port, and you take the return at edge n + 6.
+
+The hit latency figure counts the edges from acceptance to the edge at which
+you take the return. For an uncontended hit it is six, which is the
+specification's limit of six cycles, with no cycle to spare. Store forwarding
+adds no latency. A load that loses its bank, misses or waits returns later, and
+its return cycle is not specified.
+
+Each return port carries at most one return a cycle, and both may carry one in
+the same cycle. A load that replays after a miss or a wait may return on
+either port.
+
+Sizes and alignment
+~~~~~~~~~~~~~~~~~~~
+
+Every access is naturally aligned: ``reqN_addr`` is a multiple of
+2\ :sup:`size`, so an access never crosses a word or a line. The outcome of a
+misaligned request is not specified.
+
+A load of 2\ :sup:`size` bytes returns the byte at ``reqN_addr`` in
+``retN_data[7:0]``, the next byte in ``[15:8]`` and so on, and zero in all
+bits above 8 x 2\ :sup:`size`. A store writes ``reqN_wdata[7:0]`` to the byte at
+``reqN_addr``, ``[15:8]`` to the next byte and so on, for 2\ :sup:`size` bytes.
+The higher bytes of ``reqN_wdata`` are ignored.
+
+Ordering and load values
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit keeps two orders:
+
+* A thread's program order is its acceptance order. Port 0 is older than
+  port 1 within a cycle.
+* All stores, of all threads, take effect in acceptance order, with port 0
+  before port 1 within a cycle. The unit holds one copy of each line, so a
+  store becomes visible to every other thread at the same time.
+
+The history of a byte is its value in the L2 when the unit first reads its
+line, followed by the values written to it by stores, in acceptance order.
+For each byte it reads, a load returns one value from that history. The value
+is no older than each of these:
+
+* the value of the youngest store to the byte by the load's own thread that is
+  older than the load,
+* the value that an older load of the same thread returned for that byte,
+* for each load of the same thread that returned before this load was
+  accepted and returned a value written by another thread's store S, the
+  value of the youngest store to the byte accepted no later than S.
+
+The value is no younger than the last store to the byte accepted before the
+edge at which you take the return. The first rule is store-to-load
+forwarding, the second keeps one thread's loads of one address in program
+order, and the third makes stores visible in acceptance order. Within these
+bounds, any value may be returned.
+
+Each store is visible to every thread a bounded time after its acceptance,
+provided the L2 answers. Loads and stores to different addresses may complete
+in any order, and the return order of loads is free. A line that had a read
+error follows the rules under `AXI error responses`_ instead, and after a reset
+of the clk domain each history starts again from the L2's copy.
+
+Memory traffic
+--------------
+
+A load or store that misses allocates a miss-table entry, or joins the entry
+that already reads its line, and the entry issues one read on AR with its
+index as ID. A store that misses reads its line like a load, even when it
+writes all eight bytes of a word. Up to ``MISS_ENTRIES`` reads are outstanding,
+no two with the same ID. R beats of different IDs may interleave and come in
+any order between IDs, and the unit takes each beat in the cycle it arrives.
+
+The way that a fill replaces is chosen at random among the ways that the rules
+of the design specification allow, so you must not predict which line is
+evicted. A clean victim is dropped. A dirty victim is written back as AW and
+four W beats, with the index of its write-back buffer as ID, so at most two
+writes are outstanding and never two with one ID. W beats follow AXI4 rules:
+they keep the order of the AWs and the beats of two writes never interleave.
+
+A written-back line holds the line's data with every store to it up to some
+store in acceptance order and none after it. Stores to the line that are still
+in the store buffer at that point reach the L2 with a later write-back of the
+line.
+
+The unit holds ``arvalid``, ``awvalid`` and ``wvalid`` and their payloads
+stable until the handshake, except that reset takes them low at once.
+
+Registers
+---------
+
+The registers are 32 bits wide at the byte addresses below. Bits not listed
+read as zero and are ignored on writes. The quota, status and error registers
+live in the clk domain and are reset by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 14 42
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Bits
+   * - 0x00 + 4t
+     - ``QUOTA[t]``, t = 0 to 7
+     - RW
+     - ``MISS_ENTRIES``
+     - [4:0]: the most miss-table entries that thread t may hold, 1 to
+       ``MISS_ENTRIES``.
+   * - 0x20
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0]: a read error was seen. [1]: a write error was seen. Both are
+       sticky, and writing 1 clears a bit.
+   * - 0x24
+     - ``ERROR_ADDRESS_LOW``
+     - RO
+     - 0
+     - [31:6]: address bits [31:6] of the line of the first read error.
+       [5:0] read zero.
+   * - 0x28
+     - ``ERROR_ADDRESS_HIGH``
+     - RO
+     - 0
+     - [7:0]: address bits [39:32] of the same line.
+   * - 0x2C
+     - ``CONFIG``
+     - RO
+     - ``MISS_ENTRIES``
+     - [4:0]: ``MISS_ENTRIES``.
+
+The error address is captured by a read error that finds ``STATUS`` bit 0
+clear, and it holds while the bit is set. A read error in the cycle in which a
+write clears bit 0 sets the bit again and is captured. A quota counts the
+entries that the thread has allocated. Joining another entry's line does not
+count. Lowering a quota below the thread's current count frees nothing, and
+the thread allocates again once its count is below the new quota. The quotas
+need not add up to ``MISS_ENTRIES``.
+
+Every access crosses into the clk domain through a four-phase handshake.
+``apb_pready`` stays low in the access phase until the clk side has performed
+the access and acknowledged it. The number of wait states depends on the phase
+of the two clocks. While both clocks run at their nominal periods, an access
+completes within 16 ``pclk`` cycles of its setup phase.
+
+An access completes with ``apb_pslverr`` high and changes nothing when
+
+* its address is not one of the registers above, including each address with
+  ``apb_paddr[1:0]`` not zero,
+* it writes a ``QUOTA`` register with ``apb_pwdata``, read as a 32-bit
+  unsigned number, outside 1 to ``MISS_ENTRIES``,
+* it writes ``ERROR_ADDRESS_LOW``, ``ERROR_ADDRESS_HIGH`` or ``CONFIG``,
+* the clk domain is in reset. Such an access completes in its first access
+  cycle, without the handshake.
+
+Writes to ``STATUS`` are always legal.
+
+When requests meet
+------------------
+
+The tables give the outcome wherever two requests, or a request and the
+unit's own traffic, meet on one address or resource. Where the order is free,
+the value still follows the rules in `Ordering and load values`_.
+
+Both ports in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two loads of one word, same thread or different threads
+     - One bank read serves both, and both return the same value for the
+       bytes they share. Uncontended, both return in the same cycle.
+   * - Two loads of different words in one bank, same thread
+     - Port 0's load, the older, takes the bank. Port 1's load is retried
+       and returns later.
+   * - Two loads of different words in one bank, different threads
+     - One takes the bank and the other is retried. The priority between
+       threads alternates, so neither port is held back for long. Which port
+       wins a given conflict is not specified.
+   * - Store on port 0, load on port 1, same thread, overlapping bytes
+     - The load is younger and returns the store's bytes.
+   * - Load on port 0, store on port 1, same thread, overlapping bytes
+     - The load is older and does not see the store.
+   * - Load and store of different threads, overlapping bytes
+     - The load returns the value before or after the store. The order is
+       free.
+   * - Two stores to overlapping bytes
+     - Port 1's store is the later. The bytes end with port 1's data, and
+       another thread may or may not see port 0's value in between.
+
+Accesses over time
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Load after a store of its own thread
+     - For each byte, the load returns the data of the youngest older store
+       of its thread that writes it, else the cached value. This holds for
+       every size and overlap, for a store on port 0 and a load on port 1 in
+       one cycle, and while the store waits in the store buffer for a miss.
+   * - Load of a word whose store is draining into the cache
+     - A load of the store's own thread returns the store's bytes whether it
+       reads before or after the write. Another thread's load returns the old
+       or the new value. Once a thread has seen the new value, its later
+       loads do not return the old one.
+   * - Loads of one address by one thread
+     - Values in program order, byte by byte. The return order is free. A
+       load of a line for which an older load of its thread is still waiting
+       or being retried also waits.
+   * - Stores seen by other threads
+     - In acceptance order, and by all other threads at the same time.
+   * - Accesses to different addresses
+     - Order free.
+   * - Load, fill, eviction read-out or drain write in one bank
+     - The fill, eviction or drain takes the bank and the load is retried.
+       Only the load's latency changes.
+
+Misses and full resources
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Miss to a line that an entry is reading
+     - The access joins the entry and no second AR is issued. This holds up to
+       and including the cycle in which the fill writes the line's tag. Loads
+       return after the fill, and stores drain after it.
+   * - Loads of one line on consecutive cycles, on one port or on both
+     - One entry and one AR for the line.
+   * - Two misses to one line in one cycle
+     - One entry is allocated and the other access joins it. One AR.
+   * - Two misses to one set in one cycle
+     - They take different ways. If only one way can be taken, port 0's miss
+       takes it and port 1's miss waits and allocates later.
+   * - Two misses that need the last free entry, or the last quota slot of
+       one thread, in one cycle
+     - Port 0's miss takes it, and port 1's miss waits.
+   * - Miss to a line whose dirty copy is being written back
+     - The AR for the line is issued after the B response of that write. This
+       holds from the cycle in which the line is chosen as a victim.
+   * - Dirty victim while both write-back buffers are busy
+     - The fill that needs the victim waits for a B response.
+   * - Full miss table
+     - Loads that need a new entry wait in their thread's load buffer and
+       stores in the store buffer. Hits go on, and no request is dropped. A
+       freed entry goes to the oldest waiting access.
+   * - Thread at its quota
+     - As for a full table, for that thread alone. With only thread t
+       missing, at most ``QUOTA[t]`` reads are outstanding.
+   * - Full load buffer (four of the thread's loads waiting)
+     - The thread's next load that must wait is held in its port's retry
+       queue, and that port's ready stays low until the thread frees a
+       load-buffer entry. The other port goes on.
+   * - Full store buffer
+     - Both readys are low while fewer than two entries will be free, and
+       rise as stores drain.
+
+AXI error responses
+-------------------
+
+A read beat with ``m_axi_rresp[1]`` set (SLVERR or DECERR) is an error for its
+whole line. EXOKAY is not expected, since the unit issues no exclusive
+accesses, and is taken as OKAY. After a read error on line X:
+
+* the fill completes, and each load waiting for X returns once, with
+  undefined data,
+* ``STATUS`` bit 0 is set, and the error address is captured as described
+  under `Registers`_,
+* X is never written back from that fill,
+* loads of X return undefined data until a later read of X completes without
+  error, and stores to X accepted before that read's AR may be lost,
+* the next access to X after the entry frees misses and reads X again.
+
+A write response with ``m_axi_bresp[1]`` set sets ``STATUS`` bit 1. The
+write-back buffer is released as on OKAY, and a miss that waited for that B
+goes ahead. The L2's copy of the line is then undefined.
+
+Resets
+------
+
+Each clock domain has a separate reset. The clk domain enters reset as soon as
+``rst_n`` falls, without a clock edge. It leaves reset at the second rising
+edge of ``clk`` at which ``rst_n`` is high, or the third if ``rst_n`` rises
+within the recovery window of an edge. The first cycle after reset is the
+cycle after that edge. The pclk domain follows ``presetn`` and ``pclk`` in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Effect
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Lost
+     - Every accepted load that has not returned (it never returns), every
+       buffered store, every miss-table entry and write-back buffer, and the
+       whole cache contents, dirty lines included. Quotas return to ``MISS_ENTRIES``, and
+       ``STATUS`` and the error address to zero.
+     - An APB access in progress is abandoned. It may or may not have taken
+       effect.
+   * - Kept
+     - The APB side. Accesses during the reset complete with PSLVERR.
+     - The cache, the buffers, the quotas and the status. The request,
+       return and AXI ports keep working.
+   * - Ports during reset
+     - ``reqN_ready``, ``retN_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``,
+       ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready`` fall as soon
+       as ``rst_n`` falls, so no transfer completes at the edge where reset
+       arrives or during it.
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
+   * - First cycle after reset
+     - Both readys are high, and a request offered in this cycle is accepted
+       at its end.
+     - An access whose setup phase is in this cycle completes normally.
+
+The AXI slave must be reset together with ``rst_n`` (``ARESETn`` on the same
+net or a copy of it), because R beats of a read issued before the reset would
+otherwise complete a new entry with the same ID.
+
+The pclk side learns of the clk domain's reset through a two-stage
+synchronizer, two or three ``pclk`` edges after ``rst_n`` falls, and of its end
+two or three ``pclk`` edges after the clk domain leaves reset. An APB access
+whose setup phase lies between these two points completes with PSLVERR in its
+first access cycle. One that overlaps either uncertain window completes with
+PSLVERR or normally. An access that the clk side performed before its reset is
+undone by the reset. The clk side acts only on a request that rises after its
+own reset has ended, so a request pending across the reset is not performed
+after it.
+
+Performance
+-----------
+
+The unit accepts up to two requests a cycle. On the sustained workload it
+accepts at least 1,700 requests per 1,000 cycles, which is the specification's
+figure. The workload has eight threads, 70% loads and sizes of 1, 2, 4 and 8
+bytes at random, on random aligned addresses in a 16 KB region that is loaded
+into the cache beforehand, with a request offered on both ports in each cycle.
