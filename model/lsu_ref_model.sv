@@ -1,0 +1,544 @@
+// Reference model of the load-store unit
+package lsu_ref_model;
+
+  localparam int THREADS = 8;
+  localparam int TAGS = 64;
+  localparam int LINE_BYTES = 64;
+
+  int error_count = 0;
+  int note_limit = 40;
+
+  // Report a mismatch
+  function automatic void model_error(string message);
+    error_count++;
+    if (error_count <= note_limit) begin
+      $display("ERROR model: %s", message);
+    end
+  endfunction
+
+  // Initial L2 byte, a fixed hash of the address
+  function automatic logic [7:0] l2_initial_byte(logic [39:0] address);
+    logic [63:0] mix;
+    mix = {24'h0, address} ^ 64'h5DEECE66D1234567;
+    mix = mix * 64'h9E3779B97F4A7C15;
+    mix = mix ^ (mix >> 29);
+    mix = mix * 64'hBF58476D1CE4E5B9;
+    mix = mix ^ (mix >> 32);
+    return mix[7:0];
+  endfunction
+
+  function automatic longint unsigned line_of(logic [39:0] address);
+    return longint'(address[39:6]) << 6;
+  endfunction
+
+  typedef struct {
+    longint unsigned order;
+    longint unsigned edge_number;
+    int              thread;
+    logic [7:0]      value;
+  } store_entry;
+
+  // Values of one byte since the unit first read it
+  class byte_history;
+    logic [7:0] base;
+    store_entry stores[$];
+
+    function logic [7:0] value_at(int index);
+      if (index == 0) begin
+        return base;
+      end
+      return stores[index - 1].value;
+    endfunction
+  endclass
+
+  // Value range a returned load took for one byte
+  typedef struct {
+    longint unsigned order;
+    int              first_index;
+    int              last_index;
+  } seen_entry;
+
+  class seen_list;
+    seen_entry entries[$];
+  endclass
+
+  class load_record;
+    int              port;
+    int              thread;
+    int              tag;
+    int              size;
+    logic [39:0]     address;
+    longint unsigned order;
+    longint unsigned edge_number;
+    longint unsigned horizon;
+    int              error_generation;
+    bit              unchecked;
+  endclass
+
+  class line_record;
+    longint unsigned store_sequences[$];
+    int              error_generation;
+    bit              unchecked;
+    bit              stored;
+    bit              write_error;
+    bit              written_back;
+    longint unsigned cut_first;
+    longint unsigned cut_last;
+  endclass
+
+  // Reference of every returned value and every written-back line
+  class lsu_reference;
+    logic [511:0]    l2_lines[longint unsigned];
+    byte_history     histories[longint unsigned];
+    seen_list        seen[longint unsigned];
+    load_record      outstanding[int];
+    line_record      lines[longint unsigned];
+    longint unsigned horizon[THREADS];
+    longint unsigned horizon_pending[THREADS];
+    longint unsigned next_sequence;
+    longint unsigned last_store_edge;
+    int              epoch;
+    int              loads_accepted;
+    int              stores_accepted;
+    int              loads_returned;
+    int              loads_unchecked;
+    int              write_backs_checked;
+
+    function new();
+      next_sequence = 1;
+      epoch = 0;
+      foreach (horizon[t]) begin
+        horizon[t] = 0;
+        horizon_pending[t] = 0;
+      end
+    endfunction
+
+    // L2 image
+    function logic [7:0] l2_byte(logic [39:0] address);
+      longint unsigned line;
+      line = line_of(address);
+      if (l2_lines.exists(line)) begin
+        return l2_lines[line][8 * address[5:0] +: 8];
+      end
+      return l2_initial_byte(address);
+    endfunction
+
+    function logic [511:0] l2_line(longint unsigned line);
+      logic [511:0] data;
+      if (l2_lines.exists(line)) begin
+        return l2_lines[line];
+      end
+      for (int i = 0; i < LINE_BYTES; i++) begin
+        data[8 * i +: 8] = l2_initial_byte(40'(line + i));
+      end
+      return data;
+    endfunction
+
+    function void l2_write(longint unsigned line, logic [511:0] data);
+      l2_lines[line] = data;
+    endfunction
+
+    function line_record line_state(longint unsigned line);
+      if (!lines.exists(line)) begin
+        lines[line] = new();
+      end
+      return lines[line];
+    endfunction
+
+    function byte_history history(logic [39:0] address);
+      longint unsigned key;
+      key = longint'(address);
+      if (!histories.exists(key)) begin
+        histories[key] = new();
+        histories[key].base = l2_byte(address);
+      end
+      return histories[key];
+    endfunction
+
+    function int key_of(int thread, int tag);
+      return thread * TAGS + tag;
+    endfunction
+
+    function longint unsigned seen_key(int thread, logic [39:0] address);
+      return (longint'(thread) << 40) | longint'(address);
+    endfunction
+
+    // Record an accepted request
+    function void accept(int port, int thread, bit store, int size, logic [39:0] address,
+                         logic [63:0] data, int tag, longint unsigned edge_number);
+      longint unsigned order;
+      line_record line;
+      order = next_sequence++;
+      line = line_state(line_of(address));
+      if (store) begin
+        stores_accepted++;
+        line.stored = 1;
+        line.store_sequences.push_back(order);
+        last_store_edge = edge_number;
+        for (int i = 0; i < (1 << size); i++) begin
+          store_entry entry;
+          byte_history bytes;
+          bytes = history(address + 40'(i));
+          entry.order = order;
+          entry.edge_number = edge_number;
+          entry.thread = thread;
+          entry.value = data[8 * i +: 8];
+          bytes.stores.push_back(entry);
+        end
+      end else begin
+        load_record load;
+        int key;
+        key = key_of(thread, tag);
+        if (outstanding.exists(key)) begin
+          model_error($sformatf("edge %0d: thread %0d tag %0d accepted again while outstanding",
+                                edge_number, thread, tag));
+        end
+        load = new();
+        load.port = port;
+        load.thread = thread;
+        load.tag = tag;
+        load.size = size;
+        load.address = address;
+        load.order = order;
+        load.edge_number = edge_number;
+        load.horizon = horizon[thread];
+        load.error_generation = line.error_generation;
+        load.unchecked = line.unchecked;
+        outstanding[key] = load;
+        loads_accepted++;
+      end
+    endfunction
+
+    // Check a returned load; returns the load's record, or null
+    function load_record take_return(int port, int thread, int tag, logic [63:0] data,
+                                     longint unsigned edge_number);
+      load_record load;
+      line_record line;
+      int key;
+      key = key_of(thread, tag);
+      if (!outstanding.exists(key)) begin
+        model_error($sformatf("edge %0d: return on port %0d for thread %0d tag %0d with no load outstanding",
+                              edge_number, port, thread, tag));
+        return null;
+      end
+      load = outstanding[key];
+      outstanding.delete(key);
+      loads_returned++;
+      line = line_state(line_of(load.address));
+      if (load.unchecked || line.unchecked || line.error_generation != load.error_generation) begin
+        loads_unchecked++;
+        return load;
+      end
+      if ($isunknown(data)) begin
+        model_error($sformatf("edge %0d: load #%0d thread %0d tag %0d address %h returned unknown bits %h",
+                              edge_number, load.order, thread, tag, load.address, data));
+        return load;
+      end
+      if (load.size < 3 && (data >> (8 << load.size)) != 0) begin
+        model_error($sformatf("edge %0d: load #%0d thread %0d tag %0d size %0d address %h not zero-extended: %h",
+                              edge_number, load.order, thread, tag, load.size, load.address, data));
+      end
+      for (int i = 0; i < (1 << load.size); i++) begin
+        check_byte(load, load.address + 40'(i), data[8 * i +: 8], edge_number);
+      end
+      return load;
+    endfunction
+
+    function void check_byte(load_record load, logic [39:0] address, logic [7:0] value,
+                             longint unsigned edge_number);
+      byte_history bytes;
+      seen_list list;
+      longint unsigned key;
+      int count;
+      int lowest;
+      int highest;
+      int earliest;
+      int latest;
+      string candidates;
+      bytes = history(address);
+      count = bytes.stores.size();
+
+      // Bound by stores accepted before the return edge
+      highest = 0;
+      for (int j = 0; j < count; j++) begin
+        if (bytes.stores[j].edge_number < edge_number) begin
+          highest = j + 1;
+        end
+      end
+
+      // Exclude younger stores of the load's own thread
+      for (int j = 0; j < count; j++) begin
+        if (bytes.stores[j].thread == load.thread && bytes.stores[j].order > load.order) begin
+          if (j < highest) begin
+            highest = j;
+          end
+          break;
+        end
+      end
+
+      // Youngest older store of the own thread, and stores seen through other threads
+      lowest = 0;
+      for (int j = 0; j < count; j++) begin
+        if (bytes.stores[j].order < load.order && bytes.stores[j].thread == load.thread) begin
+          lowest = j + 1;
+        end
+        if (bytes.stores[j].order <= load.horizon && j + 1 > lowest) begin
+          lowest = j + 1;
+        end
+      end
+
+      // Program order against returned loads of the thread
+      key = seen_key(load.thread, address);
+      if (seen.exists(key)) begin
+        list = seen[key];
+        foreach (list.entries[k]) begin
+          if (list.entries[k].order < load.order && list.entries[k].first_index > lowest) begin
+            lowest = list.entries[k].first_index;
+          end
+          if (list.entries[k].order > load.order && list.entries[k].last_index < highest) begin
+            highest = list.entries[k].last_index;
+          end
+        end
+      end else begin
+        list = new();
+        seen[key] = list;
+      end
+
+      earliest = -1;
+      latest = -1;
+      for (int j = lowest; j <= highest; j++) begin
+        if (bytes.value_at(j) == value) begin
+          if (earliest < 0) begin
+            earliest = j;
+          end
+          latest = j;
+        end
+      end
+
+      if (earliest < 0) begin
+        candidates = "";
+        for (int j = lowest; j <= highest && j < lowest + 6; j++) begin
+          candidates = {candidates, $sformatf(" %h", bytes.value_at(j))};
+        end
+        model_error($sformatf({"edge %0d: load #%0d port %0d thread %0d tag %0d size %0d address %h ",
+                               "(accepted at edge %0d) byte %h returned %h, allowed:%s ",
+                               "(history %0d..%0d of %0d, newest %h)"},
+                              edge_number, load.order, load.port, load.thread, load.tag, load.size,
+                              load.address, load.edge_number, address, value, candidates,
+                              lowest, highest, count, bytes.value_at(count)));
+        return;
+      end
+
+      begin
+        seen_entry entry;
+        entry.order = load.order;
+        entry.first_index = earliest;
+        entry.last_index = latest;
+        list.entries.push_back(entry);
+      end
+
+      // A value from another thread's store widens what the thread has seen
+      if (earliest > 0 && bytes.stores[earliest - 1].thread != load.thread) begin
+        if (bytes.stores[earliest - 1].order > horizon_pending[load.thread]) begin
+          horizon_pending[load.thread] = bytes.stores[earliest - 1].order;
+        end
+      end
+    endfunction
+
+    // Apply what loads saw in this edge to loads accepted later
+    function void end_edge();
+      foreach (horizon[t]) begin
+        if (horizon_pending[t] > horizon[t]) begin
+          horizon[t] = horizon_pending[t];
+        end
+      end
+    endfunction
+
+    // Value of a byte after every store up to a given one
+    function logic [7:0] value_at_cut(logic [39:0] address, longint unsigned cut);
+      byte_history bytes;
+      logic [7:0] value;
+      if (!histories.exists(longint'(address))) begin
+        return l2_byte(address);
+      end
+      bytes = histories[longint'(address)];
+      value = bytes.base;
+      foreach (bytes.stores[j]) begin
+        if (bytes.stores[j].order <= cut) begin
+          value = bytes.stores[j].value;
+        end
+      end
+      return value;
+    endfunction
+
+    // Check a written-back line against the store order
+    function void check_write_back(longint unsigned line, logic [511:0] data,
+                                   longint unsigned edge_number);
+      line_record state;
+      longint unsigned cuts[$];
+      longint unsigned first_cut;
+      longint unsigned last_cut;
+      bit found;
+      state = line_state(line);
+      write_backs_checked++;
+      if (state.unchecked) begin
+        return;
+      end
+      cuts.push_back(0);
+      foreach (state.store_sequences[k]) begin
+        cuts.push_back(state.store_sequences[k]);
+      end
+      found = 0;
+      foreach (cuts[c]) begin
+        bit match;
+        match = 1;
+        for (int i = 0; i < LINE_BYTES; i++) begin
+          if (data[8 * i +: 8] !== value_at_cut(40'(line + i), cuts[c])) begin
+            match = 0;
+            break;
+          end
+        end
+        if (match) begin
+          if (!found) begin
+            first_cut = cuts[c];
+          end
+          last_cut = cuts[c];
+          found = 1;
+        end
+      end
+      if (!found) begin
+        string bytes;
+        longint unsigned newest;
+        newest = cuts[cuts.size() - 1];
+        bytes = "";
+        for (int i = 0; i < LINE_BYTES; i++) begin
+          if (data[8 * i +: 8] !== value_at_cut(40'(line + i), newest)) begin
+            bytes = {bytes, $sformatf(" [%0d] %h/%h", i, data[8 * i +: 8], value_at_cut(40'(line + i), newest))};
+          end
+        end
+        model_error($sformatf({"edge %0d: write-back of line %h matches no prefix of its %0d stores; ",
+                               "bytes against all stores (written/expected):%s"},
+                              edge_number, line, cuts.size() - 1, bytes));
+        return;
+      end
+      if (state.written_back && last_cut < state.cut_first) begin
+        model_error($sformatf("edge %0d: write-back of line %h lost stores written back before (store #%0d, before #%0d)",
+                              edge_number, line, last_cut, state.cut_first));
+      end
+      state.written_back = 1;
+      state.cut_first = first_cut;
+      state.cut_last = last_cut;
+    endfunction
+
+    // Read error on a line: its values are undefined from now on
+    function void read_error(longint unsigned line);
+      line_record state;
+      state = line_state(line);
+      state.unchecked = 1;
+      state.error_generation++;
+    endfunction
+
+    // Write error on a line: the L2 copy is undefined
+    function void write_error(longint unsigned line);
+      line_record state;
+      state = line_state(line);
+      state.unchecked = 1;
+      state.write_error = 1;
+      state.error_generation++;
+    endfunction
+
+    // A new read of a line that had a read error and was never stored to
+    function void read_again(longint unsigned line);
+      line_record state;
+      state = line_state(line);
+      if (!state.unchecked || state.stored || state.write_error) begin
+        return;
+      end
+      for (int i = 0; i < LINE_BYTES; i++) begin
+        histories.delete(longint'(line + i));
+        for (int t = 0; t < THREADS; t++) begin
+          seen.delete(seen_key(t, 40'(line + i)));
+        end
+      end
+      state.unchecked = 0;
+    endfunction
+
+    function bit line_checked(longint unsigned line);
+      if (!lines.exists(line)) begin
+        return 1;
+      end
+      return !lines[line].unchecked;
+    endfunction
+
+    // Reset of the clk domain: every outstanding load is lost
+    function void reset_domain(ref int lost_threads[$], ref int lost_tags[$]);
+      foreach (outstanding[key]) begin
+        lost_threads.push_back(outstanding[key].thread);
+        lost_tags.push_back(outstanding[key].tag);
+      end
+      outstanding.delete();
+      histories.delete();
+      seen.delete();
+      lines.delete();
+      foreach (horizon[t]) begin
+        horizon[t] = 0;
+        horizon_pending[t] = 0;
+      end
+      epoch++;
+    endfunction
+
+    function int outstanding_loads();
+      return outstanding.size();
+    endfunction
+
+    function int outstanding_loads_of(int thread);
+      int count;
+      count = 0;
+      foreach (outstanding[key]) begin
+        if (outstanding[key].thread == thread) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Newest value of a byte, for tests that wait for a store to show
+    function logic [7:0] newest_byte(logic [39:0] address);
+      byte_history bytes;
+      if (!histories.exists(longint'(address))) begin
+        return l2_byte(address);
+      end
+      bytes = histories[longint'(address)];
+      return bytes.value_at(bytes.stores.size());
+    endfunction
+
+    // Words that stores wrote, a sample of at most a given count
+    function void stored_words(int limit, ref longint unsigned words[$]);
+      longint unsigned all[$];
+      longint unsigned last;
+      int step;
+      last = '1;
+      foreach (histories[address]) begin
+        longint unsigned word;
+        word = address & ~longint'(7);
+        if (histories[address].stores.size() > 0 && word != last && line_checked(word & ~longint'(63))) begin
+          all.push_back(word);
+          last = word;
+        end
+      end
+      step = all.size() / limit + 1;
+      for (int i = 0; i < all.size(); i += step) begin
+        words.push_back(all[i]);
+      end
+    endfunction
+
+    function void list_outstanding(longint unsigned edge_number);
+      foreach (outstanding[key]) begin
+        $display("  outstanding at edge %0d: load #%0d port %0d thread %0d tag %0d address %h accepted at edge %0d",
+                 edge_number, outstanding[key].order, outstanding[key].port, outstanding[key].thread,
+                 outstanding[key].tag, outstanding[key].address, outstanding[key].edge_number);
+      end
+    endfunction
+  endclass
+
+endpackage

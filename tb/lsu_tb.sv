@@ -1,0 +1,1790 @@
+// Load-store unit testbench
+module lsu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsu_ref_model::*;
+  import lsu_tb_pkg::*;
+
+  localparam int MISS_ENTRIES = 16;
+  localparam int ID_WIDTH = $clog2(MISS_ENTRIES);
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real  period_ns = 1.111;
+  int   period_ps = 1111;
+  int   high_ps = 555;
+  int   low_ps = 556;
+  bit   armed = 0;
+
+  // Request and return ports
+  logic        req0_valid, req0_ready, req0_store;
+  logic [2:0]  req0_thread;
+  logic [1:0]  req0_size;
+  logic [39:0] req0_addr;
+  logic [63:0] req0_wdata;
+  logic [5:0]  req0_tag;
+  logic        req1_valid, req1_ready, req1_store;
+  logic [2:0]  req1_thread;
+  logic [1:0]  req1_size;
+  logic [39:0] req1_addr;
+  logic [63:0] req1_wdata;
+  logic [5:0]  req1_tag;
+  logic        ret0_valid, ret1_valid;
+  logic [63:0] ret0_data, ret1_data;
+  logic [2:0]  ret0_thread, ret1_thread;
+  logic [5:0]  ret0_tag, ret1_tag;
+
+  // AXI
+  logic                arvalid, arready, rvalid, rready, rlast;
+  logic [ID_WIDTH-1:0] arid, rid;
+  logic [39:0]         araddr, awaddr;
+  logic [7:0]          arlen, awlen;
+  logic [2:0]          arsize, awsize;
+  logic [1:0]          arburst, awburst, rresp, bresp;
+  logic [127:0]        rdata, wdata;
+  logic                awvalid, awready, awid, wvalid, wready, wlast, bvalid, bready, bid;
+  logic [15:0]         wstrb;
+
+  // APB and test
+  logic        psel, penable, pwrite, pready, pslverr;
+  logic [7:0]  paddr;
+  logic [31:0] pwdata, prdata;
+  logic [16:0] scan_out;
+
+  lsu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req0_valid     (req0_valid),
+    .req0_ready     (req0_ready),
+    .req0_thread    (req0_thread),
+    .req0_store     (req0_store),
+    .req0_size      (req0_size),
+    .req0_addr      (req0_addr),
+    .req0_wdata     (req0_wdata),
+    .req0_tag       (req0_tag),
+    .req1_valid     (req1_valid),
+    .req1_ready     (req1_ready),
+    .req1_thread    (req1_thread),
+    .req1_store     (req1_store),
+    .req1_size      (req1_size),
+    .req1_addr      (req1_addr),
+    .req1_wdata     (req1_wdata),
+    .req1_tag       (req1_tag),
+    .ret0_valid     (ret0_valid),
+    .ret0_data      (ret0_data),
+    .ret0_thread    (ret0_thread),
+    .ret0_tag       (ret0_tag),
+    .ret1_valid     (ret1_valid),
+    .ret1_data      (ret1_data),
+    .ret1_thread    (ret1_thread),
+    .ret1_tag       (ret1_tag),
+    .m_axi_arvalid  (arvalid),
+    .m_axi_arready  (arready),
+    .m_axi_arid     (arid),
+    .m_axi_araddr   (araddr),
+    .m_axi_arlen    (arlen),
+    .m_axi_arsize   (arsize),
+    .m_axi_arburst  (arburst),
+    .m_axi_rvalid   (rvalid),
+    .m_axi_rready   (rready),
+    .m_axi_rid      (rid),
+    .m_axi_rdata    (rdata),
+    .m_axi_rresp    (rresp),
+    .m_axi_rlast    (rlast),
+    .m_axi_awvalid  (awvalid),
+    .m_axi_awready  (awready),
+    .m_axi_awid     (awid),
+    .m_axi_awaddr   (awaddr),
+    .m_axi_awlen    (awlen),
+    .m_axi_awsize   (awsize),
+    .m_axi_awburst  (awburst),
+    .m_axi_wvalid   (wvalid),
+    .m_axi_wready   (wready),
+    .m_axi_wdata    (wdata),
+    .m_axi_wstrb    (wstrb),
+    .m_axi_wlast    (wlast),
+    .m_axi_bvalid   (bvalid),
+    .m_axi_bready   (bready),
+    .m_axi_bid      (bid),
+    .m_axi_bresp    (bresp),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .apb_psel       (psel),
+    .apb_penable    (penable),
+    .apb_pwrite     (pwrite),
+    .apb_paddr      (paddr),
+    .apb_pwdata     (pwdata),
+    .apb_prdata     (prdata),
+    .apb_pready     (pready),
+    .apb_pslverr    (pslverr),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (17'h0),
+    .scan_out       (scan_out)
+  );
+
+  lsu_request_driver #(.PORT(0)) u_driver0 (
+    .clk     (clk),
+    .valid   (req0_valid),
+    .ready   (req0_ready),
+    .thread  (req0_thread),
+    .store   (req0_store),
+    .size    (req0_size),
+    .address (req0_addr),
+    .data    (req0_wdata),
+    .tag     (req0_tag)
+  );
+
+  lsu_request_driver #(.PORT(1)) u_driver1 (
+    .clk     (clk),
+    .valid   (req1_valid),
+    .ready   (req1_ready),
+    .thread  (req1_thread),
+    .store   (req1_store),
+    .size    (req1_size),
+    .address (req1_addr),
+    .data    (req1_wdata),
+    .tag     (req1_tag)
+  );
+
+  lsu_scoreboard u_scoreboard (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req0_valid  (req0_valid),
+    .req0_ready  (req0_ready),
+    .req0_thread (req0_thread),
+    .req0_store  (req0_store),
+    .req0_size   (req0_size),
+    .req0_addr   (req0_addr),
+    .req0_wdata  (req0_wdata),
+    .req0_tag    (req0_tag),
+    .req1_valid  (req1_valid),
+    .req1_ready  (req1_ready),
+    .req1_thread (req1_thread),
+    .req1_store  (req1_store),
+    .req1_size   (req1_size),
+    .req1_addr   (req1_addr),
+    .req1_wdata  (req1_wdata),
+    .req1_tag    (req1_tag),
+    .ret0_valid  (ret0_valid),
+    .ret0_data   (ret0_data),
+    .ret0_thread (ret0_thread),
+    .ret0_tag    (ret0_tag),
+    .ret1_valid  (ret1_valid),
+    .ret1_data   (ret1_data),
+    .ret1_thread (ret1_thread),
+    .ret1_tag    (ret1_tag)
+  );
+
+  lsu_l2_model #(.ID_WIDTH(ID_WIDTH)) u_l2 (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .check_enable (armed && !u_scoreboard.in_reset),
+    .arvalid      (arvalid),
+    .arready      (arready),
+    .arid         (arid),
+    .araddr       (araddr),
+    .arlen        (arlen),
+    .arsize       (arsize),
+    .arburst      (arburst),
+    .rvalid       (rvalid),
+    .rready       (rready),
+    .rid          (rid),
+    .rdata        (rdata),
+    .rresp        (rresp),
+    .rlast        (rlast),
+    .awvalid      (awvalid),
+    .awready      (awready),
+    .awid         (awid),
+    .awaddr       (awaddr),
+    .awlen        (awlen),
+    .awsize       (awsize),
+    .awburst      (awburst),
+    .wvalid       (wvalid),
+    .wready       (wready),
+    .wdata        (wdata),
+    .wstrb        (wstrb),
+    .wlast        (wlast),
+    .bvalid       (bvalid),
+    .bready       (bready),
+    .bid          (bid),
+    .bresp        (bresp)
+  );
+
+  lsu_apb_driver u_apb (
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .check_enable (armed),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .paddr        (paddr),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr)
+  );
+
+  // Register addresses
+  localparam logic [7:0] STATUS = 8'h20;
+  localparam logic [7:0] ERROR_ADDRESS_LOW = 8'h24;
+  localparam logic [7:0] ERROR_ADDRESS_HIGH = 8'h28;
+  localparam logic [7:0] CONFIG = 8'h2C;
+
+  string           test_name = "latency";
+  int              seed = 1;
+  longint unsigned edge_limit = 60000;
+
+  // Generate clk from the period plusarg
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = int'(period_ns * 1000.0);
+    end
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      edge_number = edge_number + 1;
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Generate pclk, 10 ns, with an offset so its edges drift against clk
+  initial begin
+    #3.217ns;
+    forever begin
+      pclk_edge_number = pclk_edge_number + 1;
+      pclk = 1'b1;
+      #5ns;
+      pclk = 1'b0;
+      #5ns;
+    end
+  end
+
+  // Stop a run that hangs or fails repeatedly
+  always @(posedge clk) begin
+    if (edge_number > edge_limit) begin
+      $display("ERROR edge %0d: watchdog, the run did not finish", edge_number);
+      reference.list_outstanding(edge_number);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (total_errors() >= error_limit) begin
+      $display("edge %0d: stopping after %0d errors", edge_number, total_errors());
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Hold the AXI port quiet while the clk domain is in reset
+  always @(posedge clk) begin
+    if (armed && u_scoreboard.in_reset) begin
+      if (arvalid !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0 || rready !== 1'b0 || bready !== 1'b0) begin
+        bench_error($sformatf("AXI not quiet in reset: arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                              arvalid, awvalid, wvalid, rready, bready));
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    u_apb.clk_reset_seen = 1;
+  end
+
+  // Count pclk edges since rst_n fell
+  int core_reset_pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    if (rst_n === 1'b0) begin
+      core_reset_pclk_edges++;
+    end else begin
+      core_reset_pclk_edges = 0;
+    end
+  end
+
+  // Helpers
+  function automatic logic [63:0] random_data();
+    return {random.next()};
+  endfunction
+
+  function automatic int load(int port, int thread, int size, logic [39:0] address, longint unsigned at = 0);
+    return control.send(port, thread, 0, size, address, 64'h0, at);
+  endfunction
+
+  function automatic int store(int port, int thread, int size, logic [39:0] address, logic [63:0] data,
+                               longint unsigned at = 0);
+    return control.send(port, thread, 1, size, address, data, at);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic phase(string name);
+    $display("edge %0d (%0.1f ns): %s", edge_number, $realtime, name);
+  endtask
+
+  function automatic bit quiet();
+    return control.ports_idle() && reference.outstanding_loads() == 0 && u_l2.idle();
+  endfunction
+
+  // Wait until every request is accepted, every load returned and the L2 idle
+  task automatic wait_quiet(int limit = 3000, int settle = 20);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("not quiet after %0d edges: %0d loads outstanding, ports idle %b, L2 reads %0d writes %0d",
+                              limit, reference.outstanding_loads(), control.ports_idle(),
+                              u_l2.reads_outstanding(), u_l2.writes_outstanding()));
+        reference.list_outstanding(edge_number);
+        return;
+      end
+    end
+    cycles(settle);
+  endtask
+
+  task automatic wait_accepted(int id, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!accepted_edge.exists(id)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("request %0d not accepted after %0d edges", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_read(longint unsigned line, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!u_l2.ar_count.exists(line)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("no AR for line %h after %0d edges", line, limit));
+        return;
+      end
+    end
+  endtask
+
+
+
+
+  function automatic void expect_reads(longint unsigned line, int count, string what);
+    int seen;
+    seen = u_l2.ar_count.exists(line) ? u_l2.ar_count[line] : 0;
+    if (seen != count) begin
+      bench_error($sformatf("%s: line %h read %0d times, expected %0d", what, line, seen, count));
+    end
+  endfunction
+
+
+  task automatic apb_write(logic [7:0] address, logic [31:0] data, bit expect_error);
+    bit error;
+    u_apb.write_register(address, data, error);
+    if (error != expect_error) begin
+      bench_error($sformatf("APB write of %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_check(logic [7:0] address, logic [31:0] expected, bit expect_error = 0);
+    bit error;
+    logic [31:0] data;
+    u_apb.read_register(address, data, error);
+    if (error != expect_error) begin
+      bench_error($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
+    end else if (!error && data !== expected) begin
+      bench_error($sformatf("APB read of %h returned %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic set_quota(int thread, int quota);
+    apb_write(8'(4 * thread), 32'(quota), 0);
+  endtask
+
+  // Load every line of a region once and wait for all returns
+  task automatic warm(logic [39:0] base, int lines, int limit = 8000);
+    for (int i = 0; i < lines; i++) begin
+      void'(load(i % 2, (i / 2) % THREADS, 3, base + 40'(64 * i) + 40'(8 * (i % 8))));
+    end
+    wait_quiet(limit);
+  endtask
+
+  task automatic warm_line(logic [39:0] line, int thread);
+    void'(load(0, thread, 3, line));
+  endtask
+
+  // Start the clock domains
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    cycles(8);
+    #(period_ps * 0.4ps);
+    rst_n = 1'b1;
+    @(posedge pclk);
+    #3.1ns;
+    presetn = 1'b1;
+    while (u_scoreboard.in_reset || u_apb.in_reset) begin
+      @(posedge clk);
+    end
+    armed = 1;
+    u_scoreboard.armed = 1;
+    phase("out of reset");
+  endtask
+
+  // Assert rst_n between clock edges and check the ports at once
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(period_ps * 0.37ps);
+    rst_n = 1'b0;
+    #10ps;
+    if (req0_ready !== 1'b0 || req1_ready !== 1'b0 || ret0_valid !== 1'b0 || ret1_valid !== 1'b0) begin
+      bench_error($sformatf("request or return ports not low 10 ps after rst_n fell: ready %b %b valid %b %b",
+                            req0_ready, req1_ready, ret0_valid, ret1_valid));
+    end
+    if (arvalid !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0 || rready !== 1'b0 || bready !== 1'b0) begin
+      bench_error($sformatf("AXI not low 10 ps after rst_n fell: arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                            arvalid, awvalid, wvalid, rready, bready));
+    end
+  endtask
+
+  // Release rst_n between edges and check the first cycle after reset
+  task automatic core_reset_release(bit expect_offers);
+    @(posedge clk);
+    #(period_ps * 0.41ps);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    if (req0_ready !== 1'b0 || req1_ready !== 1'b0) begin
+      bench_error("ready high before the clk domain left reset");
+    end
+    @(posedge clk);
+    if (req0_ready !== 1'b1 || req1_ready !== 1'b1) begin
+      bench_error($sformatf("ready not high in the first cycle after reset: %b %b", req0_ready, req1_ready));
+    end
+    if (expect_offers) begin
+      if (req0_valid === 1'b1 && req1_valid === 1'b1 && req0_ready === 1'b1 && req1_ready === 1'b1) begin
+        control.reached("request accepted in the first cycle after reset");
+      end
+    end
+  endtask
+
+  function automatic void stream(bit on);
+    u_driver0.stream = on;
+    u_driver1.stream = on;
+  endfunction
+
+  function automatic void l2_fast();
+    u_l2.ar_ready_percent = 100;
+    u_l2.aw_ready_percent = 100;
+    u_l2.w_ready_percent = 100;
+    u_l2.read_delay_min = 4;
+    u_l2.read_delay_max = 12;
+    u_l2.beat_gap_percent = 0;
+    u_l2.interleave = 0;
+    u_l2.hold_reads = 0;
+    u_l2.hold_writes = 0;
+    u_l2.write_delay_min = 2;
+    u_l2.write_delay_max = 8;
+  endfunction
+
+  // Check that every sampled stored word shows its newest value once idle
+  task automatic check_visible();
+    longint unsigned words[$];
+    int ids[$];
+    reference.stored_words(48, words);
+    if (words.size() == 0) begin
+      return;
+    end
+    phase($sformatf("newest values of %0d stored words", words.size()));
+    foreach (words[i]) begin
+      ids.push_back(load(i % 2, random.below(THREADS), 3, 40'(words[i]), edge_number + 1 + longint'(i / 2)));
+    end
+    wait_quiet(3000, 2);
+    foreach (ids[i]) begin
+      logic [63:0] data;
+      data = control.returned(ids[i]);
+      for (int b = 0; b < 8; b++) begin
+        if (data[8 * b +: 8] !== reference.newest_byte(40'(words[i]) + 40'(b))) begin
+          bench_error($sformatf("word %h byte %0d reads %h 100 cycles after the last store, newest is %h",
+                                words[i], b, data[8 * b +: 8], reference.newest_byte(40'(words[i]) + 40'(b))));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Drain and check that nothing is left
+  task automatic finish_run();
+    stream(0);
+    phase("drain");
+    wait_quiet(5000, 100);
+    check_visible();
+    if (reference.outstanding_loads() != 0) begin
+      bench_error($sformatf("%0d loads never returned", reference.outstanding_loads()));
+    end
+    if (!u_l2.idle()) begin
+      bench_error($sformatf("L2 still has %0d reads and %0d writes outstanding",
+                            u_l2.reads_outstanding(), u_l2.writes_outstanding()));
+    end
+    @(posedge clk);
+    if (req0_ready !== 1'b1 || req1_ready !== 1'b1) begin
+      bench_error($sformatf("ready not high once idle: %b %b", req0_ready, req1_ready));
+    end
+    $display("accepted %0d loads and %0d stores, returned %0d (%0d unchecked after errors); L2 reads %0d writes %0d; write-backs checked %0d; APB accesses %0d",
+             u_scoreboard.accepted_loads, u_scoreboard.accepted_stores, reference.loads_returned,
+             reference.loads_unchecked, u_l2.reads_total, u_l2.writes_total, reference.write_backs_checked,
+             u_apb.accesses);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Runs
+
+  // Sustained workload on a resident 16 KB region
+  task automatic run_workload();
+    logic [39:0]     base;
+    int              accepted_start;
+    int              accepted_end;
+    longint unsigned start_edge;
+    real             start_ns;
+    real             end_ns;
+    int              window;
+    int              figure;
+    window = 4000;
+    base = 40'hA5_5A30_0000;
+    phase("warm-up: load every line of the 16 KB region");
+    warm(base, 256);
+    foreach (generator[p]) begin
+      generator[p].region_base = base;
+      generator[p].region_lines = 256;
+      generator[p].load_percent = 70;
+      generator[p].idle_percent = 0;
+    end
+    phase("workload: both ports every cycle");
+    stream(1);
+    cycles(300);
+    accepted_start = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+    start_edge = edge_number;
+    start_ns = $realtime;
+    cycles(window);
+    accepted_end = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+    end_ns = $realtime;
+    stream(0);
+    figure = (accepted_end - accepted_start) * 1000 / window;
+    phase($sformatf("window edges %0d to %0d: %0d requests accepted", start_edge, edge_number,
+                    accepted_end - accepted_start));
+    $display("FIGURE accesses_per_kcycle %0d", figure);
+    $display("FIGURE workload_start_ns %0d", int'(start_ns));
+    $display("FIGURE workload_end_ns %0d", int'(end_ns));
+    if (figure < 1700) begin
+      $display("note: %0d accesses per 1,000 cycles is below the specification's 1,700", figure);
+    end
+  endtask
+
+  // Uncontended hit latency
+  task automatic run_latency();
+    logic [39:0] base;
+    int          first;
+    int          second;
+    base = 40'h3C_1200_0000;
+    phase("warm-up: 32 lines");
+    warm(base, 32);
+    cycles(40);
+    u_scoreboard.check_latency = 1;
+    u_scoreboard.check_return_port = 1;
+    u_scoreboard.latency_expected = 6;
+    phase("one load at a time");
+    for (int i = 0; i < 24; i++) begin
+      int size;
+      size = random.below(4);
+      void'(load(i % 2, i % THREADS, size, base + 40'(64 * random.below(32)) + 40'(random.below(64))));
+      wait_quiet(100, 3);
+    end
+    phase("one load per port per cycle, different banks");
+    for (int i = 0; i < 24; i++) begin
+      int bank;
+      int other;
+      bank = random.below(8);
+      other = (bank + 1 + random.below(7)) % 8;
+      first = load(0, random.below(THREADS), 3, base + 40'(64 * random.below(32)) + 40'(8 * bank), edge_number + 1);
+      second = load(1, random.below(THREADS), random.below(4),
+                    base + 40'(64 * random.below(32)) + 40'(8 * other + random.below(8)), edge_number + 1);
+      wait_quiet(100, 3);
+      control.same_edge("pair of hits in different banks", first, second);
+    end
+    phase("back-to-back loads on both ports, different banks");
+    for (int i = 0; i < 16; i++) begin
+      first = load(0, i % THREADS, 3, base + 40'(64 * i) + 40'(8 * (i % 4)), edge_number + 1);
+      second = load(1, (i + 3) % THREADS, 2, base + 40'(64 * (i + 8)) + 40'(8 * (4 + i % 4)), edge_number + 1);
+    end
+    wait_quiet(200, 3);
+    u_scoreboard.check_latency = 0;
+    control.require_case("pair of hits in different banks");
+    $display("FIGURE uncontended_hit_latency_cycles %0d", u_scoreboard.latency_worst);
+    if (u_scoreboard.latency_worst > 6) begin
+      bench_error($sformatf("uncontended hit latency %0d exceeds the specification's 6 cycles",
+                            u_scoreboard.latency_worst));
+    end
+  endtask
+
+  // Bank conflicts and same-word loads against a polling store
+  task automatic run_conflict();
+    logic [39:0] base;
+    logic [39:0] word;
+    int          first;
+    int          second;
+    base = 40'h11_2200_0000;
+    phase("warm-up");
+    warm(base, 64);
+    cycles(20);
+
+    phase("same thread, different words of one bank");
+    for (int i = 0; i < 16; i++) begin
+      int bank;
+      int thread;
+      bank = random.below(8);
+      thread = random.below(THREADS);
+      first = load(0, thread, 3, base + 40'(64 * i) + 40'(8 * bank), edge_number + 1);
+      second = load(1, thread, 3, base + 40'(64 * (i + 16)) + 40'(8 * bank), edge_number + 1);
+      wait_quiet(200, 2);
+      control.same_edge("same-thread bank conflict", first, second);
+      if (accepted_edge.exists(first) && accepted_edge.exists(second) && accepted_edge[first] == accepted_edge[second]
+          && !control.returned_before(first, second)) begin
+        bench_error("port 1 load was not later than the older port 0 load of its thread in a bank conflict");
+      end
+    end
+
+    phase("different threads, different words of one bank");
+    for (int i = 0; i < 24; i++) begin
+      int bank;
+      bank = random.below(8);
+      first = load(0, i % 4, 3, base + 40'(64 * (i + 2)) + 40'(8 * bank), edge_number + 1);
+      second = load(1, 4 + i % 4, random.below(4), base + 40'(64 * (i + 30)) + 40'(8 * bank), edge_number + 1);
+      if (i % 3 == 0) begin
+        void'(load(0, i % 4, 3, base + 40'(64 * (i + 5)) + 40'(8 * bank), edge_number + 2));
+        void'(load(1, 4 + i % 4, 3, base + 40'(64 * (i + 7)) + 40'(8 * bank), edge_number + 2));
+      end
+      wait_quiet(200, 2);
+      control.same_edge("cross-thread bank conflict", first, second);
+    end
+
+    phase("same word, same thread, both ports, against a polling store");
+    word = base + 40'(64 * 40) + 40'(8 * 5);
+    for (int round = 0; round < 40; round++) begin
+      longint unsigned at;
+      at = edge_number + 1;
+      first = load(0, 3, 3, word, at);
+      second = load(1, 3, 3, word, at);
+      void'(store(0, 5, 3, word, {32'(round), 32'hC0FFEE00 + 32'(round)}, at + 1));
+      void'(load(1, 3, 2, word + 40'd4, at + 1));
+      void'(load(0, 3, 3, word, at + 2));
+      void'(load(1, 3, 3, word, at + 2));
+      if (round % 4 == 3) begin
+        void'(load(0, 6, 3, word + 40'd64, at + 2));
+      end
+      wait_quiet(300, random.below(3));
+      control.same_edge("same-word same-thread pair", first, second);
+      if (accepted_edge.exists(first) && accepted_edge.exists(second) && accepted_edge[first] == accepted_edge[second]
+          && control.returned(first) !== control.returned(second)) begin
+        bench_error($sformatf("two loads of word %h by thread 3 in one cycle returned %h and %h",
+                              word, control.returned(first), control.returned(second)));
+      end
+    end
+    wait_quiet(400, 5);
+
+    phase("same word, different threads, both ports");
+    for (int i = 0; i < 16; i++) begin
+      word = base + 40'(64 * random.below(64)) + 40'(8 * random.below(8));
+      first = load(0, i % THREADS, 3, word, edge_number + 1);
+      second = load(1, (i + 1) % THREADS, 3, word, edge_number + 1);
+      wait_quiet(200, 2);
+      control.same_edge("same-word cross-thread pair", first, second);
+      if (accepted_edge.exists(first) && accepted_edge.exists(second) && accepted_edge[first] == accepted_edge[second]
+          && control.returned(first) !== control.returned(second)) begin
+        bench_error($sformatf("two loads of word %h in one cycle returned %h and %h", word, control.returned(first), control.returned(second)));
+      end
+    end
+
+    phase("same-line loads of one thread around a fill, against another thread's stores");
+    for (int i = 0; i < 8; i++) begin
+      logic [39:0] line;
+      longint unsigned at;
+      line = control.fresh_line(70 + i);
+      at = edge_number + 1;
+      void'(load(0, 2, 3, line, at));
+      void'(load(1, 2, 3, line + 40'd8, at + 1));
+      void'(store(0, 6, 3, line, random_data(), at + 2 + i));
+      void'(load(1, 2, 3, line, at + 3 + i));
+      void'(load(0, 2, 3, line, at + 8 + i));
+      void'(store(1, 6, 3, line, random_data(), at + 12));
+      void'(load(0, 2, 3, line, at + 14));
+      wait_quiet(400, 2);
+    end
+
+    control.require_case("same-thread bank conflict");
+    control.require_case("cross-thread bank conflict");
+    control.require_case("same-word same-thread pair");
+    control.require_case("same-word cross-thread pair");
+  endtask
+
+  // Store-to-load forwarding, drains and the store-buffer ready rule
+  task automatic run_forward();
+    logic [39:0] base;
+    logic [39:0] word;
+    int          stored;
+    int          first;
+    int          second;
+    base = 40'h07_7700_0000;
+    phase("warm-up");
+    warm(base, 64);
+    cycles(20);
+
+    phase("forwarding of every store size, load size and overlap");
+    for (int store_size = 0; store_size < 4; store_size++) begin
+      for (int load_size = 0; load_size < 4; load_size++) begin
+        for (int timing = 0; timing < 3; timing++) begin
+          int thread;
+          int store_offset;
+          int load_offset;
+          longint unsigned at;
+          thread = random.below(THREADS);
+          word = base + 40'(64 * random.below(64)) + 40'(8 * random.below(8));
+          store_offset = random.below(8) & ~((1 << store_size) - 1);
+          load_offset = random.below(8) & ~((1 << load_size) - 1);
+          at = edge_number + 1;
+          case (timing)
+            // store on port 0, load on port 1 in the same cycle
+            0: begin
+              first = store(0, thread, store_size, word + 40'(store_offset), random_data(), at);
+              second = load(1, thread, load_size, word + 40'(load_offset), at);
+            end
+            // load on the next cycle, same port
+            1: begin
+              first = store(1, thread, store_size, word + 40'(store_offset), random_data(), at);
+              second = load(1, thread, load_size, word + 40'(load_offset), at + 1);
+            end
+            // two stores, then a load of the other port
+            default: begin
+              void'(store(0, thread, 3, word, random_data(), at));
+              first = store(1, thread, store_size, word + 40'(store_offset), random_data(), at);
+              second = load(0, thread, load_size, word + 40'(load_offset), at + 1);
+            end
+          endcase
+          wait_quiet(200, 1);
+          if (timing == 0) begin
+            control.same_edge("store on port 0 and load on port 1 together", first, second);
+          end
+        end
+      end
+    end
+
+    phase("load on port 0 with a same-thread store on port 1");
+    for (int i = 0; i < 8; i++) begin
+      word = base + 40'(64 * random.below(64)) + 40'(8 * random.below(8));
+      first = load(0, i, 3, word, edge_number + 1);
+      second = store(1, i, 3, word, random_data(), edge_number + 1);
+      wait_quiet(200, 1);
+      control.same_edge("older load and younger store together", first, second);
+    end
+
+    phase("forwarding while the store waits for its line");
+    u_l2.read_delay_min = 30;
+    u_l2.read_delay_max = 40;
+    for (int i = 0; i < 6; i++) begin
+      logic [39:0] line;
+      longint unsigned at;
+      line = control.fresh_line(20 + i);
+      at = edge_number + 1;
+      void'(store(i % 2, 4, random.below(4), line + 40'(8 * i), random_data(), at));
+      void'(load(1 - i % 2, 4, 3, line + 40'(8 * i), at + 1));
+      void'(load(i % 2, 4, 0, line + 40'(8 * i + 1), at + 3));
+      void'(load(i % 2, 5, 3, line + 40'(8 * i), at + 4));
+    end
+    wait_quiet(1000, 5);
+    l2_fast();
+
+    phase("loads of a word while its store drains, with the bank busy");
+    for (int delay = 0; delay < 8; delay++) begin
+      longint unsigned at;
+      word = base + 40'(64 * (8 + delay)) + 40'(8 * (delay % 8));
+      at = edge_number + 1;
+      void'(store(0, 1, random.below(4), word + 40'(random.below(2)), random_data(), at));
+      for (int k = 0; k < 10; k++) begin
+        void'(load(1, 2, 3, base + 40'(64 * (30 + k)) + 40'(8 * (delay % 8)), at + 1 + k));
+        if (k == delay) begin
+          void'(load(0, 1, 3, word, at + 1 + k));
+        end else if (k % 3 == 0) begin
+          void'(load(0, 6, 3, word, at + 1 + k));
+        end
+      end
+      wait_quiet(300, 2);
+    end
+
+    phase("nearly full store buffer, stores held behind their misses");
+    u_l2.hold_reads = 1;
+    stored = u_scoreboard.accepted_stores;
+    for (int i = 0; i < 14; i++) begin
+      logic [39:0] line;
+      line = control.fresh_line(40 + i);
+      void'(store(i % 2, i % 4, 3, line + 40'(8 * (i % 8)), random_data(), edge_number + 1));
+    end
+    cycles(60);
+    stored = u_scoreboard.accepted_stores - stored;
+    phase($sformatf("%0d stores accepted while no line could fill", stored));
+    if (stored > 8) begin
+      bench_error($sformatf("%0d stores accepted with none able to drain; the store buffer has eight entries", stored));
+    end else if (stored < 8) begin
+      bench_error($sformatf("only %0d stores accepted before ready fell; the ready rule keeps two entries free after acceptance, so eight fit", stored));
+    end
+    u_l2.hold_reads = 0;
+    wait_quiet(2000, 20);
+
+    phase("read back of the stored lines by other threads");
+    foreach (control.sent[id]) begin
+      if (control.sent[id].store && control.sent[id].address[39:13] > 27'h40000) begin
+        void'(load(id % 2, (control.sent[id].thread + 1) % THREADS, 3, control.sent[id].address & ~40'h7));
+      end
+    end
+    wait_quiet(3000, 5);
+
+    control.require_case("store on port 0 and load on port 1 together");
+    control.require_case("older load and younger store together");
+  endtask
+
+  // Misses, merging, out-of-order fills and allocation races
+  task automatic run_miss();
+    logic [39:0] line;
+    logic [39:0] lines[$];
+    int          first;
+    int          second;
+
+    phase("merging misses of four threads");
+    for (int i = 0; i < 4; i++) begin
+      longint unsigned at;
+      line = control.fresh_line(3 + i);
+      at = edge_number + 1;
+      for (int t = 0; t < 4; t++) begin
+        void'(load(t % 2, t + i, 3, line + 40'(8 * t), at + t / 2));
+      end
+      wait_quiet(500, 2);
+      expect_reads(line, 1, "merged misses");
+    end
+
+    phase("out-of-order fills with interleaved beats");
+    u_l2.interleave = 1;
+    u_l2.read_delay_min = 3;
+    u_l2.read_delay_max = 40;
+    u_l2.beat_gap_percent = 30;
+    for (int i = 0; i < 14; i++) begin
+      line = control.fresh_line(10 + i);
+      lines.push_back(line);
+      void'(load(i % 2, i % THREADS, random.below(4), line + 40'(random.below(64)), edge_number + 1 + i / 2));
+    end
+    wait_quiet(2000, 2);
+    foreach (lines[i]) begin
+      expect_reads(lines[i], 1, "out-of-order fill");
+    end
+    l2_fast();
+
+    phase("loads of one line on consecutive cycles (one AR)");
+    for (int i = 0; i < 12; i++) begin
+      longint unsigned at;
+      line = control.fresh_line(30 + i);
+      at = edge_number + 1;
+      case (i % 4)
+        0: begin
+          first = load(0, 1, 3, line, at);
+          second = load(0, 2, 3, line + 40'd8, at + 1);
+        end
+        1: begin
+          first = load(0, 1, 3, line, at);
+          second = load(1, 1, 3, line + 40'd16, at + 1);
+        end
+        2: begin
+          first = load(1, 3, 3, line, at);
+          second = load(0, 4, 3, line + 40'd24, at + 1);
+        end
+        default: begin
+          first = load(0, 5, 3, line, at);
+          second = load(1, 6, 3, line + 40'd32, at);
+        end
+      endcase
+      wait_quiet(500, 2);
+      expect_reads(line, 1, "loads of one line on consecutive cycles");
+      if (accepted_edge.exists(first) && accepted_edge.exists(second)) begin
+        if (i % 4 == 3 && accepted_edge[second] == accepted_edge[first]) begin
+          control.reached("two misses to one line in one cycle");
+        end else if (accepted_edge[second] == accepted_edge[first] + 1) begin
+          control.reached("misses to one line on consecutive cycles");
+        end
+      end
+    end
+
+    phase("two misses to one set, one cycle and one cycle apart");
+    for (int i = 0; i < 8; i++) begin
+      int set;
+      logic [39:0] resident[$];
+      longint unsigned at;
+      logic [39:0] other;
+      set = 50 + i;
+      resident.delete();
+      for (int way = 0; way < 3; way++) begin
+        resident.push_back(control.fresh_line(set));
+        void'(store(way % 2, 7, 3, resident[way] + 40'(8 * way), random_data(), edge_number + 1));
+      end
+      wait_quiet(500, 20);
+      line = control.fresh_line(set);
+      other = control.fresh_line(set);
+      at = edge_number + 1;
+      first = load(0, i % 4, 3, line, at);
+      second = load(1, 4 + i % 4, 3, other, at + i % 2);
+      void'(store(0, i % 4, 3, line + 40'd8, random_data(), at + 2));
+      void'(store(1, 4 + i % 4, 3, other + 40'd16, random_data(), at + 2));
+      wait_quiet(800, 10);
+      if (i % 2 == 0) begin
+        control.same_edge("two misses to one set in one cycle", first, second);
+      end else if (accepted_edge.exists(first) && accepted_edge.exists(second)
+                   && accepted_edge[second] == accepted_edge[first] + 1) begin
+        control.reached("two misses to one set one cycle apart");
+      end
+      foreach (resident[k]) begin
+        void'(load(k % 2, 7, 3, resident[k] + 40'(8 * k)));
+        void'(load(k % 2, 3, 3, resident[k] + 40'(8 * k)));
+      end
+      void'(load(0, i % 4, 3, line + 40'd8));
+      void'(load(1, 4 + i % 4, 3, other + 40'd16));
+      void'(load(0, 2, 3, other + 40'd16));
+      wait_quiet(800, 5);
+    end
+
+    phase("two misses in one cycle for the last free entry");
+    u_l2.hold_reads = 1;
+    for (int i = 0; i < MISS_ENTRIES - 1; i++) begin
+      void'(load(i % 2, i % THREADS, 3, control.fresh_line(80 + i), edge_number + 1 + i / 2));
+    end
+    cycles(30);
+    if (u_l2.reads_outstanding() != MISS_ENTRIES - 1) begin
+      bench_error($sformatf("%0d reads outstanding, expected %0d", u_l2.reads_outstanding(), MISS_ENTRIES - 1));
+    end
+    first = load(0, 0, 3, control.fresh_line(100), edge_number + 1);
+    second = load(1, 1, 3, control.fresh_line(101), edge_number + 1);
+    cycles(30);
+    control.same_edge("two misses for the last free entry", first, second);
+    if (u_l2.reads_outstanding() != MISS_ENTRIES) begin
+      bench_error($sformatf("%0d reads outstanding with the table full, expected %0d", u_l2.reads_outstanding(), MISS_ENTRIES));
+    end
+    u_l2.hold_reads = 0;
+    wait_quiet(2000, 5);
+
+    phase("two misses in one cycle for a thread's last quota slot");
+    set_quota(4, 3);
+    u_l2.hold_reads = 1;
+    u_l2.reads_peak = 0;
+    void'(load(0, 4, 3, control.fresh_line(110), edge_number + 1));
+    void'(load(1, 4, 3, control.fresh_line(111), edge_number + 1));
+    cycles(20);
+    first = load(0, 4, 3, control.fresh_line(112), edge_number + 1);
+    second = load(1, 4, 3, control.fresh_line(113), edge_number + 1);
+    cycles(40);
+    control.same_edge("two misses for the last quota slot", first, second);
+    if (u_l2.reads_peak != 3) begin
+      bench_error($sformatf("thread 4 with quota 3 had %0d reads outstanding", u_l2.reads_peak));
+    end
+    u_l2.hold_reads = 0;
+    wait_quiet(2000, 5);
+    set_quota(4, MISS_ENTRIES);
+
+    phase("loads of a filling line around the fill");
+    for (int offset = -3; offset <= 8; offset++) begin
+      longint unsigned release_edge;
+      line = control.fresh_line(120 - (offset + 3) % 8);
+      u_l2.held_lines[longint'(line)] = 1;
+      void'(load(0, 1, 3, line, edge_number + 1));
+      wait_read(longint'(line));
+      cycles(4);
+      @(negedge clk);
+      u_l2.held_lines[longint'(line)] = 0;
+      release_edge = edge_number;
+      void'(load(offset % 2 == 0 ? 1 : 0, 2, 3, line + 40'd16, release_edge + 4 + longint'(offset)));
+      void'(store(offset % 2 == 0 ? 0 : 1, 3, 3, line + 40'd24, random_data(), release_edge + 4 + longint'(offset)));
+      void'(load(offset % 2 == 0 ? 0 : 1, 3, 3, line + 40'd24, release_edge + 6 + longint'(offset)));
+      wait_quiet(500, 2);
+      expect_reads(longint'(line), 1, "load around the fill");
+    end
+
+    control.require_case("two misses to one line in one cycle");
+    control.require_case("misses to one line on consecutive cycles");
+    control.require_case("two misses to one set in one cycle");
+    control.require_case("two misses to one set one cycle apart");
+    control.require_case("two misses for the last free entry");
+    control.require_case("two misses for the last quota slot");
+  endtask
+
+  // Dirty evictions, victim reloads and delayed write responses
+  task automatic run_evict();
+    logic [39:0] line;
+    logic [39:0] resident[$];
+    int          set;
+
+    phase("dirty evictions");
+    for (int i = 0; i < 4; i++) begin
+      set = 5 + i;
+      resident.delete();
+      for (int way = 0; way < 6; way++) begin
+        resident.push_back(control.fresh_line(set));
+        void'(store(way % 2, way % 3, 3, resident[way] + 40'(8 * way), random_data(), edge_number + 1));
+        void'(store(way % 2, way % 3, 0, resident[way] + 40'(8 * way + 3), random_data(), edge_number + 2));
+        cycles(2);
+      end
+      wait_quiet(1500, 10);
+      foreach (resident[k]) begin
+        void'(load(k % 2, k % 3, 3, resident[k] + 40'(8 * k)));
+        void'(load(k % 2, 7, 3, resident[k] + 40'(8 * k)));
+      end
+      wait_quiet(1500, 10);
+    end
+    if (u_l2.writes_total == 0) begin
+      bench_error("no write-back seen after six dirty lines in one set");
+    end
+
+    phase("load of the victim line one to three cycles after the allocating miss");
+    u_l2.write_delay_min = 40;
+    u_l2.write_delay_max = 40;
+    for (int delay = 1; delay <= 3; delay++) begin
+      for (int trial = 0; trial < 12; trial++) begin
+        longint unsigned at;
+        int first;
+        int probes[2];
+        int probed[2];
+        set = 64 + 12 * (delay - 1) + trial;
+        resident.delete();
+        for (int way = 0; way < 4; way++) begin
+          resident.push_back(control.fresh_line(set));
+          void'(store(way % 2, 1, 3, resident[way] + 40'(8 * way), random_data(), edge_number + 1));
+        end
+        wait_quiet(800, 30);
+        line = control.fresh_line(set);
+        at = edge_number + 1;
+        first = load(trial % 2, 2, 3, line, at);
+        probed[0] = random.below(4);
+        probed[1] = (probed[0] + 1 + random.below(3)) % 4;
+        for (int k = 0; k < 2; k++) begin
+          probes[k] = load(k, 1, 3, resident[probed[k]] + 40'(8 * probed[k]), at + longint'(delay));
+        end
+
+        // Load every resident line again after the fill and before the write response
+        for (int way = 0; way < 4; way++) begin
+          void'(load(way % 2, 1, 3, resident[way] + 40'(8 * way), at + 24 + longint'(way / 2)));
+        end
+        wait_quiet(1500, 5);
+        for (int k = 0; k < 2; k++) begin
+          if (accepted_edge.exists(first) && accepted_edge.exists(probes[k])
+              && accepted_edge[probes[k]] == accepted_edge[first] + longint'(delay)
+              && u_l2.aw_count.exists(longint'(resident[probed[k]]))) begin
+            control.reached($sformatf("victim reload %0d cycles after the allocating miss", delay));
+          end
+        end
+      end
+    end
+    l2_fast();
+
+    phase("write responses held past a second write-back");
+    u_l2.hold_writes = 1;
+    u_l2.writes_peak = 0;
+    resident.delete();
+    for (int i = 0; i < 3; i++) begin
+      set = 40 + i;
+      for (int way = 0; way < 4; way++) begin
+        line = control.fresh_line(set);
+        resident.push_back(line);
+        void'(store(way % 2, 3 + i, 3, line + 40'(8 * i), random_data(), edge_number + 1));
+      end
+    end
+    wait_quiet(1500, 20);
+    for (int i = 0; i < 3; i++) begin
+      void'(load(i % 2, 5, 3, control.fresh_line(40 + i), edge_number + 1 + i));
+      void'(load(i % 2, 5, 3, control.fresh_line(40 + i), edge_number + 2 + i));
+    end
+    cycles(80);
+    if (u_l2.writes_outstanding() != 2) begin
+      bench_error($sformatf("%0d writes outstanding with responses held, expected two", u_l2.writes_outstanding()));
+    end else begin
+      control.reached("two write-backs outstanding");
+    end
+    u_l2.hold_writes = 0;
+    if (u_l2.writes.size() > 0) begin
+      u_l2.held_lines[u_l2.writes[0].line] = 1;
+    end
+    cycles(30);
+    u_l2.held_lines.delete();
+    wait_quiet(2000, 10);
+    foreach (resident[k]) begin
+      void'(load(k % 2, 3 + k / 4, 3, resident[k] + 40'(8 * (k / 4))));
+    end
+    wait_quiet(2000, 10);
+
+    phase("write IDs with a reused miss entry");
+    u_l2.write_delay_min = 60;
+    u_l2.write_delay_max = 90;
+    for (int i = 0; i < 4; i++) begin
+      set = 60 + i;
+      for (int way = 0; way < 5; way++) begin
+        line = control.fresh_line(set);
+        void'(store(way % 2, 6, 3, line, random_data(), edge_number + 1));
+        cycles(3);
+      end
+    end
+    wait_quiet(3000, 10);
+    l2_fast();
+
+    control.require_case("victim reload 1 cycles after the allocating miss");
+    control.require_case("victim reload 2 cycles after the allocating miss");
+    control.require_case("victim reload 3 cycles after the allocating miss");
+    control.require_case("two write-backs outstanding");
+  endtask
+
+  // Full miss table, quotas, full load buffers and each wait reason
+  task automatic run_full();
+    logic [39:0] base;
+    logic [39:0] line;
+    logic [39:0] resident[$];
+    int          returned_before;
+    base = 40'h19_0000_0000;
+    phase("warm-up");
+    warm(base, 64);
+
+    phase("full miss table with hits going on");
+    u_l2.hold_reads = 1;
+    for (int i = 0; i < 20; i++) begin
+      void'(load(i % 2, i % THREADS, 3, control.fresh_line(64 + i), edge_number + 1 + i / 2));
+    end
+    cycles(40);
+    if (u_l2.reads_outstanding() != MISS_ENTRIES) begin
+      bench_error($sformatf("%0d reads outstanding with 20 misses held, expected %0d", u_l2.reads_outstanding(), MISS_ENTRIES));
+    end
+    returned_before = reference.loads_returned;
+    for (int i = 0; i < 16; i++) begin
+      void'(load(i % 2, i % THREADS, random.below(4), base + 40'(64 * i) + 40'(random.below(64)), edge_number + 1));
+    end
+    cycles(60);
+    if (reference.loads_returned - returned_before != 16) begin
+      bench_error($sformatf("%0d of 16 hits returned while the miss table was full", reference.loads_returned - returned_before));
+    end else begin
+      control.reached("hits with the table full");
+    end
+    u_l2.hold_reads = 0;
+    wait_quiet(2000, 5);
+
+    phase("thread quota through APB");
+    set_quota(5, 2);
+    apb_check(8'h14, 32'd2);
+    u_l2.hold_reads = 1;
+    u_l2.reads_peak = 0;
+    for (int i = 0; i < 6; i++) begin
+      void'(load(i % 2, 5, 3, control.fresh_line(90 + i), edge_number + 1 + i));
+    end
+    cycles(60);
+    if (u_l2.reads_peak > 2) begin
+      bench_error($sformatf("thread 5 with quota 2 had %0d reads outstanding", u_l2.reads_peak));
+    end else if (u_l2.reads_peak < 2) begin
+      $display("note: thread 5 with quota 2 had only %0d read outstanding", u_l2.reads_peak);
+    end
+    u_l2.hold_reads = 0;
+    wait_quiet(2000, 5);
+    set_quota(5, MISS_ENTRIES);
+
+    phase("full load buffers with bank conflicts and fills");
+    u_l2.interleave = 1;
+    u_l2.read_delay_min = 2;
+    u_l2.read_delay_max = 30;
+    u_l2.beat_gap_percent = 20;
+    generator[0].region_base = base;
+    generator[0].region_lines = 64;
+    generator[0].thread_mask = 8'h0F;
+    generator[0].load_percent = 90;
+    generator[0].fixed_bank = 2;
+    generator[1].region_base = 40'h19_8000_0000;
+    generator[1].region_lines = 2048;
+    generator[1].thread_mask = 8'hF0;
+    generator[1].load_percent = 95;
+    generator[1].fixed_bank = 2;
+    stream(1);
+    cycles(800);
+    stream(0);
+    wait_quiet(3000, 10);
+    generator[0] = new(0);
+    generator[1] = new(1);
+    l2_fast();
+
+    phase("five stores from two threads to one set with the table full");
+    resident.delete();
+    for (int way = 0; way < 4; way++) begin
+      resident.push_back(control.fresh_line(33));
+      void'(load(way % 2, 0, 3, resident[way]));
+    end
+    wait_quiet(500, 20);
+    u_l2.hold_reads = 1;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      void'(load(i % 2, i % 4, 3, control.fresh_line(100 + i % 20), edge_number + 1 + i / 2));
+    end
+    cycles(30);
+    line = control.fresh_line(33);
+    void'(store(0, 6, 3, line, random_data(), edge_number + 1));
+    for (int way = 0; way < 4; way++) begin
+      void'(store(way % 2, 7, 3, resident[way] + 40'(8 * way), random_data(), edge_number + 2 + way / 2));
+    end
+    cycles(60);
+    u_l2.hold_reads = 0;
+    wait_quiet(2000, 20);
+    void'(load(0, 6, 3, line));
+    foreach (resident[k]) begin
+      void'(load(k % 2, 7, 3, resident[k] + 40'(8 * k)));
+      void'(load(k % 2, 1, 3, resident[k] + 40'(8 * k)));
+    end
+    wait_quiet(2000, 5);
+
+    phase("wait for a way: four fills in one set, then a fifth miss");
+    u_l2.hold_reads = 1;
+    for (int i = 0; i < 5; i++) begin
+      void'(load(i % 2, i, 3, control.fresh_line(44), edge_number + 1 + i));
+    end
+    cycles(40);
+    if (u_l2.reads_outstanding() > 4) begin
+      bench_error($sformatf("%0d reads outstanding for one set of four ways", u_l2.reads_outstanding()));
+    end
+    u_l2.hold_reads = 0;
+    wait_quiet(2000, 5);
+
+    phase("wait for a write response: a load of the victim while its B is held");
+    resident.delete();
+    for (int way = 0; way < 4; way++) begin
+      resident.push_back(control.fresh_line(45));
+      void'(store(way % 2, 2, 3, resident[way], random_data(), edge_number + 1));
+    end
+    wait_quiet(800, 30);
+    u_l2.hold_writes = 1;
+    void'(load(0, 3, 3, control.fresh_line(45), edge_number + 1));
+    cycles(30);
+    foreach (resident[k]) begin
+      void'(load(k % 2, 2, 3, resident[k], edge_number + 1));
+    end
+    cycles(60);
+    if (u_l2.writes_outstanding() == 0) begin
+      bench_error("no write-back outstanding after a miss to a set of four dirty lines");
+    end else begin
+      control.reached("load waiting for a write response");
+    end
+    u_l2.hold_writes = 0;
+    wait_quiet(2000, 5);
+
+    control.require_case("hits with the table full");
+    control.require_case("load waiting for a write response");
+  endtask
+
+  // Read and write error responses
+  task automatic run_axi_error();
+    logic [39:0] errored;
+    logic [39:0] clean;
+    logic [39:0] second;
+    logic [39:0] dirty;
+    int          set;
+    errored = {27'h7ABCD, 7'd9, 6'd0};
+    clean = {27'h7ABCE, 7'd10, 6'd0};
+    second = {27'h6F00F, 7'd11, 6'd0};
+    dirty = {27'h5E001, 7'd12, 6'd0};
+
+    phase("read error under three merged loads");
+    apb_check(STATUS, 32'h0);
+    u_l2.read_error_lines[longint'(errored)] = 1;
+    void'(load(0, 0, 3, errored, edge_number + 1));
+    void'(load(1, 1, 2, errored + 40'd12, edge_number + 2));
+    void'(load(0, 2, 0, errored + 40'd33, edge_number + 3));
+    wait_quiet(800, 5);
+    apb_check(STATUS, 32'h1);
+    apb_check(ERROR_ADDRESS_LOW, {errored[31:6], 6'd0});
+    apb_check(ERROR_ADDRESS_HIGH, {24'd0, errored[39:32]});
+
+    phase("store to the errored line, then eviction of its set");
+    void'(store(0, 3, 3, errored + 40'd8, random_data(), edge_number + 1));
+    void'(load(1, 3, 3, errored + 40'd8, edge_number + 3));
+    wait_quiet(800, 5);
+    set = int'(errored[12:6]);
+    for (int way = 0; way < 5; way++) begin
+      line_store_and_load(control.fresh_line(set), way);
+    end
+    wait_quiet(2000, 5);
+    void'(load(0, 4, 3, errored + 40'd8));
+    wait_quiet(800, 5);
+    if (u_l2.ar_count[longint'(errored)] < 2) begin
+      bench_error("line with a read error was not read again");
+    end
+
+    phase("second error while STATUS is set, and a clean re-read");
+    u_l2.read_error_lines[longint'(clean)] = 1;
+    void'(load(1, 5, 3, clean));
+    wait_quiet(800, 5);
+    apb_check(ERROR_ADDRESS_LOW, {errored[31:6], 6'd0});
+    apb_check(ERROR_ADDRESS_HIGH, {24'd0, errored[39:32]});
+    void'(load(0, 6, 3, clean + 40'd8));
+    void'(load(1, 6, 1, clean + 40'd50));
+    wait_quiet(800, 5);
+    expect_reads(longint'(clean), 2, "re-read after a read error");
+
+    phase("clear STATUS and capture a new error address");
+    apb_write(STATUS, 32'h1, 0);
+    apb_check(STATUS, 32'h0);
+    u_l2.read_error_lines[longint'(second)] = 1;
+    void'(load(0, 7, 3, second));
+    wait_quiet(800, 5);
+    apb_check(STATUS, 32'h1);
+    apb_check(ERROR_ADDRESS_LOW, {second[31:6], 6'd0});
+    apb_check(ERROR_ADDRESS_HIGH, {24'd0, second[39:32]});
+
+    phase("write error on a dirty victim, and a miss waiting for that B");
+    void'(load(0, 1, 3, dirty));
+    void'(store(1, 1, 3, dirty + 40'd16, random_data(), edge_number + 2));
+    wait_quiet(800, 5);
+    u_l2.write_error_lines[longint'(dirty)] = 1;
+    u_l2.write_delay_min = 30;
+    u_l2.write_delay_max = 30;
+    set = int'(dirty[12:6]);
+    for (int way = 0; way < 24 && !u_l2.aw_count.exists(longint'(dirty)); way++) begin
+      void'(load(way % 2, 2, 3, control.fresh_line(set), edge_number + 1));
+      wait_quiet(800, 2);
+    end
+    for (int k = 0; k < 6; k++) begin
+      void'(load(k % 2, 1, 3, dirty + 40'd16, edge_number + 1 + k));
+    end
+    wait_quiet(3000, 5);
+    l2_fast();
+    if (u_l2.write_errors == 0) begin
+      bench_error("the dirty line with a write error was never written back");
+    end
+    apb_check(STATUS, 32'h3);
+    apb_write(STATUS, 32'h2, 0);
+    apb_check(STATUS, 32'h1);
+    apb_write(STATUS, 32'h1, 0);
+    apb_check(STATUS, 32'h0);
+  endtask
+
+  task automatic line_store_and_load(logic [39:0] line, int index);
+    void'(store(index % 2, 5, 3, line + 40'(8 * (index % 8)), random_data(), edge_number + 1));
+    void'(load(1 - index % 2, 5, 3, line + 40'(8 * (index % 8)), edge_number + 2));
+    cycles(2);
+  endtask
+
+  // Background APB reads of CONFIG across a clk reset
+  bit apb_polling = 0;
+  int apb_poll_errors = 0;
+  int apb_poll_normal = 0;
+
+  task automatic poll_config();
+    bit error;
+    logic [31:0] data;
+    while (apb_polling) begin
+      bit within_reset;
+      within_reset = core_reset_pclk_edges >= 4;
+      u_apb.read_register(CONFIG, data, error);
+      within_reset = within_reset && rst_n === 1'b0;
+      if (error) begin
+        apb_poll_errors++;
+      end else begin
+        apb_poll_normal++;
+        if (data !== 32'(MISS_ENTRIES)) begin
+          bench_error($sformatf("CONFIG read %h", data));
+        end
+      end
+      if (within_reset && (!error || u_apb.last_waits != 0)) begin
+        bench_error($sformatf("APB read during the clk reset: pslverr %b after %0d wait cycles, expected PSLVERR at once",
+                              error, u_apb.last_waits));
+      end
+      repeat (random.below(3)) @(posedge pclk);
+    end
+  endtask
+
+  // Reset of the clk domain alone in mid-traffic
+  task automatic run_reset_core();
+    logic [39:0] base;
+    logic [39:0] errored;
+    int          errors_before;
+    int          normal_before;
+    base = 40'h33_0000_0000;
+    errored = {27'h4D00F, 7'd77, 6'd0};
+
+    phase("set a quota and an error before the reset");
+    set_quota(2, 3);
+    apb_check(8'h08, 32'd3);
+    u_l2.read_error_lines[longint'(errored)] = 1;
+    void'(load(0, 0, 3, errored));
+    wait_quiet(800, 5);
+    apb_check(STATUS, 32'h1);
+
+    phase("traffic with misses and write-backs");
+    warm(base, 32);
+    foreach (generator[p]) begin
+      generator[p].region_base = base;
+      generator[p].region_lines = 160;
+      generator[p].load_percent = 60;
+      generator[p].idle_percent = 10;
+    end
+    u_l2.read_delay_min = 2;
+    u_l2.read_delay_max = 20;
+    u_l2.interleave = 1;
+    stream(1);
+    cycles(400);
+
+    phase("assert rst_n between edges with requests offered and AR, AW and W waiting");
+    u_l2.ar_ready_percent = 0;
+    u_l2.aw_ready_percent = 0;
+    u_l2.w_ready_percent = 0;
+    for (int waited = 0; waited < 400; waited++) begin
+      @(posedge clk);
+      if (arvalid === 1'b1 && (req0_ready === 1'b1 || req1_ready === 1'b1)) begin
+        break;
+      end
+    end
+    if (arvalid === 1'b1 && (req0_ready === 1'b1 || req1_ready === 1'b1)) begin
+      control.reached("reset with AR waiting and a port ready");
+    end
+    if (awvalid === 1'b1) begin
+      control.reached("reset with AW waiting");
+    end
+    normal_before = apb_poll_normal;
+    core_reset_assert();
+    l2_fast();
+    u_l2.read_delay_min = 2;
+    u_l2.read_delay_max = 20;
+    u_l2.interleave = 1;
+    repeat (4) @(posedge pclk);
+    apb_polling = 1;
+    fork
+      poll_config();
+    join_none
+    if (req0_valid !== 1'b1 && req1_valid !== 1'b1) begin
+      bench_error("no request offered during the reset");
+    end
+    cycles(200);
+    errors_before = apb_poll_errors;
+    phase("release rst_n between edges");
+    core_reset_release(1);
+    cycles(300);
+    apb_polling = 0;
+    while (u_apb.busy) begin
+      @(posedge pclk);
+    end
+    stream(0);
+    wait_quiet(3000, 10);
+    if (errors_before == 0) begin
+      bench_error("no APB access completed with PSLVERR during the clk reset");
+    end else begin
+      control.reached("APB error during the clk reset");
+    end
+    if (apb_poll_normal <= normal_before) begin
+      bench_error("no APB read completed normally after the clk reset");
+    end
+
+    phase("registers after the reset");
+    apb_check(8'h08, 32'(MISS_ENTRIES));
+    apb_check(STATUS, 32'h0);
+    apb_check(ERROR_ADDRESS_LOW, 32'h0);
+    apb_check(ERROR_ADDRESS_HIGH, 32'h0);
+
+    phase("quota back to MISS_ENTRIES: sixteen misses of thread 2 outstanding");
+    u_l2.hold_reads = 1;
+    u_l2.reads_peak = 0;
+    for (int i = 0; i < 4; i++) begin
+      void'(load(i % 2, 2, 3, control.fresh_line(90 + i), edge_number + 1 + i));
+    end
+    cycles(40);
+    if (u_l2.reads_peak != 4) begin
+      bench_error($sformatf("thread 2 had %0d of 4 misses outstanding after the reset", u_l2.reads_peak));
+    end
+    u_l2.hold_reads = 0;
+    wait_quiet(1000, 5);
+
+    phase("reads after the reset start from the L2 copy");
+    for (int i = 0; i < 32; i++) begin
+      void'(load(i % 2, i % THREADS, 3, base + 40'(64 * i)));
+    end
+    wait_quiet(2000, 5);
+    control.require_case("request accepted in the first cycle after reset");
+    control.require_case("APB error during the clk reset");
+  endtask
+
+  // Reset of the pclk domain alone, and every register
+  task automatic run_reset_apb();
+    logic [39:0] base;
+    bit          error;
+    logic [31:0] data;
+    int          accepted_before;
+    logic [7:0]  unmapped[9];
+    base = 40'h44_0000_0000;
+    unmapped = '{8'h30, 8'h34, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h23, 8'h2D};
+
+    phase("register reset values");
+    for (int t = 0; t < THREADS; t++) begin
+      apb_check(8'(4 * t), 32'(MISS_ENTRIES));
+    end
+    apb_check(STATUS, 32'h0);
+    apb_check(ERROR_ADDRESS_LOW, 32'h0);
+    apb_check(ERROR_ADDRESS_HIGH, 32'h0);
+    apb_check(CONFIG, 32'(MISS_ENTRIES));
+
+    phase("quota writes and reads");
+    for (int t = 0; t < THREADS; t++) begin
+      apb_write(8'(4 * t), 32'(t + 1), 0);
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      apb_check(8'(4 * t), 32'(t + 1));
+    end
+    apb_write(8'h1C, 32'(MISS_ENTRIES), 0);
+    apb_check(8'h1C, 32'(MISS_ENTRIES));
+
+    phase("illegal writes and unmapped addresses");
+    apb_write(8'h04, 32'd0, 1);
+    apb_write(8'h04, 32'(MISS_ENTRIES + 1), 1);
+    apb_write(8'h04, 32'h8000_0002, 1);
+    apb_write(8'h04, 32'h0000_0022, 1);
+    apb_check(8'h04, 32'd2);
+    apb_write(ERROR_ADDRESS_LOW, 32'hFFFF_FFC0, 1);
+    apb_write(ERROR_ADDRESS_HIGH, 32'h0000_00FF, 1);
+    apb_write(CONFIG, 32'h0000_0003, 1);
+    apb_check(ERROR_ADDRESS_LOW, 32'h0);
+    apb_check(ERROR_ADDRESS_HIGH, 32'h0);
+    apb_check(CONFIG, 32'(MISS_ENTRIES));
+    apb_write(STATUS, 32'hFFFF_FFFF, 0);
+    apb_check(STATUS, 32'h0);
+    foreach (unmapped[i]) begin
+      apb_check(unmapped[i], 32'h0, 1);
+      apb_write(unmapped[i], 32'h5, 1);
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      apb_check(8'(4 * t), t == 7 ? 32'(MISS_ENTRIES) : 32'(t + 1));
+    end
+
+    phase("traffic through a pclk reset");
+    warm(base, 32);
+    foreach (generator[p]) begin
+      generator[p].region_base = base;
+      generator[p].region_lines = 64;
+      generator[p].load_percent = 70;
+    end
+    stream(1);
+    cycles(100);
+    fork
+      begin
+        bit abandoned_error;
+        u_apb.write_register(8'h0C, 32'd5, abandoned_error);
+      end
+    join_none
+    @(posedge pclk);
+    @(posedge pclk);
+    #2.3ns;
+    presetn = 1'b0;
+    accepted_before = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+    repeat (6) @(posedge pclk);
+    if (u_scoreboard.accepted[0] + u_scoreboard.accepted[1] == accepted_before) begin
+      bench_error("no request accepted while the pclk domain was in reset");
+    end else begin
+      control.reached("requests accepted during the pclk reset");
+    end
+    while (u_apb.busy) begin
+      @(posedge pclk);
+    end
+    #3.7ns;
+    presetn = 1'b1;
+    @(posedge pclk);
+    @(posedge pclk);
+    phase("APB access in the first cycle after the pclk reset");
+    u_apb.read_register(8'h0C, data, error);
+    if (error || (data !== 32'd4 && data !== 32'd5)) begin
+      bench_error($sformatf("QUOTA[3] read %h with pslverr %b after the pclk reset", data, error));
+    end else begin
+      control.reached("APB access in the first cycle after the pclk reset");
+    end
+    apb_write(8'h0C, 32'd4, 0);
+    apb_check(8'h0C, 32'd4);
+    cycles(100);
+    stream(0);
+    wait_quiet(2000, 5);
+    for (int t = 0; t < THREADS; t++) begin
+      set_quota(t, MISS_ENTRIES);
+    end
+    control.require_case("requests accepted during the pclk reset");
+    control.require_case("APB access in the first cycle after the pclk reset");
+  endtask
+
+  // Background quota changes for the random run
+  bit quota_changes = 0;
+  bit quota_pause = 0;
+  bit quota_paused = 0;
+
+  task automatic change_quotas();
+    while (quota_changes) begin
+      int thread;
+      if (quota_pause) begin
+        quota_paused = 1;
+        @(posedge pclk);
+        continue;
+      end
+      quota_paused = 0;
+      thread = random.below(THREADS);
+      if (random.percent(10)) begin
+        bit error;
+        u_apb.write_register(8'(4 * thread), 32'(MISS_ENTRIES + 1 + random.below(40)), error);
+        if (!error) begin
+          bench_error("out-of-range quota write completed without PSLVERR");
+        end
+      end else begin
+        apb_write(8'(4 * thread), 32'(random.range(1, MISS_ENTRIES)), 0);
+      end
+      repeat (random.range(5, 40)) @(posedge pclk);
+    end
+    quota_paused = 1;
+  endtask
+
+  task automatic pause_quotas();
+    quota_pause = 1;
+    while (!quota_paused) begin
+      @(posedge pclk);
+    end
+  endtask
+
+  // Long random mix
+  task automatic run_random();
+    logic [39:0] base;
+    base = 40'h5C_0000_0000;
+    phase("warm-up");
+    warm(base, 64);
+    quota_changes = 1;
+    fork
+      change_quotas();
+    join_none
+    for (int round = 0; round < 16; round++) begin
+      foreach (generator[p]) begin
+        generator[p] = new(p);
+        generator[p].thread_mask = random.percent(30) ? random.range(1, 255) : 8'hFF;
+        generator[p].load_percent = random.range(40, 90);
+        generator[p].idle_percent = random.range(0, 60);
+        generator[p].size_weight = '{random.range(0, 3), random.range(0, 3), random.range(0, 3), random.range(1, 3)};
+        if (random.percent(50)) begin
+          generator[p].region_base = base;
+          generator[p].region_lines = random.range(16, 600);
+        end else begin
+          generator[p].strided = 1;
+          generator[p].region_base = base + 40'(64 * random.below(128));
+          generator[p].stride = 40'h2000;
+          generator[p].region_lines = random.range(3, 12);
+        end
+        if (random.percent(25)) begin
+          generator[p].fixed_bank = random.below(8);
+        end
+      end
+      u_driver0.withdraw_percent = random.percent(50) ? 10 : 0;
+      u_driver1.withdraw_percent = random.percent(50) ? 10 : 0;
+      u_l2.ar_ready_percent = random.range(40, 100);
+      u_l2.aw_ready_percent = random.range(40, 100);
+      u_l2.w_ready_percent = random.range(40, 100);
+      u_l2.read_delay_min = random.range(1, 10);
+      u_l2.read_delay_max = u_l2.read_delay_min + random.range(0, 50);
+      u_l2.write_delay_min = random.range(1, 10);
+      u_l2.write_delay_max = u_l2.write_delay_min + random.range(0, 80);
+      u_l2.beat_gap_percent = random.range(0, 40);
+      u_l2.interleave = random.percent(60);
+      phase($sformatf("round %0d: loads %0d%%/%0d%%, idle %0d%%/%0d%%, read delay %0d..%0d",
+                      round, generator[0].load_percent, generator[1].load_percent,
+                      generator[0].idle_percent, generator[1].idle_percent,
+                      u_l2.read_delay_min, u_l2.read_delay_max));
+      stream(1);
+      cycles(1500);
+      if (round == 3) begin
+        phase("pclk reset in mid-traffic");
+        pause_quotas();
+        #1.9ns;
+        presetn = 1'b0;
+        repeat (4) @(posedge pclk);
+        #4.4ns;
+        presetn = 1'b1;
+        repeat (3) @(posedge pclk);
+        quota_pause = 0;
+      end
+      if (round == 9) begin
+        phase("clk reset in mid-traffic");
+        pause_quotas();
+        core_reset_assert();
+        cycles(30);
+        core_reset_release(0);
+        repeat (4) @(posedge pclk);
+        quota_pause = 0;
+      end
+      if (round % 2 == 1) begin
+        stream(0);
+        wait_quiet(5000, 10);
+      end
+    end
+    stream(0);
+    pause_quotas();
+    quota_changes = 0;
+    for (int t = 0; t < THREADS; t++) begin
+      set_quota(t, MISS_ENTRIES);
+    end
+    u_driver0.withdraw_percent = 0;
+    u_driver1.withdraw_percent = 0;
+    l2_fast();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    run_seed = seed;
+    random = new(longint'(seed));
+    u_driver0.own = new(longint'(seed) * 16 + 7);
+    u_driver1.own = new(longint'(seed) * 16 + 8);
+    u_l2.own = new(longint'(seed) * 16 + 9);
+    u_apb.own = new(longint'(seed) * 16 + 10);
+    reference = new();
+    generator[0] = new(0);
+    generator[1] = new(1);
+    control = new();
+    if (test_name == "random") begin
+      edge_limit = 120000;
+    end
+    $display("run %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
+    start_up();
+    case (test_name)
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "conflict":   run_conflict();
+      "forward":    run_forward();
+      "miss":       run_miss();
+      "evict":      run_evict();
+      "full":       run_full();
+      "axi_error":  run_axi_error();
+      "reset_core": run_reset_core();
+      "reset_apb":  run_reset_apb();
+      "random":     run_random();
+      default: begin
+        bench_error($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
