@@ -1,0 +1,100 @@
+# Layout stages
+
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_KIT = build/kit
+FLOW_BUILD = build/flow
+FLOW_NETLIST ?= build/synth/lsu.v
+FLOW_SDC ?= constraints/lsu_func.sdc
+OPENROAD ?= openroad
+
+# Slow corner of every threshold flavour, then the macros
+FLOW_VTS = L R SL
+FLOW_LIB_DIR = $(FLOW_PLATFORM)/lib/NLDM
+FLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+	$(FLOW_LIB_DIR)/fakeram_256x64.lib $(FLOW_LIB_DIR)/fakeram7_128x64.lib
+FLOW_CELL_LEFS = $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_MACRO_LEFS = $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef
+
+FLOW_ENV = DESIGN_NAME=lsu \
+	PLATFORM_DIR=$(FLOW_PLATFORM) \
+	TECH_LEF=$(FLOW_KIT)/tech.lef \
+	SC_LEF='$(FLOW_CELL_LEFS)' \
+	ADDITIONAL_LEFS='$(FLOW_MACRO_LEFS)' \
+	LIB_FILES='$(strip $(FLOW_LIBS))' \
+	MAKE_TRACKS=$(FLOW_KIT)/make_tracks.tcl \
+	SET_RC_TCL=$(FLOW_KIT)/setRC.tcl \
+	FASTROUTE_TCL=$(FLOW_KIT)/fastroute.tcl \
+	PLACE_SITE=asap7sc7p5t \
+	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
+	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+	SDC_FILE=$(FLOW_SDC) \
+	RESULTS_DIR=$(FLOW_BUILD)
+
+# Files that other stages and checks take
+FLOW_FLOORPLAN_DEF = $(FLOW_BUILD)/1_floorplan.def
+FLOW_PLACED_DEF = $(FLOW_BUILD)/2_place.def
+FLOW_PLACED_NETLIST = $(FLOW_BUILD)/2_place.v
+
+FLOW_KIT_FILES = $(FLOW_KIT)/tech.lef $(FLOW_KIT)/make_tracks.tcl $(FLOW_KIT)/setRC.tcl $(FLOW_KIT)/fastroute.tcl
+
+.PHONY: kit floorplan place check-floorplan check-floorplan-bad
+
+# Seven-layer stack, read from the installed kit on every call
+kit:
+	tclsh flow/stack.tcl $(FLOW_PLATFORM) $(FLOW_KIT)
+
+$(FLOW_KIT_FILES) &: flow/stack.tcl
+	tclsh flow/stack.tcl $(FLOW_PLATFORM) $(FLOW_KIT)
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_KIT_FILES) $(FLOW_NETLIST) flow/setup.tcl flow/floorplan.tcl \
+		flow/pins.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl flow/report_straps.tcl
+	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
+	@mkdir -p $(FLOW_BUILD)/1_floorplan
+	@echo "floorplan: $(FLOW_NETLIST) to $@, log in $(FLOW_BUILD)/1_floorplan/log.txt"
+	@$(FLOW_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/1_floorplan/log.txt flow/floorplan.tcl > /dev/null \
+		|| (tail -20 $(FLOW_BUILD)/1_floorplan/log.txt; false)
+	@grep -E "^(floorplan|pins|scan|pdn): " $(FLOW_BUILD)/1_floorplan/log.txt | grep -v "not scanned"
+	@$(FLOW_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/1_floorplan/straps.log flow/report_straps.tcl \
+		> /dev/null || (tail -20 $(FLOW_BUILD)/1_floorplan/straps.log; false)
+	@cat $(FLOW_BUILD)/1_floorplan/straps.txt
+
+place: $(FLOW_BUILD)/2_place.odb
+
+$(FLOW_FLOORPLAN_DEF): $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST): $(FLOW_BUILD)/2_place.odb
+
+$(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl \
+		flow/scan_stitch.tcl flow/scan_enable.tcl flow/image.tcl
+	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
+	@mkdir -p $(FLOW_BUILD)/2_place
+	@echo "place: $(FLOW_BUILD)/1_floorplan.odb to $@, log in $(FLOW_BUILD)/2_place/log.txt"
+	@$(FLOW_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/2_place/log.txt flow/place.tcl > /dev/null \
+		|| (tail -20 $(FLOW_BUILD)/2_place/log.txt; false)
+	@if grep -E "STA-[0-9]+\] .*(not found|does nothing)" $(FLOW_BUILD)/2_place/log.txt; then \
+		echo "place: a constraint matches nothing"; false; fi
+	@grep -E "^scan: (chain|scan_en)" $(FLOW_BUILD)/2_place/log.txt
+	@cat $(FLOW_BUILD)/2_place/timing.txt
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -gui flow/image.tcl \
+		> $(FLOW_BUILD)/2_place/image.log 2>&1
+	@test -s $(FLOW_BUILD)/2_place/layout.png || (echo "place: no picture written" && false)
+
+# Floorplan targets on the placed design, and once on a bad input that must fail
+FLOW_CHECK = python3 tests/check_floorplan.py --kit $(FLOW_KIT) --pin-order flow/pin_order.csv \
+	--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
+
+check-floorplan: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES)
+	$(FLOW_CHECK) --def $(FLOW_PLACED_DEF) --floorplan-def $(FLOW_FLOORPLAN_DEF)
+
+check-floorplan-bad: $(FLOW_KIT_FILES)
+	@if $(FLOW_CHECK) --def tests/cases/bad_floorplan.def; then \
+		echo "check-floorplan-bad: the bad floorplan passed"; false; \
+	else \
+		echo "check-floorplan-bad: the bad floorplan failed, as it must"; \
+	fi
