@@ -1,0 +1,141 @@
+// APB slave
+// MISS_ENTRIES keeps the interface equal to the clk side's. A transfer
+// starts on psel alone, so penable is not needed either.
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+module lsu_apb_regs #(
+  parameter int MISS_ENTRIES = 16
+) (
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        test_mode,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [7:0]  apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        core_in_reset_n,
+  output logic        request,
+  output logic        request_write,
+  output logic [7:0]  request_address,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] acknowledge_data,
+  input  logic        acknowledge_error
+);
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_ACKNOWLEDGE,
+    COMPLETE,
+    RELEASE
+  } state_t;
+
+  logic   presetn_sync;
+  logic   core_running;
+  logic   core_running_previous;
+  logic   core_ready;
+  logic   acknowledge_sync;
+  logic   start;
+  logic   reject;
+  state_t state;
+
+  // Reset and crossings
+  lsu_reset_sync u_reset_sync (
+    .clk        (pclk),
+    .rst_n      (presetn),
+    .test_mode  (test_mode),
+    .rst_sync_n (presetn_sync)
+  );
+
+  lsu_sync #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk (pclk),
+    .d   (core_in_reset_n),
+    .q   (core_running)
+  );
+
+  lsu_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk (pclk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  // Start only after the clk domain has run for two samples, so that an
+  // acknowledge raised for a request left over from its reset is seen first.
+  assign core_ready = core_running && core_running_previous;
+  assign reject     = apb_psel && !core_running;
+  assign start      = apb_psel && core_ready && !acknowledge_sync;
+
+  // Access sequence
+  always_ff @(posedge pclk) begin
+    if (!presetn_sync) begin
+      state                 <= IDLE;
+      request               <= 1'b0;
+      apb_pready            <= 1'b0;
+      apb_pslverr           <= 1'b0;
+      apb_prdata            <= '0;
+      core_running_previous <= 1'b0;
+    end else begin
+      core_running_previous <= core_running;
+      case (state)
+        IDLE: begin
+          if (reject) begin
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata  <= '0;
+            state       <= COMPLETE;
+          end else if (start) begin
+            request <= 1'b1;
+            state   <= WAIT_ACKNOWLEDGE;
+          end
+        end
+        WAIT_ACKNOWLEDGE: begin
+          if (!core_running) begin
+            request     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata  <= '0;
+            state       <= COMPLETE;
+          end else if (acknowledge_sync) begin
+            request     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= acknowledge_error;
+            apb_prdata  <= acknowledge_data;
+            state       <= COMPLETE;
+          end
+        end
+        COMPLETE: begin
+          apb_pready  <= 1'b0;
+          apb_pslverr <= 1'b0;
+          state       <= RELEASE;
+        end
+        default: begin
+          if (!acknowledge_sync) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the access while the request is high. These registers have no
+  // reset so that a request dropped by a pclk reset keeps its address and
+  // data for the clk side, which may already have seen it rise.
+  always_ff @(posedge pclk) begin
+    if (state == IDLE && start) begin
+      request_write   <= apb_pwrite;
+      request_address <= apb_paddr;
+      request_data    <= apb_pwdata;
+    end
+  end
+
+endmodule
