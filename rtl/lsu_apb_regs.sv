@@ -1,8 +1,4 @@
 // APB slave
-// MISS_ENTRIES keeps the interface equal to the clk side's. A transfer
-// starts on psel alone, so penable is not needed either.
-/* verilator lint_off UNUSEDPARAM */
-/* verilator lint_off UNUSEDSIGNAL */
 module lsu_apb_regs #(
   parameter int MISS_ENTRIES = 16
 ) (
@@ -26,8 +22,9 @@ module lsu_apb_regs #(
   input  logic [31:0] acknowledge_data,
   input  logic        acknowledge_error
 );
-/* verilator lint_on UNUSEDSIGNAL */
-/* verilator lint_on UNUSEDPARAM */
+
+  // A transfer starts on psel alone, so penable is not read. MISS_ENTRIES
+  // only keeps the parameter list equal to the clk side's.
 
   typedef enum logic [1:0] {
     IDLE,
@@ -109,13 +106,14 @@ module lsu_apb_regs #(
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= acknowledge_error;
-            apb_prdata  <= acknowledge_data;
+            apb_prdata  <= (request_write || acknowledge_error) ? '0 : acknowledge_data;
             state       <= COMPLETE;
           end
         end
         COMPLETE: begin
           apb_pready  <= 1'b0;
           apb_pslverr <= 1'b0;
+          apb_prdata  <= '0;
           state       <= RELEASE;
         end
         default: begin
