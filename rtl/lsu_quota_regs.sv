@@ -79,7 +79,11 @@ module lsu_quota_regs #(
     if (request_write || access_error) begin
       read_data = '0;
     end else if (quota_hit) begin
-      read_data[4:0] = quota[5*quota_index +: 5];
+      for (int thread = 0; thread < 8; thread++) begin
+        if (quota_index == 3'(thread)) begin
+          read_data[4:0] = quota[5*thread +: 5];
+        end
+      end
     end else if (status_hit) begin
       read_data[1:0] = status;
     end else if (address_low_hit) begin
@@ -116,8 +120,12 @@ module lsu_quota_regs #(
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       quota <= {8{QUOTA_RESET}};
-    end else if (write_enable && quota_hit) begin
-      quota[5*quota_index +: 5] <= request_data[4:0];
+    end else begin
+      for (int thread = 0; thread < 8; thread++) begin
+        if (write_enable && quota_hit && quota_index == 3'(thread)) begin
+          quota[5*thread +: 5] <= request_data[4:0];
+        end
+      end
     end
   end
 
