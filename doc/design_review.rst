@@ -2,34 +2,36 @@ Argentino-LSU design review
 ===========================
 
 Before design work, the unit's first plan was checked against the
-requirements alone. Concrete cases were worked through it cycle by cycle, and its area,
-pin and timing budgets were recomputed. Fourteen faults were found, each with
-a failing case, and every fix is part of the `design specification
-<plan.rst>`_ and the `interface specification <interface.rst>`_. No
-requirement was eased.
+requirements alone. Concrete cases were worked through it cycle by cycle, and
+its area, pin and timing budgets were recomputed. Fourteen faults were found,
+each with a failing case. The first table gives them with their fixes as the
+design now builds them, in the `design specification <plan.rst>`_ and the
+`interface specification <interface.rst>`_. No requirement was eased.
 
-The last column names the test or run in which each failing case is
-exercised. It records where a finding is tested, not that the test passes.
-The results of the runs are in ``runs/``. Bench runs are the top-level testbench with the
+The column of tests names the run in which each failing case is exercised. It
+records where a finding is tested, not that the test passes. The results of
+the runs are in ``runs/``. Bench runs are the top-level testbench with the
 plusargs shown, and ``make model`` runs the protocol models.
 
-.. list-table::
+.. list-table:: Findings of the first review
    :header-rows: 1
-   :widths: 5 30 8 35 22
+   :widths: 5 28 8 37 22
 
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Test or run
    * - R1
      - A load in I while an earlier load to its line allocates at T matches
        the old table, allocates a second entry, and leaves the line valid in
        two ways.
      - high
-     - Every decision at T also compares against what T changed in the
-       previous cycle in both pipes (lines allocated, ways reserved, victims
-       cleared, tag words claimed).
+     - The line match, the dirty-victim match and the reserved tag words,
+       found at I, are corrected at T for the previous cycle's allocation.
+       The valid and dirty bits are corrected for the last two cycles' victim
+       clears and the last cycle's dirty mark. One allocation a cycle (C2)
+       removes the same-cycle case.
      - ``+test=miss`` (loads of one line on consecutive cycles, one port and
        both, one AR), ``make model``
    * - R2
@@ -37,26 +39,32 @@ plusargs shown, and ``make model`` runs the protocol models.
        the same invalid way, both ways of one tag word, the last entry or a
        thread's last quota slot, so one fill overwrites the other.
      - high
-     - When both pipes allocate in one set, entry pool or quota in one cycle,
-       pipe 1 excludes what pipe 0 took.
+     - One allocation a cycle, the older request first (C2). A tag word with
+       a valid miss-table entry is not eligible, so no two fills share one.
      - ``+test=miss`` (two misses to one set in one cycle and one cycle
-       apart), ``make model``
+       apart, the last free entry, the last quota slot), ``make model``
    * - R3
      - A load of a dirty victim just after its valid bit is cleared finds no
        record of the line and reads it from the L2 before its write.
      - high
-     - The entry records its dirty victim's address from allocation, and a
-       miss to it waits for the write's B response.
+     - The entry records its dirty victim's tag from allocation. A miss to
+       that line waits while the entry has not read it out, and then, through
+       the write-back buffer's line match, until the write's B response.
      - ``+test=evict`` (a load of the victim one to three cycles after the
-       allocating miss)
+       allocating miss), ``+test=full`` (a load of the victim while its B is
+       held)
    * - R4
      - A replay takes the slot ahead of the single retry register while
        another request loses its bank, and a request is lost. Two parked
        misses re-enter I in turn and the fill bubble never runs.
      - high
-     - A three-place retry queue a pipe, injection priority bubble, retry,
-       replay, new, and a request that waits for a load-buffer entry is
-       parked until its thread frees one.
+     - There are no per-pipe retry registers. Injection takes a bubble, then
+       the one replay staged for the pipe, then a new request. A bank-conflict
+       loser waits in its thread's load buffer. A load that must wait while
+       that buffer is full goes to one shared eight-entry queue, and both
+       readys stay low while the queue holds a load (C3). The queue's head is
+       injected again when its thread has a free entry or on the 16-cycle
+       tick (C8).
      - ``+test=full`` (full load buffers with bank conflicts and fills),
        ``make model``
    * - R5
@@ -64,55 +72,65 @@ plusargs shown, and ``make model`` runs the protocol models.
        first, another thread's store lands, and the older returns the newer
        value.
      - high
-     - Loads of one word share the read, the older load of a thread wins the
-       bank, and a load waits while an older load of its thread to its line
-       waits, is retried or is ahead of it in the other pipe.
+     - Loads of one word share the read, and the older load of a thread wins
+       the bank. A load waits while an older load of its thread to its line
+       is in the load buffer, and every new load of a thread waits while that
+       thread has a load in the shared queue. In the buffer a load replays
+       only after the older loads of its line have read the cache.
      - ``+test=conflict`` (same-thread same-word loads on both ports against
-       a polling store)
+       a polling store, same-line loads of one thread around a fill)
    * - R6
      - A drain's late write lets a load of its thread read the old word after
        its record bit clears, and two drains can write out of order.
      - high
-     - The drain reads in an idle bank cycle and writes two cycles later in
-       a fixed slot that wins over the pipes. Record bits clear at the write
-       edge, the entry is reused only after it, and the start check includes
-       loads in I.
-     - ``+test=forward`` (a load of the draining word one cycle after the
-       drain starts, message passing with a polling thread)
+     - The drain reads in a bank cycle that no load at T, write or victim
+       read-out uses, and writes two cycles later in a fixed slot that wins
+       over the pipes. Drain starts are held off in a bubble's pending cycle
+       and when a fill beat will take the write slot's bank. Record bits clear
+       at the write edge, the entry is reused only after it, and forwarded
+       bytes are picked at T (C7).
+     - ``+test=forward`` (loads of a word while its store drains, with the
+       bank busy)
    * - R7
      - A head store that misses and can't allocate sits behind younger stores
        that hit every way of its set, so the buffer fills and both readys stay
        low.
      - high
-     - A store miss allocates or joins like a load, else waits and checks
-       again every cycle. A line with buffered stores may be a victim only for
-       the oldest store, and younger stores to it look up again.
+     - A store miss allocates or joins like a load, else waits and is checked
+       again when an entry frees, when a B arrives and on the 16-cycle tick.
+       A way held by buffered stores is a victim only for the oldest store not
+       yet draining, and the younger stores that held it look up again. A way
+       held by a store whose drain has started is never a victim.
      - ``+test=full`` (five stores from two threads to one set with the
        table full), ``make model``
    * - R8
      - A load that waits for an entry while the table is empty, or for a B
        response, is never woken.
      - high
-     - A waiting access records its reason, which is checked every cycle,
-       and a freed entry is held for the oldest waiter.
+     - A waiting access records its reason, which is checked again when an
+       entry frees, when a B arrives and on the 16-cycle tick. While a load
+       waits for a free entry, new misses do not allocate, and waiting loads
+       replay round-robin by thread. This stands in for holding a freed entry
+       for the oldest waiter.
      - ``+test=full`` (each wait reason), ``make model``
    * - R9
      - A load that joins a filling line in the bubble's I cycle is left off a
        wake list that closed earlier, and a store given the way before the
        data write merges into the victim's word.
      - medium
-     - Tag, valid bit and wake list close in the bubble's I cycle, the data
-       is written in its T cycle, and the way goes to stores after that.
-     - ``+test=miss`` (a load of the filling line one cycle before the
-       bubble), ``make model``
+     - The beats write the line's data before the bubble (C1). The tag word,
+       the valid bit and the wake list close in the bubble's I cycle, and
+       waiting stores get the way in its T cycle.
+     - ``+test=miss`` (loads of a filling line around the fill),
+       ``make model``
    * - R10
      - ``rst_n`` falls just before an edge with valid and ready high, so the
        request transfers and is lost. AXI valids stay high into the L2's
        reset, and quotas that reset to 0 block every miss.
      - high
-     - The readys, return valids and AXI valids are gated by the reset
-       synchronizer's output, which asserts with ``rst_n``. Quotas reset to
-       ``MISS_ENTRIES``.
+     - The readys, return valids and AXI valids and readys are gated by the
+       reset synchronizer's output, which asserts with ``rst_n``. The ready
+       flip-flops reset high (C6). Quotas reset to ``MISS_ENTRIES`` (12).
      - ``+test=reset_core`` (reset between edges with traffic, an access in
        the first cycle after it)
    * - R11
@@ -120,23 +138,25 @@ plusargs shown, and ``make model`` runs the protocol models.
        B, which then releases both, and a miss reads the L2 before the second
        write.
      - medium
-     - The write ID is the write-back buffer's index.
-     - ``+test=evict`` (B delayed past a second write-back)
+     - The write ID is the write-back buffer's index, and a buffer is
+       released only by its B response.
+     - ``+test=evict`` (B delayed past a second write-back, write IDs with a
+       reused entry)
    * - R12
      - A read error installs undefined data as a valid line, a store dirties
        it, and its eviction overwrites the L2's good copy.
      - high
-     - The fill completes so that its loads return, the error is held in
-       ``STATUS`` and the error address, and the line is invalidated when its
-       entry frees. Waiting stores look up again.
+     - The failed fill installs nothing (C4). Its loads return undefined
+       data, the error is held in ``STATUS`` and the error address, waiting
+       stores look up again, and the next access reads the line again.
      - ``+test=axi_error`` (the line is not written back and is read again)
    * - R13
      - A ready rule that reserves room for every store in flight is estimated
        at 1.49 to 1.61 accesses a cycle, under the 1.7 target.
      - medium
-     - Ready counts the entries free after the cycle's acceptances and needs
-       two, full 8-byte stores skip the drain read, and the drain starts one
-       store a cycle.
+     - Ready counts the entries free after the cycle's acceptances and drain
+       and needs two, full 8-byte stores skip the drain read, and the drain
+       starts one store a cycle.
      - ``+test=workload`` (``accesses_per_kcycle``), ``+test=forward``
        (nearly full store buffer)
    * - R14
@@ -144,9 +164,131 @@ plusargs shown, and ``make model`` runs the protocol models.
        the AXI output path has about 410 of 471 ps with the clock insertion
        counted, and the tag macro's Liberty was taken to be missing.
      - low
-     - 9,000 um\ :sup:`2` of cells and a 276 x 197 um box, AXI registers at
-       the pins, and the kit's Liberty for both macros.
-     - trial synthesis and the first placed timing report (``runs/``)
+     - Trial synthesis replaced the estimates. At 12 entries the design has
+       48,720 synthesized cells (7,779 um\ :sup:`2` with scan flip-flops) on
+       a 275.2 x 196.6 um die. The AXI registers must stand at the pins. T2
+       missed by 54.5 ps where the write-data registers were placed away from
+       them, and no placement constraint holds them there yet. The kit's
+       Liberty is used for both macros.
+     - trial synthesis record T1 to T3 (``runs/``), the first placed timing
+       report
 
 The runs ``+test=latency``, ``+test=reset_apb`` and ``+test=random +seed=1``
-check the interface as a whole and belong to no single finding.
+check the interface as a whole and belong to no single finding of the first
+review.
+
+Changes after the first review
+------------------------------
+
+Writing the RTL and the trial syntheses changed the design in the ways below.
+C3 and C5 to C8 also correct faults of the plan that the first review had
+missed, which were found while the RTL was written. Each row gives the case
+that the plan got wrong or could not meet, and the fix now in both
+specifications. The last column is kept for the findings of a second review
+of these changes.
+
+.. list-table:: Changes after the first review
+   :header-rows: 1
+   :widths: 5 24 7 30 18 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Second review
+   * - C1
+     - Fill path. T1, with a 512-bit line buffer in each of 16 entries,
+       synthesized 61,750 cells and placed 69,655, 40% over the plan's
+       42,000 synthesized cells. The line buffers held 8,192 of the 18,129
+       flip-flops.
+     - high
+     - No line buffers. AR goes out after a dirty victim has been read out.
+       Each R beat is written two cycles after the pin register into its two
+       banks of the reserved, invalid way, and wins them over pipe loads and
+       drain reads. Drain starts that would write there are held off, and a
+       victim read-out that meets a beat write is redone. The bubble writes
+       only the tag word and valid bit and wakes the loads. ``m_axi_rready``
+       stays high out of reset.
+     - ``+test=miss`` (out-of-order fills with interleaved beats),
+       ``+test=evict``, ``+test=random +seed=1``, trial synthesis record
+       T1 to T3
+     -
+   * - C2
+     - One allocation a cycle. Under R2's fix, pipe 1's allocation follows
+       pipe 0's within T, a chain of two choices of entry, quota and way with
+       one exclusion case for each.
+     - medium
+     - One allocation a cycle, the older request first. The other waits,
+       replays, then joins the new entry or allocates. This covers R2 and the
+       same-cycle part of R1 without exclusions.
+     - ``+test=miss`` (two misses to one set, for the last free entry and for
+       a thread's last quota slot in one cycle), ``make model``
+     -
+   * - C3
+     - Shared wait queue. With a retry queue in each pipe, a younger load of
+       a thread in one pipe's queue or T stage reads a line before an older
+       load of that thread and line parked in the other pipe's queue, so the
+       two return values out of program order.
+     - high
+     - Bank-conflict losers wait in their thread's load buffer and replay.
+       One shared queue of eight, in age order, takes a load that must wait
+       while its thread's buffer is full, and every later new load of that
+       thread. Both readys are low while it holds a load, so at most six
+       loads reach it and it never overflows.
+     - ``+test=conflict``, ``+test=full`` (full load buffers with bank
+       conflicts and fills), ``make model``
+     -
+   * - C4
+     - Read error. Under R12's fix the failed line is valid from its fill
+       until its entry frees. A store that hits it in that time drains into
+       undefined data and is lost when the line is invalidated.
+     - medium
+     - The failed fill takes its bubble and wakes its loads, which return
+       undefined data, but writes neither the tag nor the valid bit. Stores
+       waiting for the entry look up again, and the next access reads the
+       line again.
+     - ``+test=axi_error`` (read error under three merged loads, a store to
+       the failed line, a clean re-read)
+     -
+   * - C5
+     - Store re-lookup. A port 0 load fails at T in the cycle in which a
+       younger port 1 store of its thread to the same line looks up. The
+       store's check finds the load in no buffer yet, the store drains, and
+       the load then returns the younger store's value.
+     - high
+     - A store looks up again whenever the other pipe holds an older load of
+       its thread and line at T in the same cycle.
+     - ``+test=forward`` (load on port 0 with a same-thread store on
+       port 1), ``+test=random +seed=1``
+     -
+   * - C6
+     - Ready reset. With the ready flip-flop reset to 0, both readys are low
+       in the first cycle after a clk reset, and a request offered in that
+       cycle is not accepted.
+     - medium
+     - The ready flip-flop resets high and stays gated by the synchronized
+       reset.
+     - ``+test=reset_core`` (an access in the first cycle after the reset)
+     -
+   * - C7
+     - Forwarding at R. A load reads its word, the store that it should
+       forward drains just after the read, and the store's entry is reused by
+       a new store before the load reaches R, so the load takes the new
+       store's bytes.
+     - high
+     - Forwarded bytes are picked at T and carried down the pipe.
+     - ``+test=forward`` (loads of a word while its store drains, with the
+       bank busy)
+     -
+   * - C8
+     - Parked load. Thread t's four load-buffer entries hold loads that can't
+       allocate, because younger stores hold every way of their set. An older
+       load of t is parked until t frees an entry, and the head store, to the
+       parked load's line, waits for it. Nothing moves.
+     - high
+     - The queue's head is also injected again on a tick every 16 cycles,
+       and a re-injected load that hits needs no entry. Waiting loads and
+       stores are rechecked on the same tick.
+     - ``+test=random +seed=1``. No directed run reaches this case.
+     -

@@ -52,50 +52,54 @@ the L2 sees no transfer from the edge where the reset arrives.
 Outline and pins
 ----------------
 
-The outline is a 1.4:1 box with its upper-right quarter notched, about
-283 x 202 um with a 142 x 101 um notch at 53% utilization. Trial synthesis
-sets the final figures, and the abstract carries the L as its boundary. The
-notch is outside the block, with no cells, wires or pins of the block on any
-layer.
+The outline is a 1.4:1 box with its upper-right quarter notched. The die is
+275.184 x 196.560 um with a 137.592 x 98.280 um notch, and the cells and
+macros fill 53.1% of the L inside a 2.16 um margin. The abstract carries the
+L as its boundary. The notch is outside the block, with no cells, wires or
+pins of the block on any layer. The origin is the lower-left corner, so the
+notch's edges are at x = 137.592 um and y = 98.280 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 10 16
+   :widths: 30 32 8 10 20
 
    * - Pins
      - Edge
      - Layer
      - Count
+     - Span (um)
+   * - ``clk``, ``rst_n``, then request and return port 1
+     - notch, horizontal edge, from the inner corner east
+     - M5
+     - 2 + 192
+     - x 139.752 to 273.024
    * - request and return port 0
-     - notch, vertical edge
+     - notch, vertical edge, from the inner corner north
      - M4
      - 192
-   * - request and return port 1
-     - notch, horizontal edge
-     - M5
-     - 192
-   * - ``clk``, ``rst_n``
-     - notch, next to the inner corner
-     - M5
-     - 2
+     - y 100.440 to 194.400
    * - AXI4 master
      - bottom, east of the lower bank group
      - M5
      - 404
+     - x 111.048 to 273.024
    * - APB, ``pclk``, ``presetn``, test ports
-     - left, middle
+     - left, between the bank groups
      - M4
      - 115
+     - y 88.168 to 108.392
 
 The pin order within each edge is the flow's pin order file, which is part of
 the hand-off. The integer pipeline's request and return registers should stand
 at the notch edges, because the budget below leaves them 450 ps of the
 cycle.
 
-The block's power grid tops out in vertical M7 straps, each rail's straps
-20 um apart. Connect your grid to them with feed points no more than 20 um
-apart along each strap. That is what the block's static drop of at most 3%
-assumes, and the drop of your grid comes on top of it.
+The block's power grid tops out in vertical M7 straps, 0.544 um wide, which
+are its supply pins. There are 13 VDD and 14 VSS straps. Each rail's straps
+are 19.968 um apart, and the two rails 9.984 um apart. Connect your grid to
+them with feed points no more than 20 um apart along each strap. That is what
+the block's static drop of at most 3% assumes, and the drop of your grid comes
+on top of it.
 
 Port budgets
 ------------
@@ -137,23 +141,21 @@ cycle, but it can be low in any cycle.
 Programming the quotas
 ----------------------
 
-Every thread's quota resets to ``MISS_ENTRIES``, so by default any thread may
-hold the whole miss table. A quota is a cap and reserves nothing. To keep a
+The miss table has ``MISS_ENTRIES`` = 12 entries. Every thread's quota resets
+to 12, so by default any thread may hold the whole miss table. A quota is a cap and reserves nothing. To keep a
 thread from being starved of misses by the others, lower the others' quotas
 so that their sum leaves room for it.
 
-#. Read ``CONFIG`` (0x2C) for ``MISS_ENTRIES``.
-#. Write each ``QUOTA[t]`` (0x00 + 4t) with a value from 1 to
-   ``MISS_ENTRIES``. A value outside that range gets PSLVERR and changes
-   nothing.
+#. Read ``CONFIG`` (0x2C) for ``MISS_ENTRIES``, which reads 12.
+#. Write each ``QUOTA[t]`` (0x00 + 4t) with a value from 1 to 12. A value
+   outside that range gets PSLVERR and changes nothing.
 #. Read the quotas back if you need to confirm them.
 
-For example, with 16 entries, quotas of 4 for threads 0 and 1 and 1 for
-threads 2 to 7 sum to 14 and keep two entries free for whichever thread
-misses next. A quota can be changed while the block runs. Lowering it below a
+For example, quotas of 2 for threads 0 and 1 and 1 for threads 2 to 7 sum to
+10 and keep two entries free for whichever thread misses next. A quota can be changed while the block runs. Lowering it below a
 thread's current count frees nothing, and the thread allocates again once it
-is under the new value. A clk-domain reset returns every quota to
-``MISS_ENTRIES``, so program them again after it.
+is under the new value. A clk-domain reset returns every quota to 12, so
+program them again after it.
 
 After an AXI error, read ``STATUS`` (0x20). If bit 0 is set, read
 ``ERROR_ADDRESS_LOW`` (0x24) and ``ERROR_ADDRESS_HIGH`` (0x28) for the line,
@@ -189,27 +191,31 @@ checkout first. Nothing in ``build/`` is committed.
      - ``lsu.lef``
      - abstract with the L boundary and pins on M4 and M5
    * - Liberty
-     - ``lsu_slow.lib``, ``lsu_fast.lib``, ``lsu_typ.lib``
-     - one per corner, each written in a session of its own
+     - ``lsu_slow.lib``, ``lsu_fast.lib``
+     - one per sign-off corner, each written in a session of its own
    * - netlist
      - ``lsu.v``
-     - routed netlist with the scan chains stitched
+     - routed netlist with the scan chains stitched, without fill and tap
+       cells
    * - SPEF
-     - ``lsu.spef``
-     - extracted parasitics of the routed block
+     - ``lsu_slow.spef``, ``lsu_fast.spef``
+     - extracted parasitics of the routed block at each corner
    * - SDC
-     - ``lsu_func.sdc``, ``lsu_shift.sdc``
-     - the block's constraints for each mode
+     - ``lsu.sdc``
+     - the block's functional-mode constraints, written from the routed
+       database. The shift-mode constraints are
+       ``constraints/lsu_shift.sdc`` in the repository.
 
 Estimates
 ---------
 
-These figures are estimates, and each is replaced by a measured one as the
-named step runs:
+Trial synthesis has measured the cell counts and the cell area, and the
+outline above follows from them (the trial synthesis record in ``runs/``).
+These figures are still estimates, and each is replaced by a measured one as
+the named step runs:
 
-* cell counts and cell area, and so the outline, until trial synthesis,
-* the T-stage, fill and port timing figures, until the first placed and
-  routed timing reports,
+* the T-stage and port timing figures, until the first routed timing
+  reports (the trial placements used ideal clocks),
 * every figure that rests on the SRAM macros, whose models are typical-only
   (clock-to-output, setup, and the 3 mW and 2 mW power of each macro), which
   stay estimates through sign-off,

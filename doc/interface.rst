@@ -25,9 +25,12 @@ behind it is in the `design specification <plan.rst>`_.
    * - Byte order
      - little-endian (the byte at the lowest address is in bits [7:0])
    * - Miss table
-     - ``MISS_ENTRIES`` entries shared by all threads (16; the design accepts 12 to 24)
+     - ``MISS_ENTRIES`` = 12 entries shared by all threads
    * - Load buffers
      - four entries for each thread
+   * - Wait queue
+     - eight entries shared by all threads, for loads whose thread's load
+       buffer is full
    * - Store buffer
      - eight entries shared by all threads
    * - Write-back buffers
@@ -42,8 +45,8 @@ Ports
 
 The request, return and AXI ports are synchronous to ``clk``. The APB ports
 are synchronous to ``pclk``. Port N stands for port 0 and port 1, which are
-identical. Widths follow ``MISS_ENTRIES``, where ``IW`` is its base-2
-logarithm rounded up (4 for 16 entries, 5 above 16).
+identical. The read ID is as wide as the base-2 logarithm of
+``MISS_ENTRIES``, rounded up, which is 4 bits for the 12 entries.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -197,10 +200,10 @@ not driven by the unit.
      - clk
      - Read address ready.
    * - ``m_axi_arid``
-     - IW
+     - 4
      - out
      - clk
-     - Miss-table entry, 0 to ``MISS_ENTRIES`` - 1.
+     - Miss-table entry, 0 to 11.
    * - ``m_axi_araddr``
      - 40
      - out
@@ -232,7 +235,7 @@ not driven by the unit.
      - clk
      - High whenever the clk domain is out of reset.
    * - ``m_axi_rid``
-     - IW
+     - 4
      - in
      - clk
      - Entry of the read.
@@ -250,7 +253,8 @@ not driven by the unit.
      - 1
      - in
      - clk
-     - Expected on the fourth beat of each read.
+     - Expected on the fourth beat of each read. The unit counts the beats
+       of each ID and does not use it.
    * - ``m_axi_awvalid``
      - 1
      - out
@@ -444,9 +448,12 @@ has not transferred.
 Ready is low in these cases, and high otherwise:
 
 * while the clk domain is in reset (see `Resets`_),
-* while the port's retry queue holds a request, for example after a bank
-  conflict or while a request waits for a load-buffer entry,
-* in a cycle whose pipeline slot is taken by a replay or by a fill or eviction
+* on both ports, while the shared wait queue holds a load (see `Misses and
+  full resources`_), from the cycle after the first load enters it until the
+  cycle after the last one leaves,
+* on one port, in a cycle whose pipeline slot is taken by a replay, which the
+  unit schedules for the two ports in turn,
+* on both ports, in a cycle whose slots are taken by a fill or eviction
   bubble,
 * on both ports, when fewer than two store-buffer entries will be free after
   the current cycle's acceptances.
@@ -465,8 +472,9 @@ Timing
 ~~~~~~
 
 For a load accepted at edge n that hits and meets no contention (no bank
-conflict, drain write, fill or eviction in its bank, and no older load of its
-thread waiting for its line), the return register is loaded at edge n + 5.
+conflict, no drain write or fill beat written into its bank in its T cycle,
+and no older load of its thread waiting for its line or held in the wait
+queue), the return register is loaded at edge n + 5.
 ``retN_valid`` is then high in the cycle after edge n + 5, on the return port
 with the number of the request port, and you take the return at edge n + 6.
 
@@ -517,16 +525,24 @@ is no older than each of these:
   value of the youngest store to the byte accepted no later than S.
 
 The value is no younger than the last store to the byte accepted before the
-edge at which you take the return. The first rule is store-to-load
-forwarding, the second keeps one thread's loads of one address in program
-order, and the third makes stores visible in acceptance order. Within these
-bounds, any value may be returned.
+edge at which you take the return, and it is never a value written by a store
+of the load's own thread that is younger than the load. The first rule is
+store-to-load forwarding, the second keeps one thread's loads of one address
+in program order, and the third makes stores visible in acceptance order.
+Within these bounds, any value may be returned.
 
-Each store is visible to every thread a bounded time after its acceptance,
-provided the L2 answers. Loads and stores to different addresses may complete
-in any order, and the return order of loads is free. A line that had a read
-error follows the rules under `AXI error responses`_ instead, and after a reset
-of the clk domain each history starts again from the L2's copy.
+The unit promises no time by which a store becomes visible to other threads.
+A store becomes visible when it is written into the cache, in acceptance
+order. A store of fewer than eight bytes must first read its word in a cycle
+in which no load uses that bank, so loads to that bank in every cycle, from
+any thread, hold it and every later store back. A thread that polls a word
+with a load in every cycle can therefore keep back the store that it waits
+for.
+
+Loads and stores to different addresses may complete in any order, and the
+return order of loads is free. A line that had a read error follows the rules
+under `AXI error responses`_ instead, and after a reset of the clk domain each
+history starts again from the L2's copy.
 
 Memory traffic
 --------------
@@ -534,9 +550,12 @@ Memory traffic
 A load or store that misses allocates a miss-table entry, or joins the entry
 that already reads its line, and the entry issues one read on AR with its
 index as ID. A store that misses reads its line like a load, even when it
-writes all eight bytes of a word. Up to ``MISS_ENTRIES`` reads are outstanding,
-no two with the same ID. R beats of different IDs may interleave and come in
-any order between IDs, and the unit takes each beat in the cycle it arrives.
+writes all eight bytes of a word. When the line that the fill replaces is
+dirty, the AR is issued only after that line has been read out of the cache
+into a write-back buffer. Up to ``MISS_ENTRIES`` (12) reads are outstanding,
+no two with the same ID, and the order in which ready entries issue AR is not
+specified. R beats of different IDs may interleave and come in any order
+between IDs, and the unit takes each beat in the cycle it arrives.
 
 The way that a fill replaces is chosen at random among the ways that the rules
 of the design specification allow, so you must not predict which line is
@@ -572,9 +591,9 @@ live in the clk domain and are reset by ``rst_n``.
    * - 0x00 + 4t
      - ``QUOTA[t]``, t = 0 to 7
      - RW
-     - ``MISS_ENTRIES``
-     - [4:0]: the most miss-table entries that thread t may hold, 1 to
-       ``MISS_ENTRIES``.
+     - 12
+     - [4:0]: the most miss-table entries that thread t may hold, 1 to 12
+       (``MISS_ENTRIES``).
    * - 0x20
      - ``STATUS``
      - RW1C
@@ -595,8 +614,8 @@ live in the clk domain and are reset by ``rst_n``.
    * - 0x2C
      - ``CONFIG``
      - RO
-     - ``MISS_ENTRIES``
-     - [4:0]: ``MISS_ENTRIES``.
+     - 12
+     - [4:0]: ``MISS_ENTRIES``, which reads 12.
 
 The error address is captured by a read error that finds ``STATUS`` bit 0
 clear, and it holds while the bit is set. A read error in the cycle in which a
@@ -604,7 +623,7 @@ write clears bit 0 sets the bit again and is captured. A quota counts the
 entries that the thread has allocated. Joining another entry's line does not
 count. Lowering a quota below the thread's current count frees nothing, and
 the thread allocates again once its count is below the new quota. The quotas
-need not add up to ``MISS_ENTRIES``.
+need not add up to 12.
 
 Every access crosses into the clk domain through a four-phase handshake.
 ``apb_pready`` stays low in the access phase until the clk side has performed
@@ -617,7 +636,7 @@ An access completes with ``apb_pslverr`` high and changes nothing when
 * its address is not one of the registers above, including each address with
   ``apb_paddr[1:0]`` not zero,
 * it writes a ``QUOTA`` register with ``apb_pwdata``, read as a 32-bit
-  unsigned number, outside 1 to ``MISS_ENTRIES``,
+  unsigned number, outside 1 to 12,
 * it writes ``ERROR_ADDRESS_LOW``, ``ERROR_ADDRESS_HIGH`` or ``CONFIG``,
 * the clk domain is in reset. Such an access completes in its first access
   cycle, without the handshake.
@@ -644,12 +663,14 @@ Both ports in one cycle
      - One bank read serves both, and both return the same value for the
        bytes they share. Uncontended, both return in the same cycle.
    * - Two loads of different words in one bank, same thread
-     - Port 0's load, the older, takes the bank. Port 1's load is retried
-       and returns later.
+     - Port 0's load, the older, takes the bank. Port 1's load waits in its
+       thread's load buffer, replays and returns later. If that buffer is
+       full, the load goes to the wait queue and both readys fall until the
+       queue is empty.
    * - Two loads of different words in one bank, different threads
-     - One takes the bank and the other is retried. The priority between
-       threads alternates, so neither port is held back for long. Which port
-       wins a given conflict is not specified.
+     - One takes the bank, and the other waits and replays as above. The
+       priority between threads alternates, so neither port is held back for
+       long. Which port wins a given conflict is not specified.
    * - Store on port 0, load on port 1, same thread, overlapping bytes
      - The load is younger and returns the store's bytes.
    * - Load on port 0, store on port 1, same thread, overlapping bytes
@@ -683,14 +704,17 @@ Accesses over time
    * - Loads of one address by one thread
      - Values in program order, byte by byte. The return order is free. A
        load of a line for which an older load of its thread is still waiting
-       or being retried also waits.
+       also waits, and so does every load of a thread that has a load in the
+       wait queue.
    * - Stores seen by other threads
      - In acceptance order, and by all other threads at the same time.
    * - Accesses to different addresses
      - Order free.
-   * - Load, fill, eviction read-out or drain write in one bank
-     - The fill, eviction or drain takes the bank and the load is retried.
-       Only the load's latency changes.
+   * - Load and a fill beat or drain write in one bank in one cycle
+     - The write takes the bank, and the load waits in its thread's load
+       buffer and replays. Only the load's latency changes. Eviction
+       read-outs and the fill's tag write take the slots of both ports, so
+       no load meets them.
 
 Misses and full resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,29 +732,40 @@ Misses and full resources
    * - Loads of one line on consecutive cycles, on one port or on both
      - One entry and one AR for the line.
    * - Two misses to one line in one cycle
-     - One entry is allocated and the other access joins it. One AR.
+     - The unit allocates one entry a cycle. The older access (port 0's if
+       both are new) allocates, and the other replays and joins its entry.
+       One AR.
    * - Two misses to one set in one cycle
-     - They take different ways. If only one way can be taken, port 0's miss
-       takes it and port 1's miss waits and allocates later.
+     - The older access allocates. The other replays and then allocates a
+       way of the set's other tag word, or waits until one can be taken. No
+       two outstanding fills share a tag word (two ways), so they never take
+       the same way.
    * - Two misses that need the last free entry, or the last quota slot of
        one thread, in one cycle
-     - Port 0's miss takes it, and port 1's miss waits.
+     - The older access takes it, and the other waits until an entry frees
+       or the thread is under its quota again.
    * - Miss to a line whose dirty copy is being written back
      - The AR for the line is issued after the B response of that write. This
        holds from the cycle in which the line is chosen as a victim.
-   * - Dirty victim while both write-back buffers are busy
-     - The fill that needs the victim waits for a B response.
+   * - Miss whose victim is dirty while both write-back buffers wait for B
+     - The victim is read out once a B response frees a buffer, and the AR
+       for the missed line waits until then.
    * - Full miss table
-     - Loads that need a new entry wait in their thread's load buffer and
-       stores in the store buffer. Hits go on, and no request is dropped. A
-       freed entry goes to the oldest waiting access.
+     - Loads that need a new entry wait in their thread's load buffer, or in
+       the wait queue, and stores in the store buffer. Hits go on, and no
+       request is dropped. While a load waits for a free entry, new misses do
+       not allocate, so a freed entry goes to an access that was already
+       waiting. Waiting loads are tried round-robin by thread.
    * - Thread at its quota
      - As for a full table, for that thread alone. With only thread t
        missing, at most ``QUOTA[t]`` reads are outstanding.
    * - Full load buffer (four of the thread's loads waiting)
-     - The thread's next load that must wait is held in its port's retry
-       queue, and that port's ready stays low until the thread frees a
-       load-buffer entry. The other port goes on.
+     - The thread's next load that must wait goes to the wait queue, and so
+       do the thread's loads that follow it. Both readys are low while the
+       queue holds a load, so the other port does not go on either. The
+       queue's head is tried again when its thread has a free load-buffer
+       entry, and on a tick every 16 cycles. A load from the queue that hits
+       returns without taking an entry.
    * - Full store buffer
      - Both readys are low while fewer than two entries will be free, and
        rise as stores drain.
@@ -742,14 +777,16 @@ A read beat with ``m_axi_rresp[1]`` set (SLVERR or DECERR) is an error for its
 whole line. EXOKAY is not expected, since the unit issues no exclusive
 accesses, and is taken as OKAY. After a read error on line X:
 
-* the fill completes, and each load waiting for X returns once, with
-  undefined data,
+* the fill completes, and each load waiting for X returns once with undefined
+  data,
 * ``STATUS`` bit 0 is set, and the error address is captured as described
   under `Registers`_,
-* X is never written back from that fill,
-* loads of X return undefined data until a later read of X completes without
-  error, and stores to X accepted before that read's AR may be lost,
-* the next access to X after the entry frees misses and reads X again.
+* X is not installed in the cache, so it is never written back from that
+  fill,
+* each store to X that waited for that fill looks up again, misses and waits
+  for a new read of X, so no store is lost,
+* the next access to X misses and reads X again, and later loads of X take
+  their data from that read or a later one.
 
 A write response with ``m_axi_bresp[1]`` set sets ``STATUS`` bit 1. The
 write-back buffer is released as on OKAY, and a miss that waited for that B
@@ -775,7 +812,7 @@ same way.
    * - Lost
      - Every accepted load that has not returned (it never returns), every
        buffered store, every miss-table entry and write-back buffer, and the
-       whole cache contents, dirty lines included. Quotas return to ``MISS_ENTRIES``, and
+       whole cache contents, dirty lines included. Quotas return to 12, and
        ``STATUS`` and the error address to zero.
      - An APB access in progress is abandoned. It may or may not have taken
        effect.

@@ -13,7 +13,9 @@ What the ports and registers do is specified in the `interface specification
 <interface.rst>`_. This document gives the structure that produces it, the
 floorplan and the clocking, and derives the main sizes and margins. The
 protocol models' findings, and what their author had to decide, are in the
-`protocol model check <model_check.rst>`_.
+`protocol model check <model_check.rst>`_. The trial syntheses that set the
+miss-table size are in the `trial synthesis record
+<../runs/t1-t3-trial-synthesis.rst>`_.
 
 Targets
 -------
@@ -42,8 +44,7 @@ Targets
    * - Hit latency
      - at most 6 cycles from acceptance, without contention
    * - Size
-     - about 50,000 placed cells and 20 SRAM macros, an estimate until trial
-       synthesis
+     - about 50,000 placed cells and 20 SRAM macros
    * - Outline
      - an L, 53% starting utilization, M1 to M7 only
    * - Vt mix
@@ -55,60 +56,93 @@ Targets
 Units
 -----
 
-``MISS_ENTRIES`` is 16. The specification accepts 12 to 24, and the count
-from trial synthesis sets it, since each entry costs about 1,200 cells. The
-cell counts below are this document's estimates. Trial synthesis replaces them
-with measured counts, which the run records in ``runs/`` hold.
+``MISS_ENTRIES`` is 12. The specification plans 16 entries, accepts 12 to
+24, and lets trial synthesis set the number. The first trial, with a 512-bit
+line buffer in every entry, had 61,750 synthesized cells, 40% over the
+42,000 of the first estimate, and its line buffers held 8,192 of its
+18,129 flip-flops. The fill path was therefore rebuilt without line buffers
+(see `Fills`_). With that fill path, 16 entries placed 57,554 cells and 12
+entries 55,079, so an entry costs (57,554 - 55,079) / 4 = 619 placed cells.
+Reaching 50,000 would take (55,079 - 50,000) / 619 = 8.2 fewer entries,
+about 4 in all, which is below the accepted range, so 12 is the count nearest
+the target. The AXI read ID stays 4 bits wide.
+
+The counts below are the synthesized cells and flip-flops of each unit in
+the 12-entry trial (T3 in the trial synthesis record), before scan
+insertion, placement and repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 56 18
+   :widths: 26 50 12 12
 
    * - Module
      - Contents
-     - Cells (estimate)
+     - Cells
+     - Flip-flops
    * - ``lsu_miss_table``
-     - ``MISS_ENTRIES`` entries, each with line address, state, victim way,
-       victim line address, owner thread, wake list and a 512-bit line buffer
-       written by beat. AR issue, R collection and quota counts.
-     - 19,000
+     - ``MISS_ENTRIES`` entries, each with line address, state, way, owner
+       thread, the dirty victim's tag and the neighbour way's tag. R pin
+       register and beat pipeline, AR issue, bubble choice, quota counts.
+     - 9,689
+     - 1,973
    * - ``lsu_writeback``
-     - two 512-bit write-back buffers, AW and W issue, B collection
-     - 1,500
+     - two 512-bit write-back buffers, AW and W issue, B collection, line
+       match for waiting misses
+     - 2,715
+     - 1,279
    * - ``lsu_pipe`` (two)
-     - injection, retry queue, tag compare, hit and miss decisions,
-       alignment, forwarding merge, return register
-     - 2 x 2,500
+     - injection, tag compare, hit and miss decisions, forwarded bytes,
+       alignment, return register
+     - 1,734 and 1,735
+     - 2 x 544
    * - ``lsu_bank`` (eight)
-     - two 256x64 macros, write-data and address select, bank read register
-     - 8 x 300
+     - two 256x64 macros, address select, bank read register
+     - 8 x 210
+     - 8 x 65
    * - ``lsu_bank_arbiter``
-     - bank grants for both pipes, fill and eviction bubbles, drain slots
-     - 800
+     - bank grants for both pipes, drain reads and writes, beat writes,
+       victim read-outs
+     - 819
+     - 1
    * - ``lsu_tag_array`` (two)
      - two 128x64 macros for each request port
-     - small
+     - 2 x 12
+     - 0
    * - ``lsu_line_state``
-     - valid and dirty bits in flip-flops (128 sets x 4 ways), replacement
-       state
-     - 3,500
+     - valid and dirty bits in flip-flops (128 sets x 4 ways), bypass of the
+       recent clears and dirty marks
+     - 6,179
+     - 1,084
    * - ``lsu_store_buffer``
-     - eight entries, forwarding compare, drain pipeline
-     - 4,500
+     - eight entries, forwarding compare, ways held by stores, re-lookup
+       choice, drain pipeline
+     - 8,622
+     - 1,163
    * - ``lsu_load_buffer``
-     - eight threads x four entries, wait reasons, wake and replay selection
-     - 4,000
+     - eight threads x four entries, wait reasons, the shared wait queue,
+       replay choice
+     - 14,637
+     - 2,962
    * - ``lsu_apb_regs``, ``lsu_quota_regs``
      - APB slave on ``pclk``, quota and status registers on ``clk``, the
        handshake between them
-     - 600
-   * - wrappers
-     - ``lsu_sram_256x64``, ``lsu_sram_128x64``, ``lsu_clock_gate``,
-       ``lsu_sync``, ``lsu_reset_sync``
-     -
+     - 274 + 428
+     - 85 + 113
+   * - ``lsu`` and ``lsu_reset_sync``
+     - port bundles, pair compares between the pipes, reset synchronizer
+     - 177 + 7
+     - 2 + 2
+   * - Total
+     - 20 macros besides
+     - 48,720
+     - 10,272
 
-The estimate totals about 42,000 synthesized cells, of which about 16,000 are
-flip-flops, and about 50,000 after placement, clock tree and repair.
+The wrappers (``lsu_sram_256x64``, ``lsu_sram_128x64``, ``lsu_clock_gate``,
+``lsu_sync``, ``lsu_reset_sync``) are counted in the units that use them. The
+load and store buffers are more than three times and nearly twice the first
+estimates (4,000 and 4,500), because each of their entries can be written
+from either pipe. Placement adds the scan-enable tree and the repair buffers,
+which gives the 55,079 placed cells.
 
 The miss table follows the usual miss-status holding design, with allocation,
 merging of same-line misses and completion that wakes all waiters
@@ -119,8 +153,9 @@ document.
 Pipeline
 --------
 
-Each request port has a pipe of five stages. A request accepted at edge
-n is held in the port register, and its stages end at the edges below.
+Each request port has a pipe of five stages. A request accepted at edge n is
+loaded into the I-stage register at that edge, and its stages end at the
+edges below.
 
 .. list-table::
    :header-rows: 1
@@ -130,12 +165,12 @@ n is held in the port register, and its stages end at the edges below.
      - Work
      - Ends at edge
    * - I (issue)
-     - injection select, tag macro and valid-bit read by set index,
-       miss-table line match, store-buffer match
+     - injection, tag macro and valid-bit read by set index, miss-table line
+       match, store-buffer word match, load-buffer line match
      - n + 1
    * - T (tag)
-     - tag compare, way select, bank arbitration, data macro address and
-       chip enable, hit and miss decision
+     - tag compare, way select, forwarded bytes, bank arbitration, data macro
+       address and chip enable, hit and miss decision, allocation
      - n + 2
    * - D (data)
      - data macro read, way-half select into the bank read register
@@ -144,7 +179,7 @@ n is held in the port register, and its stages end at the edges below.
      - eight-to-one bank select for this pipe
      - n + 4
    * - R (return)
-     - byte extraction, store-forwarding merge, return register
+     - merge of the forwarded bytes, byte extraction, return register
      - n + 5
 
 The return register drives the return port in the cycle after edge n + 5, so
@@ -155,130 +190,217 @@ A line spreads over all eight banks, one 64-bit word in each, and the bank is
 ``addr[5:3]``. Within a bank, way bit 1 selects the macro (``u_sram_way01`` or
 ``u_sram_way23``) and the macro address is ``{set[6:0], way[0]}``. A tag macro
 word holds two ways of 27 tag bits, ways 0 and 1 in ``u_sram_way01`` and ways
-2 and 3 in ``u_sram_way23``, addressed by ``set[6:0]``. Each port has a
-pair of tag macros (``u_tag_array0``, ``u_tag_array1``), and each tag write
-goes to both pairs. Valid and dirty bits are flip-flops, so a reset clears the
-cache in one cycle.
+2 and 3 in ``u_sram_way23``, addressed by ``set[6:0]``. Each port has a pair
+of tag macros (``u_tag_array0``, ``u_tag_array1``), and each tag write goes to
+both pairs. Valid and dirty bits are flip-flops, so a reset clears the cache
+in one cycle. The bank read registers load every cycle, because each reader
+takes the register in the cycle after its read.
 
-Injection and retry
-~~~~~~~~~~~~~~~~~~~
+Injection and replay
+~~~~~~~~~~~~~~~~~~~~
 
-Injection at I takes, in priority order, a scheduled fill or eviction bubble,
-the head of the pipe's retry queue, a woken replay from a load buffer, and a
-new request from the port register.
+Each pipe's I stage takes, in priority order, a fill or eviction bubble, the
+replay staged for it in the previous cycle, and a new request. A bubble takes
+the slot of both pipes. The replay logic stages one request a cycle and gives
+the pipes turns. It takes the head of the shared wait queue first. Otherwise
+it alternates between a ready load from a load buffer, picked round-robin by
+thread, and a store that must look up again.
 
-A request goes to its pipe's retry queue when it loses its bank at T, when it
-must wait and its thread's load buffer is full, or when it sits in I or the
-port register behind such a request. The queue keeps order and has three
-places, one for each request that can be in T, in I or at the port when the
-first of them fails, so it never overflows. A request that waits for a
-load-buffer entry is parked at the head and is not injected again until its
-thread frees an entry. Replays, which free entries, therefore keep moving.
+A load that can't finish at T waits in its thread's load buffer. That is a
+load that loses its bank, misses, loses the cycle's one allocation to the
+other pipe, or must keep order behind an older load of its thread. A new load
+goes instead to the shared wait queue when all four entries of its thread are
+in use, or when its thread already has a load in the queue, so the thread's
+loads stay in order. The queue has eight places in age order. Both readys
+fall while it holds a load, so at most six loads reach it before it empties
+(two at T, two in I and two accepted in the cycle of the first one), and it
+never overflows. Its head is injected again when its thread has a free
+load-buffer entry, or on the tick, a pulse every 16 cycles from a
+free-running counter. A re-injected load that hits returns and needs no
+entry. One that must still wait takes a free entry of its thread, or stays at
+the head. The tick matters when a thread's four entries hold loads that
+can't allocate because younger stores hold every way of their set, while the
+head store of that line waits for an older load parked in the queue. Without
+the tick nothing would move.
 
-``reqN_ready`` comes from a flip-flop and is gated by the clk domain's
-synchronized reset, so that it falls as soon as ``rst_n`` is asserted. The
-flip-flop's next value is low when
+``reqN_ready`` comes from a flip-flop that resets high and is gated by the clk
+domain's synchronized reset. It falls as soon as ``rst_n`` is asserted and is
+high in the first cycle after the reset. The flip-flop's next value is low
+when
 
-* the retry queue will not be empty after this cycle's injection,
-* a replay or a bubble takes the next slot of the pipe, or
+* a bubble takes the next slot (both ports),
+* the staged replay takes this pipe's next slot (one port),
+* the shared wait queue holds a load, or takes one in this cycle (both
+  ports),
 * fewer than two store-buffer entries will be free after this cycle's
-  acceptances and drains.
+  acceptances and drain (both ports).
 
 Ready is computed from the state after the current cycle, not from the
 current state, because each cycle of late rise costs a slot. With it, a bank
-conflict costs one slot, and the throughput estimate below depends on that.
+conflict costs one slot, the loser's replay, and the throughput estimate
+below depends on that.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
-Both pipes arbitrate for banks at T, in parallel with the tag compare. A
-drain's write slot wins over both pipes, and the slots of fills and evictions
-are bubbles, so no pipe asks for a bank in them. Between the pipes:
+Both pipes arbitrate for banks at T, in parallel with the tag compare. A fill
+beat's write and a drain's write win their banks over both pipes. A drain
+read takes only a bank that no load at T, write or victim read-out uses.
+Victim read-outs run in bubbles, so no pipe asks for a bank in them. Between
+the pipes:
 
 * two loads of one word share the read,
 * otherwise the older request of one thread wins,
 * between threads the priority alternates from one conflict to the next.
 
-The loser goes to its retry queue. Stores use T for their tag lookup only and
-take no bank at T.
+Port 0's request is the older unless pipe 1 holds a replay (a load from a
+load buffer or the wait queue, or a store's second lookup) and pipe 0 a new
+request. The loser waits in its thread's load buffer and replays. Stores use
+T for their tag lookup only and take no bank at T.
 
-State read at I is one cycle old at T. Every decision at T therefore also
-compares against what T changed in the previous cycle in both pipes, and
-against the other pipe's decision in the same cycle: lines allocated, ways
-reserved, victims cleared and tag words claimed. When both pipes allocate in
-one set, entry pool or quota in one cycle, pipe 1 excludes what pipe 0 took.
-Pipe 1's allocation is therefore decided after pipe 0's in the same cycle,
-which the T-stage budget below allows for.
+State read at I is one cycle old at T, and T corrects it. A victim's valid bit
+is written one cycle after its allocation, so the valid and dirty bits read at
+I are corrected for the victim clears of the last two cycles and for the last
+cycle's dirty mark. The miss-table line match, the dirty-victim match and the
+tag words with a fill outstanding are found at I and corrected for the
+previous cycle's allocation. An entry freed since I still counts, which only
+delays a choice. Only one allocation is made a cycle, so no decision at T
+depends on another one of the same cycle. The protocol model check states
+which of these bypasses the pipeline model covers.
 
-Misses, fills and evictions
----------------------------
+Misses
+------
 
 A load that misses at T joins the miss-table entry for its line, or
 allocates a free entry if its thread is under its quota, or waits in its
-thread's load buffer. When both pipes miss on one line in one cycle, one entry
-is allocated and the other access joins it. A load keeps its load-buffer entry
-from the miss until it returns, and a woken replay that loses its bank or
-misses again goes back to that entry. Woken loads of one thread to one line
-replay oldest first.
+thread's load buffer. When both pipes need an allocation in one cycle, the
+older request allocates and the other waits and replays, then joins the new
+entry or allocates its own. A load keeps its load-buffer entry from the miss
+until its replay reads the cache at T, and a woken replay that loses its bank
+goes back to that entry.
 
-A load also waits when an older load of its thread to the same line is in a
-load buffer or a retry queue, or is ahead of it in I or T of the other pipe.
-One thread's loads of one address therefore read the cache in program order
-and return values in program order. The rule includes an older load that
-lost its bank while a younger one of its thread, on the other port, reads the
-same word.
+A new load also waits when an older load of its thread to the same line is
+in the load buffer, or when its thread has any load in the shared wait queue.
+In the buffer it records which entries of its thread hold older loads of its
+line, and it replays only after they have read the cache. One thread's loads
+of one address therefore read the cache in program order and return values in
+program order.
 
-A waiting access records why it waits: no free entry, its quota, no eligible
-way, a write-back of its line that has not had its B response, or an older
-load of its thread. The condition is checked again each cycle. A freed entry
-is held for the oldest waiter, so no thread starves. A time-out that frees a
-busy entry, the remedy for miss-table deadlock in *Non-blocking cache and MSHR
+A waiting access records why it waits: the fill of the entry it joined, no
+free entry, its quota, no eligible way, or a write-back of its line that has
+not had its B response. The fill wakes its loads. The other reasons are
+checked again when an entry frees, when a B response arrives, and on the
+16-cycle tick. While a load waits for a free entry, new misses do not
+allocate, so a freed entry goes to an access that was already waiting, and
+waiting loads replay round-robin by thread. A time-out that frees a busy
+entry, the remedy for miss-table deadlock in *Non-blocking cache and MSHR
 design* (section 6.2), is not used, because it would drop a miss.
 
 Per-thread quotas keep one thread from taking the whole miss table from the
 others, the problem of shared resources among threads that *Study on
 Last-Level Cache Management Strategy of the Chip Multi-Processor* describes
 (sections 1 and 3.1). A quota caps the entries that a thread has allocated,
-and joining an entry does not count.
+and joining an entry does not count. A thread's count is updated a cycle after
+each allocation, and the quota check adds that allocation in the meantime.
 
-Allocation chooses the victim at T. It takes an invalid way that no entry has
-reserved, else a pseudo-random eligible way. It never takes a way reserved by
-another entry, a way that a store lookup still in I or T may hit, or a line
-whose woken loads have not all replayed. At most one fill per tag word (set
-and way pair) is outstanding, so the neighbour way's tag, read at allocation,
-is still current when the fill writes the whole tag word. The victim's valid
-bit is cleared at allocation. If the victim is dirty, the entry records its
-line address from that cycle, so that a miss to it waits for the write's B
-response, because AXI gives no order between a write and a later read with
-another ID.
+Victim choice
+~~~~~~~~~~~~~
 
-The miss table issues AR with the entry index as ID, a four-beat INCR burst of
-16-byte beats. ``m_axi_rready`` and ``m_axi_bready`` are high whenever the clk
-domain is out of reset, since each beat has a place in its entry's line
-buffer. Beats of different IDs may interleave.
+Allocation chooses the victim at T. A way is eligible unless
+
+* its tag word (set and way pair) has a miss-table entry that is still valid,
+  so at most one fill per tag word is outstanding and the neighbour way's tag,
+  read at allocation, is still current when the fill writes the whole word,
+* a buffered store whose drain has started holds it,
+* a buffered store holds it and the allocating access is not the oldest store
+  not yet draining.
+
+An entry stays valid until its woken loads have replayed, so the first rule
+also keeps their line. Among the eligible ways the victim is an invalid way,
+else a way that no buffered store holds, else (only for the oldest store not
+yet draining) a way held by younger stores. Those stores lose their way and
+look up again. This removes the deadlock in which younger stores hold every
+way of the head store's set. Within the chosen group, the search starts at the
+way given by the low two bits of an 8-bit LFSR (x\ :sup:`8` + x\ :sup:`6` +
+x\ :sup:`5` + x\ :sup:`4` + 1, set to 0x5A by the reset) that advances every
+cycle.
+
+The victim's valid bit is cleared at allocation. The flip-flop is written a
+cycle later, and every decision at T from the next cycle on sees the bit
+cleared through the bypass. A load at T in the other pipe in the allocation
+cycle itself still hits the victim, and reads it at the end of that cycle,
+before any beat of the fill. A store that found the victim way at T in that
+cycle looks up again and is not drained meanwhile. If the victim is dirty,
+the entry records its tag from that cycle. A miss to the victim line waits
+while the entry has not read the line out, and then, through the write-back
+buffer's line match, until the write's B response, because AXI gives no order
+between a write and a later read with another ID.
+
+Evictions
+~~~~~~~~~
 
 A dirty victim is read out of all eight banks in one cycle, in a bubble of
-both pipes, into one of the two write-back buffers. It is sent as AW and four
-W beats with the buffer's index as ID, so that two outstanding writes never
-share an ID. When both buffers wait for B, the next dirty victim waits.
+both pipes, into a free write-back buffer, which is reserved when the bubble
+is scheduled. The words reach the buffer from the bank read registers two
+cycles after the read. If a fill beat was written into two of the banks in
+the read cycle, the read-out is dropped, the buffer released, and the
+read-out scheduled again. Read-outs are scheduled ahead of fills. When both
+buffers wait for B responses, the next read-out waits for one.
 
-A fill waits until all four beats have arrived and the victim has been read
-out. It then takes one bubble in both pipes.
+A write-back is sent as AW and four W beats with the buffer's index as ID, so
+that two outstanding writes never share an ID. One transfer runs at a time,
+and its W beats start in the cycle after its AW. The buffer is released by its
+B response.
+
+Fills
+~~~~~
+
+There are no line buffers. An entry issues AR once its dirty victim has been
+read out, or at once when the victim is clean or invalid. AR carries the
+entry index as ID and asks for a four-beat INCR burst of 16-byte beats. Among
+the entries that are ready, the lowest index goes first, and ``arvalid`` and
+its payload hold until ``arready``.
+
+Each R beat is registered at the pins and, two cycles later, written
+straight into its two banks (beat k into banks 2k and 2k + 1) of the entry's
+way, which is invalid from the allocation on. The beat's write wins its two
+banks over the pipes, whose loads there replay, and over drain reads. A drain
+that would write one of those banks in the same cycle is not started, because
+the drain start sees the beat at the pin register, two cycles ahead. A
+victim read-out that meets a beat write is redone, as above. Every beat
+therefore has its write cycle, and ``m_axi_rready`` and ``m_axi_bready`` are
+high whenever the clk domain is out of reset. Beats of different IDs may
+interleave. The unit counts the beats of each entry and does not use
+``m_axi_rlast``.
+
+A fill waits until all four beats have arrived. It then takes one bubble in
+both pipes, whose I cycle comes after the last beat has been written. The bubble is chosen in one cycle. In the next, its
+pending cycle, neither port accepts a request and no replay is staged, so
+both I stages are empty in the cycle after that, the bubble's I cycle.
 
 * In the bubble's I cycle the tag word is written into both ports' tag
-  macros, the valid bit is set, and the entry closes its wake list at the end
-  of the cycle, so that a load that joins at T in that cycle is woken too.
-* In its T cycle the 512-bit line is written into the way's macro in all
-  eight banks. Only then is the way given to waiting stores.
+  macros, the valid bit is set, and the entry wakes its loads and closes its
+  list at the end of the cycle, so that a load that joins at T in that cycle
+  is woken too.
+* In its T cycle the way is given to the stores that wait for this entry.
 
-Woken loads replay through the pipes, and the entry frees when all of them
-have replayed.
+Drain starts are held off in the pending cycle, so that no drain write meets
+an eviction's read in the bubble's T cycle. Woken loads replay through the
+pipes. An entry frees once its fill has passed T and no load-buffer entry is
+bound to it. The bindings are sampled a cycle late, which only delays the
+free, and one entry frees a cycle.
 
-An error response on R still completes the fill, so that no access waits
-forever. Its loads return undefined data, ``STATUS`` bit 0 and the error
-address are set, and the line is invalidated when its entry frees, so it is
-never written back. Stores waiting on that entry look up again. An error on B
-sets ``STATUS`` bit 1 and releases the buffer as usual.
+Read errors
+~~~~~~~~~~~
+
+A read beat with ``m_axi_rresp[1]`` set marks its entry as failed. The fill
+still takes its bubble, so that no access waits forever, but it installs
+nothing. The tag word and the valid bit are not written, and the way stays
+invalid. The entry's loads are woken with the error and return undefined data
+(the replay reads way 0 of the set). ``STATUS`` bit 0 and the error address
+are set in the bubble's I cycle. Stores waiting for that entry look up again
+from its T cycle, and the next access to the line misses and reads it again.
+An error on B sets ``STATUS`` bit 1 and releases the buffer as usual.
 
 Store buffer and ordering
 -------------------------
@@ -288,31 +410,47 @@ threads. A store takes an entry at acceptance with its address, bytes and
 thread, so that a port 1 load of its thread in the same cycle already sees it.
 Its tag lookup at T records the hit way, or the miss-table entry whose fill
 will give the way. A store that misses allocates or joins an entry like a load
-and counts against its thread's quota. If it can't, it waits in its entry,
-checks its condition every cycle and looks up again through a pipe once the
-condition clears.
+and counts against its thread's quota. If it can't, it waits in its entry.
+It is checked again when an entry frees, when a B response arrives and on the
+16-cycle tick, and it then looks up again through a pipe. A store also looks
+up again
+
+* when the other pipe holds an older load of its thread and line at T in the
+  same cycle, because that load may fail at T and wait where the store's
+  lookup can't see it yet,
+* when the way that it found is chosen as a victim in the cycle of its
+  lookup, or later for the oldest store, as described under `Victim
+  choice`_,
+* when the fill that it waits for had a read error.
 
 A load records at acceptance which entries hold older stores of its thread.
-At R it takes each byte from the youngest of them that writes it, else from
-the cache.
+At T it takes each byte from the youngest of them that writes it, else from
+the cache, and carries the forwarded bytes down the pipe to R. Picking them
+at R would be too late, because the store can drain just after the load's
+read and its entry can be reused by a new store before the load reaches R.
 
-The head store drains once its way is known and no load of its thread to the
-same line is pending anywhere in the unit, from I onwards. The drain reads its
-word in a cycle when no pipe, fill or eviction uses that bank, through the bank
-read register, merges the bytes, and writes the word two cycles later in a
-fixed slot that wins over the pipes. A full 8-byte store skips the read. The
-drain pipeline starts up to one store a cycle and holds a later store to a
-word still in it. Since each write takes its fixed slot, writes happen in
-buffer order. A load's record bit for the store is cleared at the write edge,
-and the entry is reused only after that edge.
+The oldest store that has not started drains once its way is known and no
+older load of its thread to the same line waits in a load buffer or in the
+shared wait queue. Those loads are listed at the store's lookup. The drain
+reads its word in a cycle when no load at T, write or victim read-out uses
+that bank, through the bank read register, merges the bytes, and writes the
+word two cycles later in a fixed slot that wins over the pipes. A full 8-byte
+store skips the read. A drain is not started in a bubble's pending cycle,
+when a beat will be written to its bank pair in its write slot, or on a way
+that was chosen as a victim in the previous cycle. The drain pipeline starts
+up to one store a cycle and holds a later store to a word still in it. Since
+each write takes its fixed slot, writes happen in buffer order. A load's
+record bit for the store is cleared at the write edge, and the entry is
+reused only after that edge.
 
-A line that holds buffered stores may be chosen as a victim only for the
-oldest store in the buffer. The younger stores to that line then lose their
-recorded way and look up again. This removes the deadlock in which younger
-stores pin all ways of the head store's set.
+A drain read waits for a cycle in which no load at T uses its bank, so the
+time from acceptance to visibility has no bound in cycles. A steady stream of
+loads to one bank holds back a store of fewer than eight bytes to that bank,
+and every store behind it.
 
 Stores become visible to other threads in acceptance order. Accesses of one
-thread to one address keep program order. Accesses to different lines may
+thread to one address keep program order, and a load never returns a value
+from a younger store of its own thread. Accesses to different lines may
 complete in any order.
 
 Clock domains, resets and registers
@@ -338,14 +476,15 @@ crosses to the pclk side through ``lsu_sync``, so that APB accesses during a
 clk reset complete at once with PSLVERR.
 
 A reset of the clk domain alone empties the pipes, buffers and miss table,
-clears all valid bits, and returns the quotas to ``MISS_ENTRIES`` and the
+clears all valid bits, and returns the quotas to ``MISS_ENTRIES`` (12) and the
 status to zero. The ready outputs, the return valids and the AXI valids and
 readys are gated by the synchronizer's output, which asserts with ``rst_n``
 without waiting for a clock edge, so no transfer completes on the edge where
-reset arrives. The L2 port must be reset with ``rst_n``, as its ``ARESETn``,
-because beats of an older read would match a new entry with the same ID. The
-clk side acts only on a request that it sees rise after its own reset has
-ended.
+reset arrives. The ready flip-flops reset high, so both ports are ready in
+the first cycle after the reset. The L2 port must be reset with ``rst_n``, as
+its ``ARESETn``, because beats of an older read would match a new entry with
+the same ID. The clk side acts only on a request that it sees rise after its
+own reset has ended.
 
 A reset of the pclk domain alone returns the APB side to idle. A request in
 flight is abandoned, and the clk side still completes its half of the
@@ -358,21 +497,23 @@ Every flip-flop except those of the two reset synchronizers is a scan
 flip-flop without an asynchronous reset. The kit's scan flip-flop
 (``SDFH``) has only an inverted output, so synthesis keeps register
 polarity and the flip-flops are swapped to their scan versions after the
-floorplan. The chains never cross clock domains. There are 16 chains on
-``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``pclk``
-(``scan_in[16]`` to ``scan_out[16]``), stitched by location after a first
-global placement, and no chain ends on a synchronizer's first stage. With
-about 16,000 flip-flops the clk chains hold about 1,000 each, which take
-10 us to load at 100 MHz.
+floorplan. The chains never cross clock domains. In T3, 10,268 flip-flops
+became scan flip-flops: 16 chains of 636 or 637 on ``clk`` (``scan_in[15:0]``
+to ``scan_out[15:0]``) and one of 83 on ``pclk`` (``scan_in[16]`` to
+``scan_out[16]``). They are stitched in a Hilbert-curve order of their
+locations after a first global placement, and each synchronizer's first stage
+is kept just before the flip-flop that it feeds, so no chain ends on a first
+stage. The longest chain takes 637 x 10 ns = 6.4 us to load at 100 MHz.
+``scan_en`` is buffered as a tree of at most 24 loads a buffer.
 
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both resets are
 released, by case analysis. ``test_mode`` bypasses the reset synchronizers so
 that the reset pins act directly.
 
-Clock gates sit behind ``lsu_clock_gate`` (one ``ICGx2_ASAP7_75t_L`` each) on
-the line-buffer beats, the write-back buffers, the store-buffer and
-load-buffer entries, the bank read registers and the stage registers. Their
-test enable is ``scan_en``, so all gates are open during shift.
+There are 42 clock gates, each an ``lsu_clock_gate`` (one
+``ICGx2_ASAP7_75t_L``). They gate the payload registers of the 32 load-buffer
+entries, the 8 store-buffer entries and the 2 write-back buffers. Their test
+enable is ``scan_en``, so all gates are open during shift.
 
 Memories
 --------
@@ -403,10 +544,10 @@ Both macros are single-port with no write mask, which is why sub-word stores
 drain as read, merge and write. Their pins are on the left edge, on M4, and
 their supply pins are horizontal M4 stripes across the full width. The kit has
 Liberty for both but a simulation model for the 256x64 macro only, and that
-model ORs its writes, so the project keeps models of both in
-``sim/``. Both are characterized at the typical corner only. Timing takes them
-with a 10% derate, and the figures that rest on them (clock-to-output, setup,
-power) is an estimate.
+model ORs its writes, so the project keeps models of both in ``sim/``. Both
+are characterized at the typical corner only. Timing takes them with a 10%
+derate, and the figures that rest on them (clock-to-output, setup, power) are
+estimates.
 
 The macro area is 16 x 16.72 x 42.0 + 4 x 16.72 x 21.6 = 11,236 + 1,445 =
 12,680 um\ :sup:`2`.
@@ -414,11 +555,13 @@ The macro area is 16 x 16.72 x 42.0 + 4 x 16.72 x 21.6 = 11,236 + 1,445 =
 Layer stack
 -----------
 
-M8 and M9 are removed for mask cost. A build-time script writes a copy of the
-kit's technology LEF and routing set-up without M8, M9, V7, V8 and the vias
-that use them, and changes nothing else, so the kit's decks still apply.
-Signals and power share M1 to M7, pins are on M4 and M5, and the GDS holds no
-shape above M7.
+M8 and M9 are removed for mask cost. A build-time script writes copies of
+the kit's technology LEF, track set-up, RC set-up and global-router layer
+set-up without M8, M9, V7, V8 and the vias and via rules that use them. The
+kit's bump layer Pad and its cut V9 land only on M9, so they are removed as
+well and the stack ends at M7. Nothing else changes, so the kit's decks still
+apply. Signals and power share M1 to M7, pins are on M4 and M5, and the GDS
+holds no shape above M7.
 
 Floorplan
 ---------
@@ -427,134 +570,225 @@ Outline
 ~~~~~~~
 
 The outline is an L, a 1.4:1 rectangle with its upper-right quarter notched
-for the core's integer pipeline. The L's area is three quarters of the box.
+for the core's integer pipeline. The die area is a six-vertex polygon, and
+the core is the L inset by a 2.16 um margin on every edge. The floorplan
+script measures the synthesized netlist and sizes the L from it. The figures
+below are those of T3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 30 70
 
    * - Figure
      - Derivation
-   * - Flip-flop area (estimate)
-     - 16,000 x 0.3645 um\ :sup:`2` (``SDFHx1``) = 5,832 um\ :sup:`2`
-   * - Cell area (estimate)
-     - 5,800 of flip-flops + about 3,200 of logic (26,000 cells at about
-       0.12 um\ :sup:`2`) = 9,000 um\ :sup:`2`
-   * - Core area at 53%
-     - (9,000 + 12,680) / 0.53 = 40,906 um\ :sup:`2`
+   * - Cell area
+     - 7,030.8 um\ :sup:`2` synthesized, plus 10,268 x (0.3645 - 0.2916) =
+       748.5 um\ :sup:`2` when the flip-flops become ``SDFHx1``, gives
+       7,779.4 um\ :sup:`2`
+   * - L area at 53%
+     - (7,779.4 + 12,680.4) / 0.53 = 38,603 um\ :sup:`2`
+   * - Die height H
+     - (1.4 H - 4.32)(H - 4.32) - 0.35 H\ :sup:`2` = 38,603 gives
+       H = 196.70 um
    * - Die
-     - The core is the L inset by a 2.16 um margin, so
-       (1.4 H - 4.32)(H - 4.32) - 0.35 H\ :sup:`2` = 40,906. That gives
-       H = 202.3 um and W = 283.3 um (276.3 x 197.4 um without the margin).
+     - H rounded to whole row pairs (0.54 um) is 196.56 um, and 1.4 H rounded
+       to site pairs (0.108 um) is 275.184 um
    * - Notch
-     - W/2 x H/2 = 141.6 x 101.2 um
-   * - Core arms
-     - the upper arm is 137.3 x 101.2 um, the lower band 279.0 x 97.0 um
+     - W/2 x H/2 = 137.592 x 98.280 um
+   * - Core
+     - corners (2.16, 2.16) and (273.024, 194.400), inner corner at
+       (135.432, 96.120). 270.864 x 192.240 - 137.592 x 98.280 =
+       38,548 um\ :sup:`2`. The upper arm is 133.272 x 98.280 um and the
+       lower band 270.864 x 93.960 um.
+   * - Utilization
+     - (7,779.4 + 12,680.4) / 38,548 = 53.1%
 
-Utilization counts cells, taps and macros over the L. Trial synthesis sets the
-final cell area and so the outline, and the run records in ``runs/`` hold the
-figures of each run. The figures in this section are this document's
-estimates until then.
-
-The notch is blocked for cells, wires and pins on all layers.
+Utilization counts cells and macros over the L. The notch is blocked for
+cells by a placement blockage and for wires on every routing layer by
+obstructions that stand 0.1 um off the notch edges, more than the widest
+spacing rule, so that the edge pins keep their clearance. The placer, the
+grid and the routers work on the die's bounding box, which is why the die
+polygon alone is not enough.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The placement follows the data flow. A load reads a tag macro at I and drives
-one data macro's address at T, the longest single-cycle path in the block. A
-fill writes all eight banks in one cycle from the miss table's line buffers,
-and both read crossbars gather from all eight banks.
+one data macro's address at T, the longest single-cycle path in the block.
+Fill beats arrive at the AXI pins on the bottom edge and are written into two
+banks each, and both read crossbars gather from all eight banks.
 
-* The eight banks stand as two-macro stacks (84 um tall) in facing pairs,
-  pins toward a logic channel between them. Banks 0 to 3 fill the west side
-  of the upper arm and banks 4 to 7 the west side of the lower band.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - banks 0 and 2
+     - MY
+     - 2.160, 56.608
+     - way23 109.392, way01 152.400
+   * - banks 1 and 3
+     - R0
+     - 38.880, 93.328
+     - way23 109.392, way01 152.400
+   * - banks 4 and 6
+     - MY
+     - 2.160, 56.608
+     - way23 2.160, way01 45.168
+   * - banks 5 and 7
+     - R0
+     - 38.880, 93.328
+     - way23 2.160, way01 45.168
+   * - ``u_tag_array0``
+     - MY
+     - 111.056
+     - way23 41.904, way01 64.512
+   * - ``u_tag_array1``
+     - R0
+     - 147.776
+     - way23 41.904, way01 64.512
+
+* Each bank is a stack of two macros, ``u_sram_way01`` above
+  ``u_sram_way23``, 42.0 + 1.008 + 42.0 = 85.008 um tall. The macros' pins
+  are on their left edge, so MY turns the pins of banks 0, 2, 4 and 6 east and
+  R0 keeps those of banks 1, 3, 5 and 7 west. Each pair faces a 20 um logic
+  channel, and the two pairs of a group stand side by side. Banks 0 to 3 fill
+  the west of the upper arm, flush with its top, and banks 4 to 7 the west of
+  the lower band, flush with its bottom.
 * The four tag macros sit at the inner corner of the L, the point closest to
-  all banks and to both notch edges. They stand as two stacks of two (43.2 um),
-  one for each port, facing each other across a 20 um channel that is centred
-  under the notch's vertical edge, 10 um below the corner. The bank arbiter
-  and both pipes' tag compare sit in that channel.
+  all banks and to both notch edges, as two stacks of two (43.2 um and the
+  seam) facing each other across a 20 um channel. The bank arbiter and both
+  pipes' tag compare sit in that channel. The channel would be centred under
+  the notch's vertical edge, but the cluster would then start at
+  135.432 - 10 - 16.72 = 108.712 um and overlap bank 7, whose east edge is at
+  110.048 um. It is therefore set back to back with bank 7, 1.008 um from it.
+  Its channel runs from 127.776 to 147.776 um, with the notch's vertical edge
+  0.18 um west of the channel's centre, and the upper tag macros end at
+  86.112 um, 10 um below the core's notch edge.
 * Each pipe's I and R stages sit along its notch edge.
-* The miss table's line buffers and the write-back buffers fill the lower
-  band between the banks and the AXI pins, so that the 512-bit fill bus and
-  the AXI registers are short.
-* The APB slave and its synchronizers sit in the channel between the two bank
-  groups at the middle of the west edge, next to the APB pins.
+* The miss table, its beat registers and the write-back buffers fill the
+  lower band east of the tag macros, between the banks and the AXI pins.
+* The APB slave and its synchronizers sit in the west channel between the two
+  bank groups, next to the APB pins.
 
-A bank stack is 2 x 42.0 = 84.0 um of macros and 2 x 4 um of halo, 92.0 um in
-all. That leaves 9.2 um in the upper arm and 5.0 um in the lower band. Flush
-with the top and bottom of the core, the two groups leave 198.0 - 2 x 84.0 =
-30.0 um between macro edges, or 22.0 um outside the halos, for the channel at
-the west edge. Across each arm, two facing pairs with 20 um channels take
-4 x 16.72 + 2 x 20 = 106.9 um. In the upper arm that leaves 30.4 um east of
-bank 3 for pipe 0's stages along the notch edge, the most crowded part of the
-block. Each channel has 12 um of rows between the halos, for the logic at the
-macro pins and the hold buffers that the macros' inputs need (about 50 ps at
-each corner).
-
-Macros block M1 to M4, so horizontal routes over them use M6 only. The
-floorplan script places the macros by these rules and reports their
+Only R0 and MY are used, because they keep the macros' M4 pins on tracks.
+Macros that would abut are set 1.008 um (21 M4 tracks) apart, because their
+edge pins and supply stripes break spacing rules across a seam. The floorplan
+script finds the macros by name, places them by these rules and reports their
 coordinates.
+
+The bank stacks leave 98.280 - 85.008 = 13.272 um of the upper arm below
+banks 0 to 3 and 93.960 - 85.008 = 8.952 um of the lower band above banks 4
+to 7. The two groups leave 109.392 - 87.168 = 22.224 um between macro edges at
+the west edge, 14.224 um of it outside the 4 um halos. A group is
+4 x 16.72 + 2 x 20 + 1.008 = 107.888 um wide, so the upper arm keeps
+135.432 - 110.048 = 25.384 um east of bank 3 for pipe 0's stages along the
+notch edge, the most crowded part of the block. The lower band keeps
+273.024 - 164.496 = 108.528 um east of the tag macros. Each bank channel has
+12 um of rows between the halos, for the logic at the macro pins and the hold
+buffers that the macros' inputs need (about 50 ps at each corner).
+
+Macros block M1 to M4, so horizontal routes over them use M6 only.
 
 Keep-outs
 ~~~~~~~~~
 
 * The notch holds no cells, wires or pins on any layer.
 * Every macro has a 4 um halo free of cells.
-* Macros stand flush with the core edges where the rows beside them would be
-  too short for well taps, and each cell lies within 30 um of a tap.
+* Macros stand flush with the core edges, or 1.008 um from each other, where
+  the rows beside them would be too short for well taps. Taps stand every
+  25 um in each row.
 
 Pins
 ~~~~
 
-All pins are on M4 (on vertical edges) or M5 (on horizontal edges). The table
-takes four tracks (0.192 um) a pin to show the length each group needs.
+All pins are on M4 (on vertical edges) or M5 (on horizontal edges). Each edge
+takes its ports in the order of ``flow/pin_order.csv``, buses from bit 0,
+spread evenly and snapped to the layer's tracks. The pins keep 2.16 um from
+the die corners and 1 um from the macros. They are placed one at a time,
+because the pin placer's regions name only the four sides of the bounding
+box and not the notch edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 8 10 34
+   :widths: 28 26 8 8 18 12
 
    * - Pins
      - Edge
      - Layer
      - Count
-     - Length at 0.192 um
+     - Span (um)
+     - Pitch (um)
+   * - ``clk``, ``rst_n``, then ``req1_*``, ``ret1_*``
+     - notch, horizontal edge (y = 98.28), from the inner corner east
+     - M5
+     - 194
+     - 139.752 to 273.024
+     - 0.687
    * - ``req0_*``, ``ret0_*``
-     - notch, vertical edge (101.2 um)
+     - notch, vertical edge (x = 137.592), from the inner corner north
      - M4
      - 192
-     - 36.9 um
-   * - ``req1_*``, ``ret1_*``
-     - notch, horizontal edge (141.6 um)
-     - M5
-     - 192
-     - 36.9 um
-   * - ``clk``, ``rst_n``
-     - notch, next to the inner corner
-     - M5
-     - 2
-     -
+     - 100.440 to 194.400
+     - 0.489
    * - ``m_axi_*``
      - bottom, east of the lower bank group
      - M5
      - 404
-     - 77.6 um
+     - 111.048 to 273.024
+     - 0.401
    * - ``apb_*``, ``pclk``, ``presetn``, test ports
-     - left, middle
+     - left, between the bank groups
      - M4
      - 79 + 36
-     - 22.1 um
+     - 88.168 to 108.392
+     - 0.176
 
-The 115 pins on the left edge fit the 30.0 um between the bank groups. The
-905 pins in all follow the pin order file of the flow.
+The left edge is the tightest. Its 115 pins share the 20.224 um between the
+bank groups, 0.176 um or 3.7 M4 tracks (0.048 um) a pin. The 905 pins in all
+form the pin order that is handed over with the abstract.
 
 Power grid
 ----------
 
-M1 rails, strapped on M2, join vertical M5 straps that also cross the
-macros' M4 supply pins. Horizontal M6 straps join the M5 straps to vertical
-M7 straps. M7 is the top layer. The grid's feed points sit on the M7 straps
-every 20 um, and signoff reads them as the power sources.
+M1 rails, strapped on M2, join vertical M5 straps that also run over the
+macros and reach their M4 supply pins. Horizontal M6 straps join the M5
+straps to vertical M7 straps. M7 is the top layer, and its straps are the
+block's supply pins. The specification puts the grid's feed points on the M7
+straps every 20 um, and signoff reads them as the power sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Layer
+     - Straps
+     - Pitch
+   * - M7
+     - 0.544 um, 13 VDD and 14 VSS
+     - each rail every 19.968 um (312 tracks of 0.064 um), the two rails
+       9.984 um (156 tracks) apart
+   * - M6
+     - 0.288 um
+     - each rail every 5.504 um (86 tracks of 0.064 um)
+   * - M5
+     - 0.12 um, a VDD and a VSS strap 0.072 um apart
+     - each pair every 5.376 um (112 tracks of 0.048 um)
+   * - M1, M2
+     - 0.018 um rails on each row edge
+     - 0.27 um rows
+
+Every pitch is a whole number of tracks, so the straps sit on tracks. The M7
+pitch of 20 um would be 312.5 tracks, so the pitch is 312 tracks, 19.968 um,
+the nearest on-track pitch that keeps each rail's straps within 20 um. The M6
+to M7 vias use a cut pitch of 0.34 x 0.08 um, which spaces the V6 cuts by the
+deck's 45 nm rule (the grid generator's own arrays stand 34 nm apart) and
+gives 3 x 2 cuts at each crossing. The M5 to M6 vias have two long cuts
+(0.024 x 0.288 um). After the grid is built, the floorplan script checks that
+every supply shape of every macro has a via from an M5 strap.
 
 Strap sizes
 ~~~~~~~~~~~
@@ -564,38 +798,49 @@ the widths that its width table allows go up to 0.544 um. Next to a wire
 wider than 0.032 um the spacing is 0.072 um, so a strap of width w blocks
 the tracks whose centres lie within w/2 + 0.016 + 0.072 um of the strap's
 centre. A 0.544 um strap blocks 11 tracks of M6 or M7, a 0.288 um strap
-7 tracks, and a 0.12 um strap blocks 5 tracks of M5 (0.048 um pitch).
+7 tracks, and a 0.12 um strap blocks 5 tracks of M5 (0.048 um pitch). The
+flow's strap report measured the shares on the T3 floorplan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 30
+   :widths: 10 34 16 16 12
 
    * - Layer
-     - Straps
-     - Track share
+     - Derivation
+     - Share
+     - Measured
      - Limit
    * - M7
-     - 0.544 um, each rail every 20 um
-     - 2 x 11 / (20 / 0.064) = 7.0%
+     - 2 x 11 / 312
+     - 7.1%
+     - 7.15%
      - 30%
    * - M6
-     - 0.288 um, each rail every 5.4 um
-     - 2 x 7 / (5.4 / 0.064) = 16.6%
+     - 2 x 7 / 86
+     - 16.3%
+     - 16.23%
      - 20%
    * - M5
-     - 0.12 um, each rail every 5.4 um
-     - 2 x 5 / (5.4 / 0.048) = 8.9%
+     - 2 x 5 / 112
+     - 8.9%
+     - 8.10%
      -
-   * - M1, M2
-     - 0.018 um rails on each row edge
+   * - M2
      -
+     -
+     - 7.66%
+     -
+   * - M1
+     -
+     -
+     - 3.58%
      -
 
-Counted by width alone the shares are 5.4% (M7) and 10.7% (M6). The flow's
-strap report measures the shares on the built grid. M6 is the only horizontal
-layer over the macros, and it keeps 83% of its tracks for signals. The M6
-straps are narrower and closer than the M7 straps so that the M5 segments
-between them stay short (5.4 um).
+Counted by width alone the shares are 2 x 0.544 / 19.968 = 5.4% (M7) and
+2 x 0.288 / 5.504 = 10.5% (M6). M6 is the only horizontal layer over the
+macros, and it keeps 84% of its tracks for signals. The M6 straps are
+narrower and closer than the M7 straps so that the M5 segments between them
+stay short (5.504 um).
 
 IR drop
 ~~~~~~~
@@ -603,15 +848,16 @@ IR drop
 The limit is 3% of 0.7 V, 21 mV per rail. The estimate takes one current
 density everywhere, that of a bank stack: two macros at 3 mW each over
 16.72 x 84 um draw 6 mW / 0.7 V / 1,404 um\ :sup:`2` = 6.1 uA/um\ :sup:`2`,
-taken as 6.25. Over the whole L that is 256 mA, more than twice the expected
-draw of about 115 mA, so the figure is an upper bound. The expected draw is
-56 mW of macros (3 mW per 256x64 and 2 mW per 128x64 macro) and about 25 mW of
-logic, both estimates. The logic figure takes 16,000 flip-flops at about 1 fJ
-of clock-pin energy a cycle (0.52 fJ rising and 0.43 fJ falling for
-``SDFHx1`` in the typical Liberty) at 0.9 GHz, 14 mW before gating, about
-7 mW for the clock wires and buffers, and about 5 mW for the logic. Each
-segment is fed at both ends and loaded evenly, which gives a drop of I x R / 8.
-Sheet resistances are those of the platform's RC set-up.
+taken as 6.25. Over the core's 38,548 um\ :sup:`2` that is 241 mA, more than
+twice the expected draw of about 110 mA, so the figure is an upper bound. The
+expected draw is 56 mW of macros (3 mW per 256x64 and 2 mW per 128x64 macro)
+and about 21 mW of logic, both estimates. The logic figure takes 10,272
+flip-flops at about 1 fJ of clock-pin energy a cycle (0.52 fJ rising and
+0.43 fJ falling for ``SDFHx1`` in the typical Liberty) at 0.9 GHz, 9 mW before
+gating, about 7 mW for the clock wires and buffers, and about 5 mW for the
+logic. Each segment is fed at both ends and loaded evenly, which gives a drop
+of I x R / 8. Sheet resistances are those of the platform's RC set-up, and a
+via's resistance is its cut resistance over its number of cuts.
 
 .. list-table::
    :header-rows: 1
@@ -622,24 +868,24 @@ Sheet resistances are those of the platform's RC set-up.
      - Current
      - Drop
    * - M7 strap
-     - 20 um between feed points, 0.737 ohm/um, serving 20 x 20 um
-     - 2.5 mA
+     - 19.968 um between feed points, 0.737 ohm/um, serving
+       19.968 x 19.968 um
+     - 2.49 mA
      - 4.6 mV
    * - V6
-     - M6 to M7 crossing, 2 x 4 cuts of 8.2 ohm at a cut pitch of
-       0.34 x 0.08 um
-     - 0.68 mA
-     - 0.7 mV
+     - M6 to M7 crossing, 3 x 2 cuts of 8.2 ohm
+     - 0.69 mA
+     - 0.9 mV
    * - M6 strap
-     - 20 um between M7 straps, 1.318 ohm/um, serving 5.4 x 20 um
-     - 0.68 mA
-     - 2.2 mV
+     - 19.968 um between M7 straps, 1.318 ohm/um, serving 5.504 x 19.968 um
+     - 0.69 mA
+     - 2.3 mV
    * - V5
-     - M5 to M6 crossing, at least 4 cuts of 11.8 ohm
+     - M5 to M6 crossing, two long cuts, each taken as one cut of 11.8 ohm
      - 0.18 mA
-     - 0.5 mV
+     - 1.1 mV
    * - M5 strap
-     - 5.4 um between M6 straps, 3.86 ohm/um, serving 5.4 x 5.4 um
+     - 5.504 um between M6 straps, 3.86 ohm/um, serving 5.376 x 5.504 um
      - 0.18 mA
      - 0.5 mV
    * - V2 to V4
@@ -647,37 +893,38 @@ Sheet resistances are those of the platform's RC set-up.
      - 18 uA
      - 0.8 mV
    * - M1 and M2 rails
-     - 5.4 um between M5 straps, 27.9 ohm/um together, serving 0.54 x 5.4 um
+     - 5.376 um between M5 straps, 27.9 ohm/um together, serving
+       0.54 x 5.376 um
      - 18 uA
      - 0.3 mV
    * - Total
      -
      -
-     - 9.7 mV
+     - 10.5 mV
 
 The block is flat, so the whole 3% belongs to it. The drop above the M7 feed
 points belongs to the chip's grid and is outside this budget. The sum,
-9.7 mV, assumes that all worst points lie on one path, which they do not,
-and leaves 11.3 mV of the 21 mV. It rests on the macros' power
-estimates and an estimated logic power. Signoff computes the drop from the
-sustained workload's activity on the routed grid.
+10.5 mV, assumes that all worst points lie on one path, which they do not,
+and leaves 10.5 mV of the 21 mV. It rests on the macros' power estimates and
+an estimated logic power. Signoff computes the drop from the sustained
+workload's activity on the routed grid.
 
 Clocking
 --------
 
-One ``clk`` tree reaches all registers and the 20 macros' clock pins. The
-macros' clock pins are balanced with the registers, not on a separate
-tree, so that the T stage's tag-to-data-macro path and the macros' hold checks
-see little skew. Port registers on the notch and bottom edges stay within
-signoff's bound on their offset from the mean clock arrival (for ASAP7, 5% of
-the period or 30 ps). The ``pclk`` tree is small and lies in the west
+One ``clk`` tree reaches all registers, the 42 clock gates and the 20 macros'
+clock pins. The macros' clock pins are balanced with the registers, not on a
+separate tree, so that the T stage's tag-to-data-macro path and the macros'
+hold checks see little skew. Port registers on the notch and bottom edges stay
+within signoff's bound on their offset from the mean clock arrival (for ASAP7,
+5% of the period or 30 ps). The ``pclk`` tree is small and lies in the west
 channel. In shift both trees run at 10 ns, and all clock gates are open.
 
 Timing budgets
 --------------
 
-The T stage is the longest path: tag macro, compare, arbitration and the
-address of the farthest data macro in one cycle.
+The T stage is the longest path of a load: tag macro, compare, arbitration
+and the address of the farthest data macro in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -691,9 +938,10 @@ address of the farthest data macro in one cycle.
      - 130
    * - bank arbitration and address select
      - 80
-   * - wire to the farthest bank (bank 0, about 230 um from the tag
-       channel), at about 0.5 ps/um with repeaters
-     - 115
+   * - wire to the farthest bank, about 207 um (bank 0's pins face east at
+       x = 18.88 um, 119 um west and 88 um north of the tag channel's centre),
+       at about 0.5 ps/um with repeaters
+     - 103
    * - data macro setup, 50 with 10% derate
      - 55
    * - setup uncertainty
@@ -701,11 +949,11 @@ address of the farthest data macro in one cycle.
    * - 5% derate on the path (325 ps) and on the unshared clock branches
      - 30
    * - Total, of 1,111
-     - 680
+     - 668
 
-The remaining 431 ps cover pipe 1's allocation, which is decided after pipe
-0's in the same cycle, and the comparisons against the previous cycle's
-changes.
+The remaining 443 ps cover the choice of the one allocation between the two
+pipes and the bypass compares against the previous allocation and the recent
+victim clears.
 
 Port budgets are counted from the mean clock arrival at the registers, so the
 clock insertion cancels except for a port register's offset from the mean
@@ -741,15 +989,25 @@ budget, the 30 ps uncertainty and that offset.
 
 Counted from the ideal clock instead, with about 300 ps of insertion, an AXI
 output path needs about 440 ps of its 471, so the AXI registers must stand at
-the pins. The fill path (line buffer, entry select, 512-bit bus to eight banks,
-macro setup) is estimated at about 530 ps.
+the pins. T2 placed the write-back buffer's write-data registers away from the
+bottom edge and missed by 54.5 ps on ``m_axi_wdata``. In T3 the placer put
+them near the pins, and the same path had 55.5 ps to spare. The flow has no
+placement constraint that holds them there. The fill path is now a beat
+register driving the data pins of two banks through the bank's write select.
+
+The trial placements ran with ideal clocks and placement parasitics. In T3 no
+path had less than 55.5 ps of slack. After the AXI outputs, the tightest paths
+ran from the shared wait queue's head to the store buffer's re-lookup choice
+(908.8 ps) and from the miss table's bubble index to the chip enable of
+bank 0 (884.9 ps), which is the address of a victim read-out.
 
 Throughput estimate
 -------------------
 
 The sustained workload offers a request on both ports every cycle, 70% loads,
-on random aligned addresses in 16 KB of cached lines. The losses per cycle,
-with X the accepted requests per cycle, are:
+on random aligned addresses in 16 KB of cached lines. No line misses, so no
+fills, beats or bubbles take slots. The losses per cycle, with X the accepted
+requests per cycle, are:
 
 * load-to-load bank conflicts: both ports carry loads in 0.7 x 0.7 = 49% of
   cycles, and one bank in eight is shared, so 0.49 / 8 = 0.061 slots a cycle
@@ -758,10 +1016,11 @@ with X the accepted requests per cycle, are:
   taking one bank of eight, and 0.7 X loads meet them, so 0.7 X x 0.3 X / 8
   slots a cycle.
 
-Drain reads take only idle bank cycles and cost nothing. With one slot lost
-per conflict, X = 2 - 0.061 - 0.026 X\ :sup:`2` gives X = 1.85, above the 1.70
-target. If a conflict cost two slots, X would be 1.72, so the ready rule that
-looks at the state after the current cycle is needed for the margin. The
-store buffer must also start one drain a cycle, since stores arrive at
-0.3 x 1.85 = 0.55 a cycle. The estimate is arithmetic only. The testbench's
-workload run measures the figure.
+Each loss is one replay, which takes a later slot of one port. Drain reads take
+only idle bank cycles and cost nothing. With one slot lost per conflict,
+X = 2 - 0.061 - 0.026 X\ :sup:`2` gives X = 1.85, above the 1.70 target. If a
+conflict cost two slots, X would be 1.72, so the ready rule that looks at the
+state after the current cycle is needed for the margin. The store buffer must
+also start one drain a cycle, since stores arrive at 0.3 x 1.85 = 0.55 a
+cycle. The estimate is arithmetic only. The testbench's workload run measures
+the figure.
