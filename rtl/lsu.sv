@@ -1,6 +1,6 @@
 // Load-store unit top
 module lsu #(
-  parameter int MISS_ENTRIES = 16,
+  parameter int MISS_ENTRIES = 12,
   parameter int READ_ID_WIDTH = $clog2(MISS_ENTRIES)
 ) (
   // Core clock and reset

@@ -1,6 +1,6 @@
 // APB slave
 module lsu_apb_regs #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 12
 ) (
   input  logic        pclk,
   input  logic        presetn,

@@ -2,7 +2,7 @@
 module lsu_load_buffer
   import lsu_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 12
 ) (
   input  logic                          clk,
   input  logic                          rst_sync_n,

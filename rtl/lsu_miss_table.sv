@@ -2,7 +2,7 @@
 module lsu_miss_table
   import lsu_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 16,
+  parameter int MISS_ENTRIES = 12,
   parameter int ID_WIDTH = $clog2(MISS_ENTRIES)
 ) (
   input  logic                          clk,

@@ -1,6 +1,6 @@
 // Quota and status registers
 module lsu_quota_regs #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 12
 ) (
   input  logic           clk,
   input  logic           rst_sync_n,

@@ -7,7 +7,7 @@ module lsu_tb;
   import lsu_ref_model::*;
   import lsu_tb_pkg::*;
 
-  localparam int MISS_ENTRIES = 16;
+  localparam int MISS_ENTRIES = 12;
   localparam int ID_WIDTH = $clog2(MISS_ENTRIES);
 
   // Clocks and resets
@@ -1506,7 +1506,7 @@ module lsu_tb;
     apb_check(ERROR_ADDRESS_LOW, 32'h0);
     apb_check(ERROR_ADDRESS_HIGH, 32'h0);
 
-    phase("quota back to MISS_ENTRIES: sixteen misses of thread 2 outstanding");
+    phase("quota back to MISS_ENTRIES: four misses of thread 2 outstanding");
     u_l2.hold_reads = 1;
     u_l2.reads_peak = 0;
     for (int i = 0; i < 4; i++) begin

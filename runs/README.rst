@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at the SS
+corner with the specification's constraints (5% derates, 30 ps setup
+uncertainty). Before the clock tree, clocks are ideal and wires are
+estimated from placement. Hold, overflow and DRC columns stay empty until
+a run reaches the stage that measures them. Area is standard-cell area
+without taps and fill; the macros add 12,680 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - T1
+     - line buffers, ``MISS_ENTRIES`` 16
+     - placement
+     - 61,750 synthesized, 69,655 placed
+     - +28.4
+     - 0
+     -
+     -
+     -
+     - 10,017 synthesized
+     - `t1-t3 <t1-t3-trial-synthesis.rst>`_
+   * - T2
+     - beats written to the banks, ``MISS_ENTRIES`` 16
+     - placement
+     - 50,986 synthesized, 57,554 placed
+     - -54.5
+     - -54.5
+     -
+     -
+     -
+     - 7,350 synthesized
+     - `t1-t3 <t1-t3-trial-synthesis.rst>`_
+   * - T3
+     - beats written to the banks, ``MISS_ENTRIES`` 12
+     - placement
+     - 48,740 synthesized, 55,079 placed
+     - +55.5
+     - 0
+     -
+     -
+     -
+     - 7,031 synthesized
+     - `t1-t3 <t1-t3-trial-synthesis.rst>`_
