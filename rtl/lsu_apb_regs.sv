@@ -40,6 +40,7 @@ module lsu_apb_regs #(
   logic   acknowledge_sync;
   logic   start;
   logic   reject;
+  logic   pready_register;
   state_t state;
 
   // Reset and crossings
@@ -72,12 +73,16 @@ module lsu_apb_regs #(
   assign reject     = apb_psel && !core_running;
   assign start      = apb_psel && core_ready && !acknowledge_sync;
 
+  // Gate PREADY with the reset synchronizer, which asserts with presetn, so
+  // that no transfer completes on the edge where the reset arrives
+  assign apb_pready = pready_register && presetn_sync;
+
   // Access sequence
   always_ff @(posedge pclk) begin
     if (!presetn_sync) begin
       state                 <= IDLE;
       request               <= 1'b0;
-      apb_pready            <= 1'b0;
+      pready_register       <= 1'b0;
       apb_pslverr           <= 1'b0;
       apb_prdata            <= '0;
       core_running_previous <= 1'b0;
@@ -86,7 +91,7 @@ module lsu_apb_regs #(
       case (state)
         IDLE: begin
           if (reject) begin
-            apb_pready  <= 1'b1;
+            pready_register <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= '0;
             state       <= COMPLETE;
@@ -98,20 +103,20 @@ module lsu_apb_regs #(
         WAIT_ACKNOWLEDGE: begin
           if (!core_running) begin
             request     <= 1'b0;
-            apb_pready  <= 1'b1;
+            pready_register <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= '0;
             state       <= COMPLETE;
           end else if (acknowledge_sync) begin
             request     <= 1'b0;
-            apb_pready  <= 1'b1;
+            pready_register <= 1'b1;
             apb_pslverr <= acknowledge_error;
             apb_prdata  <= (request_write || acknowledge_error) ? '0 : acknowledge_data;
             state       <= COMPLETE;
           end
         end
         COMPLETE: begin
-          apb_pready  <= 1'b0;
+          pready_register <= 1'b0;
           apb_pslverr <= 1'b0;
           apb_prdata  <= '0;
           state       <= RELEASE;
