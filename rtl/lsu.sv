@@ -192,6 +192,7 @@ module lsu #(
   logic pair_same_word;
   logic pair_same_line;
   logic same_thread;
+  logic one_replay;
   logic pipe0_older;
 
   always_ff @(posedge clk) begin
@@ -203,6 +204,7 @@ module lsu #(
   // Port 0 is older unless port 1 holds a request accepted earlier
   assign same_thread = t_request[0].thread == t_request[1].thread;
   assign pipe0_older = (t_request[0].source != SOURCE_NEW) | (t_request[1].source == SOURCE_NEW);
+  assign one_replay  = (t_request[0].source == SOURCE_NEW) != (t_request[1].source == SOURCE_NEW);
 
   // A store looks up again when an older load of its thread and line is in
   // the other pipe, since that load may fail and wait after the lookup
@@ -349,6 +351,7 @@ module lsu #(
   logic [1:0]          drain_write_way;
   logic [63:0]         drain_write_data;
   logic                drain_read_request;
+  logic                drain_urgent;
   logic [2:0]          drain_read_bank;
   logic [SET_BITS-1:0] drain_read_set;
   logic [1:0]          drain_read_way;
@@ -579,10 +582,13 @@ module lsu #(
     .lookup_valid        (lookup_valid),
     .lookup_request      (lookup_request),
     .lookup_taken        (lookup_taken),
+    .replay_valid        (replay_valid),
+    .replay_request      (replay_request),
     .bubble_pending      (bubble_pending),
     .beat_next           (beat_next),
     .beat_next_pair      (beat_next_pair),
     .drain_read_request  (drain_read_request),
+    .drain_urgent        (drain_urgent),
     .drain_read_bank     (drain_read_bank),
     .drain_read_set      (drain_read_set),
     .drain_read_way      (drain_read_way),
@@ -613,6 +619,7 @@ module lsu #(
     .load_bank          ({t_request[1].addr[5:3], t_request[0].addr[5:3]}),
     .same_word          (pair_same_word),
     .same_thread        (same_thread),
+    .one_replay         (one_replay),
     .pipe0_older        (pipe0_older),
     .load_set           ({t_request[1].addr[12:6], t_request[0].addr[12:6]}),
     .load_hit           (load_hit),
@@ -624,6 +631,7 @@ module lsu #(
     .drain_write_way    (drain_write_way),
     .drain_write_data   (drain_write_data),
     .drain_read_request (drain_read_request),
+    .drain_urgent       (drain_urgent),
     .drain_read_bank    (drain_read_bank),
     .drain_read_set     (drain_read_set),
     .drain_read_way     (drain_read_way),

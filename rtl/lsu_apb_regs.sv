@@ -41,6 +41,8 @@ module lsu_apb_regs #(
   logic   start;
   logic   reject;
   logic   pready_register;
+  logic   pslverr_register;
+  logic [31:0] prdata_register;
   state_t state;
 
   // Reset and crossings
@@ -73,9 +75,12 @@ module lsu_apb_regs #(
   assign reject     = apb_psel && !core_running;
   assign start      = apb_psel && core_ready && !acknowledge_sync;
 
-  // Gate PREADY with the reset synchronizer, which asserts with presetn, so
-  // that no transfer completes on the edge where the reset arrives
-  assign apb_pready = pready_register && presetn_sync;
+  // Gate the outputs with the reset synchronizer, which asserts with presetn,
+  // so that no transfer completes on the edge where the reset arrives and
+  // the outputs are low at once
+  assign apb_pready  = pready_register && presetn_sync;
+  assign apb_pslverr = pslverr_register && presetn_sync;
+  assign apb_prdata  = presetn_sync ? prdata_register : '0;
 
   // Access sequence
   always_ff @(posedge pclk) begin
@@ -83,8 +88,8 @@ module lsu_apb_regs #(
       state                 <= IDLE;
       request               <= 1'b0;
       pready_register       <= 1'b0;
-      apb_pslverr           <= 1'b0;
-      apb_prdata            <= '0;
+      pslverr_register      <= 1'b0;
+      prdata_register       <= '0;
       core_running_previous <= 1'b0;
     end else begin
       core_running_previous <= core_running;
@@ -92,8 +97,8 @@ module lsu_apb_regs #(
         IDLE: begin
           if (reject) begin
             pready_register <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
+            pslverr_register <= 1'b1;
+            prdata_register  <= '0;
             state       <= COMPLETE;
           end else if (start) begin
             request <= 1'b1;
@@ -104,21 +109,21 @@ module lsu_apb_regs #(
           if (!core_running) begin
             request     <= 1'b0;
             pready_register <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata  <= '0;
+            pslverr_register <= 1'b1;
+            prdata_register  <= '0;
             state       <= COMPLETE;
           end else if (acknowledge_sync) begin
             request     <= 1'b0;
             pready_register <= 1'b1;
-            apb_pslverr <= acknowledge_error;
-            apb_prdata  <= (request_write || acknowledge_error) ? '0 : acknowledge_data;
+            pslverr_register <= acknowledge_error;
+            prdata_register  <= (request_write || acknowledge_error) ? '0 : acknowledge_data;
             state       <= COMPLETE;
           end
         end
         COMPLETE: begin
           pready_register <= 1'b0;
-          apb_pslverr <= 1'b0;
-          apb_prdata  <= '0;
+          pslverr_register <= 1'b0;
+          prdata_register  <= '0;
           state       <= RELEASE;
         end
         default: begin

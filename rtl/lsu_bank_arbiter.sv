@@ -10,6 +10,7 @@ module lsu_bank_arbiter
   input  logic [1:0][2:0]                load_bank,
   input  logic                           same_word,
   input  logic                           same_thread,
+  input  logic                           one_replay,
   input  logic                           pipe0_older,
   input  logic [1:0][SET_BITS-1:0]       load_set,
   input  logic [1:0]                     load_hit,
@@ -23,6 +24,7 @@ module lsu_bank_arbiter
   input  logic [1:0]                     drain_write_way,
   input  logic [63:0]                    drain_write_data,
   input  logic                           drain_read_request,
+  input  logic                           drain_urgent,
   input  logic [2:0]                     drain_read_bank,
   input  logic [SET_BITS-1:0]            drain_read_set,
   input  logic [1:0]                     drain_read_way,
@@ -52,31 +54,37 @@ module lsu_bank_arbiter
   logic       winner;
   logic       priority_q;
   logic [1:0] write_blocked;
+  logic [1:0] load_in_drain_bank;
 
-  // Pipe grants: drain and fill writes first, then age or alternation
+  // Pipe grants: drain and fill writes first, then age or alternation. A
+  // replayed load is older than a new one, so it wins across threads too.
   assign conflict = load_request[0] & load_request[1] & (load_bank[0] == load_bank[1]) & ~same_word;
-  assign winner   = same_thread ? ~pipe0_older : priority_q;
+  assign winner   = (same_thread | one_replay) ? ~pipe0_older : priority_q;
 
   for (genvar p = 0; p < 2; p++) begin : g_grant
+    assign load_in_drain_bank[p] = load_request[p] & (load_bank[p] == drain_read_bank);
+
+    // An urgent drain read takes the bank like a write
     assign write_blocked[p] = (drain_write & (drain_write_bank == load_bank[p]))
-                              | (beat_write & (beat_pair == load_bank[p][2:1]));
+                              | (beat_write & (beat_pair == load_bank[p][2:1]))
+                              | (drain_read_request & drain_urgent & (drain_read_bank == load_bank[p]));
     assign grant[p] = load_request[p] & ~write_blocked[p] & ~(conflict & (winner != 1'(p)));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       priority_q <= 1'b0;
-    end else if (conflict && !same_thread) begin
+    end else if (conflict && !same_thread && !one_replay) begin
       priority_q <= ~priority_q;
     end
   end
 
-  // Drain read only into a bank that nobody else uses
+  // Drain read into a bank that no write or read-out uses, and no load unless
+  // the drain has waited long enough
   assign drain_read_grant = drain_read_request & ~evict_read
                             & ~(beat_write & (beat_pair == drain_read_bank[2:1]))
-                            & ~(load_request[0] & (load_bank[0] == drain_read_bank))
-                            & ~(load_request[1] & (load_bank[1] == drain_read_bank))
-                            & ~(drain_write & (drain_write_bank == drain_read_bank));
+                            & ~(drain_write & (drain_write_bank == drain_read_bank))
+                            & (drain_urgent | ~|load_in_drain_bank);
 
   // Per-bank address and data
   for (genvar b = 0; b < 8; b++) begin : g_bank

@@ -111,6 +111,7 @@ module lsu_miss_table
   logic [N-1:0]                 entry_victim_dirty;
   logic [N-1:0]                 entry_victim_read;
   logic [N-1:0]                 entry_evict_scheduled;
+  logic [N-1:0]                 entry_victim_lost;
   logic [N-1:0][LINE_BITS-1:0]  entry_line;
   logic [N-1:0][1:0]            entry_way;
   logic [N-1:0][TAG_BITS-1:0]   entry_neighbour_tag;
@@ -352,7 +353,22 @@ module lsu_miss_table
     previous_half         <= alloc_way[1];
   end
 
-  // Bubble choice: victim read-outs first, then fills
+  // First entry at or after a pointer, else the first entry
+  function automatic logic [4:0] first_from(input logic [N-1:0] vector, input logic [4:0] pointer);
+    logic [N-1:0] at_or_after;
+    for (int e = 0; e < N; e++) begin
+      at_or_after[e] = vector[e] & (5'(e) >= pointer);
+    end
+    first_from = '0;
+    for (int e = N - 1; e >= 0; e--) begin
+      if (at_or_after != '0 ? at_or_after[e] : vector[e]) begin
+        first_from = 5'(e);
+      end
+    end
+  endfunction
+
+  // Bubble choice: victim read-outs first, then fills. Read-outs take turns,
+  // so that one can't wait for a write-back buffer forever.
   logic [N-1:0] evict_ready;
   logic [N-1:0] fill_ready;
   logic         evict_any;
@@ -360,10 +376,10 @@ module lsu_miss_table
   logic [4:0]   evict_index;
   logic [4:0]   fill_index;
   logic         free_buffer;
+  logic [4:0]   evict_pointer;
 
   always_comb begin
     free_buffer = writeback_free[0] ? 1'b0 : 1'b1;
-    evict_index = '0;
     fill_index  = '0;
     for (int e = 0; e < N; e++) begin
       evict_ready[e] = entry_valid[e] & entry_victim_dirty[e] & ~entry_victim_read[e]
@@ -371,15 +387,21 @@ module lsu_miss_table
       fill_ready[e]  = entry_valid[e] & entry_open[e] & ~entry_fill_scheduled[e] & (entry_beats[e] == 3'd4);
     end
     for (int e = N - 1; e >= 0; e--) begin
-      if (evict_ready[e]) begin
-        evict_index = 5'(e);
-      end
       if (fill_ready[e]) begin
         fill_index = 5'(e);
       end
     end
-    evict_any = |evict_ready;
-    fill_any  = |fill_ready;
+    evict_index = first_from(evict_ready, evict_pointer);
+    evict_any   = |evict_ready;
+    fill_any    = |fill_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      evict_pointer <= '0;
+    end else if (evict_any) begin
+      evict_pointer <= evict_index + 5'd1;
+    end
   end
 
   assign bubble_next             = evict_any | fill_any;
@@ -403,6 +425,9 @@ module lsu_miss_table
   logic       t_evict;
   logic [4:0] t_index;
   logic       t_buffer;
+  logic [SET_BITS-1:0] t_set;
+  logic [1:0]          t_way;
+  logic                t_error;
   logic       d_evict;
   logic       d_lost;
   logic       x_lost;
@@ -443,6 +468,9 @@ module lsu_miss_table
     t_evict        <= i_evict;
     t_index        <= i_index;
     t_buffer       <= i_buffer;
+    t_set          <= i_line[SET_BITS-1:0];
+    t_way          <= i_way;
+    t_error        <= i_error;
     d_buffer       <= t_buffer;
     d_index        <= t_index;
     x_buffer       <= d_buffer;
@@ -471,14 +499,16 @@ module lsu_miss_table
   assign read_error      = i_fill & i_error;
   assign read_error_line = i_line;
 
-  // Way for waiting stores, and the victim read, in the bubble's T cycle
+  // Way for waiting stores, and the victim read, in the bubble's T cycle.
+  // Set and way come from flops, because the read-out drives all sixteen
+  // data macros.
   assign fill_t_valid  = t_valid & ~t_evict;
-  assign fill_t_error  = entry_error[t_index[IW-1:0]];
+  assign fill_t_error  = t_error;
   assign fill_t_index  = t_index;
-  assign fill_t_way    = entry_way[t_index[IW-1:0]];
+  assign fill_t_way    = t_way;
   assign evict_t_valid = t_valid & t_evict;
-  assign evict_t_set   = entry_line[t_index[IW-1:0]][SET_BITS-1:0];
-  assign evict_t_way   = entry_way[t_index[IW-1:0]];
+  assign evict_t_set   = t_set;
+  assign evict_t_way   = t_way;
 
   // Victim read-out reaches the write-back buffer from the bank read registers.
   // A beat write in the read-out's slot spoils two words, so the read-out is
@@ -488,28 +518,37 @@ module lsu_miss_table
   assign writeback_capture_index = x_buffer;
   assign writeback_capture_line  = {entry_victim_tag[x_index[IW-1:0]], entry_line[x_index[IW-1:0]][SET_BITS-1:0]};
 
-  // Read address issue
+  // Read address issue, ready entries in turn
   logic [N-1:0] ar_ready;
   logic         ar_any;
   logic [4:0]   ar_index;
+  logic [4:0]   ar_pointer;
   logic         ar_load;
 
   always_comb begin
-    ar_index = '0;
     for (int e = 0; e < N; e++) begin
       ar_ready[e] = entry_valid[e] & ~entry_ar_sent[e] & (~entry_victim_dirty[e] | entry_victim_read[e]);
     end
-    for (int e = N - 1; e >= 0; e--) begin
-      if (ar_ready[e]) begin
-        ar_index = 5'(e);
-      end
-    end
-    ar_any = |ar_ready;
+    ar_index = first_from(ar_ready, ar_pointer);
+    ar_any   = |ar_ready;
   end
 
+  // Hold new reads while a dropped read-out waits to be redone. Only the beats
+  // already asked for can then spoil it again, so it is redone within a
+  // bounded number of tries.
   logic ar_valid_q;
+  logic readout_redo;
 
-  assign ar_load = ar_any & (~ar_valid_q | m_axi_arready);
+  assign readout_redo = |(entry_valid & entry_victim_lost & ~entry_victim_read);
+  assign ar_load      = ar_any & ~readout_redo & (~ar_valid_q | m_axi_arready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ar_pointer <= '0;
+    end else if (ar_load) begin
+      ar_pointer <= ar_index + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -586,6 +625,7 @@ module lsu_miss_table
         entry_victim_dirty[e]    <= new_victim_dirty;
         entry_victim_read[e]     <= 1'b0;
         entry_evict_scheduled[e] <= 1'b0;
+        entry_victim_lost[e]     <= 1'b0;
         entry_line[e]            <= t_line[chosen];
         entry_way[e]             <= alloc_way;
         entry_neighbour_tag[e]   <= new_neighbour_tag;
@@ -614,6 +654,7 @@ module lsu_miss_table
         if (x_evict && x_index == 5'(e)) begin
           entry_victim_read[e]     <= ~x_lost;
           entry_evict_scheduled[e] <= ~x_lost;
+          entry_victim_lost[e]     <= x_lost;
         end
       end
     end

@@ -51,10 +51,13 @@ module lsu_store_buffer
   input  logic                             lookup_taken,
 
   // Drain
+  input  logic [1:0]                       replay_valid,
+  input  request_t                         replay_request,
   input  logic                             bubble_pending,
   input  logic                             beat_next,
   input  logic [1:0]                       beat_next_pair,
   output logic                             drain_read_request,
+  output logic                             drain_urgent,
   output logic [2:0]                       drain_read_bank,
   output logic [SET_BITS-1:0]              drain_read_set,
   output logic [1:0]                       drain_read_way,
@@ -98,12 +101,12 @@ module lsu_store_buffer
 
   // Entry indices for this cycle's stores
   logic [1:0] accepted_count;
-  logic [2:0] second_index;
+  logic [2:0] tail_next;
 
   assign accepted_count        = {1'b0, accept_store[0]} + {1'b0, accept_store[1]};
-  assign second_index          = accept_store[0] ? tail + 3'd1 : tail;
+  assign tail_next             = tail + 3'd1;
   assign accept_store_index[0] = tail;
-  assign accept_store_index[1] = second_index;
+  assign accept_store_index[1] = accept_store[0] ? tail_next : tail;
 
   // Store bytes moved to their lanes, once for each port
   logic [1:0][7:0]  port_bytes;
@@ -128,11 +131,24 @@ module lsu_store_buffer
     end
   end
 
-  // Two free entries after this cycle's changes keep both ports open
-  logic [3:0] free_after;
+  // Two free entries after this cycle's changes keep both ports open. The
+  // free count is compared for each number of acceptances, and the late port
+  // valids only choose among the results.
+  logic [3:0] free_now;
+  logic [2:0] room_for;
 
-  assign free_after = 4'(E) - count - {2'd0, accepted_count} + {3'd0, |release_entry};
-  assign store_room = free_after >= 4'd2;
+  assign free_now    = 4'(E) - count + {3'd0, |release_entry};
+  assign room_for[0] = free_now >= 4'd2;
+  assign room_for[1] = free_now >= 4'd3;
+  assign room_for[2] = free_now >= 4'd4;
+
+  always_comb begin
+    case (accept_store)
+      2'b00:   store_room = room_for[0];
+      2'b11:   store_room = room_for[2];
+      default: store_room = room_for[1];
+    endcase
+  end
 
   // Word match at I
   logic [1:0][E-1:0] match_q;
@@ -191,31 +207,41 @@ module lsu_store_buffer
 
   // Oldest store that must look up again, chosen a cycle ahead. The one
   // taken in this cycle is left out, since its state changes at the edge.
+  // Both choices are made, with and without the current one, so that
+  // lookup_taken only selects between them.
   logic [2:0] lookup_index;
-  logic [7:0] need;
-  logic [7:0] need_ordered;
-  logic [2:0] need_oldest;
+  logic [7:0] need_all;
+  logic [7:0] need_rest;
+  logic [2:0] oldest_all;
+  logic [2:0] oldest_rest;
+
+  function automatic logic [2:0] oldest(input logic [7:0] vector, input logic [2:0] first);
+    logic [7:0] ordered;
+    ordered = by_age(vector, first);
+    oldest  = '0;
+    for (int r = E - 1; r >= 0; r--) begin
+      if (ordered[r]) begin
+        oldest = 3'(r);
+      end
+    end
+  endfunction
 
   always_comb begin
     for (int j = 0; j < E; j++) begin
-      need[j] = valid[j] & (state[j] == STATE_NEED) & ~(lookup_taken & (lookup_index == 3'(j)));
+      need_all[j]  = valid[j] & (state[j] == STATE_NEED);
+      need_rest[j] = need_all[j] & (lookup_index != 3'(j));
     end
-    need_ordered = by_age(need, head);
-    need_oldest  = '0;
-    for (int r = E - 1; r >= 0; r--) begin
-      if (need_ordered[r]) begin
-        need_oldest = 3'(r);
-      end
-    end
+    oldest_all  = oldest(need_all, head);
+    oldest_rest = oldest(need_rest, head);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       lookup_valid <= 1'b0;
     end else begin
-      lookup_valid <= |need;
+      lookup_valid <= lookup_taken ? |need_rest : |need_all;
     end
-    lookup_index <= need_oldest + head;
+    lookup_index <= lookup_taken ? oldest_rest + head : oldest_all + head;
   end
 
   always_comb begin
@@ -259,12 +285,33 @@ module lsu_store_buffer
   assign in_flight = (stage1_valid & (addr[stage1_index] == addr[start]))
                      | (stage2_valid & (addr[stage2_index] == addr[start]));
 
-  assign drain_read_request = candidate & ~full & ~in_flight;
+  // A replayed load staged now reaches T in this start's write slot, so the
+  // start waits for it, as its read waits for loads at T. After two such
+  // cycles the drain is urgent and takes its bank from the loads, which
+  // replay, so a stream of loads can't hold the drain back.
+  logic       replay_in_bank;
+  logic       replay_hold;
+  logic [1:0] wait_count;
+
+  assign replay_in_bank = (|replay_valid) & ~replay_request.store & (replay_request.addr[5:3] == addr[start][5:3]);
+  assign replay_hold    = replay_in_bank & ~drain_urgent;
+  assign drain_urgent   = wait_count == 2'd2;
+
+  assign drain_read_request = candidate & ~full & ~in_flight & ~replay_hold;
   assign drain_read_bank    = addr[start][5:3];
   assign drain_read_set     = addr[start][12:6];
   assign drain_read_way     = way[start];
-  assign drain_start        = candidate & (full | drain_read_grant);
+  assign drain_start        = candidate & ~replay_hold & (full | drain_read_grant);
   assign next_to_start      = start;
+
+  // Count the cycles that the store ready to start has waited
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || drain_start) begin
+      wait_count <= '0;
+    end else if (candidate && !drain_urgent) begin
+      wait_count <= wait_count + 2'd1;
+    end
+  end
 
   logic [2:0]          stage1_bank;
   logic [SET_BITS-1:0] stage1_set;
@@ -357,7 +404,7 @@ module lsu_store_buffer
 
     always_comb begin
       accepted_here[0] = accept_store[0] & (tail == 3'(j));
-      accepted_here[1] = accept_store[1] & (second_index == 3'(j));
+      accepted_here[1] = accept_store[1] & (accept_store[0] ? (tail_next == 3'(j)) : (tail == 3'(j)));
       for (int p = 0; p < 2; p++) begin
         looked_up[p] = t_request[p].valid & t_request[p].store & (t_request[p].store_index == 3'(j));
       end
@@ -374,7 +421,9 @@ module lsu_store_buffer
         valid[j] <= 1'b0;
       end
 
-      if (|accepted_here) begin
+      // Hold a free entry, or one that frees now, ready for a store. Taking the
+      // port valids out of this choice shortens the path from the request pins.
+      if (!valid[j] || release_entry[j]) begin
         state[j]   <= STATE_LOOKUP;
         started[j] <= 1'b0;
       end else begin
@@ -427,11 +476,12 @@ module lsu_store_buffer
     logic [7:0]  payload_bytes;
     logic [63:0] payload_data;
 
+    // Select by port 0's hit alone, which is the shorter term
     always_ff @(posedge gated_clk) begin
-      payload_thread <= accepted_here[1] ? req_thread[1] : req_thread[0];
-      payload_addr   <= accepted_here[1] ? req_addr[1][39:3] : req_addr[0][39:3];
-      payload_bytes  <= port_bytes[accepted_here[1]];
-      payload_data   <= port_data[accepted_here[1]];
+      payload_thread <= accepted_here[0] ? req_thread[0] : req_thread[1];
+      payload_addr   <= accepted_here[0] ? req_addr[0][39:3] : req_addr[1][39:3];
+      payload_bytes  <= port_bytes[~accepted_here[0]];
+      payload_data   <= port_data[~accepted_here[0]];
     end
 
     assign thread[j] = payload_thread;
