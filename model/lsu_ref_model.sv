@@ -320,9 +320,8 @@ package lsu_ref_model;
         for (int j = lowest; j <= highest && j < lowest + 6; j++) begin
           candidates = {candidates, $sformatf(" %h", bytes.value_at(j))};
         end
-        model_error($sformatf({"edge %0d: load #%0d port %0d thread %0d tag %0d size %0d address %h ",
-                               "(accepted at edge %0d) byte %h returned %h, allowed:%s ",
-                               "(history %0d..%0d of %0d, newest %h)"},
+        // One literal format, since some simulators misread a concatenated one
+        model_error($sformatf("edge %0d: load #%0d port %0d thread %0d tag %0d size %0d address %h (accepted at edge %0d) byte %h returned %h, allowed:%s (history %0d..%0d of %0d, newest %h)",
                               edge_number, load.order, load.port, load.thread, load.tag, load.size,
                               load.address, load.edge_number, address, value, candidates,
                               lowest, highest, count, bytes.value_at(count)));
@@ -381,6 +380,11 @@ package lsu_ref_model;
       bit found;
       state = line_state(line);
       write_backs_checked++;
+      if (!state.stored) begin
+        model_error($sformatf("edge %0d: write-back of line %h, which no store has written; a clean victim is dropped",
+                              edge_number, line));
+        return;
+      end
       if (state.unchecked) begin
         return;
       end
@@ -416,8 +420,7 @@ package lsu_ref_model;
             bytes = {bytes, $sformatf(" [%0d] %h/%h", i, data[8 * i +: 8], value_at_cut(40'(line + i), newest))};
           end
         end
-        model_error($sformatf({"edge %0d: write-back of line %h matches no prefix of its %0d stores; ",
-                               "bytes against all stores (written/expected):%s"},
+        model_error($sformatf("edge %0d: write-back of line %h matches no prefix of its %0d stores; bytes against all stores (written/expected):%s",
                               edge_number, line, cuts.size() - 1, bytes));
         return;
       end

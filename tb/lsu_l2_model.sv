@@ -55,6 +55,7 @@ module lsu_l2_model
     logic [511:0]    data;
     int              beats_sent;
     longint unsigned ready_edge;
+    longint unsigned third_beat_edge;
     bit              error;
   } read_t;
 
@@ -83,6 +84,7 @@ module lsu_l2_model
   int  read_error_lines[longint unsigned];
   int  write_error_lines[longint unsigned];
   bit  held_lines[longint unsigned];
+  int  last_beat_gap = 0;
 
   // Statistics
   int              ar_count[longint unsigned];
@@ -90,6 +92,8 @@ module lsu_l2_model
   longint unsigned read_done_edge[longint unsigned];
   longint unsigned write_response_edge[longint unsigned];
   longint unsigned ar_edge[longint unsigned];
+  int              beats_seen[longint unsigned];
+  int              ar_id[longint unsigned];
   int              reads_total = 0;
   int              writes_total = 0;
   int              reads_peak = 0;
@@ -189,6 +193,8 @@ module lsu_l2_model
     read.line = line;
     read.data = reference.l2_line(line);
     read.beats_sent = 0;
+    read.third_beat_edge = 0;
+    beats_seen[line] = 0;
     read.ready_edge = edge_number + longint'(own.range(read_delay_min, read_delay_max));
     read.error = 0;
     if (read_error_lines.exists(line) && read_error_lines[line] > 0) begin
@@ -206,6 +212,7 @@ module lsu_l2_model
     end
     ar_count[line]++;
     ar_edge[line] = edge_number;
+    ar_id[line] = int'(arid);
     reads_total++;
     reads.push_back(read);
     if (reads.size() > reads_peak) begin
@@ -319,11 +326,15 @@ module lsu_l2_model
       return -1;
     end
     foreach (reads[i]) begin
+      bit gap_open;
+      gap_open = reads[i].beats_sent != 3 || edge_number >= reads[i].third_beat_edge + longint'(last_beat_gap);
       if (reads[i].ready_edge <= edge_number && !(held_lines.exists(reads[i].line) && held_lines[reads[i].line])) begin
         if (!interleave && reads[i].beats_sent > 0) begin
-          return i;
+          return gap_open ? i : -1;
         end
-        candidates.push_back(i);
+        if (gap_open) begin
+          candidates.push_back(i);
+        end
       end
     end
     if (candidates.size() == 0) begin
@@ -397,6 +408,10 @@ module lsu_l2_model
       // Handshakes of this edge
       if (r_fire && beat_read >= 0) begin
         reads[beat_read].beats_sent++;
+        beats_seen[reads[beat_read].line] = reads[beat_read].beats_sent;
+        if (reads[beat_read].beats_sent == 3) begin
+          reads[beat_read].third_beat_edge = edge_number;
+        end
         if (reads[beat_read].beats_sent == 4) begin
           read_done_edge[reads[beat_read].line] = edge_number;
           reads.delete(beat_read);

@@ -52,6 +52,8 @@ module lsu_scoreboard
   longint unsigned last_accept_edge[2];
   longint unsigned last_return_edge = 0;
   int              ready_low_edges[2] = '{0, 0};
+  int              last_replay_port = -1;
+  int              replay_turns = 0;
 
   // Reset of the clk domain, at once
   always @(negedge rst_n) begin
@@ -59,6 +61,7 @@ module lsu_scoreboard
     int lost_tags[$];
     in_reset = 1;
     edges_since_release = 0;
+    last_replay_port = -1;
     if (reference != null) begin
       reference.reset_domain(lost_threads, lost_tags);
       foreach (lost_threads[i]) begin
@@ -125,6 +128,27 @@ module lsu_scoreboard
     end
   endfunction
 
+  // Ready low on one port alone marks a replay in that port's slot. Replays
+  // alternate between the ports, so two of them in a row on one port are an
+  // error unless a cycle with both readys low, which can hide one, lies between.
+  function automatic void check_replay_turn();
+    int port;
+    if (req0_ready === 1'b0 && req1_ready === 1'b0) begin
+      last_replay_port = -1;
+      return;
+    end
+    if (req0_ready === req1_ready) begin
+      return;
+    end
+    port = (req0_ready === 1'b0) ? 0 : 1;
+    if (port == last_replay_port) begin
+      bench_error($sformatf("two replays in a row on port %0d; the ports take turns", port));
+    end else if (last_replay_port >= 0) begin
+      replay_turns++;
+    end
+    last_replay_port = port;
+  endfunction
+
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
       if (edges_since_release < 1000) begin
@@ -168,6 +192,7 @@ module lsu_scoreboard
         if (req1_ready !== 1'b1) begin
           ready_low_edges[1]++;
         end
+        check_replay_turn();
         reference.end_edge();
       end
     end

@@ -293,6 +293,20 @@ module lsu_tb;
     end
   end
 
+  // Check the fixed AXI fields and the scan outputs in every cycle
+  always @(posedge clk) begin
+    if (armed && !u_scoreboard.in_reset) begin
+      if (arlen !== 8'd3 || arsize !== 3'd4 || arburst !== 2'd1 || awlen !== 8'd3 || awsize !== 3'd4
+          || awburst !== 2'd1 || wstrb !== 16'hFFFF) begin
+        bench_error($sformatf("fixed AXI fields changed: arlen %h arsize %h arburst %h awlen %h awsize %h awburst %h wstrb %h",
+                              arlen, arsize, arburst, awlen, awsize, awburst, wstrb));
+      end
+      if (scan_out !== 17'h0) begin
+        bench_error($sformatf("scan_out is %h in operation", scan_out));
+      end
+    end
+  end
+
   always @(negedge rst_n) begin
     u_apb.clk_reset_seen = 1;
   end
@@ -351,6 +365,10 @@ module lsu_tb;
     end
     cycles(settle);
   endtask
+
+  function automatic bit load_outstanding(int id);
+    return reference.outstanding.exists(control.sent[id].thread * TAGS + control.sent[id].tag);
+  endfunction
 
   task automatic wait_accepted(int id, int limit = 2000);
     int waited;
@@ -542,10 +560,10 @@ module lsu_tb;
     if (req0_ready !== 1'b1 || req1_ready !== 1'b1) begin
       bench_error($sformatf("ready not high once idle: %b %b", req0_ready, req1_ready));
     end
-    $display("accepted %0d loads and %0d stores, returned %0d (%0d unchecked after errors); L2 reads %0d writes %0d; write-backs checked %0d; APB accesses %0d",
+    $display("accepted %0d loads and %0d stores, returned %0d (%0d unchecked after errors); L2 reads %0d writes %0d; write-backs checked %0d; APB accesses %0d; replay turns %0d",
              u_scoreboard.accepted_loads, u_scoreboard.accepted_stores, reference.loads_returned,
              reference.loads_unchecked, u_l2.reads_total, u_l2.writes_total, reference.write_backs_checked,
-             u_apb.accesses);
+             u_apb.accesses, u_scoreboard.replay_turns);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -865,7 +883,63 @@ module lsu_tb;
     wait_quiet(3000, 5);
 
     control.require_case("store on port 0 and load on port 1 together");
+    message_passing(base);
+
     control.require_case("older load and younger store together");
+    control.require_case("flag seen by a polling thread");
+  endtask
+
+  // One thread polls a flag with a load in every cycle while another stores
+  // data and then the flag, both sub-word stores in the polled bank. The
+  // interface states no bound on visibility, so the bench takes 2,000 cycles.
+  localparam int VISIBILITY_BOUND = 2000;
+
+  task automatic message_passing(logic [39:0] base);
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [39:0]     flag;
+      logic [39:0]     data;
+      logic [31:0]     value;
+      longint unsigned stored_edge;
+      int              flag_store;
+      int              polls[$];
+      int              seen;
+      int              read_back;
+      flag = base + 40'(64 * (50 + trial)) + 40'(8 * (trial % 8)) + 40'(4 * (trial % 2));
+      data = base + 40'(64 * (58 + trial)) + 40'(8 * (trial % 8));
+      value = 32'hF1A60000 + 32'(trial);
+      phase($sformatf("message passing %0d: thread 1 polls the flag at %h in every cycle", trial, flag));
+      void'(store(1, 2, 2, data, {32'h0, 32'hDA7A0000 + 32'(trial)}, edge_number + 20));
+      flag_store = store(1, 2, 2, flag, {32'h0, value}, edge_number + 21);
+      seen = 0;
+      stored_edge = 0;
+      while (!seen) begin
+        polls.push_back(load(0, 1, 2, flag, edge_number + 1));
+        @(posedge clk);
+        if (stored_edge == 0 && accepted_edge.exists(flag_store)) begin
+          stored_edge = accepted_edge[flag_store];
+        end
+        while (polls.size() > 0 && accepted_edge.exists(polls[0]) && !load_outstanding(polls[0])) begin
+          if (control.returned(polls[0]) == {32'h0, value}) begin
+            seen = 1;
+          end
+          void'(polls.pop_front());
+        end
+        if (stored_edge != 0 && edge_number > stored_edge + VISIBILITY_BOUND) begin
+          bench_error($sformatf("flag store accepted at edge %0d not seen by the polling thread after %0d cycles",
+                                stored_edge, VISIBILITY_BOUND));
+          break;
+        end
+      end
+      if (seen) begin
+        control.reached("flag seen by a polling thread");
+        phase($sformatf("flag seen %0d cycles after its store was accepted", edge_number - stored_edge));
+      end
+      read_back = load(0, 1, 2, data, edge_number + 1);
+      wait_quiet(1000, 2);
+      if (seen && control.returned(read_back) !== {32'h0, 32'hDA7A0000 + 32'(trial)}) begin
+        bench_error($sformatf("data read %h after the flag was seen", control.returned(read_back)));
+      end
+    end
   endtask
 
   // Misses, merging, out-of-order fills and allocation races
@@ -1064,22 +1138,32 @@ module lsu_tb;
       bench_error("no write-back seen after six dirty lines in one set");
     end
 
-    phase("load of the victim line one to three cycles after the allocating miss");
+    phase("load of the victim line one to three cycles after the allocating miss, from every miss-table entry");
     u_l2.write_delay_min = 40;
     u_l2.write_delay_max = 40;
     for (int delay = 1; delay <= 3; delay++) begin
-      for (int trial = 0; trial < 12; trial++) begin
+      for (int trial = 0; trial < MISS_ENTRIES; trial++) begin
         longint unsigned at;
         int first;
         int probes[2];
         int probed[2];
+        int written;
+        logic [39:0] fillers[$];
         set = 64 + 12 * (delay - 1) + trial;
         resident.delete();
         for (int way = 0; way < 4; way++) begin
           resident.push_back(control.fresh_line(set));
           void'(store(way % 2, 1, 3, resident[way] + 40'(8 * way), random_data(), edge_number + 1));
         end
-        wait_quiet(800, 30);
+        wait_quiet(800, 80);
+
+        // Hold reads in other sets so that the miss below takes a later entry
+        for (int k = 0; k < trial; k++) begin
+          fillers.push_back(control.fresh_line(100 + (set + k) % 28));
+          u_l2.held_lines[longint'(fillers[k])] = 1;
+          void'(load(k % 2, k % 6 == 0 ? 0 : 2 + k % 6, 3, fillers[k], edge_number + 1 + longint'(k / 2)));
+        end
+        cycles(trial / 2 + 12);
         line = control.fresh_line(set);
         at = edge_number + 1;
         first = load(trial % 2, 2, 3, line, at);
@@ -1093,7 +1177,24 @@ module lsu_tb;
         for (int way = 0; way < 4; way++) begin
           void'(load(way % 2, 1, 3, resident[way] + 40'(8 * way), at + 24 + longint'(way / 2)));
         end
+        cycles(60);
+        foreach (fillers[k]) begin
+          u_l2.held_lines[longint'(fillers[k])] = 0;
+        end
         wait_quiet(1500, 5);
+
+        // Every way of the set held a dirty line, so the miss wrote one back
+        written = 0;
+        foreach (resident[k]) begin
+          if (u_l2.aw_count.exists(longint'(resident[k]))) begin
+            written++;
+          end
+        end
+        if (written == 0) begin
+          bench_error($sformatf("a miss to set %0d, whose four ways held dirty lines, wrote none back", set));
+        end else if (u_l2.ar_id.exists(longint'(line))) begin
+          control.reached($sformatf("dirty eviction from entry %0d", u_l2.ar_id[longint'(line)]));
+        end
         for (int k = 0; k < 2; k++) begin
           if (accepted_edge.exists(first) && accepted_edge.exists(probes[k])
               && accepted_edge[probes[k]] == accepted_edge[first] + longint'(delay)
@@ -1154,10 +1255,118 @@ module lsu_tb;
     wait_quiet(3000, 10);
     l2_fast();
 
+    every_set_and_way();
+
     control.require_case("victim reload 1 cycles after the allocating miss");
     control.require_case("victim reload 2 cycles after the allocating miss");
     control.require_case("victim reload 3 cycles after the allocating miss");
     control.require_case("two write-backs outstanding");
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      control.require_case($sformatf("dirty eviction from entry %0d", entry));
+    end
+  endtask
+
+  // Valid and dirty bits of every set and way. Each round starts from an empty
+  // cache, fills every set with four clean lines, stores to every line of the
+  // sets of one parity and then evicts every set. A line that no store wrote
+  // must never be written back, which the reference model checks. The L2 holds
+  // the last beat of each fill back, and when the third beat of a fill has been
+  // sent, every line that the set has held is loaded: a victim way still marked
+  // valid would return the new line's first beats.
+  logic [39:0] set_lines[128][$];
+  int          probe_set[longint unsigned];
+  bit          probing = 0;
+  int          probes_sent = 0;
+
+  task automatic probe_fills();
+    while (probing) begin
+      longint unsigned due[$];
+      @(posedge clk);
+      foreach (probe_set[line]) begin
+        if (u_l2.beats_seen.exists(line) && u_l2.beats_seen[line] >= 3) begin
+          due.push_back(line);
+        end
+      end
+      foreach (due[i]) begin
+        int set;
+        set = probe_set[due[i]];
+        probe_set.delete(due[i]);
+        foreach (set_lines[set][k]) begin
+          void'(control.send((probes_sent / THREADS) % 2, probes_sent % THREADS, 0, 3, set_lines[set][k], 64'h0,
+                             edge_number + 1, 1));
+          probes_sent++;
+        end
+      end
+    end
+  endtask
+
+  task automatic every_set_and_way();
+    for (int round = 0; round < 2; round++) begin
+      int serial;
+      phase($sformatf("sets round %0d: clk reset for an empty cache", round));
+      wait_quiet(3000, 5);
+      core_reset_assert();
+      cycles(3);
+      core_reset_release(0);
+      cycles(3);
+      l2_fast();
+      foreach (set_lines[set]) begin
+        set_lines[set].delete();
+      end
+
+      phase("fill every set with four clean lines");
+      serial = 0;
+      for (int k = 0; k < 4; k++) begin
+        for (int set = 0; set < 128; set++) begin
+          logic [39:0] line;
+          line = control.fresh_line(set);
+          set_lines[set].push_back(line);
+          void'(load(serial % 2, serial % THREADS, 3, line, edge_number + 1));
+          serial++;
+        end
+        wait_quiet(4000, 5);
+      end
+
+      phase($sformatf("store to every line of the sets with %s parity", round == 0 ? "odd" : "even"));
+      for (int set = 0; set < 128; set++) begin
+        if ($countones(7'(set)) % 2 == (round == 0 ? 1 : 0)) begin
+          foreach (set_lines[set][k]) begin
+            void'(store(k % 2, k, 3, set_lines[set][k] + 40'(8 * ((set + k) % 8)), random_data(), edge_number + 1));
+          end
+        end
+      end
+      wait_quiet(3000, 20);
+
+      phase("evict every set four times, loading each line of the set while the fill is open");
+      u_l2.read_delay_min = 2;
+      u_l2.read_delay_max = 6;
+      u_l2.interleave = 1;
+      u_l2.last_beat_gap = 10;
+      probing = 1;
+      fork
+        probe_fills();
+      join_none
+      for (int k = 0; k < 4; k++) begin
+        for (int set = 0; set < 128; set++) begin
+          logic [39:0] line;
+          line = control.fresh_line(set);
+          probe_set[longint'(line)] = set;
+          void'(load(set % 2, set % 4, 3, line, edge_number + 1));
+          set_lines[set].push_back(line);
+          if (set % 16 == 15) begin
+            while (port_queue[0].items.size() + port_queue[1].items.size() > 8) begin
+              @(posedge clk);
+            end
+          end
+        end
+      end
+      wait_quiet(8000, 20);
+      probing = 0;
+      probe_set.delete();
+      u_l2.last_beat_gap = 0;
+      l2_fast();
+      phase($sformatf("%0d probe loads sent", probes_sent));
+    end
   endtask
 
   // Full miss table, quotas, full load buffers and each wait reason
@@ -1294,8 +1503,132 @@ module lsu_tb;
     u_l2.hold_writes = 0;
     wait_quiet(2000, 5);
 
+    queued_load_before_store(base);
+    queue_seen_at_issue(base);
+    placed_load_seen_at_issue(base);
+
     control.require_case("hits with the table full");
     control.require_case("load waiting for a write response");
+    control.require_case("younger store behind a queued load");
+    control.require_case("load behind a load entering the queue");
+    control.require_case("load behind a load placed at T");
+  endtask
+
+  // Fill a thread's four load-buffer entries with loads of held lines
+  task automatic fill_load_buffer(int thread, ref logic [39:0] held[4]);
+    int last;
+    for (int k = 0; k < 4; k++) begin
+      held[k] = control.fresh_line(16 + 8 * k + thread);
+      u_l2.held_lines[longint'(held[k])] = 1;
+      last = load(k % 2, thread, 3, held[k], edge_number + 1 + longint'(k / 2));
+    end
+    wait_accepted(last, 200);
+    cycles(8);
+  endtask
+
+  task automatic release_lines(ref logic [39:0] held[4]);
+    for (int k = 0; k < 4; k++) begin
+      u_l2.held_lines[longint'(held[k])] = 0;
+    end
+  endtask
+
+  // A load waits in the shared queue behind an older load of its line, and a
+  // younger store of its thread to the same word must not drain before it.
+  // The number of loads queued ahead varies, so the load takes every queue
+  // position, and the store looks up on either port.
+  task automatic queued_load_before_store(logic [39:0] base);
+    logic [39:0] held[4];
+    logic [39:0] word;
+    for (int trial = 0; trial < 3 * THREADS; trial++) begin
+      int thread;
+      int variant;
+      int queued;
+      int younger;
+      longint unsigned at;
+      thread = trial % THREADS;
+      variant = trial % 3;
+      phase($sformatf("store of thread %0d behind its queued load of the same word, variant %0d", thread, variant));
+      fill_load_buffer(thread, held);
+      word = base + 40'(64 * (40 + trial % 16)) + 40'(8 * (trial % 8));
+      at = edge_number + 1;
+      void'(load(0, thread, 3, held[0] + 40'd8, at));
+      if ((trial / 3) % 2 == 1) begin
+        void'(load(1, thread, 3, held[1] + 40'd8, at));
+      end
+      queued = load(0, thread, 3, word, at + 1);
+      case (variant)
+        0:       younger = store(0, thread, 3, word, random_data(), at + 2);
+        1:       younger = store(1, thread, 3, word, random_data(), at + 2);
+        default: younger = store(1, thread, 3, word, random_data(), at + 1);
+      endcase
+      cycles(60);
+      if (accepted_edge.exists(younger) && load_outstanding(queued)) begin
+        control.reached("younger store behind a queued load");
+      end
+      release_lines(held);
+      wait_quiet(1000, 5);
+    end
+  endtask
+
+  // A load loses its bank and is placed in its thread's buffer while a younger
+  // load of its thread to the same word is at I on port 0. The younger load
+  // must wait behind it, so another thread's store that drains in between
+  // can't reach the older load alone.
+  task automatic placed_load_seen_at_issue(logic [39:0] base);
+    for (int trial = 0; trial < 3 * THREADS; trial++) begin
+      int thread;
+      int bank;
+      int older;
+      int younger;
+      logic [39:0] word;
+      longint unsigned at;
+      thread = trial % THREADS;
+      bank = trial % 8;
+      phase($sformatf("thread %0d: load at I behind a load placed at T, store offset %0d", thread, trial / THREADS - 2));
+      word = base + 40'(64 * (20 + trial % 16)) + 40'(8 * bank);
+      at = edge_number + 3;
+      void'(store(1, (thread + 3) % THREADS, 3, word, random_data(), at + longint'(trial / THREADS) - 2));
+      void'(load(0, thread, 3, base + 40'(64 * (2 + trial % 8)) + 40'(8 * bank), at));
+      older = load(1, thread, 3, word, at);
+      younger = load(0, thread, 3, word, at + 1);
+      wait_quiet(500, 2);
+      if (accepted_edge.exists(older) && accepted_edge.exists(younger)
+          && accepted_edge[younger] == accepted_edge[older] + 1) begin
+        control.reached("load behind a load placed at T");
+      end
+    end
+  endtask
+
+  // A load enters the queue at T while a younger load of its thread to the
+  // same word is at I on port 0. The younger load must wait behind it while
+  // another thread's store to the word drains.
+  task automatic queue_seen_at_issue(logic [39:0] base);
+    logic [39:0] held[4];
+    for (int trial = 0; trial < THREADS; trial++) begin
+      int thread;
+      int bank;
+      int older;
+      int younger;
+      logic [39:0] word;
+      longint unsigned at;
+      thread = trial;
+      bank = trial % 8;
+      phase($sformatf("thread %0d: load at I behind a load entering the queue", thread));
+      fill_load_buffer(thread, held);
+      word = base + 40'(64 * (20 + trial)) + 40'(8 * bank);
+      at = edge_number + 1;
+      void'(load(0, thread, 3, base + 40'(64 * (10 + trial)) + 40'(8 * bank), at));
+      older = load(1, thread, 3, word, at);
+      younger = load(0, thread, 3, word, at + 1);
+      void'(store(1, (thread + 3) % THREADS, 3, word, random_data(), at + 1));
+      cycles(60);
+      if (accepted_edge.exists(older) && accepted_edge.exists(younger)
+          && accepted_edge[younger] == accepted_edge[older] + 1) begin
+        control.reached("load behind a load entering the queue");
+      end
+      release_lines(held);
+      wait_quiet(1000, 5);
+    end
   endtask
 
   // Read and write error responses
@@ -1382,6 +1715,44 @@ module lsu_tb;
     apb_check(STATUS, 32'h1);
     apb_write(STATUS, 32'h1, 0);
     apb_check(STATUS, 32'h0);
+
+    errors_in_every_slot();
+  endtask
+
+  // Every load-buffer slot of every thread waits for a fill that returns a read
+  // error. The L2 keeps failing these lines, so a load that reads its line
+  // again instead of returning after the failed fill never returns.
+  task automatic errors_in_every_slot();
+    logic [39:0] failing[4];
+    int          last;
+    phase("loads in every load-buffer slot wait for fills with read errors");
+    for (int k = 0; k < 4; k++) begin
+      failing[k] = control.fresh_line(100 + k);
+      u_l2.read_error_lines[longint'(failing[k])] = 1000;
+      u_l2.held_lines[longint'(failing[k])] = 1;
+    end
+    for (int i = 0; i < 4 * THREADS; i++) begin
+      int thread;
+      int slot;
+      thread = i / 4;
+      slot = i % 4;
+      last = load(i % 2, thread, 3, failing[slot] + 40'(8 * (thread % 8)), edge_number + 1 + longint'(i / 2));
+    end
+    wait_accepted(last, 200);
+    cycles(20);
+    if (u_l2.reads_outstanding() != 4) begin
+      bench_error($sformatf("%0d reads outstanding for four failing lines, expected four", u_l2.reads_outstanding()));
+    end
+    for (int k = 0; k < 4; k++) begin
+      u_l2.held_lines[longint'(failing[k])] = 0;
+    end
+    wait_quiet(1500, 5);
+    for (int k = 0; k < 4; k++) begin
+      expect_reads(longint'(failing[k]), 1, "loads waiting for a failed fill");
+      u_l2.read_error_lines[longint'(failing[k])] = 0;
+    end
+    apb_check(STATUS, 32'h1);
+    apb_write(STATUS, 32'h1, 0);
   endtask
 
   task automatic line_store_and_load(logic [39:0] line, int index);
@@ -1524,9 +1895,81 @@ module lsu_tb;
       void'(load(i % 2, i % THREADS, 3, base + 40'(64 * i)));
     end
     wait_quiet(2000, 5);
+    reset_during_returns(base);
+    reset_during_apb_write();
+
     control.require_case("request accepted in the first cycle after reset");
     control.require_case("APB error during the clk reset");
+    control.require_case("reset with both return ports valid");
   endtask
+
+  // Assert rst_n between edges while both return ports carry a load
+  task automatic reset_during_returns(logic [39:0] base);
+    for (int trial = 0; trial < 3; trial++) begin
+      int waited;
+      phase($sformatf("assert rst_n while both return ports are valid, trial %0d", trial));
+      warm(base, 8);
+      cycles(10);
+      void'(load(0, 1 + trial, 3, base + 40'(64 * trial), edge_number + 1));
+      void'(load(1, 4 + trial, 3, base + 40'(64 * (trial + 4)) + 40'd8, edge_number + 1));
+      waited = 0;
+      while (!(ret0_valid === 1'b1 && ret1_valid === 1'b1) && waited < 40) begin
+        @(posedge clk);
+        #(period_ps * 0.1ps);
+        waited++;
+      end
+      if (waited >= 40) begin
+        bench_error("two uncontended hits accepted together did not return together");
+        wait_quiet(200, 2);
+        continue;
+      end
+      #(period_ps * 0.27ps);
+      rst_n = 1'b0;
+      #10ps;
+      if (ret0_valid !== 1'b0 || ret1_valid !== 1'b0) begin
+        bench_error($sformatf("return valids %b %b 10 ps after rst_n fell", ret0_valid, ret1_valid));
+      end else begin
+        control.reached("reset with both return ports valid");
+      end
+      cycles(4);
+      core_reset_release(0);
+      cycles(4);
+    end
+    wait_quiet(500, 5);
+  endtask
+
+  // An APB write whose request is still high across a short clk reset is not
+  // performed after it, and one performed before it is undone
+  task automatic reset_during_apb_write();
+    real delays[4];
+    delays = '{0.7, 2.9, 4.6, 7.3};
+    foreach (delays[i]) begin
+      phase($sformatf("QUOTA[3] write with rst_n pulsed %0.1f ns after its setup edge", delays[i]));
+
+      // Leave the handshake idle, so that the request rises at the setup edge
+      repeat (6) @(posedge pclk);
+      fork
+        begin
+          bit pending_error;
+          u_apb.write_register(8'h0C, 32'd5, pending_error);
+          $display("edge %0d: the write pending across the reset completed with pslverr %b", edge_number, pending_error);
+        end
+      join_none
+      @(posedge pclk iff psel === 1'b1);
+      #(delays[i] * 1ns);
+      rst_n = 1'b0;
+      #(period_ps * 2.6ps);
+      rst_n = 1'b1;
+      while (u_apb.busy) begin
+        @(posedge pclk);
+      end
+      repeat (4) @(posedge pclk);
+      apb_check(8'h0C, 32'(MISS_ENTRIES));
+    end
+  endtask
+
+  bit          pclk_error;
+  logic [31:0] pclk_data;
 
   // Reset of the pclk domain alone, and every register
   task automatic run_reset_apb();
@@ -1627,8 +2070,91 @@ module lsu_tb;
     for (int t = 0; t < THREADS; t++) begin
       set_quota(t, MISS_ENTRIES);
     end
+    presetn_in_access();
+    presetn_in_rejected_access();
     control.require_case("requests accepted during the pclk reset");
     control.require_case("APB access in the first cycle after the pclk reset");
+  endtask
+
+  // The pclk domain enters reset as soon as presetn falls
+  task automatic check_apb_quiet();
+    #10ps;
+    if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'h0) begin
+      bench_error($sformatf("APB outputs 10 ps after presetn fell: pready %b pslverr %b prdata %h",
+                            pready, pslverr, prdata));
+    end
+  endtask
+
+  // Assert presetn between pclk edges in each cycle of an access. The driver
+  // checks that the APB outputs are low at every edge while presetn is low.
+  task automatic presetn_in_access();
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      for (int half = 0; half < 2; half++) begin
+        phase($sformatf("presetn asserted %0d pclk cycles after the setup edge of a %s", cycle,
+                        half == 0 ? "read" : "write"));
+        fork
+          begin
+            bit          abandoned_error;
+            logic [31:0] abandoned_data;
+            if (half == 0) begin
+              u_apb.read_register(CONFIG, abandoned_data, abandoned_error);
+            end else begin
+              u_apb.write_register(8'h18, 32'd7, abandoned_error);
+            end
+          end
+        join_none
+        @(posedge pclk iff psel === 1'b1);
+        repeat (cycle) @(posedge pclk);
+        #(half == 0 ? 2.6ns : 7.4ns);
+        presetn = 1'b0;
+        check_apb_quiet();
+        repeat (3) @(posedge pclk);
+        while (u_apb.busy) begin
+          @(posedge pclk);
+        end
+        #3.3ns;
+        presetn = 1'b1;
+        repeat (3) @(posedge pclk);
+        apb_check(CONFIG, 32'(MISS_ENTRIES));
+      end
+    end
+    u_apb.read_register(8'h18, pclk_data, pclk_error);
+    if (pclk_error || (pclk_data !== 32'd7 && pclk_data !== 32'(MISS_ENTRIES))) begin
+      bench_error($sformatf("QUOTA[6] reads %h with pslverr %b after abandoned writes of 7", pclk_data, pclk_error));
+    end
+    set_quota(6, MISS_ENTRIES);
+  endtask
+
+  // Start an access while the clk domain is in reset and assert presetn before
+  // its first edge: the access would be rejected at that edge, but the pclk
+  // domain is already in reset, so the outputs stay low
+  task automatic presetn_in_rejected_access();
+    phase("presetn asserted in the setup phase of an access during a clk reset");
+    core_reset_assert();
+    repeat (5) @(posedge pclk);
+    for (int trial = 0; trial < 3; trial++) begin
+      fork
+        begin
+          bit          abandoned_error;
+          logic [31:0] abandoned_data;
+          u_apb.read_register(CONFIG, abandoned_data, abandoned_error);
+        end
+      join_none
+      wait (psel === 1'b1);
+      #(0.8ns + trial * 1.7ns);
+      presetn = 1'b0;
+      check_apb_quiet();
+      repeat (3) @(posedge pclk);
+      while (u_apb.busy) begin
+        @(posedge pclk);
+      end
+      #2.1ns;
+      presetn = 1'b1;
+      repeat (3) @(posedge pclk);
+    end
+    core_reset_release(0);
+    repeat (4) @(posedge pclk);
+    apb_check(CONFIG, 32'(MISS_ENTRIES));
   endtask
 
   // Background quota changes for the random run
@@ -1765,6 +2291,8 @@ module lsu_tb;
     control = new();
     if (test_name == "random") begin
       edge_limit = 120000;
+    end else if (test_name == "evict") begin
+      edge_limit = 90000;
     end
     $display("run %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
     start_up();

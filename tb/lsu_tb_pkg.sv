@@ -239,7 +239,7 @@ package lsu_tb_pkg;
     endfunction
 
     function int send(int port, int thread, bit store, int size, logic [39:0] address,
-                      logic [63:0] data, longint unsigned at);
+                      logic [63:0] data, longint unsigned at, bit urgent = 0);
       request_t request;
       request = make_request(port, thread, store, size, address & ~((40'd1 << size) - 40'd1), data);
       request.not_before = at;
@@ -248,7 +248,11 @@ package lsu_tb_pkg;
         return 0;
       end
       sent[request.id] = request;
-      port_queue[port].items.push_back(request);
+      if (urgent) begin
+        port_queue[port].items.push_front(request);
+      end else begin
+        port_queue[port].items.push_back(request);
+      end
       return request.id;
     endfunction
 
