@@ -20,6 +20,9 @@ proc count_clock_gates {block} {
 }
 set clock_gates [count_clock_gates $block]
 
+# Hold the AXI port registers under their pins
+source [file dirname [info script]]/port_registers.tcl
+
 # Place once for the scan chains' order
 global_placement -density $density
 
