@@ -1,0 +1,156 @@
+# Layout stages from the placed design to the hand-off views
+
+BACKEND_PLACED ?= $(FLOW_BUILD)/2_place.odb
+BACKEND_SDC ?= constraints/lsu_flow.sdc
+FUNCTIONAL_SDC = constraints/lsu_func.sdc
+BACKEND_HOOKS = tools/pnr_hooks.tcl
+VIEWS = build/views
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+
+# Fast and typical corners of every threshold flavour, then the macros' one view
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(FLOW_LIB_DIR)/fakeram_256x64.lib $(FLOW_LIB_DIR)/fakeram7_128x64.lib
+FLOW_FAST_LIBS = $(strip $(call corner_libs,FF))
+FLOW_TYPICAL_LIBS = $(strip $(call corner_libs,TT))
+
+BACKEND_ENV = $(FLOW_ENV) \
+	SLOW_LIB_FILES='$(strip $(FLOW_LIBS))' \
+	FAST_LIB_FILES='$(FLOW_FAST_LIBS)' \
+	PNR_HOOKS=$(BACKEND_HOOKS) \
+	PLACED_DB=$(BACKEND_PLACED) \
+	STAGE_SDC=$(BACKEND_SDC) \
+	FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) \
+	EXTRACTION_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules
+
+BACKEND_SCRIPTS = flow/corners.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc) $(FLOW_KIT_FILES)
+
+.PHONY: cts route finish gds views layout-reports check-gds-layers-bad check-vt-bad
+
+# Clock tree, and timing repair against the tree
+cts: $(FLOW_BUILD)/3_cts.odb
+
+$(FLOW_BUILD)/3_cts.odb: $(BACKEND_PLACED) flow/cts.tcl $(BACKEND_SCRIPTS)
+	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
+	@mkdir -p $(FLOW_BUILD)/3_cts
+	@echo "cts: $(BACKEND_PLACED) to $@, log in $(FLOW_BUILD)/3_cts/log.txt"
+	@$(BACKEND_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/3_cts/log.txt flow/cts.tcl > /dev/null
+
+# Global and detailed routing. ROUTE_SLACK_LIMIT (ps) lets a design that
+# misses timing by more than 5% of the period be routed all the same.
+route: $(FLOW_BUILD)/4_route.odb
+
+$(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	@mkdir -p $(FLOW_BUILD)/4_route
+	@echo "route: $< to $@, log in $(FLOW_BUILD)/4_route/log.txt"
+	@$(BACKEND_ENV) $(if $(ROUTE_SLACK_LIMIT),ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)) \
+		$(PNR) -no_init -exit -log $(FLOW_BUILD)/4_route/log.txt flow/route.tcl > /dev/null \
+		|| (grep "^route:" $(FLOW_BUILD)/4_route/log.txt; false)
+	@grep "^route:" $(FLOW_BUILD)/4_route/log.txt
+
+# Fill, router DRC check, final database, netlist and parasitics
+finish: $(FLOW_BUILD)/5_final.odb
+
+$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb flow/finish.tcl $(BACKEND_SCRIPTS)
+	@mkdir -p $(FLOW_BUILD)/5_final
+	@echo "finish: $< to $@, log in $(FLOW_BUILD)/5_final/log.txt"
+	@$(BACKEND_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/5_final/log.txt flow/finish.tcl > /dev/null
+	@cat $(FLOW_BUILD)/5_final/summary.txt
+
+# GDS with the kit's cell layouts. The fakeram macros have no layout in the
+# kit and stay black boxes.
+gds: $(FLOW_BUILD)/5_final.gds
+	$(PYTHON_KLAYOUT) tests/check_gds_layers.py --deck $(FLOW_PLATFORM)/drc/asap7.lydrc $<
+
+$(FLOW_BUILD)/5_final.gds: $(FLOW_BUILD)/5_final.odb flow/gds.py
+	@echo "gds: $(FLOW_BUILD)/5_final.def to $@, log in $(FLOW_BUILD)/5_final/gds.log"
+	@$(PYTHON_KLAYOUT) flow/gds.py --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt --def $(FLOW_BUILD)/5_final.def \
+		--lef $(FLOW_KIT)/tech.lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
+		--gds $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--black-box 'fakeram.*' --top lsu --out $@ > $(FLOW_BUILD)/5_final/gds.log 2>&1 \
+		|| (tail -5 $(FLOW_BUILD)/5_final/gds.log; false)
+	@grep "^gds:" $(FLOW_BUILD)/5_final/gds.log
+
+# The layer check must fail on a layout with shapes above M7
+check-gds-layers-bad:
+	@if $(PYTHON_KLAYOUT) tests/check_gds_layers.py --deck $(FLOW_PLATFORM)/drc/asap7.lydrc \
+			tests/cases/gds_above_m7.txt; then \
+		echo "check-gds-layers-bad: the layout with M8 and V7 shapes passed"; false; \
+	else \
+		echo "check-gds-layers-bad: the layout with M8 and V7 shapes failed, as it must"; \
+	fi
+
+# Hand-off views, each timing model in a session of its own
+VIEWS_SDC = $(FUNCTIONAL_SDC)
+MODEL_SDC = $(FLOW_BUILD)/6_views/lsu_func_undriven.sdc
+VIEW_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC) MODEL_SDC=$(MODEL_SDC)
+
+views: $(VIEWS)/lsu.lef $(VIEWS)/lsu_slow.lib $(VIEWS)/lsu_fast.lib $(FLOW_BUILD)/5_final.gds
+	cp $(FLOW_BUILD)/5_final.gds $(VIEWS)/lsu.gds
+	cp $(FLOW_BUILD)/5_final/lsu.v $(VIEWS)/lsu.v
+	cp $(FLOW_BUILD)/5_final/lsu_slow.spef $(FLOW_BUILD)/5_final/lsu_fast.spef $(VIEWS)/
+	@ls -l $(VIEWS)
+
+$(VIEWS)/lsu.lef: $(FLOW_BUILD)/5_final.odb flow/abstract.tcl $(VIEWS_SDC)
+	@mkdir -p $(VIEWS) $(FLOW_BUILD)/6_views
+	@echo "views: abstract and constraints, log in $(FLOW_BUILD)/6_views/abstract.log"
+	@$(VIEW_ENV) CORNERS=slow $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/abstract.log flow/abstract.tcl > /dev/null
+	@grep "^abstract:" $(FLOW_BUILD)/6_views/abstract.log
+
+$(MODEL_SDC): $(VIEWS_SDC)
+	@mkdir -p $(FLOW_BUILD)/6_views
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) flow/timing_model.tcl
+	@mkdir -p $(VIEWS)
+	@echo "views: timing model at the $* corner, log in $(FLOW_BUILD)/6_views/model_$*.log"
+	@$(VIEW_ENV) CORNERS=$* $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/model_$*.log flow/timing_model.tcl > /dev/null
+
+# Clock insertion and skew at each sign-off corner, strap track shares on
+# the final database, SLVT share and a picture of the routed layout
+CLOCK_REPORT_ENV = TECH_LEF=$(FLOW_KIT)/tech.lef SC_LEF='$(FLOW_CELL_LEFS)' ADDITIONAL_LEFS='$(FLOW_MACRO_LEFS)' \
+	ROUTED_DEF=$(FLOW_BUILD)/4_route.def CLOCK_SDC=$(VIEWS_SDC)
+STRAPS_DIR = $(FLOW_BUILD)/5_final/straps
+
+clock_report = $(CLOCK_REPORT_ENV) CORNER=$(1) CORNER_LIB_FILES='$(strip $(2))' \
+	ROUTED_SPEF=$(FLOW_BUILD)/5_final/lsu_$(3).spef REPORT=$(FLOW_BUILD)/5_final/clock_$(1).txt \
+	$(OPENROAD) -no_init -no_splash -exit tests/report_clock.tcl > $(FLOW_BUILD)/5_final/clock_$(1).log 2>&1
+
+# ASAP7 has one set of extraction rules, so the typical corner reads the
+# slow corner's parasitics, which are the same. The strap report reads
+# 1_floorplan.odb of its results folder, so it gets a folder of its own in
+# which that name links to the final database.
+layout-reports: $(FLOW_BUILD)/5_final.odb
+	@echo "layout-reports: clock trees at the slow, typical and fast corners"
+	@rm -f $(FLOW_BUILD)/5_final/clock_*.txt
+	@$(call clock_report,slow,$(FLOW_LIBS),slow) & slow=$$!; \
+		$(call clock_report,typical,$(FLOW_TYPICAL_LIBS),slow) & typical=$$!; \
+		$(call clock_report,fast,$(FLOW_FAST_LIBS),fast) & fast=$$!; \
+		wait $$slow && wait $$typical && wait $$fast
+	@cat $(FLOW_BUILD)/5_final/clock_slow.txt; tail -n +2 $(FLOW_BUILD)/5_final/clock_typical.txt; \
+		tail -n +2 $(FLOW_BUILD)/5_final/clock_fast.txt
+	@echo "layout-reports: strap track shares on the final database"
+	@mkdir -p $(STRAPS_DIR)/1_floorplan
+	@ln -sf $(abspath $(FLOW_BUILD)/5_final.odb) $(STRAPS_DIR)/1_floorplan.odb
+	@$(BACKEND_ENV) RESULTS_DIR=$(STRAPS_DIR) $(PNR) -no_init -exit -log $(STRAPS_DIR)/log.txt \
+		flow/report_straps.tcl > /dev/null
+	@cp $(STRAPS_DIR)/1_floorplan/straps.txt $(FLOW_BUILD)/5_final/straps.txt
+	@cat $(FLOW_BUILD)/5_final/straps.txt
+	python3 tests/check_vt.py $(FLOW_BUILD)/5_final/lsu.v
+	@echo "layout-reports: picture in $(FLOW_BUILD)/5_final/layout.png"
+	@rm -f $(FLOW_BUILD)/5_final/layout.png
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -gui flow/final_image.tcl \
+		> $(FLOW_BUILD)/5_final/image.log 2>&1
+	@test -s $(FLOW_BUILD)/5_final/layout.png
+
+# The SLVT check must fail on a netlist over the limit
+check-vt-bad:
+	@if python3 tests/check_vt.py tests/cases/vt_over_limit.v; then \
+		echo "check-vt-bad: the netlist with 40% SLVT cells passed"; false; \
+	else \
+		echo "check-vt-bad: the netlist with 40% SLVT cells failed, as it must"; \
+	fi

@@ -1,0 +1,77 @@
+# Routing
+
+source [file dirname [info script]]/corners.tcl
+source $::env(PNR_HOOKS)
+read_db $::env(RESULTS_DIR)/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+set out_dir $::env(RESULTS_DIR)/4_route
+set period 1111.0
+set setup_margin 10
+set hold_margin 10
+
+# Route globally on M2 to M7, the layers that the stack script leaves, and
+# stop on any overflow
+source $::env(FASTROUTE_TCL)
+if {[catch {global_route -guide_file $out_dir/route.guide -congestion_report_file $out_dir/congestion.rpt} message]} {
+  puts "route: global routing ends with overflow, so detailed routing is not started: $message"
+  puts "route: the crowded places are in $out_dir/congestion.rpt"
+  exit 1
+}
+puts "route: global routing ends without overflow"
+
+# Repair on the global routes, then route the changed nets again. Setup is
+# repaired in the functional mode and hold with scan_en free, as on the tree.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+# Route in detail only where timing is within 5% of the period
+estimate_parasitics -global_routing
+set hold_slack [worst_slack -min]
+report_checks -path_delay min -group_path_count 5 > $out_dir/hold_global.txt
+set_case_analysis 0 [get_ports scan_en]
+set setup_slack [worst_slack -max]
+report_tns
+report_checks -path_delay max -group_path_count 5 > $out_dir/setup_global.txt
+puts [format "route: on global routes setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
+set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT)] ? $::env(ROUTE_SLACK_LIMIT) : -0.05 * $period}]
+if {$setup_slack < $slack_limit || $hold_slack < $slack_limit} {
+  puts "route: slack is below $slack_limit ps, so detailed routing is not started; paths in $out_dir"
+  exit 1
+}
+
+# ASAP7's technology LEF has no antenna rules and the kit has no diode cell,
+# so there is nothing to repair. The check is run for the record.
+check_antennas -report_file $out_dir/antenna.txt
+
+# Route in detail
+detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Repair on extracted parasitics in the functional mode, routing the
+# changed nets again
+pnr_repair_routed $::env(EXTRACTION_RULES) $setup_margin $hold_margin
+
+# Report setup in the functional mode and hold with the shift paths
+report_tns
+set setup_slack [worst_slack -max]
+report_checks -path_delay max -group_path_count 5 > $out_dir/setup.txt
+unset_case_analysis [get_ports scan_en]
+set hold_slack [worst_slack -min]
+report_checks -path_delay min -group_path_count 5 > $out_dir/hold.txt
+puts [format "route: routed, setup slack %.1f ps in the functional mode, hold slack %.1f ps with scan_en free" \
+  $setup_slack $hold_slack]
+report_design_area
+
+write_db $::env(RESULTS_DIR)/4_route.odb
+write_def $::env(RESULTS_DIR)/4_route.def
