@@ -1,0 +1,19 @@
+# Router hooks of the layout flow
+
+# Bound the clock tree's skew, which the tree builder would otherwise spend
+# on setup paths
+proc pnr_tree_options {} {
+  return {-max_skew 40}
+}
+
+# Repair setup, hold and electrical limits on extracted parasitics, routing
+# each round again
+proc pnr_repair_routed {rules setup_margin hold_margin} {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# Count opens and dead ends in the routed metal
+proc pnr_check_wiring {} {
+  return [check_wiring]
+}
