@@ -1,6 +1,9 @@
 sim/fakeram_256x64.sv
 sim/fakeram7_128x64.sv
 sim/ICGx2_ASAP7_75t_L.sv
+sim/INVx1_ASAP7_75t_L.sv
+sim/AND2x2_ASAP7_75t_L.sv
+sim/OR2x2_ASAP7_75t_L.sv
 rtl/lsu_pkg.sv
 rtl/lsu_sram_256x64.sv
 rtl/lsu_sram_128x64.sv
