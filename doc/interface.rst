@@ -426,8 +426,9 @@ Test ports
      - 17
      - out
      - clk, pclk
-     - Chain outputs. The RTL drives them low, and the chains are stitched
-       after placement.
+     - Chain outputs. The chains are stitched after placement, so in
+       operation each output shows the last flip-flop of its chain and
+       carries no meaning. The RTL ties them low until then.
 
 In operation you hold ``test_mode`` and ``scan_en`` low. In scan shift both
 are high, both resets are released and both clocks run at 10 ns.

@@ -293,16 +293,15 @@ module lsu_tb;
     end
   end
 
-  // Check the fixed AXI fields and the scan outputs in every cycle
+  // Check the fixed AXI fields in every cycle. The scan outputs carry the
+  // last flip-flop of each chain once the chains are stitched, so they are
+  // not judged in operation.
   always @(posedge clk) begin
     if (armed && !u_scoreboard.in_reset) begin
       if (arlen !== 8'd3 || arsize !== 3'd4 || arburst !== 2'd1 || awlen !== 8'd3 || awsize !== 3'd4
           || awburst !== 2'd1 || wstrb !== 16'hFFFF) begin
         bench_error($sformatf("fixed AXI fields changed: arlen %h arsize %h arburst %h awlen %h awsize %h awburst %h wstrb %h",
                               arlen, arsize, arburst, awlen, awsize, awburst, wstrb));
-      end
-      if (scan_out !== 17'h0) begin
-        bench_error($sformatf("scan_out is %h in operation", scan_out));
       end
     end
   end
