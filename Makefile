@@ -17,7 +17,7 @@ include model/model.mk
 
 SIGNOFF_CONFIG := signoff/lsu.toml
 
-.PHONY: help lock bench-check ci signoff early
+.PHONY: help lock bench-check ci signoff early power-sources own-checks
 
 help:
 	@echo "make ci        checks run on every landing (bench, mutants, synthesis, placement, equivalence, early sign-off)"
@@ -38,5 +38,24 @@ bench-check:
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-ci: lock bench-check place check-floorplan eqcheck-placed early
+# Show each own check failing once on a bad input
+bad-inputs: check-floorplan-bad check-gds-layers-bad check-vt-bad
+	@echo "bad-inputs: every own check failed on its bad input"
+
+ci: lock bench-check place check-floorplan eqcheck-placed early scan-sim xcheck check-floorplan-bad
 	@echo "ci: every step finished"
+
+# Feed points on the M7 straps of the final layout
+power-sources: $(FLOW_BUILD)/5_final.def flow/power_sources.py
+	python3 flow/power_sources.py --def $(FLOW_BUILD)/5_final.def --out signoff/lsu.sources.toml
+
+# Targets the sign-off command does not measure
+own-checks: scan-sim xcheck layout-reports bad-inputs
+	python3 tests/check_floorplan.py --kit $(FLOW_KIT) --def $(FLOW_BUILD)/5_final.def \
+		--floorplan-def $(FLOW_BUILD)/1_floorplan.def --pin-order flow/pin_order.csv \
+		--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
+	@echo "own-checks: every own check passed"
+
+# Full rebuild to GDS, hand-off views, the whole sign-off and the own checks
+signoff: gds views power-sources own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -31,9 +31,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable.tcl
 global_connect
 
-# Place for timing, then repair slew, load and fanout
+# Place for timing, then buffer the ports and repair slew, load and fanout
 global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 check_placement

@@ -45,9 +45,11 @@ while {[llength $loads] > $fanout_limit} {
   set index 0
   set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
   foreach group [split_loads $loads $groups] {
+    # Name the net apart from its buffer, because a parasitics reader takes
+    # a node of a net that shares its driver's name for a pin of that driver
     set name "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $root
     set sum_x 0
