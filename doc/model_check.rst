@@ -2,48 +2,81 @@ Protocol model checking
 =======================
 
 The miss handling and ordering rules of the load-store unit are checked in two
-small Murphi models before their RTL is written. The message model
-(``model/murphi/lsu_messages.m``) holds the load buffers, the store buffer,
-the miss table, the write-back buffers and an L2 behind the AXI channels, and
-lets every agent act in any order. The pipeline model
-(``model/murphi/lsu_pipeline.m``) steps both request pipes one clock cycle at
-a time with all of their tables, and holds only the stalls and bypasses that
-the unit's first plan states (see the `design review <design_review.rst>`_).
-Both are checked by Rumur, an explicit-state model checker, at the smallest
-size at which requests collide.
+small Murphi models. The message model (``model/murphi/lsu_messages.m``)
+holds the load buffers, the shared wait queue, the store buffer, the miss
+table, the write-back buffer and an L2 behind the AXI channels, and lets every
+agent act in any order. The pipeline model (``model/murphi/lsu_pipeline.m``)
+steps both request pipes one clock cycle at a time with all of their tables,
+and holds only the stalls and bypasses that the `design specification
+<plan.rst>`_ states. Both are checked by Rumur, an explicit-state model
+checker, at the smallest sizes at which requests collide.
+
+Both models follow the specification as it stands after the changes C1 to C8
+of the `design review <design_review.rst>`_: the fill path without line
+buffers, one allocation a cycle, bank-conflict losers that replay from the
+load buffer, the shared wait queue with its tick, the read error that installs
+nothing, and the store re-lookup rules. The specification states no bound on
+the drain's wait for its bank, so neither model has one.
 
 Running the models
 ------------------
 
-You run both checkers with::
+You run every checker with::
 
     make model
 
 The target installs the ``rumur`` package if it is missing, generates a C
-verifier from each model into ``build/model/``, compiles it with
-``cc -O2 -mcx16`` and runs it with two threads. Each run must print
+verifier for each checker into ``build/model/``, compiles it with
+``cc -O2 -mcx16`` and runs it with two threads. There are four checkers: the
+message model and the pipeline model at three sizes. The sizes
+``lsu_pipeline_pairs`` and ``lsu_pipeline_evict`` are copies of
+``lsu_pipeline.m`` with the constants listed in ``model/model.mk`` changed,
+and the target fails if a listed constant is not found. Each run must print
 ``No error found`` and exit with 0 within 300 s, otherwise the target fails.
 A failed run leaves the complete counterexample trace in
 ``build/model/NAME.log``. The target is not part of CI.
+
+The pipeline model has a constant for each fix of the second review
+(``FIX_PREVIOUS``, ``FIX_SAME_CYCLE``, ``FIX_CLEARS``, ``FIX_STORE_LIST`` and
+``FIX_LINE_MATCH``), and the message model has ``FIX_LINE_MATCH``. All are
+``true`` in the checked models. Set one to ``false`` to see its
+counterexample.
 
 Message model
 -------------
 
 Each rule of the message model is one atomic step of one agent: a thread
 offers a request, a lookup decides, a waiting request checks its condition
-again, the miss table sends AR, the L2 returns an R beat, a fill installs a
-line, an entry frees, a victim is read out, a write-back sends AW and W, the L2
-accepts the write, and B returns. The L2 serves an AR from its memory at the
-moment it accepts it and may accept a later AR before it writes an earlier
-write-back, as AXI allows for different IDs. It may answer one R or one B with
-an error in each run. A message that arrives in a state that does not expect
-it (an R beat for an entry that is not reading, a B for a buffer that is not
-waiting, an AR whose ID is still returning data) is an error.
+again, the head of the wait queue is injected again, the miss table sends AR,
+the L2 returns an R beat, a fill's bubble installs a line, an entry frees, a
+victim is read out, a write-back sends AW and W, the L2 accepts the write, and
+B returns. The L2 serves an AR from its memory at the moment it accepts it and
+may accept a later AR before it writes an earlier write-back, as AXI allows
+for different IDs. It may answer one R in each run with an error. A message
+that arrives in a state that does not expect it (an R beat for an entry that
+is not reading, a B for a buffer that is not waiting, an AR whose ID is still
+returning data, an access that joins an entry whose fill has already woken its
+loads) is an error.
 
-The model follows the first plan's rules for misses, merging, quotas, the
-entry held for the oldest waiter, victim choice, dirty victims, write-backs,
-error fills, waiting reasons that are checked again at every step, wake-up and
-replay, and the store buffer with its drain and forwarding.
+The model holds these rules of the specification:
+
+* AR is sent only after a dirty victim has been read out, and the R beat is
+  written into the reserved way, which stays invalid, when it arrives.
+* The fill's bubble writes the tag and valid bit, wakes the entry's loads and
+  gives the way to its stores. After a read error it installs nothing, the
+  woken loads return undefined data and the stores look up again.
+* A new load that must wait goes to the wait queue when its thread has no free
+  load-buffer entry or already has a load there. No request is accepted while
+  the queue holds a load. The head is injected again when its thread has a
+  free entry, or on the tick, which may come at any step.
+* While a load waits for a free entry, new misses do not allocate.
+* Waiting requests check their condition again at any step, which stands for
+  the checks when an entry frees, when a B arrives and on the tick.
+* Victim choice (an invalid way, else a way that no store holds, else for the
+  oldest store a way held by younger stores), dirty victims, write-backs and
+  a miss that waits for the B of its line's write-back.
+* The store buffer with its drain, its wait for older loads of its thread and
+  line, and forwarding.
 
 .. list-table:: Message model size
    :header-rows: 1
@@ -64,11 +97,14 @@ replay, and the store buffer with its drain and forwarding.
      - 2
      - ``MISS_ENTRIES`` (12)
    * - write-back buffers
-     - 2
+     - 1
      - 2
    * - load-buffer entries
      - 1 per thread
      - 4 per thread
+   * - wait queue
+     - 1 place
+     - 8 places
    * - store-buffer entries
      - 2
      - 8
@@ -82,78 +118,137 @@ replay, and the store buffer with its drain and forwarding.
 The model leaves out bank conflicts, the pipeline timing, the tag word shared
 by two ways, byte masks and the read, merge and write of sub-word stores. Its
 two ways stand for two ways in different tag words, so the rule of one fill
-per tag word never applies. The threads, lines, ways, entries and write-back
-buffers are symmetric, and the checker explores one state of each set of
-permutations.
+per tag word never applies. The queue holds one load because no request is
+accepted while it holds one. The loads that reach the queue in the cycles
+before ready falls are in the pipeline model. A B error only sets a status
+bit, so every B is OKAY. The second write-back buffer was taken out to keep
+the run under 300 s (with two buffers it took 261 s). The threads, lines,
+ways, entries and buffers are symmetric, and the checker explores one state
+of each set of permutations.
 
 Pipeline model
 --------------
 
-The pipeline model has one rule, the clock cycle. Its parameters are the
-request offered at each port (nothing, or a load or store of a thread to a
-line) and whether the R data of each outstanding entry completes in that
-cycle. Each cycle runs the I and T stages of both pipes, bank arbitration, the
-store drain pipeline, the fill bubble and the injection of the next requests.
+The pipeline model takes two steps a cycle. The first chooses the cycle's
+inputs from the L2 and the LFSR: the R beat that reaches the pin register and
+whether it carries an error, a B response, the start way of the victim search
+and the tick. The second is the clock cycle itself, with the request offered
+at each port (nothing, or a load or store of a thread to a line). Each cycle
+runs the I and T stages of both pipes, bank arbitration, the beat pipeline,
+the drain pipeline, the bubbles, AR issue, the entry frees, the rechecks and
+the staging of replays.
 
-* I reads the tag and valid bits, the reserved ways and the miss-table line
-  match. T uses what I read, brought up to date with the allocations that T
-  made in the previous cycle in both pipes and, in pipe 1, with what pipe 0
-  took in the same cycle.
-* A load reads the data macro at the edge that ends its T cycle. The drain
-  write slot and the fill write win the bank, two loads to one word share the
-  read, the older request of one thread wins, and between threads the
-  priority alternates.
-* Each pipe has a retry queue of three entries. A request that fails at T
-  enters it together with the request in I and the request accepted at the
-  port in the same cycle, in that order. A load that needs a load-buffer entry
-  while its thread has none is parked there until its thread frees one.
-* Injection takes, in priority order, the fill bubble, the head of the retry
-  queue, the oldest woken load or store of that pipe, and the new request.
-  ``reqN_ready`` is a register, low while the retry queue is not empty, when a
-  bubble or a replay takes the next slot, or when fewer than two store-buffer
-  entries are free.
-* The fill bubble writes the tag and valid bit and closes the wake list in its
-  I cycle and writes the line in its T cycle, and only then gives the way to
-  waiting stores.
-* The head store reads its word at an edge at which the bank is free and
-  writes it two edges later.
+* I reads the miss-table line match, the load buffer's match of older loads
+  of the thread and line, the flag that the thread has a load in the wait
+  queue, and for a store the older loads of its thread and line in the load
+  buffer and the queue. T adds the previous cycle's allocation to the line
+  match. T takes the tag and valid bits as they stand in that cycle, which is
+  what the specification's bypasses of the victim clears and dirty marks
+  give.
+* Each R beat is held in the pin register for a cycle, in a second register
+  for the next, and written into the entry's invalid way in the cycle after
+  that. The write wins the bank over the pipes and drain reads.
+* A fill takes a bubble once its beat is written. The bubble is chosen in one
+  cycle, accepts nothing and stages nothing in the next, and in its I cycle
+  writes the tag and valid bit and wakes the loads, including a load that
+  joins at T in that cycle. In its T cycle the way goes to the stores. A failed
+  fill installs nothing and sends its stores to look up again.
+* A dirty victim is read out in a bubble of its own, ahead of fills, in the
+  bubble's T cycle, into the write-back buffer reserved when the bubble is
+  chosen. A read-out that meets a beat write is dropped and chosen again. AR
+  goes out after the read-out.
+* At T a load that hits asks for the bank. Beat and drain writes win, two
+  loads of one word share the read, the older of one thread wins (port 0
+  unless pipe 1 holds a replay and pipe 0 a new request), and between threads
+  the priority alternates.
+* One allocation a cycle. When both pipes need one, the older allocates and
+  the other replays.
+* A load that can't finish waits in its thread's load buffer, or in the shared
+  wait queue when its thread's entries are in use or the thread has a load in
+  the queue. Ready falls on both ports while the queue holds a load. The
+  replay logic stages one request a cycle, the queue's head first when its
+  thread has a free entry or on the tick, otherwise a ready load (round-robin
+  by thread) and a store that looks up again in turn, and gives the pipes
+  turns.
+* A store looks up again when the other pipe holds an older load of its thread
+  and line at T, when its way becomes a victim, and when its fill failed. The
+  oldest store that has not started drains once its way is known and its list
+  of older loads is empty. It reads in a cycle when no load at T, write or
+  read-out uses the bank, not in a bubble's pending cycle, not when a beat is
+  in the pin register and not on the previous cycle's victim, and writes two
+  cycles later.
+* An entry frees once its fill has passed T and no load-buffer entry is bound
+  to it, one a cycle.
 
-.. list-table:: Pipeline model size
+.. list-table:: Pipeline model sizes
    :header-rows: 1
 
    * - item
-     - model
+     - ``lsu_pipeline``
+     - ``lsu_pipeline_pairs``
+     - ``lsu_pipeline_evict``
    * - threads
+     - 2 (quota 1 and 2)
+     - 2 (quota 1 and 2)
      - 2 (quota 1 and 2)
    * - sets, ways, banks
      - 1 set, 2 ways in different tag words, 1 bank
+     - as ``lsu_pipeline``
+     - as ``lsu_pipeline``
    * - lines
-     - 2, one word each, all in the one bank
+     - 2, one word each, line X cached at the start
+     - as ``lsu_pipeline``
+     - 2, and a dirty line that no request asks for in the other way
    * - miss-table entries
+     - 2
+     - 2
      - 2
    * - load-buffer entries
      - 1 per thread
+     - 2 per thread
+     - 1 per thread
+   * - wait queue
+     - 4 places
+     - 4 places
+     - 4 places
    * - store-buffer entries
      - 3
-   * - retry queue
-     - 3 per pipe
+     - 3
+     - 3
+   * - write-back buffers
+     - 1
+     - 1
+     - 1
+   * - read errors
+     - 1 in each run
+     - none
+     - none
    * - requests
      - 2 per thread, on either port
+     - 2 per thread
+     - 2 per thread, 3 in all
 
-With two lines and two ways no line is ever evicted, so the pipeline model
-leaves victims, write-backs, the AW, W and B channels and AXI errors to the
-message model. It also leaves out the D, X and R stages, which only delay the
-return, the beats of a fill, which arrive as one event, and byte masks, so
-every store reads, merges and writes its word. Data are kept as the set of
-stores written into each word, so a lost or stale write shows as a set that
-differs from the expected one.
+With one load-buffer entry a thread's second waiting load reaches the queue,
+which is what ``lsu_pipeline`` needs. Two loads of one thread can wait in the
+buffer side by side only in ``lsu_pipeline_pairs``. Evictions, read-outs and
+write-backs happen only in ``lsu_pipeline_evict``.
+
+The pipeline model leaves out the D, X and R stages, which only delay the
+return. All lines sit in one bank, so every beat write and drain write meets
+every load at T. A fill has one beat, every store reads, merges and writes its
+word (a full 8-byte store skips the read in the design, which only lets its
+drain start earlier), and the write-back is modelled up to its B response.
+The tick may come in any cycle while the queue holds a load, and otherwise
+after three cycles without progress, in place of a free-running period of
+16. This allows more tick positions than the design. Data are kept as the age
+of the last store written into each word.
 
 Properties
 ----------
 
-Both models check the same four properties. The checks compare ages. Every
-request takes the next age when it is accepted, and the store buffer drains
-in age order, so the ages of stores also order the writes to a line.
+Both models check the same four properties. Every request takes the next
+age when it is accepted, and the store buffer drains in age order, so the ages
+of stores also give the order of the writes to a word.
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +256,34 @@ in age order, so the ages of stores also order the writes to a line.
    * - property
      - check
    * - ownership
-     - A line is valid in at most one way, a line has at most one miss-table
-       entry, a way is reserved by at most one entry, a line that is being
-       fetched is not valid in another way, and a line that is being written
-       back is neither valid nor fetched (message model).
+     - A line is valid in at most one way, a line has at most one entry in
+       the miss-table line match, a way is reserved by at most one entry, a
+       line that is being fetched is not valid in another way, and a line that
+       is being written back is neither valid nor fetched.
    * - data
-     - A load that reads the cache gets the latest drained store to its line,
-       a fill brings the latest line, a store drains only into a way that
-       holds its line, and a drain keeps the earlier writes to its word. A
-       clean line in the L2 holds its latest value (message model).
+     - A load that reads the cache gets the latest drained store to its word,
+       or forwards the youngest older store of its thread. A fill brings the
+       latest line, a store drains only into a way that holds its line, and a
+       drain keeps the earlier writes to its word. A clean line in the L2
+       holds its latest value.
    * - order
-     - A load never reads while an older load of its thread to the same line is
-       still pending, except for two loads that share one read, and never sees
-       a younger store of its own thread.
+     - A load never returns a value written by a younger store of its own
+       thread. Message model: a load never reads while an older load of its
+       thread to the same line is still pending. Pipeline model: a load of a
+       thread never returns an older value than an older load of that thread
+       and word, nor a newer one than a younger load that returned earlier.
    * - deadlock
-     - Message model: every state can still reach a state in which every
-       request has returned or completed, and no state but the finished one
-       is without a next step. Pipeline model: no run has 12 cycles in a row
-       in which requests are pending and no load reads, no store writes, no
-       request is accepted and no line is awaited from the L2.
+     - No access joins an entry whose fill has already woken its loads, or an
+       entry that has freed. Message model: every state can still reach a
+       state in which every request has returned or completed, and no state
+       but the finished one is without a next step. Pipeline model: no run
+       has 8 cycles in a row in which requests are pending and no load reads,
+       no store writes, no request is accepted, no beat or B arrives, no
+       bubble passes I and no read is outstanding at the L2.
 
-Assertions also check that the retry queue never overflows (pipeline model)
-and that a woken load can always read its line (message model).
+Assertions also check that the wait queue and the store buffer never
+overflow, that a beat write never meets a drain write, that no drain write
+meets a victim read-out, and that no request meets a bubble or a replay in I.
 
 Results
 -------
@@ -190,204 +291,187 @@ Results
 .. list-table:: Last run of ``make model``, two threads
    :header-rows: 1
 
-   * - model
+   * - checker
      - states
      - rules fired
      - time
      - result
-   * - message
-     - 2,176,606
-     - 7,592,721
+   * - ``lsu_messages``
+     - 2,487,635
+     - 8,631,271
      - 211 s
      - no error
-   * - pipeline
-     - 2,546,581
-     - 5,257,241
-     - 190 s
+   * - ``lsu_pipeline``
+     - 4,724,489
+     - 6,791,526
+     - 137 s
+     - no error
+   * - ``lsu_pipeline_pairs``
+     - 1,247,583
+     - 1,974,590
+     - 38 s
+     - no error
+   * - ``lsu_pipeline_evict``
+     - 1,643,631
+     - 2,319,194
+     - 46 s
      - no error
 
-The message model spends about half of its time on the liveness property.
-An earlier version of the pipeline model had the same property. Its check
-was stopped after six minutes with about two million states left to prove at
-about 70 a second, which is why the pipeline model counts cycles without
-progress instead.
+The pipeline model counts the state between a cycle's input step and its
+clock step as a state of its own. Each size is the largest that ran well
+inside 300 s. ``lsu_pipeline`` with the evicting line and four requests did
+not finish in 300 s, and ``lsu_pipeline_pairs`` with three requests a thread
+(five in all) had explored 33 million states without an error when it was
+stopped after 600 s. Read errors are checked in ``lsu_pipeline`` only, and
+evictions in ``lsu_pipeline_evict`` only.
 
-Each model was also run once with one of its rules taken out, to see that a
-property fails without it. The runs are listed below. Those that failed are
-written up as tests in the last section.
-
-.. list-table:: Runs without one rule
-   :header-rows: 1
-
-   * - rule taken out
-     - model
-     - failing check
-   * - allocations of the previous cycle bypassed at T (R1)
-     - pipeline
-     - a line has at most one entry
-   * - pipe 1 excludes what pipe 0 took (R2)
-     - pipeline
-     - a line has at most one entry
-   * - a miss to a line in write-back waits for B (R3)
-     - message
-     - a line being written back is neither valid nor fetched
-   * - retry queue of three (R4), with two entries
-     - pipeline
-     - the retry queue overflows
-   * - requests behind a failure enter the retry queue in order (R4)
-     - pipeline
-     - none at this size, because the order rule holds the same loads
-   * - a load waits for an older load of its thread (R5)
-     - message
-     - order
-   * - the order rule counts the retry queues, I and T (decision below)
-     - pipeline
-     - order
-   * - the head store waits for loads of its thread to its line
-     - message
-     - a load sees a younger store of its thread
-   * - a waiting load checks its condition at every step (R8)
-     - message
-     - deadlock
-   * - the way goes to stores after the fill's data write (R9)
-     - pipeline
-     - none at this size, because no drain can read before the fill's write
-       edge, where the bank is busy
-   * - a failed fill's line is not hit by other requests (R12)
-     - message
-     - a store drains into a way that does not hold its line
-   * - a head store may evict a line with buffered stores (R7)
-     - message
-     - none at this size, because two stores per thread cannot fill a set
-   * - no drain starts as a bubble enters I (first finding)
-     - pipeline
-     - the fill and a drain write one bank in one cycle
-   * - a load behind an older load without an entry retries (second finding)
-     - pipeline
-     - deadlock
+To see that the collisions are reached, each of these events was made an
+error in a copy of the model, and each copy failed at once: a victim read-out
+redone for a beat write (``lsu_pipeline_evict``, 14,478 states), a miss that
+waits for a write-back's B (``lsu_pipeline_evict``, 209,030 states), a store
+that looks up again beside an older load of its thread (``lsu_pipeline``,
+1,080 states), and the queue's head injected on the tick while its thread
+has no free entry (``lsu_pipeline``, 27,547 states).
 
 Findings
 --------
 
-The models found three faults in the first plan. Each is fixed in the models
-as described.
+The models find both faults that the second review reported against the
+changes, S1 and S2, and pass once the fixes below are in. Each run in the
+table was made with one fix taken out of the checked model. With two threads
+the checker may stop at another first error, so the counts vary from run to
+run.
 
-**Fill write against drain write.** The drain writes its word two edges after
-it reads, in a slot that wins over the pipes, and a fill writes all eight banks
-at the end of its bubble's T cycle. A drain that reads at the edge where a
-bubble enters I writes at the same edge as the fill. The fix is that a drain
-does not start at the edge where a bubble enters I. It starts at the next edge
-at which its bank is free.
+.. list-table:: Runs without one fix
+   :header-rows: 1
 
-**Older load parked behind a younger one.** The first plan makes a load wait
-while an older load of its thread to the same line is still waiting, and it
-parks a load whose thread has no free load-buffer entry. A younger load could
-take the thread's last load-buffer entry to wait for an older load that was
-still in a retry queue. The older load then parked for lack of that entry, and neither
-moved again. The fix is that a load whose older load of the same line has no
-load-buffer entry yet (it is in I, in T or in a retry queue) goes to its retry
-queue instead of the load buffer, so it never holds the entry that the older
-load needs.
+   * - fix taken out
+     - checker
+     - failing check
+     - states, time
+   * - ``FIX_PREVIOUS`` (S1, older load failed one cycle ahead)
+     - ``lsu_pipeline``
+     - an older load returns a newer value than a younger load
+     - 2,394,525, 65 s
+   * - ``FIX_SAME_CYCLE`` (S1, both fail in one cycle)
+     - ``lsu_pipeline_pairs``
+     - none at this size. With three requests a thread (five in all) an older
+       load returns a newer value than a younger load.
+     - 4,641,236, 186 s
+   * - ``FIX_STORE_LIST`` (S1, the store's list taken at I)
+     - ``lsu_pipeline``
+     - a load sees a younger store of its thread
+     - 225,257, 5 s
+   * - ``FIX_CLEARS`` (S1, a record of a load that has read)
+     - ``lsu_pipeline``
+     - requests make no progress
+     - 330,387, 8 s
+   * - ``FIX_LINE_MATCH`` (S2)
+     - ``lsu_pipeline``
+     - an access joins a fill that has already woken its loads (in other
+       runs, an access joins an entry that has freed)
+     - 162,327, 4 s
+   * - ``FIX_LINE_MATCH`` (S2)
+     - ``lsu_messages``
+     - an access joins a fill that has already woken its loads
+     - 5,677, 0 s
 
-**Older load beside it at T.** The same deadlock occurred in one cycle: a
-younger load in pipe 0 took the last entry while the older load of the same
-line sat in pipe 1's T stage, because it came back from the retry queue. The
-fix above treats the older load in the other pipe's T stage like any other
-load without an entry, unless both read the same word at the same edge.
+**S1: ordering records taken at I.** The specification takes a new load's
+match of older loads in the load buffer, and its flag that the thread has a
+load in the wait queue, at I, and corrects neither at T. The store's list of
+older loads is taken at its lookup. A load that fails at T one cycle ahead
+enters the buffer or the queue at the edge at which the younger load leaves I,
+so the younger load does not see it, hits and reads first. If a store's write
+falls between the two reads, the older load returns the newer value (case a).
+Two loads of one thread and word that both fail at T in one cycle take
+records that do not show each other, and replay in either order (case b). A
+store whose lookup follows a failed load of its thread by one cycle drains
+before the load's replay, which then returns the younger store's value (case
+c). A load whose record lists an older load that reads at T in the same cycle
+or in the cycle before keeps that bit for good, because the clear came before
+the record was written, and waits forever (case d).
+
+**S2: a finished fill stays in the line match.** An entry stays valid until
+its woken loads have replayed, and nothing takes it out of the line match
+after its bubble. After a read error the line is not installed, so the next
+access to the line misses, matches the entry and joins it, although its fill
+has already woken its loads. Nothing wakes the access, and a store that joins
+it keeps its binding after the entry frees and would get the way of the
+entry's next line. The pipeline model also finds an access that joins the
+entry in the cycle after it freed, which the specification allows because an
+entry freed since I still counts.
+
+Fixes
+-----
+
+The RTL must implement these two fixes. With them in, every checker passes.
+
+**S1.** At T, a new load (from the port or the wait queue) of thread t and
+line L waits for every load-buffer entry of thread t that holds a load of line
+L in that cycle, except the other pipe's load if it reads the cache in this
+cycle, and for the other pipe's load of t and L at T if that one is older and
+does not read in this cycle. This is the I-stage match with three
+corrections: the entries that loads of t and L took at the previous edge after
+failing at T in either pipe are added, the entries whose loads read at T in the
+previous cycle or in this cycle are dropped, and the older load beside it is
+added when it fails, even when the two would have shared one read. The queue
+flag is taken at T in the same way: the thread has a load in the queue in that
+cycle, or the other pipe's older load of the thread enters the queue in this
+cycle. A store's list of older loads is taken at T by the same rule, over the
+load buffer and the queue. The older load beside a store at T is covered by
+the re-lookup rule (C5). Record bits are cleared by the clear of the cycle in
+which the record is written. Every load-buffer entry of t and L at T is older
+than the load at T, because with these corrections no younger load of a
+thread enters the buffer while an older one is in the queue, so the entries
+need no age.
+
+**S2.** At the end of its bubble's I cycle, every entry leaves the miss-table
+line match, whether its fill succeeded or failed. The entry keeps its tag-word
+reservation and its load bindings until it frees. A later miss to the line
+then allocates a new entry and issues a second AR, and because the old entry
+still reserves its tag word the two fills never share a way. After a
+successful fill the line is valid from the bubble's I cycle on, so every later
+lookup hits and the change is not seen.
 
 Decisions
 ---------
 
-The first plan was silent on the points below, and the models follow these
+The specification is silent on the points below, and the models follow these
 decisions.
 
-* "Still waiting", in the rule that a load waits for an older load of its
-  thread to the same line, covers every place from I onwards: the load
-  buffer, the I and T stages of both pipes and both retry queues. This is the
-  same set that the store drain checks. Without the retry queues, a younger
-  load on the other port reads before an older one that lost its bank.
-* The retry queue is a register. A request that fails at T re-enters I one
-  cycle later at the earliest, and in the cycle of a failure I takes only a
-  bubble or a replay.
-* A replay is not flushed into the retry queue when the request ahead of it
-  fails. It goes back to its load-buffer entry only when it loses its own
-  bank.
-* A woken load, and a store that looks up again, return through the pipe of
-  the port on which they arrived.
-* A load samples its store-buffer record bits at the edge at which it reads
-  the data macro, the edge at which a drain would clear them.
-* A load that misses waits for the fill even when the store buffer holds all
-  of its bytes.
+* The order rule ("a new load also waits when an older load of its thread to
+  the same line is in the load buffer") applies to loads from the port and
+  from the wait queue. A load that replays from its load-buffer entry does
+  not check it again.
+* A replay that loses its bank or the cycle's allocation goes back to its
+  entry and keeps its binding. A new load that loses the allocation takes an
+  entry and replays at once. A store that loses it looks up again.
+* A load woken by its fill that must still wait behind an older load gives up
+  its binding and looks up again when it replays.
+* A queue head that must still wait and finds no free entry goes back to the
+  head of the queue. Loads enter the queue in age order.
+* Within a thread, ready loads replay lowest entry first.
+* A store keeps the list of older loads that it took at its lookup while it
+  waits for its fill, and takes a new list at each new lookup.
 * A drain starts only for a store whose way was known at the start of the
-  cycle.
-* The wait reasons are tested in the order write-back, open entry for the
-  line (merge), quota, free entry, eligible way. A freed entry is held only
-  for requests that wait for a free entry, the oldest first.
-* A line filled with an R error is valid only for the woken loads of its own
-  entry. Any other load or store that looks it up waits until the entry
-  frees and the line is invalidated, then misses and allocates again. A store
-  that hit it could otherwise drain into a line about to be invalidated.
-* The victim among eligible valid ways is free, and the models try every
-  choice. Among free entries and invalid ways, which one is taken does not
-  matter.
-* One fill bubble is scheduled at a time, one cycle after its line is
-  complete.
-
-Models and the specification
-----------------------------
-
-The models hold the miss handling and ordering rules as they stood after the
-first design review, before the RTL was written. The `design specification
-<plan.rst>`_ has since changed several of them, and the models have not been
-brought up to date. Their results hold for the rules below as the models
-state them, not for the design as built where the two differ.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - rule
-     - models
-     - specification
-   * - allocations in one cycle
-     - both pipes may allocate, and pipe 1 excludes what pipe 0 took
-     - one allocation a cycle, the older request first
-   * - a load that fails at T
-     - a per-pipe retry queue of three, with the requests behind it
-     - the thread's load buffer, or the shared wait queue of eight when that
-       buffer is full, with the 16-cycle tick
-   * - waiting conditions
-     - checked at every step (message model) or every cycle (pipeline model)
-     - checked when an entry frees, when a B arrives and on the tick
-   * - the freed entry
-     - held for the oldest request that waits for an entry
-     - new misses do not allocate while a load waits for an entry
-   * - fill data
-     - written in the bubble's T cycle from a line buffer
-     - each R beat written into its two banks before the bubble
-   * - a fill with a read error
-     - installs the line for the entry's own woken loads only
-     - installs nothing, the way stays invalid
-   * - the order rule
-     - an older load of the thread to the line anywhere from I onwards
-     - an older load in the load buffer or any load of the thread in the
-       wait queue
-
-The three findings above concern rules that the specification has changed,
-but the cases behind them still apply to the design as built. A drain write
-can still meet a fill's write (now a beat write), a younger load can still
-take the load-buffer entry that an older load of its line needs, and two loads
-of one thread and line can still meet at T in one cycle, one of them back
-from a queue. The first three tests below exercise these cases on the RTL.
+  cycle, and a load takes its forwarded bytes from the store buffer as it
+  stands at its T cycle.
+* One bubble is chosen at a time, once the previous one has entered I, and
+  read-outs go first. Nothing is staged in a bubble's choice or pending cycle.
+* A failed fill's woken loads read the bank like any load and return
+  undefined data. They are left out of the value checks.
+* The wait reasons are tested in the order write-back, line match (join),
+  quota, free entry, eligible way.
 
 Tests for the testbench
 -----------------------
 
-Each counterexample met while the models were written is a directed test.
-Lines X and Y are in one set and map to one bank, and "port 0" and "port 1"
-are the request ports. Cycles count from the first request of the test. The
-model has no L2 latency, so where a cycle depends on the L2 the test sweeps
-the R response over the cycles given.
+Each counterexample is a directed test, and the other rows exercise the
+collisions that the models' assertions watch. Lines X and Y are in one set and the
+same bank, X is cached and clean at the start, Y is not cached, and "port 0"
+and "port 1" are the request ports. Cycles count from the first request of the
+test. The model has no L2 latency, so where a cycle depends on the L2 the test
+sweeps the R response over the cycles given.
 
 .. list-table::
    :header-rows: 1
@@ -395,67 +479,91 @@ the R response over the cycles given.
    * - test
      - requests and timing
      - expected outcome
-   * - fill_against_drain
-     - Cycle 0: thread 0 loads X on port 1. Cycle 3: thread 1 loads Y on
-       port 1, and X's last R beat arrives. Cycle 4: thread 1 stores to X on
-       port 1, and the store merges into X's entry. Sweep Y's last R beat
-       over cycles 4 to 12, so that one run brings Y's bubble into I at the
-       edge where the store's drain reads.
+   * - order_fail_ahead (S1 case a)
+     - Cycle 0: thread 1 loads Y on port 1, so Y's fill writes beats into the
+       bank. Thread 0 loads X on port 1 in cycle c, so that its T cycle
+       (c + 2) is the cycle in which a beat of Y is written into X's bank.
+       Cycle c + 1: thread 0 loads X on port 0, and thread 1 stores to X on
+       port 1. Sweep c over the 6 cycles around Y's R beat.
+     - Thread 0's first load of X returns the old value, or both loads return
+       the store's value. The first load never returns the store's value when
+       the second returned the old one.
+   * - order_same_cycle (S1 case b)
+     - Cycle 0: thread 1 loads Y on port 0 and on port 1 (one AR). Cycles 3
+       and 6: thread 0 stores to Y on port 1, both before Y's fill. Cycle 4:
+       thread 1 loads Y again on port 1. Sweep Y's R beat over cycles 4 to
+       12.
+     - Thread 1's port 0 load never returns a newer value than its port 1
+       load, and the cycle 4 load never an older one than either.
+   * - order_store_behind (S1 case c)
+     - Cycle 0: thread 0 loads Y on port 1. Thread 1 loads X on port 1 in
+       cycle c, so that its T cycle is the cycle in which Y's beat is written.
+       Cycle c + 1: thread 1 stores to X on port 1. Sweep c as above.
+     - Thread 1's load of X returns the old value, never its own younger
+       store's.
+   * - order_record_clear (S1 case d)
+     - Cycle 0: thread 0 stores to X on port 1. Thread 1 loads X on port 1
+       in the cycle whose T cycle meets that store's drain write, so the load
+       waits in its buffer. Thread 1 loads X again on port 1 in the cycle in
+       which the first load's replay enters I. Repeat with the second load on
+       port 0 and one cycle earlier.
+     - Both loads of thread 1 return, the first no newer than the second,
+       and the unit goes on accepting.
+   * - error_rejoin_load (S2)
+     - Cycle 0: thread 0 loads Y on port 1. Y's R beat returns SLVERR.
+       Thread 1 loads Y on port 1, accepted 0 to 6 cycles after the edge that
+       ends the failed fill's bubble I cycle.
+     - STATUS bit 0 is set and thread 0's load returns. Thread 1's load
+       misses, a second AR for Y is issued and the load returns the L2's
+       data.
+   * - error_rejoin_store (S2)
+     - Cycle 0: thread 1 loads X on port 0 and thread 0 stores to Y on
+       port 1, so the store allocates Y's entry. Y's R beat returns SLVERR.
+       Thread 0 loads Y on port 1, accepted 0 to 6 cycles after the edge
+       that ends the failed fill's bubble I cycle. Then thread 1 loads a
+       third line Z of the set, so that it may take the failed entry once it
+       frees.
+     - The store and the load of Y get a new fill of Y (a second AR), the
+       store drains into it, the load returns the store's bytes (it is the
+       younger access of thread 0), and Z returns the L2's data unchanged.
+   * - beat_against_drain
+     - Cycle 0: thread 0 loads Y on port 1. Cycle 1: thread 1 stores to X on
+       port 1. Sweep Y's R beat over cycles 0 to 8, so that one run puts the
+       beat in the pin register in the cycle in which the store's drain would
+       start.
      - The store's data and Y's line are both written. A later load of X
        returns the stored bytes and a load of Y returns the L2's data.
-   * - older_load_parked
-     - Cycle 0: thread 0 loads X on port 1, and after X's fill a second load
-       of X on port 1 fails at T. In the same cycle port 1 accepts thread 1's
-       load of Y, which is not cached, so it enters the retry queue behind
-       the failed load. In the next four cycles thread 1 loads Y on port 0.
-     - Every load of Y returns, in program order. No younger load of Y holds
-       a load-buffer entry while the older one has none.
-   * - older_load_beside
-     - As older_load_parked, but thread 1's load of Y re-enters pipe 1 from
-       the retry queue in the cycle in which thread 1's next load of Y is
-       accepted on port 0, with one free load-buffer entry left in thread 1.
-     - The older load takes the entry. Both loads return, the older first.
+   * - readout_against_beat
+     - Thread 0 stores to X, so X is dirty. Thread 1 loads Y, which takes the
+       way of another line. Thread 0 loads a third line of the set, whose
+       victim is X. Sweep Y's R beats so that one is written in X's read-out
+       cycle.
+     - X's write-back carries the stored bytes, and Y returns the L2's
+       data.
    * - load_after_allocation
-     - Cycle 0: thread 0 loads X on port 1. Cycle 1: thread 1 loads X on
-       port 1. X is not cached. Repeat with the second load on port 0.
-     - One AR for X. Both loads return the L2's data.
+     - Cycle 0: thread 0 loads Y on port 1. Cycle 1: thread 1 loads Y on
+       port 1. Repeat with the second load on port 0.
+     - One AR for Y. Both loads return the L2's data.
    * - both_ports_one_line
-     - Cycle 0: thread 0 loads X on port 0 and thread 1 loads X on port 1.
-       X is not cached.
-     - One AR for X. Both loads return the L2's data.
-   * - retry_queue_full
-     - Thread 0's load buffer holds four waiting loads. Cycle 0: thread 0
-       loads X on port 0 and on port 1. Cycles 1 and 2: thread 1 loads X on
-       port 1. X is not cached.
-     - The port 1 load of thread 0 parks with the two requests behind it.
-       No request is lost, and every load returns.
-   * - retry_order
-     - Thread 0's load of X on port 0 fails at T. In that cycle port 0
-       accepts thread 1's load of X and port 1 accepts thread 1's next load
-       of X, which hits. Thread 0 then stores to X every cycle.
-     - Thread 1's port 0 load, the older, never returns a newer value than
-       its port 1 load.
+     - Cycle 0: thread 0 loads Y on port 0 and thread 1 loads Y on port 1.
+     - One AR for Y. Both loads return the L2's data.
+   * - queue_then_hit
+     - Thread 0's load-buffer entries hold waiting loads of Y. Cycle 0:
+       thread 0 loads X on port 0, which goes to the wait queue, and loads X
+       again on port 1.
+     - Both readys fall until the queue is empty. Both loads of X return, the
+       first no newer than the second.
    * - victim_refetch
      - Every way of the set holds a dirty line. Thread 0 loads Y, a miss that
        evicts X. Thread 1 loads X one, two and three cycles later. Delay B by
        20 cycles.
-     - The AR for X follows the B of X's write-back, and the load returns
-       the data that was written back.
-   * - replay_before_hit
-     - Thread 0 loads X, a miss. After X's fill and before that load
-       replays, thread 0 loads X again, and thread 1 stores to X.
-     - The first load never returns a newer value than the second.
+     - The AR for X follows the B of X's write-back, and the load returns the
+       data that was written back.
    * - drain_before_older_load
-     - Thread 0 loads X, a miss, and then stores to X. The fill completes.
-     - The load returns the L2's data without the store. A later load of X
+     - Thread 0 loads Y, a miss, and then stores to Y. The fill completes.
+     - The load returns the L2's data without the store. A later load of Y
        returns the stored bytes.
    * - waiting_load_wakes
-     - Thread 0 loads X while its quota is used up, and the quota frees
-       without any entry freeing for a request that waits for an entry.
-       Repeat for each wait reason.
+     - Thread 0 loads Y while its quota is used up, and the quota frees
+       without any entry freeing. Repeat for each wait reason.
      - The load returns.
-   * - store_after_error_fill
-     - Thread 0 loads X, and R returns SLVERR. Thread 1 stores to X before
-       the entry frees.
-     - STATUS bit 0 is set. The store is written into a new fill of X, and
-       the failed fill's data are never written back.

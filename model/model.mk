@@ -1,6 +1,6 @@
 # Protocol models
 
-MODEL_NAMES      := lsu_messages lsu_pipeline
+MODEL_NAMES      := lsu_messages lsu_pipeline lsu_pipeline_pairs lsu_pipeline_evict
 MODEL_BUILD      := build/model
 MODEL_THREADS    := 2
 MODEL_TIME_LIMIT := 300
@@ -8,10 +8,19 @@ MODEL_TIME_LIMIT := 300
 # The message model has no clock, so a state without enabled rules is a
 # deadlock. The pipeline model always has a clock edge to take, and finds a
 # deadlock with its own count of cycles without progress.
-MODEL_DEADLOCK_lsu_messages := stuck
-MODEL_DEADLOCK_lsu_pipeline := off
+MODEL_DEADLOCK_lsu_messages        := stuck
+MODEL_DEADLOCK_lsu_pipeline        := off
+MODEL_DEADLOCK_lsu_pipeline_pairs  := off
+MODEL_DEADLOCK_lsu_pipeline_evict  := off
+
+# Further sizes of the pipeline model, as changes to its constants
+MODEL_SIZE_pairs := LOAD_SLOTS=2 READ_ERRORS=0
+MODEL_SIZE_evict := PRELOAD_VICTIM=true READ_ERRORS=0 AGES=3
 
 .PHONY: model model-tools
+
+# Keep the derived models and their C, which the traces refer to
+.SECONDARY: $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_NAMES)) $(addsuffix .c,$(MODEL_NAMES)))
 
 model-tools:
 	@if ! command -v rumur >/dev/null 2>&1; then \
@@ -20,8 +29,21 @@ model-tools:
 	fi
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not available"; exit 1; }
 
-$(MODEL_BUILD)/%.c: model/murphi/%.m | model-tools
+$(MODEL_BUILD)/%.m: model/murphi/%.m
 	@mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+# Derive a size and fail if a constant was not found
+$(MODEL_BUILD)/lsu_pipeline_%.m: model/murphi/lsu_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	@echo "model: deriving $@ ($(MODEL_SIZE_$*))"
+	sed $(foreach setting,$(MODEL_SIZE_$*),-e 's/^  $(word 1,$(subst =, ,$(setting))): .*;/  $(word 1,$(subst =, ,$(setting))): $(word 2,$(subst =, ,$(setting)));/') $< > $@.tmp
+	@for setting in $(MODEL_SIZE_$*); do \
+	  grep -q "^  $${setting%%=*}: $${setting#*=};" $@.tmp || { echo "model: constant $${setting%%=*} not found"; rm -f $@.tmp; exit 1; }; \
+	done
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	@echo "model: generating $@"
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$*) --counterexample-trace full --output $@ $<
 

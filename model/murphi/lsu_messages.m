@@ -5,12 +5,15 @@ const
   LINES: 3;
   WAYS: 2;
   ENTRIES: 2;
-  WRITEBACKS: 2;
+  WRITEBACKS: 1;
   LOAD_SLOTS: 1;
   STORE_SLOTS: 2;
   BEATS: 1;
   OPERATIONS: 2;
   AGES: 4;
+
+  -- A fill leaves the line match when it wakes its loads
+  FIX_LINE_MATCH: true;
 
 type
   thread_t: scalarset(THREADS);
@@ -26,14 +29,13 @@ type
   beat_t: 0..BEATS;
   operation_t: 0..OPERATIONS;
 
-  reason_t: enum { WAIT_OLDER_LOAD, WAIT_CLOSING, WAIT_WRITEBACK, WAIT_QUOTA, WAIT_ENTRY, WAIT_WAY };
-  decision_t: enum { DECIDE_READ, DECIDE_MERGE, DECIDE_ALLOCATE, DECIDE_PARK,
-                     DECIDE_OLDER_LOAD, DECIDE_CLOSING, DECIDE_WRITEBACK, DECIDE_QUOTA, DECIDE_ENTRY, DECIDE_WAY };
+  reason_t: enum { WAIT_OLDER_LOAD, WAIT_WRITEBACK, WAIT_QUOTA, WAIT_ENTRY, WAIT_WAY };
+  decision_t: enum { DECIDE_READ, DECIDE_MERGE, DECIDE_ALLOCATE, DECIDE_QUEUE,
+                     DECIDE_OLDER_LOAD, DECIDE_WRITEBACK, DECIDE_QUOTA, DECIDE_ENTRY, DECIDE_WAY };
 
   way_r: record
     valid: boolean;
     dirty: boolean;
-    failed: boolean;
     line: line_t;
     data: age_t;
   end;
@@ -50,6 +52,7 @@ type
     failed: boolean;
     victim_pending: boolean;
     victim_line: line_t;
+    matchable: boolean;
   end;
 
   writeback_state_t: enum { WRITEBACK_FREE, WRITEBACK_SEND, WRITEBACK_WAIT };
@@ -66,10 +69,12 @@ type
     age: age_t;
     entry: entry_t;
     reason: reason_t;
+    failed: boolean;
   end;
 
-  parked_r: record
+  queued_r: record
     valid: boolean;
+    thread: thread_t;
     line: line_t;
     age: age_t;
   end;
@@ -108,7 +113,7 @@ var
   entries: array [entry_t] of entry_r;
   writebacks: array [writeback_t] of writeback_r;
   loads: array [thread_t] of array [load_slot_t] of load_r;
-  parked: array [thread_t] of parked_r;
+  queued: queued_r;
   stores: array [store_slot_t] of store_r;
   issued: array [thread_t] of operation_t;
   quota: array [thread_t] of quota_t;
@@ -138,15 +143,16 @@ begin
   error "line is not cached";
 end;
 
+-- The miss-table line match
 function Fetching(a: line_t): boolean;
 begin
-  return exists e: entry_t do entries[e].state != ENTRY_FREE & entries[e].line = a endexists;
+  return exists e: entry_t do entries[e].state != ENTRY_FREE & entries[e].line = a & entries[e].matchable endexists;
 end;
 
 function EntryOf(a: line_t): entry_t;
 begin
   for e: entry_t do
-    if entries[e].state != ENTRY_FREE & entries[e].line = a then
+    if entries[e].state != ENTRY_FREE & entries[e].line = a & entries[e].matchable then
       return e;
     endif;
   endfor;
@@ -184,7 +190,7 @@ end;
 
 function OlderLoadPending(t: thread_t; a: line_t; g: age_t): boolean;
 begin
-  if parked[t].valid & parked[t].line = a & parked[t].age < g then
+  if queued.valid & queued.thread = t & queued.line = a & queued.age < g then
     return true;
   endif;
   for s: load_slot_t do
@@ -197,7 +203,7 @@ end;
 
 function LoadPending(t: thread_t; a: line_t): boolean;
 begin
-  if parked[t].valid & parked[t].line = a then
+  if queued.valid & queued.thread = t & queued.line = a then
     return true;
   endif;
   for s: load_slot_t do
@@ -208,22 +214,12 @@ begin
   return false;
 end;
 
--- A freed entry is held for the oldest request that waits for one
-function OlderEntryWaiter(g: age_t): boolean;
+-- While a load waits for a free entry, new misses do not allocate
+function EntryWaiter(): boolean;
 begin
-  for t: thread_t do
-    for s: load_slot_t do
-      if loads[t][s].state = LOAD_WAITING & loads[t][s].reason = WAIT_ENTRY & loads[t][s].age < g then
-        return true;
-      endif;
-    endfor;
-  endfor;
-  for i: store_slot_t do
-    if stores[i].valid & stores[i].state = STORE_WAITING & stores[i].reason = WAIT_ENTRY & stores[i].age < g then
-      return true;
-    endif;
-  endfor;
-  return false;
+  return exists t: thread_t do exists s: load_slot_t do
+           loads[t][s].state = LOAD_WAITING & loads[t][s].reason = WAIT_ENTRY
+         endexists endexists;
 end;
 
 function FreeLoadSlot(t: thread_t): 0..LOAD_SLOTS;
@@ -268,18 +264,15 @@ begin
 end;
 
 -- Miss decision shared by loads and stores
-function DecideMiss(t: thread_t; a: line_t; g: age_t; head: boolean): decision_t;
+function DecideMiss(t: thread_t; a: line_t; head: boolean; waiter: boolean): decision_t;
 begin
   if LineInWriteback(a) then
     return DECIDE_WRITEBACK;
   elsif Fetching(a) then
-    if entries[EntryOf(a)].state = ENTRY_MISS then
-      return DECIDE_MERGE;
-    endif;
-    return DECIDE_CLOSING;
+    return DECIDE_MERGE;
   elsif QuotaUsed(t) >= quota[t] then
     return DECIDE_QUOTA;
-  elsif !(exists e: entry_t do entries[e].state = ENTRY_FREE endexists) | OlderEntryWaiter(g) then
+  elsif !(exists e: entry_t do entries[e].state = ENTRY_FREE endexists) | (!waiter & EntryWaiter()) then
     return DECIDE_ENTRY;
   elsif !(exists w: way_t do WayEligible(w, head) endexists) then
     return DECIDE_WAY;
@@ -287,28 +280,25 @@ begin
   return DECIDE_ALLOCATE;
 end;
 
--- Only the entry's own woken loads may read a line that came with an error
-function DecideLoad(t: thread_t; a: line_t; g: age_t; replay: boolean): decision_t;
+function DecideLoad(t: thread_t; a: line_t; g: age_t; waiter: boolean): decision_t;
 begin
   if OlderLoadPending(t, a, g) then
     return DECIDE_OLDER_LOAD;
   elsif Cached(a) then
-    if cache[WayOf(a)].failed & !replay then
-      return DECIDE_CLOSING;
-    endif;
     return DECIDE_READ;
   endif;
-  return DecideMiss(t, a, g, false);
+  return DecideMiss(t, a, false, waiter);
 end;
 
--- A load that must wait without a free load-buffer entry is parked
+-- A new load that must wait goes to the queue when its thread has no free
+-- load-buffer entry or already has a load there
 function DecideNewLoad(t: thread_t; a: line_t; g: age_t): decision_t;
 var
   d: decision_t;
 begin
   d := DecideLoad(t, a, g, false);
-  if d != DECIDE_READ & FreeLoadSlot(t) = LOAD_SLOTS then
-    return DECIDE_PARK;
+  if d != DECIDE_READ & (FreeLoadSlot(t) = LOAD_SLOTS | (queued.valid & queued.thread = t)) then
+    return DECIDE_QUEUE;
   endif;
   return d;
 end;
@@ -316,17 +306,14 @@ end;
 function DecideStore(i: store_slot_t): decision_t;
 begin
   if Cached(stores[i].line) then
-    if cache[WayOf(stores[i].line)].failed then
-      return DECIDE_CLOSING;
-    endif;
     return DECIDE_READ;
   endif;
-  return DecideMiss(stores[i].thread, stores[i].line, stores[i].age, i = 0);
+  return DecideMiss(stores[i].thread, stores[i].line, i = 0, false);
 end;
 
 function Waits(d: decision_t): boolean;
 begin
-  return d != DECIDE_READ & d != DECIDE_MERGE & d != DECIDE_ALLOCATE & d != DECIDE_PARK;
+  return d != DECIDE_READ & d != DECIDE_MERGE & d != DECIDE_ALLOCATE & d != DECIDE_QUEUE;
 end;
 
 function ReasonOf(d: decision_t): reason_t;
@@ -334,8 +321,6 @@ begin
   switch d
   case DECIDE_OLDER_LOAD:
     return WAIT_OLDER_LOAD;
-  case DECIDE_CLOSING:
-    return WAIT_CLOSING;
   case DECIDE_WRITEBACK:
     return WAIT_WRITEBACK;
   case DECIDE_QUOTA:
@@ -429,6 +414,7 @@ begin
   entries[e].beats := 0;
   undefine entries[e].data;
   entries[e].failed := false;
+  entries[e].matchable := true;
 end;
 
 -- Check and return load data
@@ -445,7 +431,7 @@ begin
     endif;
   endfor;
   w := WayOf(a);
-  if forward = 0 & !cache[w].failed then
+  if forward = 0 then
     assert cache[w].data = golden[a] "load returns a stale value";
     assert golden[a] = 0 | golden_thread[a] != t | golden[a] < g "load sees a younger store of its thread";
   endif;
@@ -458,6 +444,7 @@ begin
   undefine loads[t][s].age;
   undefine loads[t][s].entry;
   undefine loads[t][s].reason;
+  undefine loads[t][s].failed;
 end;
 
 -- Place a load that could not read
@@ -472,13 +459,15 @@ begin
   else
     loads[t][s].state := LOAD_MERGED;
     loads[t][s].entry := EntryOf(a);
+    assert entries[EntryOf(a)].state = ENTRY_MISS "access joins a fill that has already woken its loads";
     undefine loads[t][s].reason;
   endif;
+  loads[t][s].failed := false;
 end;
 
 function Quiescent(): boolean;
 begin
-  return (forall t: thread_t do issued[t] = OPERATIONS & !parked[t].valid endforall)
+  return (forall t: thread_t do issued[t] = OPERATIONS endforall) & !queued.valid
        & (forall t: thread_t do forall s: load_slot_t do loads[t][s].state = LOAD_FREE endforall endforall)
        & (forall i: store_slot_t do !stores[i].valid endforall)
        & (forall e: entry_t do entries[e].state = ENTRY_FREE endforall)
@@ -487,7 +476,7 @@ end;
 
 function RequestsDone(): boolean;
 begin
-  return (forall t: thread_t do issued[t] = OPERATIONS & !parked[t].valid endforall)
+  return (forall t: thread_t do issued[t] = OPERATIONS endforall) & !queued.valid
        & (forall t: thread_t do forall s: load_slot_t do loads[t][s].state = LOAD_FREE endforall endforall)
        & (forall i: store_slot_t do !stores[i].valid endforall);
 end;
@@ -500,7 +489,6 @@ startstate "reset"
     for w: way_t do
       cache[w].valid := false;
       cache[w].dirty := false;
-      cache[w].failed := false;
       undefine cache[w].line;
       undefine cache[w].data;
     endfor;
@@ -515,6 +503,7 @@ startstate "reset"
       undefine entries[e].failed;
       undefine entries[e].victim_pending;
       undefine entries[e].victim_line;
+      undefine entries[e].matchable;
       read_data[e].remaining := 0;
       undefine read_data[e].data;
       undefine read_data[e].failed;
@@ -534,9 +523,6 @@ startstate "reset"
       for s: load_slot_t do
         ClearLoad(t, s);
       endfor;
-      parked[t].valid := false;
-      undefine parked[t].line;
-      undefine parked[t].age;
       issued[t] := 0;
       if first then
         quota[t] := 1;
@@ -560,6 +546,10 @@ startstate "reset"
       undefine golden_thread[a];
       memory[a] := 0;
     endfor;
+    queued.valid := false;
+    undefine queued.thread;
+    undefine queued.line;
+    undefine queued.age;
     next_age := 1;
     errors_left := 1;
   end;
@@ -567,7 +557,7 @@ startstate "reset"
 -- Accept a load and look it up
 ruleset t: thread_t; a: line_t; n: entry_t; v: way_t do
   rule "accept load"
-    issued[t] < OPERATIONS & !parked[t].valid & ChoiceFits(DecideNewLoad(t, a, next_age), n, v, false)
+    issued[t] < OPERATIONS & !queued.valid & ChoiceFits(DecideNewLoad(t, a, next_age), n, v, false)
   ==>
   var
     d: decision_t;
@@ -579,10 +569,11 @@ ruleset t: thread_t; a: line_t; n: entry_t; v: way_t do
     issued[t] := issued[t] + 1;
     if d = DECIDE_READ then
       ReadLoad(t, a, g);
-    elsif d = DECIDE_PARK then
-      parked[t].valid := true;
-      parked[t].line := a;
-      parked[t].age := g;
+    elsif d = DECIDE_QUEUE then
+      queued.valid := true;
+      queued.thread := t;
+      queued.line := a;
+      queued.age := g;
     else
       if d = DECIDE_ALLOCATE then
         Allocate(n, t, a, v);
@@ -592,23 +583,29 @@ ruleset t: thread_t; a: line_t; n: entry_t; v: way_t do
   end;
 end;
 
--- Retry a parked load once its thread has a free load-buffer entry
-ruleset t: thread_t; n: entry_t; v: way_t do
-  rule "retry parked load"
-    parked[t].valid & FreeLoadSlot(t) != LOAD_SLOTS
-    & ChoiceFits(DecideLoad(t, parked[t].line, parked[t].age, false), n, v, false)
+-- Inject the queue's head again. Its thread has a free load-buffer entry,
+-- or the tick has come, which may happen at any step. A load that must
+-- still wait without a free entry stays at the head.
+ruleset n: entry_t; v: way_t do
+  rule "retry queued load"
+    queued.valid
+    & (FreeLoadSlot(queued.thread) != LOAD_SLOTS | DecideLoad(queued.thread, queued.line, queued.age, false) = DECIDE_READ)
+    & ChoiceFits(DecideLoad(queued.thread, queued.line, queued.age, false), n, v, false)
   ==>
   var
     d: decision_t;
+    t: thread_t;
     a: line_t;
     g: age_t;
   begin
-    a := parked[t].line;
-    g := parked[t].age;
+    t := queued.thread;
+    a := queued.line;
+    g := queued.age;
     d := DecideLoad(t, a, g, false);
-    parked[t].valid := false;
-    undefine parked[t].line;
-    undefine parked[t].age;
+    queued.valid := false;
+    undefine queued.thread;
+    undefine queued.line;
+    undefine queued.age;
     if d = DECIDE_READ then
       ReadLoad(t, a, g);
     else
@@ -624,7 +621,7 @@ end;
 ruleset t: thread_t; s: load_slot_t; n: entry_t; v: way_t do
   rule "recheck waiting load"
     loads[t][s].state = LOAD_WAITING
-    & ChoiceFits(DecideLoad(t, loads[t][s].line, loads[t][s].age, false), n, v, false)
+    & ChoiceFits(DecideLoad(t, loads[t][s].line, loads[t][s].age, loads[t][s].reason = WAIT_ENTRY), n, v, false)
   ==>
   var
     d: decision_t;
@@ -633,7 +630,7 @@ ruleset t: thread_t; s: load_slot_t; n: entry_t; v: way_t do
   begin
     a := loads[t][s].line;
     g := loads[t][s].age;
-    d := DecideLoad(t, a, g, false);
+    d := DecideLoad(t, a, g, loads[t][s].reason = WAIT_ENTRY);
     if d = DECIDE_READ then
       ClearLoad(t, s);
       ReadLoad(t, a, g);
@@ -657,16 +654,21 @@ ruleset t: thread_t; s: load_slot_t do
   begin
     a := loads[t][s].line;
     g := loads[t][s].age;
-    assert DecideLoad(t, a, g, true) = DECIDE_READ "woken load cannot read its line";
-    ClearLoad(t, s);
-    ReadLoad(t, a, g);
+    if loads[t][s].failed then
+      -- The load returns undefined data
+      ClearLoad(t, s);
+    else
+      assert Cached(a) "woken load cannot read its line";
+      ClearLoad(t, s);
+      ReadLoad(t, a, g);
+    endif;
   end;
 end;
 
 -- Accept a store into the buffer
 ruleset t: thread_t; a: line_t do
   rule "accept store"
-    issued[t] < OPERATIONS & !parked[t].valid & !stores[STORE_SLOTS-1].valid
+    issued[t] < OPERATIONS & !queued.valid & !stores[STORE_SLOTS-1].valid
   ==>
   var
     i: store_slot_t;
@@ -708,6 +710,7 @@ ruleset i: store_slot_t; n: entry_t; v: way_t do
       if d = DECIDE_ALLOCATE then
         Allocate(n, stores[i].thread, stores[i].line, v);
       endif;
+      assert entries[EntryOf(stores[i].line)].state = ENTRY_MISS "access joins a fill that has already woken its loads";
       stores[i].state := STORE_MERGED;
       stores[i].entry := EntryOf(stores[i].line);
     endif;
@@ -722,7 +725,7 @@ var
   w: way_t;
 begin
   w := stores[0].way;
-  assert cache[w].valid & cache[w].line = stores[0].line & !cache[w].failed "store drains into a way that does not hold its line";
+  assert cache[w].valid & cache[w].line = stores[0].line "store drains into a way that does not hold its line";
   cache[w].data := stores[0].age;
   cache[w].dirty := true;
   golden[stores[0].line] := stores[0].age;
@@ -742,10 +745,12 @@ begin
   undefine stores[STORE_SLOTS-1].reason;
 end;
 
--- Send AR, which the L2 serves from its current memory
+-- Send AR once the dirty victim has been read out. The L2 serves it from
+-- its current memory.
 ruleset e: entry_t; fail: boolean do
   rule "send AR"
-    entries[e].state = ENTRY_MISS & !entries[e].request_sent & (!fail | errors_left = 1)
+    entries[e].state = ENTRY_MISS & !entries[e].request_sent & !entries[e].victim_pending
+    & (!fail | errors_left = 1)
   ==>
   begin
     if read_data[e].remaining != 0 then
@@ -761,18 +766,28 @@ ruleset e: entry_t; fail: boolean do
   end;
 end;
 
--- Return R data, in any order between IDs
+-- Return R data, in any order between IDs, and write each beat into the
+-- entry's way, which stays invalid until the fill's bubble
 ruleset e: entry_t do
   rule "receive R beat"
     read_data[e].remaining != 0
   ==>
+  var
+    w: way_t;
   begin
     if entries[e].state != ENTRY_MISS | !entries[e].request_sent | entries[e].beats = BEATS then
       error "R beat for an entry that is not reading";
     endif;
+    w := entries[e].way;
+    assert !cache[w].valid & !entries[e].victim_pending "beat overwrites a line that is still needed";
     entries[e].beats := entries[e].beats + 1;
-    entries[e].data := read_data[e].data;
     entries[e].failed := entries[e].failed | read_data[e].failed;
+    cache[w].line := entries[e].line;
+    if entries[e].failed then
+      undefine cache[w].data;
+    else
+      cache[w].data := read_data[e].data;
+    endif;
     read_data[e].remaining := read_data[e].remaining - 1;
     if read_data[e].remaining = 0 then
       undefine read_data[e].data;
@@ -780,32 +795,35 @@ ruleset e: entry_t do
     endif;
   end;
 
+  -- The fill's bubble writes the tag and valid bit, unless a beat failed
   rule "fill line"
-    entries[e].state = ENTRY_MISS & entries[e].beats = BEATS & !entries[e].victim_pending
+    entries[e].state = ENTRY_MISS & entries[e].beats = BEATS
   ==>
   var
     w: way_t;
   begin
     w := entries[e].way;
     assert !cache[w].valid "fill overwrites a valid way";
-    cache[w].valid := true;
-    cache[w].dirty := false;
-    cache[w].failed := entries[e].failed;
-    cache[w].line := entries[e].line;
     if entries[e].failed then
+      undefine cache[w].line;
       undefine cache[w].data;
     else
-      assert entries[e].data = golden[entries[e].line] "fill brings a stale line";
-      cache[w].data := entries[e].data;
+      cache[w].valid := true;
+      cache[w].dirty := false;
+      assert cache[w].data = golden[entries[e].line] "fill brings a stale line";
     endif;
     undefine entries[e].data;
     entries[e].state := ENTRY_REPLAY;
+    if FIX_LINE_MATCH then
+      entries[e].matchable := false;
+    endif;
 
     -- Wake merged loads and give the way to merged stores
     for t: thread_t do
       for s: load_slot_t do
         if loads[t][s].state = LOAD_MERGED & loads[t][s].entry = e then
           loads[t][s].state := LOAD_WOKEN;
+          loads[t][s].failed := entries[e].failed;
         endif;
       endfor;
     endfor;
@@ -828,19 +846,7 @@ ruleset e: entry_t do
           (loads[t][s].state = LOAD_MERGED | loads[t][s].state = LOAD_WOKEN) & loads[t][s].entry = e
         endexists endexists)
   ==>
-  var
-    w: way_t;
   begin
-    w := entries[e].way;
-
-    -- Invalidate a line that came with an error
-    if entries[e].failed then
-      assert !cache[w].dirty "line from a failed fill was dirtied";
-      cache[w].valid := false;
-      cache[w].failed := false;
-      undefine cache[w].line;
-      undefine cache[w].data;
-    endif;
     entries[e].state := ENTRY_FREE;
     undefine entries[e].line;
     undefine entries[e].way;
@@ -851,6 +857,7 @@ ruleset e: entry_t do
     undefine entries[e].failed;
     undefine entries[e].victim_pending;
     undefine entries[e].victim_line;
+    undefine entries[e].matchable;
   end;
 end;
 
@@ -900,18 +907,16 @@ ruleset b: writeback_t do
   end;
 end;
 
--- The L2 may serve a later AR before it writes this line
-ruleset b: writeback_t; fail: boolean do
+-- The L2 may serve a later AR before it writes this line. A B error only
+-- sets a status bit, so every B is OKAY here.
+ruleset b: writeback_t do
   rule "L2 accepts AW and W"
-    write_channel[b].valid & !write_response[b].valid & (!fail | errors_left = 1)
+    write_channel[b].valid & !write_response[b].valid
   ==>
   begin
     memory[write_channel[b].line] := write_channel[b].data;
     write_response[b].valid := true;
-    write_response[b].failed := fail;
-    if fail then
-      errors_left := 0;
-    endif;
+    write_response[b].failed := false;
     write_channel[b].valid := false;
     undefine write_channel[b].line;
     undefine write_channel[b].data;
@@ -931,9 +936,10 @@ invariant "a line is valid in at most one way"
     v = w | !cache[v].valid | !cache[w].valid | cache[v].line != cache[w].line
   endforall endforall;
 
-invariant "a line has at most one entry"
+invariant "a line has at most one entry in the line match"
   forall d: entry_t do forall e: entry_t do
-    d = e | entries[d].state = ENTRY_FREE | entries[e].state = ENTRY_FREE | entries[d].line != entries[e].line
+    d = e | entries[d].state = ENTRY_FREE | entries[e].state = ENTRY_FREE
+    | !entries[d].matchable | !entries[e].matchable | entries[d].line != entries[e].line
   endforall endforall;
 
 invariant "a way is reserved by at most one entry"
@@ -954,7 +960,7 @@ invariant "a line being written back is neither cached nor fetched"
 -- Data
 invariant "a valid line holds the latest value"
   forall w: way_t do
-    !cache[w].valid | cache[w].failed | cache[w].data = golden[cache[w].line]
+    !cache[w].valid | cache[w].data = golden[cache[w].line]
   endforall;
 
 invariant "the L2 holds the latest value of every clean line"

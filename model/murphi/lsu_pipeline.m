@@ -2,19 +2,33 @@
 
 const
   THREADS: 2;
-  LINES: 2;
+  REQUEST_LINES: 2;
+  LINES: 3;
   WAYS: 2;
   PIPES: 2;
   ENTRIES: 2;
   LOAD_SLOTS: 1;
   STORE_SLOTS: 3;
-  RETRY_SLOTS: 3;
+  QUEUE_SLOTS: 4;
   OPERATIONS: 2;
   AGES: 4;
   CHOICES: 9;
-  GARBAGE: 16;
-  SHARED_TAG_WORD: false;
-  STALL_LIMIT: 12;
+  TICK_STALL: 3;
+  STALL_LIMIT: 8;
+
+  -- With PRELOAD_VICTIM, way 0 starts with a dirty line that no request asks
+  -- for, so a miss can evict it. READ_ERRORS R beats may carry an error.
+  PRELOAD_VICTIM: false;
+  READ_ERRORS: 1;
+
+  -- Corrections at T of the ordering records
+  FIX_PREVIOUS: true;
+  FIX_SAME_CYCLE: true;
+  FIX_CLEARS: true;
+  FIX_STORE_LIST: true;
+
+  -- A finished fill leaves the line match at the end of its bubble's I cycle
+  FIX_LINE_MATCH: true;
 
 type
   thread_t: 0..THREADS-1;
@@ -22,65 +36,84 @@ type
   way_t: 0..WAYS-1;
   pipe_t: 0..PIPES-1;
   entry_t: 0..ENTRIES-1;
+  entry_index_t: 0..ENTRIES;
   load_slot_t: 0..LOAD_SLOTS-1;
+  load_index_t: 0..LOAD_SLOTS;
   store_slot_t: 0..STORE_SLOTS-1;
-  retry_slot_t: 0..RETRY_SLOTS-1;
-  retry_count_t: 0..RETRY_SLOTS;
+  queue_slot_t: 0..QUEUE_SLOTS-1;
+  queue_count_t: 0..QUEUE_SLOTS;
   age_t: 0..AGES;
-  store_age_t: 1..AGES;
+  real_age_t: 1..AGES;
   operation_t: 0..OPERATIONS;
   choice_t: 0..CHOICES-1;
 
-  -- Data is the set of stores written into a word, one bit per store age
-  data_t: 0..GARBAGE;
+  -- A word holds the age of the last store written to it, 0 for the L2's
+  -- first copy. A load that returns undefined data records FAILED_VALUE.
+  value_t: 0..AGES+1;
+  ages_r: array [real_age_t] of boolean;
 
-  reason_t: enum { WAIT_OLDER_LOAD, WAIT_QUOTA, WAIT_ENTRY, WAIT_WAY };
-  kind_t: enum { SLOT_EMPTY, SLOT_BUBBLE, SLOT_LOAD, SLOT_STORE };
+  reason_t: enum { WAIT_OLDER_LOAD, WAIT_WRITEBACK, WAIT_QUOTA, WAIT_ENTRY, WAIT_WAY };
+  kind_t: enum { SLOT_EMPTY, SLOT_FILL, SLOT_READOUT, SLOT_LOAD, SLOT_STORE };
+  source_t: enum { FROM_PORT, FROM_BUFFER, FROM_QUEUE };
+  operation_kind_t: enum { OPERATION_LOAD, OPERATION_STORE };
 
   request_r: record
     kind: kind_t;
     thread: thread_t;
     line: line_t;
     age: age_t;
-    replay: boolean;
+    source: source_t;
     slot: load_slot_t;
     entry: entry_t;
-    parked: boolean;
-  end;
-
-  -- Tables as read at I
-  snapshot_r: record
-    hit: boolean;
-    hit_way: way_t;
+    -- What I read for the request
     matched: boolean;
     match: entry_t;
-    valid: array [way_t] of boolean;
-    reserved: array [way_t] of boolean;
-    claimed: boolean;
+    older_loads: ages_r;
+    queue_flag: boolean;
   end;
 
   way_r: record
     valid: boolean;
+    dirty: boolean;
     line: line_t;
-    data: data_t;
+    data: value_t;
   end;
 
-  entry_state_t: enum { ENTRY_FREE, ENTRY_MISS, ENTRY_ARRIVED, ENTRY_SCHEDULED, ENTRY_CLOSED, ENTRY_REPLAY };
+  entry_state_t: enum { ENTRY_FREE, ENTRY_VICTIM, ENTRY_READOUT, ENTRY_REQUEST, ENTRY_READING,
+                        ENTRY_BEAT, ENTRY_COMPLETE, ENTRY_SCHEDULED, ENTRY_CLOSED, ENTRY_REPLAY };
   entry_r: record
     state: entry_state_t;
     line: line_t;
     way: way_t;
     owner: thread_t;
+    failed: boolean;
+    data: value_t;
+    victim_line: line_t;
+    matchable: boolean;
   end;
 
-  load_state_t: enum { LOAD_FREE, LOAD_MERGED, LOAD_WAITING, LOAD_WOKEN, LOAD_INFLIGHT };
+  writeback_state_t: enum { WRITEBACK_FREE, WRITEBACK_RESERVED, WRITEBACK_WAIT };
+  writeback_r: record
+    state: writeback_state_t;
+    line: line_t;
+    data: value_t;
+  end;
+
+  load_state_t: enum { LOAD_FREE, LOAD_MERGED, LOAD_WAITING, LOAD_READY, LOAD_INFLIGHT };
   load_r: record
     state: load_state_t;
     line: line_t;
     age: age_t;
-    pipe: pipe_t;
     entry: entry_t;
     reason: reason_t;
+    older_loads: ages_r;
+    failed: boolean;
+  end;
+
+  queued_r: record
+    thread: thread_t;
+    line: line_t;
+    age: age_t;
   end;
 
   store_state_t: enum { STORE_PIPE, STORE_MERGED, STORE_WAITING, STORE_RELOOKUP, STORE_READY, STORE_DRAINING };
@@ -90,10 +123,10 @@ type
     thread: thread_t;
     line: line_t;
     age: age_t;
-    pipe: pipe_t;
     way: way_t;
     entry: entry_t;
     reason: reason_t;
+    list: ages_r;
   end;
 
   drain_r: record
@@ -101,7 +134,7 @@ type
     age: age_t;
     line: line_t;
     way: way_t;
-    data: data_t;
+    data: value_t;
   end;
 
   allocation_r: record
@@ -111,86 +144,96 @@ type
     way: way_t;
   end;
 
+  outcome_t: enum { OUT_NONE, OUT_READ, OUT_BANK_LOST, OUT_ORDER, OUT_QUEUE, OUT_HIT_STORE,
+                    OUT_JOIN, OUT_ALLOCATE, OUT_ALLOCATION_LOST, OUT_WAIT, OUT_RELOOKUP };
+
 var
   stage_i: array [pipe_t] of request_r;
   stage_t: array [pipe_t] of request_r;
-  snapshot: array [pipe_t] of snapshot_r;
-  retry: array [pipe_t] of array [retry_slot_t] of request_r;
-  retry_count: array [pipe_t] of retry_count_t;
+  staged: request_r;
+  staged_pipe: pipe_t;
+  turn: pipe_t;
+  store_turn: boolean;
+  round_robin: thread_t;
   ready: array [pipe_t] of boolean;
   loads: array [thread_t] of array [load_slot_t] of load_r;
+  queue: array [queue_slot_t] of queued_r;
+  queue_count: queue_count_t;
   stores: array [store_slot_t] of store_r;
   drains: array [0..1] of drain_r;
   entries: array [entry_t] of entry_r;
+  writeback: writeback_r;
   cache: array [way_t] of way_r;
-  bubble_next: boolean;
+  memory: array [line_t] of value_t;
+  golden: array [line_t] of value_t;
+  beat_pin: entry_index_t;
+  beat_middle: entry_index_t;
+  beat_write: entry_index_t;
+  bubble_next: kind_t;
   bubble_entry: entry_t;
-  last_allocation: array [pipe_t] of allocation_r;
+  last_allocation: allocation_r;
+  last_victim: 0..WAYS;
   priority: thread_t;
   quota: array [thread_t] of 1..ENTRIES;
-  golden: array [line_t] of data_t;
-  store_thread: array [store_age_t] of thread_t;
+  operation_kind: array [real_age_t] of operation_kind_t;
+  operation_thread: array [real_age_t] of thread_t;
+  operation_line: array [real_age_t] of line_t;
+  returned: array [real_age_t] of value_t;
   issued: array [thread_t] of operation_t;
   next_age: 1..AGES+1;
+  errors_left: 0..1;
   stall: 0..STALL_LIMIT;
+
+  -- Inputs of the next cycle, chosen before it
+  inputs_set: boolean;
+  beat: entry_index_t;
+  beat_error: boolean;
+  response: boolean;
+  pick: way_t;
+  ticking: boolean;
 
 -- Empty records
 
 procedure ClearRequest(var r: request_r);
 begin
+  undefine r;
   r.kind := SLOT_EMPTY;
-  undefine r.thread;
-  undefine r.line;
-  undefine r.age;
-  undefine r.replay;
-  undefine r.slot;
-  undefine r.entry;
-  undefine r.parked;
-end;
-
-procedure ClearSnapshot(var s: snapshot_r);
-begin
-  undefine s;
 end;
 
 procedure ClearLoad(t: thread_t; s: load_slot_t);
 begin
+  undefine loads[t][s];
   loads[t][s].state := LOAD_FREE;
-  undefine loads[t][s].line;
-  undefine loads[t][s].age;
-  undefine loads[t][s].pipe;
-  undefine loads[t][s].entry;
-  undefine loads[t][s].reason;
 end;
 
 procedure ClearStore(i: store_slot_t);
 begin
+  undefine stores[i];
   stores[i].valid := false;
-  undefine stores[i].state;
-  undefine stores[i].thread;
-  undefine stores[i].line;
-  undefine stores[i].age;
-  undefine stores[i].pipe;
-  undefine stores[i].way;
-  undefine stores[i].entry;
-  undefine stores[i].reason;
 end;
 
 procedure ClearDrain(var d: drain_r);
 begin
+  undefine d;
   d.valid := false;
-  undefine d.age;
-  undefine d.line;
-  undefine d.way;
-  undefine d.data;
 end;
 
-procedure ClearAllocation(var a: allocation_r);
+procedure ClearEntry(e: entry_t);
 begin
-  a.valid := false;
-  undefine a.entry;
-  undefine a.line;
-  undefine a.way;
+  undefine entries[e];
+  entries[e].state := ENTRY_FREE;
+end;
+
+procedure ClearAges(var a: ages_r);
+begin
+  for g: real_age_t do
+    a[g] := false;
+  endfor;
+end;
+
+function AnyAge(a: ages_r): boolean;
+begin
+  return exists g: real_age_t do a[g] endexists;
 end;
 
 -- Table queries
@@ -200,10 +243,25 @@ begin
   return entries[e].state != ENTRY_FREE;
 end;
 
--- An entry is open for merging until its bubble's I cycle ends
-function Open(e: entry_t): boolean;
+-- An entry wakes its loads at the end of its bubble's I cycle
+function Closed(e: entry_t): boolean;
 begin
-  return entries[e].state = ENTRY_MISS | entries[e].state = ENTRY_ARRIVED | entries[e].state = ENTRY_SCHEDULED;
+  return entries[e].state = ENTRY_CLOSED | entries[e].state = ENTRY_REPLAY;
+end;
+
+function InLineMatch(e: entry_t; a: line_t): boolean;
+begin
+  return Busy(e) & entries[e].line = a & entries[e].matchable;
+end;
+
+function LineMatch(a: line_t): entry_index_t;
+begin
+  for e: entry_t do
+    if InLineMatch(e, a) then
+      return e;
+    endif;
+  endfor;
+  return ENTRIES;
 end;
 
 function QuotaUsed(t: thread_t): 0..ENTRIES;
@@ -217,6 +275,21 @@ begin
     endif;
   endfor;
   return used;
+end;
+
+function AnyFreeEntry(): boolean;
+begin
+  return exists e: entry_t do !Busy(e) endexists;
+end;
+
+function FirstFreeEntry(): entry_t;
+begin
+  for e: entry_t do
+    if !Busy(e) then
+      return e;
+    endif;
+  endfor;
+  error "no free entry";
 end;
 
 function StoreIndex(g: age_t): store_slot_t;
@@ -242,7 +315,7 @@ begin
   return free;
 end;
 
-function FreeLoadSlot(t: thread_t): 0..LOAD_SLOTS;
+function FreeLoadSlot(t: thread_t): load_index_t;
 begin
   for s: load_slot_t do
     if loads[t][s].state = LOAD_FREE then
@@ -252,243 +325,278 @@ begin
   return LOAD_SLOTS;
 end;
 
-function RequestIs(r: request_r; t: thread_t; a: line_t): boolean;
-begin
-  return r.kind = SLOT_LOAD & r.thread = t & r.line = a;
-end;
-
--- An older load of the thread to the line anywhere from I onwards
-function OlderLoadPending(t: thread_t; a: line_t; g: 0..AGES+1; skip_t: boolean; skip_pipe: pipe_t): boolean;
+function InBuffers(t: thread_t; g: real_age_t): boolean;
 begin
   for s: load_slot_t do
-    if loads[t][s].state != LOAD_FREE & loads[t][s].line = a & loads[t][s].age < g
-       & !(skip_t & RequestIs(stage_t[skip_pipe], t, a) & stage_t[skip_pipe].replay & stage_t[skip_pipe].slot = s) then
+    if loads[t][s].state != LOAD_FREE & loads[t][s].age = g then
       return true;
     endif;
   endfor;
-  for p: pipe_t do
-    if RequestIs(stage_i[p], t, a) & stage_i[p].age < g & !stage_i[p].replay then
-      return true;
-    endif;
-    if RequestIs(stage_t[p], t, a) & stage_t[p].age < g & !stage_t[p].replay & !(skip_t & p = skip_pipe) then
-      return true;
-    endif;
-    for k: retry_slot_t do
-      if k < retry_count[p] & RequestIs(retry[p][k], t, a) & retry[p][k].age < g then
-        return true;
-      endif;
-    endfor;
-  endfor;
-  return false;
-end;
-
--- An older load of the thread to the line that holds no load-buffer entry
-function OlderLoadUnbuffered(t: thread_t; a: line_t; g: age_t): boolean;
-begin
-  for p: pipe_t do
-    if RequestIs(stage_i[p], t, a) & stage_i[p].age < g & !stage_i[p].replay then
-      return true;
-    endif;
-    if RequestIs(stage_t[p], t, a) & stage_t[p].age < g & !stage_t[p].replay then
-      return true;
-    endif;
-    for k: retry_slot_t do
-      if k < retry_count[p] & RequestIs(retry[p][k], t, a) & retry[p][k].age < g then
-        return true;
-      endif;
-    endfor;
-  endfor;
-  return false;
-end;
-
-function LoadPending(t: thread_t; a: line_t): boolean;
-begin
-  return OlderLoadPending(t, a, AGES + 1, false, 0);
-end;
-
--- A freed entry is held for the oldest request that waits for one
-function OlderEntryWaiter(g: age_t): boolean;
-begin
-  for t: thread_t do
-    for s: load_slot_t do
-      if loads[t][s].state = LOAD_WAITING & loads[t][s].reason = WAIT_ENTRY & loads[t][s].age < g then
-        return true;
-      endif;
-    endfor;
-  endfor;
-  for i: store_slot_t do
-    if stores[i].valid & stores[i].state = STORE_WAITING & stores[i].reason = WAIT_ENTRY & stores[i].age < g then
+  for k: queue_slot_t do
+    if k < queue_count & queue[k].age = g then
       return true;
     endif;
   endfor;
   return false;
 end;
 
-function AnyFreeEntry(): boolean;
+function QueueHolds(t: thread_t; g: age_t): boolean;
 begin
-  return exists e: entry_t do !Busy(e) endexists;
+  for k: queue_slot_t do
+    if k < queue_count & queue[k].thread = t & queue[k].age < g then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
-function FirstFreeEntry(): entry_t;
+-- A dirty victim counts from its allocation until its B response
+function LineInWriteback(a: line_t): boolean;
 begin
   for e: entry_t do
-    if !Busy(e) then
-      return e;
+    if (entries[e].state = ENTRY_VICTIM | entries[e].state = ENTRY_READOUT) & entries[e].victim_line = a then
+      return true;
     endif;
   endfor;
-  error "no free entry";
+  return writeback.state = WRITEBACK_WAIT & writeback.line = a;
 end;
 
-function FillOutstanding(): boolean;
+function Reserved(w: way_t): boolean;
 begin
-  return exists e: entry_t do Open(e) endexists;
+  return exists e: entry_t do Busy(e) & entries[e].way = w endexists;
 end;
 
-function WayFree(w: way_t): boolean;
+function HeldByStore(w: way_t; draining: boolean): boolean;
 begin
-  return !cache[w].valid
-       & !(exists e: entry_t do Busy(e) & entries[e].way = w endexists)
-       & (!SHARED_TAG_WORD | !FillOutstanding());
+  for i: store_slot_t do
+    if stores[i].valid
+       & ((draining & stores[i].state = STORE_DRAINING) | (!draining & stores[i].state = STORE_READY))
+       & stores[i].way = w then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- The oldest store that has not started to drain
+function HeadStore(g: age_t): boolean;
+begin
+  for i: store_slot_t do
+    if stores[i].valid & stores[i].state != STORE_DRAINING then
+      return stores[i].age = g;
+    endif;
+  endfor;
+  return false;
+end;
+
+function WayEligible(w: way_t; head: boolean): boolean;
+begin
+  return !Reserved(w) & !HeldByStore(w, true) & (head | !HeldByStore(w, false));
+end;
+
+function AnyWayEligible(head: boolean): boolean;
+begin
+  return exists w: way_t do WayEligible(w, head) endexists;
+end;
+
+-- Victim group: 0 invalid, 1 valid and held by no store, 2 held by younger
+-- stores (oldest store only), 3 not eligible
+function VictimGroup(w: way_t; head: boolean): 0..3;
+begin
+  if !WayEligible(w, head) then
+    return 3;
+  elsif !cache[w].valid then
+    return 0;
+  elsif !HeldByStore(w, false) then
+    return 1;
+  endif;
+  return 2;
+end;
+
+-- The pick stands for the LFSR's start way within the best group
+function ChooseVictim(head: boolean; pick: way_t): way_t;
+var
+  best: 0..3;
+begin
+  best := 3;
+  for w: way_t do
+    if VictimGroup(w, head) < best then
+      best := VictimGroup(w, head);
+    endif;
+  endfor;
+  if VictimGroup(pick, head) = best then
+    return pick;
+  endif;
+  for w: way_t do
+    if VictimGroup(w, head) = best then
+      return w;
+    endif;
+  endfor;
+  error "no eligible way";
+end;
+
+function Hit(a: line_t): boolean;
+begin
+  return exists w: way_t do cache[w].valid & cache[w].line = a endexists;
+end;
+
+function HitWay(a: line_t): way_t;
+begin
+  for w: way_t do
+    if cache[w].valid & cache[w].line = a then
+      return w;
+    endif;
+  endfor;
+  error "line is not cached";
+end;
+
+-- A load waits for a free entry until it joins or allocates
+function EntryWaiter(): boolean;
+begin
+  return exists t: thread_t do exists s: load_slot_t do
+           loads[t][s].state != LOAD_FREE & loads[t][s].state != LOAD_MERGED
+           & !isundefined(loads[t][s].reason) & loads[t][s].reason = WAIT_ENTRY
+         endexists endexists;
+end;
+
+-- Older loads of a thread to a line in the load buffer, and in the queue
+procedure OlderLoads(t: thread_t; a: line_t; g: age_t; with_queue: boolean; var found: ages_r);
+begin
+  ClearAges(found);
+  for s: load_slot_t do
+    if loads[t][s].state != LOAD_FREE & loads[t][s].line = a & loads[t][s].age < g then
+      found[loads[t][s].age] := true;
+    endif;
+  endfor;
+  if with_queue then
+    for k: queue_slot_t do
+      if k < queue_count & queue[k].thread = t & queue[k].line = a & queue[k].age < g then
+        found[queue[k].age] := true;
+      endif;
+    endfor;
+  endif;
 end;
 
 -- Read the tables at I
-procedure TakeSnapshot(a: line_t; var s: snapshot_r);
-begin
-  s.hit := false;
-  undefine s.hit_way;
-  s.matched := false;
-  undefine s.match;
-  for w: way_t do
-    s.valid[w] := cache[w].valid;
-    s.reserved[w] := exists e: entry_t do Busy(e) & entries[e].way = w endexists;
-    if cache[w].valid & cache[w].line = a then
-      s.hit := true;
-      s.hit_way := w;
-    endif;
-  endfor;
-  for e: entry_t do
-    if Busy(e) & entries[e].line = a then
-      s.matched := true;
-      s.match := e;
-    endif;
-  endfor;
-  s.claimed := FillOutstanding();
-end;
-
--- Bring a snapshot up to date with allocations made at T since it was read
-procedure Bypass(a: line_t; var s: snapshot_r; x: allocation_r);
-begin
-  if x.valid then
-    s.reserved[x.way] := true;
-    s.claimed := true;
-    if x.line = a then
-      s.matched := true;
-      s.match := x.entry;
-    endif;
-  endif;
-end;
-
--- Store sets
-
-function StoreBit(s: store_age_t): data_t;
+procedure Snapshot(var r: request_r);
 var
-  bit: data_t;
+  m: entry_index_t;
 begin
-  bit := 1;
-  for k: store_age_t do
-    if k < s then
-      bit := bit * 2;
-    endif;
-  endfor;
-  return bit;
-end;
-
-function HasStore(d: data_t; s: store_age_t): boolean;
-begin
-  return (d / StoreBit(s)) % 2 = 1;
-end;
-
-function WithStore(d: data_t; s: store_age_t): data_t;
-begin
-  if d = GARBAGE | HasStore(d, s) then
-    return d;
+  m := LineMatch(r.line);
+  r.matched := m != ENTRIES;
+  if r.matched then
+    r.match := m;
+  else
+    undefine r.match;
   endif;
-  return d + StoreBit(s);
+  OlderLoads(r.thread, r.line, r.age, r.kind = SLOT_STORE, r.older_loads);
+  r.queue_flag := r.kind = SLOT_LOAD & r.source = FROM_PORT & QueueHolds(r.thread, r.age);
 end;
 
--- Data checks for a load that reads the macro at this edge
-procedure ReadCheck(t: thread_t; a: line_t; g: age_t; w: way_t; skip_pipe: pipe_t; shared: boolean);
+-- A load that reads clears its bit in every record held in the buffers
+procedure ClearRecordBit(g: real_age_t);
 begin
-  assert cache[w].valid & cache[w].line = a "load hits a way that does not hold its line";
-  assert cache[w].data = golden[a] "load returns a stale value";
-  for s: store_age_t do
-    if s > g & cache[w].data != GARBAGE & HasStore(cache[w].data, s) & store_thread[s] = t then
-      error "load sees a younger store of its thread";
-    endif;
-  endfor;
-  assert !OlderLoadPending(t, a, g, shared, skip_pipe) "loads of one thread to one line read out of order";
-end;
-
--- Oldest load or store of the pipe that is waiting to look up again
-function ReplayAge(p: pipe_t): age_t;
-var
-  best: age_t;
-begin
-  best := 0;
   for t: thread_t do
     for s: load_slot_t do
-      if loads[t][s].state = LOAD_WOKEN & loads[t][s].pipe = p & (best = 0 | loads[t][s].age < best) then
-        best := loads[t][s].age;
+      if loads[t][s].state != LOAD_FREE then
+        loads[t][s].older_loads[g] := false;
       endif;
     endfor;
   endfor;
   for i: store_slot_t do
-    if stores[i].valid & stores[i].state = STORE_RELOOKUP & stores[i].pipe = p & (best = 0 | stores[i].age < best) then
-      best := stores[i].age;
+    if stores[i].valid then
+      stores[i].list[g] := false;
     endif;
   endfor;
-  return best;
 end;
 
--- Waiting conditions, checked every cycle
-function LoadCanRetry(t: thread_t; s: load_slot_t): boolean;
+-- Data checks for a load that reads the macro at the end of its T cycle
+procedure ReadValue(t: thread_t; a: line_t; g: real_age_t);
+var
+  value: value_t;
+  forwarded: boolean;
+  w: way_t;
 begin
-  switch loads[t][s].reason
-  case WAIT_OLDER_LOAD:
-    return !OlderLoadPending(t, loads[t][s].line, loads[t][s].age, false, 0);
+  -- Forward from the youngest older store of the thread to the word
+  forwarded := false;
+  for i: store_slot_t do
+    if stores[i].valid & stores[i].thread = t & stores[i].line = a & stores[i].age < g then
+      forwarded := true;
+      value := stores[i].age;
+    endif;
+  endfor;
+  if !forwarded then
+    assert Hit(a) "load reads a way that does not hold its line";
+    w := HitWay(a);
+    assert cache[w].data = golden[a] "load returns a stale value";
+    value := cache[w].data;
+  endif;
+
+  if value != 0 then
+    assert !(operation_thread[value] = t & value > g) "load sees a younger store of its thread";
+  endif;
+  for h: real_age_t do
+    if h != g & !isundefined(returned[h]) & returned[h] != AGES + 1
+       & operation_kind[h] = OPERATION_LOAD & operation_thread[h] = t & operation_line[h] = a then
+      if h < g then
+        assert value >= returned[h] "a younger load returns an older value than an older load";
+      else
+        assert value <= returned[h] "an older load returns a newer value than a younger load";
+      endif;
+    endif;
+  endfor;
+  returned[g] := value;
+end;
+
+procedure ReadCheck(t: thread_t; a: line_t; g: real_age_t; failed: boolean);
+begin
+  if failed then
+    returned[g] := AGES + 1;
+  else
+    ReadValue(t, a, g);
+  endif;
+end;
+
+-- Waiting reasons, checked when an entry frees, a B arrives and on the tick
+function Cleared(reason: reason_t; t: thread_t; a: line_t; head: boolean): boolean;
+begin
+  switch reason
+  case WAIT_WRITEBACK:
+    return !LineInWriteback(a);
   case WAIT_QUOTA:
     return QuotaUsed(t) < quota[t];
   case WAIT_ENTRY:
-    return AnyFreeEntry() & !OlderEntryWaiter(loads[t][s].age);
+    return AnyFreeEntry();
   case WAIT_WAY:
-    return exists w: way_t do WayFree(w) endexists;
-  endswitch;
-end;
-
-function StoreCanRetry(i: store_slot_t): boolean;
-begin
-  switch stores[i].reason
-  case WAIT_QUOTA:
-    return QuotaUsed(stores[i].thread) < quota[stores[i].thread];
-  case WAIT_ENTRY:
-    return AnyFreeEntry() & !OlderEntryWaiter(stores[i].age);
-  case WAIT_WAY:
-    return exists w: way_t do WayFree(w) endexists;
+    return AnyWayEligible(head);
   else
-    error "store waits for an older load";
+    return false;
   endswitch;
 end;
 
 function Idle(r: request_r): boolean;
 begin
-  return r.kind = SLOT_EMPTY | r.kind = SLOT_BUBBLE;
+  return r.kind = SLOT_EMPTY | r.kind = SLOT_FILL | r.kind = SLOT_READOUT;
 end;
 
 function NothingPending(): boolean;
 begin
   return (forall t: thread_t do forall s: load_slot_t do loads[t][s].state = LOAD_FREE endforall endforall)
        & (forall i: store_slot_t do !stores[i].valid endforall)
-       & (forall p: pipe_t do retry_count[p] = 0 & Idle(stage_i[p]) & Idle(stage_t[p]) endforall);
+       & queue_count = 0 & Idle(staged)
+       & (forall p: pipe_t do Idle(stage_i[p]) & Idle(stage_t[p]) endforall);
+end;
+
+-- Older of the two requests at T: port 0, unless pipe 1 holds a replay and
+-- pipe 0 a new request
+function OlderPipe(): pipe_t;
+begin
+  if (stage_t[0].kind = SLOT_LOAD | stage_t[0].kind = SLOT_STORE)
+     & (stage_t[1].kind = SLOT_LOAD | stage_t[1].kind = SLOT_STORE)
+     & stage_t[1].source != FROM_PORT & stage_t[0].source = FROM_PORT then
+    return 1;
+  endif;
+  return 0;
 end;
 
 startstate "reset"
@@ -496,20 +604,21 @@ begin
   for p: pipe_t do
     ClearRequest(stage_i[p]);
     ClearRequest(stage_t[p]);
-    ClearSnapshot(snapshot[p]);
-    for k: retry_slot_t do
-      ClearRequest(retry[p][k]);
-    endfor;
-    retry_count[p] := 0;
     ready[p] := true;
-    ClearAllocation(last_allocation[p]);
   endfor;
+  ClearRequest(staged);
+  undefine staged_pipe;
+  turn := 0;
+  store_turn := false;
+  round_robin := 0;
   for t: thread_t do
     for s: load_slot_t do
       ClearLoad(t, s);
     endfor;
     issued[t] := 0;
   endfor;
+  undefine queue;
+  queue_count := 0;
   quota[0] := 1;
   quota[1] := ENTRIES;
   for i: store_slot_t do
@@ -518,151 +627,231 @@ begin
   ClearDrain(drains[0]);
   ClearDrain(drains[1]);
   for e: entry_t do
-    entries[e].state := ENTRY_FREE;
-    undefine entries[e].line;
-    undefine entries[e].way;
-    undefine entries[e].owner;
+    ClearEntry(e);
   endfor;
+  undefine writeback;
+  writeback.state := WRITEBACK_FREE;
 
-  -- Ways start with a word that belongs to no line
-  for w: way_t do
-    cache[w].valid := false;
-    undefine cache[w].line;
-    cache[w].data := GARBAGE;
-  endfor;
+  -- Way 1 holds line 0
   for a: line_t do
+    memory[a] := 0;
     golden[a] := 0;
   endfor;
-  bubble_next := false;
+  if PRELOAD_VICTIM then
+    cache[0].valid := true;
+    cache[0].dirty := true;
+    cache[0].line := LINES - 1;
+    cache[0].data := 0;
+  else
+    cache[0].valid := false;
+    cache[0].dirty := false;
+    undefine cache[0].line;
+    undefine cache[0].data;
+  endif;
+  cache[1].valid := true;
+  cache[1].dirty := false;
+  cache[1].line := 0;
+  cache[1].data := 0;
+
+  beat_pin := ENTRIES;
+  beat_middle := ENTRIES;
+  beat_write := ENTRIES;
+  bubble_next := SLOT_EMPTY;
   undefine bubble_entry;
+  undefine last_allocation;
+  last_allocation.valid := false;
+  last_victim := WAYS;
   priority := 0;
-  undefine store_thread;
+  undefine operation_kind;
+  undefine operation_thread;
+  undefine operation_line;
+  undefine returned;
   next_age := 1;
+  errors_left := READ_ERRORS;
   stall := 0;
+  inputs_set := false;
+  undefine beat;
+  undefine beat_error;
+  undefine response;
+  undefine pick;
+  undefine ticking;
 end;
 
--- One clock cycle, with the requests offered at both ports and the R
--- responses that arrive in it
-ruleset port0: choice_t; port1: choice_t; arrive0: boolean; arrive1: boolean do
+-- Both ways are free to be chosen
+function TwoWaysOpen(): boolean;
+begin
+  return (stage_t[0].kind = SLOT_LOAD | stage_t[0].kind = SLOT_STORE
+          | stage_t[1].kind = SLOT_LOAD | stage_t[1].kind = SLOT_STORE)
+       & !Reserved(0) & !Reserved(1);
+end;
+
+-- Inputs of a cycle: the R beat that reaches the pin register at its end
+-- and its response, a B response, the LFSR's choice among victims and the
+-- tick. The tick may come in any cycle while the queue holds a load, and
+-- otherwise comes after TICK_STALL cycles without progress.
+ruleset beat_choice: entry_index_t; error_choice: boolean; response_choice: boolean;
+        pick_choice: way_t; tick_choice: boolean do
+  rule "inputs"
+    !inputs_set
+    & (beat_choice = ENTRIES | entries[beat_choice].state = ENTRY_READING)
+    & (!error_choice | (beat_choice != ENTRIES & errors_left = 1))
+    & (!response_choice | writeback.state = WRITEBACK_WAIT)
+    & (pick_choice = 0 | TwoWaysOpen())
+    & (!tick_choice | (stall < TICK_STALL & queue_count > 0))
+  ==>
+  begin
+    inputs_set := true;
+    beat := beat_choice;
+    beat_error := error_choice;
+    response := response_choice;
+    pick := pick_choice;
+    ticking := tick_choice;
+  end;
+end;
+
+-- One clock cycle with the request offered at each port
+ruleset port0: choice_t; port1: choice_t do
   rule "cycle"
-    (port0 = 0 | (ready[0] & issued[(port0 - 1) / (2 * LINES)] < OPERATIONS))
-    & (port1 = 0 | (ready[1] & issued[(port1 - 1) / (2 * LINES)] < OPERATIONS))
-    & (port0 = 0 | port1 = 0 | (port0 - 1) / (2 * LINES) != (port1 - 1) / (2 * LINES)
-       | issued[(port0 - 1) / (2 * LINES)] + 2 <= OPERATIONS)
-    & (!arrive0 | entries[0].state = ENTRY_MISS)
-    & (!arrive1 | entries[1].state = ENTRY_MISS)
+    inputs_set
+    & (port0 = 0 | (ready[0] & issued[(port0 - 1) / (2 * REQUEST_LINES)] < OPERATIONS))
+    & (port1 = 0 | (ready[1] & issued[(port1 - 1) / (2 * REQUEST_LINES)] < OPERATIONS))
+    & (port0 = 0 | port1 = 0 | (port0 - 1) / (2 * REQUEST_LINES) != (port1 - 1) / (2 * REQUEST_LINES)
+       | issued[(port0 - 1) / (2 * REQUEST_LINES)] + 2 <= OPERATIONS)
+    & (port0 = 0 | next_age <= AGES)
+    & (port1 = 0 | (port0 = 0 & next_age <= AGES) | next_age + 1 <= AGES)
   ==>
   var
-    view: array [pipe_t] of snapshot_r;
-    next_snapshot: array [pipe_t] of snapshot_r;
-    allocation: array [pipe_t] of allocation_r;
+    outcome: array [pipe_t] of outcome_t;
     wants: array [pipe_t] of boolean;
-    order_wait: array [pipe_t] of boolean;
-    schedule_bubble: boolean;
-    outstanding: boolean;
-    ready_at_start: array [store_slot_t] of boolean;
-    reads: array [pipe_t] of boolean;
-    fails: array [pipe_t] of boolean;
-    parks: array [pipe_t] of boolean;
+    failed_read: array [pipe_t] of boolean;
+    older_loads: array [pipe_t] of ages_r;
+    queue_flag: array [pipe_t] of boolean;
+    match: array [pipe_t] of entry_index_t;
+    reason: array [pipe_t] of reason_t;
+    needs_allocation: array [pipe_t] of boolean;
+    store_way: array [pipe_t] of way_t;
+    placing: pipe_t;
+    entering_queue: array [queue_slot_t] of queued_r;
+    entering_count: queue_count_t;
+    allocation: allocation_r;
+    victim: 0..WAYS;
+    older: pipe_t;
+    other: pipe_t;
+    winner: pipe_t;
     request: request_r;
+    write_busy: boolean;
+    readout_t: boolean;
+    bank_busy: boolean;
+    pending: boolean;
+    schedule: kind_t;
+    schedule_entry: entry_t;
+    progress: boolean;
+    recheck: boolean;
+    freed: boolean;
+    found: boolean;
+    head: boolean;
+    slot: load_index_t;
+    index: store_slot_t;
+    e: entry_t;
+    w: way_t;
+    t: thread_t;
+    a: line_t;
+    choice: choice_t;
     offered: array [pipe_t] of request_r;
     next_i: array [pipe_t] of request_r;
-    bubble_i: boolean;
-    bubble_t: boolean;
-    drain_write: boolean;
-    bank_busy: boolean;
-    shared: boolean;
-    winner: pipe_t;
-    waiting: boolean;
-    reason: reason_t;
-    slot: 0..LOAD_SLOTS;
-    entry: entry_t;
-    way: way_t;
-    found: boolean;
-    index: store_slot_t;
-    choice: choice_t;
-    woken_now: array [thread_t] of array [load_slot_t] of boolean;
-    relookup_now: array [store_slot_t] of boolean;
-    replay_age: array [pipe_t] of age_t;
-    queue: array [retry_slot_t] of request_r;
-    count: 0..RETRY_SLOTS;
-    moved: boolean;
+    ready_at_start: array [store_slot_t] of boolean;
+    taken: boolean;
+    moving: queued_r;
+    clean_victim: boolean;
   begin
-    -- Sample the tables for the requests now in I
-    for p: pipe_t do
-      if stage_i[p].kind = SLOT_LOAD | stage_i[p].kind = SLOT_STORE then
-        TakeSnapshot(stage_i[p].line, next_snapshot[p]);
-      else
-        ClearSnapshot(next_snapshot[p]);
-      endif;
-      ClearAllocation(allocation[p]);
-      wants[p] := false;
-      reads[p] := false;
-      fails[p] := false;
-      parks[p] := false;
-    endfor;
-
-    -- Note which conditions held at the start of the cycle
-    for t: thread_t do
-      for s: load_slot_t do
-        woken_now[t][s] := loads[t][s].state = LOAD_WAITING & LoadCanRetry(t, s);
-      endfor;
-    endfor;
-    for i: store_slot_t do
-      relookup_now[i] := stores[i].valid & stores[i].state = STORE_WAITING & StoreCanRetry(i);
-    endfor;
-
-    for p: pipe_t do
-      replay_age[p] := ReplayAge(p);
-    endfor;
-
-    outstanding := exists e: entry_t do entries[e].state = ENTRY_MISS endexists;
-    bubble_i := stage_i[0].kind = SLOT_BUBBLE;
-    schedule_bubble := !bubble_next & !bubble_i & exists e: entry_t do entries[e].state = ENTRY_ARRIVED endexists;
+    progress := false;
+    recheck := ticking | stall = TICK_STALL;
+    pending := bubble_next != SLOT_EMPTY;
     for i: store_slot_t do
       ready_at_start[i] := stores[i].valid & stores[i].state = STORE_READY;
     endfor;
-    bubble_t := stage_t[0].kind = SLOT_BUBBLE;
-    drain_write := drains[1].valid;
 
-    -- T: tag compare with the previous cycle's allocations bypassed
+    -- I: read the tables for the requests now in I
     for p: pipe_t do
-      view[p] := snapshot[p];
+      if stage_i[p].kind = SLOT_LOAD | stage_i[p].kind = SLOT_STORE then
+        Snapshot(stage_i[p]);
+      endif;
+    endfor;
+
+    -- Writes that win the bank in this cycle
+    write_busy := drains[1].valid | beat_write != ENTRIES;
+    assert !(drains[1].valid & beat_write != ENTRIES) "a beat write and a drain write meet";
+    readout_t := stage_t[0].kind = SLOT_READOUT;
+
+    -- T: order records, corrected for what changed since I
+    older := OlderPipe();
+    for p: pipe_t do
+      outcome[p] := OUT_NONE;
+      wants[p] := false;
+      failed_read[p] := false;
+      needs_allocation[p] := false;
+      undefine reason[p];
+      undefine store_way[p];
+      ClearAges(older_loads[p]);
+      queue_flag[p] := false;
+      match[p] := ENTRIES;
       if stage_t[p].kind = SLOT_LOAD | stage_t[p].kind = SLOT_STORE then
-        for q: pipe_t do
-          Bypass(stage_t[p].line, view[p], last_allocation[q]);
-        endfor;
+        request := stage_t[p];
+        older_loads[p] := request.older_loads;
+        queue_flag[p] := request.queue_flag;
+        if FIX_CLEARS then
+          for h: real_age_t do
+            if older_loads[p][h] & !InBuffers(request.thread, h) then
+              older_loads[p][h] := false;
+            endif;
+          endfor;
+        endif;
+        if (FIX_PREVIOUS & request.kind = SLOT_LOAD) | (FIX_STORE_LIST & request.kind = SLOT_STORE) then
+          OlderLoads(request.thread, request.line, request.age, true, older_loads[p]);
+          queue_flag[p] := request.kind = SLOT_LOAD & request.source = FROM_PORT
+                           & QueueHolds(request.thread, request.age);
+        endif;
+        if request.kind = SLOT_LOAD & request.source = FROM_BUFFER then
+          failed_read[p] := loads[request.thread][request.slot].failed;
+        endif;
+
+        -- The miss-table match, with the last cycle's allocation
+        if request.matched then
+          match[p] := request.match;
+        endif;
+        if last_allocation.valid & last_allocation.line = request.line then
+          match[p] := last_allocation.entry;
+        endif;
       endif;
     endfor;
 
-    -- T: hits that want the bank, unless an older load of the thread to
-    -- the line is still pending outside the other pipe's T stage
+    -- T: loads that want the bank
     for p: pipe_t do
-      order_wait[p] := false;
       if stage_t[p].kind = SLOT_LOAD then
-        order_wait[p] := OlderLoadPending(stage_t[p].thread, stage_t[p].line, stage_t[p].age, true, 1 - p);
-        wants[p] := view[p].hit & !order_wait[p];
+        if failed_read[p] then
+          wants[p] := true;
+        elsif stage_t[p].source != FROM_BUFFER & (queue_flag[p] | AnyAge(older_loads[p])) then
+          outcome[p] := OUT_ORDER;
+        elsif Hit(stage_t[p].line) then
+          wants[p] := true;
+        endif;
       endif;
     endfor;
 
-    -- T: bank arbitration, where the drain write and the fill write win
-    if drain_write | bubble_t then
+    -- T: bank arbitration, where beat and drain writes win
+    if write_busy then
       for p: pipe_t do
         if wants[p] then
-          fails[p] := true;
+          outcome[p] := OUT_BANK_LOST;
         endif;
       endfor;
     elsif wants[0] & wants[1] then
-      if stage_t[0].line = stage_t[1].line then
-        reads[0] := true;
-        reads[1] := true;
+      if stage_t[0].line = stage_t[1].line & !failed_read[0] & !failed_read[1] then
+        outcome[0] := OUT_READ;
+        outcome[1] := OUT_READ;
       else
         if stage_t[0].thread = stage_t[1].thread then
-          if stage_t[0].age < stage_t[1].age then
-            winner := 0;
-          else
-            winner := 1;
-          endif;
+          winner := older;
         else
           if stage_t[0].thread = priority then
             winner := 0;
@@ -671,177 +860,333 @@ ruleset port0: choice_t; port1: choice_t; arrive0: boolean; arrive1: boolean do
           endif;
           priority := 1 - priority;
         endif;
-        reads[winner] := true;
-        fails[1 - winner] := true;
+        outcome[winner] := OUT_READ;
+        outcome[1 - winner] := OUT_BANK_LOST;
       endif;
     else
       for p: pipe_t do
-        reads[p] := wants[p];
+        if wants[p] then
+          outcome[p] := OUT_READ;
+        endif;
       endfor;
     endif;
 
-    -- T: loads that read at this edge
-    shared := reads[0] & reads[1];
-    for p: pipe_t do
-      if reads[p] then
-        ReadCheck(stage_t[p].thread, stage_t[p].line, stage_t[p].age, view[p].hit_way, 1 - p, shared);
-      endif;
-    endfor;
-    -- T: a replay that loses its bank goes back to its load-buffer entry
-    for p: pipe_t do
-      if fails[p] & stage_t[p].replay then
-        fails[p] := false;
-        loads[stage_t[p].thread][stage_t[p].slot].state := LOAD_WOKEN;
-      endif;
-    endfor;
-
-    -- T: misses, pipe 0 first so that pipe 1 excludes what it took
-    for p: pipe_t do
-      if (stage_t[p].kind = SLOT_LOAD & !wants[p] & !reads[p] & !fails[p]) | stage_t[p].kind = SLOT_STORE then
-        request := stage_t[p];
-        if p = 1 then
-          Bypass(request.line, view[p], allocation[0]);
+    -- T: a younger load of the thread and line waits for an older one
+    -- beside it that does not read in this cycle
+    if FIX_SAME_CYCLE then
+      other := 1 - older;
+      if stage_t[older].kind = SLOT_LOAD & stage_t[other].kind = SLOT_LOAD
+         & stage_t[older].thread = stage_t[other].thread & stage_t[older].age < stage_t[other].age
+         & outcome[older] != OUT_READ & stage_t[other].source = FROM_PORT then
+        if stage_t[older].line = stage_t[other].line then
+          older_loads[other][stage_t[older].age] := true;
+          outcome[other] := OUT_ORDER;
         endif;
-        waiting := false;
-        found := false;
-        if request.kind = SLOT_LOAD & OlderLoadUnbuffered(request.thread, request.line, request.age) then
-          -- Retry a load whose older load of the same line has no load-buffer
-          -- entry yet, even one beside it at T, so that it never holds the
-          -- entry that the older load needs
-          assert !request.replay "replay waits for an older load that has no entry";
-          fails[p] := true;
-          found := true;
-        elsif request.kind = SLOT_LOAD & !request.replay & FreeLoadSlot(request.thread) = LOAD_SLOTS then
-          -- Park a load whose thread has no free load-buffer entry
-          fails[p] := true;
-          parks[p] := true;
-          found := true;
-        elsif request.kind = SLOT_LOAD & order_wait[p] then
-          waiting := true;
-          reason := WAIT_OLDER_LOAD;
-        elsif request.kind = SLOT_STORE & view[p].hit then
-          index := StoreIndex(request.age);
-          stores[index].state := STORE_READY;
-          stores[index].way := view[p].hit_way;
-          found := true;
-        elsif view[p].matched then
-          assert Open(view[p].match) "miss matches an entry that is no longer open";
-          entry := view[p].match;
+        if stage_t[older].source != FROM_BUFFER
+           & (queue_flag[older] | FreeLoadSlot(stage_t[older].thread) = LOAD_SLOTS) then
+          queue_flag[other] := true;
+          outcome[other] := OUT_ORDER;
+        endif;
+      endif;
+    endif;
+
+    -- T: drop the records of loads that read in this cycle
+    if FIX_CLEARS then
+      for p: pipe_t do
+        if outcome[1 - p] = OUT_READ then
+          older_loads[p][stage_t[1 - p].age] := false;
+        endif;
+      endfor;
+    endif;
+
+    -- T: misses of loads and lookups of stores
+    for p: pipe_t do
+      request := stage_t[p];
+      if (request.kind = SLOT_LOAD & outcome[p] = OUT_NONE) | request.kind = SLOT_STORE then
+        head := request.kind = SLOT_STORE & HeadStore(request.age);
+        if request.kind = SLOT_STORE & stage_t[1 - p].kind = SLOT_LOAD
+           & stage_t[1 - p].thread = request.thread & stage_t[1 - p].line = request.line
+           & stage_t[1 - p].age < request.age then
+          outcome[p] := OUT_RELOOKUP;
+        elsif Hit(request.line) then
+          assert request.kind = SLOT_STORE "load neither hits nor misses";
+          outcome[p] := OUT_HIT_STORE;
+          store_way[p] := HitWay(request.line);
+        elsif LineInWriteback(request.line) then
+          outcome[p] := OUT_WAIT;
+          reason[p] := WAIT_WRITEBACK;
+        elsif match[p] != ENTRIES then
+          outcome[p] := OUT_JOIN;
         elsif QuotaUsed(request.thread) >= quota[request.thread] then
-          waiting := true;
-          reason := WAIT_QUOTA;
-        elsif !AnyFreeEntry() | OlderEntryWaiter(request.age) then
-          waiting := true;
-          reason := WAIT_ENTRY;
+          outcome[p] := OUT_WAIT;
+          reason[p] := WAIT_QUOTA;
+        elsif !AnyFreeEntry()
+              | (EntryWaiter() & !(request.kind = SLOT_LOAD & request.source = FROM_BUFFER
+                                   & !isundefined(loads[request.thread][request.slot].reason)
+                                   & loads[request.thread][request.slot].reason = WAIT_ENTRY)) then
+          outcome[p] := OUT_WAIT;
+          reason[p] := WAIT_ENTRY;
+        elsif !AnyWayEligible(head) then
+          outcome[p] := OUT_WAIT;
+          reason[p] := WAIT_WAY;
         else
-          -- Allocate an invalid way that no entry has reserved
-          for w: way_t do
-            if !found & !view[p].valid[w] & !view[p].reserved[w] & (!SHARED_TAG_WORD | !view[p].claimed) then
-              found := true;
-              way := w;
-            endif;
-          endfor;
-          if found then
-            found := false;
-            entry := FirstFreeEntry();
-            assert !Busy(entry) "allocation takes a busy entry";
-            entries[entry].state := ENTRY_MISS;
-            entries[entry].line := request.line;
-            entries[entry].way := way;
-            entries[entry].owner := request.thread;
-            allocation[p].valid := true;
-            allocation[p].entry := entry;
-            allocation[p].line := request.line;
-            allocation[p].way := way;
-          else
-            waiting := true;
-            reason := WAIT_WAY;
-          endif;
+          needs_allocation[p] := true;
         endif;
+      endif;
+    endfor;
 
-        -- Place a request that waits or joins an entry in its buffer entry
-        if !found & request.kind = SLOT_STORE then
-          index := StoreIndex(request.age);
-          undefine stores[index].way;
-          undefine stores[index].entry;
-          undefine stores[index].reason;
-          if waiting then
-            stores[index].state := STORE_WAITING;
-            stores[index].reason := reason;
-          else
-            stores[index].state := STORE_MERGED;
-            stores[index].entry := entry;
+    -- T: one allocation a cycle, the older request first
+    undefine allocation;
+    allocation.valid := false;
+    clean_victim := false;
+    victim := WAYS;
+    if needs_allocation[0] & needs_allocation[1] then
+      outcome[1 - older] := OUT_ALLOCATION_LOST;
+      needs_allocation[1 - older] := false;
+    endif;
+    for p: pipe_t do
+      if needs_allocation[p] then
+        request := stage_t[p];
+        head := request.kind = SLOT_STORE & HeadStore(request.age);
+        w := ChooseVictim(head, pick);
+        e := FirstFreeEntry();
+        outcome[p] := OUT_ALLOCATE;
+        match[p] := e;
+        entries[e].line := request.line;
+        entries[e].way := w;
+        entries[e].owner := request.thread;
+        entries[e].failed := false;
+        entries[e].matchable := true;
+        undefine entries[e].data;
+        if cache[w].valid & cache[w].dirty then
+          entries[e].state := ENTRY_VICTIM;
+          entries[e].victim_line := cache[w].line;
+        else
+          entries[e].state := ENTRY_REQUEST;
+          undefine entries[e].victim_line;
+          clean_victim := true;
+        endif;
+        allocation.valid := true;
+        allocation.entry := e;
+        allocation.line := request.line;
+        allocation.way := w;
+        victim := w;
+      endif;
+    endfor;
+
+    -- T: a load of the other pipe still reads the victim in this cycle
+    for p: pipe_t do
+      if outcome[p] = OUT_READ then
+        ReadCheck(stage_t[p].thread, stage_t[p].line, stage_t[p].age, failed_read[p]);
+        progress := true;
+      endif;
+    endfor;
+
+    -- Clear the victim's valid bit, and send the stores that held it back
+    if victim != WAYS then
+      cache[victim].valid := false;
+      cache[victim].dirty := false;
+      if clean_victim then
+        undefine cache[victim].line;
+        undefine cache[victim].data;
+      endif;
+      for i: store_slot_t do
+        if stores[i].valid & stores[i].state = STORE_READY & stores[i].way = victim then
+          stores[i].state := STORE_RELOOKUP;
+          undefine stores[i].way;
+          ClearAges(stores[i].list);
+        endif;
+      endfor;
+      for p: pipe_t do
+        if outcome[p] = OUT_HIT_STORE & store_way[p] = victim then
+          outcome[p] := OUT_RELOOKUP;
+        endif;
+      endfor;
+    endif;
+
+    -- T: place each request by its outcome
+    entering_count := 0;
+    undefine entering_queue;
+    for k: pipe_t do
+      placing := (older + k) % PIPES;
+      request := stage_t[placing];
+      if request.kind = SLOT_LOAD then
+        t := request.thread;
+        if outcome[placing] = OUT_READ then
+          if request.source = FROM_BUFFER then
+            ClearLoad(t, request.slot);
           endif;
-        elsif !found then
-          if request.replay then
+          ClearRecordBit(request.age);
+        else
+          -- Find the load's entry, or queue it
+          if request.source = FROM_BUFFER then
             slot := request.slot;
           else
-            slot := FreeLoadSlot(request.thread);
+            slot := FreeLoadSlot(t);
           endif;
-          assert slot != LOAD_SLOTS "load has no load-buffer entry";
-          loads[request.thread][slot].line := request.line;
-          loads[request.thread][slot].age := request.age;
-          if !request.replay then
-            loads[request.thread][slot].pipe := p;
-          endif;
-          if waiting then
-            loads[request.thread][slot].state := LOAD_WAITING;
-            loads[request.thread][slot].reason := reason;
-            undefine loads[request.thread][slot].entry;
+          if request.source = FROM_BUFFER & (outcome[placing] = OUT_BANK_LOST | outcome[placing] = OUT_ALLOCATION_LOST) then
+            -- A replay that loses its bank keeps its entry and binding
+            loads[t][slot].state := LOAD_READY;
+          elsif slot = LOAD_SLOTS | queue_flag[placing] then
+            assert request.source != FROM_BUFFER "replay loses its load-buffer entry";
+            assert entering_count < QUEUE_SLOTS "queue overflows";
+            entering_queue[entering_count].thread := t;
+            entering_queue[entering_count].line := request.line;
+            entering_queue[entering_count].age := request.age;
+            entering_count := entering_count + 1;
           else
-            loads[request.thread][slot].state := LOAD_MERGED;
-            loads[request.thread][slot].entry := entry;
-            undefine loads[request.thread][slot].reason;
+            loads[t][slot].line := request.line;
+            loads[t][slot].age := request.age;
+            loads[t][slot].failed := false;
+            ClearAges(loads[t][slot].older_loads);
+            undefine loads[t][slot].entry;
+            undefine loads[t][slot].reason;
+            switch outcome[placing]
+            case OUT_BANK_LOST, OUT_ALLOCATION_LOST:
+              loads[t][slot].state := LOAD_READY;
+            case OUT_ORDER:
+              loads[t][slot].state := LOAD_WAITING;
+              loads[t][slot].reason := WAIT_OLDER_LOAD;
+              loads[t][slot].older_loads := older_loads[placing];
+            case OUT_JOIN, OUT_ALLOCATE:
+              e := match[placing];
+              assert Busy(e) "access joins a free entry";
+              assert !Closed(e) "access joins a fill that has already woken its loads";
+              assert entries[e].line = request.line "access joins the entry of another line";
+              loads[t][slot].state := LOAD_MERGED;
+              loads[t][slot].entry := e;
+            case OUT_WAIT:
+              loads[t][slot].state := LOAD_WAITING;
+              loads[t][slot].reason := reason[placing];
+            else
+              error "load has no outcome";
+            endswitch;
           endif;
         endif;
+      elsif request.kind = SLOT_STORE then
+        index := StoreIndex(request.age);
+        undefine stores[index].way;
+        undefine stores[index].entry;
+        undefine stores[index].reason;
+        stores[index].list := older_loads[placing];
+        switch outcome[placing]
+        case OUT_HIT_STORE:
+          stores[index].state := STORE_READY;
+          stores[index].way := HitWay(request.line);
+        case OUT_RELOOKUP, OUT_ALLOCATION_LOST:
+          stores[index].state := STORE_RELOOKUP;
+          ClearAges(stores[index].list);
+        case OUT_JOIN, OUT_ALLOCATE:
+          e := match[placing];
+          assert Busy(e) "access joins a free entry";
+          assert !Closed(e) "access joins a fill that has already woken its loads";
+          assert entries[e].line = request.line "access joins the entry of another line";
+          stores[index].state := STORE_MERGED;
+          stores[index].entry := e;
+        case OUT_WAIT:
+          stores[index].state := STORE_WAITING;
+          stores[index].reason := reason[placing];
+        else
+          error "store has no outcome";
+        endswitch;
       endif;
     endfor;
 
-    -- Free the entries of replays that read
-    for p: pipe_t do
-      if reads[p] & stage_t[p].replay then
-        ClearLoad(stage_t[p].thread, stage_t[p].slot);
+    -- Bubble in I: a fill writes the tag word and valid bit, wakes its
+    -- loads and closes its list. A failed fill installs nothing.
+    if stage_i[0].kind = SLOT_FILL then
+      e := stage_i[0].entry;
+      w := entries[e].way;
+      if !entries[e].failed then
+        assert !cache[w].valid "fill overwrites a valid way";
+        cache[w].valid := true;
+        cache[w].dirty := false;
+        cache[w].line := entries[e].line;
+        assert cache[w].data = golden[entries[e].line] "fill brings a stale line";
+      else
+        undefine cache[w].line;
+        undefine cache[w].data;
       endif;
-    endfor;
-
-    -- Fill: tag, valid bit and wake list in the bubble's I cycle
-    if bubble_i then
-      entry := stage_i[0].entry;
-      cache[entries[entry].way].valid := true;
-      cache[entries[entry].way].line := entries[entry].line;
-      for t: thread_t do
+      for t2: thread_t do
         for s: load_slot_t do
-          if loads[t][s].state = LOAD_MERGED & loads[t][s].entry = entry then
-            loads[t][s].state := LOAD_WOKEN;
+          if loads[t2][s].state = LOAD_MERGED & loads[t2][s].entry = e then
+            loads[t2][s].state := LOAD_READY;
+            loads[t2][s].failed := entries[e].failed;
           endif;
         endfor;
       endfor;
-      entries[entry].state := ENTRY_CLOSED;
+      entries[e].state := ENTRY_CLOSED;
+      if FIX_LINE_MATCH then
+        entries[e].matchable := false;
+      endif;
+      progress := true;
     endif;
 
-    -- Fill: line data in the bubble's T cycle, then the way goes to stores
-    if bubble_t then
-      assert !drain_write "fill and drain write one bank in one cycle";
-      entry := stage_t[0].entry;
-      cache[entries[entry].way].data := 0;
+    -- Bubble in T: the way goes to the stores of a fill, or the victim is
+    -- read out unless a beat is written in this cycle
+    if stage_t[0].kind = SLOT_FILL then
+      e := stage_t[0].entry;
       for i: store_slot_t do
-        if stores[i].valid & stores[i].state = STORE_MERGED & stores[i].entry = entry then
-          stores[i].state := STORE_READY;
-          stores[i].way := entries[entry].way;
+        if stores[i].valid & stores[i].state = STORE_MERGED & stores[i].entry = e then
           undefine stores[i].entry;
+          if entries[e].failed then
+            stores[i].state := STORE_RELOOKUP;
+          else
+            stores[i].state := STORE_READY;
+            stores[i].way := entries[e].way;
+          endif;
         endif;
       endfor;
-      entries[entry].state := ENTRY_REPLAY;
+      entries[e].state := ENTRY_REPLAY;
+    endif;
+    if readout_t then
+      e := stage_t[0].entry;
+      assert !drains[1].valid "a drain write meets a victim read-out";
+      if beat_write != ENTRIES then
+        entries[e].state := ENTRY_VICTIM;
+        writeback.state := WRITEBACK_FREE;
+        undefine writeback.line;
+        undefine writeback.data;
+      else
+        w := entries[e].way;
+        assert !cache[w].valid & cache[w].line = entries[e].victim_line "victim way no longer holds the victim";
+        writeback.state := WRITEBACK_WAIT;
+        writeback.line := entries[e].victim_line;
+        writeback.data := cache[w].data;
+        undefine cache[w].line;
+        undefine cache[w].data;
+        entries[e].state := ENTRY_REQUEST;
+        undefine entries[e].victim_line;
+        progress := true;
+      endif;
+    endif;
+
+    -- Beat written into its bank of the entry's way
+    if beat_write != ENTRIES then
+      e := beat_write;
+      assert entries[e].state = ENTRY_BEAT "beat for an entry that is not reading";
+      w := entries[e].way;
+      assert !cache[w].valid "beat overwrites a valid way";
+      if entries[e].failed then
+        undefine cache[w].data;
+        undefine cache[w].line;
+      else
+        cache[w].data := entries[e].data;
+        cache[w].line := entries[e].line;
+      endif;
+      entries[e].state := ENTRY_COMPLETE;
     endif;
 
     -- Drain: write the word read two cycles earlier
-    bank_busy := drain_write | bubble_t | reads[0] | reads[1];
-    if drain_write then
-      way := drains[1].way;
-      assert cache[way].valid & cache[way].line = drains[1].line "store drains into a way that does not hold its line";
-      golden[drains[1].line] := WithStore(golden[drains[1].line], drains[1].age);
-      cache[way].data := WithStore(drains[1].data, drains[1].age);
-      assert cache[way].data = golden[drains[1].line] "drain loses an earlier write to its word";
+    bank_busy := write_busy | readout_t | outcome[0] = OUT_READ | outcome[1] = OUT_READ;
+    if drains[1].valid then
+      w := drains[1].way;
+      a := drains[1].line;
+      assert cache[w].valid & cache[w].line = a "store drains into a way that does not hold its line";
+      assert drains[1].data = cache[w].data "drain loses an earlier write to its word";
+      cache[w].data := drains[1].age;
+      cache[w].dirty := true;
+      golden[a] := drains[1].age;
       index := StoreIndex(drains[1].age);
       for i: store_slot_t do
         if i >= index & i < STORE_SLOTS - 1 then
@@ -849,13 +1194,12 @@ ruleset port0: choice_t; port1: choice_t; arrive0: boolean; arrive1: boolean do
         endif;
       endfor;
       ClearStore(STORE_SLOTS - 1);
+      progress := true;
     endif;
     drains[1] := drains[0];
     ClearDrain(drains[0]);
 
-    -- Drain: start the oldest store that is not draining yet. A drain does
-    -- not start at the edge where a bubble enters I, because its write slot
-    -- would meet the fill write at the end of the bubble's T cycle.
+    -- Drain: start the oldest store that has not started
     found := false;
     for i: store_slot_t do
       if !found & stores[i].valid & stores[i].state != STORE_DRAINING then
@@ -863,8 +1207,8 @@ ruleset port0: choice_t; port1: choice_t; arrive0: boolean; arrive1: boolean do
         index := i;
       endif;
     endfor;
-    if found & !bank_busy & !bubble_next & ready_at_start[index]
-       & !LoadPending(stores[index].thread, stores[index].line)
+    if found & ready_at_start[index] & stores[index].state = STORE_READY & !AnyAge(stores[index].list)
+       & !bank_busy & !pending & beat_pin = ENTRIES & last_victim != stores[index].way
        & !(drains[1].valid & drains[1].line = stores[index].line) then
       drains[0].valid := true;
       drains[0].age := stores[index].age;
@@ -874,35 +1218,82 @@ ruleset port0: choice_t; port1: choice_t; arrive0: boolean; arrive1: boolean do
       stores[index].state := STORE_DRAINING;
     endif;
 
-    -- Waiting requests whose condition cleared look up again
-    for t: thread_t do
+    -- Loads whose older loads have all read replay
+    for t2: thread_t do
       for s: load_slot_t do
-        if woken_now[t][s] & loads[t][s].state = LOAD_WAITING then
-          loads[t][s].state := LOAD_WOKEN;
-          undefine loads[t][s].reason;
+        if loads[t2][s].state = LOAD_WAITING & loads[t2][s].reason = WAIT_OLDER_LOAD
+           & !AnyAge(loads[t2][s].older_loads) then
+          loads[t2][s].state := LOAD_READY;
+          undefine loads[t2][s].reason;
         endif;
       endfor;
     endfor;
-    for i: store_slot_t do
-      if relookup_now[i] & stores[i].valid & stores[i].state = STORE_WAITING then
-        stores[i].state := STORE_RELOOKUP;
-        undefine stores[i].reason;
+
+    -- Free one entry whose fill has passed T and has no bound load
+    freed := false;
+    for e2: entry_t do
+      if !freed & entries[e2].state = ENTRY_REPLAY
+         & !(exists t2: thread_t do exists s: load_slot_t do
+               loads[t2][s].state != LOAD_FREE & !isundefined(loads[t2][s].entry) & loads[t2][s].entry = e2
+             endexists endexists)
+         & !(stage_t[0].kind = SLOT_LOAD & stage_t[0].source = FROM_BUFFER & !isundefined(stage_t[0].entry)
+             & stage_t[0].entry = e2)
+         & !(stage_t[1].kind = SLOT_LOAD & stage_t[1].source = FROM_BUFFER & !isundefined(stage_t[1].entry)
+             & stage_t[1].entry = e2) then
+        ClearEntry(e2);
+        freed := true;
       endif;
     endfor;
 
-    -- Free entries whose woken loads have all replayed
-    for e: entry_t do
-      if entries[e].state = ENTRY_REPLAY
-         & !(exists t: thread_t do exists s: load_slot_t do
-               (loads[t][s].state = LOAD_MERGED | loads[t][s].state = LOAD_WOKEN | loads[t][s].state = LOAD_INFLIGHT)
-               & !isundefined(loads[t][s].entry) & loads[t][s].entry = e
-             endexists endexists) then
-        entries[e].state := ENTRY_FREE;
-        undefine entries[e].line;
-        undefine entries[e].way;
-        undefine entries[e].owner;
+    -- B response
+    if response then
+      memory[writeback.line] := writeback.data;
+      undefine writeback;
+      writeback.state := WRITEBACK_FREE;
+      progress := true;
+    endif;
+
+    -- Recheck the waiting loads and stores
+    if freed | response | recheck then
+      for t2: thread_t do
+        for s: load_slot_t do
+          if loads[t2][s].state = LOAD_WAITING & loads[t2][s].reason != WAIT_OLDER_LOAD
+             & Cleared(loads[t2][s].reason, t2, loads[t2][s].line, false) then
+            loads[t2][s].state := LOAD_READY;
+          endif;
+        endfor;
+      endfor;
+      for i: store_slot_t do
+        if stores[i].valid & stores[i].state = STORE_WAITING
+           & Cleared(stores[i].reason, stores[i].thread, stores[i].line, HeadStore(stores[i].age)) then
+          stores[i].state := STORE_RELOOKUP;
+          undefine stores[i].reason;
+        endif;
+      endfor;
+    endif;
+
+    -- AR for the lowest ready entry, served from the L2's current copy
+    found := false;
+    for e2: entry_t do
+      if !found & entries[e2].state = ENTRY_REQUEST then
+        found := true;
+        entries[e2].state := ENTRY_READING;
+        entries[e2].data := memory[entries[e2].line];
       endif;
     endfor;
+
+    -- Beat pipeline from the pin register to the bank write
+    beat_write := beat_middle;
+    beat_middle := beat_pin;
+    beat_pin := beat;
+    if beat != ENTRIES then
+      entries[beat].state := ENTRY_BEAT;
+      if beat_error then
+        entries[beat].failed := true;
+        errors_left := 0;
+      endif;
+      progress := true;
+    endif;
 
     -- Accept the offered requests, port 0 first as the older
     for p: pipe_t do
@@ -913,157 +1304,185 @@ ruleset port0: choice_t; port1: choice_t; arrive0: boolean; arrive1: boolean do
         choice := port1;
       endif;
       if choice != 0 then
-        offered[p].thread := (choice - 1) / (2 * LINES);
-        offered[p].line := (choice - 1) % LINES;
+        offered[p].thread := (choice - 1) / (2 * REQUEST_LINES);
+        offered[p].line := (choice - 1) % REQUEST_LINES;
         offered[p].age := next_age;
-        offered[p].replay := false;
-        undefine offered[p].slot;
-        undefine offered[p].entry;
-        offered[p].parked := false;
+        offered[p].source := FROM_PORT;
+        operation_thread[next_age] := offered[p].thread;
+        operation_line[next_age] := offered[p].line;
         issued[offered[p].thread] := issued[offered[p].thread] + 1;
-        next_age := next_age + 1;
-        if ((choice - 1) / LINES) % 2 = 1 then
+        if ((choice - 1) / REQUEST_LINES) % 2 = 1 then
           offered[p].kind := SLOT_STORE;
-          store_thread[offered[p].age] := offered[p].thread;
+          operation_kind[next_age] := OPERATION_STORE;
+          assert StoresFree() > 0 "store buffer overflows";
           index := STORE_SLOTS - StoresFree();
           stores[index].valid := true;
           stores[index].state := STORE_PIPE;
           stores[index].thread := offered[p].thread;
           stores[index].line := offered[p].line;
-          stores[index].age := offered[p].age;
-          stores[index].pipe := p;
+          stores[index].age := next_age;
+          ClearAges(stores[index].list);
         else
           offered[p].kind := SLOT_LOAD;
+          operation_kind[next_age] := OPERATION_LOAD;
         endif;
+        next_age := next_age + 1;
+        progress := true;
       endif;
     endfor;
 
-    -- I: inject by priority bubble, retry, replay, new request
+    -- I: a bubble, else the staged replay, else the accepted request
     for p: pipe_t do
       ClearRequest(next_i[p]);
-      for k: retry_slot_t do
-        ClearRequest(queue[k]);
-      endfor;
-      count := 0;
-      moved := false;
-      if fails[p] then
-        -- The failed request and those behind it keep their order
-        queue[0] := stage_t[p];
-        queue[0].parked := parks[p];
-        count := 1;
-        if (stage_i[p].kind = SLOT_LOAD | stage_i[p].kind = SLOT_STORE) & !stage_i[p].replay then
-          queue[count] := stage_i[p];
-          count := count + 1;
-          moved := true;
-        endif;
-        for k: retry_slot_t do
-          if k < retry_count[p] then
-            assert count < RETRY_SLOTS "retry queue overflows";
-            queue[count] := retry[p][k];
-            count := count + 1;
-          endif;
-        endfor;
-        if offered[p].kind != SLOT_EMPTY then
-          assert count < RETRY_SLOTS "retry queue overflows";
-          queue[count] := offered[p];
-          count := count + 1;
-        endif;
-      else
-        for k: retry_slot_t do
-          queue[k] := retry[p][k];
-        endfor;
-        count := retry_count[p];
-      endif;
-
-      if bubble_next then
-        next_i[p].kind := SLOT_BUBBLE;
+      if bubble_next != SLOT_EMPTY then
+        assert offered[p].kind = SLOT_EMPTY & (staged.kind = SLOT_EMPTY | staged_pipe != p)
+          "a request meets a bubble in I";
+        next_i[p].kind := bubble_next;
         next_i[p].entry := bubble_entry;
-      elsif !fails[p] & count > 0 & (!queue[0].parked | FreeLoadSlot(queue[0].thread) != LOAD_SLOTS) then
-        next_i[p] := queue[0];
-        next_i[p].parked := false;
-        for k: retry_slot_t do
-          if k < RETRY_SLOTS - 1 then
-            queue[k] := queue[k + 1];
-          endif;
-        endfor;
-        ClearRequest(queue[RETRY_SLOTS - 1]);
-        count := count - 1;
-      elsif replay_age[p] != 0 then
-        next_i[p].replay := true;
-        next_i[p].age := replay_age[p];
-        next_i[p].parked := false;
-        for t: thread_t do
-          for s: load_slot_t do
-            if loads[t][s].state = LOAD_WOKEN & loads[t][s].age = replay_age[p] then
-              next_i[p].kind := SLOT_LOAD;
-              next_i[p].thread := t;
-              next_i[p].line := loads[t][s].line;
-              next_i[p].slot := s;
-              loads[t][s].state := LOAD_INFLIGHT;
-            endif;
-          endfor;
-        endfor;
-        for i: store_slot_t do
-          if stores[i].valid & stores[i].state = STORE_RELOOKUP & stores[i].age = replay_age[p] then
-            next_i[p].kind := SLOT_STORE;
-            next_i[p].thread := stores[i].thread;
-            next_i[p].line := stores[i].line;
-            stores[i].state := STORE_PIPE;
-          endif;
-        endfor;
-        assert next_i[p].kind != SLOT_EMPTY "selected replay has gone";
-      endif;
-      if !fails[p] & offered[p].kind != SLOT_EMPTY then
-        assert next_i[p].kind = SLOT_EMPTY "a request is accepted while another takes its slot";
+      elsif staged.kind != SLOT_EMPTY & staged_pipe = p then
+        assert offered[p].kind = SLOT_EMPTY "a request meets a replay in I";
+        next_i[p] := staged;
+      else
         next_i[p] := offered[p];
       endif;
-
-      for k: retry_slot_t do
-        retry[p][k] := queue[k];
-      endfor;
-      retry_count[p] := count;
-
-      -- Move I to T with the tables it read
-      if moved then
-        ClearRequest(stage_t[p]);
-        ClearSnapshot(snapshot[p]);
-      else
-        stage_t[p] := stage_i[p];
-        snapshot[p] := next_snapshot[p];
-      endif;
-      stage_i[p] := next_i[p];
-      last_allocation[p] := allocation[p];
     endfor;
+    stage_t := stage_i;
+    stage_i := next_i;
+    ClearRequest(staged);
+    undefine staged_pipe;
 
-    -- Schedule the next bubble for a complete line
-    if schedule_bubble then
-      for e: entry_t do
-        if !bubble_next & entries[e].state = ENTRY_ARRIVED then
-          bubble_next := true;
-          bubble_entry := e;
-          entries[e].state := ENTRY_SCHEDULED;
+    -- Queue: loads that must wait enter it in age order
+    for k: queue_slot_t do
+      if k < entering_count then
+        assert queue_count < QUEUE_SLOTS "queue overflows";
+        queue[queue_count] := entering_queue[k];
+        queue_count := queue_count + 1;
+      endif;
+    endfor;
+    for pass: queue_slot_t do
+      for k: queue_slot_t do
+        if k + 1 < queue_count then
+          if queue[k + 1].age < queue[k].age then
+            moving := queue[k];
+            queue[k] := queue[k + 1];
+            queue[k + 1] := moving;
+          endif;
         endif;
       endfor;
+    endfor;
+
+    -- Bubble choice: read-outs ahead of fills, none while one is pending
+    schedule := SLOT_EMPTY;
+    undefine schedule_entry;
+    if bubble_next = SLOT_EMPTY & stage_i[0].kind != SLOT_FILL & stage_i[0].kind != SLOT_READOUT then
+      for e2: entry_t do
+        if schedule = SLOT_EMPTY & entries[e2].state = ENTRY_VICTIM & writeback.state = WRITEBACK_FREE then
+          schedule := SLOT_READOUT;
+          schedule_entry := e2;
+          entries[e2].state := ENTRY_READOUT;
+          writeback.state := WRITEBACK_RESERVED;
+        endif;
+      endfor;
+      for e2: entry_t do
+        if schedule = SLOT_EMPTY & entries[e2].state = ENTRY_COMPLETE then
+          schedule := SLOT_FILL;
+          schedule_entry := e2;
+          entries[e2].state := ENTRY_SCHEDULED;
+        endif;
+      endfor;
+    endif;
+    bubble_next := schedule;
+    if schedule != SLOT_EMPTY then
+      bubble_entry := schedule_entry;
     else
-      bubble_next := false;
       undefine bubble_entry;
     endif;
 
-    -- R responses complete a line
-    if arrive0 then
-      entries[0].state := ENTRY_ARRIVED;
-    endif;
-    if arrive1 then
-      entries[1].state := ENTRY_ARRIVED;
+    -- Replay staging: the queue head first, else a ready load by thread
+    -- round-robin and a store that looks up again in turn. Nothing is
+    -- staged in a bubble's choice or pending cycle.
+    if schedule = SLOT_EMPTY & !pending then
+      taken := false;
+      if queue_count > 0 & (FreeLoadSlot(queue[0].thread) != LOAD_SLOTS | recheck) then
+        staged.kind := SLOT_LOAD;
+        staged.thread := queue[0].thread;
+        staged.line := queue[0].line;
+        staged.age := queue[0].age;
+        staged.source := FROM_QUEUE;
+        for k: queue_slot_t do
+          if k < QUEUE_SLOTS - 1 then
+            queue[k] := queue[k + 1];
+          endif;
+        endfor;
+        undefine queue[QUEUE_SLOTS - 1];
+        queue_count := queue_count - 1;
+        taken := true;
+      endif;
+      for pass: 0..1 do
+        if !taken & ((pass = 0) != store_turn) then
+          -- Ready load, by thread round-robin, lowest entry first
+          for k: thread_t do
+            t := (round_robin + k) % THREADS;
+            for s: load_slot_t do
+              if !taken & loads[t][s].state = LOAD_READY then
+                staged.kind := SLOT_LOAD;
+                staged.thread := t;
+                staged.line := loads[t][s].line;
+                staged.age := loads[t][s].age;
+                staged.source := FROM_BUFFER;
+                staged.slot := s;
+                if !isundefined(loads[t][s].entry) then
+                  staged.entry := loads[t][s].entry;
+                endif;
+                loads[t][s].state := LOAD_INFLIGHT;
+                round_robin := (t + 1) % THREADS;
+                taken := true;
+                store_turn := true;
+              endif;
+            endfor;
+          endfor;
+        elsif !taken then
+          -- Oldest store that looks up again
+          for i: store_slot_t do
+            if !taken & stores[i].valid & stores[i].state = STORE_RELOOKUP then
+              staged.kind := SLOT_STORE;
+              staged.thread := stores[i].thread;
+              staged.line := stores[i].line;
+              staged.age := stores[i].age;
+              staged.source := FROM_BUFFER;
+              stores[i].state := STORE_PIPE;
+              taken := true;
+              store_turn := false;
+            endif;
+          endfor;
+        endif;
+      endfor;
+      if taken then
+        staged_pipe := turn;
+        turn := 1 - turn;
+      endif;
     endif;
 
-    -- Ready for the next edge
+    last_allocation := allocation;
+    last_victim := victim;
+
+    -- Ready for the next cycle
     for p: pipe_t do
-      ready[p] := retry_count[p] = 0 & !bubble_next & ReplayAge(p) = 0 & StoresFree() >= 2;
+      ready[p] := bubble_next = SLOT_EMPTY & queue_count = 0 & StoresFree() >= 2
+                  & !(staged.kind != SLOT_EMPTY & staged_pipe = p);
     endfor;
 
+    inputs_set := false;
+    undefine beat;
+    undefine beat_error;
+    undefine response;
+    undefine pick;
+    undefine ticking;
+
     -- Count cycles in which requests wait on nothing but the unit itself
-    if reads[0] | reads[1] | drain_write | port0 != 0 | port1 != 0 | outstanding | NothingPending() then
+    if progress | NothingPending()
+       | (exists e2: entry_t do entries[e2].state = ENTRY_READING endexists)
+       | writeback.state = WRITEBACK_WAIT then
       stall := 0;
     else
       assert stall < STALL_LIMIT - 1 "requests make no progress";
@@ -1078,9 +1497,10 @@ invariant "a line is valid in at most one way"
     v = w | !cache[v].valid | !cache[w].valid | cache[v].line != cache[w].line
   endforall endforall;
 
-invariant "a line has at most one entry"
+invariant "a line has at most one entry in the line match"
   forall d: entry_t do forall e: entry_t do
-    d = e | !Busy(d) | !Busy(e) | entries[d].line != entries[e].line
+    d = e | !Busy(d) | !Busy(e) | !entries[d].matchable | !entries[e].matchable
+    | entries[d].line != entries[e].line
   endforall endforall;
 
 invariant "a way is reserved by at most one entry"
@@ -1090,13 +1510,26 @@ invariant "a way is reserved by at most one entry"
 
 invariant "a line being fetched is not valid in another way"
   forall e: entry_t do forall w: way_t do
-    !Busy(e) | !cache[w].valid | cache[w].line != entries[e].line | entries[e].way = w
+    !Busy(e) | Closed(e) | !cache[w].valid | cache[w].line != entries[e].line
   endforall endforall;
 
+invariant "a line being written back is neither valid nor fetched"
+  forall a: line_t do
+    !(writeback.state = WRITEBACK_WAIT & writeback.line = a)
+    | (!Hit(a) & !(exists e: entry_t do Busy(e) & entries[e].line = a
+                     & entries[e].state != ENTRY_VICTIM & entries[e].state != ENTRY_READOUT
+                     & entries[e].state != ENTRY_REQUEST endexists))
+  endforall;
+
 -- Data
-invariant "a valid way holds the latest value of its line once filled"
+invariant "a valid way holds the latest value of its line"
   forall w: way_t do
-    !cache[w].valid
-    | (exists e: entry_t do entries[e].state = ENTRY_CLOSED & entries[e].way = w endexists)
-    | cache[w].data = golden[cache[w].line]
+    !cache[w].valid | cache[w].data = golden[cache[w].line]
+  endforall;
+
+invariant "the L2 holds the latest value of every clean line"
+  forall a: line_t do
+    LineInWriteback(a)
+    | (exists w: way_t do cache[w].valid & cache[w].dirty & cache[w].line = a endexists)
+    | memory[a] = golden[a]
   endforall;
