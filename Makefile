@@ -20,7 +20,7 @@ SIGNOFF_CONFIG := signoff/lsu.toml
 .PHONY: help lock bench-check ci signoff early power-sources own-checks
 
 help:
-	@echo "make ci        checks run on every landing (bench, mutants, synthesis, placement, equivalence, early sign-off)"
+	@echo "make ci        checks run on every landing (bench, coverage, mutants, synthesis, placement, equivalence, early sign-off)"
 	@echo "make signoff   full rebuild to GDS and the whole sign-off"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
@@ -32,7 +32,7 @@ lock:
 
 # Run the testbench, mutants and lock through sign-off
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_PLACED_DEF)
