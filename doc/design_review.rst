@@ -51,8 +51,8 @@ plusargs shown, and ``make model`` runs the protocol models.
        that line waits while the entry has not read it out, and then, through
        the write-back buffer's line match, until the write's B response.
      - ``+test=evict`` (a load of the victim one to three cycles after the
-       allocating miss), ``+test=full`` (a load of the victim while its B is
-       held)
+       allocating miss, from every miss-table entry with a dirty victim),
+       ``+test=full`` (a load of the victim while its B is held)
    * - R4
      - A replay takes the slot ahead of the single retry register while
        another request loses its bank, and a request is lost. Two parked
@@ -131,8 +131,9 @@ plusargs shown, and ``make model`` runs the protocol models.
      - The readys, return valids and AXI valids and readys are gated by the
        reset synchronizer's output, which asserts with ``rst_n``. The ready
        flip-flops reset high (C6). Quotas reset to ``MISS_ENTRIES`` (12).
-     - ``+test=reset_core`` (reset between edges with traffic, an access in
-       the first cycle after it)
+     - ``+test=reset_core`` (``rst_n`` asserted between edges with traffic
+       and with both return valids high, an access in the first cycle after
+       the reset)
    * - R11
      - An entry writes back twice with its own index as ID before the first
        B, which then releases both, and a miss reads the L2 before the second
@@ -184,8 +185,8 @@ Writing the RTL and the trial syntheses changed the design in the ways below.
 C3 and C5 to C8 also correct faults of the plan that the first review had
 missed, which were found while the RTL was written. Each row gives the case
 that the plan got wrong or could not meet, and the fix now in both
-specifications. The last column is kept for the findings of a second review
-of these changes.
+specifications. The last column names the findings of the second review
+(see `Second review findings`_) that concern each change.
 
 .. list-table:: Changes after the first review
    :header-rows: 1
@@ -213,7 +214,8 @@ of these changes.
      - ``+test=miss`` (out-of-order fills with interleaved beats),
        ``+test=evict``, ``+test=random +seed=1``, trial synthesis record
        T1 to T3
-     -
+     - No finding. Beat writes against drain writes and victim read-outs, and
+       interleaved beats, were worked through.
    * - C2
      - One allocation a cycle. Under R2's fix, pipe 1's allocation follows
        pipe 0's within T, a chain of two choices of entry, quota and way with
@@ -224,7 +226,8 @@ of these changes.
        same-cycle part of R1 without exclusions.
      - ``+test=miss`` (two misses to one set, for the last free entry and for
        a thread's last quota slot in one cycle), ``make model``
-     -
+     - S1 (case b), S6. One allocation a cycle itself was worked through
+       without a finding.
    * - C3
      - Shared wait queue. With a retry queue in each pipe, a younger load of
        a thread in one pipe's queue or T stage reads a line before an older
@@ -238,7 +241,8 @@ of these changes.
        loads reach it and it never overflows.
      - ``+test=conflict``, ``+test=full`` (full load buffers with bank
        conflicts and fills), ``make model``
-     -
+     - S1 (cases a, c and d), S4, S6. The queue bound of six was worked
+       through without a finding.
    * - C4
      - Read error. Under R12's fix the failed line is valid from its fill
        until its entry frees. A store that hits it in that time drains into
@@ -250,7 +254,7 @@ of these changes.
        line again.
      - ``+test=axi_error`` (read error under three merged loads, a store to
        the failed line, a clean re-read)
-     -
+     - S2
    * - C5
      - Store re-lookup. A port 0 load fails at T in the cycle in which a
        younger port 1 store of its thread to the same line looks up. The
@@ -261,7 +265,7 @@ of these changes.
        its thread and line at T in the same cycle.
      - ``+test=forward`` (load on port 0 with a same-thread store on
        port 1), ``+test=random +seed=1``
-     -
+     - No finding as written. S1 case c has the store one cycle behind.
    * - C6
      - Ready reset. With the ready flip-flop reset to 0, both readys are low
        in the first cycle after a clk reset, and a request offered in that
@@ -270,7 +274,7 @@ of these changes.
      - The ready flip-flop resets high and stays gated by the synchronized
        reset.
      - ``+test=reset_core`` (an access in the first cycle after the reset)
-     -
+     - No finding
    * - C7
      - Forwarding at R. A load reads its word, the store that it should
        forward drains just after the read, and the store's entry is reused by
@@ -280,7 +284,7 @@ of these changes.
      - Forwarded bytes are picked at T and carried down the pipe.
      - ``+test=forward`` (loads of a word while its store drains, with the
        bank busy)
-     -
+     - No finding
    * - C8
      - Parked load. Thread t's four load-buffer entries hold loads that can't
        allocate, because younger stores hold every way of their set. An older
@@ -291,4 +295,91 @@ of these changes.
        and a re-injected load that hits needs no entry. Waiting loads and
        stores are rechecked on the same tick.
      - ``+test=random +seed=1``. No directed run reaches this case.
-     -
+     - S5. No deadlock was found in the variants worked through.
+
+Second review findings
+----------------------
+
+The changes C1 to C8 were checked against the requirements, the design
+specification and the interface specification, in the same way as the first
+plan. There are six findings. S1 and S2 are high and still open in the RTL.
+Their fixes are checked in the protocol models, as the `protocol model check
+<model_check.rst>`_ describes, but the RTL does not have them yet, and the
+testbench has no directed run for either. Until both are in the RTL, one
+thread's loads of one word can return values out of program order, and an
+access to a line whose fill failed can wait forever.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - S1
+     - The load-buffer line match and the flag of a thread with a load in the
+       wait queue are found at I and not corrected at T, so one thread's
+       loads of one word return values out of program order. Case a: the
+       older load loses its bank to a drain write one cycle ahead of the
+       younger one. Case b: both loads of the pair fail in one cycle. Case c:
+       the thread's store one cycle behind drains before the older load
+       reads. Case d: a replay and a new load of one line record each other,
+       and both readys stay low for good.
+     - high
+     - Open. The fix corrects the match, the flag and a store's list of older
+       loads at T. It adds the thread's loads of the line that failed at T in
+       the previous cycle or enter the buffer or queue in this cycle, and the
+       older load of the other pipe when both fail. It drops the loads that
+       read the cache in the previous or this cycle. The protocol models have
+       the fix (``FIX_PREVIOUS``, ``FIX_SAME_CYCLE``, ``FIX_CLEARS`` and
+       ``FIX_STORE_LIST``). The RTL does not.
+     - ``make model``. No directed bench run yet.
+   * - S2
+     - A failed fill's entry stays in the miss-table line match after its
+       bubble. An access to the line joins it and is never woken, or a store
+       keeps its binding and drains into the line that reuses the entry.
+     - high
+     - Open. The fix takes the entry out of the line match at the end of its
+       bubble's I cycle and keeps it only for its tag-word reservation and its
+       bindings, so the next miss allocates a new entry. The protocol models
+       have the fix (``FIX_LINE_MATCH``). The RTL does not.
+     - ``make model``. No directed bench run yet.
+   * - S3
+     - A drain read never won over a load at T, so threads polling a flag
+       word in every cycle held back the store that sets it, and every store
+       behind it.
+     - medium
+     - Fixed in the RTL. Once loads have held back the start of the store
+       that may start for two cycles, its read takes the bank in the third
+       and the load there replays. The interface states the bound.
+     - ``+test=forward`` (message passing with a polled flag)
+   * - S4
+     - A thread's fifth waiting load enters the wait queue, and both readys
+       stay low until that thread frees a load-buffer entry, which for a
+       missed line takes an L2 round trip. No thread's hits are accepted
+       meanwhile.
+     - medium
+     - Open. No change was made. The throughput target is met on the
+       sustained workload (1,809 accesses per 1,000 cycles), whose lines are
+       all cached beforehand, so the case does not arise there.
+     - none
+   * - S5
+     - The C8 deadlock (a load parked in the wait queue, the head store
+       waiting for it, and the thread's four load-buffer entries unable to
+       allocate) has no directed run.
+     - low
+     - Open. The case is reached only by the random run.
+     - ``+test=random +seed=1``
+   * - S6
+     - The protocol models checked the plan before the changes (per-pipe
+       retry queues, a fill written in its bubble, a failed line kept
+       valid), although the table above gave ``make model`` for C2 and C3.
+       The model rules whose loss caused S1 and S2 were not carried over.
+     - medium
+     - Fixed. The models follow the design as built, with the shared wait
+       queue and the tick, one allocation a cycle, fill beats written as they
+       arrive and a failed fill that installs nothing. Each S1 and S2 fix has
+       a constant that turns it off.
+     - ``make model``

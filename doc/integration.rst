@@ -209,20 +209,34 @@ checkout first. Nothing in ``build/`` is committed.
 Estimates
 ---------
 
-Trial synthesis has measured the cell counts and the cell area, and the
-outline above follows from them (the trial synthesis record in ``runs/``).
-These figures are still estimates, and each is replaced by a measured one as
-the named step runs:
+Trial synthesis measured the cell counts and the cell area, and the outline
+above follows from them (the trial synthesis record in ``runs/``). The first
+full sign-off (the first layouts record in ``runs/``) measured the routed
+block. The drop and the power are taken at the sustained workload's
+activity.
 
-* the T-stage and port timing figures, until the first routed timing
-  reports (the trial placements used ideal clocks),
-* every figure that rests on the SRAM macros, whose models are typical-only
-  (clock-to-output, setup, and the 3 mW and 2 mW power of each macro), which
-  stay estimates through sign-off,
-* the static drop of the grid, until sign-off measures it on the routed grid
-  at the sustained workload's activity,
-* the throughput of about 1.85 accesses a cycle, until the testbench's
-  workload run measures it.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Measured
+   * - Setup slack, functional mode, SS
+     - +47.5 ps
+   * - Hold slack, worst corner (FF)
+     - +7.5 ps
+   * - Static drop, worst rail
+     - 12.4 mV, 1.77% of 0.7 V
+   * - Power, SS
+     - 130.0 mW, of which 107.3 mW are the macros' estimates
+
+The testbench's workload run measured 1,809 accesses per 1,000 cycles
+against the 1,700 of the specification.
+
+Every figure that rests on the SRAM macros stays an estimate through
+sign-off, because their models are typical-only. That covers their
+clock-to-output and setup, the 3 mW and 2 mW power of each macro, and the
+drop and power above, which include them.
 
 The Liberty views carry the macros' typical-only arcs, so your timing of paths
 that end inside the block near a macro is an estimate too.

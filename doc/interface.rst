@@ -473,9 +473,9 @@ Timing
 ~~~~~~
 
 For a load accepted at edge n that hits and meets no contention (no bank
-conflict, no drain write or fill beat written into its bank in its T cycle,
-and no older load of its thread waiting for its line or held in the wait
-queue), the return register is loaded at edge n + 5.
+conflict, no drain write, urgent drain read or fill beat in its bank in its T
+cycle, and no older load of its thread waiting for its line or held in the
+wait queue), the return register is loaded at edge n + 5.
 ``retN_valid`` is then high in the cycle after edge n + 5, on the return port
 with the number of the request port, and you take the return at edge n + 6.
 
@@ -532,13 +532,14 @@ store-to-load forwarding, the second keeps one thread's loads of one address
 in program order, and the third makes stores visible in acceptance order.
 Within these bounds, any value may be returned.
 
-The unit promises no time by which a store becomes visible to other threads.
-A store becomes visible when it is written into the cache, in acceptance
-order. A store of fewer than eight bytes must first read its word in a cycle
-in which no load uses that bank, so loads to that bank in every cycle, from
-any thread, hold it and every later store back. A thread that polls a word
-with a load in every cycle can therefore keep back the store that it waits
-for.
+A store becomes visible to other threads when it is written into the cache,
+in acceptance order. A store of fewer than eight bytes first reads its word,
+merges its bytes and writes the word two cycles later. Once a store is the
+oldest that has not started and it may start, loads delay its start by at
+most 2 cycles. In the third cycle its read is urgent and takes the bank, and
+the load at T in that bank replays. Fill beats, victim read-outs and the
+writes of earlier drains can still delay the start. A thread that polls a
+word therefore can't keep back the store that it waits for.
 
 Loads and stores to different addresses may complete in any order, and the
 return order of loads is free. A line that had a read error follows the rules
@@ -669,9 +670,10 @@ Both ports in one cycle
        full, the load goes to the wait queue and both readys fall until the
        queue is empty.
    * - Two loads of different words in one bank, different threads
-     - One takes the bank, and the other waits and replays as above. The
-       priority between threads alternates, so neither port is held back for
-       long. Which port wins a given conflict is not specified.
+     - One takes the bank, and the other waits and replays as above. A
+       replayed load wins over a new load. Between two new loads the priority
+       alternates from one conflict to the next, so neither port is held back
+       for long. Which port wins a given conflict is not specified.
    * - Store on port 0, load on port 1, same thread, overlapping bytes
      - The load is younger and returns the store's bytes.
    * - Load on port 0, store on port 1, same thread, overlapping bytes
@@ -711,11 +713,13 @@ Accesses over time
      - In acceptance order, and by all other threads at the same time.
    * - Accesses to different addresses
      - Order free.
-   * - Load and a fill beat or drain write in one bank in one cycle
-     - The write takes the bank, and the load waits in its thread's load
-       buffer and replays. Only the load's latency changes. Eviction
-       read-outs and the fill's tag write take the slots of both ports, so
-       no load meets them.
+   * - Load and a fill beat, drain write or urgent drain read in one bank in
+       one cycle
+     - The beat, the write or the read takes the bank, and the load waits in
+       its thread's load buffer and replays. Only the load's latency changes.
+       A drain read is urgent once loads have delayed its start by 2 cycles
+       (see `Ordering and load values`_). Eviction read-outs and the fill's
+       tag write take the slots of both ports, so no load meets them.
 
 Misses and full resources
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -245,18 +245,25 @@ Bank arbitration
 
 Both pipes arbitrate for banks at T, in parallel with the tag compare. A fill
 beat's write and a drain's write win their banks over both pipes. A drain
-read takes only a bank that no load at T, write or victim read-out uses.
+read takes a bank that no write or victim read-out uses, and normally only
+one that no load at T uses either. Once loads have held its start back for
+two cycles, the drain read is urgent and takes its bank from the loads at T
+like a write, and those loads replay (see `Store buffer and ordering`_).
 Victim read-outs run in bubbles, so no pipe asks for a bank in them. Between
 the pipes:
 
 * two loads of one word share the read,
-* otherwise the older request of one thread wins,
-* between threads the priority alternates from one conflict to the next.
+* otherwise the older request wins if both are of one thread, or if only one
+  of them is a replay,
+* between two new requests of different threads the priority alternates from
+  one conflict to the next.
 
 Port 0's request is the older unless pipe 1 holds a replay (a load from a
 load buffer or the wait queue, or a store's second lookup) and pipe 0 a new
-request. The loser waits in its thread's load buffer and replays. Stores use
-T for their tag lookup only and take no bank at T.
+request. A replayed load therefore wins over a new load of any thread, so a
+load that has lost its bank once is not beaten again by a stream of new
+requests on the other port. The loser waits in its thread's load buffer and
+replays. Stores use T for their tag lookup only and take no bank at T.
 
 State read at I is one cycle old at T, and T corrects it. A victim's valid bit
 is written one cycle after its allocation, so the valid and dirty bits read at
@@ -344,8 +351,14 @@ both pipes, into a free write-back buffer, which is reserved when the bubble
 is scheduled. The words reach the buffer from the bank read registers two
 cycles after the read. If a fill beat was written into two of the banks in
 the read cycle, the read-out is dropped, the buffer released, and the
-read-out scheduled again. Read-outs are scheduled ahead of fills. When both
+read-out scheduled again. Read-outs are scheduled ahead of fills, and ready
+read-outs are chosen in turn, starting from the entry after the last one
+chosen, so that none waits for a write-back buffer forever. When both
 buffers wait for B responses, the next read-out waits for one.
+
+No AR is issued while a spoiled read-out waits to be redone. Only the beats
+of reads already issued can then spoil it again, and there are at most
+11 x 4 of them, so the read-out is redone after a bounded number of tries.
 
 A write-back is sent as AW and four W beats with the buffer's index as ID, so
 that two outstanding writes never share an ID. One transfer runs at a time,
@@ -357,9 +370,10 @@ Fills
 
 There are no line buffers. An entry issues AR once its dirty victim has been
 read out, or at once when the victim is clean or invalid. AR carries the
-entry index as ID and asks for a four-beat INCR burst of 16-byte beats. Among
-the entries that are ready, the lowest index goes first, and ``arvalid`` and
-its payload hold until ``arready``.
+entry index as ID and asks for a four-beat INCR burst of 16-byte beats. Ready
+entries issue AR in turn, starting from the entry after the last one issued,
+and ``arvalid`` and its payload hold until ``arready``. A new AR also waits
+while a spoiled victim read-out waits to be redone (see `Evictions`_).
 
 Each R beat is registered at the pins and, two cycles later, written
 straight into its two banks (beat k into banks 2k and 2k + 1) of the entry's
@@ -432,9 +446,9 @@ read and its entry can be reused by a new store before the load reaches R.
 The oldest store that has not started drains once its way is known and no
 older load of its thread to the same line waits in a load buffer or in the
 shared wait queue. Those loads are listed at the store's lookup. The drain
-reads its word in a cycle when no load at T, write or victim read-out uses
-that bank, through the bank read register, merges the bytes, and writes the
-word two cycles later in a fixed slot that wins over the pipes. A full 8-byte
+reads its word through the bank read register in a cycle when no write or
+victim read-out uses that bank, merges the bytes, and writes the word two
+cycles later in a fixed slot that wins over the pipes. A full 8-byte
 store skips the read. A drain is not started in a bubble's pending cycle,
 when a beat will be written to its bank pair in its write slot, or on a way
 that was chosen as a victim in the previous cycle. The drain pipeline starts
@@ -443,10 +457,15 @@ each write takes its fixed slot, writes happen in buffer order. A load's
 record bit for the store is cleared at the write edge, and the entry is
 reused only after that edge.
 
-A drain read waits for a cycle in which no load at T uses its bank, so the
-time from acceptance to visibility has no bound in cycles. A steady stream of
-loads to one bank holds back a store of fewer than eight bytes to that bank,
-and every store behind it.
+Loads delay a drain for at most two cycles. A drain read at first waits for
+a cycle in which no load at T uses its bank. The start also waits while a
+replayed load of its bank is staged, because that load would reach T in the
+drain's write slot and lose its bank again. The buffer counts the cycles in
+which the store that may start is held back. After two of them the read is
+urgent, takes the bank in the third cycle and makes the load at T there
+replay, so polling loads can't hold back the store that they wait for. Fill
+beats, victim read-outs and earlier drains' writes can still delay the
+start.
 
 Stores become visible to other threads in acceptance order. Accesses of one
 thread to one address keep program order, and a load never returns a value
@@ -508,7 +527,12 @@ stage. The longest chain takes 637 x 10 ns = 6.4 us to load at 100 MHz.
 
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both resets are
 released, by case analysis. ``test_mode`` bypasses the reset synchronizers so
-that the reset pins act directly.
+that the reset pins act directly. The bypass select in ``lsu_reset_sync`` is
+built from instantiated kit gates, two AND gates and an OR, in which
+``test_mode`` low forces the pin's term to zero. Case analysis on
+``test_mode`` then cuts the path from the reset pin in functional mode. A
+mapped multiplexer with a consensus term, which synthesis made of it before,
+did not allow that.
 
 There are 42 clock gates, each an ``lsu_clock_gate`` (one
 ``ICGx2_ASAP7_75t_L``). They gate the payload registers of the 32 load-buffer
@@ -991,8 +1015,13 @@ Counted from the ideal clock instead, with about 300 ps of insertion, an AXI
 output path needs about 440 ps of its 471, so the AXI registers must stand at
 the pins. T2 placed the write-back buffer's write-data registers away from the
 bottom edge and missed by 54.5 ps on ``m_axi_wdata``. In T3 the placer put
-them near the pins, and the same path had 55.5 ps to spare. The flow has no
-placement constraint that holds them there. The fill path is now a beat
+them near the pins, and the same path had 55.5 ps to spare. Left free in the
+full flow, the placer put the write-data registers beside the write-back
+buffers, and the output path missed its 471 ps by up to 131 ps. A placement
+region therefore holds every register that drives or takes an AXI pin in a
+12 um band along the bottom edge under the AXI pins
+(``flow/port_registers.tcl``). The ports themselves are buffered at
+placement. The fill path is now a beat
 register driving the data pins of two banks through the bank's write select.
 
 The trial placements ran with ideal clocks and placement parasitics. In T3 no
@@ -1014,13 +1043,20 @@ requests per cycle, are:
   (same-word pairs, which share the read, are 1 in 256 of these),
 * drain writes, which win over the pipes: 0.3 X stores drain a cycle, each
   taking one bank of eight, and 0.7 X loads meet them, so 0.7 X x 0.3 X / 8
-  slots a cycle.
+  slots a cycle,
+* urgent drain reads: a bank has a load at T in about 0.7 X / 8 = 16% of
+  cycles, so a drain read is held back two cycles in a row in about
+  0.16\ :sup:`2` = 2.6% of cases and then takes its bank from a load. The
+  0.3 X x 3/4 stores a cycle of fewer than eight bytes give
+  0.225 X x 0.026 = 0.006 X slots a cycle.
 
-Each loss is one replay, which takes a later slot of one port. Drain reads take
-only idle bank cycles and cost nothing. With one slot lost per conflict,
-X = 2 - 0.061 - 0.026 X\ :sup:`2` gives X = 1.85, above the 1.70 target. If a
-conflict cost two slots, X would be 1.72, so the ready rule that looks at the
-state after the current cycle is needed for the margin. The store buffer must
-also start one drain a cycle, since stores arrive at 0.3 x 1.85 = 0.55 a
-cycle. The estimate is arithmetic only. The testbench's workload run measures
-the figure.
+Each loss is one replay, which takes a later slot of one port. Other drain
+reads take idle bank cycles and cost nothing. With one slot lost per
+conflict, X = 2 - 0.061 - 0.026 X\ :sup:`2` - 0.006 X gives X = 1.84, above
+the 1.70 target. If a conflict cost two slots, X would be about 1.71, so the
+ready rule that looks at the state after the current cycle is needed for the
+margin. The store buffer must also start one drain a cycle, since stores
+arrive at 0.3 x 1.84 = 0.55 a cycle.
+
+The testbench's workload run (``+test=workload``) measured 1,809 accesses
+per 1,000 cycles, 1.7% below the estimate and 6.4% above the target.
