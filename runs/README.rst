@@ -55,3 +55,36 @@ without taps and fill; the macros add 12,680 um2.
      -
      - 7,031 synthesized
      - `t1-t3 <t1-t3-trial-synthesis.rst>`_
+   * - R1
+     - drain bound, ``MISS_ENTRIES`` 12
+     - routed (own extraction)
+     - 48,530 synthesized
+     - +80.8
+     - 0
+     - +12.0
+     - none
+     - 772 router markers
+     -
+     - `r1-r3 <r1-r3-first-layouts.rst>`_
+   * - R2
+     - as R1
+     - sign-off (stopped on the netlist read)
+     - 48,530 synthesized
+     - +11.9
+     - 0
+     - +11.0
+     - none
+     - 772 router markers
+     -
+     - `r1-r3 <r1-r3-first-layouts.rst>`_
+   * - R3
+     - reset bypass from kit gates
+     - sign-off, both modes
+     - 48,611 synthesized, 61,456 placed
+     - +47.5
+     - 0
+     - +7.5
+     - none
+     - 0 (router and deck)
+     - 8,933
+     - `r1-r3 <r1-r3-first-layouts.rst>`_
