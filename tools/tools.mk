@@ -22,7 +22,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/lsu.v
 SYNTH_SDC := constraints/lsu_func.sdc
 
-.PHONY: synth eqcheck eqcheck-placed
+.PHONY: synth equivalence equivalence-placed
 
 synth: $(SYNTH_NETLIST)
 
@@ -43,7 +43,7 @@ EQCHECK_DIR := $(BUILD)/eqcheck
 
 # Prove the netlist equal to the RTL. eqcheck refuses a path through a link and inputs in its
 # working folder, so it runs in the real folder with its inputs one folder below.
-eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
 	mkdir -p $(EQCHECK_DIR)
 	real=$$(realpath -e $(EQCHECK_DIR)); \
@@ -60,6 +60,6 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	@echo "eqcheck: $(EQCHECK_NETLIST) is equivalent to the RTL"
 
 # Prove the last netlist of the placement flow, which flow.mk names
-eqcheck-placed:
+equivalence-placed:
 	$(if $(FLOW_PLACED_NETLIST),,$(error FLOW_PLACED_NETLIST names no placed netlist))
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_PLACED_NETLIST)
+	$(MAKE) equivalence EQCHECK_NETLIST=$(FLOW_PLACED_NETLIST)
