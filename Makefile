@@ -42,7 +42,7 @@ early: $(FLOW_PLACED_DEF)
 bad-inputs: check-floorplan-bad check-gds-layers-bad check-vt-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
-ci: lock bench-check place check-floorplan eqcheck-placed early scan-sim xcheck check-floorplan-bad
+ci: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad
 	@echo "ci: every step finished"
 
 # Feed points on the M7 straps of the final layout
