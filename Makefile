@@ -8,6 +8,20 @@ BUILD   := build
 THREADS ?= 4
 export THREADS
 
+# Stages follow their inputs' content, not their dates, so that a new
+# checkout over a kept build folder reruns only what changed. A stamp's date
+# moves only when its file's hash does.
+STAMPS := $(BUILD)/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
+
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Not phony on purpose, so that an unchanged stamp keeps its date
+FORCE:
+
 # Tool invocations and stage recipes
 include tools/tools.mk
 include tools/sim.mk

@@ -27,14 +27,14 @@ BACKEND_ENV = $(FLOW_ENV) \
 	FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) \
 	EXTRACTION_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules
 
-BACKEND_SCRIPTS = flow/corners.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc) $(FLOW_KIT_FILES)
+BACKEND_SCRIPTS = $(call content,flow/corners.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc)) $(FLOW_KIT_FILES)
 
 .PHONY: cts route finish gds views layout-reports check-gds-layers-bad check-vt-bad
 
 # Clock tree, and timing repair against the tree
 cts: $(FLOW_BUILD)/3_cts.odb
 
-$(FLOW_BUILD)/3_cts.odb: $(BACKEND_PLACED) flow/cts.tcl $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/3_cts.odb: $(BACKEND_PLACED) $(call content,flow/cts.tcl) $(BACKEND_SCRIPTS)
 	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
 	@mkdir -p $(FLOW_BUILD)/3_cts
 	@echo "cts: $(BACKEND_PLACED) to $@, log in $(FLOW_BUILD)/3_cts/log.txt"
@@ -44,7 +44,7 @@ $(FLOW_BUILD)/3_cts.odb: $(BACKEND_PLACED) flow/cts.tcl $(BACKEND_SCRIPTS)
 # misses timing by more than 5% of the period be routed all the same.
 route: $(FLOW_BUILD)/4_route.odb
 
-$(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(call content,flow/route.tcl) $(BACKEND_SCRIPTS)
 	@mkdir -p $(FLOW_BUILD)/4_route
 	@echo "route: $< to $@, log in $(FLOW_BUILD)/4_route/log.txt"
 	@$(BACKEND_ENV) $(if $(ROUTE_SLACK_LIMIT),ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT)) \
@@ -55,7 +55,7 @@ $(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb flow/route.tcl $(BACKEND_SCRI
 # Fill, router DRC check, final database, netlist and parasitics
 finish: $(FLOW_BUILD)/5_final.odb
 
-$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb flow/finish.tcl $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(call content,flow/finish.tcl) $(BACKEND_SCRIPTS)
 	@mkdir -p $(FLOW_BUILD)/5_final
 	@echo "finish: $< to $@, log in $(FLOW_BUILD)/5_final/log.txt"
 	@$(BACKEND_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/5_final/log.txt flow/finish.tcl > /dev/null
@@ -66,7 +66,7 @@ $(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb flow/finish.tcl $(BACKEND_S
 gds: $(FLOW_BUILD)/5_final.gds
 	$(PYTHON_KLAYOUT) tests/check_gds_layers.py --deck $(FLOW_PLATFORM)/drc/asap7.lydrc $<
 
-$(FLOW_BUILD)/5_final.gds: $(FLOW_BUILD)/5_final.odb flow/gds.py
+$(FLOW_BUILD)/5_final.gds: $(FLOW_BUILD)/5_final.odb $(call content,flow/gds.py)
 	@echo "gds: $(FLOW_BUILD)/5_final.def to $@, log in $(FLOW_BUILD)/5_final/gds.log"
 	@$(PYTHON_KLAYOUT) flow/gds.py --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt --def $(FLOW_BUILD)/5_final.def \
 		--lef $(FLOW_KIT)/tech.lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
@@ -95,17 +95,17 @@ views: $(VIEWS)/lsu.lef $(VIEWS)/lsu_slow.lib $(VIEWS)/lsu_fast.lib $(FLOW_BUILD
 	cp $(FLOW_BUILD)/5_final/lsu_slow.spef $(FLOW_BUILD)/5_final/lsu_fast.spef $(VIEWS)/
 	@ls -l $(VIEWS)
 
-$(VIEWS)/lsu.lef: $(FLOW_BUILD)/5_final.odb flow/abstract.tcl $(VIEWS_SDC)
+$(VIEWS)/lsu.lef: $(FLOW_BUILD)/5_final.odb $(call content,flow/abstract.tcl $(VIEWS_SDC))
 	@mkdir -p $(VIEWS) $(FLOW_BUILD)/6_views
 	@echo "views: abstract and constraints, log in $(FLOW_BUILD)/6_views/abstract.log"
 	@$(VIEW_ENV) CORNERS=slow $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/abstract.log flow/abstract.tcl > /dev/null
 	@grep "^abstract:" $(FLOW_BUILD)/6_views/abstract.log
 
-$(MODEL_SDC): $(VIEWS_SDC)
+$(MODEL_SDC): $(call content,$(VIEWS_SDC))
 	@mkdir -p $(FLOW_BUILD)/6_views
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(VIEWS_SDC) > $@
 
-$(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) flow/timing_model.tcl
+$(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) $(call content,flow/timing_model.tcl)
 	@mkdir -p $(VIEWS)
 	@echo "views: timing model at the $* corner, log in $(FLOW_BUILD)/6_views/model_$*.log"
 	@$(VIEW_ENV) CORNERS=$* $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/model_$*.log flow/timing_model.tcl > /dev/null

@@ -48,13 +48,13 @@ FLOW_KIT_FILES = $(FLOW_KIT)/tech.lef $(FLOW_KIT)/make_tracks.tcl $(FLOW_KIT)/se
 kit:
 	tclsh flow/stack.tcl $(FLOW_PLATFORM) $(FLOW_KIT)
 
-$(FLOW_KIT_FILES) &: flow/stack.tcl
+$(FLOW_KIT_FILES) &: $(call content,flow/stack.tcl)
 	tclsh flow/stack.tcl $(FLOW_PLATFORM) $(FLOW_KIT)
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_KIT_FILES) $(FLOW_NETLIST) flow/setup.tcl flow/floorplan.tcl \
-		flow/pins.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl flow/report_straps.tcl
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_KIT_FILES) $(FLOW_NETLIST) $(call content,flow/setup.tcl flow/floorplan.tcl \
+		flow/pins.tcl flow/pin_order.csv flow/scan_swap.tcl flow/pdn.tcl flow/report_straps.tcl)
 	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
 	@mkdir -p $(FLOW_BUILD)/1_floorplan
 	@echo "floorplan: $(FLOW_NETLIST) to $@, log in $(FLOW_BUILD)/1_floorplan/log.txt"
@@ -70,8 +70,8 @@ place: $(FLOW_BUILD)/2_place.odb
 $(FLOW_FLOORPLAN_DEF): $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST): $(FLOW_BUILD)/2_place.odb
 
-$(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(FLOW_SDC) flow/setup.tcl flow/place.tcl \
-		flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_registers.tcl flow/image.tcl
+$(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,$(FLOW_SDC) flow/setup.tcl flow/place.tcl \
+		flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_registers.tcl flow/image.tcl)
 	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
 	@mkdir -p $(FLOW_BUILD)/2_place
 	@echo "place: $(FLOW_BUILD)/1_floorplan.odb to $@, log in $(FLOW_BUILD)/2_place/log.txt"
