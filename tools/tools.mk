@@ -27,7 +27,7 @@ SYNTH_SDC := constraints/lsu_func.sdc
 synth: $(SYNTH_NETLIST)
 
 # Synthesize the whole design at full size
-$(SYNTH_NETLIST): design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(call content,design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk)
 	@echo "synth: gatesyn on $(words $(RTL_FILES)) files, $(THREADS) threads"
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_DIR)/stages
