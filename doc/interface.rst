@@ -409,7 +409,7 @@ Test ports
      - 1
      - in
      - static
-     - 0 in operation. 1 in scan, where both reset synchronizers are
+     - 0 in operation. 1 in scan, where the three reset synchronizers are
        bypassed and the reset pins act directly.
    * - ``scan_en``
      - 1
@@ -788,10 +788,17 @@ accesses, and is taken as OKAY. After a read error on line X:
   under `Registers`_,
 * X is not installed in the cache, so it is never written back from that
   fill,
-* each store to X that waited for that fill looks up again, misses and waits
-  for a new read of X, so no store is lost,
+* each store to X that waited for that fill is discarded. It leaves the store
+  buffer in its turn without writing, and no load that reads after the fill
+  takes its bytes. A store to X accepted after the error beat may still join
+  the failed fill and be discarded with it,
 * the next access to X misses and reads X again, and later loads of X take
   their data from that read or a later one.
+
+Stores are discarded rather than tried again, because a line whose every read
+fails (an unmapped address) would keep its store at the head of the store
+buffer, which serves all threads in order, and the unit would stop. You find
+the lost stores' line in the error address.
 
 A write response with ``m_axi_bresp[1]`` set sets ``STATUS`` bit 1. The
 write-back buffer is released as on OKAY, and a miss that waited for that B
@@ -840,12 +847,15 @@ The AXI slave must be reset together with ``rst_n`` (``ARESETn`` on the same
 net or a copy of it), because R beats of a read issued before the reset would
 otherwise complete a new entry with the same ID.
 
-The pclk side learns of the clk domain's reset through a two-stage
-synchronizer, two or three ``pclk`` edges after ``rst_n`` falls, and of its end
-two or three ``pclk`` edges after the clk domain leaves reset. An APB access
-whose setup phase lies between these two points completes with PSLVERR in its
-first access cycle. One that overlaps either uncertain window completes with
-PSLVERR or normally. An access that the clk side performed before its reset is
+The pclk side learns of the clk domain's reset as soon as ``rst_n`` falls,
+however short the pulse, and of its end two or three ``pclk`` edges after the
+clk domain leaves reset. An APB access whose setup phase lies between these
+two points completes with PSLVERR in its first access cycle. An access whose
+request is waiting for the clk side when ``rst_n`` falls completes with
+PSLVERR at the first or second ``pclk`` edge after the fall, or normally if the
+clk side answered first. One that overlaps the end of the reset completes
+with PSLVERR or normally. The APB bus never waits for ``presetn`` to recover
+from a clk reset. An access that the clk side performed before its reset is
 undone by the reset. The clk side acts only on a request that rises after its
 own reset has ended, so a request pending across the reset is not performed
 after it.

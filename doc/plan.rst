@@ -293,6 +293,26 @@ line, and it replays only after they have read the cache. One thread's loads
 of one address therefore read the cache in program order and return values in
 program order.
 
+The match and the queue flag are found at I and corrected at T, because a
+load that fails at T enters the buffer or the queue at the edge at which the
+next load leaves I. At T a new load (from a port or the queue) of thread t
+and line L waits for
+
+* every load-buffer entry of t and L, including the entries that loads of t
+  and L took at the previous edge after failing at T in either pipe, and
+  leaving out the entries whose loads read the cache at T in the previous
+  cycle or in this one,
+* the other pipe's older load of t and L at T, if that load does not read in
+  this cycle, even where the two would have shared one read.
+
+It goes to the queue if its thread has a load there in this cycle, or if the
+other pipe's older load of the thread enters the queue in this cycle. A
+store's list of older loads is taken at T by the same rules, over the buffer
+and the queue, and a record bit is cleared by a clear in the cycle in which
+the record is written. With these corrections no younger load of a thread
+enters the buffer while an older one is in the queue, so every entry of t and
+L at T is older than the load at T and the entries need no age.
+
 A waiting access records why it waits: the fill of the entry it joined, no
 free entry, its quota, no eligible way, or a write-back of its line that has
 not had its B response. The fill wakes its loads. The other reasons are
@@ -398,6 +418,13 @@ both I stages are empty in the cycle after that, the bubble's I cycle.
   is woken too.
 * In its T cycle the way is given to the stores that wait for this entry.
 
+At the end of the bubble's I cycle the entry leaves the miss-table line
+match, so no access joins it later. It keeps its tag-word reservation and its
+load bindings until it frees. After a good fill the line is valid from that
+cycle on and every later access hits. After a failed fill a later access
+misses and allocates a new entry, and since the old entry still reserves the
+tag word, the two fills never share a way.
+
 Drain starts are held off in the pending cycle, so that no drain write meets
 an eviction's read in the bubble's T cycle. Woken loads replay through the
 pipes. An entry frees once its fill has passed T and no load-buffer entry is
@@ -412,8 +439,18 @@ still takes its bubble, so that no access waits forever, but it installs
 nothing. The tag word and the valid bit are not written, and the way stays
 invalid. The entry's loads are woken with the error and return undefined data
 (the replay reads way 0 of the set). ``STATUS`` bit 0 and the error address
-are set in the bubble's I cycle. Stores waiting for that entry look up again
-from its T cycle, and the next access to the line misses and reads it again.
+are set in the bubble's I cycle. At the end of that cycle the entry leaves
+the miss-table line match, as every entry does after its bubble, so the next
+access to the line misses, allocates a new entry and reads the line again.
+
+Stores waiting for a failed entry are discarded. Each one is marked in the
+bubble's I cycle, loses its bytes for forwarding at the end of that cycle, and
+leaves the store buffer in its turn without a drain or a second lookup. A
+store that looked up again instead would miss again, and if every read of its
+line fails (an unmapped address) it would stay at the head of the in-order
+buffer for good, until the buffer filled and both readys stayed low. The
+error status and address report the lost stores.
+
 An error on B sets ``STATUS`` bit 1 and releases the buffer as usual.
 
 Store buffer and ordering
@@ -434,8 +471,10 @@ up again
   lookup can't see it yet,
 * when the way that it found is chosen as a victim in the cycle of its
   lookup, or later for the oldest store, as described under `Victim
-  choice`_,
-* when the fill that it waits for had a read error.
+  choice`_.
+
+A store that waits for a fill with a read error is discarded (see `Read
+errors`_).
 
 A load records at acceptance which entries hold older stores of its thread.
 At T it takes each byte from the youngest of them that writes it, else from
@@ -490,9 +529,22 @@ constraints, not synchronized.
 Each domain has an active-low reset (``rst_n``, ``presetn``) that asserts
 asynchronously and is released through ``lsu_reset_sync``, a two-stage
 synchronizer. Every other flip-flop has no asynchronous reset and uses the
-synchronized reset synchronously. The clk domain's synchronized reset also
-crosses to the pclk side through ``lsu_sync``, so that APB accesses during a
-clk reset complete at once with PSLVERR.
+synchronized reset synchronously.
+
+The pclk side keeps a core-reset flag, so that APB accesses during a clk
+reset complete at once with PSLVERR. The flag is the OR of two sources:
+
+* a second ``lsu_reset_sync`` on ``pclk`` that ``rst_n`` asserts
+  asynchronously, so that a pulse on ``rst_n`` shorter than a ``pclk`` period
+  is still seen,
+* the clk domain's synchronized reset carried over by ``lsu_sync``, so that
+  the flag falls only after the clk domain has left reset, whichever clock is
+  faster.
+
+When the flag is raised while a request is waiting for its acknowledge, the
+access ends with PSLVERR and the request falls. The clk side lost the access
+in its reset, and it would not act on a request that was already high when
+its reset ended.
 
 A reset of the clk domain alone empties the pipes, buffers and miss table,
 clears all valid bits, and returns the quotas to ``MISS_ENTRIES`` (12) and the
@@ -512,8 +564,9 @@ handshake and acts at most once on it. The cache keeps working.
 Scan and clock gating
 ---------------------
 
-Every flip-flop except those of the two reset synchronizers is a scan
-flip-flop without an asynchronous reset. The kit's scan flip-flop
+Every flip-flop except those of the three reset synchronizers (``rst_n`` on
+``clk`` and on ``pclk``, ``presetn`` on ``pclk``) is a scan flip-flop without
+an asynchronous reset. The kit's scan flip-flop
 (``SDFH``) has only an inverted output, so synthesis keeps register
 polarity and the flip-flops are swapped to their scan versions after the
 floorplan. The chains never cross clock domains. In T3, 10,268 flip-flops

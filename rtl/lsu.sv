@@ -691,6 +691,7 @@ module lsu #(
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .core_in_reset_n   (rst_sync_n),
+    .core_reset_pin_n  (rst_n),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),

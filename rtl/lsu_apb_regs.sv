@@ -14,6 +14,7 @@ module lsu_apb_regs #(
   output logic        apb_pready,
   output logic        apb_pslverr,
   input  logic        core_in_reset_n,
+  input  logic        core_reset_pin_n,
   output logic        request,
   output logic        request_write,
   output logic [7:0]  request_address,
@@ -34,6 +35,8 @@ module lsu_apb_regs #(
   } state_t;
 
   logic   presetn_sync;
+  logic   core_pin_running;
+  logic   core_domain_running;
   logic   core_running;
   logic   core_running_previous;
   logic   core_ready;
@@ -58,8 +61,21 @@ module lsu_apb_regs #(
   ) u_core_reset_sync (
     .clk (pclk),
     .d   (core_in_reset_n),
-    .q   (core_running)
+    .q   (core_domain_running)
   );
+
+  // Catch a core reset pulse that the clk domain's copy above can miss, since
+  // that reset can start and end between two pclk edges
+  lsu_reset_sync u_core_pin_sync (
+    .clk        (pclk),
+    .rst_n      (core_reset_pin_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_pin_running)
+  );
+
+  // Take the core as in reset while either copy says so, because the clk
+  // domain can leave its reset after the pin copy has been released
+  assign core_running = core_pin_running && core_domain_running;
 
   lsu_sync #(
     .WIDTH (1)
@@ -120,13 +136,17 @@ module lsu_apb_regs #(
             state       <= COMPLETE;
           end
         end
+        // Keep the request low here too. The core reset flag falls without a
+        // pclk edge, and a request flip-flop that missed it must not stay high.
         COMPLETE: begin
+          request <= 1'b0;
           pready_register <= 1'b0;
           pslverr_register <= 1'b0;
           prdata_register  <= '0;
           state       <= RELEASE;
         end
         default: begin
+          request <= 1'b0;
           if (!acknowledge_sync) begin
             state <= IDLE;
           end

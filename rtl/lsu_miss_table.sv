@@ -645,6 +645,8 @@ module lsu_miss_table
         if (evict_any && evict_index == 5'(e)) begin
           entry_evict_scheduled[e] <= 1'b1;
         end
+        // Leave the line match after the bubble's I cycle, also after a read
+        // error, so that a later miss allocates again and reads the line again
         if (i_fill && i_index == 5'(e)) begin
           entry_open[e] <= 1'b0;
         end

@@ -98,21 +98,27 @@ module lsu_quota_regs #(
   // Handshake
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      acknowledge       <= 1'b0;
-      acknowledge_data  <= '0;
-      acknowledge_error <= 1'b0;
-      request_stale     <= 1'b1;
+      acknowledge   <= 1'b0;
+      request_stale <= 1'b1;
     end else begin
       if (!request_sync) begin
         request_stale <= 1'b0;
       end
       if (perform) begin
-        acknowledge       <= 1'b1;
-        acknowledge_data  <= read_data;
-        acknowledge_error <= access_error;
+        acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Keep the answer through a core reset. The pclk side can still see the
+  // old acknowledge for two pclk edges after it falls, and must then take the
+  // data that went with it, not a cleared word.
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      acknowledge_data  <= read_data;
+      acknowledge_error <= access_error;
     end
   end
 

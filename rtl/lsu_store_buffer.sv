@@ -80,7 +80,8 @@ module lsu_store_buffer
     STATE_PENDING  = 3'd2,
     STATE_WAIT     = 3'd3,
     STATE_NEED     = 3'd4,
-    STATE_INFLIGHT = 3'd5
+    STATE_INFLIGHT = 3'd5,
+    STATE_DISCARD  = 3'd6
   } store_state_t;
 
   logic [E-1:0]                        valid;
@@ -150,13 +151,15 @@ module lsu_store_buffer
     endcase
   end
 
-  // Word match at I
+  // Word match at I, without discarded stores. A load at I in the cycle in
+  // which a store is discarded still matches it, but the store's line has just
+  // failed to fill, so that load misses at T and replays.
   logic [1:0][E-1:0] match_q;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < E; j++) begin
-        match_q[p][j] <= valid[j] & (addr[j] == i_request[p].addr[39:3]);
+        match_q[p][j] <= valid[j] & (state[j] != STATE_DISCARD) & (addr[j] == i_request[p].addr[39:3]);
       end
     end
   end
@@ -256,12 +259,15 @@ module lsu_store_buffer
 
   // Drain start for the oldest store not yet started
   logic       candidate;
+  logic       discard_start;
   logic       full;
   logic       in_flight;
   logic       drain_start;
   logic       stage1_valid;
+  logic       stage1_discard;
   logic [2:0] stage1_index;
   logic       stage2_valid;
+  logic       stage2_discard;
   logic [2:0] stage2_index;
 
   // Victim chosen in the last cycle. A store that found that way at T in the
@@ -285,6 +291,10 @@ module lsu_store_buffer
   assign in_flight = (stage1_valid & (addr[stage1_index] == addr[start]))
                      | (stage2_valid & (addr[stage2_index] == addr[start]));
 
+  // A store whose fill had a read error leaves in its turn and writes nothing.
+  // It holds no way and waits for no older load, because none of it is written.
+  assign discard_start = valid[start] & (state[start] == STATE_DISCARD) & ~started[start];
+
   // A replayed load staged now reaches T in this start's write slot, so the
   // start waits for it, as its read waits for loads at T. After two such
   // cycles the drain is urgent and takes its bank from the loads, which
@@ -301,7 +311,7 @@ module lsu_store_buffer
   assign drain_read_bank    = addr[start][5:3];
   assign drain_read_set     = addr[start][12:6];
   assign drain_read_way     = way[start];
-  assign drain_start        = candidate & ~replay_hold & (full | drain_read_grant);
+  assign drain_start        = discard_start | (candidate & ~replay_hold & (full | drain_read_grant));
   assign next_to_start      = start;
 
   // Count the cycles that the store ready to start has waited
@@ -325,6 +335,8 @@ module lsu_store_buffer
       stage1_valid <= drain_start;
       stage2_valid <= stage1_valid;
     end
+    stage1_discard   <= discard_start;
+    stage2_discard   <= stage1_discard;
     stage1_index     <= start;
     stage1_bank      <= addr[start][5:3];
     stage1_set       <= addr[start][12:6];
@@ -345,7 +357,7 @@ module lsu_store_buffer
     end
   end
 
-  assign drain_write      = stage2_valid;
+  assign drain_write      = stage2_valid & ~stage2_discard;
   assign drain_write_data = merged;
 
   always_comb begin
@@ -438,7 +450,7 @@ module lsu_store_buffer
             state[j] <= (resource_event || tick) ? STATE_NEED : STATE_WAIT;
           end
         end else if (state[j] == STATE_PENDING && fill_t_valid && pending_index[j] == fill_t_index) begin
-          state[j] <= fill_t_error ? STATE_NEED : STATE_WAY;
+          state[j] <= fill_t_error ? STATE_DISCARD : STATE_WAY;
         end else if (state[j] == STATE_WAIT && (resource_event || tick)) begin
           state[j] <= STATE_NEED;
         end else if (state[j] == STATE_WAY && !started[j] && last_alloc

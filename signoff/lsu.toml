@@ -81,9 +81,9 @@ reason = "held stable while the acknowledge is high, and taken only once the syn
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage", "u_apb_regs.u_core_pin_sync.first_stage", "u_apb_regs.u_core_pin_sync.second_stage"]
 modes = ["func"]
-reason = "the core reset pin, asserted asynchronously and released through two stages"
+reason = "the core reset pin, asserted asynchronously and released through two stages on clk, and on pclk so that the APB side sees a pulse shorter than a pclk period"
 
 [[crossing]]
 scheme = "reset"
