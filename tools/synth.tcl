@@ -40,8 +40,8 @@ puts "synth: [llength $clock_gates] clock gates kept"
 # Keep the reset synchronizers' test-mode select as instantiated, so that
 # case analysis on test_mode still cuts the reset pin's path
 set reset_select [get_cells -hierarchical -filter "ref_name =~ AND2x2* || ref_name =~ OR2x2* || ref_name =~ INVx1*"]
-if {[llength $reset_select] != 8} {
-  error "synth: expected the 8 instantiated gates of the two reset synchronizers, found [llength $reset_select]"
+if {[llength $reset_select] != 12} {
+  error "synth: expected the 12 instantiated gates of the three reset synchronizers, found [llength $reset_select]"
 }
 set_dont_touch $reset_select
 puts "synth: [llength $reset_select] reset select gates kept"
