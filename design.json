@@ -70,7 +70,8 @@
       "+test=axi_error",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=hazard"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,7 +36,19 @@ package lsu_ref_model;
     longint unsigned edge_number;
     int              thread;
     logic [7:0]      value;
+    int              serial;
+    bit              doubtful;
   } store_entry;
+
+  // Read-error window after the last beat of a failed fill, in cycles. A
+  // store accepted before the failed fill's bubble may join it and be
+  // discarded, and the bubble follows the last beat by a few cycles unless
+  // other bubbles go first.
+  localparam int ERROR_WINDOW = 32;
+
+  // Stores accepted after a store that is still buffered, at most. The
+  // buffer has eight entries and releases them in order.
+  localparam int STORE_ENTRIES = 8;
 
   // Values of one byte since the unit first read it
   class byte_history;
@@ -81,6 +93,8 @@ package lsu_ref_model;
     bit              unchecked;
     bit              stored;
     bit              write_error;
+    bit              error_open;
+    longint unsigned error_window_end;
     bit              written_back;
     longint unsigned cut_first;
     longint unsigned cut_last;
@@ -102,6 +116,8 @@ package lsu_ref_model;
     int              stores_accepted;
     int              loads_returned;
     int              loads_unchecked;
+    int              bytes_unchecked;
+    int              stores_doubtful;
     int              write_backs_checked;
 
     function new();
@@ -183,7 +199,12 @@ package lsu_ref_model;
           entry.edge_number = edge_number;
           entry.thread = thread;
           entry.value = data[8 * i +: 8];
+          entry.serial = stores_accepted;
+          entry.doubtful = line.error_open || edge_number <= line.error_window_end;
           bytes.stores.push_back(entry);
+        end
+        if (line.error_open || edge_number <= line.error_window_end) begin
+          stores_doubtful++;
         end
       end else begin
         load_record load;
@@ -287,6 +308,31 @@ package lsu_ref_model;
         end
       end
 
+      // Leave a byte unchecked while a doubtful store could still decide its
+      // value, that is unless a later store that is kept bounds the load from
+      // below. The bench can't tell whether a store near a failed fill joined
+      // it and was discarded.
+      begin
+        int last_doubtful;
+        bit settled;
+        last_doubtful = 0;
+        for (int j = 0; j < count && j < highest; j++) begin
+          if (bytes.stores[j].doubtful) begin
+            last_doubtful = j + 1;
+          end
+        end
+        settled = last_doubtful == 0;
+        for (int j = last_doubtful; j < lowest; j++) begin
+          if (!bytes.stores[j].doubtful) begin
+            settled = 1;
+          end
+        end
+        if (!settled) begin
+          bytes_unchecked++;
+          return;
+        end
+      end
+
       // Program order against returned loads of the thread
       key = seen_key(load.thread, address);
       if (seen.exists(key)) begin
@@ -353,18 +399,21 @@ package lsu_ref_model;
       end
     endfunction
 
-    // Value of a byte after every store up to a given one
-    function logic [7:0] value_at_cut(logic [39:0] address, longint unsigned cut);
+    // Value of a byte after every store up to a given one. Bit 8 is clear
+    // where a doubtful store is the last to write the byte, whose value is
+    // then not known. A flag bit is used because two-state simulators have
+    // no unknown value.
+    function logic [8:0] value_at_cut(logic [39:0] address, longint unsigned cut);
       byte_history bytes;
-      logic [7:0] value;
+      logic [8:0] value;
       if (!histories.exists(longint'(address))) begin
-        return l2_byte(address);
+        return {1'b1, l2_byte(address)};
       end
       bytes = histories[longint'(address)];
-      value = bytes.base;
+      value = {1'b1, bytes.base};
       foreach (bytes.stores[j]) begin
         if (bytes.stores[j].order <= cut) begin
-          value = bytes.stores[j].value;
+          value = {!bytes.stores[j].doubtful, bytes.stores[j].value};
         end
       end
       return value;
@@ -397,7 +446,9 @@ package lsu_ref_model;
         bit match;
         match = 1;
         for (int i = 0; i < LINE_BYTES; i++) begin
-          if (data[8 * i +: 8] !== value_at_cut(40'(line + i), cuts[c])) begin
+          logic [8:0] expected;
+          expected = value_at_cut(40'(line + i), cuts[c]);
+          if (expected[8] && data[8 * i +: 8] !== expected[7:0]) begin
             match = 0;
             break;
           end
@@ -416,8 +467,10 @@ package lsu_ref_model;
         newest = cuts[cuts.size() - 1];
         bytes = "";
         for (int i = 0; i < LINE_BYTES; i++) begin
-          if (data[8 * i +: 8] !== value_at_cut(40'(line + i), newest)) begin
-            bytes = {bytes, $sformatf(" [%0d] %h/%h", i, data[8 * i +: 8], value_at_cut(40'(line + i), newest))};
+          logic [8:0] expected;
+          expected = value_at_cut(40'(line + i), newest);
+          if (expected[8] && data[8 * i +: 8] !== expected[7:0]) begin
+            bytes = {bytes, $sformatf(" [%0d] %h/%h", i, data[8 * i +: 8], expected[7:0])};
           end
         end
         model_error($sformatf("edge %0d: write-back of line %h matches no prefix of its %0d stores; bytes against all stores (written/expected):%s",
@@ -433,12 +486,36 @@ package lsu_ref_model;
       state.cut_last = last_cut;
     endfunction
 
-    // Read error on a line: its values are undefined from now on
+    // Read error on a line, known when its read is accepted. Loads of the
+    // line are unchecked until a read of it succeeds. Every store to the line
+    // that may still be buffered may wait for this fill and be discarded, and
+    // so may every store to it accepted until the window after the last beat
+    // has passed.
     function void read_error(longint unsigned line);
       line_record state;
       state = line_state(line);
       state.unchecked = 1;
       state.error_generation++;
+      state.error_open = 1;
+      for (int i = 0; i < LINE_BYTES; i++) begin
+        longint unsigned key;
+        key = line + longint'(i);
+        if (histories.exists(key)) begin
+          foreach (histories[key].stores[j]) begin
+            if (histories[key].stores[j].serial + STORE_ENTRIES >= stores_accepted) begin
+              histories[key].stores[j].doubtful = 1;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Last beat of a failed fill
+    function void read_error_done(longint unsigned line, longint unsigned edge_number);
+      line_record state;
+      state = line_state(line);
+      state.error_open = 0;
+      state.error_window_end = edge_number + ERROR_WINDOW;
     endfunction
 
     // Write error on a line: the L2 copy is undefined
@@ -450,17 +527,22 @@ package lsu_ref_model;
       state.error_generation++;
     endfunction
 
-    // A new read of a line that had a read error and was never stored to
+    // A successful read of a line that had a read error. Loads accepted from
+    // now on are checked again. A line that no store wrote starts again from
+    // the L2 copy, and a stored line keeps its history with the doubtful
+    // stores marked.
     function void read_again(longint unsigned line);
       line_record state;
       state = line_state(line);
-      if (!state.unchecked || state.stored || state.write_error) begin
+      if (!state.unchecked || state.write_error) begin
         return;
       end
-      for (int i = 0; i < LINE_BYTES; i++) begin
-        histories.delete(longint'(line + i));
-        for (int t = 0; t < THREADS; t++) begin
-          seen.delete(seen_key(t, 40'(line + i)));
+      if (!state.stored) begin
+        for (int i = 0; i < LINE_BYTES; i++) begin
+          histories.delete(longint'(line + i));
+          for (int t = 0; t < THREADS; t++) begin
+            seen.delete(seen_key(t, 40'(line + i)));
+          end
         end
       end
       state.unchecked = 0;
@@ -507,12 +589,16 @@ package lsu_ref_model;
 
     // Newest value of a byte, for tests that wait for a store to show
     function logic [7:0] newest_byte(logic [39:0] address);
-      byte_history bytes;
-      if (!histories.exists(longint'(address))) begin
-        return l2_byte(address);
-      end
-      bytes = histories[longint'(address)];
-      return bytes.value_at(bytes.stores.size());
+      logic [8:0] value;
+      value = value_at_cut(address, next_sequence);
+      return value[7:0];
+    endfunction
+
+    // The newest value of a byte is known: no doubtful store is the last to write it
+    function bit newest_known(logic [39:0] address);
+      logic [8:0] value;
+      value = value_at_cut(address, next_sequence);
+      return value[8];
     endfunction
 
     // Words that stores wrote, a sample of at most a given count

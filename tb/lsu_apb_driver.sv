@@ -29,6 +29,8 @@ module lsu_apb_driver
   bit  in_reset = 1;
   int  edges_since_release = 0;
   bit  clk_reset_seen = 0;
+  realtime complete_time = 0;
+  longint unsigned complete_edge = 0;
 
   initial begin
     psel = 1'b0;
@@ -93,6 +95,8 @@ module lsu_apb_driver
       if (pready === 1'b1) begin
         read_data = prdata;
         error = pslverr;
+        complete_time = $realtime;
+        complete_edge = pclk_edge_number;
         break;
       end
       waits++;

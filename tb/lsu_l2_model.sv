@@ -93,6 +93,7 @@ module lsu_l2_model
   longint unsigned write_response_edge[longint unsigned];
   longint unsigned ar_edge[longint unsigned];
   int              beats_seen[longint unsigned];
+  longint unsigned beat_edges[longint unsigned][$];
   int              ar_id[longint unsigned];
   int              reads_total = 0;
   int              writes_total = 0;
@@ -195,6 +196,7 @@ module lsu_l2_model
     read.beats_sent = 0;
     read.third_beat_edge = 0;
     beats_seen[line] = 0;
+    beat_edges[line] = {};
     read.ready_edge = edge_number + longint'(own.range(read_delay_min, read_delay_max));
     read.error = 0;
     if (read_error_lines.exists(line) && read_error_lines[line] > 0) begin
@@ -409,11 +411,15 @@ module lsu_l2_model
       if (r_fire && beat_read >= 0) begin
         reads[beat_read].beats_sent++;
         beats_seen[reads[beat_read].line] = reads[beat_read].beats_sent;
+        beat_edges[reads[beat_read].line].push_back(edge_number);
         if (reads[beat_read].beats_sent == 3) begin
           reads[beat_read].third_beat_edge = edge_number;
         end
         if (reads[beat_read].beats_sent == 4) begin
           read_done_edge[reads[beat_read].line] = edge_number;
+          if (reads[beat_read].error) begin
+            reference.read_error_done(reads[beat_read].line, edge_number);
+          end
           reads.delete(beat_read);
         end
         beat_read = -1;

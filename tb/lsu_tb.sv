@@ -533,7 +533,8 @@ module lsu_tb;
       logic [63:0] data;
       data = control.returned(ids[i]);
       for (int b = 0; b < 8; b++) begin
-        if (data[8 * b +: 8] !== reference.newest_byte(40'(words[i]) + 40'(b))) begin
+        if (reference.newest_known(40'(words[i]) + 40'(b))
+            && data[8 * b +: 8] !== reference.newest_byte(40'(words[i]) + 40'(b))) begin
           bench_error($sformatf("word %h byte %0d reads %h 100 cycles after the last store, newest is %h",
                                 words[i], b, data[8 * b +: 8], reference.newest_byte(40'(words[i]) + 40'(b))));
           break;
@@ -563,6 +564,10 @@ module lsu_tb;
              u_scoreboard.accepted_loads, u_scoreboard.accepted_stores, reference.loads_returned,
              reference.loads_unchecked, u_l2.reads_total, u_l2.writes_total, reference.write_backs_checked,
              u_apb.accesses, u_scoreboard.replay_turns);
+    if (reference.stores_doubtful > 0) begin
+      $display("%0d stores accepted near a failed fill, %0d returned bytes left unchecked behind them",
+               reference.stores_doubtful, reference.bytes_unchecked);
+    end
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2156,6 +2161,1016 @@ module lsu_tb;
     apb_check(CONFIG, 32'(MISS_ENTRIES));
   endtask
 
+  // Directed cases of the ordering, read-error and reset rules. Every case
+  // starts from an empty unit after a clk reset, so that one that fails
+  // leaves nothing behind for the next. +case=NAME runs one case alone.
+  string hazard_case = "";
+  int    case_errors = 0;
+
+  function automatic bit case_selected(string name);
+    return hazard_case == "" || hazard_case == name;
+  endfunction
+
+  // Count a case error; a sweep stops after three
+  function automatic void case_error(string message);
+    case_errors++;
+    bench_error(message);
+  endfunction
+
+  function automatic bit case_stopped();
+    return case_errors >= 3;
+  endfunction
+
+  // Drop the requests that the ports have not taken, then reset the clk domain
+  task automatic fresh_unit(string name);
+    phase($sformatf("case %s: clk reset for an empty unit", name));
+    stream(0);
+    for (int p = 0; p < 2; p++) begin
+      foreach (port_queue[p].items[i]) begin
+        if (!port_queue[p].items[i].store) begin
+          release_tag(port_queue[p].items[i].thread, port_queue[p].items[i].tag);
+        end
+      end
+      port_queue[p].items.delete();
+    end
+    if (u_driver0.holding && !u_driver0.current.store) begin
+      release_tag(u_driver0.current.thread, u_driver0.current.tag);
+    end
+    if (u_driver1.holding && !u_driver1.current.store) begin
+      release_tag(u_driver1.current.thread, u_driver1.current.tag);
+    end
+    u_driver0.holding = 0;
+    u_driver1.holding = 0;
+    port_queue[0].holding = 0;
+    port_queue[1].holding = 0;
+    core_reset_assert();
+    cycles(3);
+    u_l2.held_lines.delete();
+    u_l2.read_error_lines.delete();
+    core_reset_release(0);
+    cycles(3);
+    l2_fast();
+    case_errors = 0;
+  endtask
+
+  // The L2's copy of a word
+  function automatic logic [63:0] l2_word(logic [39:0] address);
+    logic [63:0] word;
+    for (int b = 0; b < 8; b++) begin
+      word[8 * b +: 8] = reference.l2_byte({address[39:3], 3'(b)});
+    end
+    return word;
+  endfunction
+
+  // Newest value of a word in the reference
+  function automatic logic [63:0] newest_word(logic [39:0] address);
+    logic [63:0] word;
+    for (int b = 0; b < 8; b++) begin
+      word[8 * b +: 8] = reference.newest_byte({address[39:3], 3'(b)});
+    end
+    return word;
+  endfunction
+
+  // Position of a value in a list of the word's values, or -1
+  function automatic int rank_of(logic [63:0] value, logic [63:0] values[$]);
+    foreach (values[i]) begin
+      if (value === values[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit has_returned(int id);
+    int key;
+    if (!accepted_edge.exists(id)) begin
+      return 0;
+    end
+    key = control.sent[id].thread * TAGS + control.sent[id].tag;
+    return returned_edge.exists(key) && returned_edge[key] > accepted_edge[id];
+  endfunction
+
+  // Check the value of a returned load
+  function automatic void expect_value(string name, int id, logic [63:0] expected, string reason);
+    if (!has_returned(id)) begin
+      case_error($sformatf("%s: load of %h did not return (%s)", name, control.sent[id].address, edge_text(id)));
+    end else if (control.returned(id) !== expected) begin
+      case_error($sformatf("%s: load of %h by thread %0d returned %h, not %h: %s (%s)", name,
+                           control.sent[id].address, control.sent[id].thread, control.returned(id), expected,
+                           reason, edge_text(id)));
+    end
+  endfunction
+
+  // The first request was accepted before the second, or beside it on port 0
+  function automatic bit accepted_in_order(int first, int second);
+    if (!accepted_edge.exists(first) || !accepted_edge.exists(second)) begin
+      return 0;
+    end
+    return accepted_edge[first] < accepted_edge[second]
+           || (accepted_edge[first] == accepted_edge[second] && accepted_port[first] == 0
+               && accepted_port[second] == 1);
+  endfunction
+
+  // Edges from acceptance to the return, or -1
+  function automatic int latency_of(int id);
+    if (!has_returned(id)) begin
+      return -1;
+    end
+    return int'(returned_edge[control.sent[id].thread * TAGS + control.sent[id].tag] - accepted_edge[id]);
+  endfunction
+
+  function automatic string edge_text(int id);
+    if (!accepted_edge.exists(id)) begin
+      return "not accepted";
+    end
+    if (!has_returned(id)) begin
+      return $sformatf("accepted at edge %0d, not returned", accepted_edge[id]);
+    end
+    return $sformatf("accepted at edge %0d, returned %h after %0d edges", accepted_edge[id],
+                     control.returned(id), latency_of(id));
+  endfunction
+
+  // Let a held read go at the falling edge after a given edge. Its beats
+  // then arrive back to back from the second edge on.
+  task automatic release_after(logic [39:0] line, longint unsigned at);
+    while (edge_number < at) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    u_l2.held_lines[line_of(line)] = 0;
+  endtask
+
+  // Handshake edge of the beat of a filled line that carries a word's bank
+  // pair, or 0
+  function automatic longint unsigned beat_edge(logic [39:0] filled, logic [39:0] address);
+    longint unsigned line;
+    int pair;
+    line = line_of(filled);
+    pair = int'(address[5:4]);
+    if (!u_l2.beat_edges.exists(line) || u_l2.beat_edges[line].size() <= pair) begin
+      return 0;
+    end
+    return u_l2.beat_edges[line][pair];
+  endfunction
+
+  // A beat taken at edge e is written into its banks between edges e + 2 and
+  // e + 3, the T cycle of a load accepted at edge e + 1
+  function automatic bit t_meets_beat(int id, logic [39:0] filled, logic [39:0] address);
+    return accepted_edge.exists(id) && beat_edge(filled, address) != 0
+           && accepted_edge[id] == beat_edge(filled, address) + 1;
+  endfunction
+
+  // Wait for the bubble of a line's fill. Both readys are low in its pending
+  // cycle, which follows the returned edge. The bubble's I cycle comes next
+  // and ends at the returned edge + 2.
+  task automatic wait_bubble(logic [39:0] line, output longint unsigned pending_edge);
+    int waited;
+    pending_edge = 0;
+    waited = 0;
+    while (!(u_l2.beats_seen.exists(line_of(line)) && u_l2.beats_seen[line_of(line)] == 4)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 600) begin
+        case_error($sformatf("fill of line %h not complete after %0d edges", line, waited));
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (req0_ready === 1'b0 && req1_ready === 1'b0) begin
+        pending_edge = edge_number;
+        return;
+      end
+      waited++;
+      if (waited > 40) begin
+        case_error($sformatf("no cycle with both readys low within 40 cycles of the last beat of line %h", line));
+        return;
+      end
+    end
+  endtask
+
+  // S1 case a: the older load loses its bank to a fill beat at T, and the
+  // younger load of its thread and word reaches T one cycle later
+  task automatic order_fail_ahead();
+    int trial;
+    trial = 0;
+    for (int variant = 0; variant < 2 && !case_stopped(); variant++) begin
+      for (int offset = -3; offset <= 2 && !case_stopped(); offset++) begin
+        logic [39:0] x;
+        logic [39:0] y;
+        logic [63:0] values[$];
+        longint unsigned release_edge;
+        longint unsigned accept_edge;
+        int bank;
+        int older;
+        int younger;
+        int written;
+        int older_rank;
+        int younger_rank;
+        bank = variant == 0 ? 1 : 2 + trial % 2;
+        x = control.fresh_line(3 + 5 * trial) + 40'(8 * bank);
+        y = control.fresh_line(3 + 5 * trial);
+        phase($sformatf("order_fail_ahead: older load on port %0d, T cycle %0d from the beat write in its bank",
+                        variant == 0 ? 1 : 0, offset));
+        void'(load(0, 2, 3, x));
+        wait_quiet(500, 2);
+        values = '{l2_word(x), random_data()};
+        u_l2.read_delay_min = 1;
+        u_l2.read_delay_max = 1;
+        u_l2.held_lines[longint'(y)] = 1;
+        void'(load(1, 1, 3, y + 40'(8 * (7 - bank)), edge_number + 1));
+        wait_read(longint'(y));
+        cycles(2);
+        release_edge = edge_number + 4;
+        accept_edge = release_edge + 2 + longint'(bank / 2) + 1 + longint'(offset);
+        if (variant == 0) begin
+          older = load(1, 0, 3, x, accept_edge - 1);
+          younger = load(0, 0, 3, x, accept_edge);
+          written = store(1, 1, 3, x, values[1], accept_edge);
+        end else begin
+          older = load(0, 0, 3, x, accept_edge - 1);
+          younger = load(1, 0, 3, x, accept_edge);
+          written = store(0, 1, 3, x, values[1], accept_edge);
+        end
+        release_after(y, release_edge);
+        wait_quiet(800, 2);
+        phase($sformatf("  beat at edge %0d; older %s; younger %s", beat_edge(y, x), edge_text(older), edge_text(younger)));
+        if (t_meets_beat(older, y, x)) begin
+          control.reached("order_fail_ahead: older load at T in a beat write");
+        end
+        older_rank = rank_of(control.returned(older), values);
+        younger_rank = rank_of(control.returned(younger), values);
+        if (!has_returned(older) || !has_returned(younger)) begin
+          case_error($sformatf("order_fail_ahead: a load of %h did not return (older %s, younger %s)",
+                               x, edge_text(older), edge_text(younger)));
+        end else if (older_rank > younger_rank) begin
+          case_error($sformatf("order_fail_ahead: thread 0's older load of %h returned the store's value and the younger one the old value (older %s, younger %s, store accepted at edge %0d, beat at edge %0d)",
+                               x, edge_text(older), edge_text(younger), accepted_edge[written], beat_edge(y, x)));
+        end
+        u_l2.read_delay_min = 4;
+        u_l2.read_delay_max = 12;
+        trial++;
+      end
+    end
+    if (!case_stopped()) control.require_case("order_fail_ahead: older load at T in a beat write");
+  endtask
+
+  // S1 case b: two loads of one thread and word miss together, and the
+  // thread's next load and another thread's two stores come before the fill.
+  // The second sweep sends the two stores just after the fill instead, so
+  // that their drains meet the woken loads' replays.
+  task automatic order_same_cycle();
+    for (int trial = 0; trial < 19 && !case_stopped(); trial++) begin
+      logic [39:0] y;
+      logic [63:0] values[$];
+      longint unsigned base;
+      longint unsigned pending;
+      int after;
+      int first;
+      int second;
+      int third;
+      int ranks[3];
+      after = trial - 11;
+      y = control.fresh_line(20 + trial) + 40'(8 * (trial % 8));
+      if (after < 0) begin
+        phase($sformatf("order_same_cycle: stores before the fill, fill released %0d cycles after the third request", trial));
+      end else begin
+        phase($sformatf("order_same_cycle: stores %0d cycles after the fill's bubble", after));
+      end
+      values = '{l2_word(y), random_data(), random_data()};
+      u_l2.read_delay_min = 1;
+      u_l2.read_delay_max = 1;
+      u_l2.held_lines[line_of(y)] = 1;
+      base = edge_number + 2;
+      first = load(0, 1, 3, y, base);
+      second = load(1, 1, 3, y, base);
+      if (after < 0) begin
+        void'(store(1, 0, 3, y, values[1], base + 3));
+        third = load(1, 1, 3, y, base + 4);
+        void'(store(1, 0, 3, y, values[2], base + 6));
+        release_after(y, base + 4 + longint'(trial));
+      end else begin
+        third = load(1, 1, 3, y, base + 4);
+        release_after(y, base + 6);
+        wait_bubble(y, pending);
+        void'(store(0, 0, 3, y, values[1], pending + longint'(after)));
+        void'(store(1, 0, 3, y, values[2], pending + longint'(after)));
+      end
+      wait_quiet(800, 2);
+      phase($sformatf("  port 0 %s; port 1 %s; third %s", edge_text(first), edge_text(second), edge_text(third)));
+      control.same_edge("order_same_cycle: both loads accepted together", first, second);
+      ranks[0] = rank_of(control.returned(first), values);
+      ranks[1] = rank_of(control.returned(second), values);
+      ranks[2] = rank_of(control.returned(third), values);
+      if (ranks[0] != ranks[1]) begin
+        control.reached("order_same_cycle: a store between the two loads' reads");
+      end
+      if (!has_returned(first) || !has_returned(second) || !has_returned(third)) begin
+        case_error($sformatf("order_same_cycle: a load of %h did not return (%s; %s; %s)", y,
+                             edge_text(first), edge_text(second), edge_text(third)));
+      end else if (ranks[0] > ranks[1] || ranks[2] < ranks[0] || ranks[2] < ranks[1]) begin
+        case_error($sformatf("order_same_cycle: thread 1's loads of %h out of program order: port 0 %s; port 1 %s; third %s (values %h, %h, %h)",
+                             y, edge_text(first), edge_text(second), edge_text(third),
+                             values[0], values[1], values[2]));
+      end
+      u_l2.read_delay_min = 4;
+      u_l2.read_delay_max = 12;
+    end
+    if (!case_stopped()) control.require_case("order_same_cycle: both loads accepted together");
+    if (!case_stopped()) control.require_case("order_same_cycle: a store between the two loads' reads");
+  endtask
+
+  // S1 case c: a load loses its bank to a fill beat, and the next request of
+  // its thread is a store to the same word
+  task automatic order_store_behind();
+    int trial;
+    trial = 0;
+    for (int variant = 0; variant < 2 && !case_stopped(); variant++) begin
+      for (int offset = -3; offset <= 2 && !case_stopped(); offset++) begin
+        logic [39:0] x;
+        logic [39:0] y;
+        logic [63:0] old;
+        longint unsigned release_edge;
+        longint unsigned accept_edge;
+        int bank;
+        int loaded;
+        bank = (trial * 3) % 8;
+        x = control.fresh_line(40 + 3 * trial) + 40'(8 * bank);
+        y = control.fresh_line(40 + 3 * trial);
+        phase($sformatf("order_store_behind: store on port %0d, load's T cycle %0d from the beat write in its bank",
+                        variant == 0 ? 1 : 0, offset));
+        void'(load(0, 2, 3, x));
+        wait_quiet(500, 2);
+        old = l2_word(x);
+        u_l2.read_delay_min = 1;
+        u_l2.read_delay_max = 1;
+        u_l2.held_lines[longint'(y)] = 1;
+        void'(load(1, 0, 3, y + 40'(8 * ((bank + 4) % 8)), edge_number + 1));
+        wait_read(longint'(y));
+        cycles(2);
+        release_edge = edge_number + 4;
+        accept_edge = release_edge + 2 + longint'(bank / 2) + 1 + longint'(offset);
+        loaded = load(1, 1, 3, x, accept_edge - 1);
+        void'(store(variant == 0 ? 1 : 0, 1, 3, x, random_data(), accept_edge));
+        release_after(y, release_edge);
+        wait_quiet(800, 2);
+        if (t_meets_beat(loaded, y, x)) begin
+          control.reached("order_store_behind: load at T in a beat write");
+        end
+        if (!has_returned(loaded)) begin
+          case_error($sformatf("order_store_behind: load of %h did not return (%s)", x, edge_text(loaded)));
+        end else if (control.returned(loaded) !== old) begin
+          case_error($sformatf("order_store_behind: thread 1's load of %h returned %h, not the old value %h, so it took its own younger store (%s, beat at edge %0d)",
+                               x, control.returned(loaded), old, edge_text(loaded), beat_edge(y, x)));
+        end
+        u_l2.read_delay_min = 4;
+        u_l2.read_delay_max = 12;
+        trial++;
+      end
+    end
+    if (!case_stopped()) control.require_case("order_store_behind: load at T in a beat write");
+  endtask
+
+  // S1 case d: a load waits after losing its bank to a drain write, and the
+  // next load of its thread and word is accepted around the cycle in which
+  // the first one's replay enters I
+  task automatic order_record_clear();
+    for (int port = 1; port >= 0 && !case_stopped(); port--) begin
+      logic [39:0] x;
+      x = control.fresh_line(60 + port) + 40'(8 * (3 + port));
+      void'(load(0, 2, 3, x));
+      wait_quiet(500, 2);
+      for (int ahead = 1; ahead <= 5 && !case_stopped(); ahead++) begin
+        for (int gap = 3; gap <= 7 && !case_stopped(); gap++) begin
+          logic [63:0] values[$];
+          longint unsigned base;
+          int first;
+          int second;
+          int first_rank;
+          int second_rank;
+          phase($sformatf("order_record_clear: first load %0d cycles after the store, second on port %0d %0d cycles later",
+                          ahead, port, port == 1 ? gap : gap - 1));
+          values = '{newest_word(x), random_data()};
+          base = edge_number + 2;
+          void'(store(1, 0, 3, x, values[1], base));
+          first = load(1, 1, 3, x, base + longint'(ahead));
+          second = load(port, 1, 3, x, base + longint'(ahead) + longint'(port == 1 ? gap : gap - 1));
+          wait_quiet(400, 2);
+          if (latency_of(first) > 6) begin
+            control.reached("order_record_clear: first load delayed at T");
+          end
+          first_rank = rank_of(control.returned(first), values);
+          second_rank = rank_of(control.returned(second), values);
+          if (!has_returned(first) || !has_returned(second)) begin
+            case_error($sformatf("order_record_clear: thread 1's loads of %h did not both return (first %s, second %s)",
+                                 x, edge_text(first), edge_text(second)));
+          end else if (first_rank > second_rank) begin
+            case_error($sformatf("order_record_clear: thread 1's first load of %h returned a newer value than the second (first %s, second %s)",
+                                 x, edge_text(first), edge_text(second)));
+          end
+          @(posedge clk);
+          if (req0_ready !== 1'b1 || req1_ready !== 1'b1) begin
+            case_error($sformatf("order_record_clear: readys %b %b once the loads of %h were done",
+                                 req0_ready, req1_ready, x));
+          end
+        end
+      end
+    end
+    if (!case_stopped()) control.require_case("order_record_clear: first load delayed at T");
+  endtask
+
+  // An older load loses its bank to an earlier store's drain write at T, the
+  // younger load of its thread and word reaches T a cycle later, and then
+  // the head store writes 1 into the word, which held 0
+  task automatic order_drain_ahead();
+    logic [39:0] word;
+    logic [39:0] other;
+    word = control.fresh_line(70) + 40'd40;
+    other = control.fresh_line(71) + 40'd40;
+    void'(store(0, 3, 3, word, 64'h0));
+    void'(load(1, 4, 3, other));
+    wait_quiet(500, 2);
+    for (int variant = 0; variant < 2 && !case_stopped(); variant++) begin
+      for (int behind = 0; behind <= 3 && !case_stopped(); behind++) begin
+        for (int ahead = 1; ahead <= 5 && !case_stopped(); ahead++) begin
+          longint unsigned base;
+          int older_port;
+          int younger_port;
+          int older;
+          int younger;
+          older_port = variant;
+          younger_port = 0;
+          if (older_port == 1 && behind >= ahead) begin
+            continue;
+          end
+          phase($sformatf("order_drain_ahead: store of 1 %0d cycles behind the earlier store, older load on port %0d %0d cycles after it",
+                          behind, older_port, ahead));
+          base = edge_number + 2;
+          void'(store(0, 2, 3, other, random_data(), base));
+          void'(store(1, 1, 3, word, 64'h1, base + longint'(behind)));
+          older = load(older_port, 0, 3, word, base + longint'(ahead));
+          younger = load(younger_port, 0, 3, word, base + longint'(ahead) + 1);
+          wait_quiet(400, 2);
+          if (latency_of(older) > 6) begin
+            control.reached("order_drain_ahead: older load delayed at T");
+          end
+          if (!accepted_in_order(older, younger)) begin
+            case_error($sformatf("order_drain_ahead: the loads were not accepted in the planned order (older %s, younger %s)",
+                                 edge_text(older), edge_text(younger)));
+          end else if (!has_returned(older) || !has_returned(younger)) begin
+            case_error($sformatf("order_drain_ahead: thread 0's loads of %h did not both return (older %s, younger %s)",
+                                 word, edge_text(older), edge_text(younger)));
+          end else if (control.returned(older) === 64'h1 && control.returned(younger) === 64'h0) begin
+            case_error($sformatf("order_drain_ahead: thread 0's older load of %h returned 1 and the younger 0 (older %s, younger %s)",
+                                 word, edge_text(older), edge_text(younger)));
+          end
+          void'(store(0, 3, 3, word, 64'h0));
+          wait_quiet(300, 2);
+        end
+      end
+    end
+    if (!case_stopped()) control.require_case("order_drain_ahead: older load delayed at T");
+  endtask
+
+  // S2, loads: a load of a line whose fill failed, accepted 0 to 6 cycles
+  // after the edge that ends the failed fill's bubble I cycle
+  task automatic error_rejoin_load();
+    for (int offset = 0; offset <= 6 && !case_stopped(); offset++) begin
+      logic [39:0] y;
+      longint unsigned pending;
+      int failed;
+      int later;
+      y = control.fresh_line(80 + offset);
+      phase($sformatf("error_rejoin_load: load accepted %0d cycles after the failed fill's bubble", offset));
+      u_l2.read_delay_min = 1;
+      u_l2.read_delay_max = 1;
+      u_l2.read_error_lines[longint'(y)] = 1;
+      u_l2.held_lines[longint'(y)] = 1;
+      failed = load(1, 0, 3, y + 40'd8, edge_number + 1);
+      wait_read(longint'(y));
+      cycles(2);
+      release_after(y, edge_number + 1);
+      wait_bubble(y, pending);
+      if (pending == 0) begin
+        continue;
+      end
+      later = load(1, 1, 3, y + 40'(8 * (offset % 8)), pending + 1 + longint'(offset));
+      wait_quiet(600, 2);
+      if (accepted_edge.exists(later) && accepted_edge[later] == pending + 2 + longint'(offset)) begin
+        control.reached($sformatf("error_rejoin_load: load %0d cycles after the bubble", offset));
+      end
+      if (!has_returned(failed)) begin
+        case_error($sformatf("error_rejoin_load: the load that joined the failed fill of %h did not return (%s)",
+                             y, edge_text(failed)));
+      end
+      if (!has_returned(later)) begin
+        case_error($sformatf("error_rejoin_load: load of %h accepted after the failed fill did not return (%s)",
+                             y, edge_text(later)));
+      end else if (control.returned(later) !== l2_word(y + 40'(8 * (offset % 8)))) begin
+        case_error($sformatf("error_rejoin_load: load of %h after the failed fill returned %h, not the L2's %h (%s)",
+                             y, control.returned(later), l2_word(y + 40'(8 * (offset % 8))), edge_text(later)));
+      end
+      expect_reads(longint'(y), 2, "error_rejoin_load: a read again after the failed fill");
+      u_l2.read_delay_min = 4;
+      u_l2.read_delay_max = 12;
+    end
+    apb_check(STATUS, 32'h1);
+    for (int offset = 0; offset <= 6; offset++) begin
+      if (!case_stopped()) control.require_case($sformatf("error_rejoin_load: load %0d cycles after the bubble", offset));
+    end
+  endtask
+
+  // S2, stores: the store that allocated the failed entry is discarded, so
+  // its thread's later load returns the L2's data, and a line of the set that
+  // may take the freed entry keeps the L2's data
+  task automatic error_rejoin_store();
+    for (int offset = 0; offset <= 6 && !case_stopped(); offset++) begin
+      logic [39:0] x;
+      logic [39:0] y;
+      logic [39:0] z;
+      longint unsigned pending;
+      int set;
+      int later;
+      int other;
+      int third;
+      int check;
+      set = 90 + offset;
+      x = control.fresh_line(set);
+      y = control.fresh_line(set) + 40'(8 * ((offset + 2) % 8));
+      z = control.fresh_line(set) + 40'(8 * ((offset + 5) % 8));
+      phase($sformatf("error_rejoin_store: load accepted %0d cycles after the failed fill's bubble", offset));
+      void'(load(0, 1, 3, x));
+      wait_quiet(500, 2);
+      u_l2.read_delay_min = 1;
+      u_l2.read_delay_max = 1;
+      u_l2.read_error_lines[line_of(y)] = 1;
+      u_l2.held_lines[line_of(y)] = 1;
+      void'(load(0, 1, 3, x, edge_number + 1));
+      void'(store(1, 0, 3, y, random_data(), edge_number + 1));
+      wait_read(line_of(y));
+      cycles(2);
+      release_after(y, edge_number + 1);
+      wait_bubble(y, pending);
+      if (pending == 0) begin
+        continue;
+      end
+      later = load(1, 0, 3, y, pending + 1 + longint'(offset));
+      third = load(1, 1, 3, z, pending + 5 + longint'(offset));
+      wait_quiet(800, 2);
+      if (accepted_edge.exists(later) && accepted_edge[later] == pending + 2 + longint'(offset)) begin
+        control.reached($sformatf("error_rejoin_store: load %0d cycles after the bubble", offset));
+      end
+      expect_value("error_rejoin_store", later, l2_word(y),
+                   "the L2's data, since the store that waited for the failed fill is discarded");
+      expect_value("error_rejoin_store", third, l2_word(z), "the L2's data of another line of the set");
+      expect_reads(line_of(y), 2, "error_rejoin_store: a read again after the failed fill");
+
+      // Nothing of the discarded store may reach the cache
+      other = load(0, 2, 3, y, edge_number + 1);
+      check = load(1, 3, 3, z, edge_number + 1);
+      wait_quiet(400, 2);
+      expect_value("error_rejoin_store", other, l2_word(y), "the L2's data, since the discarded store never writes");
+      expect_value("error_rejoin_store", check, l2_word(z), "the L2's data of another line of the set");
+      u_l2.read_delay_min = 4;
+      u_l2.read_delay_max = 12;
+    end
+    apb_check(STATUS, 32'h1);
+    for (int offset = 0; offset <= 6; offset++) begin
+      if (!case_stopped()) control.require_case($sformatf("error_rejoin_store: load %0d cycles after the bubble", offset));
+    end
+  endtask
+
+  // Every read of one line fails. A store to it must leave the store buffer
+  // without a write, so that other threads' traffic goes on.
+  task automatic error_store_unmapped();
+    logic [39:0] base;
+    logic [39:0] x;
+    int accepted_before;
+    int accepted_after;
+    int stored;
+    int later;
+    base = 40'h2B_0000_0000;
+    x = {27'h55AA1, 7'd101, 6'd0};
+    phase("error_store_unmapped: traffic of threads 1 to 7 while every read of one line fails");
+    warm(base, 32);
+    u_l2.read_error_lines[longint'(x)] = 1000000;
+    foreach (generator[p]) begin
+      generator[p] = new(p);
+      generator[p].region_base = base;
+      generator[p].region_lines = 32;
+      generator[p].thread_mask = 8'hFE;
+      generator[p].load_percent = 60;
+      generator[p].idle_percent = 30;
+    end
+    stream(1);
+    cycles(100);
+    stored = store(0, 0, 3, x + 40'd16, random_data(), edge_number + 1);
+    void'(store(1, 0, 0, x + 40'd33, random_data(), edge_number + 3));
+    cycles(50);
+    accepted_before = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+    cycles(400);
+    accepted_after = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+    stream(0);
+    phase($sformatf("error_store_unmapped: %0d requests accepted in 400 cycles after the stores to the failing line",
+                    accepted_after - accepted_before));
+    if (accepted_after - accepted_before < 200) begin
+      case_error($sformatf("error_store_unmapped: only %0d requests accepted in 400 cycles while a store to a failing line was buffered",
+                           accepted_after - accepted_before));
+    end
+    wait_quiet(1500, 5);
+    @(posedge clk);
+    if (req0_ready !== 1'b1 || req1_ready !== 1'b1) begin
+      case_error($sformatf("error_store_unmapped: readys %b %b once idle", req0_ready, req1_ready));
+    end
+    apb_check(STATUS, 32'h1);
+    apb_check(ERROR_ADDRESS_LOW, {x[31:6], 6'd0});
+    apb_check(ERROR_ADDRESS_HIGH, {24'd0, x[39:32]});
+
+    phase("error_store_unmapped: a later load of the failing line returns");
+    later = load(0, 0, 3, x + 40'd16, edge_number + 1);
+    wait_quiet(800, 5);
+    if (!has_returned(later)) begin
+      case_error($sformatf("error_store_unmapped: load of the failing line did not return (%s)", edge_text(later)));
+    end
+    u_l2.read_error_lines[longint'(x)] = 0;
+    generator[0] = new(0);
+    generator[1] = new(1);
+  endtask
+
+  // A fill of line E fails, and while its woken loads replay a store to E
+  // waits behind a head store that misses. A miss to line Z of the set then
+  // takes a way, and the store to E must never reach Z.
+  // The woken loads' replays take port slots, so a store can miss its
+  // planned edge. Each offset not yet reached is tried again on the other
+  // port, and the offset is counted as it happened. Five of the seven must
+  // be reached, since the unit may hold both readys low in a given cycle.
+  task automatic error_store_live();
+    int reached_count;
+    for (int trial = 0; trial < 14 && !case_stopped(); trial++) begin
+      int offset;
+      int port;
+      logic [39:0] failing;
+      logic [39:0] z;
+      logic [39:0] head;
+      logic [63:0] value;
+      longint unsigned pending;
+      int set;
+      int late;
+      int loaded;
+      offset = trial % 7;
+      port = 1 - (trial / 7) % 2;
+      if (control.case_hits.exists($sformatf("error_store_live: store %0d cycles after the bubble", offset))) begin
+        continue;
+      end
+      set = (100 + trial) % 128;
+      failing = control.fresh_line(set);
+      z = control.fresh_line(set);
+      head = control.fresh_line(set + 10);
+      value = random_data();
+      phase($sformatf("error_store_live: store to the failed line on port %0d %0d cycles after its bubble", port, offset));
+      u_l2.read_error_lines[longint'(failing)] = 1;
+      u_l2.held_lines[longint'(head)] = 1;
+      void'(store(0, 5, 3, head + 40'd8, random_data(), edge_number + 1));
+      void'(load(0, 2, 3, failing, edge_number + 3));
+      void'(load(1, 3, 3, failing + 40'd16, edge_number + 3));
+      void'(load(0, 4, 2, failing + 40'd40, edge_number + 4));
+      wait_read(longint'(failing));
+      wait_bubble(failing, pending);
+      if (pending == 0) begin
+        continue;
+      end
+      late = store(port, 1, 3, failing + 40'(8 * offset), value, pending + 1 + longint'(offset));
+      loaded = load(1 - port, 6, 3, z + 40'(8 * offset), pending + 3 + longint'(offset));
+      cycles(80);
+      if (accepted_edge.exists(late) && accepted_edge[late] >= pending + 2 && accepted_edge[late] <= pending + 8) begin
+        control.reached($sformatf("error_store_live: store %0d cycles after the bubble", accepted_edge[late] - pending - 2));
+      end
+      u_l2.held_lines[longint'(head)] = 0;
+      wait_quiet(800, 5);
+      expect_value("error_store_live", loaded, l2_word(z + 40'(8 * offset)),
+                   "the L2's data of the line that took a way after the failed fill");
+
+      // Read both lines back, then evict the set so that a dirty Z is written back
+      for (int k = 0; k < 8; k++) begin
+        void'(load(k % 2, 7, 3, z + 40'(8 * k)));
+      end
+      loaded = load(0, 1, 3, failing + 40'(8 * offset));
+      wait_quiet(600, 5);
+      expect_value("error_store_live", loaded, value,
+                   $sformatf("its thread's store, accepted after the failed fill's bubble (%s)", edge_text(late)));
+      for (int k = 0; k < 5; k++) begin
+        void'(load(k % 2, 6, 3, control.fresh_line(set)));
+        wait_quiet(400, 2);
+      end
+      for (int k = 0; k < 8; k++) begin
+        void'(load(k % 2, 7, 3, z + 40'(8 * k)));
+      end
+      wait_quiet(600, 5);
+    end
+    reached_count = 0;
+    for (int offset = 0; offset <= 6; offset++) begin
+      if (control.case_hits.exists($sformatf("error_store_live: store %0d cycles after the bubble", offset))) begin
+        reached_count++;
+      end
+    end
+    phase($sformatf("error_store_live: stores accepted at %0d of the offsets 0 to 6 after the bubble", reached_count));
+    if (!case_stopped() && reached_count < 5) begin
+      case_error($sformatf("error_store_live: stores accepted at only %0d of the offsets 0 to 6 after the bubble", reached_count));
+    end
+  endtask
+
+  // Bound on every access of the parked-load cases, counted from the release
+  // of the held reads: four L2 round trips of up to 30 cycles (12 cycles of
+  // delay, four beats, the bubble, AR issue) and four 16-cycle ticks, one
+  // for each recheck that the cases need, rounded up
+  localparam int PARKED_BOUND = 200;
+
+  task automatic wait_parked(string name, int ids[$], longint unsigned start);
+    longint unsigned last;
+    wait_quiet(1000, 2);
+    last = 0;
+    foreach (ids[i]) begin
+      if (!has_returned(ids[i])) begin
+        case_error($sformatf("%s: load of %h did not return (%s)", name, control.sent[ids[i]].address,
+                             edge_text(ids[i])));
+      end else begin
+        longint unsigned returned_at;
+        returned_at = accepted_edge[ids[i]] + longint'(latency_of(ids[i]));
+        if (returned_at > last) begin
+          last = returned_at;
+        end
+      end
+    end
+    phase($sformatf("%s: last return %0d cycles after the release, bound %0d", name, last - start, PARKED_BOUND));
+    if (last > start + PARKED_BOUND) begin
+      case_error($sformatf("%s: last return %0d cycles after the release, over the bound of %0d", name,
+                           last - start, PARKED_BOUND));
+    end
+  endtask
+
+  // Load parked in the wait queue behind four loads that wait for a way of a
+  // set whose ways younger stores hold, while the head store's line is held
+  task automatic parked_load();
+    logic [39:0] resident[4];
+    logic [39:0] others[4];
+    logic [39:0] x;
+    logic [63:0] value;
+    longint unsigned base;
+    longint unsigned start;
+    int ids[$];
+    int parked;
+    bit queue_seen;
+    phase("parked_load: four lines of a set resident, stores to them behind a store that misses");
+    for (int k = 0; k < 4; k++) begin
+      resident[k] = control.fresh_line(30);
+      others[k] = control.fresh_line(30);
+      void'(load(k % 2, 3, 3, resident[k]));
+    end
+    wait_quiet(500, 2);
+    x = control.fresh_line(31);
+    value = random_data();
+    u_l2.read_delay_min = 10;
+    u_l2.read_delay_max = 10;
+    u_l2.held_lines[longint'(x)] = 1;
+    base = edge_number + 2;
+    void'(store(0, 0, 3, x + 40'd8, value, base));
+    for (int k = 0; k < 4; k++) begin
+      void'(store(k % 2, 0, 3, resident[k] + 40'(8 * k), random_data(), base + 1 + longint'(k / 2)));
+    end
+    for (int k = 0; k < 4; k++) begin
+      ids.push_back(load(k % 2, 0, 3, others[k] + 40'(8 * k), base + 4 + longint'(k / 2)));
+    end
+    parked = load(0, 0, 3, x + 40'd8, base + 7);
+    ids.push_back(parked);
+    wait_accepted(parked, 200);
+    queue_seen = 0;
+    for (int k = 0; k < 30; k++) begin
+      @(negedge clk);
+      if (req0_ready === 1'b0 && req1_ready === 1'b0) begin
+        queue_seen = 1;
+      end
+    end
+    if (queue_seen) begin
+      control.reached("parked_load: both readys low with the load in the wait queue");
+    end
+    cycles(10);
+    start = edge_number;
+    u_l2.held_lines[longint'(x)] = 0;
+    wait_parked("parked_load", ids, start);
+    expect_value("parked_load", parked, value, "the parked load's thread's older store");
+    for (int k = 0; k < 4; k++) begin
+      void'(load(k % 2, 5, 3, resident[k] + 40'(8 * k)));
+    end
+    void'(load(0, 5, 3, x + 40'd8));
+    wait_quiet(400, 2);
+    if (!case_stopped()) control.require_case("parked_load: both readys low with the load in the wait queue");
+  endtask
+
+  // The parked load is older than the head store to its line, so only the
+  // tick moves it: thread 0's four entries wait for a way that younger
+  // stores hold, after first waiting for a free miss-table entry
+  task automatic parked_load_tick();
+    logic [39:0] resident[4];
+    logic [39:0] others[4];
+    logic [39:0] held[$];
+    logic [39:0] x;
+    logic [63:0] old;
+    longint unsigned base;
+    longint unsigned start;
+    int ids[$];
+    int parked;
+    bit queue_seen;
+    phase("parked_load_tick: four lines of a set resident, miss table full");
+    for (int k = 0; k < 4; k++) begin
+      resident[k] = control.fresh_line(34);
+      others[k] = control.fresh_line(34);
+      void'(load(k % 2, 3, 3, resident[k]));
+    end
+    wait_quiet(500, 2);
+    x = control.fresh_line(35);
+    old = l2_word(x + 40'd8);
+    u_l2.read_delay_min = 10;
+    u_l2.read_delay_max = 10;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      held.push_back(control.fresh_line(36 + i));
+      u_l2.held_lines[longint'(held[i])] = 1;
+      void'(load(i % 2, 4 + i % 4, 3, held[i], edge_number + 1 + longint'(i / 2)));
+    end
+    cycles(30);
+    if (u_l2.reads_outstanding() != MISS_ENTRIES) begin
+      case_error($sformatf("parked_load_tick: %0d reads outstanding, expected %0d", u_l2.reads_outstanding(), MISS_ENTRIES));
+    end
+    base = edge_number + 2;
+    for (int k = 0; k < 4; k++) begin
+      ids.push_back(load(k % 2, 0, 3, others[k] + 40'(8 * k), base + longint'(k / 2)));
+    end
+    parked = load(0, 0, 3, x + 40'd8, base + 4);
+    ids.push_back(parked);
+    void'(store(1, 0, 3, x + 40'd8, random_data(), base + 4));
+    for (int k = 0; k < 4; k++) begin
+      void'(store(k % 2, 2, 3, resident[k] + 40'(8 * k), random_data(), base + 5 + longint'(k / 2)));
+    end
+    wait_accepted(parked, 200);
+    queue_seen = 0;
+    for (int k = 0; k < 30; k++) begin
+      @(negedge clk);
+      if (req0_ready === 1'b0 && req1_ready === 1'b0) begin
+        queue_seen = 1;
+      end
+    end
+    if (queue_seen) begin
+      control.reached("parked_load_tick: both readys low with the load in the wait queue");
+    end
+    start = edge_number;
+    foreach (held[i]) begin
+      u_l2.held_lines[longint'(held[i])] = 0;
+    end
+    wait_parked("parked_load_tick", ids, start);
+    expect_value("parked_load_tick", parked, old, "the old value, since the store to the word is younger");
+    for (int k = 0; k < 4; k++) begin
+      void'(load(k % 2, 5, 3, resident[k] + 40'(8 * k)));
+    end
+    void'(load(0, 5, 3, x + 40'd8));
+    wait_quiet(400, 2);
+    if (!case_stopped()) control.require_case("parked_load_tick: both readys low with the load in the wait queue");
+  endtask
+
+  // Keep rst_n's edges at least 100 ps away from a clk edge, where the unit
+  // and the bench could take either side
+  realtime last_clk_rise = 0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+  end
+
+  task automatic away_from_clk();
+    realtime phase_ps;
+    phase_ps = ($realtime - last_clk_rise) / 1ps;
+    if (phase_ps < 100.0 || phase_ps > real'(period_ps) - 100.0) begin
+      #200ps;
+    end
+  endtask
+
+  // A 3 ns clk reset between two pclk edges while an APB access waits for
+  // the clk side's acknowledge. An access that fails must complete at the
+  // first or second pclk edge after rst_n falls, and one that the clk side
+  // answered first within three.
+  task automatic apb_core_pulse();
+    real offsets[4];
+    offsets = '{0.8, 2.5, 4.2, 5.9};
+    for (int trial = 0; trial < 12; trial++) begin
+      int cycle;
+      bit write;
+      bit done;
+      bit pending_error;
+      realtime fall;
+      longint unsigned fall_edge;
+      longint unsigned edges;
+      cycle = trial / 4;
+      write = trial % 2;
+      phase($sformatf("apb_core_pulse: QUOTA[3] %s, rst_n low for 3 ns from %0.1f ns into pclk cycle %0d of the access",
+                      write ? "write" : "read", offsets[trial % 4], cycle));
+      repeat (4) @(posedge pclk);
+      fork
+        begin
+          logic [31:0] pending_data;
+          if (write) begin
+            u_apb.write_register(8'h0C, 32'd5, pending_error);
+          end else begin
+            u_apb.read_register(8'h0C, pending_data, pending_error);
+            if (!pending_error && pending_data !== 32'(MISS_ENTRIES)) begin
+              case_error($sformatf("apb_core_pulse: QUOTA[3] read %h without PSLVERR across the pulse", pending_data));
+            end
+          end
+        end
+      join_none
+      @(posedge pclk iff psel === 1'b1);
+      repeat (cycle) @(posedge pclk);
+      #(offsets[trial % 4] * 1ns);
+      away_from_clk();
+      fall = $realtime;
+      fall_edge = pclk_edge_number;
+      rst_n = 1'b0;
+      #3ns;
+      away_from_clk();
+      rst_n = 1'b1;
+      done = 0;
+      for (int k = 0; k < 20 && !done; k++) begin
+        @(posedge pclk);
+        done = !u_apb.busy;
+      end
+      if (!done) begin
+        case_error("apb_core_pulse: the access did not complete within 20 pclk cycles of the pulse");
+        while (u_apb.busy) begin
+          @(posedge pclk);
+        end
+      end else if (u_apb.complete_time < fall) begin
+        phase("apb_core_pulse: the access completed before the pulse");
+      end else begin
+        edges = u_apb.complete_edge - fall_edge;
+        control.reached("apb_core_pulse: access completes after the pulse");
+        phase($sformatf("apb_core_pulse: completed with pslverr %b at the pclk edge %0d after rst_n fell (%0.1f ns)",
+                        pending_error, edges, (u_apb.complete_time - fall) / 1ns));
+        if (edges > (pending_error ? 2 : 3)) begin
+          case_error($sformatf("apb_core_pulse: the access completed with pslverr %b at the pclk edge %0d after rst_n fell, later than the %s",
+                               pending_error, edges, pending_error ? "second" : "third"));
+        end
+      end
+
+      // The next access after the clk domain has left reset and the pclk
+      // side has had its three edges to learn of it
+      while (u_scoreboard.in_reset) begin
+        @(posedge clk);
+      end
+      repeat (3) @(posedge pclk);
+      apb_check(8'h0C, 32'(MISS_ENTRIES));
+    end
+    if (!case_stopped()) control.require_case("apb_core_pulse: access completes after the pulse");
+  endtask
+
+  task automatic run_hazard();
+    string names[$];
+    void'($value$plusargs("case=%s", hazard_case));
+    error_limit = 40;
+    names = '{"order_fail_ahead", "order_same_cycle", "order_store_behind", "order_record_clear",
+              "order_drain_ahead", "error_rejoin_load", "error_rejoin_store", "error_store_unmapped",
+              "error_store_live", "parked_load", "parked_load_tick", "apb_core_pulse"};
+    if (hazard_case != "") begin
+      bit known;
+      known = 0;
+      foreach (names[i]) begin
+        known = known || names[i] == hazard_case;
+      end
+      if (!known) begin
+        bench_error($sformatf("unknown case %s", hazard_case));
+        return;
+      end
+    end
+    foreach (names[i]) begin
+      if (!case_selected(names[i])) begin
+        continue;
+      end
+      fresh_unit(names[i]);
+      case (names[i])
+        "order_fail_ahead":     order_fail_ahead();
+        "order_same_cycle":     order_same_cycle();
+        "order_store_behind":   order_store_behind();
+        "order_record_clear":   order_record_clear();
+        "order_drain_ahead":    order_drain_ahead();
+        "error_rejoin_load":    error_rejoin_load();
+        "error_rejoin_store":   error_rejoin_store();
+        "error_store_unmapped": error_store_unmapped();
+        "error_store_live":     error_store_live();
+        "parked_load":          parked_load();
+        "parked_load_tick":     parked_load_tick();
+        default:                apb_core_pulse();
+      endcase
+      phase($sformatf("case %s: %0d errors", names[i], case_errors));
+    end
+    fresh_unit("end");
+  endtask
+
   // Background quota changes for the random run
   bit quota_changes = 0;
   bit quota_pause = 0;
@@ -2307,6 +3322,7 @@ module lsu_tb;
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "random":     run_random();
+      "hazard":     run_hazard();
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
       end
