@@ -4,7 +4,7 @@ TB_BUILD  := $(BUILD)/tb
 TB_LIST   := tb/bench.f
 TB_TOP    := lsu_tb
 TB_PERIOD := +period_ns=1.111
-TB_TESTS  := workload latency conflict forward miss evict full axi_error reset_core reset_apb random
+TB_TESTS  := workload latency conflict forward miss evict full axi_error reset_core reset_apb random hazard
 TB_THREADS := 3
 
 # Plusargs of each run, as the bench list in design.json gives them
