@@ -15,7 +15,8 @@ Both models follow the specification as it stands after the changes C1 to C8
 of the `design review <design_review.rst>`_: the fill path without line
 buffers, one allocation a cycle, bank-conflict losers that replay from the
 load buffer, the shared wait queue with its tick, the read error that installs
-nothing, and the store re-lookup rules. The specification states no bound on
+nothing and discards the stores that waited for it, and the store re-lookup
+rules. The specification states no bound on
 the drain's wait for its bank, so neither model has one.
 
 Running the models
@@ -27,18 +28,21 @@ You run every checker with::
 
 The target installs the ``rumur`` package if it is missing, generates a C
 verifier for each checker into ``build/model/``, compiles it with
-``cc -O2 -mcx16`` and runs it with two threads. There are four checkers: the
-message model and the pipeline model at three sizes. The sizes
-``lsu_pipeline_pairs`` and ``lsu_pipeline_evict`` are copies of
-``lsu_pipeline.m`` with the constants listed in ``model/model.mk`` changed,
-and the target fails if a listed constant is not found. Each run must print
+``cc -O2 -mcx16`` and runs it with two threads. There are six checkers: the
+message model at two sizes and the pipeline model at four. The sizes
+``lsu_messages_unmapped``, ``lsu_pipeline_pairs``, ``lsu_pipeline_evict`` and
+``lsu_pipeline_unmapped`` are copies of their model with the constants listed
+in ``model/model.mk`` changed, and the target fails if a listed constant is
+not found. Each run must print
 ``No error found`` and exit with 0 within 300 s, otherwise the target fails.
 A failed run leaves the complete counterexample trace in
 ``build/model/NAME.log``. The target is not part of CI.
 
 The pipeline model has a constant for each fix of the second review
 (``FIX_PREVIOUS``, ``FIX_SAME_CYCLE``, ``FIX_CLEARS``, ``FIX_STORE_LIST`` and
-``FIX_LINE_MATCH``), and the message model has ``FIX_LINE_MATCH``. All are
+``FIX_LINE_MATCH``) and for the discarded stores of a failed fill
+(``FIX_ERROR_DISCARD``), and the message model has ``FIX_LINE_MATCH`` and
+``FIX_ERROR_DISCARD``. All are
 ``true`` in the checked models. Set one to ``false`` to see its
 counterexample.
 
@@ -52,7 +56,9 @@ the L2 returns an R beat, a fill's bubble installs a line, an entry frees, a
 victim is read out, a write-back sends AW and W, the L2 accepts the write, and
 B returns. The L2 serves an AR from its memory at the moment it accepts it and
 may accept a later AR before it writes an earlier write-back, as AXI allows
-for different IDs. It may answer one R in each run with an error. A message
+for different IDs. It may answer one R in each run with an error. In
+``lsu_messages_unmapped`` it answers every read of one line with an error,
+and no other read. A message
 that arrives in a state that does not expect it (an R beat for an entry that
 is not reading, a B for a buffer that is not waiting, an AR whose ID is still
 returning data, an access that joins an entry whose fill has already woken its
@@ -64,7 +70,9 @@ The model holds these rules of the specification:
   written into the reserved way, which stays invalid, when it arrives.
 * The fill's bubble writes the tag and valid bit, wakes the entry's loads and
   gives the way to its stores. After a read error it installs nothing, the
-  woken loads return undefined data and the stores look up again.
+  woken loads return undefined data and the stores are discarded. A
+  discarded store leaves the buffer at its head without writing, and no load
+  forwards its bytes.
 * A new load that must wait goes to the wait queue when its thread has no free
   load-buffer entry or already has a load there. No request is accepted while
   the queue holds a load. The head is injected again when its thread has a
@@ -152,7 +160,7 @@ the staging of replays.
   cycle, accepts nothing and stages nothing in the next, and in its I cycle
   writes the tag and valid bit and wakes the loads, including a load that
   joins at T in that cycle. In its T cycle the way goes to the stores. A failed
-  fill installs nothing and sends its stores to look up again.
+  fill installs nothing and discards its stores in that T cycle.
 * A dirty victim is read out in a bubble of its own, ahead of fills, in the
   bubble's T cycle, into the write-back buffer reserved when the bubble is
   chosen. A read-out that meets a beat write is dropped and chosen again. AR
@@ -171,7 +179,7 @@ the staging of replays.
   by thread) and a store that looks up again in turn, and gives the pipes
   turns.
 * A store looks up again when the other pipe holds an older load of its thread
-  and line at T, when its way becomes a victim, and when its fill failed. The
+  and line at T, and when its way becomes a victim. The
   oldest store that has not started drains once its way is known and its list
   of older loads is empty. It reads in a cycle when no load at T, write or
   read-out uses the bank, not in a bubble's pending cycle, not when a beat is
@@ -228,6 +236,11 @@ the staging of replays.
      - 2 per thread
      - 2 per thread, 3 in all
 
+``lsu_pipeline_unmapped`` is ``lsu_pipeline`` in which every R beat of line Y,
+which is not cached at the start, carries an error, and no other read fails.
+``lsu_messages_unmapped`` is the message model with every read of one line
+failing. The three lines are symmetric there, so one choice covers all.
+
 With one load-buffer entry a thread's second waiting load reaches the queue,
 which is what ``lsu_pipeline`` needs. Two loads of one thread can wait in the
 buffer side by side only in ``lsu_pipeline_pairs``. Evictions, read-outs and
@@ -279,7 +292,11 @@ of stores also give the order of the writes to a word.
        but the finished one is without a next step. Pipeline model: no run
        has 8 cycles in a row in which requests are pending and no load reads,
        no store writes, no request is accepted, no beat or B arrives, no
-       bubble passes I and no read is outstanding at the L2.
+       bubble passes I and no read is outstanding at the L2. In both models a
+       failed fill never sends a store back to a second failed fill of its
+       line, because with every read of the line failing such a store would
+       be sent back for good, a loop that the count of cycles without
+       progress does not see.
 
 Assertions also check that the wait queue and the store buffer never
 overflow, that a beat write never meets a drain write, that no drain write
@@ -297,24 +314,34 @@ Results
      - time
      - result
    * - ``lsu_messages``
-     - 2,487,635
-     - 8,631,271
-     - 211 s
+     - 1,550,981
+     - 5,208,866
+     - 120 s
+     - no error
+   * - ``lsu_messages_unmapped``
+     - 1,248,976
+     - 4,158,876
+     - 107 s
      - no error
    * - ``lsu_pipeline``
-     - 4,724,489
-     - 6,791,526
-     - 137 s
+     - 4,018,052
+     - 5,760,748
+     - 122 s
      - no error
    * - ``lsu_pipeline_pairs``
      - 1,247,583
      - 1,974,590
-     - 38 s
+     - 40 s
      - no error
    * - ``lsu_pipeline_evict``
      - 1,643,631
      - 2,319,194
      - 46 s
+     - no error
+   * - ``lsu_pipeline_unmapped``
+     - 2,952,286
+     - 4,109,578
+     - 85 s
      - no error
 
 The pipeline model counts the state between a cycle's input step and its
@@ -322,8 +349,9 @@ clock step as a state of its own. Each size is the largest that ran well
 inside 300 s. ``lsu_pipeline`` with the evicting line and four requests did
 not finish in 300 s, and ``lsu_pipeline_pairs`` with three requests a thread
 (five in all) had explored 33 million states without an error when it was
-stopped after 600 s. Read errors are checked in ``lsu_pipeline`` only, and
-evictions in ``lsu_pipeline_evict`` only.
+stopped after 600 s. Read errors are checked in ``lsu_pipeline`` and
+``lsu_pipeline_unmapped`` only, and evictions in ``lsu_pipeline_evict`` only.
+The whole target took 10 min 52 s.
 
 To see that the collisions are reached, each of these events was made an
 error in a copy of the model, and each copy failed at once: a victim read-out
@@ -375,6 +403,15 @@ run.
      - ``lsu_messages``
      - an access joins a fill that has already woken its loads
      - 5,677, 0 s
+   * - ``FIX_ERROR_DISCARD`` (S8, stores of a failed fill)
+     - ``lsu_pipeline_unmapped``
+     - requests make no progress (a store is sent back by a second failed
+       fill of its line)
+     - 834,756, 27 s
+   * - ``FIX_ERROR_DISCARD`` (S8, stores of a failed fill)
+     - ``lsu_messages_unmapped``
+     - requests make no progress
+     - 48,571, 1 s
 
 **S1: ordering records taken at I.** The specification takes a new load's
 match of older loads in the load buffer, and its flag that the thread has a
@@ -400,6 +437,15 @@ it keeps its binding after the entry frees and would get the way of the
 entry's next line. The pipeline model also finds an access that joins the
 entry in the cycle after it freed, which the specification allows because an
 entry freed since I still counts.
+
+**S8: stores on a line that always fails.** The specification sent a store
+whose fill had a read error back to look up again. When every read of the
+line fails, as for an address that the L2 answers with DECERR, the store
+misses, allocates a new entry and waits for a new read, which fails in turn,
+so the store never drains. The store buffer drains in order, so no later
+store drains either, and once fewer than two entries are free both readys
+stay low and every thread hangs. Both models find this in their
+``_unmapped`` sizes.
 
 Fixes
 -----
@@ -433,6 +479,15 @@ still reserves its tag word the two fills never share a way. After a
 successful fill the line is valid from the bubble's I cycle on, so every later
 lookup hits and the change is not seen.
 
+**S8.** When a fill completes with a read error, every store that waits for
+its entry, having allocated or joined it, is discarded in the bubble's T
+cycle. A discarded store writes nothing. It leaves the store buffer in its
+turn, once every older store has written, and takes that cycle's drain start
+without reading the bank. No load that reaches T after the bubble takes its
+bytes by forwarding. The loads of the failed fill return undefined data as
+before, and the next access to the line misses and reads it again. With the
+fix in, both ``_unmapped`` sizes pass.
+
 Decisions
 ---------
 
@@ -462,6 +517,15 @@ decisions.
   undefined data. They are left out of the value checks.
 * The wait reasons are tested in the order write-back, line match (join),
   quota, free entry, eligible way.
+* A store is discarded in its failed fill's T cycle, where a good fill gives
+  the way to its stores. A load at T in the bubble's I cycle can still
+  forward the store's bytes, but it joins the failed fill and returns
+  undefined data.
+* A discarded store leaves the buffer when every older store has written, at
+  that cycle's drain start, and needs no bank, no way and no list of older
+  loads.
+* The data and order checks leave a discarded store out of its word's
+  history.
 
 Tests for the testbench
 -----------------------
@@ -523,9 +587,16 @@ sweeps the R response over the cycles given.
        that ends the failed fill's bubble I cycle. Then thread 1 loads a
        third line Z of the set, so that it may take the failed entry once it
        frees.
-     - The store and the load of Y get a new fill of Y (a second AR), the
-       store drains into it, the load returns the store's bytes (it is the
-       younger access of thread 0), and Z returns the L2's data unchanged.
+     - The store is discarded. The load of Y gets a new fill of Y (a second
+       AR) and returns the L2's data without the store's bytes, and Z
+       returns the L2's data unchanged.
+   * - error_unmapped_store (S8)
+     - Every read of line Y fails. Cycle 0: thread 0 stores to Y on port 1.
+       From cycle 1 threads 1 to 7 store to a cached line X.
+     - One AR for the store, ``STATUS`` bit 0 set and the error address Y.
+       The store leaves without writing, every store to X drains, and a load
+       of X returns the last one. A later load of Y misses, sends a new AR
+       and returns.
    * - beat_against_drain
      - Cycle 0: thread 0 loads Y on port 1. Cycle 1: thread 1 stores to X on
        port 1. Sweep Y's R beat over cycles 0 to 8, so that one run puts the

@@ -1,6 +1,7 @@
 # Protocol models
 
-MODEL_NAMES      := lsu_messages lsu_pipeline lsu_pipeline_pairs lsu_pipeline_evict
+MODEL_NAMES      := lsu_messages lsu_messages_unmapped \
+                    lsu_pipeline lsu_pipeline_pairs lsu_pipeline_evict lsu_pipeline_unmapped
 MODEL_BUILD      := build/model
 MODEL_THREADS    := 2
 MODEL_TIME_LIMIT := 300
@@ -8,14 +9,18 @@ MODEL_TIME_LIMIT := 300
 # The message model has no clock, so a state without enabled rules is a
 # deadlock. The pipeline model always has a clock edge to take, and finds a
 # deadlock with its own count of cycles without progress.
-MODEL_DEADLOCK_lsu_messages        := stuck
-MODEL_DEADLOCK_lsu_pipeline        := off
-MODEL_DEADLOCK_lsu_pipeline_pairs  := off
-MODEL_DEADLOCK_lsu_pipeline_evict  := off
+MODEL_DEADLOCK_lsu_messages           := stuck
+MODEL_DEADLOCK_lsu_messages_unmapped  := stuck
+MODEL_DEADLOCK_lsu_pipeline           := off
+MODEL_DEADLOCK_lsu_pipeline_pairs     := off
+MODEL_DEADLOCK_lsu_pipeline_evict     := off
+MODEL_DEADLOCK_lsu_pipeline_unmapped  := off
 
-# Further sizes of the pipeline model, as changes to its constants
-MODEL_SIZE_pairs := LOAD_SLOTS=2 READ_ERRORS=0
-MODEL_SIZE_evict := PRELOAD_VICTIM=true READ_ERRORS=0 AGES=3
+# Further sizes of both models, as changes to their constants
+MODEL_SIZE_lsu_messages_unmapped := UNMAPPED_LINE=true READ_ERRORS=0
+MODEL_SIZE_lsu_pipeline_pairs    := LOAD_SLOTS=2 READ_ERRORS=0
+MODEL_SIZE_lsu_pipeline_evict    := PRELOAD_VICTIM=true READ_ERRORS=0 AGES=3
+MODEL_SIZE_lsu_pipeline_unmapped := UNMAPPED_LINE=true READ_ERRORS=0
 
 .PHONY: model model-tools
 
@@ -34,14 +39,21 @@ $(MODEL_BUILD)/%.m: model/murphi/%.m
 	cp $< $@
 
 # Derive a size and fail if a constant was not found
+define derive-model
+@mkdir -p $(MODEL_BUILD)
+@echo "model: deriving $@ ($(MODEL_SIZE_$(basename $(notdir $@))))"
+sed $(foreach setting,$(MODEL_SIZE_$(basename $(notdir $@))),-e 's/^  $(word 1,$(subst =, ,$(setting))): .*;/  $(word 1,$(subst =, ,$(setting))): $(word 2,$(subst =, ,$(setting)));/') $< > $@.tmp
+@for setting in $(MODEL_SIZE_$(basename $(notdir $@))); do \
+  grep -q "^  $${setting%%=*}: $${setting#*=};" $@.tmp || { echo "model: constant $${setting%%=*} not found"; rm -f $@.tmp; exit 1; }; \
+done
+mv $@.tmp $@
+endef
+
+$(MODEL_BUILD)/lsu_messages_%.m: model/murphi/lsu_messages.m
+	$(derive-model)
+
 $(MODEL_BUILD)/lsu_pipeline_%.m: model/murphi/lsu_pipeline.m
-	@mkdir -p $(MODEL_BUILD)
-	@echo "model: deriving $@ ($(MODEL_SIZE_$*))"
-	sed $(foreach setting,$(MODEL_SIZE_$*),-e 's/^  $(word 1,$(subst =, ,$(setting))): .*;/  $(word 1,$(subst =, ,$(setting))): $(word 2,$(subst =, ,$(setting)));/') $< > $@.tmp
-	@for setting in $(MODEL_SIZE_$*); do \
-	  grep -q "^  $${setting%%=*}: $${setting#*=};" $@.tmp || { echo "model: constant $${setting%%=*} not found"; rm -f $@.tmp; exit 1; }; \
-	done
-	mv $@.tmp $@
+	$(derive-model)
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	@echo "model: generating $@"

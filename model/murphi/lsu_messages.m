@@ -12,8 +12,17 @@ const
   OPERATIONS: 2;
   AGES: 4;
 
+  -- READ_ERRORS reads may fail anywhere. With UNMAPPED_LINE, the L2 answers
+  -- every read of one line with DECERR.
+  READ_ERRORS: 1;
+  UNMAPPED_LINE: false;
+
   -- A fill leaves the line match when it wakes its loads
   FIX_LINE_MATCH: true;
+
+  -- A failed fill discards its stores instead of sending them to look up
+  -- again
+  FIX_ERROR_DISCARD: true;
 
 type
   thread_t: scalarset(THREADS);
@@ -79,7 +88,7 @@ type
     age: age_t;
   end;
 
-  store_state_t: enum { STORE_LOOKUP, STORE_MERGED, STORE_WAITING, STORE_READY };
+  store_state_t: enum { STORE_LOOKUP, STORE_MERGED, STORE_WAITING, STORE_READY, STORE_DISCARDED };
   store_r: record
     valid: boolean;
     state: store_state_t;
@@ -89,6 +98,7 @@ type
     way: way_t;
     entry: entry_t;
     reason: reason_t;
+    sent_back: boolean;
   end;
 
   read_data_r: record
@@ -125,6 +135,7 @@ var
   write_channel: array [writeback_t] of write_r;
   write_response: array [writeback_t] of response_r;
   errors_left: 0..1;
+  unmapped: array [line_t] of boolean;
 
 -- Line lookups
 
@@ -426,7 +437,8 @@ begin
   assert !OlderLoadPending(t, a, g) "loads of one thread to one line read out of order";
   forward := 0;
   for i: store_slot_t do
-    if stores[i].valid & stores[i].thread = t & stores[i].line = a & stores[i].age < g then
+    if stores[i].valid & stores[i].state != STORE_DISCARDED
+       & stores[i].thread = t & stores[i].line = a & stores[i].age < g then
       forward := stores[i].age;
     endif;
   endfor;
@@ -540,18 +552,22 @@ startstate "reset"
       undefine stores[i].way;
       undefine stores[i].entry;
       undefine stores[i].reason;
+      undefine stores[i].sent_back;
     endfor;
+    first := true;
     for a: line_t do
       golden[a] := 0;
       undefine golden_thread[a];
       memory[a] := 0;
+      unmapped[a] := first & UNMAPPED_LINE;
+      first := false;
     endfor;
     queued.valid := false;
     undefine queued.thread;
     undefine queued.line;
     undefine queued.age;
     next_age := 1;
-    errors_left := 1;
+    errors_left := READ_ERRORS;
   end;
 
 -- Accept a load and look it up
@@ -682,6 +698,7 @@ ruleset t: thread_t; a: line_t do
     stores[i].thread := t;
     stores[i].line := a;
     stores[i].age := next_age;
+    stores[i].sent_back := false;
     next_age := next_age + 1;
     issued[t] := issued[t] + 1;
   end;
@@ -717,19 +734,8 @@ ruleset i: store_slot_t; n: entry_t; v: way_t do
   end;
 end;
 
--- Drain the head store
-rule "drain head store"
-  stores[0].valid & stores[0].state = STORE_READY & !LoadPending(stores[0].thread, stores[0].line)
-==>
-var
-  w: way_t;
+procedure RemoveHeadStore();
 begin
-  w := stores[0].way;
-  assert cache[w].valid & cache[w].line = stores[0].line "store drains into a way that does not hold its line";
-  cache[w].data := stores[0].age;
-  cache[w].dirty := true;
-  golden[stores[0].line] := stores[0].age;
-  golden_thread[stores[0].line] := stores[0].thread;
   for i: store_slot_t do
     if i < STORE_SLOTS-1 then
       stores[i] := stores[i+1];
@@ -743,14 +749,39 @@ begin
   undefine stores[STORE_SLOTS-1].way;
   undefine stores[STORE_SLOTS-1].entry;
   undefine stores[STORE_SLOTS-1].reason;
+  undefine stores[STORE_SLOTS-1].sent_back;
+end;
+
+-- Drain the head store
+rule "drain head store"
+  stores[0].valid & stores[0].state = STORE_READY & !LoadPending(stores[0].thread, stores[0].line)
+==>
+var
+  w: way_t;
+begin
+  w := stores[0].way;
+  assert cache[w].valid & cache[w].line = stores[0].line "store drains into a way that does not hold its line";
+  cache[w].data := stores[0].age;
+  cache[w].dirty := true;
+  golden[stores[0].line] := stores[0].age;
+  golden_thread[stores[0].line] := stores[0].thread;
+  RemoveHeadStore();
+end;
+
+-- Drop a discarded store at the head without writing
+rule "discard head store"
+  stores[0].valid & stores[0].state = STORE_DISCARDED
+==>
+begin
+  RemoveHeadStore();
 end;
 
 -- Send AR once the dirty victim has been read out. The L2 serves it from
--- its current memory.
+-- its current memory, and fails every read of an unmapped line.
 ruleset e: entry_t; fail: boolean do
   rule "send AR"
     entries[e].state = ENTRY_MISS & !entries[e].request_sent & !entries[e].victim_pending
-    & (!fail | errors_left = 1)
+    & (unmapped[entries[e].line] = fail | (fail & errors_left = 1))
   ==>
   begin
     if read_data[e].remaining != 0 then
@@ -760,7 +791,7 @@ ruleset e: entry_t; fail: boolean do
     read_data[e].remaining := BEATS;
     read_data[e].data := memory[entries[e].line];
     read_data[e].failed := fail;
-    if fail then
+    if fail & !unmapped[entries[e].line] then
       errors_left := 0;
     endif;
   end;
@@ -795,7 +826,8 @@ ruleset e: entry_t do
     endif;
   end;
 
-  -- The fill's bubble writes the tag and valid bit, unless a beat failed
+  -- The fill's bubble writes the tag and valid bit, unless a beat failed.
+  -- A failed fill discards the stores that wait for it.
   rule "fill line"
     entries[e].state = ENTRY_MISS & entries[e].beats = BEATS
   ==>
@@ -830,8 +862,14 @@ ruleset e: entry_t do
     for i: store_slot_t do
       if stores[i].valid & stores[i].state = STORE_MERGED & stores[i].entry = e then
         undefine stores[i].entry;
-        if entries[e].failed then
+        if entries[e].failed & FIX_ERROR_DISCARD then
+          stores[i].state := STORE_DISCARDED;
+        elsif entries[e].failed then
+          -- Every later read of an unmapped line fails too, so a store sent
+          -- back a second time is sent back for ever
+          assert !stores[i].sent_back "requests make no progress";
           stores[i].state := STORE_LOOKUP;
+          stores[i].sent_back := true;
         else
           stores[i].state := STORE_READY;
           stores[i].way := w;

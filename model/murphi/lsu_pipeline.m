@@ -17,9 +17,11 @@ const
   STALL_LIMIT: 8;
 
   -- With PRELOAD_VICTIM, way 0 starts with a dirty line that no request asks
-  -- for, so a miss can evict it. READ_ERRORS R beats may carry an error.
+  -- for, so a miss can evict it. READ_ERRORS R beats may carry an error, and
+  -- with UNMAPPED_LINE every R beat of line 1 does.
   PRELOAD_VICTIM: false;
   READ_ERRORS: 1;
+  UNMAPPED_LINE: false;
 
   -- Corrections at T of the ordering records
   FIX_PREVIOUS: true;
@@ -29,6 +31,10 @@ const
 
   -- A finished fill leaves the line match at the end of its bubble's I cycle
   FIX_LINE_MATCH: true;
+
+  -- A failed fill discards its stores instead of sending them to look up
+  -- again
+  FIX_ERROR_DISCARD: true;
 
 type
   thread_t: 0..THREADS-1;
@@ -55,7 +61,7 @@ type
   reason_t: enum { WAIT_OLDER_LOAD, WAIT_WRITEBACK, WAIT_QUOTA, WAIT_ENTRY, WAIT_WAY };
   kind_t: enum { SLOT_EMPTY, SLOT_FILL, SLOT_READOUT, SLOT_LOAD, SLOT_STORE };
   source_t: enum { FROM_PORT, FROM_BUFFER, FROM_QUEUE };
-  operation_kind_t: enum { OPERATION_LOAD, OPERATION_STORE };
+  operation_kind_t: enum { OPERATION_LOAD, OPERATION_STORE, OPERATION_DISCARDED };
 
   request_r: record
     kind: kind_t;
@@ -116,7 +122,8 @@ type
     age: age_t;
   end;
 
-  store_state_t: enum { STORE_PIPE, STORE_MERGED, STORE_WAITING, STORE_RELOOKUP, STORE_READY, STORE_DRAINING };
+  store_state_t: enum { STORE_PIPE, STORE_MERGED, STORE_WAITING, STORE_RELOOKUP, STORE_READY, STORE_DRAINING,
+                        STORE_DISCARDED };
   store_r: record
     valid: boolean;
     state: store_state_t;
@@ -127,6 +134,7 @@ type
     entry: entry_t;
     reason: reason_t;
     list: ages_r;
+    sent_back: boolean;
   end;
 
   drain_r: record
@@ -212,6 +220,16 @@ begin
   stores[i].valid := false;
 end;
 
+procedure RemoveStore(index: store_slot_t);
+begin
+  for i: store_slot_t do
+    if i >= index & i < STORE_SLOTS - 1 then
+      stores[i] := stores[i + 1];
+    endif;
+  endfor;
+  ClearStore(STORE_SLOTS - 1);
+end;
+
 procedure ClearDrain(var d: drain_r);
 begin
   undefine d;
@@ -237,6 +255,17 @@ begin
 end;
 
 -- Table queries
+
+function Unmapped(a: line_t): boolean;
+begin
+  return UNMAPPED_LINE & a = 1;
+end;
+
+-- A value written by a store that was later discarded
+function Discarded(value: value_t): boolean;
+begin
+  return value != 0 & value <= AGES & operation_kind[value] = OPERATION_DISCARDED;
+end;
 
 function Busy(e: entry_t): boolean;
 begin
@@ -520,7 +549,8 @@ begin
   -- Forward from the youngest older store of the thread to the word
   forwarded := false;
   for i: store_slot_t do
-    if stores[i].valid & stores[i].thread = t & stores[i].line = a & stores[i].age < g then
+    if stores[i].valid & stores[i].state != STORE_DISCARDED
+       & stores[i].thread = t & stores[i].line = a & stores[i].age < g then
       forwarded := true;
       value := stores[i].age;
     endif;
@@ -537,6 +567,7 @@ begin
   endif;
   for h: real_age_t do
     if h != g & !isundefined(returned[h]) & returned[h] != AGES + 1
+       & !Discarded(value) & !Discarded(returned[h])
        & operation_kind[h] = OPERATION_LOAD & operation_thread[h] = t & operation_line[h] = a then
       if h < g then
         assert value >= returned[h] "a younger load returns an older value than an older load";
@@ -694,7 +725,10 @@ ruleset beat_choice: entry_index_t; error_choice: boolean; response_choice: bool
   rule "inputs"
     !inputs_set
     & (beat_choice = ENTRIES | entries[beat_choice].state = ENTRY_READING)
-    & (!error_choice | (beat_choice != ENTRIES & errors_left = 1))
+    & (beat_choice = ENTRIES
+       | Unmapped(entries[beat_choice].line) = error_choice
+       | (error_choice & errors_left = 1))
+    & (!error_choice | beat_choice != ENTRIES)
     & (!response_choice | writeback.state = WRITEBACK_WAIT)
     & (pick_choice = 0 | TwoWaysOpen())
     & (!tick_choice | (stall < TICK_STALL & queue_count > 0))
@@ -1122,15 +1156,24 @@ ruleset port0: choice_t; port1: choice_t do
       progress := true;
     endif;
 
-    -- Bubble in T: the way goes to the stores of a fill, or the victim is
-    -- read out unless a beat is written in this cycle
+    -- Bubble in T: the way goes to the stores of a fill, a failed fill
+    -- discards them, or the victim is read out unless a beat is written in
+    -- this cycle
     if stage_t[0].kind = SLOT_FILL then
       e := stage_t[0].entry;
       for i: store_slot_t do
         if stores[i].valid & stores[i].state = STORE_MERGED & stores[i].entry = e then
           undefine stores[i].entry;
-          if entries[e].failed then
+          if entries[e].failed & FIX_ERROR_DISCARD then
+            stores[i].state := STORE_DISCARDED;
+            ClearAges(stores[i].list);
+            operation_kind[stores[i].age] := OPERATION_DISCARDED;
+          elsif entries[e].failed then
+            -- Every later read of an unmapped line fails too, so a store
+            -- sent back a second time is sent back for ever
+            assert !stores[i].sent_back "requests make no progress";
             stores[i].state := STORE_RELOOKUP;
+            stores[i].sent_back := true;
           else
             stores[i].state := STORE_READY;
             stores[i].way := entries[e].way;
@@ -1187,19 +1230,14 @@ ruleset port0: choice_t; port1: choice_t do
       cache[w].data := drains[1].age;
       cache[w].dirty := true;
       golden[a] := drains[1].age;
-      index := StoreIndex(drains[1].age);
-      for i: store_slot_t do
-        if i >= index & i < STORE_SLOTS - 1 then
-          stores[i] := stores[i + 1];
-        endif;
-      endfor;
-      ClearStore(STORE_SLOTS - 1);
+      RemoveStore(StoreIndex(drains[1].age));
       progress := true;
     endif;
     drains[1] := drains[0];
     ClearDrain(drains[0]);
 
-    -- Drain: start the oldest store that has not started
+    -- Drain: start the oldest store that has not started. A discarded store
+    -- leaves without writing once every older store has written.
     found := false;
     for i: store_slot_t do
       if !found & stores[i].valid & stores[i].state != STORE_DRAINING then
@@ -1207,7 +1245,12 @@ ruleset port0: choice_t; port1: choice_t do
         index := i;
       endif;
     endfor;
-    if found & ready_at_start[index] & stores[index].state = STORE_READY & !AnyAge(stores[index].list)
+    if found & stores[index].state = STORE_DISCARDED then
+      if index = 0 then
+        RemoveStore(0);
+        progress := true;
+      endif;
+    elsif found & ready_at_start[index] & stores[index].state = STORE_READY & !AnyAge(stores[index].list)
        & !bank_busy & !pending & beat_pin = ENTRIES & last_victim != stores[index].way
        & !(drains[1].valid & drains[1].line = stores[index].line) then
       drains[0].valid := true;
@@ -1290,7 +1333,9 @@ ruleset port0: choice_t; port1: choice_t do
       entries[beat].state := ENTRY_BEAT;
       if beat_error then
         entries[beat].failed := true;
-        errors_left := 0;
+        if !Unmapped(entries[beat].line) then
+          errors_left := 0;
+        endif;
       endif;
       progress := true;
     endif;
@@ -1321,6 +1366,7 @@ ruleset port0: choice_t; port1: choice_t do
           stores[index].thread := offered[p].thread;
           stores[index].line := offered[p].line;
           stores[index].age := next_age;
+          stores[index].sent_back := false;
           ClearAges(stores[index].list);
         else
           offered[p].kind := SLOT_LOAD;
