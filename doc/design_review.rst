@@ -302,12 +302,11 @@ Second review findings
 
 The changes C1 to C8 were checked against the requirements, the design
 specification and the interface specification, in the same way as the first
-plan. There are six findings. S1 and S2 are high and still open in the RTL.
-Their fixes are checked in the protocol models, as the `protocol model check
-<model_check.rst>`_ describes, but the RTL does not have them yet, and the
-testbench has no directed run for either. Until both are in the RTL, one
-thread's loads of one word can return values out of program order, and an
-access to a line whose fill failed can wait forever.
+plan. There are six findings. Their fixes are checked in the protocol
+models, as the `protocol model check <model_check.rst>`_ describes. The
+review read only the plan, and the RTL already held the fixes of S1 and S2.
+The directed cases of the bench run ``+test=hazard`` show this, since they
+pass on the RTL as it was at the review.
 
 .. list-table:: Findings of the second review
    :header-rows: 1
@@ -328,24 +327,35 @@ access to a line whose fill failed can wait forever.
        reads. Case d: a replay and a new load of one line record each other,
        and both readys stay low for good.
      - high
-     - Open. The fix corrects the match, the flag and a store's list of older
+     - The fix corrects the match, the flag and a store's list of older
        loads at T. It adds the thread's loads of the line that failed at T in
        the previous cycle or enter the buffer or queue in this cycle, and the
        older load of the other pipe when both fail. It drops the loads that
        read the cache in the previous or this cycle. The protocol models have
        the fix (``FIX_PREVIOUS``, ``FIX_SAME_CYCLE``, ``FIX_CLEARS`` and
-       ``FIX_STORE_LIST``). The RTL does not.
-     - ``make model``. No directed bench run yet.
+       ``FIX_STORE_LIST``). The RTL already had it. Its load buffer adds the
+       loads placed or queued at the previous edge, drops through the
+       entries' valid bits the loads that have read, and clears a record bit
+       in the cycle in which it is written. Two loads of one word in one
+       cycle share one read, so they read or fail together. Two further
+       corrections, for loads of different words of one line on both ports
+       in one cycle, were tried and left out, because the interface orders
+       loads of one address only and neither changes a value at the ports.
+     - ``+test=hazard`` (``order_fail_ahead``, ``order_same_cycle``,
+       ``order_store_behind``, ``order_record_clear``,
+       ``order_drain_ahead``), ``make model``
    * - S2
      - A failed fill's entry stays in the miss-table line match after its
        bubble. An access to the line joins it and is never woken, or a store
        keeps its binding and drains into the line that reuses the entry.
      - high
-     - Open. The fix takes the entry out of the line match at the end of its
+     - The fix takes the entry out of the line match at the end of its
        bubble's I cycle and keeps it only for its tag-word reservation and its
        bindings, so the next miss allocates a new entry. The protocol models
-       have the fix (``FIX_LINE_MATCH``). The RTL does not.
-     - ``make model``. No directed bench run yet.
+       have the fix (``FIX_LINE_MATCH``), and the RTL already had it. The
+       store half of the case now follows S8, so the store is discarded.
+     - ``+test=hazard`` (``error_rejoin_load``, ``error_rejoin_store``),
+       ``make model``
    * - S3
      - A drain read never won over a load at T, so threads polling a flag
        word in every cycle held back the store that sets it, and every store
@@ -370,8 +380,9 @@ access to a line whose fill failed can wait forever.
        waiting for it, and the thread's four load-buffer entries unable to
        allocate) has no directed run.
      - low
-     - Open. The case is reached only by the random run.
-     - ``+test=random +seed=1``
+     - Fixed by a directed case in which the tick is the only way out. The
+       parked load returned 149 cycles after its line's read was released.
+     - ``+test=hazard`` (``parked_load_tick``), ``+test=random +seed=1``
    * - S6
      - The protocol models checked the plan before the changes (per-pipe
        retry queues, a fill written in its bubble, a failed line kept
@@ -383,3 +394,87 @@ access to a line whose fill failed can wait forever.
        arrive and a failed fill that installs nothing. Each S1 and S2 fix has
        a constant that turns it off.
      - ``make model``
+
+Further cases of the second review
+----------------------------------
+
+A later pass over the same plan gave five more cases, worked from the plan
+and the requirements without running anything. Each became a directed case
+of ``+test=hazard`` and was run on the RTL as it stood. Three of the cases
+hold for the design as built and two do not. S8 and S11 failed and are fixed
+in the RTL. S7, S9 and S10 passed, and the design was left as it was.
+
+.. list-table:: Further findings of the second review
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - S7
+     - A thread stores to an absent line X (S1), then to the four cached
+       lines of a set s, which queue behind S1. It loads four other lines of
+       s, which wait for a way and fill its load buffer, and then loads X,
+       which is parked. The plan case has S1 wait for that load, the load
+       for an entry, the entries for ways, the ways for the stores and the
+       stores for S1.
+     - high
+     - No fault as built. A store waits only for older loads of its thread
+       and line, listed at its lookup, so the younger parked load does not
+       hold S1. S1 drains once X is filled, then the stores to s, and the
+       loads of s get ways. Every load returned within 90 cycles of the
+       release of X's read, against the case's bound of 200.
+     - ``+test=hazard`` (``parked_load``)
+   * - S8
+     - A store to a line whose every read fails (an unmapped address) is
+       sent back to look up again after each failed fill, misses again and
+       never drains. The store buffer drains in order, so once fewer than two
+       entries are free both readys stay low and every thread hangs.
+     - high
+     - Fixed. Stores that wait for a failed fill are discarded in the
+       bubble's T cycle, leave the buffer in their turn without writing, and
+       are left out of the word match, so no load forwards their bytes. The
+       error status and address report the line. Both protocol models find
+       the hang without the fix (``FIX_ERROR_DISCARD``).
+     - ``+test=hazard`` (``error_store_unmapped``, ``error_rejoin_store``),
+       ``make model`` (``lsu_messages_unmapped``, ``lsu_pipeline_unmapped``)
+   * - S9
+     - Load A of a word loses its bank to a drain write and waits. Load B of
+       the same thread and word, one cycle behind, wins the bank and reads
+       the old value, and A reads the new one after the write, so the older
+       load returns the newer value.
+     - high
+     - No fault as built. A waits in its thread's load buffer, not in a
+       per-pipe queue, and B's match is corrected at T for the entry that A
+       took at the previous edge (S1), so B waits behind A.
+     - ``+test=hazard`` (``order_drain_ahead``, ``order_fail_ahead``)
+   * - S10
+     - A failed fill writes the tag and valid bit, and a store that hits the
+       line before the entry frees keeps that way. After the line is
+       invalidated, a miss to another line Z takes the way, and the store
+       drains into Z.
+     - high
+     - No fault as built. A failed fill writes neither the tag nor the valid
+       bit (C4), so no store can hit the line. A store to the line misses,
+       joins the entry up to its bubble's I cycle and is discarded (S8), or
+       allocates a new entry after it.
+     - ``+test=hazard`` (``error_store_live``)
+   * - S11
+     - During an APB access, ``rst_n`` is pulsed low for 3 ns. The clk
+       domain's reset ends between two ``pclk`` edges, so the pclk side's
+       two-stage copy of it never rises, while the clk side loses the
+       request and then ignores it as stale. PREADY stays low until
+       ``presetn``.
+     - medium
+     - Fixed. A third reset synchronizer on ``pclk``, asserted by ``rst_n``,
+       joins the copy of the clk reset in the pclk side's core-reset flag, so
+       the waiting access ends with PSLVERR at the first or second ``pclk``
+       edge after the fall. The clk side keeps its acknowledge data through
+       the reset, so an acknowledge still seen on ``pclk`` carries the data
+       that went with it. The flag falls with ``rst_n`` without a ``pclk``
+       edge, and the APB state machine samples it directly. A fall within an
+       edge's setup window can resolve either way, which the interface
+       allows, but a metastable sample is not simulated.
+     - ``+test=hazard`` (``apb_core_pulse``, 3 ns pulses at 12 positions)
