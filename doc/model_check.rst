@@ -28,10 +28,10 @@ You run every checker with::
 
 The target installs the ``rumur`` package if it is missing, generates a C
 verifier for each checker into ``build/model/``, compiles it with
-``cc -O2 -mcx16`` and runs it with two threads. There are six checkers: the
-message model at two sizes and the pipeline model at four. The sizes
-``lsu_messages_unmapped``, ``lsu_pipeline_pairs``, ``lsu_pipeline_evict`` and
-``lsu_pipeline_unmapped`` are copies of their model with the constants listed
+``cc -O2 -mcx16`` and runs it with two threads. There are seven checkers: the
+message model at two sizes and the pipeline model at five. The sizes
+``lsu_messages_unmapped``, ``lsu_pipeline_pairs``, ``lsu_pipeline_evict``,
+``lsu_pipeline_unmapped`` and ``lsu_pipeline_three`` are copies of their model with the constants listed
 in ``model/model.mk`` changed, and the target fails if a listed constant is
 not found. Each run must print
 ``No error found`` and exit with 0 within 300 s, otherwise the target fails.
@@ -177,7 +177,9 @@ the staging of replays.
   replay logic stages one request a cycle, the queue's head first when its
   thread has a free entry or on the tick, otherwise a ready load (round-robin
   by thread) and a store that looks up again in turn, and gives the pipes
-  turns.
+  turns. The head stays in the queue until it reads or takes a load-buffer
+  entry. While it is staged and in I and T it still sets the queue flag, is
+  listed in a store's older loads and holds both readys low.
 * A store looks up again when the other pipe holds an older load of its thread
   and line at T, and when its way becomes a victim. The
   oldest store that has not started drains once its way is known and its list
@@ -195,7 +197,9 @@ the staging of replays.
      - ``lsu_pipeline``
      - ``lsu_pipeline_pairs``
      - ``lsu_pipeline_evict``
+     - ``lsu_pipeline_three``
    * - threads
+     - 2 (quota 1 and 2)
      - 2 (quota 1 and 2)
      - 2 (quota 1 and 2)
      - 2 (quota 1 and 2)
@@ -203,11 +207,14 @@ the staging of replays.
      - 1 set, 2 ways in different tag words, 1 bank
      - as ``lsu_pipeline``
      - as ``lsu_pipeline``
+     - as ``lsu_pipeline``
    * - lines
      - 2, one word each, line X cached at the start
      - as ``lsu_pipeline``
      - 2, and a dirty line that no request asks for in the other way
+     - as ``lsu_pipeline``
    * - miss-table entries
+     - 2
      - 2
      - 2
      - 2
@@ -215,7 +222,9 @@ the staging of replays.
      - 1 per thread
      - 2 per thread
      - 1 per thread
+     - 1 per thread
    * - wait queue
+     - 4 places
      - 4 places
      - 4 places
      - 4 places
@@ -223,7 +232,9 @@ the staging of replays.
      - 3
      - 3
      - 3
+     - 3
    * - write-back buffers
+     - 1
      - 1
      - 1
      - 1
@@ -231,10 +242,12 @@ the staging of replays.
      - 1 in each run
      - none
      - none
+     - none
    * - requests
      - 2 per thread, on either port
      - 2 per thread
      - 2 per thread, 3 in all
+     - 3 per thread, 4 in all
 
 ``lsu_pipeline_unmapped`` is ``lsu_pipeline`` in which every R beat of line Y,
 which is not cached at the start, carries an error, and no other read fails.
@@ -244,7 +257,9 @@ failing. The three lines are symmetric there, so one choice covers all.
 With one load-buffer entry a thread's second waiting load reaches the queue,
 which is what ``lsu_pipeline`` needs. Two loads of one thread can wait in the
 buffer side by side only in ``lsu_pipeline_pairs``. Evictions, read-outs and
-write-backs happen only in ``lsu_pipeline_evict``.
+write-backs happen only in ``lsu_pipeline_evict``. With three requests a
+thread, one thread can have a load in its buffer, a second in the queue and a
+store behind both, and only ``lsu_pipeline_three`` reaches that.
 
 The pipeline model leaves out the D, X and R stages, which only delay the
 return. All lines sit in one bank, so every beat write and drain write meets
@@ -316,32 +331,37 @@ Results
    * - ``lsu_messages``
      - 1,550,981
      - 5,208,866
-     - 120 s
+     - 123 s
      - no error
    * - ``lsu_messages_unmapped``
      - 1,248,976
      - 4,158,876
-     - 107 s
+     - 110 s
      - no error
    * - ``lsu_pipeline``
-     - 4,018,052
-     - 5,760,748
+     - 3,957,697
+     - 5,759,730
      - 122 s
      - no error
    * - ``lsu_pipeline_pairs``
      - 1,247,583
      - 1,974,590
-     - 40 s
+     - 44 s
      - no error
    * - ``lsu_pipeline_evict``
-     - 1,643,631
-     - 2,319,194
-     - 46 s
+     - 1,714,118
+     - 2,472,292
+     - 49 s
      - no error
    * - ``lsu_pipeline_unmapped``
-     - 2,952,286
-     - 4,109,578
-     - 85 s
+     - 2,899,044
+     - 4,126,374
+     - 88 s
+     - no error
+   * - ``lsu_pipeline_three``
+     - 3,149,509
+     - 4,954,830
+     - 105 s
      - no error
 
 The pipeline model counts the state between a cycle's input step and its
@@ -351,15 +371,21 @@ not finish in 300 s, and ``lsu_pipeline_pairs`` with three requests a thread
 (five in all) had explored 33 million states without an error when it was
 stopped after 600 s. Read errors are checked in ``lsu_pipeline`` and
 ``lsu_pipeline_unmapped`` only, and evictions in ``lsu_pipeline_evict`` only.
-The whole target took 10 min 52 s.
+``lsu_pipeline`` with three requests a thread and its read error passed in
+298 s (8,849,629 states), too close to the limit, so ``lsu_pipeline_three``
+has no read error. The whole target took 13 min 29 s.
 
 To see that the collisions are reached, each of these events was made an
 error in a copy of the model, and each copy failed at once: a victim read-out
 redone for a beat write (``lsu_pipeline_evict``, 14,478 states), a miss that
 waits for a write-back's B (``lsu_pipeline_evict``, 209,030 states), a store
 that looks up again beside an older load of its thread (``lsu_pipeline``,
-1,080 states), and the queue's head injected on the tick while its thread
-has no free entry (``lsu_pipeline``, 27,547 states).
+1,080 states), the queue's head injected on the tick while its thread has
+no free entry (``lsu_pipeline``, 27,744 states), a replayed head that stays
+at the head (``lsu_pipeline``, 19,045 states), and a store whose list holds
+the queue's head while the head is replayed (``lsu_pipeline_three``, 75,983
+states). The first three of these were counted before the queue head change
+below and not run again after it.
 
 Findings
 --------
@@ -380,25 +406,25 @@ run.
    * - ``FIX_PREVIOUS`` (S1, older load failed one cycle ahead)
      - ``lsu_pipeline``
      - an older load returns a newer value than a younger load
-     - 2,394,525, 65 s
+     - 644,869, 20 s
    * - ``FIX_SAME_CYCLE`` (S1, both fail in one cycle)
      - ``lsu_pipeline_pairs``
      - none at this size. With three requests a thread (five in all) an older
        load returns a newer value than a younger load.
-     - 4,641,236, 186 s
+     - 7,099,332, 265 s
    * - ``FIX_STORE_LIST`` (S1, the store's list taken at I)
      - ``lsu_pipeline``
      - a load sees a younger store of its thread
-     - 225,257, 5 s
+     - 229,714, 6 s
    * - ``FIX_CLEARS`` (S1, a record of a load that has read)
      - ``lsu_pipeline``
      - requests make no progress
-     - 330,387, 8 s
+     - 318,142, 9 s
    * - ``FIX_LINE_MATCH`` (S2)
      - ``lsu_pipeline``
      - an access joins a fill that has already woken its loads (in other
        runs, an access joins an entry that has freed)
-     - 162,327, 4 s
+     - 163,899, 5 s
    * - ``FIX_LINE_MATCH`` (S2)
      - ``lsu_messages``
      - an access joins a fill that has already woken its loads
@@ -407,7 +433,7 @@ run.
      - ``lsu_pipeline_unmapped``
      - requests make no progress (a store is sent back by a second failed
        fill of its line)
-     - 834,756, 27 s
+     - 13,660, 0 s
    * - ``FIX_ERROR_DISCARD`` (S8, stores of a failed fill)
      - ``lsu_messages_unmapped``
      - requests make no progress
@@ -447,10 +473,20 @@ store drains either, and once fewer than two entries are free both readys
 stay low and every thread hangs. Both models find this in their
 ``_unmapped`` sizes.
 
+**A fault of the model: the queue head.** The model used to take the wait
+queue's head out of the queue when it was staged, which the RTL does not do.
+With three requests a thread, a store of the head's thread and line then took
+its list at T without the head and drained first, and the head returned the
+store's value ("a load sees a younger store of its thread", 367,355 states at
+the ``lsu_pipeline_three`` size). The model now keeps the head in the queue
+until it reads or takes a load-buffer entry, as the RTL does, and that size
+passes. One difference stays, on the safe side: the model raises ready in
+the cycle after the head leaves, and the RTL a cycle later.
+
 Fixes
 -----
 
-The RTL must implement these two fixes. With them in, every checker passes.
+The RTL has these fixes, and with them every checker passes.
 
 **S1.** At T, a new load (from the port or the wait queue) of thread t and
 line L waits for every load-buffer entry of thread t that holds a load of line
@@ -503,8 +539,9 @@ decisions.
   entry and replays at once. A store that loses it looks up again.
 * A load woken by its fill that must still wait behind an older load gives up
   its binding and looks up again when it replays.
-* A queue head that must still wait and finds no free entry goes back to the
-  head of the queue. Loads enter the queue in age order.
+* A queue head that must still wait and finds no free entry stays at the
+  head of the queue, which it never left. Loads enter the queue in age
+  order.
 * Within a thread, ready loads replay lowest entry first.
 * A store keeps the list of older loads that it took at its lookup while it
   waits for its fill, and takes a new list at each new lookup.

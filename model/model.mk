@@ -1,7 +1,8 @@
 # Protocol models
 
 MODEL_NAMES      := lsu_messages lsu_messages_unmapped \
-                    lsu_pipeline lsu_pipeline_pairs lsu_pipeline_evict lsu_pipeline_unmapped
+                    lsu_pipeline lsu_pipeline_pairs lsu_pipeline_evict lsu_pipeline_unmapped \
+                    lsu_pipeline_three
 MODEL_BUILD      := build/model
 MODEL_THREADS    := 2
 MODEL_TIME_LIMIT := 300
@@ -15,12 +16,14 @@ MODEL_DEADLOCK_lsu_pipeline           := off
 MODEL_DEADLOCK_lsu_pipeline_pairs     := off
 MODEL_DEADLOCK_lsu_pipeline_evict     := off
 MODEL_DEADLOCK_lsu_pipeline_unmapped  := off
+MODEL_DEADLOCK_lsu_pipeline_three     := off
 
 # Further sizes of both models, as changes to their constants
 MODEL_SIZE_lsu_messages_unmapped := UNMAPPED_LINE=true READ_ERRORS=0
 MODEL_SIZE_lsu_pipeline_pairs    := LOAD_SLOTS=2 READ_ERRORS=0
 MODEL_SIZE_lsu_pipeline_evict    := PRELOAD_VICTIM=true READ_ERRORS=0 AGES=3
 MODEL_SIZE_lsu_pipeline_unmapped := UNMAPPED_LINE=true READ_ERRORS=0
+MODEL_SIZE_lsu_pipeline_three    := OPERATIONS=3 READ_ERRORS=0
 
 .PHONY: model model-tools
 

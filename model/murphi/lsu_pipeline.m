@@ -167,6 +167,7 @@ var
   loads: array [thread_t] of array [load_slot_t] of load_r;
   queue: array [queue_slot_t] of queued_r;
   queue_count: queue_count_t;
+  queue_replaying: boolean;
   stores: array [store_slot_t] of store_r;
   drains: array [0..1] of drain_r;
   entries: array [entry_t] of entry_r;
@@ -228,6 +229,20 @@ begin
     endif;
   endfor;
   ClearStore(STORE_SLOTS - 1);
+end;
+
+-- The head leaves the queue once it reads or takes a load-buffer entry
+procedure PopQueue(g: real_age_t);
+begin
+  assert queue_replaying & queue_count > 0 & queue[0].age = g "queue head changed while it was replayed";
+  for k: queue_slot_t do
+    if k < QUEUE_SLOTS - 1 then
+      queue[k] := queue[k + 1];
+    endif;
+  endfor;
+  undefine queue[QUEUE_SLOTS - 1];
+  queue_count := queue_count - 1;
+  queue_replaying := false;
 end;
 
 procedure ClearDrain(var d: drain_r);
@@ -650,6 +665,7 @@ begin
   endfor;
   undefine queue;
   queue_count := 0;
+  queue_replaying := false;
   quota[0] := 1;
   quota[1] := ENTRIES;
   for i: store_slot_t do
@@ -1049,6 +1065,8 @@ ruleset port0: choice_t; port1: choice_t do
         if outcome[placing] = OUT_READ then
           if request.source = FROM_BUFFER then
             ClearLoad(t, request.slot);
+          elsif request.source = FROM_QUEUE then
+            PopQueue(request.age);
           endif;
           ClearRecordBit(request.age);
         else
@@ -1063,12 +1081,21 @@ ruleset port0: choice_t; port1: choice_t do
             loads[t][slot].state := LOAD_READY;
           elsif slot = LOAD_SLOTS | queue_flag[placing] then
             assert request.source != FROM_BUFFER "replay loses its load-buffer entry";
-            assert entering_count < QUEUE_SLOTS "queue overflows";
-            entering_queue[entering_count].thread := t;
-            entering_queue[entering_count].line := request.line;
-            entering_queue[entering_count].age := request.age;
-            entering_count := entering_count + 1;
+            if request.source = FROM_QUEUE then
+              -- Stay at the head, which never left the queue
+              assert queue_replaying & queue[0].age = request.age "queue head changed while it was replayed";
+              queue_replaying := false;
+            else
+              assert entering_count < QUEUE_SLOTS "queue overflows";
+              entering_queue[entering_count].thread := t;
+              entering_queue[entering_count].line := request.line;
+              entering_queue[entering_count].age := request.age;
+              entering_count := entering_count + 1;
+            endif;
           else
+            if request.source = FROM_QUEUE then
+              PopQueue(request.age);
+            endif;
             loads[t][slot].line := request.line;
             loads[t][slot].age := request.age;
             loads[t][slot].failed := false;
@@ -1446,22 +1473,18 @@ ruleset port0: choice_t; port1: choice_t do
 
     -- Replay staging: the queue head first, else a ready load by thread
     -- round-robin and a store that looks up again in turn. Nothing is
-    -- staged in a bubble's choice or pending cycle.
+    -- staged in a bubble's choice or pending cycle. A staged head stays in
+    -- the queue until it reads or takes an entry, so the queue flag, the
+    -- stores' lists and ready still count it.
     if schedule = SLOT_EMPTY & !pending then
       taken := false;
-      if queue_count > 0 & (FreeLoadSlot(queue[0].thread) != LOAD_SLOTS | recheck) then
+      if queue_count > 0 & !queue_replaying & (FreeLoadSlot(queue[0].thread) != LOAD_SLOTS | recheck) then
         staged.kind := SLOT_LOAD;
         staged.thread := queue[0].thread;
         staged.line := queue[0].line;
         staged.age := queue[0].age;
         staged.source := FROM_QUEUE;
-        for k: queue_slot_t do
-          if k < QUEUE_SLOTS - 1 then
-            queue[k] := queue[k + 1];
-          endif;
-        endfor;
-        undefine queue[QUEUE_SLOTS - 1];
-        queue_count := queue_count - 1;
+        queue_replaying := true;
         taken := true;
       endif;
       for pass: 0..1 do
