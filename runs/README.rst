@@ -88,3 +88,14 @@ without taps and fill; the macros add 12,680 um2.
      - 0 (router and deck)
      - 8,933
      - `r1-r3 <r1-r3-first-layouts.rst>`_
+   * - R4
+     - S8 and S11 fixes, commit 2a5813d
+     - sign-off, both modes
+     - 48,712 synthesized, 62,417 placed
+     - +49.3
+     - 0
+     - +4.8
+     - none
+     - 0 (router and deck)
+     - 8,977
+     - `r4 <r4-review-fixes.rst>`_
