@@ -470,11 +470,11 @@ in the RTL. S7, S9 and S10 passed, and the design was left as it was.
      - medium
      - Fixed. A third reset synchronizer on ``pclk``, asserted by ``rst_n``,
        joins the copy of the clk reset in the pclk side's core-reset flag, so
-       the waiting access ends with PSLVERR at the first or second ``pclk``
-       edge after the fall. The clk side keeps its acknowledge data through
-       the reset, so an acknowledge still seen on ``pclk`` carries the data
-       that went with it. The flag falls with ``rst_n`` without a ``pclk``
-       edge, and the APB state machine samples it directly. A fall within an
-       edge's setup window can resolve either way, which the interface
-       allows, but a metastable sample is not simulated.
+       the waiting access ends with PSLVERR at the second or third ``pclk``
+       edge after the fall. The flag is sampled in one flip-flop before the
+       APB state machine reads it, so that a fall near an edge can't reach
+       its registers on different sides of that edge. The clk side keeps its
+       acknowledge data through the reset and no longer answers a request
+       left high across it, so an acknowledge still seen on ``pclk`` carries
+       the data that went with it.
      - ``+test=hazard`` (``apb_core_pulse``, 3 ns pulses at 12 positions)

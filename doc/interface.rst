@@ -847,14 +847,14 @@ The AXI slave must be reset together with ``rst_n`` (``ARESETn`` on the same
 net or a copy of it), because R beats of a read issued before the reset would
 otherwise complete a new entry with the same ID.
 
-The pclk side learns of the clk domain's reset as soon as ``rst_n`` falls,
-however short the pulse, and of its end two or three ``pclk`` edges after the
-clk domain leaves reset. An APB access whose setup phase lies between these
-two points completes with PSLVERR in its first access cycle. An access whose
-request is waiting for the clk side when ``rst_n`` falls completes with
-PSLVERR at the first or second ``pclk`` edge after the fall, or normally if the
-clk side answered first. One that overlaps the end of the reset completes
-with PSLVERR or normally. The APB bus never waits for ``presetn`` to recover
+The pclk side learns of the clk domain's reset at the first ``pclk`` edge
+after ``rst_n`` falls, however short the pulse, and of its end three or four
+``pclk`` edges after the clk domain leaves reset. An APB access whose setup
+phase lies between these two points completes with PSLVERR in its first
+access cycle. An access whose request is waiting for the clk side when
+``rst_n`` falls completes with PSLVERR at the second or third ``pclk`` edge
+after the fall, or normally if the clk side answered first. One that overlaps
+the end of the reset completes with PSLVERR or normally. The APB bus never waits for ``presetn`` to recover
 from a clk reset. An access that the clk side performed before its reset is
 undone by the reset. The clk side acts only on a request that rises after its
 own reset has ended, so a request pending across the reset is not performed

@@ -37,6 +37,7 @@ module lsu_apb_regs #(
   logic   presetn_sync;
   logic   core_pin_running;
   logic   core_domain_running;
+  logic   core_running_async;
   logic   core_running;
   logic   core_running_previous;
   logic   core_ready;
@@ -75,7 +76,14 @@ module lsu_apb_regs #(
 
   // Take the core as in reset while either copy says so, because the clk
   // domain can leave its reset after the pin copy has been released
-  assign core_running = core_pin_running && core_domain_running;
+  assign core_running_async = core_pin_running && core_domain_running;
+
+  // Sample the flag in one flip-flop before the state machine uses it. The
+  // pin copy falls with rst_n at any time, and read directly it could reach
+  // the state and output registers on different sides of one edge.
+  always_ff @(posedge pclk) begin
+    core_running <= core_running_async;
+  end
 
   lsu_sync #(
     .WIDTH (1)
@@ -136,8 +144,7 @@ module lsu_apb_regs #(
             state       <= COMPLETE;
           end
         end
-        // Keep the request low here too. The core reset flag falls without a
-        // pclk edge, and a request flip-flop that missed it must not stay high.
+        // Hold the request low until the next access
         COMPLETE: begin
           request <= 1'b0;
           pready_register <= 1'b0;

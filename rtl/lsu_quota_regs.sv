@@ -54,13 +54,10 @@ module lsu_quota_regs #(
   assign config_hit       = request_address == 8'h2C;
   assign quota_legal      = request_data != 32'd0 && request_data <= QUOTA_MAX;
 
-  // A request still high from before the reset is answered with an error
-  // and not performed, so the APB side is released without a second action.
+  // Check the access
   always_comb begin
     access_error = 1'b1;
-    if (request_stale) begin
-      access_error = 1'b1;
-    end else if (quota_hit) begin
+    if (quota_hit) begin
       access_error = request_write && !quota_legal;
     end else if (status_hit) begin
       access_error = 1'b0;
@@ -69,7 +66,11 @@ module lsu_quota_regs #(
     end
   end
 
-  assign perform      = request_sync && !acknowledge;
+  // A request still high from before the reset is neither performed nor
+  // answered. The APB side sees the reset itself, ends the access with an
+  // error and drops the request, and an answer here could change the
+  // acknowledge data while the APB side still sees the old acknowledge.
+  assign perform      = request_sync && !acknowledge && !request_stale;
   assign write_enable = perform && request_write && !access_error;
   assign status_clear = (write_enable && status_hit) ? request_data[1:0] : 2'b00;
 
@@ -116,7 +117,7 @@ module lsu_quota_regs #(
   // old acknowledge for two pclk edges after it falls, and must then take the
   // data that went with it, not a cleared word.
   always_ff @(posedge clk) begin
-    if (perform) begin
+    if (perform && rst_sync_n) begin
       acknowledge_data  <= read_data;
       acknowledge_error <= access_error;
     end
