@@ -3054,7 +3054,7 @@ module lsu_tb;
 
   // A 3 ns clk reset between two pclk edges while an APB access waits for
   // the clk side's acknowledge. An access that fails must complete at the
-  // first or second pclk edge after rst_n falls, and one that the clk side
+  // second or third pclk edge after rst_n falls, and one that the clk side
   // answered first within three.
   task automatic apb_core_pulse();
     real offsets[4];
@@ -3112,18 +3112,22 @@ module lsu_tb;
         control.reached("apb_core_pulse: access completes after the pulse");
         phase($sformatf("apb_core_pulse: completed with pslverr %b at the pclk edge %0d after rst_n fell (%0.1f ns)",
                         pending_error, edges, (u_apb.complete_time - fall) / 1ns));
-        if (edges > (pending_error ? 2 : 3)) begin
-          case_error($sformatf("apb_core_pulse: the access completed with pslverr %b at the pclk edge %0d after rst_n fell, later than the %s",
-                               pending_error, edges, pending_error ? "second" : "third"));
+        if (pending_error && edges < 2) begin
+          case_error($sformatf("apb_core_pulse: the access completed with pslverr 1 at the pclk edge %0d after rst_n fell, earlier than the second",
+                               edges));
+        end
+        if (edges > 3) begin
+          case_error($sformatf("apb_core_pulse: the access completed with pslverr %b at the pclk edge %0d after rst_n fell, later than the third",
+                               pending_error, edges));
         end
       end
 
       // The next access after the clk domain has left reset and the pclk
-      // side has had its three edges to learn of it
+      // side has had its four edges to learn of it
       while (u_scoreboard.in_reset) begin
         @(posedge clk);
       end
-      repeat (3) @(posedge pclk);
+      repeat (4) @(posedge pclk);
       apb_check(8'h0C, 32'(MISS_ENTRIES));
     end
     if (!case_stopped()) control.require_case("apb_core_pulse: access completes after the pulse");
