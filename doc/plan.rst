@@ -541,7 +541,10 @@ reset complete at once with PSLVERR. The flag is the OR of two sources:
   the flag falls only after the clk domain has left reset, whichever clock is
   faster.
 
-When the flag is raised while a request is waiting for its acknowledge, the
+The OR is sampled in one flip-flop on ``pclk`` before the APB state machine
+reads it, because the pin copy falls with ``rst_n`` at any time and must not
+reach the state and output registers on different sides of one edge. When
+the flag is raised while a request is waiting for its acknowledge, the
 access ends with PSLVERR and the request falls. The clk side lost the access
 in its reset, and it would not act on a request that was already high when
 its reset ended.
@@ -555,7 +558,10 @@ reset arrives. The ready flip-flops reset high, so both ports are ready in
 the first cycle after the reset. The L2 port must be reset with ``rst_n``, as
 its ``ARESETn``, because beats of an older read would match a new entry with
 the same ID. The clk side acts only on a request that it sees rise after its
-own reset has ended.
+own reset has ended. A request left high across its reset is neither
+performed nor answered, because the pclk side ends that access itself, and
+an answer could change the acknowledge data while the pclk side still sees
+the acknowledge from before the reset.
 
 A reset of the pclk domain alone returns the APB side to idle. A request in
 flight is abandoned, and the clk side still completes its half of the
@@ -648,9 +654,10 @@ Outline
 
 The outline is an L, a 1.4:1 rectangle with its upper-right quarter notched
 for the core's integer pipeline. The die area is a six-vertex polygon, and
-the core is the L inset by a 2.16 um margin on every edge. The floorplan
-script measures the synthesized netlist and sizes the L from it. The figures
-below are those of T3.
+the core is the L inset by a 2.16 um margin on every edge. The L was sized
+from T3's synthesized netlist with the figures below, and the RTL freeze
+fixed it. The floorplan script now holds that outline and reports the
+utilization of the netlist that it reads (53.2% in R5).
 
 .. list-table::
    :header-rows: 1

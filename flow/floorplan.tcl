@@ -66,10 +66,17 @@ set l_area [expr {($cell_area + $macro_area) / $utilization}]
 set a [expr {$aspect - $aspect / 4.0}]
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $l_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set sized_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+# Hold the outline fixed at RTL freeze (commit b537671), which this formula
+# gave. A later netlist moves only the utilization, which the floorplan
+# check holds to its band.
+set frozen_height 196.560
+puts [format "floorplan: %.0f%% would give a height of %.3f um, the frozen outline has %.3f um" \
+  [expr {100.0 * $utilization}] $sized_height $frozen_height]
 
 # Keep both halves of the die on whole rows and sites
-set height [expr {round($height / (2 * $row_height)) * 2 * $row_height}]
+set height [expr {round($frozen_height / (2 * $row_height)) * 2 * $row_height}]
 set width [expr {round($aspect * $height / (2 * $site_width)) * 2 * $site_width}]
 set notch_x [expr {$width / 2.0}]
 set notch_y [expr {$height / 2.0}]
