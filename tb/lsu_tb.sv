@@ -2351,11 +2351,13 @@ module lsu_tb;
   endtask
 
   // S1 case a: the older load loses its bank to a fill beat at T, and the
-  // younger load of its thread and word reaches T one cycle later
+  // younger load of its thread and word reaches T one cycle later. The third
+  // sweep repeats the first with thread 6, so that the thread compare at I
+  // sees a thread number with bit 1 set.
   task automatic order_fail_ahead();
     int trial;
     trial = 0;
-    for (int variant = 0; variant < 2 && !case_stopped(); variant++) begin
+    for (int variant = 0; variant < 3 && !case_stopped(); variant++) begin
       for (int offset = -3; offset <= 2 && !case_stopped(); offset++) begin
         logic [39:0] x;
         logic [39:0] y;
@@ -2368,11 +2370,13 @@ module lsu_tb;
         int written;
         int older_rank;
         int younger_rank;
-        bank = variant == 0 ? 1 : 2 + trial % 2;
+        int thread;
+        thread = variant == 2 ? 6 : 0;
+        bank = variant == 1 ? 2 + trial % 2 : 1;
         x = control.fresh_line(3 + 5 * trial) + 40'(8 * bank);
         y = control.fresh_line(3 + 5 * trial);
-        phase($sformatf("order_fail_ahead: older load on port %0d, T cycle %0d from the beat write in its bank",
-                        variant == 0 ? 1 : 0, offset));
+        phase($sformatf("order_fail_ahead: thread %0d, older load on port %0d, T cycle %0d from the beat write in its bank",
+                        thread, variant == 1 ? 0 : 1, offset));
         void'(load(0, 2, 3, x));
         wait_quiet(500, 2);
         values = '{l2_word(x), random_data()};
@@ -2384,13 +2388,13 @@ module lsu_tb;
         cycles(2);
         release_edge = edge_number + 4;
         accept_edge = release_edge + 2 + longint'(bank / 2) + 1 + longint'(offset);
-        if (variant == 0) begin
-          older = load(1, 0, 3, x, accept_edge - 1);
-          younger = load(0, 0, 3, x, accept_edge);
+        if (variant != 1) begin
+          older = load(1, thread, 3, x, accept_edge - 1);
+          younger = load(0, thread, 3, x, accept_edge);
           written = store(1, 1, 3, x, values[1], accept_edge);
         end else begin
-          older = load(0, 0, 3, x, accept_edge - 1);
-          younger = load(1, 0, 3, x, accept_edge);
+          older = load(0, thread, 3, x, accept_edge - 1);
+          younger = load(1, thread, 3, x, accept_edge);
           written = store(0, 1, 3, x, values[1], accept_edge);
         end
         release_after(y, release_edge);
@@ -2405,8 +2409,8 @@ module lsu_tb;
           case_error($sformatf("order_fail_ahead: a load of %h did not return (older %s, younger %s)",
                                x, edge_text(older), edge_text(younger)));
         end else if (older_rank > younger_rank) begin
-          case_error($sformatf("order_fail_ahead: thread 0's older load of %h returned the store's value and the younger one the old value (older %s, younger %s, store accepted at edge %0d, beat at edge %0d)",
-                               x, edge_text(older), edge_text(younger), accepted_edge[written], beat_edge(y, x)));
+          case_error($sformatf("order_fail_ahead: thread %0d's older load of %h returned the store's value and the younger one the old value (older %s, younger %s, store accepted at edge %0d, beat at edge %0d)",
+                               thread, x, edge_text(older), edge_text(younger), accepted_edge[written], beat_edge(y, x)));
         end
         u_l2.read_delay_min = 4;
         u_l2.read_delay_max = 12;
@@ -3133,13 +3137,423 @@ module lsu_tb;
     if (!case_stopped()) control.require_case("apb_core_pulse: access completes after the pulse");
   endtask
 
+  // Store to four new lines of a set, so that every way holds a dirty line.
+  // Two of the stores wait for a tag word while the first two fills are
+  // outstanding, so wait for all four reads before the L2 goes idle.
+  task automatic dirty_set(int set, ref logic [39:0] lines[4]);
+    int waited;
+    bit all_read;
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = control.fresh_line(set);
+      void'(store(k % 2, 2, 3, lines[k] + 40'(8 * k), random_data(), edge_number + 1 + longint'(k)));
+    end
+    all_read = 0;
+    waited = 0;
+    while (!all_read && waited < 400) begin
+      @(posedge clk);
+      waited++;
+      all_read = 1;
+      for (int k = 0; k < 4; k++) begin
+        all_read = all_read && u_l2.ar_count.exists(longint'(lines[k]));
+      end
+    end
+    if (!all_read) begin
+      case_error($sformatf("four stores to set %0d did not read their lines within 400 edges", set));
+    end
+    wait_quiet(800, 40);
+  endtask
+
+  // Reset the clk domain between the trials of a case, keeping its error count
+  task automatic fresh_trial(string name);
+    int errors;
+    errors = case_errors;
+    fresh_unit(name);
+    case_errors = errors;
+  endtask
+
+  // A load waits at the first place of the wait queue, behind its thread's
+  // four loads of held lines, and a younger store of its thread to the same
+  // word looks up on port 1 or port 0 a cycle later. The store joins the held
+  // fill and must not drain before the queued load has read the word.
+  task automatic queued_load_store();
+    for (int port = 1; port >= 0 && !case_stopped(); port--) begin
+      logic [39:0] held[4];
+      logic [39:0] word;
+      logic [63:0] old;
+      longint unsigned at;
+      int queued;
+      int younger;
+      if (port == 0) begin
+        fresh_trial("queued_load_store");
+      end
+      phase($sformatf("queued_load_store: thread 5's store on port %0d behind its load in the first queue place", port));
+      fill_load_buffer(5, held);
+      word = held[0] + 40'd24;
+      old = l2_word(word);
+      at = edge_number + 1;
+      queued = load(0, 5, 3, word, at);
+      younger = store(port, 5, 3, word, random_data(), at + 1);
+      cycles(40);
+      if (accepted_edge.exists(queued) && accepted_edge.exists(younger)
+          && accepted_edge[younger] == accepted_edge[queued] + 1 && load_outstanding(queued)) begin
+        control.reached($sformatf("queued_load_store: store on port %0d a cycle after the queued load", port));
+      end
+      release_lines(held);
+      wait_quiet(1000, 5);
+      expect_value("queued_load_store", queued, old, "the old value, since the store of its thread is younger");
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (!case_stopped()) control.require_case($sformatf("queued_load_store: store on port %0d a cycle after the queued load", port));
+    end
+  endtask
+
+  // A store waits for a fill whose read fails, one place behind the head
+  // store, whose line is held. Two places behind it, a store of thread 3,
+  // which is at its quota of one entry, looks up again on every tick. The
+  // store of the failed fill is discarded: its line is not read again until
+  // a later load misses on it, and that load returns the L2's data.
+  task automatic discard_behind_lookup();
+    for (int trial = 0; trial < 2 && !case_stopped(); trial++) begin
+      logic [39:0] head;
+      logic [39:0] failing;
+      logic [39:0] owned;
+      logic [39:0] waiting;
+      logic [63:0] old;
+      longint unsigned pending;
+      longint unsigned at;
+      int later;
+      int set;
+      if (trial > 0) begin
+        fresh_trial("discard_behind_lookup");
+      end
+      set = 110 + 4 * trial;
+      head = control.fresh_line(set);
+      failing = control.fresh_line(set + 1);
+      owned = control.fresh_line(set + 2);
+      waiting = control.fresh_line(set + 3);
+      old = l2_word(failing + 40'd8);
+      phase($sformatf("discard_behind_lookup: trial %0d, failing line %h second in the store buffer", trial, failing));
+
+      // Give the pclk side its edges to learn that the clk reset has ended
+      repeat (4) @(posedge pclk);
+      set_quota(3, 1);
+      u_l2.held_lines[longint'(head)] = 1;
+      u_l2.held_lines[longint'(owned)] = 1;
+      u_l2.held_lines[longint'(failing)] = 1;
+      u_l2.read_error_lines[longint'(failing)] = 1;
+      void'(load(0, 3, 3, owned, edge_number + 1));
+      wait_read(longint'(owned));
+      at = edge_number + 2;
+      void'(store(0, 0, 3, head + 40'd8, random_data(), at));
+      void'(store(1, 1, 3, failing + 40'd8, random_data(), at));
+      void'(store(0, 2, 3, head + 40'd16, random_data(), at + 1 + longint'(trial)));
+      void'(store(1, 3, 3, waiting + 40'd8, random_data(), at + 1 + longint'(trial)));
+      wait_read(longint'(failing));
+      cycles(40);
+      release_after(failing, edge_number);
+      wait_bubble(failing, pending);
+      cycles(70);
+      if (u_l2.ar_count.exists(longint'(waiting))) begin
+        case_error($sformatf("discard_behind_lookup: thread 3 read line %h beyond its quota of one", waiting));
+      end
+      expect_reads(longint'(failing), 1, "discard_behind_lookup: the discarded store's line read before any later access");
+      control.reached("discard_behind_lookup: four stores buffered across the failed fill");
+      u_l2.held_lines[longint'(head)] = 0;
+      u_l2.held_lines[longint'(owned)] = 0;
+      wait_quiet(1000, 20);
+      set_quota(3, MISS_ENTRIES);
+      later = load(0, 5, 3, failing + 40'd8, edge_number + 1);
+      wait_quiet(600, 5);
+      expect_value("discard_behind_lookup", later, old, "the L2's data, since the store that waited for the failed fill is discarded");
+      apb_write(STATUS, 32'h1, 0);
+    end
+    if (!case_stopped()) control.require_case("discard_behind_lookup: four stores buffered across the failed fill");
+  endtask
+
+  // Each way of a set holds a dirty line. A miss in the set evicts one of
+  // them, and its fill is held. Once that write-back has had its B response,
+  // a load of the written-back line has nothing to wait for: an entry is
+  // free and the set's other tag word has ways. It allocates at its lookup,
+  // so its read follows within 16 edges, time for the read-out of its own
+  // dirty victim. Held reads of threads 0, 1 and 3 move the evicting miss
+  // across the entries (its AR ID), and the load comes on either port.
+  task automatic victim_reload_after_write();
+    int reached_count;
+    reached_count = 0;
+    for (int trial = 0; trial < 2 * (MISS_ENTRIES - 1) && !case_stopped(); trial++) begin
+      logic [39:0] lines[4];
+      logic [39:0] held[$];
+      logic [39:0] filling;
+      logic [39:0] victim;
+      int aw_before[4];
+      int waited;
+      int reload;
+      int entry;
+      int port;
+      int set;
+      bit found;
+      entry = trial / 2;
+      port = trial % 2;
+      set = 50 + trial;
+      phase($sformatf("victim_reload_after_write: evicting miss in entry %0d, load of the victim on port %0d", entry, port));
+      dirty_set(set, lines);
+      for (int k = 0; k < 4; k++) begin
+        aw_before[k] = u_l2.aw_count.exists(longint'(lines[k])) ? u_l2.aw_count[longint'(lines[k])] : 0;
+      end
+      for (int i = 0; i < entry; i++) begin
+        held.push_back(control.fresh_line(90 + i));
+        u_l2.held_lines[longint'(held[i])] = 1;
+        void'(load(i % 2, (i % 3) == 2 ? 3 : i % 3, 3, held[i], edge_number + 1 + longint'(i / 2)));
+      end
+      cycles(20);
+      filling = control.fresh_line(set);
+      u_l2.held_lines[longint'(filling)] = 1;
+      void'(load(1 - port, 4, 3, filling, edge_number + 1));
+      found = 0;
+      waited = 0;
+      victim = '0;
+      while (!found && waited < 300) begin
+        @(posedge clk);
+        waited++;
+        for (int k = 0; k < 4; k++) begin
+          if (u_l2.aw_count.exists(longint'(lines[k])) && u_l2.aw_count[longint'(lines[k])] > aw_before[k]
+              && u_l2.writes_outstanding() == 0 && u_l2.ar_count.exists(longint'(filling))) begin
+            found = 1;
+            victim = lines[k];
+          end
+        end
+      end
+      if (!found) begin
+        case_error($sformatf("victim_reload_after_write: no write-back answered and no read of %h within 300 edges", filling));
+      end else begin
+        if (u_l2.ar_id[longint'(filling)] != entry) begin
+          phase($sformatf("  note: the evicting miss took entry %0d", u_l2.ar_id[longint'(filling)]));
+        end
+        cycles(2);
+        reload = load(port, 5, 3, victim + 40'd8, edge_number + 1);
+        waited = 0;
+        while (!(u_l2.ar_count.exists(longint'(victim)) && u_l2.ar_count[longint'(victim)] > 1) && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!accepted_edge.exists(reload) || u_l2.ar_count[longint'(victim)] < 2) begin
+          case_error($sformatf("victim_reload_after_write: no read of the written-back line %h while the fill of %h is held (%s)",
+                               victim, filling, edge_text(reload)));
+        end else begin
+          phase($sformatf("  load of %h accepted at edge %0d, its read at edge %0d, B at edge %0d", victim + 40'd8,
+                          accepted_edge[reload], u_l2.ar_edge[longint'(victim)],
+                          u_l2.write_response_edge[longint'(victim)]));
+          reached_count++;
+          if (u_l2.ar_edge[longint'(victim)] > accepted_edge[reload] + 16) begin
+            case_error($sformatf("victim_reload_after_write: read of %h %0d edges after the load that missed on it, which had nothing to wait for (B at edge %0d, fill of %h held in entry %0d)",
+                                 victim, u_l2.ar_edge[longint'(victim)] - accepted_edge[reload],
+                                 u_l2.write_response_edge[longint'(victim)], filling, u_l2.ar_id[longint'(filling)]));
+          end
+        end
+      end
+      u_l2.held_lines[longint'(filling)] = 0;
+      foreach (held[i]) begin
+        u_l2.held_lines[longint'(held[i])] = 0;
+      end
+      wait_quiet(800, 5);
+    end
+    if (reached_count == 2 * (MISS_ENTRIES - 1)) begin
+      control.reached("victim_reload_after_write: load of a written-back line after its B response");
+    end
+    if (!case_stopped()) control.require_case("victim_reload_after_write: load of a written-back line after its B response");
+  endtask
+
+  // A dirty victim is read out in a bubble, and a fill beat written in the
+  // read cycle spoils the read-out, which is then redone. No read may be
+  // issued while the spoiled read-out waits, so a miss that became ready for
+  // AR meanwhile is read only after the redo, which the victim's write-back
+  // follows. Entries 0 to 8 hold reads, 9 and 10 allocate while the L2 holds
+  // arready low, and the evicting miss takes entry 11. The sweep moves the
+  // spoiling beats across the read-out's cycles.
+  longint unsigned write_address_edge[longint unsigned];
+  longint unsigned both_low[$];
+
+  always @(posedge clk) begin
+    if (awvalid === 1'b1 && awready === 1'b1) begin
+      write_address_edge[line_of(awaddr)] = edge_number;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (req0_ready === 1'b0 && req1_ready === 1'b0 && both_low.size() < 16) begin
+      both_low.push_back(edge_number);
+    end
+  end
+
+  task automatic spoiled_readout();
+    int spoiled;
+    spoiled = 0;
+    for (int offset = -2; offset <= 2 && !case_stopped(); offset++) begin
+      logic [39:0] lines[4];
+      logic [39:0] held[$];
+      logic [39:0] first;
+      logic [39:0] second;
+      logic [39:0] evicting;
+      longint unsigned accepted_at;
+      longint unsigned pending;
+      longint unsigned write_edge;
+      int aw_before[4];
+      int missed;
+      int set;
+      if (offset > -2) begin
+        fresh_trial("spoiled_readout");
+      end
+      set = 22 + offset;
+      phase($sformatf("spoiled_readout: beats from %0d edges after the read-out's pending cycle", offset));
+      dirty_set(set, lines);
+      for (int k = 0; k < 4; k++) begin
+        aw_before[k] = u_l2.aw_count.exists(longint'(lines[k])) ? u_l2.aw_count[longint'(lines[k])] : 0;
+      end
+      for (int i = 0; i < MISS_ENTRIES - 3; i++) begin
+        held.push_back(control.fresh_line(30 + i));
+        u_l2.held_lines[longint'(held[i])] = 1;
+        void'(load(i % 2, (i % 3) == 2 ? 3 : i % 3, 3, held[i], edge_number + 1 + longint'(i / 2)));
+      end
+      cycles(30);
+      u_l2.ar_ready_percent = 0;
+      cycles(2);
+      first = control.fresh_line(40);
+      second = control.fresh_line(41);
+      void'(load(0, 6, 3, first, edge_number + 1));
+      void'(load(0, 6, 3, second, edge_number + 3));
+      cycles(20);
+      evicting = control.fresh_line(set);
+      missed = load(0, 4, 3, evicting, edge_number + 1);
+      wait_accepted(missed, 100);
+      accepted_at = edge_number;
+      both_low.delete();
+      release_after(held[0], accepted_at + 1 + longint'(offset));
+      while (edge_number < accepted_at + 7) begin
+        @(posedge clk);
+      end
+      u_l2.ar_ready_percent = 100;
+      cycles(60);
+      write_edge = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (u_l2.aw_count.exists(longint'(lines[k])) && u_l2.aw_count[longint'(lines[k])] > aw_before[k]) begin
+          write_edge = write_address_edge[longint'(lines[k])];
+        end
+      end
+      phase($sformatf("  evicting miss accepted at edge %0d (entry %0d), beats at %p, both readys low at %p, reads at %0d and %0d, write-back at %0d",
+                      accepted_at, u_l2.ar_id.exists(longint'(evicting)) ? u_l2.ar_id[longint'(evicting)] : -1,
+                      u_l2.beat_edges[line_of(held[0])], both_low,
+                      u_l2.ar_edge.exists(longint'(first)) ? u_l2.ar_edge[longint'(first)] : 0,
+                      u_l2.ar_edge.exists(longint'(second)) ? u_l2.ar_edge[longint'(second)] : 0, write_edge));
+
+      // A beat taken at the edge that starts the bubble's ready-low cycle is
+      // written in the read-out's read cycle. The redone read-out reaches the
+      // write-back buffer one or two edges before its AW, so a read more than
+      // two edges ahead of that AW went out while the read-out waited.
+      pending = 0;
+      foreach (both_low[i]) begin
+        if (pending == 0 && both_low[i] >= accepted_at + 2) begin
+          pending = both_low[i];
+        end
+      end
+      foreach (u_l2.beat_edges[line_of(held[0])][i]) begin
+        if (pending != 0 && u_l2.beat_edges[line_of(held[0])][i] == pending) begin
+          spoiled++;
+          control.reached("spoiled_readout: beat written in the read-out's read cycle");
+          if (!u_l2.ar_edge.exists(longint'(second)) || write_edge == 0) begin
+            case_error($sformatf("spoiled_readout: no read of %h or no write-back of the victim after the spoiled read-out", second));
+          end else if (u_l2.ar_edge[longint'(second)] + 2 < write_edge) begin
+            case_error($sformatf("spoiled_readout: read of %h at edge %0d while the read-out spoiled by the beat at edge %0d waited to be redone (write-back at edge %0d)",
+                                 second, u_l2.ar_edge[longint'(second)], pending, write_edge));
+          end
+        end
+      end
+      foreach (held[i]) begin
+        u_l2.held_lines[longint'(held[i])] = 0;
+      end
+      wait_quiet(1000, 5);
+    end
+    phase($sformatf("spoiled_readout: %0d of 5 read-outs spoiled", spoiled));
+    if (!case_stopped()) control.require_case("spoiled_readout: beat written in the read-out's read cycle");
+  endtask
+
+  // The miss table is full of held reads. Thread 6 has two loads that join
+  // held fills and a third that waits for a free entry. One held read is
+  // released, and a miss of thread 1 to a new line is accepted 0 to 15
+  // cycles after that fill's bubble. While the load waits for a free entry,
+  // new misses must not allocate. A miss that allocates at its first lookup
+  // has its read within 6 edges of its acceptance, and one that waited
+  // first needs at least 8, so a read that fast, ahead of the waiting
+  // load's, breaks the rule.
+  task automatic no_entry_order();
+    int fast;
+    fast = 0;
+    for (int offset = 0; offset < 16 && !case_stopped(); offset++) begin
+      logic [39:0] held[$];
+      logic [39:0] waiting;
+      logic [39:0] fresh;
+      longint unsigned pending;
+      int waiter;
+      int missed;
+      if (offset > 0) begin
+        fresh_trial("no_entry_order");
+      end
+      phase($sformatf("no_entry_order: new miss %0d cycles after the bubble that frees an entry", offset));
+      for (int i = 0; i < MISS_ENTRIES; i++) begin
+        held.push_back(control.fresh_line(60 + i));
+        u_l2.held_lines[longint'(held[i])] = 1;
+        void'(load(i % 2, i % 4, 3, held[i], edge_number + 1 + longint'(i / 2)));
+      end
+      cycles(20);
+      void'(load(0, 6, 3, held[1] + 40'd8, edge_number + 1));
+      void'(load(1, 6, 3, held[2] + 40'd8, edge_number + 1));
+      waiting = control.fresh_line(80);
+      waiter = load(0, 6, 3, waiting, edge_number + 2);
+      cycles(20);
+      if (u_l2.reads_outstanding() != MISS_ENTRIES || u_l2.ar_count.exists(longint'(waiting))) begin
+        case_error($sformatf("no_entry_order: %0d reads outstanding, expected %0d, and line %h %s",
+                             u_l2.reads_outstanding(), MISS_ENTRIES, waiting,
+                             u_l2.ar_count.exists(longint'(waiting)) ? "read" : "not read"));
+      end
+      release_after(held[0], edge_number);
+      wait_bubble(held[0], pending);
+      fresh = control.fresh_line(81);
+      missed = load(1, 1, 3, fresh, pending + longint'(offset));
+      cycles(40);
+      if (u_l2.ar_count.exists(longint'(fresh)) && accepted_edge.exists(missed)) begin
+        longint unsigned fresh_read;
+        fresh_read = u_l2.ar_edge[longint'(fresh)];
+        phase($sformatf("  new miss accepted at edge %0d, read at edge %0d; waiting load read %s", accepted_edge[missed],
+                        fresh_read, u_l2.ar_count.exists(longint'(waiting)) ? $sformatf("at edge %0d", u_l2.ar_edge[longint'(waiting)]) : "not yet"));
+        if (fresh_read <= accepted_edge[missed] + 6) begin
+          fast++;
+          if (!u_l2.ar_count.exists(longint'(waiting)) || u_l2.ar_edge[longint'(waiting)] > fresh_read) begin
+            case_error($sformatf("no_entry_order: thread 1's new miss to %h, accepted at edge %0d, allocated at its first lookup (read at edge %0d) while thread 6's load of %h waited for a free entry (%s)",
+                                 fresh, accepted_edge[missed], fresh_read, waiting, edge_text(waiter)));
+          end
+        end
+      end
+      if (accepted_edge.exists(missed) && accepted_edge.exists(waiter) && !u_l2.ar_count.exists(longint'(waiting))
+          && load_outstanding(waiter)) begin
+        control.reached("no_entry_order: new miss while a load waits for a free entry");
+      end
+      foreach (held[i]) begin
+        u_l2.held_lines[longint'(held[i])] = 0;
+      end
+      wait_quiet(1000, 5);
+    end
+    phase($sformatf("no_entry_order: %0d new misses read within 6 edges of acceptance", fast));
+    if (!case_stopped()) control.require_case("no_entry_order: new miss while a load waits for a free entry");
+  endtask
+
   task automatic run_hazard();
     string names[$];
     void'($value$plusargs("case=%s", hazard_case));
     error_limit = 40;
     names = '{"order_fail_ahead", "order_same_cycle", "order_store_behind", "order_record_clear",
               "order_drain_ahead", "error_rejoin_load", "error_rejoin_store", "error_store_unmapped",
-              "error_store_live", "parked_load", "parked_load_tick", "apb_core_pulse"};
+              "error_store_live", "parked_load", "parked_load_tick", "queued_load_store",
+              "discard_behind_lookup", "victim_reload_after_write", "spoiled_readout", "no_entry_order",
+              "apb_core_pulse"};
     if (hazard_case != "") begin
       bit known;
       known = 0;
@@ -3168,6 +3582,11 @@ module lsu_tb;
         "error_store_live":     error_store_live();
         "parked_load":          parked_load();
         "parked_load_tick":     parked_load_tick();
+        "queued_load_store":    queued_load_store();
+        "discard_behind_lookup": discard_behind_lookup();
+        "victim_reload_after_write": victim_reload_after_write();
+        "spoiled_readout":      spoiled_readout();
+        "no_entry_order":       no_entry_order();
         default:                apb_core_pulse();
       endcase
       phase($sformatf("case %s: %0d errors", names[i], case_errors));
