@@ -476,11 +476,15 @@ module lsu_load_buffer
     end
   end
 
+  // Count a load refused for want of an entry until its replay is judged
+  // again, not only while it waits for an event. The event that frees an
+  // entry also ends its wait, and a new miss in the cycles before its
+  // replay reaches T would otherwise take the entry.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       no_entry_waiters <= 1'b0;
     end else begin
-      no_entry_waiters <= |(valid & wait_resource & no_entry);
+      no_entry_waiters <= |(valid & no_entry);
     end
   end
 
