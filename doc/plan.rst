@@ -319,7 +319,10 @@ not had its B response. The fill wakes its loads. The other reasons are
 checked again when an entry frees, when a B response arrives, and on the
 16-cycle tick. While a load waits for a free entry, new misses do not
 allocate, so a freed entry goes to an access that was already waiting, and
-waiting loads replay round-robin by thread. A time-out that frees a busy
+waiting loads replay round-robin by thread. A load counts as waiting for an
+entry from its refusal until its replay is judged again at T, because the
+event that frees the entry also ends its wait a few cycles before that
+replay. A time-out that frees a busy
 entry, the remedy for miss-table deadlock in *Non-blocking cache and MSHR
 design* (section 6.2), is not used, because it would drop a miss.
 
