@@ -660,7 +660,7 @@ for the core's integer pipeline. The die area is a six-vertex polygon, and
 the core is the L inset by a 2.16 um margin on every edge. The L was sized
 from T3's synthesized netlist with the figures below, and the RTL freeze
 fixed it. The floorplan script now holds that outline and reports the
-utilization of the netlist that it reads (53.2% in R5).
+utilization of the netlist that it reads (53.1% in R5).
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,14 @@ without taps and fill; the macros add 12,680 um2.
      - 0 (router and deck)
      - 8,977
      - `r4 <r4-review-fixes.rst>`_
+   * - R5
+     - S11 flag sampled, waiting-load rule, commit 8fbe47f
+     - sign-off, both modes
+     - 48,684 synthesized, 62,493 placed
+     - +72.3
+     - 0
+     - +4.5
+     - none
+     - 0 (router and deck)
+     - 9,017
+     - `r5 <r5-reset-flag-and-entries.rst>`_
