@@ -106,3 +106,9 @@ max = 6
 [[goal]]
 figure = "macro_area_um2"
 min = 12680
+
+# outline frozen at RTL freeze: the L's bounding box, 275.184 x 196.560 um
+[[goal]]
+figure = "die_area_um2"
+min = 54080
+max = 54100
