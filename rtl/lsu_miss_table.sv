@@ -149,7 +149,12 @@ module lsu_miss_table
   logic [127:0]        beat1_data;
   logic                beat2_valid;
 
-  assign r_pair         = entry_beats[r_id_q[IW-1:0]][1:0];
+  // Read back zero for an index past the last entry (an unknown read ID)
+  logic r_id_known;
+
+  assign r_id_known = 32'(r_id_q[IW-1:0]) < N;
+
+  assign r_pair         = r_id_known ? entry_beats[r_id_q[IW-1:0]][1:0] : '0;
   assign beat_next      = r_valid_q;
   assign beat_next_pair = r_pair;
 
@@ -162,8 +167,8 @@ module lsu_miss_table
       beat2_valid <= beat1_valid;
     end
     beat1_pair <= r_pair;
-    beat1_set  <= entry_line[r_id_q[IW-1:0]][SET_BITS-1:0];
-    beat1_way  <= entry_way[r_id_q[IW-1:0]];
+    beat1_set  <= r_id_known ? entry_line[r_id_q[IW-1:0]][SET_BITS-1:0] : '0;
+    beat1_way  <= r_id_known ? entry_way[r_id_q[IW-1:0]] : '0;
     beat1_data <= r_data_q;
     beat_pair  <= beat1_pair;
     beat_set   <= beat1_set;
@@ -436,6 +441,11 @@ module lsu_miss_table
   logic       x_evict;
   logic       x_buffer;
   logic [4:0] x_index;
+  logic       pending_known;
+  logic       x_known;
+
+  assign pending_known = 32'(pending_index[IW-1:0]) < N;
+  assign x_known       = 32'(x_index[IW-1:0]) < N;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -460,10 +470,10 @@ module lsu_miss_table
     pending_buffer <= free_buffer;
     i_evict         <= pending_evict;
     i_index         <= pending_index;
-    i_line          <= entry_line[pending_index[IW-1:0]];
-    i_way           <= entry_way[pending_index[IW-1:0]];
-    i_error         <= entry_error[pending_index[IW-1:0]];
-    i_neighbour_tag <= entry_neighbour_tag[pending_index[IW-1:0]];
+    i_line          <= pending_known ? entry_line[pending_index[IW-1:0]] : '0;
+    i_way           <= pending_known ? entry_way[pending_index[IW-1:0]] : '0;
+    i_error         <= pending_known ? entry_error[pending_index[IW-1:0]] : 1'b0;
+    i_neighbour_tag <= pending_known ? entry_neighbour_tag[pending_index[IW-1:0]] : '0;
     i_buffer       <= pending_buffer;
     t_evict        <= i_evict;
     t_index        <= i_index;
@@ -516,7 +526,7 @@ module lsu_miss_table
   assign writeback_capture       = x_evict;
   assign writeback_discard       = x_lost;
   assign writeback_capture_index = x_buffer;
-  assign writeback_capture_line  = {entry_victim_tag[x_index[IW-1:0]], entry_line[x_index[IW-1:0]][SET_BITS-1:0]};
+  assign writeback_capture_line  = x_known ? {entry_victim_tag[x_index[IW-1:0]], entry_line[x_index[IW-1:0]][SET_BITS-1:0]} : '0;
 
   // Read address issue, ready entries in turn
   logic [N-1:0] ar_ready;
