@@ -2161,9 +2161,10 @@ module lsu_tb;
     apb_check(CONFIG, 32'(MISS_ENTRIES));
   endtask
 
-  // Directed cases of the ordering, read-error and reset rules. Every case
-  // starts from an empty unit after a clk reset, so that one that fails
-  // leaves nothing behind for the next. +case=NAME runs one case alone.
+  // Directed cases of the ordering, read-error, reset and load-buffer
+  // rules. Every case starts from an empty unit after a clk reset, so that
+  // one that fails leaves nothing behind for the next. +case=NAME runs one
+  // case alone.
   string hazard_case = "";
   int    case_errors = 0;
 
@@ -3545,6 +3546,150 @@ module lsu_tb;
     if (!case_stopped()) control.require_case("no_entry_order: new miss while a load waits for a free entry");
   endtask
 
+  // Miss-mix counters. With loads alone no store-buffer cause lowers ready,
+  // so both readys are low only for a fill's bubble, one cycle a fill, or
+  // while the wait queue holds a load. Both-low cycles beyond the fills
+  // whose last beat has arrived are wait-queue cycles.
+  localparam logic [7:0] MIX_STREAM_THREADS = 8'hC0;
+
+  bit              mix_counting = 0;
+  int              mix_hit_accepted = 0;
+  int              mix_stream_accepted = 0;
+  int              mix_both_low = 0;
+  int              mix_one_low = 0;
+  int              mix_fills = 0;
+  int              mix_excess = 0;
+  longint unsigned mix_first_excess = 0;
+  int              mix_over_limit = 0;
+  int              mix_limit = 0;
+
+  always @(posedge clk) begin
+    if (mix_counting && !u_scoreboard.in_reset) begin
+      if (rvalid === 1'b1 && rready === 1'b1 && rlast === 1'b1) begin
+        mix_fills++;
+      end
+      if (req0_ready === 1'b0 && req1_ready === 1'b0) begin
+        mix_both_low++;
+      end else if (req0_ready !== req1_ready) begin
+        mix_one_low++;
+      end
+      if (req0_valid === 1'b1 && req0_ready === 1'b1) begin
+        if (MIX_STREAM_THREADS[req0_thread]) begin
+          mix_stream_accepted++;
+        end else begin
+          mix_hit_accepted++;
+        end
+      end
+      if (req1_valid === 1'b1 && req1_ready === 1'b1) begin
+        if (MIX_STREAM_THREADS[req1_thread]) begin
+          mix_stream_accepted++;
+        end else begin
+          mix_hit_accepted++;
+        end
+      end
+      if (mix_both_low - mix_fills > mix_excess) begin
+        if (mix_excess == 0) begin
+          mix_first_excess = edge_number;
+        end
+        mix_excess = mix_both_low - mix_fills;
+      end
+      if (mix_limit > 0) begin
+        for (int t = 0; t < THREADS; t++) begin
+          if (loads_outstanding(t) > mix_limit) begin
+            mix_over_limit++;
+          end
+        end
+      end
+    end
+  end
+
+  // One scheduler setting of the miss mix: 200 cycles to settle, then a
+  // measured window, then drain
+  task automatic miss_mix_window(int limit, string name, output int figure, output int excess);
+    miss_mix_generator mix;
+    int              window;
+    int              hit_start;
+    int              stream_start;
+    int              both_start;
+    int              fills_start;
+    int              one_start;
+    window = 3000;
+    u_l2.read_delay_min = 20;
+    u_l2.read_delay_max = 30;
+    mix = new();
+    mix.limit = limit;
+    mix.stream_mask = MIX_STREAM_THREADS;
+    generator[0] = mix;
+    generator[1] = mix;
+    mix_hit_accepted = 0;
+    mix_stream_accepted = 0;
+    mix_both_low = 0;
+    mix_one_low = 0;
+    mix_fills = 0;
+    mix_excess = 0;
+    mix_over_limit = 0;
+    mix_limit = limit;
+    mix_counting = 1;
+    phase($sformatf("miss_mix %s: threads 6 and 7 stream misses, threads 0 to 5 hit", name));
+    stream(1);
+    cycles(200);
+    hit_start = mix_hit_accepted;
+    stream_start = mix_stream_accepted;
+    both_start = mix_both_low;
+    fills_start = mix_fills;
+    one_start = mix_one_low;
+    cycles(window);
+    stream(0);
+    figure = (mix_hit_accepted - hit_start) * 1000 / window;
+    phase($sformatf("miss_mix %s: window of %0d cycles: %0d hit and %0d streaming requests accepted, %0d fills, both readys low %0d cycles, one ready low %0d",
+                    name, window, mix_hit_accepted - hit_start, mix_stream_accepted - stream_start,
+                    mix_fills - fills_start, mix_both_low - both_start, mix_one_low - one_start));
+    wait_quiet(3000, 20);
+    mix_counting = 0;
+    excess = mix_excess;
+    phase($sformatf("miss_mix %s: %0d both-low cycles beyond the fills in the whole run%s; %0d picks passed over, %0d for want of a tag",
+                    name, excess, excess > 0 ? $sformatf(", first at edge %0d", mix_first_excess) : "",
+                    mix.passed_over, mix.tag_waits));
+    generator[0] = new(0);
+    generator[1] = new(1);
+    l2_fast();
+  endtask
+
+  // Two threads stream loads to absent lines while six hit, with the
+  // scheduler keeping each thread at four loads outstanding or not. Under
+  // the limit no load can find its thread's four load-buffer entries in
+  // use, so the wait queue stays empty and ready never falls for it.
+  task automatic miss_mix();
+    miss_mix_generator layout;
+    int limited;
+    int unlimited;
+    int excess;
+    layout = new();
+    phase("miss_mix: load the resident region, all four ways of sets 0 to 63");
+    for (int i = 0; i < layout.hit_sets * layout.hit_ways; i++) begin
+      void'(load(i % 2, (i / 2) % THREADS, 3, layout.hit_line(i) + 40'(8 * (i % 8))));
+    end
+    wait_quiet(8000, 20);
+
+    miss_mix_window(4, "at most four loads a thread", limited, excess);
+    $display("FIGURE miss_mix_hit_accesses_per_kcycle_limited %0d", limited);
+    if (excess > 0) begin
+      case_error($sformatf("miss_mix: with at most four loads outstanding a thread, both readys were low %0d cycles beyond the fill bubbles, first at edge %0d",
+                           excess, mix_first_excess));
+    end
+    if (mix_over_limit > 0) begin
+      case_error($sformatf("miss_mix: the scheduler let a thread past four loads outstanding in %0d thread-cycles",
+                           mix_over_limit));
+    end
+
+    miss_mix_window(0, "without a limit", unlimited, excess);
+    $display("FIGURE miss_mix_hit_accesses_per_kcycle_unlimited %0d", unlimited);
+    if (excess > 0) begin
+      control.reached("miss_mix: wait queue holding both ports without the limit");
+    end
+    if (!case_stopped()) control.require_case("miss_mix: wait queue holding both ports without the limit");
+  endtask
+
   task automatic run_hazard();
     string names[$];
     void'($value$plusargs("case=%s", hazard_case));
@@ -3553,7 +3698,7 @@ module lsu_tb;
               "order_drain_ahead", "error_rejoin_load", "error_rejoin_store", "error_store_unmapped",
               "error_store_live", "parked_load", "parked_load_tick", "queued_load_store",
               "discard_behind_lookup", "victim_reload_after_write", "spoiled_readout", "no_entry_order",
-              "apb_core_pulse"};
+              "miss_mix", "apb_core_pulse"};
     if (hazard_case != "") begin
       bit known;
       known = 0;
@@ -3587,6 +3732,7 @@ module lsu_tb;
         "victim_reload_after_write": victim_reload_after_write();
         "spoiled_readout":      spoiled_readout();
         "no_entry_order":       no_entry_order();
+        "miss_mix":             miss_mix();
         default:                apb_core_pulse();
       endcase
       phase($sformatf("case %s: %0d errors", names[i], case_errors));

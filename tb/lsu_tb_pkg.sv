@@ -207,6 +207,127 @@ package lsu_tb_pkg;
     endfunction
   endclass
 
+  // Loads a thread has offered and not yet taken back from a return port
+  function automatic int loads_outstanding(int thread);
+    int count;
+    count = 0;
+    for (int tag = 0; tag < TAGS; tag++) begin
+      count += tag_busy[thread][tag];
+    end
+    return count;
+  endfunction
+
+  // Thread scheduler with a miss-heavy mix: streaming threads load a new
+  // line each time, the others hit a resident region. With a limit, a
+  // thread at the limit is passed over for another one under it. One object
+  // serves both ports and picks for port 0 before port 1, so that the picks
+  // don't depend on which driver runs first.
+  class miss_mix_generator extends request_generator;
+    int              stream_mask;
+    int              limit;
+    logic [39:0]     hit_base;
+    int              hit_sets;
+    int              hit_ways;
+    int              stream_first_set;
+    int              stream_sets;
+    int              stream_lines;
+    int              stream_tag;
+    int              passed_over;
+    int              tag_waits;
+    longint unsigned planned_edge;
+    bit              planned_valid[2];
+    request_t        planned[2];
+
+    function new();
+      super.new(0);
+      stream_mask = 8'hC0;
+      limit = 0;
+      hit_base = 40'h6B_0000_0000;
+      hit_sets = 64;
+      hit_ways = 4;
+      stream_first_set = 64;
+      stream_sets = 64;
+      stream_lines = 0;
+      stream_tag = 27'h50_0000;
+      passed_over = 0;
+      tag_waits = 0;
+      planned_edge = '1;
+      planned_valid = '{0, 0};
+    endfunction
+
+    // Resident line k: ways are tags above the set field, sets from 0 up
+    function logic [39:0] hit_line(int index);
+      return hit_base + 40'(index / hit_sets) * 40'h2000 + 40'(index % hit_sets) * 40'd64;
+    endfunction
+
+    // Next line of a stream, never read before and outside the resident sets
+    function logic [39:0] stream_line();
+      logic [6:0] set;
+      set = 7'(stream_first_set + stream_lines % stream_sets);
+      stream_lines++;
+      stream_tag++;
+      return {27'(stream_tag), set, 6'd0};
+    endfunction
+
+    function int pick_under_limit();
+      int eligible[$];
+      for (int t = 0; t < THREADS; t++) begin
+        if (loads_outstanding(t) < limit) begin
+          eligible.push_back(t);
+        end
+      end
+      if (eligible.size() == 0) begin
+        return -1;
+      end
+      return eligible[source.below(eligible.size())];
+    endfunction
+
+    function bit pick(int port, output request_t request);
+      int thread;
+      int size;
+      logic [39:0] address;
+      thread = source.below(THREADS);
+      if (limit > 0 && loads_outstanding(thread) >= limit) begin
+        passed_over++;
+        thread = pick_under_limit();
+        if (thread < 0) begin
+          return 0;
+        end
+      end
+      if (stream_mask[thread]) begin
+        size = 3;
+        address = stream_line() + 40'(8 * source.below(8));
+      end else begin
+        size = pick_size();
+        address = hit_line(source.below(hit_sets * hit_ways)) + 40'(source.below(64));
+        address = address & ~((40'd1 << size) - 40'd1);
+      end
+      request = make_request(port, thread, 0, size, address, 64'h0);
+      if (request.tag < 0) begin
+        tag_waits++;
+        return 0;
+      end
+      issued++;
+      return 1;
+    endfunction
+
+    // Plan both ports at the first call of a cycle
+    virtual function bit next(int port, output request_t request);
+      if (planned_edge != edge_number) begin
+        planned_edge = edge_number;
+        for (int p = 0; p < 2; p++) begin
+          planned_valid[p] = 0;
+          if (enabled && !port_queue[p].holding && port_queue[p].items.size() == 0) begin
+            planned_valid[p] = pick(p, planned[p]);
+          end
+        end
+      end
+      request = planned[port];
+      next = planned_valid[port];
+      planned_valid[port] = 0;
+    endfunction
+  endclass
+
   request_generator generator[2];
 
   // Requests waiting for a port, and the request each port holds
