@@ -463,6 +463,18 @@ The exact cycles in which ready is low depend on the unit's state, and your
 logic must not assume them. Ready always rises again once the cause clears,
 provided the L2 answers all reads and writes.
 
+The thread scheduler should keep each thread at no more than four loads
+outstanding, offering a load of a thread only while fewer than four of that
+thread's loads are outstanding. A load counts from the cycle in which it is
+first offered until the edge at which you take its return. A load offered
+under this rule that has to wait always finds a free entry in its thread's
+four-entry load buffer, so no load enters the wait queue and ready never
+falls for it. A scheduler that
+lets a thread go beyond four is still served correctly, but a fifth load
+that must wait holds both ports low until its thread frees an entry, which
+for a miss takes an L2 round trip, and every other thread's hits wait with
+it.
+
 A load returns once, on either return port, with its thread and tag. A store
 has no return and is complete for its own thread once it is accepted. When
 both ports carry the same thread in one cycle, the request on port 0 is the
@@ -770,7 +782,8 @@ Misses and full resources
        queue holds a load, so the other port does not go on either. The
        queue's head is tried again when its thread has a free load-buffer
        entry, and on a tick every 16 cycles. A load from the queue that hits
-       returns without taking an entry.
+       returns without taking an entry. A scheduler that keeps the rule
+       under `Handshake`_ never meets this case.
    * - Full store buffer
      - Both readys are low while fewer than two entries will be free, and
        rise as stores drain.
