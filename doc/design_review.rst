@@ -371,10 +371,16 @@ pass on the RTL as it was at the review.
        missed line takes an L2 round trip. No thread's hits are accepted
        meanwhile.
      - medium
-     - Open. No change was made. The throughput target is met on the
-       sustained workload (1,809 accesses per 1,000 cycles), whose lines are
-       all cached beforehand, so the case does not arise there.
-     - none
+     - No RTL change. A scheduler that keeps each thread at four loads
+       outstanding, the rule that the interface specification now states,
+       never fills a load buffer. Two threads streamed misses and six hit,
+       on an L2 that answers in 20 to 30 cycles. Under the rule both readys
+       were low only for fill bubbles (421 cycles of a 3,000-cycle window,
+       with 421 fills), and the hitting threads got 1,143 accesses per 1,000
+       cycles. The finding stays open for a scheduler without the rule. On
+       the same mix both readys were then low in 1,785 cycles of the window,
+       with 395 fills, and the hitting threads got 514.
+     - ``+test=hazard`` (``miss_mix``)
    * - S5
      - The C8 deadlock (a load parked in the wait queue, the head store
        waiting for it, and the thread's four load-buffer entries unable to
