@@ -484,3 +484,27 @@ in the RTL. S7, S9 and S10 passed, and the design was left as it was.
        left high across it, so an acknowledge still seen on ``pclk`` carries
        the data that went with it.
      - ``+test=hazard`` (``apb_core_pulse``, 3 ns pulses at 12 positions)
+
+Surviving mutant
+----------------
+
+One mutant of the sign-off's draw survives every bench run: the half select
+of bank 1 (``half`` in ``rtl/lsu_bank.sv``) inverted. No port sequence can
+tell it from the design. The select alone chooses between the bank's two
+macros. It drives both chip enables, both write enables and the flip-flop
+that steers the bank read register, and the macro address does not depend on
+it. Inverted, it sends every read and every write of a way to the same
+address in the other macro, which amounts to the top bit of the bank's
+512-word address inverted at every access. The mutant therefore behaves as
+the design does with the two macros' contents exchanged and that flip-flop
+inverted. Neither is reset and the macros power up with unknown contents, so
+for every starting state of the design the mutant has one (contents
+exchanged, flip-flop inverted) from which every input sequence gives the
+same outputs in every cycle, and the reverse. This covers reads of words
+that were never written since power-up, such as the way 0 word that a load
+of a failed fill returns, the read and write of a partial store, which pass
+through the same select, and every access after a reset, which clears
+neither. Both macros use one simulation model. The scan chains are not in
+the RTL, whose scan outputs are tied low. On a netlist the inverted
+flip-flop would appear in a shifted-out chain, but the chains carry no
+meaning at the ports in operation. No test is added for it.
