@@ -29,7 +29,7 @@ BACKEND_ENV = $(FLOW_ENV) \
 
 BACKEND_SCRIPTS = $(call content,flow/corners.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc)) $(FLOW_KIT_FILES)
 
-.PHONY: cts route finish gds views layout-reports check-gds-layers-bad check-vt-bad
+.PHONY: cts route finish gds views layout-reports check-gds-layers-bad check-straps-bad check-vt-bad
 
 # Clock tree, and timing repair against the tree
 cts: $(FLOW_BUILD)/3_cts.odb
@@ -140,12 +140,21 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 		flow/report_straps.tcl > /dev/null
 	@cp $(STRAPS_DIR)/1_floorplan/straps.txt $(FLOW_BUILD)/5_final/straps.txt
 	@cat $(FLOW_BUILD)/5_final/straps.txt
+	python3 tests/check_straps.py $(FLOW_BUILD)/5_final/straps.txt
 	python3 tests/check_vt.py $(FLOW_BUILD)/5_final/lsu.v
 	@echo "layout-reports: picture in $(FLOW_BUILD)/5_final/layout.png"
 	@rm -f $(FLOW_BUILD)/5_final/layout.png
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -gui flow/final_image.tcl \
 		> $(FLOW_BUILD)/5_final/image.log 2>&1
 	@test -s $(FLOW_BUILD)/5_final/layout.png
+
+# The strap check must fail on a report over the limits
+check-straps-bad:
+	@if python3 tests/check_straps.py tests/cases/straps_over_limit.txt; then \
+		echo "check-straps-bad: the report with M6 at 23% and M7 at 34% passed"; false; \
+	else \
+		echo "check-straps-bad: the report with M6 at 23% and M7 at 34% failed, as it must"; \
+	fi
 
 # The SLVT check must fail on a netlist over the limit
 check-vt-bad:
