@@ -5,7 +5,9 @@
 # it can't be taken off one flip-flop by editing a pin. The script copies the
 # logic cone in front of the flip-flop that drives the chosen output, with the
 # reset synchronizers' outputs and the reset and test pins held at their
-# released, functional values, and feeds the flip-flop from that copy.
+# released, functional values, and feeds the flip-flop from that copy. An
+# output that is masked with a synchronized reset is followed through the
+# mask to the first flip-flop that is not a synchronizer stage.
 
 import argparse
 import os
@@ -26,18 +28,25 @@ def is_sequential(instance):
 
 
 def control_flop(design, port):
-    """Flip-flop that drives a port through buffers and inverters"""
-    net = port
-    for _ in range(64):
+    """Flip-flop that drives a port, through any gate that masks the port in reset"""
+    pending = [port]
+    seen = set()
+    while pending and len(seen) < 64:
+        net = pending.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
         drivers = design.drivers.get(net, [])
         if len(drivers) != 1:
-            raise ValueError(f"{net} has {len(drivers)} drivers")
+            continue
         instance, _pin = drivers[0]
         if is_sequential(instance):
-            return instance
-        if not netlist.PASS_CELLS.match(instance.cell):
-            raise ValueError(f"{port} is driven through {instance.cell} {instance.name}, not from a flip-flop")
-        net = design.pin_net(instance, "A")
+            if not RESET_FLOPS.match(instance.cell) and not MACROS.match(instance.cell):
+                return instance
+            continue
+        for name, nets in sorted(instance.pins.items()):
+            if name not in netlist.OUTPUT_PINS:
+                pending.extend(nets)
     raise ValueError(f"no flip-flop found behind {port}")
 
 
