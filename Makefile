@@ -53,7 +53,7 @@ early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Show each own check failing once on a bad input
-bad-inputs: check-floorplan-bad check-gds-layers-bad check-straps-bad check-vt-bad
+bad-inputs: check-floorplan-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
 ci: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad
