@@ -1,16 +1,16 @@
-# Abstract and constraints for the hand-off
+# Abstract for the hand-off
 
 source [file dirname [info script]]/corners.tcl
 read_db $::env(RESULTS_DIR)/5_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-read_spef -corner slow $::env(RESULTS_DIR)/5_final/lsu_slow.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Write the functional constraints with the port budgets counted from the built tree
-write_sdc -map_hpins $::env(VIEWS_DIR)/lsu.sdc
+# Print a length in microns as the LEF writer does, without trailing zeros
+proc lef_number {value} {
+  set text [format %.3f [expr {double($value) / $::dbu}]]
+  return [regsub {\.?0+$} $text ""]
+}
 
 # Write an abstract that blocks every layer in use over the die
 set work_lef $::env(RESULTS_DIR)/6_views/lsu_box.lef
@@ -37,31 +37,52 @@ for {set i 0} {$i + 1 < [llength $heights]} {incr i} {
     }
   }
   foreach {left right} [lsort -integer $crossings] {
-    lappend outline [format "     RECT  %g %g %g %g ;" [expr {double($left) / $dbu}] \
-      [expr {double($low) / $dbu}] [expr {double($right) / $dbu}] [expr {double($high) / $dbu}]]
+    lappend outline "     RECT  [lef_number $left] [lef_number $low] [lef_number $right] [lef_number $high] ;"
   }
 }
 puts "abstract: die outline in [llength $outline] rectangles"
 
-# Replace each whole-die obstruction by the outline, which leaves the notch
-# free for the core's integer pipeline
+# Rewrite the abstract under a header of its own. The writer's own first
+# line is dropped, since it names the program and its build.
 set die [$block getDieArea]
-set whole [format "     RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] \
-  [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set whole "     RECT  [lef_number [$die xMin]] [lef_number [$die yMin]] [lef_number [$die xMax]] [lef_number [$die yMax]] ;"
 set input [open $work_lef r]
 set output [open $::env(VIEWS_DIR)/lsu.lef w]
+puts $output "# Abstract of the lsu block, generated from the routed layout by make views"
+puts $output "# (flow/abstract.tcl). Do not edit. The L outline is the OVERLAP obstruction,"
+puts $output "# so the technology LEF must define layer OVERLAP of TYPE OVERLAP."
 set replaced 0
+set overlap 0
 while {[gets $input line] >= 0} {
+  if {[string match "# generated-by:*" $line]} {
+    continue
+  }
+
+  # Give the L as the block's boundary, ahead of the layer obstructions
+  if {$line eq "  OBS"} {
+    puts $output $line
+    puts $output "    LAYER OVERLAP ;"
+    puts $output [join $outline "\n"]
+    incr overlap
+    continue
+  }
+
+  # Cut each whole-die obstruction to the L, which leaves the notch free
+  # for the core's integer pipeline
   if {$line eq $whole} {
     puts $output [join $outline "\n"]
     incr replaced
-  } else {
-    puts $output $line
+    continue
   }
+  puts $output $line
 }
 close $input
 close $output
+if {$overlap != 1} {
+  error "abstract: $work_lef has $overlap obstruction sections, expected one"
+}
 if {$replaced == 0} {
   error "abstract: no obstruction in $work_lef covers the whole die ($whole)"
 }
+puts "abstract: L outline as the OVERLAP obstruction, SIZE [lef_number [$die xMax]] by [lef_number [$die yMax]]"
 puts "abstract: $replaced layer obstructions cut to the outline in $::env(VIEWS_DIR)/lsu.lef"

@@ -84,22 +84,32 @@ check-gds-layers-bad:
 		echo "check-gds-layers-bad: the layout with M8 and V7 shapes failed, as it must"; \
 	fi
 
-# Hand-off views, each timing model in a session of its own
+# Hand-off views, each timing model in a session of its own. The layer
+# check of the GDS runs with them.
 VIEWS_SDC = $(FUNCTIONAL_SDC)
 MODEL_SDC = $(FLOW_BUILD)/6_views/lsu_func_undriven.sdc
-VIEW_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEWS_SDC) MODEL_SDC=$(MODEL_SDC)
+VIEW_ENV = $(BACKEND_ENV) VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC)
+VIEW_FILES = $(VIEWS)/lsu.lef $(VIEWS)/lsu_slow.lib $(VIEWS)/lsu_fast.lib $(VIEWS)/lsu_func.sdc $(VIEWS)/lsu_shift.sdc
 
-views: $(VIEWS)/lsu.lef $(VIEWS)/lsu_slow.lib $(VIEWS)/lsu_fast.lib $(FLOW_BUILD)/5_final.gds
+views: $(VIEW_FILES) gds
 	cp $(FLOW_BUILD)/5_final.gds $(VIEWS)/lsu.gds
 	cp $(FLOW_BUILD)/5_final/lsu.v $(VIEWS)/lsu.v
 	cp $(FLOW_BUILD)/5_final/lsu_slow.spef $(FLOW_BUILD)/5_final/lsu_fast.spef $(VIEWS)/
 	@ls -l $(VIEWS)
 
-$(VIEWS)/lsu.lef: $(FLOW_BUILD)/5_final.odb $(call content,flow/abstract.tcl $(VIEWS_SDC))
+$(VIEWS)/lsu.lef: $(FLOW_BUILD)/5_final.odb $(call content,flow/abstract.tcl)
 	@mkdir -p $(VIEWS) $(FLOW_BUILD)/6_views
-	@echo "views: abstract and constraints, log in $(FLOW_BUILD)/6_views/abstract.log"
-	@$(VIEW_ENV) CORNERS=slow $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/abstract.log flow/abstract.tcl > /dev/null
+	@echo "views: abstract, log in $(FLOW_BUILD)/6_views/abstract.log"
+	@$(VIEW_ENV) CORNERS=slow $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/abstract.log flow/abstract.tcl > /dev/null \
+		|| (tail -5 $(FLOW_BUILD)/6_views/abstract.log; false)
 	@grep "^abstract:" $(FLOW_BUILD)/6_views/abstract.log
+
+$(VIEWS)/lsu_%.sdc: $(FLOW_BUILD)/5_final.odb $(call content,flow/mode_sdc.tcl $(wildcard constraints/*.sdc))
+	@mkdir -p $(VIEWS) $(FLOW_BUILD)/6_views
+	@echo "views: $* mode constraints, log in $(FLOW_BUILD)/6_views/sdc_$*.log"
+	@$(VIEW_ENV) MODE_SDC=constraints/lsu_$*.sdc $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/sdc_$*.log \
+		flow/mode_sdc.tcl > /dev/null || (tail -5 $(FLOW_BUILD)/6_views/sdc_$*.log; false)
+	@grep "^mode_sdc:" $(FLOW_BUILD)/6_views/sdc_$*.log
 
 $(MODEL_SDC): $(call content,$(VIEWS_SDC))
 	@mkdir -p $(FLOW_BUILD)/6_views
