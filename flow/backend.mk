@@ -115,10 +115,12 @@ $(MODEL_SDC): $(call content,$(VIEWS_SDC))
 	@mkdir -p $(FLOW_BUILD)/6_views
 	grep -v '^set_driving_cell' $(VIEWS_SDC) > $@
 
-$(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) $(call content,flow/timing_model.tcl)
-	@mkdir -p $(VIEWS)
+$(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) $(call content,flow/timing_model.tcl $(wildcard constraints/*.sdc))
+	@mkdir -p $(VIEWS) $(FLOW_BUILD)/6_views
 	@echo "views: timing model at the $* corner, log in $(FLOW_BUILD)/6_views/model_$*.log"
-	@$(VIEW_ENV) CORNERS=$* $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/model_$*.log flow/timing_model.tcl > /dev/null
+	@$(VIEW_ENV) CORNERS=$* $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/model_$*.log flow/timing_model.tcl > /dev/null \
+		|| (tail -5 $(FLOW_BUILD)/6_views/model_$*.log; false)
+	@grep "^timing_model:" $(FLOW_BUILD)/6_views/model_$*.log
 
 # Clock insertion and skew at each sign-off corner, strap track shares on
 # the final database, SLVT share and a picture of the routed layout
