@@ -53,7 +53,7 @@ early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Show each own check failing once on a bad input
-bad-inputs: check-floorplan-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad
+bad-inputs: check-floorplan-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
 ci: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad
@@ -64,7 +64,7 @@ power-sources: $(FLOW_BUILD)/5_final.def flow/power_sources.py
 	python3 flow/power_sources.py --def $(FLOW_BUILD)/5_final.def --out signoff/lsu.sources.toml
 
 # Targets the sign-off command does not measure
-own-checks: scan-sim xcheck layout-reports bad-inputs
+own-checks: scan-sim xcheck layout-reports views-check bad-inputs
 	python3 tests/check_floorplan.py --kit $(FLOW_KIT) --def $(FLOW_BUILD)/5_final.def \
 		--floorplan-def $(FLOW_BUILD)/1_floorplan.def --pin-order flow/pin_order.csv \
 		--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)

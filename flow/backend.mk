@@ -122,6 +122,92 @@ $(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) $(call content,flow/t
 		|| (tail -5 $(FLOW_BUILD)/6_views/model_$*.log; false)
 	@grep "^timing_model:" $(FLOW_BUILD)/6_views/model_$*.log
 
+# Read the views back: the abstract into the router in a small top, both
+# timing models into the timer, and each model against flat timing of the
+# routed block. CHECK_VIEWS=views reads the committed copies instead.
+CHECK_VIEWS ?= $(VIEWS)
+VIEWS_CHECK = $(VIEWS)/check
+TIMER ?= sta
+MODEL_TOLERANCE_PS = 1
+OVERLAP_TECH_LEF = $(VIEWS_CHECK)/tech_overlap.lef
+COMPARE_ENV = WORK_DIR=$(VIEWS_CHECK) MODEL_SDC=$(MODEL_SDC) TOLERANCE_PS=$(MODEL_TOLERANCE_PS)
+COMPARE_SCRIPT = $(call content,tests/compare_model.tcl)
+
+read_abstract = TECH_LEF=$(OVERLAP_TECH_LEF) ABSTRACT=$(1) PIN_ORDER=$(2) WORK_DIR=$(VIEWS_CHECK) LISTING=$(3) \
+	$(PNR) -no_init -exit -log $(4) tests/read_abstract.tcl > /dev/null
+flat_timing = CORNER=$(1) VIEW=flat CORNER_LIB_FILES='$(strip $(2))' NETLIST=$(FLOW_BUILD)/5_final/lsu.v \
+	SPEF=$(FLOW_BUILD)/5_final/lsu_$(1).spef $(COMPARE_ENV) $(TIMER) -no_init -no_splash -exit tests/compare_model.tcl \
+	> $(VIEWS_CHECK)/flat_$(1).log 2>&1
+router_timing = $(VIEW_ENV) CORNER=$(1) VIEW=router DATABASE=$(FLOW_BUILD)/5_final.odb SPEF=$(FLOW_BUILD)/5_final/lsu_$(1).spef \
+	$(COMPARE_ENV) $(PNR) -no_init -exit -log $(VIEWS_CHECK)/router_$(1).log tests/compare_model.tcl > /dev/null
+model_timing = CORNER=$(1) VIEW=model MODEL_LIB=$(2) $(COMPARE_ENV) WORK_DIR=$(3) \
+	$(TIMER) -no_init -no_splash -exit tests/compare_model.tcl > $(3)/model_$(1).log 2>&1
+
+.PHONY: views-check views-check-bad
+
+# The kit's technology LEF has its OVERLAP layer commented out, so the
+# read-back uses a copy with it restored, as a top that places the abstract must
+$(OVERLAP_TECH_LEF): $(FLOW_KIT)/tech.lef
+	@mkdir -p $(@D)
+	sed '/^#LAYER OVERLAP/,/^#END OVERLAP/s/^#//' $< > $@
+	@grep -q "^LAYER OVERLAP" $@ || (echo "views-check: no OVERLAP layer in $<"; rm $@; false)
+
+# Flat timing of the routed block at both corners, in the timer and in the router
+$(VIEWS_CHECK)/flat_slow.txt $(VIEWS_CHECK)/flat_fast.txt $(VIEWS_CHECK)/router_slow.txt $(VIEWS_CHECK)/router_fast.txt &: \
+		$(FLOW_BUILD)/5_final.odb $(MODEL_SDC) $(COMPARE_SCRIPT)
+	@mkdir -p $(VIEWS_CHECK)
+	@echo "views-check: flat timing of the routed block at both corners, logs in $(VIEWS_CHECK)/flat_*.log"
+	@$(call flat_timing,slow,$(FLOW_LIBS)) & slow=$$!; \
+		$(call flat_timing,fast,$(FLOW_FAST_LIBS)) & fast=$$!; \
+		wait $$slow && wait $$fast || (tail -3 $(VIEWS_CHECK)/flat_*.log; false)
+	@$(call router_timing,slow) || (tail -3 $(VIEWS_CHECK)/router_slow.log; false)
+	@$(call router_timing,fast) || (tail -3 $(VIEWS_CHECK)/router_fast.log; false)
+
+views-check: $(VIEW_FILES) $(OVERLAP_TECH_LEF) $(VIEWS_CHECK)/flat_slow.txt $(call content,tests/read_abstract.tcl tests/read_liberty.tcl)
+	@echo "views-check: $(CHECK_VIEWS)/lsu.lef placed in a small top, pins against flow/pin_order.csv"
+	@$(call read_abstract,$(CHECK_VIEWS)/lsu.lef,flow/pin_order.csv,$(VIEWS_CHECK)/abstract_pins.txt,$(VIEWS_CHECK)/abstract.log) \
+		|| (grep "^read_abstract:" $(VIEWS_CHECK)/abstract.log; tail -3 $(VIEWS_CHECK)/abstract.log; false)
+	@grep "^read_abstract:" $(VIEWS_CHECK)/abstract.log
+	@echo "views-check: $(CHECK_VIEWS)/lsu_slow.lib and lsu_fast.lib in the timer"
+	@VIEWS_DIR=$(CHECK_VIEWS) PIN_ORDER=flow/pin_order.csv LISTING=$(VIEWS_CHECK)/liberty_arcs.txt \
+		$(TIMER) -no_init -no_splash -exit tests/read_liberty.tcl > $(VIEWS_CHECK)/liberty.log 2>&1 \
+		|| (grep "^read_liberty:" $(VIEWS_CHECK)/liberty.log; tail -3 $(VIEWS_CHECK)/liberty.log; false)
+	@grep "^read_liberty:" $(VIEWS_CHECK)/liberty.log
+	@echo "views-check: timing models against flat timing"
+	@failed=0; for corner in slow fast; do \
+		$(call model_timing,$$corner,$(CHECK_VIEWS)/lsu_$$corner.lib,$(VIEWS_CHECK)) || failed=1; \
+		grep "^compare_model:" $(VIEWS_CHECK)/model_$$corner.log | grep -v "figures in\|view at"; \
+	done; exit $$failed
+
+# Each read-back must fail once on a bad input: a pin order with two pins
+# swapped, the writer's abstract before the L is cut in, a fast model with
+# one hold arc removed, and the fast model compared as the slow one
+BAD_VIEWS = $(VIEWS_CHECK)/bad
+
+views-check-bad: $(VIEW_FILES) $(OVERLAP_TECH_LEF) $(VIEWS_CHECK)/flat_slow.txt
+	@mkdir -p $(BAD_VIEWS)
+	@if $(call read_abstract,$(VIEWS)/lsu.lef,tests/cases/pin_order_swapped.csv,$(BAD_VIEWS)/abstract_pins.txt,$(BAD_VIEWS)/swapped.log); then \
+		echo "views-check-bad: the abstract passed against a pin order with two pins swapped"; false; fi
+	@grep "FAIL" $(BAD_VIEWS)/swapped.log
+	@echo "views-check-bad: the pin order with two pins swapped failed, as it must"
+	@if $(call read_abstract,$(FLOW_BUILD)/6_views/lsu_box.lef,flow/pin_order.csv,$(BAD_VIEWS)/abstract_pins.txt,$(BAD_VIEWS)/box.log); then \
+		echo "views-check-bad: the abstract without its L outline passed"; false; fi
+	@grep "FAIL" $(BAD_VIEWS)/box.log
+	@echo "views-check-bad: the abstract without its L outline failed, as it must"
+	@cp $(VIEWS)/lsu_slow.lib $(BAD_VIEWS)/lsu_slow.lib
+	@awk '/^    pin\("req0_valid"\)/ {pin = 1} pin && !done && /^      timing\(\) \{/ {skip = 1} \
+		skip {if (/^      \}$$/) {skip = 0; done = 1}; next} {print}' $(VIEWS)/lsu_fast.lib > $(BAD_VIEWS)/lsu_fast.lib
+	@if VIEWS_DIR=$(BAD_VIEWS) PIN_ORDER=flow/pin_order.csv LISTING=$(BAD_VIEWS)/liberty_arcs.txt \
+			$(TIMER) -no_init -no_splash -exit tests/read_liberty.tcl > $(BAD_VIEWS)/liberty.log 2>&1; then \
+		echo "views-check-bad: the fast model without a hold arc of req0_valid passed"; false; fi
+	@grep "FAIL" $(BAD_VIEWS)/liberty.log
+	@echo "views-check-bad: the fast model without a hold arc of req0_valid failed, as it must"
+	@cp $(VIEWS_CHECK)/flat_slow.txt $(VIEWS_CHECK)/router_slow.txt $(BAD_VIEWS)/
+	@if $(call model_timing,slow,$(VIEWS)/lsu_fast.lib,$(BAD_VIEWS)); then \
+		echo "views-check-bad: the fast model passed against slow flat timing"; false; fi
+	@grep "FAIL, " $(BAD_VIEWS)/model_slow.log
+	@echo "views-check-bad: the fast model against slow flat timing failed, as it must"
+
 # Clock insertion and skew at each sign-off corner, strap track shares on
 # the final database, SLVT share and a picture of the routed layout
 CLOCK_REPORT_ENV = TECH_LEF=$(FLOW_KIT)/tech.lef SC_LEF='$(FLOW_CELL_LEFS)' ADDITIONAL_LEFS='$(FLOW_MACRO_LEFS)' \
