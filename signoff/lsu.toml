@@ -11,6 +11,19 @@ synth = "build/synth/lsu.v"
 def = "$layout/5_final.def"
 gds = "$layout/5_final.gds"
 
+# Committed hand-off views, rebuilt by make views
+[[rebuilt]]
+committed = "views/lsu.lef"
+built = "build/views/lsu.lef"
+
+[[rebuilt]]
+committed = "views/lsu_slow.lib"
+built = "build/views/lsu_slow.lib"
+
+[[rebuilt]]
+committed = "views/lsu_fast.lib"
+built = "build/views/lsu_fast.lib"
+
 # Seven-layer technology LEF from the stack script, then the cells
 [platform]
 lef = [
