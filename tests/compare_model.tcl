@@ -80,7 +80,8 @@ proc worst_path {args} {
     set path [dict create]
     regexp {^"([^"]*)"} $check -> type
     dict set path type $type
-    foreach field {startpoint endpoint} {
+    foreach field {startpoint endpoint source_clock target_clock} {
+      set value ""
       regexp "\"$field\": \"(\[^\"\]*)\"" $check -> value
       dict set path $field $value
     }
@@ -133,7 +134,7 @@ foreach port [get_ports *] {
   foreach {kind delay} $kinds {
     set path [worst_path $side $port -path_delay $delay]
     if {![dict size $path]} {
-      lappend rows [list $name $kind - none -]
+      lappend rows [list $name $kind - none - -]
       continue
     }
     dict with path {
@@ -144,8 +145,14 @@ foreach port [get_ports *] {
         default {set value $data_arrival_time}
       }
     }
-    set point [dict get $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
-    lappend rows [list $name $kind [format %.2f $value] [dict get $path type] $point]
+    if {$side eq "-from"} {
+      set point [dict get $path endpoint]
+      set clock [dict get $path target_clock]
+    } else {
+      set point [dict get $path startpoint]
+      set clock [dict get $path source_clock]
+    }
+    lappend rows [list $name $kind [format %.2f $value] [dict get $path type] $point $clock]
   }
 }
 set table [open $work/${view}_$corner.txt w]
@@ -166,23 +173,23 @@ proc compare {rows reference label} {
   set flat [dict create]
   set channel [open $work/${reference}_$corner.txt r]
   while {[gets $channel line] >= 0} {
-    lassign [split $line \t] name kind value type point
-    dict set flat $name $kind [list $value $type $point]
+    lassign [split $line \t] name kind value type point clock
+    dict set flat $name $kind [list $value $type $point $clock]
   }
   close $channel
 
   set failures 0
   set figures [dict create]
   set report [open $work/compare_${reference}_$corner.txt w]
-  puts $report [format "%-24s %-10s %9s %9s %8s  %s" port figure "flat ps" "model ps" "diff ps" "flat path"]
+  puts $report [format "%-24s %-10s %-5s %9s %9s %8s  %s" port figure clock "flat ps" "model ps" "diff ps" "flat path"]
   foreach row $rows {
-    lassign $row name kind value type point
+    lassign $row name kind value type point clock
     if {![dict exists $flat $name $kind]} {
       puts "compare_model: FAIL $name has no $kind figure in $label"
       incr failures
       continue
     }
-    lassign [dict get $flat $name $kind] flat_value flat_type flat_point
+    lassign [dict get $flat $name $kind] flat_value flat_type flat_point flat_clock
     if {($flat_value eq "-") != ($value eq "-")} {
       puts "compare_model: FAIL $name $kind is constrained in one view only ($label $flat_type, model $type)"
       incr failures
@@ -192,8 +199,8 @@ proc compare {rows reference label} {
       continue
     }
     set difference [expr {$value - $flat_value}]
-    puts $report [format "%-24s %-10s %9.2f %9.2f %+8.2f  %s %s" $name $kind $flat_value $value $difference \
-      $flat_type $flat_point]
+    puts $report [format "%-24s %-10s %-5s %9.2f %9.2f %+8.2f  %s %s" $name $kind $flat_clock $flat_value $value \
+      $difference $flat_type $flat_point]
 
     # Keep path-delay bounds apart, since the model turns them into
     # checks against the clock
@@ -202,7 +209,7 @@ proc compare {rows reference label} {
       continue
     }
     set pessimism [expr {$kind eq "output_min" ? -$difference : $difference}]
-    dict lappend figures $kind [list $name $flat_value $value $pessimism]
+    dict lappend figures "$kind $flat_clock" [list $name $flat_value $value $pessimism]
     if {$pessimism < -$::env(TOLERANCE_PS)} {
       puts [format "compare_model: FAIL %s %s is %.2f ps optimistic against %s (flat %.2f, model %.2f)" \
         $name $kind [expr {-$pessimism}] $label $flat_value $value]
@@ -214,22 +221,21 @@ proc compare {rows reference label} {
   # Print the worst figure of each kind in both views, and the spread of
   # the model's pessimism over the ports
   puts "compare_model: $corner corner, model against $label"
-  puts [format "compare_model:   %-24s %9s %9s %8s  %s" figure "flat ps" "model ps" "diff ps" \
+  puts [format "compare_model:   %-24s %-5s %9s %9s %8s  %s" figure clock "flat ps" "model ps" "diff ps" \
     "model pessimism over the ports, ps"]
   foreach {kind text pick} {setup "input setup, largest" max hold "input hold, largest" max
       output_max "output delay, latest" max output_min "output delay, earliest" min} {
-    if {![dict exists $figures $kind]} {
-      continue
+    foreach key [lsort [dict keys $figures "$kind *"]] {
+      set entries [dict get $figures $key]
+      set flat_worst [tcl::mathfunc::$pick {*}[lmap entry $entries {lindex $entry 1}]]
+      set model_worst [tcl::mathfunc::$pick {*}[lmap entry $entries {lindex $entry 2}]]
+      set spread [lsort -real -index 3 $entries]
+      set median [lindex $spread [expr {[llength $spread] / 2}] 3]
+      lassign [lindex $spread end] largest_name - - largest
+      puts [format "compare_model:   %-24s %-5s %9.2f %9.2f %+8.2f  %d ports, least %+.2f, median %+.2f, most %+.2f (%s)" \
+        $text [lindex $key 1] $flat_worst $model_worst [expr {$model_worst - $flat_worst}] [llength $entries] \
+        [lindex $spread 0 3] $median $largest $largest_name]
     }
-    set entries [dict get $figures $kind]
-    set flat_worst [tcl::mathfunc::$pick {*}[lmap entry $entries {lindex $entry 1}]]
-    set model_worst [tcl::mathfunc::$pick {*}[lmap entry $entries {lindex $entry 2}]]
-    set spread [lsort -real -index 3 $entries]
-    set median [lindex $spread [expr {[llength $spread] / 2}] 3]
-    lassign [lindex $spread end] largest_name - - largest
-    puts [format "compare_model:   %-24s %9.2f %9.2f %+8.2f  %d ports, least %+.2f, median %+.2f, most %+.2f (%s)" \
-      $text $flat_worst $model_worst [expr {$model_worst - $flat_worst}] [llength $entries] \
-      [lindex $spread 0 3] $median $largest $largest_name]
   }
   if {[dict exists $figures exceptions]} {
     set groups [dict create]
