@@ -13,6 +13,13 @@ proc pnr_repair_routed {rules setup_margin hold_margin} {
     -extract_args [list -ext_model_file $rules]
 }
 
+# Time a gate's inputs one at a time, as sign-off's timer does. The
+# router's default times inputs that carry one signal as switching
+# together, which read setup up to 16 ps below sign-off on the R6 layout.
+proc pnr_time_as_signoff {} {
+  set_joint_inputs 0
+}
+
 # Count opens and dead ends in the routed metal
 proc pnr_check_wiring {} {
   return [check_wiring]
