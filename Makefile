@@ -38,7 +38,7 @@ help:
 	@echo "make signoff   full rebuild to GDS and the whole sign-off"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
-	@echo "make synth | floorplan | place | cts | route | final    one stage of the flow"
+	@echo "make synth | floorplan | place | cts | route | eco | finish   one stage of the flow"
 
 # Compare the locked limits
 lock:

@@ -29,7 +29,7 @@ BACKEND_ENV = $(FLOW_ENV) \
 
 BACKEND_SCRIPTS = $(call content,flow/corners.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc)) $(FLOW_KIT_FILES)
 
-.PHONY: cts route finish gds views layout-reports check-gds-layers-bad check-straps-bad check-vt-bad
+.PHONY: cts route eco finish gds views layout-reports check-gds-layers-bad check-straps-bad check-vt-bad
 
 # Clock tree, and timing repair against the tree
 cts: $(FLOW_BUILD)/3_cts.odb
@@ -52,13 +52,29 @@ $(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(call content,flow/route.tcl
 		|| (grep "^route:" $(FLOW_BUILD)/4_route/log.txt; false)
 	@grep "^route:" $(FLOW_BUILD)/4_route/log.txt
 
+# Change list, last timing repair on the sign-off extraction, routing of the
+# changed nets and a wiring check. ECO_METAL_ONLY=1 keeps the base layers.
+ECO_CHANGES ?= flow/eco_changes.txt
+ECO_METAL_ONLY ?= 0
+ECO_ENV = ECO_CHANGES=$(ECO_CHANGES) ECO_METAL_ONLY=$(ECO_METAL_ONLY) EXTRACTOR=$(OPENROAD)
+EXTRACTION = $(call content,flow/extract.tcl)
+
+eco: $(FLOW_BUILD)/4_eco.odb
+
+$(FLOW_BUILD)/4_eco.odb: $(FLOW_BUILD)/4_route.odb $(call content,flow/eco.tcl $(ECO_CHANGES)) $(EXTRACTION) $(BACKEND_SCRIPTS)
+	@mkdir -p $(FLOW_BUILD)/4_eco
+	@echo "eco: $< to $@ with $(ECO_CHANGES), log in $(FLOW_BUILD)/4_eco/log.txt"
+	@$(BACKEND_ENV) $(ECO_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/4_eco/log.txt flow/eco.tcl > /dev/null \
+		|| (grep "^eco:" $(FLOW_BUILD)/4_eco/log.txt; false)
+	@grep "^eco:" $(FLOW_BUILD)/4_eco/log.txt
+
 # Fill, router DRC check, final database, netlist and parasitics
 finish: $(FLOW_BUILD)/5_final.odb
 
-$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_route.odb $(call content,flow/finish.tcl) $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/5_final.odb: $(FLOW_BUILD)/4_eco.odb $(call content,flow/finish.tcl) $(EXTRACTION) $(BACKEND_SCRIPTS)
 	@mkdir -p $(FLOW_BUILD)/5_final
 	@echo "finish: $< to $@, log in $(FLOW_BUILD)/5_final/log.txt"
-	@$(BACKEND_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/5_final/log.txt flow/finish.tcl > /dev/null
+	@$(BACKEND_ENV) EXTRACTOR=$(OPENROAD) $(PNR) -no_init -exit -log $(FLOW_BUILD)/5_final/log.txt flow/finish.tcl > /dev/null
 	@cat $(FLOW_BUILD)/5_final/summary.txt
 
 # GDS with the kit's cell layouts. The fakeram macros have no layout in the
@@ -211,7 +227,7 @@ views-check-bad: $(VIEW_FILES) $(OVERLAP_TECH_LEF) $(VIEWS_CHECK)/flat_slow.txt
 # Clock insertion and skew at each sign-off corner, strap track shares on
 # the final database, SLVT share and a picture of the routed layout
 CLOCK_REPORT_ENV = TECH_LEF=$(FLOW_KIT)/tech.lef SC_LEF='$(FLOW_CELL_LEFS)' ADDITIONAL_LEFS='$(FLOW_MACRO_LEFS)' \
-	ROUTED_DEF=$(FLOW_BUILD)/4_route.def CLOCK_SDC=$(VIEWS_SDC)
+	ROUTED_DEF=$(FLOW_BUILD)/4_eco.def CLOCK_SDC=$(VIEWS_SDC)
 STRAPS_DIR = $(FLOW_BUILD)/5_final/straps
 
 clock_report = $(CLOCK_REPORT_ENV) CORNER=$(1) CORNER_LIB_FILES='$(strip $(2))' \

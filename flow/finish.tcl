@@ -2,12 +2,9 @@
 
 source [file dirname [info script]]/corners.tcl
 source $::env(PNR_HOOKS)
-read_db $::env(RESULTS_DIR)/4_route.odb
-
-# Time the final layout in the functional mode, as sign-off does, with scan
-# shift held off
+read_db $::env(RESULTS_DIR)/4_eco.odb
+pnr_time_as_signoff
 set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC)
 
 set block [ord::get_db_block]
 set out_dir $::env(RESULTS_DIR)/5_final
@@ -37,22 +34,26 @@ while {[gets $drc_file line] >= 0} {
 close $drc_file
 puts "finish: $markers router DRC markers, $wiring_faults wiring faults"
 
-# Write the database before extraction, which drops the router's patches
+# Write the final database
 write_db $::env(RESULTS_DIR)/5_final.odb
 write_def $::env(RESULTS_DIR)/5_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/lsu.v
 
-# Extract. ASAP7 has one set of extraction rules, so both corners take the
-# same parasitics, and each corner gets its own file for the hand-off. Shorts
-# that the DRC check above counted would stop the extraction, so it keeps
-# the parasitics despite them.
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -allow_connection_faults
-foreach corner {slow fast} {
-  write_spef $out_dir/lsu_$corner.spef
-}
+# Extract as sign-off does. ASAP7 has one set of extraction rules, so both
+# corners take the same parasitics, and each corner gets its own file for
+# the hand-off.
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/5_final.def
+set ::env(EXTRACT_SPEF) $out_dir/lsu_slow.spef
+exec $::env(EXTRACTOR) -no_init -no_splash -exit [file dirname [info script]]/extract.tcl > $out_dir/extract.log 2>@1
+file copy -force $out_dir/lsu_slow.spef $out_dir/lsu_fast.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/lsu_$corner.spef
 }
+
+# Time the final layout in the functional mode, as sign-off does, with scan
+# shift held off. The constraints follow the parasitics, so that the port
+# budgets count from the mean clock arrival on extracted wires.
+read_sdc $::env(FUNCTIONAL_SDC)
 
 # Report timing at each corner on the extracted parasitics
 set summary [open $out_dir/summary.txt w]
@@ -60,7 +61,8 @@ foreach corner {slow fast} {
   set setup_slack [worst_slack -max -corner $corner]
   set hold_slack [worst_slack -min -corner $corner]
   report_checks -path_delay max -group_path_count 5 -scenes $corner > $out_dir/setup_$corner.txt
-  report_checks -path_delay min -group_path_count 5 -scenes $corner > $out_dir/hold_$corner.txt
+  report_checks -path_delay min -group_path_count 5 -scenes $corner -fields {slew cap input_pins} -digits 2 \
+    > $out_dir/hold_$corner.txt
   puts $summary [format "%-5s setup slack %9.1f ps, hold slack %9.1f ps" $corner $setup_slack $hold_slack]
 }
 puts $summary [format "setup TNS %.1f ps, hold TNS %.1f ps" [total_negative_slack -max] \

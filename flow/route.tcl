@@ -1,7 +1,6 @@
 # Routing
 
 source [file dirname [info script]]/corners.tcl
-source $::env(PNR_HOOKS)
 read_db $::env(RESULTS_DIR)/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
@@ -58,19 +57,9 @@ check_antennas -report_file $out_dir/antenna.txt
 # Route in detail
 detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Repair on extracted parasitics in the functional mode, routing the
-# changed nets again
-pnr_repair_routed $::env(EXTRACTION_RULES) $setup_margin $hold_margin
-
-# Report setup in the functional mode and hold with the shift paths
-report_tns
-set setup_slack [worst_slack -max]
-report_checks -path_delay max -group_path_count 5 > $out_dir/setup.txt
-unset_case_analysis [get_ports scan_en]
-set hold_slack [worst_slack -min]
-report_checks -path_delay min -group_path_count 5 > $out_dir/hold.txt
-puts [format "route: routed, setup slack %.1f ps in the functional mode, hold slack %.1f ps with scan_en free" \
-  $setup_slack $hold_slack]
+# The ECO stage times the routed wires on sign-off's extraction and makes
+# the last repair
+puts "route: routed in detail, markers in $out_dir/drc.rpt"
 report_design_area
 
 write_db $::env(RESULTS_DIR)/4_route.odb
