@@ -6,13 +6,6 @@ proc pnr_tree_options {} {
   return {-max_skew 40}
 }
 
-# Repair setup, hold and electrical limits on extracted parasitics, routing
-# each round again
-proc pnr_repair_routed {rules setup_margin hold_margin} {
-  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
-}
-
 # Time a gate's inputs one at a time, as sign-off's timer does. The
 # router's default times inputs that carry one signal as switching
 # together, which read setup up to 16 ps below sign-off on the R6 layout.
