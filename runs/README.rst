@@ -110,3 +110,14 @@ without taps and fill; the macros add 12,680 um2.
      - 0 (router and deck)
      - 9,017
      - `r5 <r5-reset-flag-and-entries.rst>`_
+   * - R6
+     - index guard, commit 07e1293; ECO stage
+     - slack only, both modes
+     - 48,710 synthesized, 63,933 placed
+     - +59.1
+     - 0
+     - +11.9
+     - none
+     - not run (772 router markers in the flow)
+     - 9,098
+     - `r6 <r6-eco-hold.rst>`_
