@@ -176,10 +176,9 @@ Unchecked and open
 ------------------
 
 - Only sign-off's timing checks ran on both layouts; the whole sign-off is
-  left for the release run. The final netlist of the second layout was
-  proved equal to the RTL (``make equivalence
-  EQCHECK_NETLIST=build/flow/5_final/lsu.v``, 21 seconds), with ``scan_en``
-  held at 0.
+  left for the release run. The final netlist of the second layout
+  (``build/flow/5_final/lsu.v``) was proved equal to the RTL by the
+  equivalence target in 21 seconds, with ``scan_en`` held at 0.
 - Input ports still differ by up to 2.2 ps. One reference register serves
   both corners in the flow's session, and sign-off chooses one at each
   corner. Both sit at the mean, but their early and late arrivals spread
