@@ -70,6 +70,9 @@ own-checks: scan-sim xcheck layout-reports views-check bad-inputs
 		--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 	@echo "own-checks: every own check passed"
 
-# Full rebuild to GDS, hand-off views, the whole sign-off and the own checks
+# Full rebuild to GDS, hand-off views, the whole sign-off and the own checks.
+# SIGNOFF_ARGS passes --record after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff: gds views power-sources own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
