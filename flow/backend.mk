@@ -225,7 +225,8 @@ views-check-bad: $(VIEW_FILES) $(OVERLAP_TECH_LEF) $(VIEWS_CHECK)/flat_slow.txt
 	@echo "views-check-bad: the fast model against slow flat timing failed, as it must"
 
 # Clock insertion and skew at each sign-off corner, strap track shares on
-# the final database, SLVT share and a picture of the routed layout
+# the final database, SLVT share, the cells added by layout and a picture
+# of the routed layout
 CLOCK_REPORT_ENV = TECH_LEF=$(FLOW_KIT)/tech.lef SC_LEF='$(FLOW_CELL_LEFS)' ADDITIONAL_LEFS='$(FLOW_MACRO_LEFS)' \
 	ROUTED_DEF=$(FLOW_BUILD)/4_eco.def CLOCK_SDC=$(VIEWS_SDC)
 STRAPS_DIR = $(FLOW_BUILD)/5_final/straps
@@ -256,6 +257,11 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 	@cat $(FLOW_BUILD)/5_final/straps.txt
 	python3 tests/check_straps.py $(FLOW_BUILD)/5_final/straps.txt
 	python3 tests/check_vt.py $(FLOW_BUILD)/5_final/lsu.v
+	@echo "layout-reports: cells that layout added to the synthesized netlist"
+	@python3 tests/cell_classes.py --netlist $(FLOW_NETLIST) \
+		--stages $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/3_cts.def $(FLOW_BUILD)/4_route.def \
+		--def $(FLOW_BUILD)/5_final.def --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
+		| tee $(FLOW_BUILD)/5_final/cell_classes.txt
 	@echo "layout-reports: picture in $(FLOW_BUILD)/5_final/layout.png"
 	@rm -f $(FLOW_BUILD)/5_final/layout.png
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -gui flow/final_image.tcl \
