@@ -34,7 +34,7 @@ BACKEND_SCRIPTS = $(call content,flow/corners.tcl $(BACKEND_HOOKS) $(wildcard co
 # Clock tree, and timing repair against the tree
 cts: $(FLOW_BUILD)/3_cts.odb
 
-$(FLOW_BUILD)/3_cts.odb: $(BACKEND_PLACED) $(call content,flow/cts.tcl) $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/3_cts.odb: $(BACKEND_PLACED) $(call content,flow/cts.tcl flow/scan_reorder.tcl) $(BACKEND_SCRIPTS)
 	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
 	@mkdir -p $(FLOW_BUILD)/3_cts
 	@echo "cts: $(BACKEND_PLACED) to $@, log in $(FLOW_BUILD)/3_cts/log.txt"

@@ -142,6 +142,9 @@ foreach clock_port {clk pclk} {
   }
 }
 
+# Stitch the scan chains again by clock leaf
+source [file dirname [info script]]/scan_reorder.tcl
+
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
