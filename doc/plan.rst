@@ -691,11 +691,23 @@ utilization of the netlist that it reads (53.1% in R5).
      - (7,779.4 + 12,680.4) / 38,548 = 53.1%
 
 Utilization counts cells and macros over the L. The notch is blocked for
-cells by a placement blockage and for wires on every routing layer by
-obstructions that stand 0.1 um off the notch edges, more than the widest
-spacing rule, so that the edge pins keep their clearance. The placer, the
-grid and the routers work on the die's bounding box, which is why the die
-polygon alone is not enough.
+cells by a placement blockage and for wires on every layer by obstructions.
+The placer, the grid and the routers work on the die's bounding box, which
+is why the die polygon alone is not enough. The floorplan tool draws these
+obstructions flush with the notch edges, so that wires keep their spacing
+from the block's boundary, and the floorplan script adds a copy set 0.1 um
+inside the notch, which the DEF carries.
+
+A notch pin ends on the notch edge and so touches the obstruction of its
+layer. The router's own check reads each of the 386 notch pins as a short
+and an end-of-line spacing fault (772 markers), while the pins on the bottom
+and left edges, which bound the box, touch nothing. This is a limit of the
+router on a non-rectangular die, and ``make notch-pins`` shows it on a small
+L. Sign-off's routing check and the DRC deck find nothing there. An
+obstruction opened 0.1 um around each notch pin clears the router's check,
+but it also lets the router end the pins' own wires within 0.072 um of the
+boundary, which sign-off's routing check fails. The flow therefore keeps the
+flush obstructions.
 
 Macro placement
 ~~~~~~~~~~~~~~~

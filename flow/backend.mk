@@ -29,7 +29,7 @@ BACKEND_ENV = $(FLOW_ENV) \
 
 BACKEND_SCRIPTS = $(call content,flow/corners.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc)) $(FLOW_KIT_FILES)
 
-.PHONY: cts route eco finish gds views layout-reports check-gds-layers-bad check-straps-bad check-vt-bad
+.PHONY: cts route eco finish gds views layout-reports check-gds-layers-bad check-straps-bad check-vt-bad notch-pins
 
 # Clock tree, and timing repair against the tree
 cts: $(FLOW_BUILD)/3_cts.odb
@@ -283,3 +283,14 @@ check-vt-bad:
 	else \
 		echo "check-vt-bad: the netlist with 40% SLVT cells failed, as it must"; \
 	fi
+
+# Router check on a small notched die, which marks each pin on a notch edge
+NOTCH_PINS_DIR = $(FLOW_BUILD)/notch_pins
+
+notch-pins: $(FLOW_KIT_FILES)
+	@mkdir -p $(NOTCH_PINS_DIR)
+	@TECH_LEF=$(FLOW_KIT)/tech.lef SC_LEF='$(FLOW_CELL_LEFS)' \
+		LIB_FILES='$(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz' \
+		MAKE_TRACKS=$(FLOW_KIT)/make_tracks.tcl RESULTS_DIR=$(NOTCH_PINS_DIR) \
+		$(PNR) -no_init -exit -log $(NOTCH_PINS_DIR)/log.txt tests/notch_pins.tcl > /dev/null; \
+		status=$$?; grep "^notch_pins:" $(NOTCH_PINS_DIR)/log.txt; exit $$status

@@ -187,11 +187,13 @@ foreach inst [$block getInsts] {
 
 # Block the notch for cells, wires and pins
 #
-# The die polygon already leaves the notch out. The placement blockage and
-# the obstructions keep the placer, the grid and the routers, which work on
-# the die's bounding box, out of it as well. The obstructions stand off the
-# notch edges by more than the widest spacing rule so that the edge pins keep
-# their clearance.
+# The die polygon already leaves the notch out, and the polygon floorplan
+# covers it with an obstruction on every layer, flush with the notch edges,
+# which the DEF leaves out. The placement blockage and these obstructions,
+# set 0.1 um inside the notch, keep the placer, the grid and the routers,
+# which work on the die's bounding box, out of it in the DEF as well. The
+# router's check reads each notch pin as touching the flush obstruction
+# (tests/notch_pins.tcl).
 set standoff 0.1
 create_blockage -region [list $notch_x $notch_y $width $height]
 foreach layer [$tech getLayers] {
