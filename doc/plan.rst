@@ -44,7 +44,8 @@ Targets
    * - Hit latency
      - at most 6 cycles from acceptance, without contention
    * - Size
-     - about 50,000 placed cells and 20 SRAM macros
+     - about 59,000 placed cells besides the taps, and 20 SRAM macros (see
+       `Placed size`_)
    * - Outline
      - an L, 53% starting utilization, M1 to M7 only
    * - Vt mix
@@ -141,14 +142,133 @@ The wrappers (``lsu_sram_256x64``, ``lsu_sram_128x64``, ``lsu_clock_gate``,
 ``lsu_sync``, ``lsu_reset_sync``) are counted in the units that use them. The
 load and store buffers are more than three times and nearly twice the first
 estimates (4,000 and 4,500), because each of their entries can be written
-from either pipe. Placement adds the scan-enable tree and the repair buffers,
-which gives the 55,079 placed cells.
+from either pipe. Layout adds the cells that `Placed size`_ counts.
 
 The miss table follows the usual miss-status holding design, with allocation,
 merging of same-line misses and completion that wakes all waiters
 (*Non-blocking cache and MSHR design*, sections 3.2 and 4.1). Hits go on under
 outstanding misses, and misses under misses, as in section 3.1 of that
 document.
+
+Placed size
+-----------
+
+The planned size is the measured one: 59,003 placed standard cells
+(8,721 um\ :sup:`2`) besides 5,445 taps, and 20 macros, in the layout of
+commit a917e25. That is 18% over the first estimate of about 50,000, with
+``MISS_ENTRIES`` at 12, the bottom of its range. Layout adds 11,710 cells to
+the 48,690 of synthesis, and repair removes 1,397 synthesized cells. The
+table sorts the added cells by the step that inserts them and the stage at
+which they first appear (``tests/cell_classes.py``, run by
+``make layout-reports``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Class
+     - Placement
+     - Clock tree
+     - Routing
+     - Cells
+     - Area (um\ :sup:`2`)
+   * - Port buffers
+     - 847
+     -
+     -
+     - 847
+     - 68.4
+   * - Tie cells, one per load
+     - 57
+     -
+     -
+     - 57
+     - 2.5
+   * - Scan-enable tree
+     - 450
+     -
+     -
+     - 450
+     - 45.9
+   * - Clock-tree buffers
+     -
+     - 567
+     -
+     - 567
+     - 105.6
+   * - Buffers on long, loaded or slow nets
+     - 5,443
+     - 1,042
+     - 99
+     - 6,584
+     - 475.0
+   * - Logic remapped by setup repair
+     -
+     - 658
+     - 163
+     - 821
+     - 87.7
+   * - Hold buffers, scan shift paths
+     -
+     - 358
+     - 436
+     - 794
+     - 64.0
+   * - Hold buffers, functional paths into macros
+     -
+     - 12
+     - 145
+     - 157
+     - 12.3
+   * - Hold buffers, other functional paths
+     -
+     - 352
+     - 1,078
+     - 1,430
+     - 121.2
+   * - Hold buffers, shared by shift and functional paths
+     -
+     -
+     - 3
+     - 3
+     - 0.2
+   * - Synthesized cells removed by repair
+     -
+     -
+     -
+     - -1,397
+     -
+   * - Added, net
+     -
+     -
+     -
+     - 10,313
+     -
+
+The buffers on long, loaded or slow nets are the largest class. At placement
+they come from the repair of slew, capacitance and fanout, timing-driven
+placement included, about two on each of 3,564 nets, and most of them stand
+behind synthesized inverters and gates of the two smallest drives. After the
+tree they come mostly from setup repair, which inserted 1,065 buffers in
+that step against 55 from the repair of slew and load. Setup repair also
+removes buffers, remaps logic, resizes 2,478 synthesized cells and changes
+the threshold of 31,469. The 99 added at routing come from the repair of
+slew and load.
+
+The hold buffers on scan shift paths were the class that could be avoided.
+The chains are stitched by location before the clock tree exists, and in the
+baseline layout of commit 07e1293, 4,848 of the 10,288 links between
+flip-flops joined two leaves of the tree. Such a link sees the skew between
+the leaves and the derates of both branches. Those links took nearly all of
+that layout's 4,816 hold buffers on shift paths, while the 5,440 links under
+one leaf took 3, and the layout had 63,901 placed cells. The clock-tree step
+now stitches each chain again with the flip-flops of one leaf next to each
+other (``flow/scan_reorder.tcl``). On the same placement and tree that
+leaves 915 links between leaves and the 794 buffers above, and lengthens the
+chains' wiring from 26.7 to 31.4 mm. The functional hold buffers stand
+mostly before the AXI read-data registers at the pins, the store buffer's
+address registers and the pipes' D-stage registers. The macros' inputs need
+about 50 ps of hold.
 
 Pipeline
 --------
@@ -584,7 +704,11 @@ to ``scan_out[15:0]``) and one of 83 on ``pclk`` (``scan_in[16]`` to
 ``scan_out[16]``). They are stitched in a Hilbert-curve order of their
 locations after a first global placement, and each synchronizer's first stage
 is kept just before the flip-flop that it feeds, so no chain ends on a first
-stage. The longest chain takes 637 x 10 ns = 6.4 us to load at 100 MHz.
+stage. Once the clock tree is built, each chain is stitched again with the
+flip-flops under one leaf of the tree next to each other, which keeps its
+flip-flops and length and spares the hold buffers of links between leaves
+(see `Placed size`_). The longest chain takes 637 x 10 ns = 6.4 us to load
+at 100 MHz.
 ``scan_en`` is buffered as a tree of at most 24 loads a buffer.
 
 In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 and both resets are
