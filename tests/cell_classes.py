@@ -223,7 +223,7 @@ def main():
 
     # Print the table
     print()
-    print(f"{'class':52s} {'placement':>10s} {'clock tree':>10s} {'routing':>8s} {'later':>6s} {'final':>7s} "
+    print(f"{'class':52s} {'placement':>10s} {'clock tree':>10s} {'routing':>8s} {'ECO':>6s} {'final':>7s} "
           f"{'area um2':>9s}")
     added = 0
     added_area = 0.0
