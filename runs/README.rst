@@ -85,7 +85,7 @@ without taps and fill; the macros add 12,680 um2.
      - 0
      - +7.5
      - none
-     - 0 (router and deck)
+     - 772 router markers; 0 in sign-off (routing, deck)
      - 8,933
      - `r1-r3 <r1-r3-first-layouts.rst>`_
    * - R4
@@ -96,7 +96,7 @@ without taps and fill; the macros add 12,680 um2.
      - 0
      - +4.8
      - none
-     - 0 (router and deck)
+     - 772 router markers; 0 in sign-off (routing, deck)
      - 8,977
      - `r4 <r4-review-fixes.rst>`_
    * - R5
@@ -107,7 +107,7 @@ without taps and fill; the macros add 12,680 um2.
      - 0
      - +4.5
      - none
-     - 0 (router and deck)
+     - 772 router markers; 0 in sign-off (routing, deck)
      - 9,017
      - `r5 <r5-reset-flag-and-entries.rst>`_
    * - R6
@@ -121,3 +121,14 @@ without taps and fill; the macros add 12,680 um2.
      - not run (772 router markers in the flow)
      - 9,098
      - `r6 <r6-eco-hold.rst>`_
+   * - R7
+     - index guard, commit 07e1293; chains stitched again by clock leaf
+     - slack and routing only
+     - 48,690 synthesized, 59,003 placed
+     - +62.9
+     - 0
+     - +10.0
+     - none
+     - 772 router markers; 0 in sign-off routing
+     - 8,721
+     - `r7 <r7-scan-order-notch.rst>`_
