@@ -1,9 +1,11 @@
 # Router hooks of the layout flow
 
 # Bound the clock tree's skew, which the tree builder would otherwise spend
-# on setup paths
+# on setup paths. Bound the slew at register clock pins at SS too, since a
+# gated leaf of nine registers spread over 60 um reached 72.9 ps at TT in
+# sign-off, against its 60 ps limit.
 proc pnr_tree_options {} {
-  return {-max_skew 40}
+  return {-max_skew 40 -max_sink_slew 75}
 }
 
 # Time a gate's inputs one at a time, as sign-off's timer does. The
