@@ -49,6 +49,28 @@ proc scan_reach {net} {
   return $found
 }
 
+# Pin that takes the chain's last flip-flop to its scan output: the input of
+# the port buffer where that buffer drives the port alone, else the port.
+# A buffer between the flip-flop and the port buffer can also drive
+# functional loads, so its input must never be moved to another flip-flop.
+proc scan_out_entry {port} {
+  set net [$port getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 && [is_repeater [[lindex $drivers 0] getInst]]} {
+    foreach iterm [[[lindex $drivers 0] getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $iterm
+      }
+    }
+  }
+  return $port
+}
+
 # Name of the cell that drives a flip-flop's clock pin
 proc clock_leaf {flop} {
   set net [[$flop findITerm CLK] getNet]
@@ -92,7 +114,7 @@ while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
       set net [[$flop findITerm QN] getNet]
     } elseif {[llength $next] == 0 && [llength $ports] == 1
         && [[lindex $ports 0 1] getName] eq "scan_out\[$chain\]" && [llength $flops]} {
-      set tail_entry [lindex $ports 0 2]
+      set tail_entry [scan_out_entry [lindex $ports 0 1]]
       break
     } else {
       error "scan: chain $chain does not run as one path after [llength $flops] flip-flops"
