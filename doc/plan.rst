@@ -153,33 +153,35 @@ document.
 Placed size
 -----------
 
-The planned size is the measured one: 59,003 placed standard cells
-(8,721 um\ :sup:`2`) besides 5,445 taps, and 20 macros, in the layout of
-commit a917e25. That is 18% over the first estimate of about 50,000, with
-``MISS_ENTRIES`` at 12, the bottom of its range. Layout adds 11,710 cells to
-the 48,690 of synthesis, and repair removes 1,397 synthesized cells. The
-table sorts the added cells by the step that inserts them and the stage at
-which they first appear (``tests/cell_classes.py``, run by
-``make layout-reports``).
+The planned size is the measured one: 59,354 placed standard cells
+(8,739 um\ :sup:`2`) besides 5,445 taps, and 20 macros, in run R8. That is
+18% over the first estimate of about 50,000, with ``MISS_ENTRIES`` at 12,
+the bottom of its range. Layout adds 11,965 cells to the 48,690 of
+synthesis, and repair removes 1,301 synthesized cells. The table sorts the
+added cells by the step that inserts them and the stage at which they first
+appear (``tests/cell_classes.py``, run by ``make layout-reports``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12 12 12
+   :widths: 36 11 11 11 9 11 11
 
    * - Class
      - Placement
      - Clock tree
      - Routing
+     - ECO
      - Cells
      - Area (um\ :sup:`2`)
    * - Port buffers
      - 847
      -
      -
+     -
      - 847
-     - 68.4
+     - 66.6
    * - Tie cells, one per load
      - 57
+     -
      -
      -
      - 57
@@ -188,87 +190,98 @@ which they first appear (``tests/cell_classes.py``, run by
      - 450
      -
      -
+     -
      - 450
      - 45.9
    * - Clock-tree buffers
      -
-     - 567
+     - 773
      -
-     - 567
-     - 105.6
+     -
+     - 773
+     - 131.0
    * - Buffers on long, loaded or slow nets
-     - 5,443
-     - 1,042
-     - 99
-     - 6,584
-     - 475.0
-   * - Logic remapped by setup repair
+     - 5,532
+     - 1,149
+     - 570
      -
-     - 658
-     - 163
-     - 821
-     - 87.7
+     - 7,251
+     - 520.0
+   * - Logic remapped or cloned by setup repair
+     -
+     - 609
+     -
+     -
+     - 609
+     - 66.5
    * - Hold buffers, scan shift paths
      -
-     - 358
-     - 436
-     - 794
-     - 64.0
+     - 363
+     - 321
+     - 255
+     - 939
+     - 74.9
    * - Hold buffers, functional paths into macros
      -
-     - 12
-     - 145
-     - 157
-     - 12.3
+     - 8
+     - 74
+     - 5
+     - 87
+     - 6.6
    * - Hold buffers, other functional paths
      -
-     - 352
-     - 1,078
-     - 1,430
-     - 121.2
+     - 278
+     - 599
+     - 72
+     - 949
+     - 80.3
    * - Hold buffers, shared by shift and functional paths
      -
      -
      - 3
+     -
      - 3
      - 0.2
    * - Synthesized cells removed by repair
      -
      -
      -
-     - -1,397
+     -
+     - -1,301
      -
    * - Added, net
      -
      -
      -
-     - 10,313
+     -
+     - 10,664
      -
 
 The buffers on long, loaded or slow nets are the largest class. At placement
 they come from the repair of slew, capacitance and fanout, timing-driven
-placement included, about two on each of 3,564 nets, and most of them stand
-behind synthesized inverters and gates of the two smallest drives. After the
-tree they come mostly from setup repair, which inserted 1,065 buffers in
-that step against 55 from the repair of slew and load. Setup repair also
-removes buffers, remaps logic, resizes 2,478 synthesized cells and changes
-the threshold of 31,469. The 99 added at routing come from the repair of
-slew and load.
+placement included, about two on each of some 3,500 nets, and most of them
+stand behind synthesized inverters and gates of the two smallest drives.
+After the tree they come mostly from setup repair, which also removes
+buffers, remaps logic, resizes 2,363 synthesized cells and changes the
+threshold of 32,859. Routing adds buffers and hold buffers while it repairs
+on the global routes, and the ECO stage adds the last hold buffers on
+extracted wires.
 
 The hold buffers on scan shift paths were the class that could be avoided.
-The chains are stitched by location before the clock tree exists, and in the
-baseline layout of commit 07e1293, 4,848 of the 10,288 links between
-flip-flops joined two leaves of the tree. Such a link sees the skew between
-the leaves and the derates of both branches. Those links took nearly all of
-that layout's 4,816 hold buffers on shift paths, while the 5,440 links under
-one leaf took 3, and the layout had 63,901 placed cells. The clock-tree step
-now stitches each chain again with the flip-flops of one leaf next to each
-other (``flow/scan_reorder.tcl``). On the same placement and tree that
-leaves 915 links between leaves and the 794 buffers above, and lengthens the
-chains' wiring from 26.7 to 31.4 mm. The functional hold buffers stand
-mostly before the AXI read-data registers at the pins, the store buffer's
-address registers and the pipes' D-stage registers. The macros' inputs need
-about 50 ps of hold.
+The chains are stitched by location before the clock tree exists. In the
+baseline layout of run R7, 4,848 of the 10,288 links between flip-flops
+joined two leaves of the tree. Such a link sees the skew between the leaves
+and the derates of both branches. Those links took nearly all of that
+layout's 4,816 hold buffers on shift paths, while the 5,440 links under one
+leaf took 3, and the layout had 63,901 placed cells. The clock-tree step now
+stitches each chain again with the flip-flops of one leaf next to each other
+(``flow/scan_reorder.tcl``), which left 915 links between leaves and 794
+hold buffers on shift paths in R7 and lengthened the chains' wiring from
+26.7 to 31.4 mm. The tree of R8 also bounds the slew at register clock pins,
+with 773 tree buffers against 567, and has 939 hold buffers on shift paths.
+The functional hold buffers stand mostly before the AXI read-data registers
+at the pins, the store buffer's address registers and the pipes' D-stage
+registers. The macros' inputs need about 50 ps of hold.
 
 Pipeline
 --------
