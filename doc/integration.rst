@@ -4,10 +4,94 @@ Argentino-LSU integration notes
 The load-store unit is one flat hard block on ASAP7 with M1 to M7 only. Each
 of the processor's four cores has one, placed against the core's integer
 pipeline, which fills the notch of the block's L outline. This note gives what
-you need to place, connect, reset and program the block. The ports and
-registers are specified in the `interface specification <interface.rst>`_ and
-the structure, floorplan and budgets in the `design specification
-<plan.rst>`_.
+you need to place, connect, clock, reset, test and power the block. The ports
+and registers are specified in the `interface specification <interface.rst>`_
+and the structure, floorplan and budgets in the `design specification
+<plan.rst>`_. Figures come from run R8 (commit c73cbf9), the run that
+signed the block off; ``runs/`` keeps its record.
+
+Outline and keep-outs
+---------------------
+
+The outline is a 1.4:1 box with its upper-right quarter notched. The origin
+is the lower-left corner, and the L runs through these vertices (um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Vertex
+     - x
+     - y
+   * - 1
+     - 0.000
+     - 0.000
+   * - 2
+     - 275.184
+     - 0.000
+   * - 3
+     - 275.184
+     - 98.280
+   * - 4
+     - 137.592
+     - 98.280
+   * - 5
+     - 137.592
+     - 196.560
+   * - 6
+     - 0.000
+     - 196.560
+
+The bounding box is 275.184 x 196.560 um (54,090 um2) and the notch is
+137.592 x 98.280 um. The L itself covers 40,567 um2, of which the cells and
+macros fill 53.1% inside a 2.16 um margin. The notch belongs to the integer
+pipeline. The block has no cells, wires, pins or supply shapes in it on any
+layer, and its abstract carries an OVERLAP obstruction of the L, so your
+placer and router see the notch as free.
+
+Inside the block, every layer from M1 to M7 is taken. The abstract blocks
+each layer over the whole L, except for the pins and the M7 supply straps,
+so route over the block on nothing and keep your wires to the notch and the
+outside. The block keeps its own cells and rows 2.16 um inside its edges,
+so your rows may abut the outline.
+
+Pins
+----
+
+Pins sit on four edges, each group in the order of ``flow/pin_order.csv``,
+which is part of the hand-off. The request and return registers of the
+integer pipeline should stand at the notch edges, because the budget below
+leaves them 450 ps of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 8 10 20
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Span (um)
+   * - ``clk``, ``rst_n``, then request and return port 1
+     - notch, horizontal edge (y = 98.280), from the inner corner east
+     - M5
+     - 2 + 192
+     - x 139.752 to 273.024
+   * - request and return port 0
+     - notch, vertical edge (x = 137.592), from the inner corner north
+     - M4
+     - 192
+     - y 100.440 to 194.400
+   * - AXI4 master
+     - bottom (y = 0), east of the lower bank group
+     - M5
+     - 404
+     - x 111.048 to 273.024
+   * - APB, ``pclk``, ``presetn``, test ports
+     - left (x = 0), between the bank groups
+     - M4
+     - 115
+     - y 88.168 to 108.392
 
 Clocks and resets
 -----------------
@@ -35,8 +119,64 @@ Clocks and resets
      - Held at 0 in operation. Both 1 in scan shift, with both resets
        released.
 
-The two resets are independent. What each one clears, and what the ports do
-during it, is in the interface specification.
+The block's clock tree starts at the ``clk`` pin. Your tree must balance the
+pin against the integer pipeline's and the L2 port's registers by the
+insertion delay below, measured from the pin to the block's registers on
+the routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - SS, mean (min to max)
+     - TT, mean
+     - FF, mean (min to max)
+   * - ``clk`` to registers
+     - 194.3 ps (181.7 to 221.9)
+     - 144.1 ps
+     - 116.2 ps (107.7 to 136.0)
+   * - ``clk`` to macros
+     - 215.1 ps (203.3 to 227.0)
+     - 158.2 ps
+     - 126.6 ps (116.7 to 137.2)
+   * - ``pclk`` to registers
+     - 112.7 ps (110.7 to 113.4)
+     - 82.9 ps
+     - 66.2 ps (65.3 to 67.2)
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+The two resets are independent. ``rst_n`` alone empties the cache, the
+buffers and the miss table, drops every load that has not returned, and
+returns the quotas to 12 and the status to zero. The APB side keeps working
+during it, and its accesses complete with PSLVERR. ``presetn`` alone returns
+the APB side to idle and abandons an access in progress, while the cache,
+the buffers, the quotas and the request, return and AXI ports keep working.
+The interface specification gives the full table, with the ports during each
+reset.
+
+Reset at power-up
+~~~~~~~~~~~~~~~~~
+
+#. Hold ``rst_n`` and ``presetn`` low, and the L2 port's ``ARESETn`` with
+   ``rst_n``, while the supplies and both clocks settle.
+#. Run ``clk`` and ``pclk`` for at least two edges each with the resets
+   low, so that the synchronizers' stages hold reset.
+#. Release ``presetn`` and ``rst_n`` in either order. Each is synchronized
+   in the block, so neither needs to meet a clock edge.
+
+The first request may be offered in the first ``clk`` cycle after the clk
+domain leaves reset (the second rising edge at which ``rst_n`` is high).
+Both readys are high then, and it is accepted at the end of that cycle.
+
+The first APB access may start in the first ``pclk`` cycle after the pclk
+domain leaves reset. It completes with PSLVERR, however, until the APB side
+has seen the clk domain leave reset, which takes three or four ``pclk``
+edges after that. At power-up, wait four ``pclk`` cycles after both resets
+have ended before the first access that must succeed, or repeat an access
+that ends with PSLVERR.
 
 Reset the L2 port with ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,65 +189,13 @@ ID, and a B response would release a write-back buffer that holds a new line.
 The block takes its AXI valids and readys low as soon as ``rst_n`` falls, so
 the L2 sees no transfer from the edge where the reset arrives.
 
-Outline and pins
-----------------
-
-The outline is a 1.4:1 box with its upper-right quarter notched. The die is
-275.184 x 196.560 um with a 137.592 x 98.280 um notch, and the cells and
-macros fill 53.1% of the L inside a 2.16 um margin. The abstract carries the
-L as its boundary. The notch is outside the block, with no cells, wires or
-pins of the block on any layer. The origin is the lower-left corner, so the
-notch's edges are at x = 137.592 um and y = 98.280 um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 32 8 10 20
-
-   * - Pins
-     - Edge
-     - Layer
-     - Count
-     - Span (um)
-   * - ``clk``, ``rst_n``, then request and return port 1
-     - notch, horizontal edge, from the inner corner east
-     - M5
-     - 2 + 192
-     - x 139.752 to 273.024
-   * - request and return port 0
-     - notch, vertical edge, from the inner corner north
-     - M4
-     - 192
-     - y 100.440 to 194.400
-   * - AXI4 master
-     - bottom, east of the lower bank group
-     - M5
-     - 404
-     - x 111.048 to 273.024
-   * - APB, ``pclk``, ``presetn``, test ports
-     - left, between the bank groups
-     - M4
-     - 115
-     - y 88.168 to 108.392
-
-The pin order within each edge is the flow's pin order file, which is part of
-the hand-off. The integer pipeline's request and return registers should stand
-at the notch edges, because the budget below leaves them 450 ps of the
-cycle.
-
-The block's power grid tops out in vertical M7 straps, 0.544 um wide, which
-are its supply pins. There are 13 VDD and 14 VSS straps. Each rail's straps
-are 19.968 um apart, and the two rails 9.984 um apart. Connect your grid to
-them with feed points no more than 20 um apart along each strap. That is what
-the block's static drop of at most 3% assumes, and the drop of your grid comes
-on top of it.
-
 Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean arrival of
 ``clk`` (or ``pclk``) at the block's registers. The block keeps its port
-registers within 30 ps of that mean, so your side must meet the same figure
-against the same reference.
+registers within 5% of the period of that mean, and your side must meet the
+same figure against the same reference.
 
 .. list-table::
    :header-rows: 1
@@ -134,17 +222,98 @@ against the same reference.
      - its domain's clock
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
+The port registers' clock arrivals measured at sign-off lie within
+17.2 ps of the mean in mode ``func`` (bound 55.6 ps) and
+21.7 ps in mode ``shift`` (bound 500 ps).
+
 The return ports have no ready, so your logic must take up to two returns in
 each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
 cycle, but it can be low in any cycle.
+
+The scheduler's load rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keep each thread at no more than four loads outstanding. Offer a load of a
+thread only while fewer than four of that thread's loads are outstanding,
+counting each load from the cycle in which you first offer it until the edge
+at which you take its return. Each thread has four load-buffer entries, so a
+load that has to wait then always finds one free, and ready never falls for
+the shared wait queue. If a thread goes beyond four, a fifth load that must
+wait holds both ports low until its thread frees an entry, which for a miss
+takes an L2 round trip, and every other thread's hits wait with it (finding
+S4 of the review table).
+
+With two threads streaming misses and six hitting, on an L2 that answers in
+20 to 30 cycles, the hitting threads got 1,143 accesses per 1,000 cycles
+under this rule and 514 without it (the ``miss_mix`` case of the bench's
+``hazard`` run). Under the rule both readys were low only for the one-cycle
+bubble of each fill.
+
+Scan
+----
+
+Every flip-flop except the six of the three reset synchronizers is a scan
+flip-flop. There are 17 chains, and none crosses a clock domain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 18 34
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length
+   * - 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - 638 or 639 flip-flops
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``pclk``
+     - 84 flip-flops
+
+Shift at 100 MHz (10 ns) on both clocks, with ``scan_en`` and ``test_mode``
+at 1 and both resets released. ``test_mode`` bypasses the reset
+synchronizers so that the reset pins act directly, and ``scan_en`` opens
+every clock gate. The kit's scan flip-flop has only an inverted output, so
+each chain inverts the data from flip-flop to flip-flop. Loading the
+longest chain takes 639 x 10 ns = 6.39 us. For capture, set ``scan_en`` to 0
+and keep ``test_mode`` at 1.
+
+Power
+-----
+
+The block's power grid tops out in vertical M7 straps, 0.544 um wide, which
+are its supply pins in the abstract. There are 13 VDD and 14 VSS straps.
+Each rail's straps are 19.968 um apart, and the two rails 9.984 um apart.
+Connect your grid to them with feed points no more than 20 um apart along
+each strap, which is what the block's drop below assumes. The straps take
+16.2% of the M6 tracks and 7.2% of the M7 tracks (limits 20% and
+30%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Measured (run R8)
+   * - Static drop, worst rail, fed every 20 um on the straps
+     - 1.77% (12.4 mV) on VDD, 1.69% (11.9 mV) on VSS, estimate
+   * - Power at TT, sustained workload
+     - 129.7 mW, estimate (the macros' 3 mW and 2 mW each included)
+
+In a hierarchy the drops of the levels add. The specification allows 3% of
+0.7 V (21 mV) per rail, and the block takes 1.77% (12.4 mV) of it, 59% of
+the budget, so your grid from the bumps to the block's straps must drop no
+more than 1.23% (8.6 mV) at the same activity.
 
 Programming the quotas
 ----------------------
 
 The miss table has ``MISS_ENTRIES`` = 12 entries. Every thread's quota resets
-to 12, so by default any thread may hold the whole miss table. A quota is a cap and reserves nothing. To keep a
-thread from being starved of misses by the others, lower the others' quotas
-so that their sum leaves room for it.
+to 12, so by default any thread may hold the whole miss table. A quota is a
+cap and reserves nothing. To keep a thread from being starved of misses by
+the others, lower the others' quotas so that their sum leaves room for it.
 
 #. Read ``CONFIG`` (0x2C) for ``MISS_ENTRIES``, which reads 12.
 #. Write each ``QUOTA[t]`` (0x00 + 4t) with a value from 1 to 12. A value
@@ -152,10 +321,11 @@ so that their sum leaves room for it.
 #. Read the quotas back if you need to confirm them.
 
 For example, quotas of 2 for threads 0 and 1 and 1 for threads 2 to 7 sum to
-10 and keep two entries free for whichever thread misses next. A quota can be changed while the block runs. Lowering it below a
-thread's current count frees nothing, and the thread allocates again once it
-is under the new value. A clk-domain reset returns every quota to 12, so
-program them again after it.
+10 and keep two entries free for whichever thread misses next. A quota can
+be changed while the block runs. Lowering it below a thread's current count
+frees nothing, and the thread allocates again once it is under the new
+value. A clk-domain reset returns every quota to 12, so program them again
+after it.
 
 After an AXI error, read ``STATUS`` (0x20). If bit 0 is set, read
 ``ERROR_ADDRESS_LOW`` (0x24) and ``ERROR_ADDRESS_HIGH`` (0x28) for the line,
@@ -170,12 +340,36 @@ the L2 copy of a line it caches changes only through its own write-backs.
 Data that two cores write must therefore stay out of memory that their units
 cache, or be handed over by software that knows this.
 
+Known limits
+------------
+
+These limits stand at hand-off, each with its figure in the run named
+above.
+
+- A thread scheduler that lets one thread go beyond four loads outstanding
+  can hold both request ports low for an L2 round trip (finding S4, see
+  `The scheduler's load rule`_).
+- The worst hold slack inside the block is +13.4 ps at FF, against the flow's
+  stated margin of 10 ps. Flat timing of a top level can read hold inside a
+  block 4 to 6 ps worse than the block alone, so time the block flat with
+  its SPEF at the top's sign-off.
+- The SRAM macros have typical views only, and the kit has no layout of
+  them, so the GDS holds them as empty black boxes (see `Estimates`_).
+- The router's own check marks each of the 386 pins on the notch edges as
+  touching the obstruction that covers the notch, 772 markers in all.
+  Sign-off's routing check and the DRC deck find nothing there. Your
+  router may mark the same pins when it reads the abstract.
+- The abstract's OVERLAP obstruction needs a layer of type OVERLAP in the
+  top's technology LEF (see `Hand-off views`_).
+
 Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database into
 ``build/views/``, and ``make signoff`` rebuilds everything from a clean
-checkout first. Nothing in ``build/`` is committed.
+checkout first. The abstract and the two timing models are also committed in
+``views/``, and the sign-off proves them equal to a fresh build. GDS,
+netlist, SPEF and SDC stay build products.
 
 .. list-table::
    :header-rows: 1
@@ -186,13 +380,18 @@ checkout first. Nothing in ``build/`` is committed.
      - Notes
    * - GDS
      - ``lsu.gds``
-     - merged with the macros' layouts, no shape above M7
+     - merged with the kit's cell layouts, no shape above M7. The kit has
+       no layout of the SRAM macros, so their 20 instances are empty
+       black boxes that your merge must fill.
    * - LEF
-     - ``lsu.lef``
-     - abstract with the L boundary and pins on M4 and M5
+     - ``lsu.lef`` (committed)
+     - abstract with ``SIZE`` the bounding box, the L as an OVERLAP
+       obstruction, each layer blocked over the L, the signal pins on M4
+       and M5 in the pin order and the supply pins on the M7 straps
    * - Liberty
-     - ``lsu_slow.lib``, ``lsu_fast.lib``
-     - one per sign-off corner, each written in a session of its own
+     - ``lsu_slow.lib``, ``lsu_fast.lib`` (committed)
+     - one per sign-off corner, each written in a session of its own from
+       the functional constraints without driving cells
    * - netlist
      - ``lsu.v``
      - routed netlist with the scan chains stitched, without fill and tap
@@ -201,42 +400,80 @@ checkout first. Nothing in ``build/`` is committed.
      - ``lsu_slow.spef``, ``lsu_fast.spef``
      - extracted parasitics of the routed block at each corner
    * - SDC
-     - ``lsu.sdc``
-     - the block's functional-mode constraints, written from the routed
-       database. The shift-mode constraints are
-       ``constraints/lsu_shift.sdc`` in the repository.
+     - ``lsu_func.sdc``, ``lsu_shift.sdc``
+     - each mode's constraints as the routed database reads them, with
+       the reference pins of the port budgets named
+
+The abstract's OVERLAP obstruction needs a layer of type OVERLAP in your
+technology LEF. The kit's technology LEF has that definition commented out,
+so add it to the copy that your top reads. ``make views-check`` reads the
+abstract into the router in a small top, places it and lists its pins by
+edge and layer against the pin order, and reads both timing models into
+the timer.
+
+The same target compares each model with flat timing of the routed block on
+the same constraints and the finishing stage's parasitics, which are
+extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
+flat, model and model minus flat, in ps, at the worst port of each kind, on
+the layout of run R8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 32 32
+
+   * - Corner
+     - Figure
+     - ``clk``: flat, model, difference
+     - ``pclk``: flat, model, difference
+   * - SS
+     - input setup
+     - 341.4, 342.0, +0.6
+     - 521.5, 521.6, +0.1
+   * - SS
+     - input hold
+     - 114.7, 117.1, +2.4
+     - 27.7, 28.3, +0.6
+   * - SS
+     - latest output
+     - 703.0, 703.1, +0.1
+     - 669.7, 670.4, +0.7
+   * - SS
+     - earliest output
+     - 275.2, 275.2, 0.0
+     - 194.1, 194.1, 0.0
+   * - FF
+     - input setup
+     - 167.2, 167.3, +0.1
+     - 254.3, 255.1, +0.8
+   * - FF
+     - input hold
+     - 82.3, 82.4, +0.1
+     - 31.5, 31.8, +0.3
+   * - FF
+     - latest output
+     - 375.3, 375.9, +0.6
+     - 336.5, 336.9, +0.4
+   * - FF
+     - earliest output
+     - 155.6, 155.5, -0.1
+     - 107.3, 107.3, 0.0
+
+The model is never more than 1 ps optimistic at any port. It is more
+pessimistic than flat timing on some inputs, up to 16.6 ps on setup and
+39.6 ps on hold, where OpenSTA and the router's timer, which
+writes the model, read the state-dependent arcs of some complex cells
+differently. Against the router's own flat timing every port is within
+1 ps. Ports whose flat
+paths are maximum-delay bounds (``rst_n``, ``presetn``, ``scan_in``,
+``scan_out``) are left out of the table, because the model turns them into
+clock checks.
 
 Estimates
 ---------
 
-Trial synthesis measured the cell counts and the cell area, and the outline
-above follows from them (the trial synthesis record in ``runs/``). The first
-full sign-off (the first layouts record in ``runs/``) measured the routed
-block. The drop and the power are taken at the sustained workload's
-activity.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Measured
-   * - Setup slack, functional mode, SS
-     - +47.5 ps
-   * - Hold slack, worst corner (FF)
-     - +7.5 ps
-   * - Static drop, worst rail
-     - 12.4 mV, 1.77% of 0.7 V
-   * - Power, SS
-     - 130.0 mW, of which 107.3 mW are the macros' estimates
-
-The testbench's workload run measured 1,809 accesses per 1,000 cycles
-against the 1,700 of the specification.
-
-Every figure that rests on the SRAM macros stays an estimate through
-sign-off, because their models are typical-only. That covers their
-clock-to-output and setup, the 3 mW and 2 mW power of each macro, and the
-drop and power above, which include them.
-
-The Liberty views carry the macros' typical-only arcs, so your timing of paths
-that end inside the block near a macro is an estimate too.
+The SRAM macros have typical views only, so every figure that rests on them
+stays an estimate through sign-off. That covers their clock-to-output,
+setup and hold, the 3 mW and 2 mW of each macro, and the drop and power
+above, which include them. Sign-off derates their arcs by 10% at both
+corners. The Liberty views carry these arcs, so your timing of a path that
+ends inside the block at a macro, or starts at one, is an estimate too.
