@@ -132,3 +132,14 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off routing
      - 8,721
      - `r7 <r7-scan-order-notch.rst>`_
+   * - R8
+     - release 1.0, commit c73cbf9
+     - sign-off, both modes, and the release run
+     - 48,690 synthesized, 59,354 placed
+     - +41.7
+     - 0
+     - +13.4
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck)
+     - 8,739
+     - `r8 <r8-release.rst>`_
