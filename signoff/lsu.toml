@@ -1,5 +1,5 @@
 # Load-store unit sign-off configuration
-include = ["signoff/lsu.limits.toml", "signoff/lsu.sources.toml"]
+include = ["signoff/lsu.limits.toml", "signoff/lsu.sources.toml", "signoff/lsu.shared.toml"]
 design = "design.json"
 
 # Layout folder; another run's with -D layout=build/NAME
@@ -23,92 +23,6 @@ built = "build/views/lsu_slow.lib"
 [[rebuilt]]
 committed = "views/lsu_fast.lib"
 built = "build/views/lsu_fast.lib"
-
-# Seven-layer technology LEF from the stack script, then the cells
-[platform]
-lef = [
-  "build/kit/tech.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lsu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lsu_shift.sdc"]
-
-# Own models: the kit's 256x64 model ORs writes, and the 128x64 ships none
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.sv"]
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# Power and drop over the workload's measured window
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
-# Fixed AXI fields: every read and write is one four-beat INCR burst of 16-byte beats
-[[allow]]
-what = "constant_output"
-names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb"]
-reason = "every transfer is a full line: four-beat INCR bursts of 16-byte beats with all strobes set"
-
-# Inputs that the protocol defines but the design does not need
-[[allow]]
-what = "unread_input"
-names = ["m_axi_rresp[0]", "m_axi_bresp[0]", "m_axi_rlast", "apb_penable"]
-reason = "bit 1 of a response marks SLVERR and DECERR alike and bit 0 adds nothing the unit acts on; the miss entry counts its own four beats; an APB access starts on psel and completes only in its access phase"
-
-# Crossings between clk and pclk, and the reset pins
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_quota_regs.acknowledge"]
-reason = "the four-phase handshake: each level is sampled by a two-stage synchronizer in the other domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.request_address", "u_apb_regs.request_data", "u_apb_regs.request_write"]
-reason = "held stable from before the request rises until its acknowledge is seen, and read only once the synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_quota_regs.acknowledge_data", "u_quota_regs.acknowledge_error"]
-reason = "held stable while the acknowledge is high, and taken only once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage", "u_apb_regs.u_core_pin_sync.first_stage", "u_apb_regs.u_core_pin_sync.second_stage"]
-modes = ["func"]
-reason = "the core reset pin, asserted asynchronously and released through two stages on clk, and on pclk so that the APB side sees a pulse shorter than a pclk period"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_regs.u_reset_sync.first_stage", "u_apb_regs.u_reset_sync.second_stage"]
-modes = ["func"]
-reason = "the APB reset pin, asserted asynchronously and released through two stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync.second_stage"]
-reason = "the synchronized core reset; the APB side samples it through a two-stage synchronizer to refuse accesses while the core is in reset"
 
 # Own checks on their bad inputs, for the release run
 [[fault]]
