@@ -485,6 +485,39 @@ in the RTL. S7, S9 and S10 passed, and the design was left as it was.
        the data that went with it.
      - ``+test=hazard`` (``apb_core_pulse``, 3 ns pulses at 12 positions)
 
+Findings after release 1.0
+--------------------------
+
+Release 1.0 was read again after its sign-off. One fault was found by
+reasoning over the RTL of the miss table. Its fix is release 1.1, a
+functional ECO on the routed release 1.0 layout, and its run is recorded in
+``runs/``.
+
+.. list-table:: Findings after release 1.0
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - E1
+     - The unit takes every R beat by its ID alone. Twelve reads are lost to
+       a clk reset while the L2 keeps them, and their beats then arrive for
+       idle entries. A beat with ID 12 to 15, for an idle entry, for an entry
+       that has not issued its AR, or beyond the fourth is written into the
+       cache over a line that loads then read. A fifth beat before the fill
+       is scheduled hangs the entry and its loads. On release 1.0 the case
+       stops with wrong load data at edge 1108.
+     - high
+     - Fixed in release 1.1. A beat is counted and written only when its
+       entry is valid, has issued its AR and has fewer than four beats, and
+       any other beat is dropped (see the interface specification, Stray
+       read beats). The change is 28 cells on the routed layout.
+     - ``+test=stray``, and ``+test=axi_error +stray`` in release 1.1's
+       bench
+
 Surviving mutant
 ----------------
 

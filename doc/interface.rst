@@ -817,6 +817,55 @@ A write response with ``m_axi_bresp[1]`` set sets ``STATUS`` bit 1. The
 write-back buffer is released as on OKAY, and a miss that waited for that B
 goes ahead. The L2's copy of the line is then undefined.
 
+Stray read beats
+----------------
+
+A read beat is awaited when its ID names a miss-table entry that holds a miss,
+has issued that miss's AR, and has received fewer than four beats. A beat that
+is not awaited (a stray beat) can come only from an L2 that breaks the AXI
+protocol, or from a read that was in flight when ``rst_n`` fell on a system
+that does not reset the L2 with the unit (see `Resets`_). Release 1.1 accepts
+a stray beat, since ``m_axi_rready`` stays high, and drops it. No bank, tag,
+valid or dirty bit, miss-table entry, load buffer, store buffer or return port
+changes, and its ``m_axi_rresp`` is ignored. Release 1.0 writes stray beats
+into the cache, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Stray beat
+     - Release 1.1
+     - Release 1.0
+   * - ID 12 to 15
+     - Dropped.
+     - Written over bytes 0 to 15 of the line in set 0, way 0.
+   * - ID of an entry that holds no miss
+     - Dropped.
+     - Written into the set and way of the entry's last miss, at the 16-byte
+       position of its beat count, and counted. The count starts again when
+       the entry is next allocated.
+   * - ID of an entry that has not issued its AR
+     - Dropped.
+     - Written into the entry's reserved way and counted, so the fill
+       completes one beat early with wrong data.
+   * - Fifth or later beat of an entry
+     - Dropped.
+     - Written over bytes 0 to 15 of the entry's line and counted past four.
+       If the fill was not yet scheduled, it never is, and the entry and the
+       loads that wait for it hang.
+
+Nothing reports a dropped beat. ``STATUS`` reports the errors that the L2
+signals in its responses, while a stray beat is a fault of the L2 itself,
+which the L2 side must detect, and release 1.1 keeps the register map of
+release 1.0 so that its software runs unchanged. The unit cannot tell a
+stray beat whose ID names an awaited entry from a real one, and counts it.
+
+A stray beat can hold back the start of a store-buffer drain into the bank
+pair that it names by one cycle, as an awaited beat does, because the drain
+start sees the beat before its ID is checked. This changes no data and no
+order of accesses.
+
 Resets
 ------
 
@@ -858,7 +907,8 @@ same way.
 
 The AXI slave must be reset together with ``rst_n`` (``ARESETn`` on the same
 net or a copy of it), because R beats of a read issued before the reset would
-otherwise complete a new entry with the same ID.
+otherwise complete a new entry with the same ID. Release 1.1 drops such beats
+while no entry awaits their ID (see `Stray read beats`_).
 
 The pclk side learns of the clk domain's reset at the first ``pclk`` edge
 after ``rst_n`` falls, however short the pulse, and of its end three or four
