@@ -2,6 +2,7 @@
 # ECO change list from the patched netlist
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import re
@@ -365,6 +366,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed start")
     parser.add_argument("--cut", required=True, help="INSTANCE/PIN whose functional loads take the new logic")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+    parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout adds or rewires, not compared")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -373,6 +375,9 @@ def main():
     progress(f"{len(library)} Liberty cells")
     base = Design(options.base, library)
     patched = Design(options.patched, library)
+    for port in list(patched.endpoints):
+        if port[0] == "port" and any(fnmatch.fnmatch(port[1], pattern) for pattern in options.inserted):
+            del patched.endpoints[port]
     base_values = base.simulate()
     patched_values = patched.simulate()
 
@@ -436,13 +441,19 @@ def main():
     progress(f"new logic: net {choice[0]}{' inverted' if choice[1] else ''} of the patched netlist, "
              f"read by {len(choice[2])} of the {len(pins)} pins")
 
-    # Reuse base nets of equal function that the cut does not reach
+    # Reuse base nets of equal value that the cut does not reach. A value that
+    # is nearly constant over the patterns can hide a different function, so
+    # only sources and nets that take each value in a tenth of the patterns
+    # or more are reused.
     downstream = base.fanout_nets(base_cut)
     places, pin_nets = read_def(options.def_file)
     layout_nets = set(pin_nets.values())
     reusable = {}
     for net, value in base_values.items():
         if net in downstream or net not in layout_nets:
+            continue
+        ones = bin(value).count("1")
+        if net not in base.sources and min(ones, PATTERN_BITS - ones) < PATTERN_BITS // 10:
             continue
         if value not in reusable or net in base.sources:
             reusable[value] = net

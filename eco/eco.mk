@@ -36,10 +36,10 @@ $(ECO_DESIGN): $(call content,$(ECO_PATCH) $(ECO_COPIED))
 # start. The list keeps its date while its content stays the same.
 eco1-changes: $(ECO_CHANGE_LIST)
 
-$(ECO_CHANGE_LIST): $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_RELEASE_FLOW)/4_eco.def $(call content,eco/derive_changes.py)
+$(ECO_CHANGE_LIST): $(ECO_RELEASE_FLOW)/5_final.odb $(ECO_SYNTH_NETLIST) $(ECO_RELEASE_FLOW)/4_eco.def $(call content,eco/derive_changes.py)
 	@mkdir -p $(@D)
-	python3 eco/derive_changes.py --base $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --def $(ECO_RELEASE_FLOW)/4_eco.def \
-		--cut '$(ECO_CUT)' --prefix eco1 --liberty $(LIBERTY) --out $@.new > $(ECO_BUILD)/changes.log \
+	python3 eco/derive_changes.py --base $(ECO_RELEASE_FLOW)/5_final/lsu.v --patched $(ECO_SYNTH_NETLIST) --def $(ECO_RELEASE_FLOW)/4_eco.def \
+		--cut '$(ECO_CUT)' --inserted 'scan_out*' --prefix eco1 --liberty $(EQCHECK_LIBERTY) --out $@.new > $(ECO_BUILD)/changes.log \
 		|| (tail -5 $(ECO_BUILD)/changes.log; false)
 	@grep -v "  changes:" $(ECO_BUILD)/changes.log
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
