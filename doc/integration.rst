@@ -468,6 +468,21 @@ paths are maximum-delay bounds (``rst_n``, ``presetn``, ``scan_in``,
 ``scan_out``) are left out of the table, because the model turns them into
 clock checks.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO in the miss table (see
+the interface specification, Stray read beats). Outline, pins, placement of
+every release 1.0 cell and the clock tree are unchanged, so the abstract is
+the same file, ``views/lsu.lef``, and this note holds for both releases.
+``make eco1-views`` builds release 1.1's views into ``build/eco1/views/``,
+and its two timing models are committed in ``views/1.1/``. Compared with flat
+timing of the release 1.1 layout, they give the same figures as the table
+above at both corners. The rule under `Reset the L2 port with rst_n`_
+still stands for release 1.1: it drops a beat only while no entry awaits its
+ID, and a beat of an old read that names an entry which has issued a new AR
+is taken as that read's.
+
 Estimates
 ---------
 
