@@ -18,7 +18,7 @@ ECO_CUT = u_miss_table.r_valid_q$$_SDFF_PP0_/QN
 ECO_COPIED = design.json tb/bench.f $(sort $(RTL_FILES) $(TB_SOURCES))
 ECO_DESIGN_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)
 
-.PHONY: eco1-sources eco1-synth eco1-changes eco1-layout eco1-views eco1-own-checks eco1-bench-check eco1-signoff
+.PHONY: eco1-sources eco1-synth eco1-changes eco1-layout eco1-views eco1-own-checks eco1-image eco1-bench-check eco1-signoff
 
 # Copy the release sources under build/ and apply the patch. The design file
 # of the copy names its sources under the copy.
@@ -75,10 +75,17 @@ eco1-layout: $(ECO_FLOW)/4_route.odb
 eco1-views: eco1-layout
 	$(ECO_MAKE) views
 
-eco1-own-checks: eco1-views
+eco1-own-checks: eco1-views eco1-image
 	$(ECO_MAKE) scan-sim xcheck layout-reports views-check
 	$(FLOW_CHECK) --def $(ECO_FLOW)/5_final.def --floorplan-def $(ECO_FLOW)/1_floorplan.def
 	@echo "eco1-own-checks: every own check passed on the ECO layout"
+
+# Picture of the new cells on the final ECO layout
+eco1-image: eco1-layout
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) RESULTS_DIR=$(ECO_FLOW) ECO_PREFIX=eco1 IMAGE=$(ECO_FLOW)/5_final/eco_cells.png \
+		$(OPENROAD) -no_init -no_splash -gui eco/eco_image.tcl > $(ECO_FLOW)/5_final/eco_image.log 2>&1
+	@grep "^eco_image:" $(ECO_FLOW)/5_final/eco_image.log
+	@test -s $(ECO_FLOW)/5_final/eco_cells.png
 
 # Lock, design and bench of the patched copy, for every landing
 eco1-bench-check: $(ECO_DESIGN)
