@@ -543,6 +543,13 @@ high whenever the clk domain is out of reset. Beats of different IDs may
 interleave. The unit counts the beats of each entry and does not use
 ``m_axi_rlast``.
 
+In release 1.1 a beat is counted and written only if its entry is valid,
+has issued its AR and has fewer than four beats. The check reads the ID at
+the pin register, and any other beat is dropped there (see the interface
+specification, Stray read beats). The drain start still sees every beat at
+the pin register, because behind the check its path missed setup at SS by
+26 ps in the first ECO layout (run R9).
+
 A fill waits until all four beats have arrived. It then takes one bubble in
 both pipes, whose I cycle comes after the last beat has been written. The bubble is chosen in one cycle. In the next, its
 pending cycle, neither port accepts a request and no replay is staged, so
