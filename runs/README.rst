@@ -143,3 +143,26 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off (routing, deck)
      - 8,739
      - `r8 <r8-release.rst>`_
+   * - R9
+     - release 1.1 patch (stray R beats dropped), on the R8 layout
+     - functional ECO and sign-off of its layout
+     - 49,029 synthesized (patched copy), 59,382 placed
+     - +41.6
+     - 0
+     - +13.4
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck), 0 in four more
+       DRC window draws
+     - 8,742
+     - `r9 <r9-eco-stray-beats.rst>`_
+   * - R10
+     - releases 1.0 and 1.1, commit b69c2ae
+     - sign-off of both, and release 1.1's release run
+     - 48,690 and 49,029 synthesized, 59,354 and 59,382 placed
+     - +41.7 and +41.6
+     - 0
+     - +13.4 and +13.4
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck)
+     - 8,739 and 8,742
+     - `r10 <r10-release-1.1.rst>`_

@@ -18,3 +18,31 @@ lsu,setup_slack_ns,0.041716
 lsu,synth_cells,48690
 lsu,timed_endpoints,45020
 lsu,wire_length_um,722839
+lsu_eco1,bench_accesses_per_kcycle,1806
+lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_limited,1143
+lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_unlimited,514
+lsu_eco1,bench_stray_ar_backlog_peak,12
+lsu_eco1,bench_stray_beats_between_beats,373
+lsu_eco1,bench_stray_beats_dropped,882
+lsu_eco1,bench_stray_beats_fifth,212
+lsu_eco1,bench_stray_beats_idle_channel,492
+lsu_eco1,bench_stray_beats_idle_id,123
+lsu_eco1,bench_stray_beats_idle_id_ar_held,49
+lsu_eco1,bench_stray_beats_reset_entry,59
+lsu_eco1,bench_stray_beats_unknown_id,547
+lsu_eco1,bench_uncontended_hit_latency_cycles,6
+lsu_eco1,bench_workload_end_ns,6202
+lsu_eco1,bench_workload_start_ns,1758
+lsu_eco1,cell_area_um2,8741.69
+lsu_eco1,core_area_um2,52070.9
+lsu_eco1,die_area_um2,54090.2
+lsu_eco1,excepted_endpoints,634
+lsu_eco1,exceptions,18
+lsu_eco1,hold_slack_ns,0.013366
+lsu_eco1,max_delays_ns,11.111
+lsu_eco1,period_ns,1.111
+lsu_eco1,power_mw,129.752
+lsu_eco1,setup_slack_ns,0.041603
+lsu_eco1,synth_cells,49029
+lsu_eco1,timed_endpoints,45020
+lsu_eco1,wire_length_um,723286
