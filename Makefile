@@ -28,8 +28,6 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
-include eco/eco.mk
-include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/lsu.toml
 
@@ -41,7 +39,6 @@ help:
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make synth | floorplan | place | cts | route | eco | finish   one stage of the flow"
-	@echo "make eco1-sources | eco1-synth | eco1-changes | eco1-layout | eco1-views   release 1.1, the ECO on release 1.0"
 
 # Compare the locked limits
 lock:
@@ -59,7 +56,7 @@ early: $(FLOW_PLACED_DEF)
 bad-inputs: check-floorplan-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
-ci: lock bench-check eco1-bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad
+ci: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad
 	@echo "ci: every step finished"
 
 # Feed points on the M7 straps of the final layout
@@ -73,11 +70,9 @@ own-checks: scan-sim xcheck layout-reports views-check bad-inputs
 		--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 	@echo "own-checks: every own check passed"
 
-# Full rebuild to GDS, hand-off views, the whole sign-off and the own checks,
-# for release 1.0 and then for the ECO of release 1.1.
+# Full rebuild to GDS, hand-off views, the whole sign-off and the own checks.
 # SIGNOFF_ARGS passes --record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
 signoff: gds views power-sources own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco1-signoff

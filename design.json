@@ -67,7 +67,7 @@
       "+test=miss",
       "+test=evict",
       "+test=full",
-      "+test=axi_error",
+      "+test=axi_error +stray",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=random +seed=1",

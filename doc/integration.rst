@@ -475,8 +475,8 @@ Release 1.1 is release 1.0 with one functional ECO in the miss table (see
 the interface specification, Stray read beats). Outline, pins, placement of
 every release 1.0 cell and the clock tree are unchanged, so the abstract is
 the same file, ``views/lsu.lef``, and this note holds for both releases.
-``make eco1-views`` builds release 1.1's views into ``build/eco1/views/``,
-and its two timing models are committed in ``views/1.1/``. Compared with flat
+Its two timing models are ``views/1.1/`` at its release commit, b69c2ae,
+where ``make eco1-views`` builds them. Compared with flat
 timing of the release 1.1 layout, they give the same figures as the table
 above at both corners. The rule under `Reset the L2 port with rst_n`_
 still stands for release 1.1: it drops a beat only while no entry awaits its

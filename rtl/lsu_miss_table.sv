@@ -154,6 +154,20 @@ module lsu_miss_table
 
   assign r_id_known = 32'(r_id_q[IW-1:0]) < N;
 
+  // A beat counts only for an entry that awaits it: valid, its read address
+  // sent and fewer than four beats in. Any other beat is taken from the bus
+  // and dropped here, before it reaches a bank or an entry. The drain start
+  // still sees every beat, because the ID check would lengthen its path, so
+  // a dropped beat can defer a drain into its bank pair by a cycle.
+  logic [N-1:0] entry_awaiting;
+  logic         r_accept;
+
+  for (genvar e = 0; e < N; e++) begin : g_awaiting
+    assign entry_awaiting[e] = entry_valid[e] & entry_ar_sent[e] & ~entry_beats[e][2];
+  end
+
+  assign r_accept = r_valid_q & (r_id_known ? entry_awaiting[r_id_q[IW-1:0]] : 1'b0);
+
   assign r_pair         = r_id_known ? entry_beats[r_id_q[IW-1:0]][1:0] : '0;
   assign beat_next      = r_valid_q;
   assign beat_next_pair = r_pair;
@@ -163,7 +177,7 @@ module lsu_miss_table
       beat1_valid <= 1'b0;
       beat2_valid <= 1'b0;
     end else begin
-      beat1_valid <= r_valid_q;
+      beat1_valid <= r_accept;
       beat2_valid <= beat1_valid;
     end
     beat1_pair <= r_pair;
@@ -612,7 +626,7 @@ module lsu_miss_table
     // the allocation happens. Only valid waits for the late decision.
     assign fresh    = ~entry_valid[e] & (free_index == 5'(e));
     assign allocate = alloc_valid & fresh;
-    assign beat     = r_valid_q & (32'(r_id_q) == e);
+    assign beat     = r_accept & (32'(r_id_q) == e);
     assign entry_can_free[e] = entry_valid[e] & ~entry_open[e] & entry_filled[e] & ~bound_q[e];
     assign entry_free_now[e] = entry_can_free[e] & (freeing_index == 5'(e));
 

@@ -86,6 +86,15 @@ module lsu_l2_model
   bit  held_lines[longint unsigned];
   int  last_beat_gap = 0;
 
+  // Stray beats, which name no read that the unit awaits
+  int  entries = 12;
+  int  stray_percent = 0;
+  int  fifth_percent = 0;
+  bit  stray_unknown = 0;
+  bit  stray_idle = 0;
+  bit  unit_idle = 0;
+  int  stale_ids[$];
+
   // Statistics
   int              ar_count[longint unsigned];
   int              aw_count[longint unsigned];
@@ -101,14 +110,33 @@ module lsu_l2_model
   int              writes_peak = 0;
   int              read_errors = 0;
   int              write_errors = 0;
+  int              stray_unknown_count = 0;
+  int              stray_idle_count = 0;
+  int              stray_stale_count = 0;
+  int              stray_fifth_count = 0;
+  int              stray_between_count = 0;
+  int              stray_channel_idle_count = 0;
+  int              stray_held_count = 0;
+  bit [15:0]       ids_since_reset = '0;
 
   read_t           reads[$];
   write_t          writes[$];
   logic [128:0]    early_beats[$];
   bit              error_filled[longint unsigned];
 
+  typedef enum int {STRAY_NONE, STRAY_UNKNOWN, STRAY_IDLE, STRAY_FIFTH} stray_kind_t;
+
   // Channel state
   int              beat_read = -1;
+  stray_kind_t     beat_stray = STRAY_NONE;
+  bit              beat_stale = 0;
+  bit              beat_between = 0;
+  bit              beat_channel_idle = 0;
+  bit              beat_held = 0;
+  int              fifth_id = 0;
+  int              fifth_left = 0;
+  int              fifth_sent = 0;
+  longint unsigned fifth_edge = 0;
   int              response_write = -1;
   bit              ar_waiting = 0;
   bit              aw_waiting = 0;
@@ -148,6 +176,9 @@ module lsu_l2_model
     writes.delete();
     early_beats.delete();
     beat_read = -1;
+    beat_stray = STRAY_NONE;
+    fifth_left = 0;
+    ids_since_reset = '0;
     response_write = -1;
     ar_waiting = 0;
     aw_waiting = 0;
@@ -215,6 +246,7 @@ module lsu_l2_model
     ar_count[line]++;
     ar_edge[line] = edge_number;
     ar_id[line] = int'(arid);
+    ids_since_reset[arid] = 1'b1;
     reads_total++;
     reads.push_back(read);
     if (reads.size() > reads_peak) begin
@@ -345,6 +377,59 @@ module lsu_l2_model
     return candidates[own.below(candidates.size())];
   endfunction
 
+  // Pick a stray beat for the next edge, or -1. An ID below entries is sent
+  // only while arready is held low under another ID's AR, or while the bench
+  // sends nothing that can miss, because no new AR can appear at that edge.
+  function automatic int pick_stray(bit ar_held);
+    int candidates[$];
+    int id;
+    bit idle_open;
+    if (stray_percent == 0 && fifth_left == 0) begin
+      return -1;
+    end
+
+    // Repeat the ID of a read right after its fourth beat. The entry can't
+    // issue a new AR within two edges, since its fill is not yet written.
+    if (fifth_left > 0) begin
+      if (edge_number == fifth_edge + longint'(fifth_sent) && (fifth_sent < 2 || ar_held)) begin
+        fifth_left--;
+        fifth_sent++;
+        beat_stray = STRAY_FIFTH;
+        return fifth_id;
+      end
+      fifth_left = 0;
+    end
+
+    if (stray_percent == 0 || !own.percent(stray_percent)) begin
+      return -1;
+    end
+    idle_open = stray_idle && (ar_held || unit_idle);
+    if (!stray_unknown && !idle_open) begin
+      return -1;
+    end
+    if (stray_unknown && (!idle_open || own.percent(40))) begin
+      beat_stray = STRAY_UNKNOWN;
+      return own.range(entries, (1 << ID_WIDTH) - 1);
+    end
+    for (int i = 0; i < entries; i++) begin
+      if (!read_id_busy(i) && !(arvalid === 1'b1 && int'(arid) == i)) begin
+        candidates.push_back(i);
+      end
+    end
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+    id = candidates[own.below(candidates.size())];
+    beat_stray = STRAY_IDLE;
+    beat_stale = 0;
+    foreach (stale_ids[i]) begin
+      if (stale_ids[i] == id && !ids_since_reset[id]) begin
+        beat_stale = 1;
+      end
+    end
+    return id;
+  endfunction
+
   function automatic int pick_response();
     if (hold_writes) begin
       return -1;
@@ -417,12 +502,32 @@ module lsu_l2_model
         end
         if (reads[beat_read].beats_sent == 4) begin
           read_done_edge[reads[beat_read].line] = edge_number;
+          if (fifth_percent > 0 && own.percent(fifth_percent)) begin
+            fifth_id = reads[beat_read].id;
+            fifth_left = own.range(1, 3);
+            fifth_sent = 0;
+            fifth_edge = edge_number;
+          end
           if (reads[beat_read].error) begin
             reference.read_error_done(reads[beat_read].line, edge_number);
           end
           reads.delete(beat_read);
         end
         beat_read = -1;
+      end
+      if (r_fire && beat_stray != STRAY_NONE) begin
+        case (beat_stray)
+          STRAY_UNKNOWN: stray_unknown_count++;
+          STRAY_IDLE: begin
+            stray_idle_count++;
+            stray_stale_count += beat_stale;
+            stray_held_count += beat_held;
+          end
+          default: stray_fifth_count++;
+        endcase
+        stray_between_count += beat_between;
+        stray_channel_idle_count += beat_channel_idle;
+        beat_stray = STRAY_NONE;
       end
       if (b_fire && response_write >= 0) begin
         write_response_edge[writes[response_write].line] = edge_number;
@@ -440,10 +545,30 @@ module lsu_l2_model
       end
       complete_writes();
 
-      // Next read beat
+      // Next read beat, or a stray beat in its place
       if (!(rvalid === 1'b1 && !r_fire)) begin
-        beat_read = pick_read();
-        if (beat_read >= 0) begin
+        int stray_id;
+        bit ar_held;
+        ar_held = ar_ready_percent == 0 && arvalid === 1'b1 && arready === 1'b0;
+        stray_id = pick_stray(ar_held);
+        beat_read = -1;
+        if (stray_id < 0) begin
+          beat_read = pick_read();
+        end
+        if (stray_id >= 0) begin
+          beat_between = 0;
+          beat_channel_idle = 1;
+          foreach (reads[i]) begin
+            beat_between = beat_between || reads[i].beats_sent > 0;
+            beat_channel_idle = beat_channel_idle && reads[i].ready_edge > edge_number;
+          end
+          beat_held = ar_held;
+          rvalid <= 1'b1;
+          rid <= ID_WIDTH'(stray_id);
+          rdata <= {own.next(), own.next()};
+          rresp <= 2'(own.below(4));
+          rlast <= 1'(own.below(2));
+        end else if (beat_read >= 0) begin
           rvalid <= 1'b1;
           rid <= ID_WIDTH'(reads[beat_read].id);
           rdata <= reads[beat_read].data[128 * reads[beat_read].beats_sent +: 128];

@@ -3859,6 +3859,195 @@ module lsu_tb;
     l2_fast();
   endtask
 
+  // Load every word of each line, a few lines at a time
+  task automatic read_back(longint unsigned lines[$]);
+    foreach (lines[i]) begin
+      for (int word = 0; word < 8; word++) begin
+        void'(load(word % 2, (i + word) % THREADS, 3, 40'(lines[i]) + 40'(8 * word)));
+      end
+      if (i % 8 == 7) begin
+        wait_quiet(3000, 0);
+      end
+    end
+    wait_quiet(3000, 2);
+  endtask
+
+  // Read beats that name no read the unit awaits, in mid-traffic
+  task automatic run_stray();
+    longint unsigned stale_lines[int];
+    longint unsigned resident[$];
+    longint unsigned others[$];
+    int              sets[$];
+    int              stale_left;
+    int              backlog_peak;
+    int              dropped;
+    set_range_generator traffic[2];
+
+    // Lose twelve issued reads to a clk reset, which leaves their entries idle
+    // with an AR sent and no beat in
+    phase("stray: twelve reads outstanding and held, then a clk reset under them");
+    u_l2.entries = MISS_ENTRIES;
+    u_l2.hold_reads = 1;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      void'(load(i % 2, i % THREADS, 3, control.fresh_line(20 + i), edge_number + 1 + longint'(i / 2)));
+    end
+    for (int waited = 0; waited < 400 && u_l2.reads_outstanding() < MISS_ENTRIES; waited++) begin
+      @(posedge clk);
+    end
+    if (u_l2.reads_outstanding() != MISS_ENTRIES) begin
+      bench_error($sformatf("%0d of %0d reads outstanding before the reset", u_l2.reads_outstanding(), MISS_ENTRIES));
+    end
+    foreach (u_l2.reads[i]) begin
+      stale_lines[u_l2.reads[i].id] = u_l2.reads[i].line;
+      u_l2.stale_ids.push_back(u_l2.reads[i].id);
+    end
+    core_reset_assert();
+    cycles(3);
+    u_l2.hold_reads = 0;
+    core_reset_release(0);
+    cycles(3);
+
+    // Fill set 0, which a beat with an unknown ID would write, and the lost
+    // reads' sets, which their idle entries would write. One set at a time
+    // leaves most of those entries unused.
+    phase("fill all four ways of set 0 and of the twelve sets of the lost reads");
+    sets.push_back(0);
+    foreach (stale_lines[id]) begin
+      sets.push_back(int'(stale_lines[id][12:6]));
+    end
+    foreach (sets[k]) begin
+      logic [39:0] lines[4];
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = control.fresh_line(sets[k]);
+        resident.push_back(longint'(lines[way]));
+        void'(load(way % 2, (k + way) % THREADS, 3, lines[way] + 40'(8 * way), edge_number + 1));
+      end
+      wait_quiet(800, 2);
+      void'(store(0, k % THREADS, 3, lines[0] + 40'd8, random_data(), edge_number + 1));
+      void'(store(1, (k + 1) % THREADS, 2, lines[2] + 40'd20, random_data(), edge_number + 1));
+    end
+    wait_quiet(800, 10);
+    stale_left = 0;
+    foreach (stale_lines[id]) begin
+      stale_left += !u_l2.ids_since_reset[id];
+    end
+
+    phase($sformatf("stray beats of every ID while only hits run, %0d entries still idle since the reset",
+                    stale_left));
+    // Change the L2 settings between edges, away from the L2's own sampling
+    @(negedge clk);
+    u_l2.stray_unknown = 1;
+    u_l2.stray_idle = 1;
+    u_l2.unit_idle = 1;
+    u_l2.stray_percent = 50;
+    @(posedge clk);
+    for (int i = 0; i < 240; i++) begin
+      int port;
+      port = random.below(2);
+      if (random.percent(60) && port_queue[port].items.size() < 2) begin
+        void'(load(port, random.below(THREADS), random.below(4),
+                   40'(resident[random.below(resident.size())]) + 40'(random.below(64))));
+      end
+      @(posedge clk);
+    end
+    @(negedge clk);
+    u_l2.stray_percent = 0;
+    u_l2.unit_idle = 0;
+    wait_quiet(800, 5);
+    read_back(resident);
+
+    phase("traffic on sets 64 to 127 with unknown IDs and beats after the fourth");
+    foreach (traffic[p]) begin
+      traffic[p] = new(p, 64, 64, 6);
+      traffic[p].region_base = {27'h55000, 13'd0};
+      traffic[p].load_percent = 65;
+      traffic[p].idle_percent = 15;
+      generator[p] = traffic[p];
+    end
+    @(negedge clk);
+    u_l2.interleave = 1;
+    u_l2.read_delay_min = 3;
+    u_l2.read_delay_max = 30;
+    u_l2.beat_gap_percent = 20;
+    u_l2.stray_percent = 15;
+    u_l2.fifth_percent = 50;
+    @(posedge clk);
+    stream(1);
+    cycles(600);
+
+    phase("AR held for tens of cycles at a time, with stray beats of IDs that have no read outstanding");
+    backlog_peak = 0;
+    for (int round = 0; round < 8; round++) begin
+      int ars_before;
+      @(negedge clk);
+      u_l2.ar_ready_percent = 0;
+      cycles(60 + random.below(60));
+      @(negedge clk);
+      ars_before = u_l2.reads_total;
+      u_l2.ar_ready_percent = 100;
+      cycles(16);
+      @(negedge clk);
+      if (u_l2.reads_total - ars_before > backlog_peak) begin
+        backlog_peak = u_l2.reads_total - ars_before;
+      end
+      cycles(30 + random.below(60));
+    end
+    stream(0);
+    wait_quiet(5000, 20);
+
+    phase("read back every line of the case");
+    foreach (reference.lines[line]) begin
+      bit listed;
+      listed = 0;
+      foreach (resident[i]) begin
+        listed = listed || resident[i] == line;
+      end
+      if (!listed) begin
+        others.push_back(line);
+      end
+    end
+    read_back(resident);
+    read_back(others);
+    others.delete();
+    foreach (stale_lines[id]) begin
+      others.push_back(stale_lines[id]);
+    end
+    read_back(others);
+    @(negedge clk);
+    u_l2.stray_percent = 0;
+    u_l2.fifth_percent = 0;
+    u_l2.stray_unknown = 0;
+    u_l2.stray_idle = 0;
+    l2_fast();
+    wait_quiet(1000, 10);
+
+    phase("no error recorded from the stray beats' responses");
+    apb_check(STATUS, 32'h0);
+    apb_check(ERROR_ADDRESS_LOW, 32'h0);
+    apb_check(ERROR_ADDRESS_HIGH, 32'h0);
+
+    dropped = u_l2.stray_unknown_count + u_l2.stray_idle_count + u_l2.stray_fifth_count;
+    $display("FIGURE stray_beats_dropped %0d", dropped);
+    $display("FIGURE stray_beats_unknown_id %0d", u_l2.stray_unknown_count);
+    $display("FIGURE stray_beats_idle_id %0d", u_l2.stray_idle_count);
+    $display("FIGURE stray_beats_reset_entry %0d", u_l2.stray_stale_count);
+    $display("FIGURE stray_beats_fifth %0d", u_l2.stray_fifth_count);
+    $display("FIGURE stray_beats_between_beats %0d", u_l2.stray_between_count);
+    $display("FIGURE stray_beats_idle_channel %0d", u_l2.stray_channel_idle_count);
+    $display("FIGURE stray_beats_idle_id_ar_held %0d", u_l2.stray_held_count);
+    $display("FIGURE stray_ar_backlog_peak %0d", backlog_peak);
+
+    // Check that every kind of stray beat was driven
+    if (u_l2.stray_unknown_count == 0 || u_l2.stray_idle_count == 0 || u_l2.stray_fifth_count == 0
+        || u_l2.stray_stale_count == 0 || u_l2.stray_held_count == 0 || u_l2.stray_between_count == 0
+        || u_l2.stray_channel_idle_count == 0) begin
+      bench_error("a kind of stray beat was never driven");
+    end
+    if (backlog_peak < 2) begin
+      bench_error($sformatf("at most %0d AR after a hold; no entries waited behind the held AR", backlog_peak));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3892,10 +4081,20 @@ module lsu_tb;
       "reset_apb":  run_reset_apb();
       "random":     run_random();
       "hazard":     run_hazard();
+      "stray":      run_stray();
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
       end
     endcase
+
+    // Follow any other run with the stray case
+    if ($test$plusargs("stray") && test_name != "stray") begin
+      stream(0);
+      phase("drain before the stray case");
+      wait_quiet(5000, 100);
+      check_visible();
+      run_stray();
+    end
     finish_run();
   end
 

@@ -174,7 +174,7 @@ package lsu_tb_pkg;
     endfunction
 
     // Line address of a line of the region
-    function logic [39:0] line_address(int index);
+    virtual function logic [39:0] line_address(int index);
       if (strided) begin
         return region_base + stride * 40'(index);
       end
@@ -204,6 +204,24 @@ package lsu_tb_pkg;
       end
       issued++;
       return 1;
+    endfunction
+  endclass
+
+  // Random traffic on a range of sets, with one tag for every pass over them
+  class set_range_generator extends request_generator;
+    int first_set;
+    int sets;
+
+    function new(int port, int first, int count, int tags);
+      super.new(port);
+      source = new(longint'(run_seed) * 16 + longint'(port) + 13);
+      first_set = first;
+      sets = count;
+      region_lines = count * tags;
+    endfunction
+
+    virtual function logic [39:0] line_address(int index);
+      return region_base + 40'(index / sets) * 40'h2000 + 40'(first_set + index % sets) * 40'd64;
     endfunction
   endclass
 

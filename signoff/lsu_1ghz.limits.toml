@@ -1,4 +1,4 @@
-# Argentino-LSU limits for the first ECO on release 1.0, the same as the block's, from the specification
+# Argentino-LSU limits of the 1 GHz speed grade, from the specification
 
 kind = "block"
 kit = "asap7"
@@ -14,16 +14,16 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# macro power estimates for static IR drop
+# macro power estimates for static IR drop, scaled from 900 MHz to 1 GHz
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram7_128x64 = 2.0
+macro_mw.fakeram_256x64 = 3.34
+macro_mw.fakeram7_128x64 = 2.23
 
-# core clock, AXI synchronous to it
+# core clock at 1 GHz, AXI synchronous to it
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 # APB clock, asynchronous
