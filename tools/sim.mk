@@ -9,6 +9,7 @@ TB_THREADS := 3
 
 # Plusargs of each run, as the bench list in design.json gives them
 TB_ARGS_random := +seed=1
+TB_ARGS_axi_error := +stray
 tb_args = +test=$(1) $(TB_ARGS_$(1)) $(TB_PERIOD)
 
 TB_SOURCES := $(shell cat $(TB_LIST) 2>/dev/null)

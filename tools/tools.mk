@@ -20,7 +20,8 @@ LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/lsu.v
-SYNTH_SDC := constraints/lsu_func.sdc
+# The layout grade's functional constraints, which flow/flow.mk names
+SYNTH_SDC = $(FLOW_SDC)
 
 .PHONY: synth equivalence equivalence-placed
 
