@@ -1,6 +1,7 @@
 # Load-store unit, constraints shared by every mode
 
-# The mode's file sets core_period (ps) before it sources this one.
+# The mode's file sets core_period, the core clock's period in this mode, and func_period,
+# the functional one, in ps before it sources this one.
 set_units -time ps -capacitance fF
 
 # Core clock
@@ -27,13 +28,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
 # Crossings between clk and pclk
 
-# Bound core to APB paths to one core period. Each ends at a two-stage synchronizer or carries
+# Bound core to APB paths to one functional core period. Each ends at a two-stage synchronizer or carries
 # a word held stable while a synchronized acknowledge is high.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold from core to APB: the clocks are asynchronous and the synchronizers take any race.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# Bound APB to core paths to one core period. Each ends at a two-stage synchronizer or carries
+# Bound APB to core paths to one functional core period. Each ends at a two-stage synchronizer or carries
 # an address or data word held stable while the synchronized request is high.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold from APB to core: the clocks are asynchronous and the synchronizers take any race.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,6 +1,6 @@
 # Load-store unit, constraints for placement and routing
 
-source constraints/lsu_func.sdc
+source constraints/lsu_func_1ghz.sdc
 
 # Free scan_en, so that timing repair also sees the chains' shift paths and fixes their hold.
 # Sign-off times shift in a mode of its own.

@@ -5,7 +5,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold test mode off, so that each domain takes its reset from its reset synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
-set core_period 1111
+# Core clock period in ps: the specification's 1111 (900 MHz), unless a grade's file sets it first
+if {![info exists func_period]} {
+  set func_period 1111
+}
+set core_period $func_period
 source constraints/lsu_common.sdc
 
 # Drivers and loads
@@ -47,8 +51,8 @@ set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 # The scan ports carry no data in functional mode, and the specification budgets them in shift
 # only. Bound their paths to one core period here in place of a budget; the hold checks stay.
-set_max_delay 1111 -ignore_clock_latency -from $scan_inputs
-set_max_delay 1111 -ignore_clock_latency -to $scan_outputs
+set_max_delay $func_period -ignore_clock_latency -from $scan_inputs
+set_max_delay $func_period -ignore_clock_latency -to $scan_outputs
 
 # Core clock: reset
 set_input_delay {*}$outside 0 [get_ports rst_n]
@@ -56,7 +60,7 @@ set_input_delay {*}$outside 0 [get_ports rst_n]
 # synchronizer and the gated ready and AXI valid outputs within a cycle, and drop its hold
 # check, because its release passes the reset synchronizer. The timer also follows rst_n through
 # the test-mode bypass to the synchronous resets, which the same bound covers.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # APB clock: APB slave

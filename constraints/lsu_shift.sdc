@@ -9,6 +9,11 @@ set_case_analysis 1 [get_ports rst_n]
 # Hold the APB reset released, as the tester does while it shifts.
 set_case_analysis 1 [get_ports presetn]
 
+# The functional core period in ps, which bounds the crossings: the specification's 1111
+# (900 MHz), unless a grade's file sets it first
+if {![info exists func_period]} {
+  set func_period 1111
+}
 set core_period 10000
 source constraints/lsu_common.sdc
 

@@ -2,7 +2,7 @@
 
 BACKEND_PLACED ?= $(FLOW_BUILD)/2_place.odb
 BACKEND_SDC ?= constraints/lsu_flow.sdc
-FUNCTIONAL_SDC = constraints/lsu_func.sdc
+FUNCTIONAL_SDC = $(FLOW_SDC)
 BACKEND_HOOKS = tools/pnr_hooks.tcl
 VIEWS = build/views
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
@@ -120,16 +120,22 @@ $(VIEWS)/lsu.lef: $(FLOW_BUILD)/5_final.odb $(call content,flow/abstract.tcl)
 		|| (tail -5 $(FLOW_BUILD)/6_views/abstract.log; false)
 	@grep "^abstract:" $(FLOW_BUILD)/6_views/abstract.log
 
+# The views' mode constraints are the layout's grade
+VIEW_MODE_SDC_func = $(FLOW_SDC)
+VIEW_MODE_SDC_shift = $(FLOW_SHIFT_SDC)
+
 $(VIEWS)/lsu_%.sdc: $(FLOW_BUILD)/5_final.odb $(call content,flow/mode_sdc.tcl $(wildcard constraints/*.sdc))
 	@mkdir -p $(VIEWS) $(FLOW_BUILD)/6_views
 	@echo "views: $* mode constraints, log in $(FLOW_BUILD)/6_views/sdc_$*.log"
-	@$(VIEW_ENV) MODE_SDC=constraints/lsu_$*.sdc $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/sdc_$*.log \
+	@$(VIEW_ENV) MODE_SDC=$(VIEW_MODE_SDC_$*) MODE_SDC_OUT=$@ $(PNR) -no_init -exit -log $(FLOW_BUILD)/6_views/sdc_$*.log \
 		flow/mode_sdc.tcl > /dev/null || (tail -5 $(FLOW_BUILD)/6_views/sdc_$*.log; false)
 	@grep "^mode_sdc:" $(FLOW_BUILD)/6_views/sdc_$*.log
 
-$(MODEL_SDC): $(call content,$(VIEWS_SDC))
+# The grade's file with the functional constraints written in, without drivers
+$(MODEL_SDC): $(call content,$(VIEWS_SDC) constraints/lsu_func.sdc)
 	@mkdir -p $(FLOW_BUILD)/6_views
-	grep -v '^set_driving_cell' $(VIEWS_SDC) > $@
+	sed -e '/^source constraints\/lsu_func.sdc/{r constraints/lsu_func.sdc' -e 'd}' $(VIEWS_SDC) \
+		| grep -v '^set_driving_cell' > $@
 
 $(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) $(call content,flow/timing_model.tcl $(wildcard constraints/*.sdc))
 	@mkdir -p $(VIEWS) $(FLOW_BUILD)/6_views

@@ -4,7 +4,10 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_KIT = build/kit
 FLOW_BUILD = build/flow
 FLOW_NETLIST ?= build/synth/lsu.v
-FLOW_SDC ?= constraints/lsu_func.sdc
+# The layout is built for the 1 GHz grade (the specification, 1 GHz grade); the
+# specification's 900 MHz constraints judge the same layout at sign-off.
+FLOW_SDC ?= constraints/lsu_func_1ghz.sdc
+FLOW_SHIFT_SDC ?= constraints/lsu_shift_1ghz.sdc
 OPENROAD ?= openroad
 
 # Slow corner of every threshold flavour, then the macros

@@ -13,6 +13,6 @@ read_sdc $::env(MODE_SDC)
 
 # Write the constraints with the reference pins named, so that they read
 # without the helper that the mode's source file calls
-set sdc $::env(VIEWS_DIR)/[file tail $::env(MODE_SDC)]
+set sdc $::env(MODE_SDC_OUT)
 write_sdc -map_hpins $sdc
 puts "mode_sdc: $sdc written from $::env(MODE_SDC)"

@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 set out_dir $::env(RESULTS_DIR)/4_route
-set period 1111.0
+set period [get_property [get_clocks clk] period]
 set setup_margin 10
 set hold_margin 10
 
