@@ -164,30 +164,40 @@ module lsu_store_buffer
     end
   end
 
-  // Age order of the entries starts at the head
-  function automatic logic [7:0] by_age(input logic [7:0] vector, input logic [2:0] first);
-    by_age = (vector >> first) | (vector << (4'd8 - {1'b0, first}));
-  endfunction
+  // Entries younger than each entry, in age order from the head. They depend
+  // on the head alone, so they settle while the writers are formed.
+  logic [E-1:0][E-1:0] younger;
+  logic [E-1:0]        head_select;
 
-  // Youngest older store for each byte at T
+  always_comb begin
+    for (int j = 0; j < E; j++) begin
+      head_select[j] = head == 3'(j);
+      for (int k = 0; k < E; k++) begin
+        younger[j][k] = 3'(k - head) > 3'(j - head);
+      end
+    end
+  end
+
+  // Youngest older store for each byte at T, picked one-hot. With no writer
+  // the head's byte is taken, as a rotate by the head would give. A rotate,
+  // priority pick and add of the head ahead of the data mux missed 1 GHz on
+  // the path from head and match_q into the pipes' D registers.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < 8; b++) begin
-        logic [7:0] writers;
-        logic [7:0] ordered;
-        logic [2:0] youngest;
+        logic [E-1:0] writers;
+        logic [E-1:0] pick;
         for (int j = 0; j < E; j++) begin
           writers[j] = match_q[p][j] & t_request[p].older_stores[j] & bytes[j][b];
         end
-        ordered  = by_age(writers, head);
-        youngest = '0;
-        for (int r = 0; r < E; r++) begin
-          if (ordered[r]) begin
-            youngest = 3'(r);
-          end
+        for (int j = 0; j < E; j++) begin
+          pick[j] = (writers[j] & ~|(writers & younger[j])) | (~|writers & head_select[j]);
         end
         forward_valid[p][b]       = |writers;
-        forward_data[p][8*b +: 8] = data[youngest + head][8*b +: 8];
+        forward_data[p][8*b +: 8] = '0;
+        for (int j = 0; j < E; j++) begin
+          forward_data[p][8*b +: 8] |= {8{pick[j]}} & data[j][8*b +: 8];
+        end
       end
     end
   end
@@ -217,6 +227,11 @@ module lsu_store_buffer
   logic [7:0] need_rest;
   logic [2:0] oldest_all;
   logic [2:0] oldest_rest;
+
+  // Age order of the entries starts at the head
+  function automatic logic [7:0] by_age(input logic [7:0] vector, input logic [2:0] first);
+    by_age = (vector >> first) | (vector << (4'd8 - {1'b0, first}));
+  endfunction
 
   function automatic logic [2:0] oldest(input logic [7:0] vector, input logic [2:0] first);
     logic [7:0] ordered;
@@ -282,18 +297,56 @@ module lsu_store_buffer
     last_alloc_way <= alloc_way;
   end
 
+  // Form each entry's drain terms side by side and pick them by a one-hot
+  // start. The start pointer then drives one AND-OR level after the compares,
+  // in place of the muxes ahead of them, which at 1 GHz left the drain start
+  // 90 ps short into started, the banks' enables and the load queue.
+  logic [E-1:0] start_select;
+  logic [E-1:0] entry_candidate;
+  logic [E-1:0] entry_discard;
+  logic [E-1:0] entry_full;
+  logic [E-1:0] entry_in_flight;
+  logic [E-1:0] entry_replay_bank;
+
   // A fill beat two cycles ahead owns its banks in the drain's write slot
-  assign candidate = valid[start] & (state[start] == STATE_WAY) & ~started[start]
-                     & (blocked_slots[start] == '0) & (blocked_overflow[start] == '0) & ~bubble_pending
-                     & ~(beat_next & (beat_next_pair == addr[start][5:4]))
-                     & ~(last_alloc & (last_alloc_set == addr[start][12:6]) & (last_alloc_way == way[start]));
-  assign full      = bytes[start] == 8'hff;
-  assign in_flight = (stage1_valid & (addr[stage1_index] == addr[start]))
-                     | (stage2_valid & (addr[stage2_index] == addr[start]));
+  always_comb begin
+    for (int j = 0; j < E; j++) begin
+      start_select[j]      = start == 3'(j);
+      entry_candidate[j]   = valid[j] & (state[j] == STATE_WAY) & ~started[j]
+                             & (blocked_slots[j] == '0) & (blocked_overflow[j] == '0)
+                             & ~(beat_next & (beat_next_pair == addr[j][5:4]))
+                             & ~(last_alloc & (last_alloc_set == addr[j][12:6]) & (last_alloc_way == way[j]));
+      entry_discard[j]     = valid[j] & (state[j] == STATE_DISCARD) & ~started[j];
+      entry_full[j]        = bytes[j] == 8'hff;
+      entry_in_flight[j]   = (stage1_valid & (addr[stage1_index] == addr[j]))
+                             | (stage2_valid & (addr[stage2_index] == addr[j]));
+      entry_replay_bank[j] = replay_request.addr[5:3] == addr[j][5:3];
+    end
+  end
+
+  assign candidate = |(start_select & entry_candidate) & ~bubble_pending;
+  assign full      = |(start_select & entry_full);
+  assign in_flight = |(start_select & entry_in_flight);
+
+  // The start entry's bank, set and way
+  logic [2:0]          start_bank;
+  logic [SET_BITS-1:0] start_set;
+  logic [1:0]          start_way;
+
+  always_comb begin
+    start_bank = '0;
+    start_set  = '0;
+    start_way  = '0;
+    for (int j = 0; j < E; j++) begin
+      start_bank |= {3{start_select[j]}} & addr[j][5:3];
+      start_set  |= {SET_BITS{start_select[j]}} & addr[j][12:6];
+      start_way  |= {2{start_select[j]}} & way[j];
+    end
+  end
 
   // A store whose fill had a read error leaves in its turn and writes nothing.
   // It holds no way and waits for no older load, because none of it is written.
-  assign discard_start = valid[start] & (state[start] == STATE_DISCARD) & ~started[start];
+  assign discard_start = |(start_select & entry_discard);
 
   // A replayed load staged now reaches T in this start's write slot, so the
   // start waits for it, as its read waits for loads at T. After two such
@@ -303,14 +356,14 @@ module lsu_store_buffer
   logic       replay_hold;
   logic [1:0] wait_count;
 
-  assign replay_in_bank = (|replay_valid) & ~replay_request.store & (replay_request.addr[5:3] == addr[start][5:3]);
+  assign replay_in_bank = (|replay_valid) & ~replay_request.store & |(start_select & entry_replay_bank);
   assign replay_hold    = replay_in_bank & ~drain_urgent;
   assign drain_urgent   = wait_count == 2'd2;
 
   assign drain_read_request = candidate & ~full & ~in_flight & ~replay_hold;
-  assign drain_read_bank    = addr[start][5:3];
-  assign drain_read_set     = addr[start][12:6];
-  assign drain_read_way     = way[start];
+  assign drain_read_bank    = start_bank;
+  assign drain_read_set     = start_set;
+  assign drain_read_way     = start_way;
   assign drain_start        = discard_start | (candidate & ~replay_hold & (full | drain_read_grant));
   assign next_to_start      = start;
 
@@ -338,9 +391,9 @@ module lsu_store_buffer
     stage1_discard   <= discard_start;
     stage2_discard   <= stage1_discard;
     stage1_index     <= start;
-    stage1_bank      <= addr[start][5:3];
-    stage1_set       <= addr[start][12:6];
-    stage1_way       <= way[start];
+    stage1_bank      <= start_bank;
+    stage1_set       <= start_set;
+    stage1_way       <= start_way;
     stage2_index     <= stage1_index;
     drain_write_bank <= stage1_bank;
     drain_write_set  <= stage1_set;
