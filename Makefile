@@ -31,18 +31,31 @@ include model/model.mk
 
 SIGNOFF_CONFIG := signoff/lsu.toml
 
-.PHONY: help lock bench-check ci signoff early power-sources own-checks
+# The 1 GHz grade's configuration, whose bench runs the core clock at 1.0 ns
+GRADE_CONFIG := signoff/lsu_1ghz.toml
+GRADE_DESIGN := $(BUILD)/lsu_1ghz/design.json
+GRADE_PERIOD_NS := 1.0
+
+.PHONY: help lock grade-design bench-check ci signoff early power-sources own-checks
 
 help:
 	@echo "make ci        checks run on every landing (bench, coverage, mutants, synthesis, placement, equivalence, early sign-off)"
-	@echo "make signoff   full rebuild to GDS and the whole sign-off"
+	@echo "make signoff   full rebuild to GDS and the whole sign-off, at 900 MHz and at 1 GHz"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make synth | floorplan | place | cts | route | eco | finish   one stage of the flow"
 
-# Compare the locked limits
-lock:
+# Compare the locked limits, and see that both configurations include theirs
+lock: $(GRADE_DESIGN)
 	signoff lock
+	signoff run $(GRADE_CONFIG) --only lock --out $(BUILD)/signoff/ci-lock-1ghz
+
+# Design file of the 1 GHz grade, from design.json
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(call content,design.json flow/grade_design.py)
+	python3 flow/grade_design.py --design design.json --clock clk --period-ns $(GRADE_PERIOD_NS) \
+		--sdc $(FLOW_SDC) --out $@
 
 # Run the testbench, mutants and lock through sign-off
 bench-check:
@@ -70,9 +83,12 @@ own-checks: scan-sim xcheck layout-reports views-check bad-inputs
 		--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 	@echo "own-checks: every own check passed"
 
-# Full rebuild to GDS, hand-off views, the whole sign-off and the own checks.
+# Full rebuild to GDS, hand-off views, the whole sign-off of both
+# configurations and the own checks.
 # SIGNOFF_ARGS passes --record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds views power-sources own-checks
+# The layout is signed off at the specification's clock, then at the 1 GHz grade's.
+signoff: gds views power-sources own-checks $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

@@ -16,6 +16,11 @@ set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ON
 set setup_margin 10
 set hold_margin 10
 
+# Hold buffers on setup paths below this slack are taken back where both
+# corners keep the hold margin and 5 ps more
+set recover_below 50
+set recover_guard 5
+
 # Commands of the change list. Each net whose pins change loses its wires,
 # so that the router wires it again.
 proc touch {net_name} {
@@ -131,11 +136,67 @@ proc extract_for_signoff {name} {
   }
 }
 
+# Hold buffers that setup paths can't afford, on extracted wires. Hold repair
+# before routing works on estimated clock arrivals, and at 1 GHz it left
+# 85 ps of buffers on the AXI arready path, which had 48 ps of hold to spare
+# once extracted. Each endpoint's hold slack at each corner is a budget that
+# the buffers on its worst hold path share.
+proc hold_buffers_to_recover {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set candidates {}
+  foreach cell [get_cells -quiet hold*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set paths [find_timing_paths -through $output -path_delay max -group_path_count 1]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $::recover_below} {
+      lappend candidates [list [get_property [lindex $paths 0] slack] $cell $output]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+
+  set chosen {}
+  set budgets {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate setup_slack cell output
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set fits 1
+    set costs {}
+    foreach corner {slow fast} {
+      set path [lindex [find_timing_paths -through $output -path_delay min -corner $corner -group_path_count 1] 0]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set delay 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$pin eq $input} {
+          set delay [expr {$delay - [get_property $point arrival]}]
+        } elseif {$pin eq $output} {
+          set delay [expr {$delay + [get_property $point arrival]}]
+        }
+      }
+      if {![dict exists $budgets $corner,$endpoint]} {
+        dict set budgets $corner,$endpoint [expr {[get_property $path slack] - $::hold_margin - $::recover_guard}]
+      }
+      if {$delay > [dict get $budgets $corner,$endpoint]} {
+        set fits 0
+      }
+      lappend costs $corner,$endpoint $delay
+    }
+    if {$fits} {
+      foreach {key delay} $costs {
+        dict set budgets $key [expr {[dict get $budgets $key] - $delay}]
+      }
+      lappend chosen [get_full_name $cell]
+      puts [format "eco: %s on a setup path of %.1f ps is taken back" [get_full_name $cell] $setup_slack]
+    }
+  }
+  return $chosen
+}
+
 # Time on extracted wires, then repair and route again until both margins
-# hold. The constraints are read once the parasitics are in, so that the
+# hold, and take back the hold buffers that setup paths can't afford. The constraints are read once the parasitics are in, so that the
 # port budgets count from the register nearest the mean clock arrival on
 # extracted wires, as in sign-off.
-set rounds [expr {$metal_only ? 1 : 3}]
+set rounds [expr {$metal_only ? 1 : 4}]
+set recovered 0
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_for_signoff round_$round
   if {$round == 1} {
@@ -149,7 +210,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts [format "eco: round %d, setup slack %.1f ps, hold slack %.1f ps slow and %.1f ps fast" \
     $round $setup_slack $hold_slow $hold_fast]
   if {$metal_only || ($setup_slack >= $setup_margin && min($hold_slow, $hold_fast) >= $hold_margin)} {
-    break
+    if {$metal_only || $recovered || $round == $rounds} {
+      break
+    }
+    set recovered 1
+    set taken_back [hold_buffers_to_recover]
+    if {![llength $taken_back]} {
+      break
+    }
+    global_route -start_incremental
+    remove_buffers {*}$taken_back
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_round_$round.rpt
+    detailed_route -output_drc $out_dir/drc_round_$round.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    continue
   }
   if {$round == $rounds} {
     puts "eco: margins still missed after $rounds rounds"

@@ -101,3 +101,23 @@ check-floorplan-bad: $(FLOW_KIT_FILES)
 	else \
 		echo "check-floorplan-bad: the bad floorplan failed, as it must"; \
 	fi
+
+# Setup paths by class (flow/path_classes.tcl) on a database of the flow:
+# PATH_DB, PATH_STAGE (place, or spef with PATH_SPEF), PATH_OUT
+PATH_DB ?= $(FLOW_BUILD)/2_place.odb
+PATH_STAGE ?= place
+PATH_SPEF ?=
+PATH_OUT ?= $(FLOW_BUILD)/2_place/classes.txt
+
+.PHONY: path-classes
+
+path-classes:
+	@$(FLOW_ENV) PNR_HOOKS=$(BACKEND_HOOKS) DB=$(PATH_DB) SDC=$(FLOW_SDC) STAGE=$(PATH_STAGE) SPEF=$(PATH_SPEF) OUT=$(PATH_OUT) \
+		$(PNR) -no_init -exit -log $(PATH_OUT).log flow/path_classes.tcl > /dev/null || (tail -5 $(PATH_OUT).log; false)
+	@cat $(PATH_OUT)
+
+# Any script of one's own in the router, with the flow's settings:
+# make run-script SCRIPT=file.tcl LOG=file.log, variables of its own in SCRIPT_ENV
+.PHONY: run-script
+run-script:
+	@$(BACKEND_ENV) $(SCRIPT_ENV) $(PNR) -no_init -exit -log $(LOG) $(SCRIPT) > /dev/null || (tail -5 $(LOG); false)

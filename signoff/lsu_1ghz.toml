@@ -1,7 +1,8 @@
 # Load-store unit sign-off configuration of the 1 GHz grade: the same layout as
 # signoff/lsu.toml, judged with the core clock at 1.0 ns
 include = ["signoff/lsu_1ghz.limits.toml", "signoff/lsu.sources.toml", "signoff/lsu.shared.toml"]
-design = "design.json"
+# design.json with the core clock at 1.0 ns, written by make grade-design
+design = "build/lsu_1ghz/design.json"
 
 # Layout folder; another run's with -D layout=build/NAME
 [vars]
