@@ -263,6 +263,10 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 	@cat $(FLOW_BUILD)/5_final/straps.txt
 	python3 tests/check_straps.py $(FLOW_BUILD)/5_final/straps.txt
 	python3 tests/check_vt.py $(FLOW_BUILD)/5_final/lsu.v
+	@echo "layout-reports: leakage by threshold flavour at TT"
+	@python3 flow/leakage_by_vt.py --netlist $(FLOW_BUILD)/5_final/lsu.v \
+		--lib $(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(FLOW_TYPICAL_LIBS)) \
+		| tee $(FLOW_BUILD)/5_final/leakage.txt
 	@echo "layout-reports: cells that layout added to the synthesized netlist"
 	@python3 tests/cell_classes.py --netlist $(FLOW_NETLIST) \
 		--stages $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/3_cts.def $(FLOW_BUILD)/4_route.def \
