@@ -518,6 +518,40 @@ functional ECO on the routed release 1.0 layout, and its run is recorded in
      - ``+test=stray``, and ``+test=axi_error +stray`` in release 1.1's
        bench
 
+Changes for release 2.0
+-----------------------
+
+Release 2.0 builds the block for the 1 GHz grade. Its RTL changes restructure
+logic inside one cycle. None of them moves a pipeline stage, adds a
+register or changes when a port's handshake takes effect, so none was
+reviewed before its RTL. Each is proven by the equivalence check of the
+netlist synthesized from release 1.1's RTL against the new RTL, with the
+registers free, and the bench, coverage and mutant checks ran on it.
+
+.. list-table:: RTL changes of release 2.0
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Path that asked for it
+     - Change
+     - Proof and run
+   * - G1
+     - The store buffer's drain start, from the ``start`` pointer through
+       its entry muxes into ``started``, the banks' enables and addresses
+       and the load buffer's wait queue: -90.4 ps and 393 endpoints below
+       zero after placement at 1 GHz.
+     - Each entry forms its drain terms side by side, and a one-hot
+       ``start`` picks them after the compares.
+     - Equivalence check, run R12
+   * - G2
+     - The store buffer's forwarded bytes, from ``head`` and ``match_q``
+       through a rotate, a priority pick and an add into the pipes' D
+       registers: -56.6 ps on global routes once G1 was in.
+     - Each byte picks its youngest older writer one-hot against an age
+       matrix of the head.
+     - Equivalence check, run R12
+
 Surviving mutant
 ----------------
 
@@ -541,3 +575,14 @@ neither. Both macros use one simulation model. The scan chains are not in
 the RTL, whose scan outputs are tied low. On a netlist the inverted
 flip-flop would appear in a shifted-out chain, but the chains carry no
 meaning at the ports in operation. No test is added for it.
+
+The draw on release 2.0's RTL (run R12) has a second survivor, 102: the
+write strobe ``written`` of load-buffer slot 0 stuck at 1 in the logic of
+that slot's ``no_entry`` flag. Read from the RTL, the flag then follows the outcome of the pipe
+that the slot's fields select in every cycle, not only when a load is
+written into the slot, so a load in slot 0 that waits for a free miss entry
+can lose or gain its place in ``no_entry_waiters``, which holds new misses
+back from a freed entry. That changes which load takes the next free entry,
+not the data that any load returns, and no bench run tells it apart. It is not shown to be equivalent, and a directed case
+for it belongs in the bench, which is locked for release 2.0, so it stays
+open.

@@ -28,6 +28,7 @@ Targets
      - Target
    * - Core clock ``clk``
      - 1.111 ns (900 MHz) at SS, 0.63 V, 100 C. AXI is synchronous to it.
+       The 1 GHz grade (see `1 GHz grade`_) runs it at 1.000 ns.
    * - APB clock ``pclk``
      - 10 ns (100 MHz), asynchronous to ``clk``
    * - Scan shift
@@ -1248,6 +1249,67 @@ path had less than 55.5 ps of slack. After the AXI outputs, the tightest paths
 ran from the shared wait queue's head to the store buffer's re-lookup choice
 (908.8 ps) and from the miss table's bubble index to the chip enable of
 bank 0 (884.9 ps), which is the address of a victim read-out.
+
+1 GHz grade
+-----------
+
+Release 2.0 is built for a 1 GHz grade of the block, which the chip can
+take in place of the 900 MHz block without a floorplan change. The grade
+changes one target and keeps every other target of this specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - 1 GHz grade
+   * - Core clock ``clk``
+     - 1.000 ns (1 GHz) at SS, 0.63 V, 100 C; AXI synchronous to it
+   * - Port budgets (outside the block)
+     - the same absolute figures: request and return 450 ps, AXI 610 ps,
+       APB 5 ns
+   * - Macro power for the drop estimate
+     - 3.34 mW for each 256x64 and 2.23 mW for each 128x64 macro, the
+       900 MHz figures scaled with frequency
+   * - Outline, pins, Vt mix, metal stack, grid, throughput, hit latency
+     - unchanged
+
+Because the outside budgets stay absolute, the whole 111 ps comes out of
+the block's share. The T stage's 668 ps of the budget above leaves 332 ps
+of 1,000, where it left 443 ps of 1,111.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Ports
+     - Outside
+     - Left inside
+     - Estimated need
+   * - request inputs
+     - 450
+     - 1,000 - 450 - 30 - 30 = 490
+     - about 200
+   * - return and ready outputs
+     - 450
+     - 490
+     - about 150
+   * - AXI inputs and outputs
+     - 610
+     - 1,000 - 610 - 30 - 30 = 330
+     - about 140
+   * - APB
+     - 5,000 on ``pclk``
+     - 4,940
+     - small
+
+The crossing bounds between ``clk`` and ``pclk``, the bound on ``rst_n``
+and the scan port bounds follow the core period, so they are 1,000 ps in
+the grade. Scan shift stays at 10 ns. ``constraints/lsu_func_1ghz.sdc`` and
+``constraints/lsu_shift_1ghz.sdc`` set the grade's period and read the
+block's constraints, and the layout is built against them. The same layout
+is signed off against both the specification's constraints
+(``signoff/lsu.toml``) and the grade's (``signoff/lsu_1ghz.toml``).
 
 Throughput estimate
 -------------------

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full design. Timing is at the SS
 corner with the specification's constraints (5% derates, 30 ps setup
-uncertainty). Before the clock tree, clocks are ideal and wires are
+uncertainty), at 1.111 ns up to R10 and at the 1 GHz grade's 1.000 ns from
+R11 on. Before the clock tree, clocks are ideal and wires are
 estimated from placement. Hold, overflow and DRC columns stay empty until
 a run reaches the stage that measures them. Area is standard-cell area
 without taps and fill; the macros add 12,680 um2.
@@ -166,3 +167,27 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off (routing, deck)
      - 8,739 and 8,742
      - `r10 <r10-release-1.1.rst>`_
+   * - R11
+     - release 1.1 with its fix in the RTL, commit fbe8b2e, at 1.000 ns
+     - placement (the deficit); then the unchanged flow to GDS and
+       sign-off's slack check
+     - 48,920 synthesized, 59,501 placed
+     - -90.4 placed; +32.8 signed off
+     - -8,419 placed; 0
+     - +12.7
+     - none
+     - 772 router markers
+     - 8,754
+     - `r11 <r11-deficit-1ghz.rst>`_
+   * - R12
+     - store buffer's selects one-hot, commit c8e7342; hold buffers taken
+       back in the ECO stage
+     - flow to GDS
+     - 49,679 synthesized, 58,380 placed
+     - -43.4 placed; +36.1 after the ECO stage
+     - -376 placed; 0
+     - +13.1
+     - none
+     - 772 router markers
+     - 8,716
+     - `r12 <r12-store-buffer-and-hold-recovery.rst>`_
