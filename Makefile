@@ -61,8 +61,9 @@ $(GRADE_DESIGN): $(call content,design.json flow/grade_design.py)
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-# Hold the placed design's constraints and taps to the limits
-early: $(FLOW_PLACED_DEF)
+# Hold the placed design's constraints and taps to the limits of both grades
+early: $(FLOW_PLACED_DEF) $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early-1ghz
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Show each own check failing once on a bad input
