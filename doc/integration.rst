@@ -7,8 +7,11 @@ pipeline, which fills the notch of the block's L outline. This note gives what
 you need to place, connect, clock, reset, test and power the block. The ports
 and registers are specified in the `interface specification <interface.rst>`_
 and the structure, floorplan and budgets in the `design specification
-<plan.rst>`_. Figures come from run R8 (commit c73cbf9), the run that
-signed the block off; ``runs/`` keeps its record.
+<plan.rst>`_. This note is for release 2.0, which is built for the 1 GHz
+grade and is signed off at both 1 GHz and the specification's 900 MHz.
+Figures come from run R13 (commit 4cef891), the run that signed release
+2.0 off; ``runs/`` keeps its record. `Earlier releases`_ says what differs
+for releases 1.0 and 1.1.
 
 Outline and keep-outs
 ---------------------
@@ -103,7 +106,8 @@ Clocks and resets
    * - Pin
      - What you provide
    * - ``clk``
-     - The core clock, 1.111 ns (900 MHz), from the same tree as the integer
+     - The core clock, 1.000 ns (1 GHz) or slower, down to the
+       specification's 1.111 ns (900 MHz), from the same tree as the integer
        pipeline and the L2 port, since the request, return and AXI ports are
        synchronous to it. 10 ns in scan shift.
    * - ``pclk``
@@ -133,17 +137,17 @@ the routed block.
      - TT, mean
      - FF, mean (min to max)
    * - ``clk`` to registers
-     - 194.3 ps (181.7 to 221.9)
-     - 144.1 ps
-     - 116.2 ps (107.7 to 136.0)
+     - 187.7 ps (179.6 to 198.7)
+     - 138.7 ps
+     - 111.7 ps (102.7 to 122.1)
    * - ``clk`` to macros
-     - 215.1 ps (203.3 to 227.0)
-     - 158.2 ps
-     - 126.6 ps (116.7 to 137.2)
+     - 208.2 ps (202.2 to 224.5)
+     - 153.0 ps
+     - 122.5 ps (116.4 to 134.3)
    * - ``pclk`` to registers
-     - 112.7 ps (110.7 to 113.4)
-     - 82.9 ps
-     - 66.2 ps (65.3 to 67.2)
+     - 124.8 ps (122.8 to 128.0)
+     - 91.8 ps
+     - 73.3 ps (71.7 to 76.5)
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -193,7 +197,8 @@ Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean arrival of
-``clk`` (or ``pclk``) at the block's registers. The block keeps its port
+``clk`` (or ``pclk``) at the block's registers. The budgets are the same at
+1 GHz and at 900 MHz, so at 1 GHz the block's side has 111 ps less. The block keeps its port
 registers within 5% of the period of that mean, and your side must meet the
 same figure against the same reference.
 
@@ -223,8 +228,8 @@ same figure against the same reference.
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
 The port registers' clock arrivals measured at sign-off lie within
-17.2 ps of the mean in mode ``func`` (bound 55.6 ps) and
-21.7 ps in mode ``shift`` (bound 500 ps).
+10.9 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 10.9 ps at
+900 MHz (bound 55.6 ps), and 10.9 ps in mode ``shift`` (bound 500 ps).
 
 The return ports have no ready, so your logic must take up to two returns in
 each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
@@ -293,19 +298,34 @@ each strap, which is what the block's drop below assumes. The straps take
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
-   * - Figure
-     - Measured (run R8)
-   * - Static drop, worst rail, fed every 20 um on the straps
-     - 1.77% (12.4 mV) on VDD, 1.69% (11.9 mV) on VSS, estimate
+   * - Figure (run R13)
+     - At 1 GHz
+     - At 900 MHz
+   * - Static drop, fed every 20 um on the straps, VDD
+     - 1.98% (13.8 mV)
+     - 1.78% (12.5 mV)
+   * - Static drop, VSS
+     - 1.87% (13.1 mV)
+     - 1.69% (11.8 mV)
    * - Power at TT, sustained workload
-     - 129.7 mW, estimate (the macros' 3 mW and 2 mW each included)
+     - 143.9 mW
+     - 129.7 mW
+   * - of which leakage
+     - 2.71 mW
+     - 2.71 mW
+   * - of which the 20 macros
+     - 119.0 mW
+     - 107.3 mW
 
-In a hierarchy the drops of the levels add. The specification allows 3% of
-0.7 V (21 mV) per rail, and the block takes 1.77% (12.4 mV) of it, 59% of
-the budget, so your grid from the bumps to the block's straps must drop no
-more than 1.23% (8.6 mV) at the same activity.
+The drop takes each macro's power as 3.34 mW (256x64) and 2.23 mW
+(128x64) at 1 GHz, and 3 mW and 2 mW at 900 MHz, and the power rests on the
+macros' typical-only views, so all these figures are estimates. In a
+hierarchy the drops of the levels add. The specification allows 3% of
+0.7 V (21 mV) per rail. At 1 GHz the block takes 1.98% (13.8 mV) of it on VDD, 66% of the budget, so your grid from
+the bumps to the block's straps must drop no more than 1.02% (7.2 mV) at the same
+activity.
 
 Programming the quotas
 ----------------------
@@ -415,7 +435,7 @@ The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
 flat, model and model minus flat, in ps, at the worst port of each kind, on
-the layout of run R8:
+the layout of run R13:
 
 .. list-table::
    :header-rows: 1
@@ -427,40 +447,40 @@ the layout of run R8:
      - ``pclk``: flat, model, difference
    * - SS
      - input setup
-     - 341.4, 342.0, +0.6
-     - 521.5, 521.6, +0.1
+     - 248.9, 249.1, +0.2
+     - 320.0, 320.9, +0.9
    * - SS
      - input hold
-     - 114.7, 117.1, +2.4
-     - 27.7, 28.3, +0.6
+     - 114.7, 114.8, +0.1
+     - 45.9, 45.9, 0.0
    * - SS
      - latest output
-     - 703.0, 703.1, +0.1
-     - 669.7, 670.4, +0.7
+     - 541.0, 540.9, -0.1
+     - 588.6, 588.6, 0.0
    * - SS
      - earliest output
-     - 275.2, 275.2, 0.0
-     - 194.1, 194.1, 0.0
+     - 268.2, 268.3, +0.1
+     - 202.5, 202.6, +0.1
    * - FF
      - input setup
-     - 167.2, 167.3, +0.1
-     - 254.3, 255.1, +0.8
+     - 132.0, 132.2, +0.2
+     - 150.2, 150.6, +0.4
    * - FF
      - input hold
-     - 82.3, 82.4, +0.1
-     - 31.5, 31.8, +0.3
+     - 80.3, 80.3, -0.1
+     - 37.5, 37.6, 0.0
    * - FF
      - latest output
-     - 375.3, 375.9, +0.6
-     - 336.5, 336.9, +0.4
+     - 312.7, 313.1, +0.4
+     - 311.6, 311.7, +0.1
    * - FF
      - earliest output
-     - 155.6, 155.5, -0.1
-     - 107.3, 107.3, 0.0
+     - 151.3, 151.4, +0.1
+     - 113.4, 113.4, 0.0
 
 The model is never more than 1 ps optimistic at any port. It is more
-pessimistic than flat timing on some inputs, up to 16.6 ps on setup and
-39.6 ps on hold, where OpenSTA and the router's timer, which
+pessimistic than flat timing on some inputs, up to 15.2 ps on setup and
+35.9 ps on hold, where OpenSTA and the router's timer, which
 writes the model, read the state-dependent arcs of some complex cells
 differently. Against the router's own flat timing every port is within
 1 ps. Ports whose flat
@@ -468,20 +488,46 @@ paths are maximum-delay bounds (``rst_n``, ``presetn``, ``scan_in``,
 ``scan_out``) are left out of the table, because the model turns them into
 clock checks.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 is release 1.0 with one functional ECO in the miss table (see
-the interface specification, Stray read beats). Outline, pins, placement of
-every release 1.0 cell and the clock tree are unchanged, so the abstract is
-the same file, ``views/lsu.lef``, and this note holds for both releases.
-Its two timing models are ``views/1.1/`` at its release commit, b69c2ae,
-where ``make eco1-views`` builds them. Compared with flat
-timing of the release 1.1 layout, they give the same figures as the table
-above at both corners. The rule under `Reset the L2 port with rst_n`_
-still stands for release 1.1: it drops a beat only while no entry awaits its
-ID, and a beat of an old read that names an entry which has issued a new AR
-is taken as that read's.
+Release 2.0 keeps the outline, the pins and their order, so its abstract is
+the same file as that of releases 1.0 and 1.1, ``views/lsu.lef``, and the
+block drops into a floorplan made for them. Its logic was synthesized and
+laid out anew, so its netlist, parasitics, clock arrivals and timing models
+are its own, and a top that was timed with release 1.x's models must be
+timed again with those of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - 1.0 (R8, commit c73cbf9)
+     - 1.1 (R10, commit b69c2ae)
+     - 2.0 (R13, commit 4cef891)
+   * - Core clock signed off
+     - 1.111 ns
+     - 1.111 ns
+     - 1.000 ns, and 1.111 ns
+   * - Stray R beats
+     - written into the cache
+     - dropped (interface specification, Stray read beats)
+     - dropped, as 1.1
+   * - ``clk`` mean arrival at SS
+     - 194.3 ps
+     - 194.3 ps
+     - 187.7 ps
+   * - Timing models
+     - ``views/`` at its commit
+     - ``views/1.1/`` at its commit
+     - ``views/``
+
+Release 1.1 was release 1.0 with one functional ECO in the miss table, and
+release 2.0 has the same fix in its RTL. The rule under `Reset the L2 port
+with rst_n`_ stands for both: a beat is dropped only while no entry awaits
+its ID, and a beat of an old read that names an entry which has issued a
+new AR is taken as that read's.
 
 Estimates
 ---------

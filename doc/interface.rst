@@ -64,7 +64,8 @@ Clock and reset
      - 1
      - in
      -
-     - Core clock, 1.111 ns (900 MHz) in operation and 10 ns in scan shift.
+     - Core clock, 1.111 ns (900 MHz) in operation, or 1.000 ns (1 GHz) for
+       release 2.0's grade, and 10 ns in scan shift.
    * - ``rst_n``
      - 1
      - in
@@ -824,8 +825,8 @@ A read beat is awaited when its ID names a miss-table entry that holds a miss,
 has issued that miss's AR, and has received fewer than four beats. A beat that
 is not awaited (a stray beat) can come only from an L2 that breaks the AXI
 protocol, or from a read that was in flight when ``rst_n`` fell on a system
-that does not reset the L2 with the unit (see `Resets`_). Release 1.1 accepts
-a stray beat, since ``m_axi_rready`` stays high, and drops it. No bank, tag,
+that does not reset the L2 with the unit (see `Resets`_). Releases 1.1 and
+2.0 accept a stray beat, since ``m_axi_rready`` stays high, and drop it. No bank, tag,
 valid or dirty bit, miss-table entry, load buffer, store buffer or return port
 changes, and its ``m_axi_rresp`` is ignored. Release 1.0 writes stray beats
 into the cache, as the table shows.
@@ -835,7 +836,7 @@ into the cache, as the table shows.
    :widths: 28 22 50
 
    * - Stray beat
-     - Release 1.1
+     - Releases 1.1 and 2.0
      - Release 1.0
    * - ID 12 to 15
      - Dropped.
@@ -907,8 +908,8 @@ same way.
 
 The AXI slave must be reset together with ``rst_n`` (``ARESETn`` on the same
 net or a copy of it), because R beats of a read issued before the reset would
-otherwise complete a new entry with the same ID. Release 1.1 drops such beats
-while no entry awaits their ID (see `Stray read beats`_).
+otherwise complete a new entry with the same ID. Releases 1.1 and 2.0 drop
+such beats while no entry awaits their ID (see `Stray read beats`_).
 
 The pclk side learns of the clk domain's reset at the first ``pclk`` edge
 after ``rst_n`` falls, however short the pulse, and of its end three or four

@@ -191,3 +191,15 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers
      - 8,716
      - `r12 <r12-store-buffer-and-hold-recovery.rst>`_
+   * - R13
+     - release 2.0, commit 4cef891
+     - sign-off of both grades, and the 1 GHz release run
+     - 49,679 synthesized, 58,380 placed
+     - +34.9 at 1.000 ns; +145.9 at 1.111 ns
+     - 0
+     - +13.0
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck), 0 in four more
+       DRC window draws
+     - 8,716
+     - `r13 <r13-release-2.0.rst>`_

@@ -1,5 +1,5 @@
 Run R12: the store buffer's selects and the hold buffers on port paths
-=====================================================================
+======================================================================
 
 R12 took the two causes that run R11 found into the RTL and the flow, one
 at a time, and judged each at placement and then on the routed layout. All
