@@ -24,57 +24,75 @@ Before and after
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 24 19 19 19 19
 
    * - Figure
      - Release 1.1 (R10) at 1.111 ns
+     - Release 1.1's RTL and flow at 1.000 ns (R11)
      - Release 2.0 at 1.111 ns
      - Release 2.0 at 1.000 ns
+   * - Setup slack at SS after placement, ideal clocks
+     - not run
+     - -90.4 ps, TNS -8,419 ps
+     - not run
+     - -43.4 ps, TNS -376 ps (R12)
    * - Setup slack at SS, func
      - +41.6 ps
+     - +32.8 ps (slack check alone)
      - +145.9 ps
      - +34.9 ps
    * - Setup slack at SS, shift
      - +346.7 ps
+     - not run
      - +388.6 ps
      - +277.6 ps, with the crossings bounded to 1,000 ps
    * - Hold slack, worst corner (FF)
      - +13.4 ps
+     - +12.7 ps
      - +13.0 ps
      - +13.0 ps
    * - Port registers' offset from the mean arrival, func
      - 17.1 ps
+     - not run
      - 10.9 ps (bound 55.6)
      - 10.9 ps (bound 50)
    * - Synthesized cells, placed cells
      - 49,029, 59,382
+     - 48,920, 59,501
      - 49,679, 58,380
      - same layout
    * - Standard-cell area
      - 8,742 um2
+     - 8,754 um2
      - 8,716 um2
      - same layout
    * - SLVT share
      - 1.5%
+     - 12.3%
      - 13.1%
      - same layout
    * - Power at TT, sustained workload
      - 129.75 mW
+     - not run
      - 129.67 mW
      - 143.90 mW
-   * - Static drop, worst rail
-     - 1.77% (12.4 mV)
-     - 1.78% (12.5 mV)
-     - 1.98% (13.8 mV)
    * - Leakage at TT, in the power above
      - 2.63 mW
+     - not run
      - 2.71 mW
      - 2.71 mW
+   * - Static drop, worst rail
+     - 1.77% (12.4 mV)
+     - not run
+     - 1.78% (12.5 mV)
+     - 1.98% (13.8 mV)
    * - Sustained accesses per 1,000 cycles, hit latency
      - 1,806, 6
      - 1,806, 6
      - 1,806, 6
+     - 1,806, 6
    * - Stray beats dropped
+     - 882
      - 882
      - 882
      - 882
