@@ -69,10 +69,10 @@ early: $(FLOW_PLACED_DEF) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Show each own check failing once on a bad input
-bad-inputs: check-floorplan-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
+bad-inputs: check-floorplan-bad check-spares-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
-ci: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad
+ci: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad check-spares-bad
 	@echo "ci: every step finished"
 
 # Feed points on the M7 straps of the final layout
@@ -81,9 +81,7 @@ power-sources: $(FLOW_BUILD)/5_final.def flow/power_sources.py
 
 # Targets the sign-off command does not measure
 own-checks: scan-sim xcheck layout-reports views-check bad-inputs
-	python3 tests/check_floorplan.py --kit $(FLOW_KIT) --def $(FLOW_BUILD)/5_final.def \
-		--floorplan-def $(FLOW_BUILD)/1_floorplan.def --pin-order flow/pin_order.csv \
-		--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
+	$(FLOW_CHECK) --def $(FLOW_BUILD)/5_final.def --floorplan-def $(FLOW_BUILD)/1_floorplan.def
 	@echo "own-checks: every own check passed"
 
 # Full rebuild to GDS, hand-off views, the whole sign-off of both

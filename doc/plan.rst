@@ -1311,6 +1311,191 @@ block's constraints, and the layout is built against them. The same layout
 is signed off against both the specification's constraints
 (``signoff/lsu.toml``) and the grade's (``signoff/lsu_1ghz.toml``).
 
+Spare cells
+-----------
+
+Release 2.1 carries clusters of spare gates in its base layers, so that a
+logic fix found after the base masks are made can be wired in metal only.
+The spares serve later fixes and nothing else. They are counted apart from
+the block's size figures and from the planned cell count.
+
+Fixes to plan for
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's change is the one fix that the block has taken. It added 28
+cells in the miss table's completion logic: six OR5, four OR3, three OR2,
+three AND4, two OR4, one each of OA332, OA331, AO32, AND2 and NOR2, and five
+inverters, all of them x1 or x2 LVT cells. Spare cells are general gates, so
+a fix is rebuilt from them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 40 20
+
+   * - Release 1.1's cells
+     - Count
+     - Built from spares as
+     - Spare gates
+   * - OR5
+     - 6
+     - NAND2 of a NOR3 and a NOR2
+     - 18
+   * - OR4, AND4
+     - 5
+     - NAND2 of two NOR2, NOR2 of two NAND2
+     - 15
+   * - OR3, OR2, AND2
+     - 8
+     - NOR3, NOR2 or NAND2 with an inverter
+     - 16
+   * - OA332, OA331, AO32
+     - 3
+     - NOR3 of two NOR3 and a NOR2 or inverter, NAND2 of a NAND3 and a NAND2
+     - 11
+   * - NOR2, inverters
+     - 6
+     - themselves
+     - 6
+
+The change takes 66 spare gates, nearly all NAND2, NOR2, NOR3 and
+inverters. A fix that adds state needs a flip-flop, a 2-input multiplexer
+for its load enable and a gate or two for its reset. The kit has no
+multiplexer cell, so the spare multiplexer is an AO22 whose select is
+inverted by a spare inverter.
+
+A spare flip-flop is not provided. Kept off the clock tree, its clock pin is
+tied, and sign-off's constraint check fails a register that no clock
+reaches in any mode. An early sign-off of a trial placement with one such
+flip-flop failed on it, and the configuration has no entry that excuses
+it. Clocked from the tree instead, every spare flip-flop would be a sink
+of the tree and a load on a clock net from the start, which this plan
+excludes. A fix that adds a register therefore can't be made in metal on
+release 2.1. It needs a new flip-flop in the base layers, placed beside its
+loads as release 1.1's cells were. Fixes in the combinational logic,
+multiplexers included, can be made in metal.
+
+Cluster
+~~~~~~~
+
+One cluster holds the cells below, all LVT, the flavour of release 1.1's
+change, with the drive strengths that such a fix used. Each input is tied
+low, so every output is constant and no input floats. The outputs are left
+unconnected. A fix cuts a spare's inputs from the tie net and wires them
+and the output in metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 32
+
+   * - Cell
+     - Count
+     - Area (um\ :sup:`2`)
+     - Serves
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.350
+     - wide AND and OR trees
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - 0.321
+     - wide AND and OR trees
+   * - ``INVx1``
+     - 2
+     - 0.087
+     - polarity, the multiplexer's select
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.525
+     - AND-OR terms, a reset or enable term
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - 2-input multiplexer
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - 0.175
+     - a long detour or a larger fanout
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+     - ties the 36 inputs
+   * - Total
+     - 16
+     - 1.633
+     -
+
+A tie cell ties at most 40 inputs, so one serves a cluster. The eight basic
+gates of a cluster and its four AOI and OAI cells cover about a sixth of
+release 1.1's change, so a fix of that size draws on the clusters within
+reach of its site and the next ring beyond.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A fix wires a spare into a path, so the path gains a detour to the spare and
+back. At 1 GHz at SS, 98% of the functional endpoints of release 2.0's
+layout keep at least 124.7 ps of setup slack (run R13). A fix of release
+1.1's kind adds two levels of x1 gates, about 25 ps each at SS with a
+fanout of two, which leaves 75 ps. The detour may take 40 ps of that, and
+35 ps stays for the difference between the estimate and the routed fix.
+
+An ECO's short wires take M2 and M3, which have 46.2 and 36.3 ohm/um and
+0.185 and 0.154 fF/um in the flow's settings, 41.3 ohm/um and 0.169 fF/um
+on average. An x1 gate at SS drives with about 5.1 kohm (the rising
+delay's slope over load in the Liberty tables of ``NAND2x1`` and
+``INVx1``). A detour of d um each way, driven by the path's gate out and
+by the spare back, then adds
+
+  2 x 5.1 kohm x 0.169 fF/um x d + 0.0413 kohm/um x 0.169 fF/um x d\ :sup:`2`
+  = 1.72 d + 0.0070 d\ :sup:`2` ps,
+
+which is 39.3 ps at d = 21 um. Every logic cell must therefore lie within
+21 um (Manhattan, between cell centres) of a spare of each kind.
+
+Clusters are placed on the rows outside the macros' halos and the notch,
+not only where the logic lies at the time, because the clock tree, repair
+and hold repair add cells later. The flow bins the rows by 2 um and covers
+every bin within 16 um of a cluster's site, which leaves 2 um for the bin
+and 3 um for the spread of the cluster's cells about its site. A square
+grid would need a pitch of 16 um for that cover, about 140 clusters over
+the L. The flow instead places clusters where the rows need them, the bins
+that fewest sites can reach first, and then drops every cluster whose bins
+all have another, so the narrow channels beside the banks, the tag
+macros' channel, the band between the bank groups and the strips along
+the notch get a line of clusters, and the lower band a looser field.
+
+Keep-outs
+~~~~~~~~~
+
+* A cluster's site keeps 6 um from every macro, 2 um outside its halo, so
+  that the rows at the macros' pins stay free for their logic and hold
+  buffers. No spare cell lies inside a halo.
+* A site keeps 3.5 um from the core's edges, the notch edges included, where
+  the ports' buffers stand at the pins. No spare cell lies within 2 um of
+  them.
+* No site lies in the lower half of the AXI port registers' band.
+
+Placement, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` places the clusters after the first global placement,
+when the scan chains are stitched and before the timing-driven placement.
+It legalizes them with the logic and fixes them there, so the timing-driven
+placement works round them, and marks every spare cell and tie net
+don't-touch, so no repair, tree step, hold repair or ECO step sizes, moves,
+buffers or removes them. The spares are combinational and tied, so they are
+on no scan chain and no clock net, draw no switching power and add no
+timing path. ``flow/spare_cluster.csv`` lists the cluster, and the flow and
+the floorplan check both read it.
+
+``tests/check_floorplan.py`` holds the placed design to this plan on every
+landing: every cluster has each cell in its count, held in place; every
+spare input is on its cluster's tie cell and every output free; no spare
+cell lies in a halo or near the core's edges; the farthest logic cell from
+each kind is within 21 um; and the spare cells take at most 2% of the logic
+cells' area. ``make check-spares-bad`` removes the cluster in the channel
+between banks 4 and 5 and sees the reach rule fail.
+
 Throughput estimate
 -------------------
 

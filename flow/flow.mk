@@ -10,6 +10,11 @@ FLOW_SDC ?= constraints/lsu_func_1ghz.sdc
 FLOW_SHIFT_SDC ?= constraints/lsu_shift_1ghz.sdc
 OPENROAD ?= openroad
 
+# Spare clusters: the cells of one, and the farthest a logic cell may lie
+# from each kind (the specification, Spare cells)
+SPARE_CLUSTER = flow/spare_cluster.csv
+SPARE_REACH_UM = 21
+
 # Slow corner of every threshold flavour, then the macros
 FLOW_VTS = L R SL
 FLOW_LIB_DIR = $(FLOW_PLATFORM)/lib/NLDM
@@ -36,6 +41,8 @@ FLOW_ENV = DESIGN_NAME=lsu \
 	TAP_CELL_NAME=TAPCELL_ASAP7_75t_L \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
 	SDC_FILE=$(FLOW_SDC) \
+	SPARE_CLUSTER=$(SPARE_CLUSTER) \
+	SPARE_REACH_UM=$(SPARE_REACH_UM) \
 	RESULTS_DIR=$(FLOW_BUILD)
 
 # Files that other stages and checks take
@@ -45,7 +52,7 @@ FLOW_PLACED_NETLIST = $(FLOW_BUILD)/2_place.v
 
 FLOW_KIT_FILES = $(FLOW_KIT)/tech.lef $(FLOW_KIT)/make_tracks.tcl $(FLOW_KIT)/setRC.tcl $(FLOW_KIT)/fastroute.tcl
 
-.PHONY: kit floorplan place check-floorplan check-floorplan-bad
+.PHONY: kit floorplan place check-floorplan check-floorplan-bad check-spares-bad
 
 # Seven-layer stack, read from the installed kit on every call
 kit:
@@ -74,7 +81,7 @@ $(FLOW_FLOORPLAN_DEF): $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST): $(FLOW_BUILD)/2_place.odb
 
 $(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,$(FLOW_SDC) flow/setup.tcl flow/place.tcl \
-		flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_registers.tcl flow/image.tcl)
+		flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_registers.tcl flow/spares.tcl $(SPARE_CLUSTER) flow/image.tcl)
 	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
 	@mkdir -p $(FLOW_BUILD)/2_place
 	@echo "place: $(FLOW_BUILD)/1_floorplan.odb to $@, log in $(FLOW_BUILD)/2_place/log.txt"
@@ -90,9 +97,9 @@ $(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,$(FLOW_S
 
 # Floorplan targets on the placed design, and once on a bad input that must fail
 FLOW_CHECK = python3 tests/check_floorplan.py --kit $(FLOW_KIT) --pin-order flow/pin_order.csv \
-	--lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
+	--spare-cluster $(SPARE_CLUSTER) --spare-reach-um $(SPARE_REACH_UM) --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 
-check-floorplan: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES)
+check-floorplan: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES) $(SPARE_CLUSTER)
 	$(FLOW_CHECK) --def $(FLOW_PLACED_DEF) --floorplan-def $(FLOW_FLOORPLAN_DEF)
 
 check-floorplan-bad: $(FLOW_KIT_FILES)
@@ -100,6 +107,21 @@ check-floorplan-bad: $(FLOW_KIT_FILES)
 		echo "check-floorplan-bad: the bad floorplan passed"; false; \
 	else \
 		echo "check-floorplan-bad: the bad floorplan failed, as it must"; \
+	fi
+
+# The spare plan must fail on the placed design with the cluster in the
+# channel between banks 4 and 5 removed
+SPARES_BAD_DEF = $(FLOW_BUILD)/2_place/spares_bad.def
+
+check-spares-bad: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES)
+	python3 tests/spares/remove_cluster.py $(FLOW_PLACED_DEF) --near 28.9 45.0 -o $(SPARES_BAD_DEF)
+	@if $(FLOW_CHECK) --def $(SPARES_BAD_DEF) --floorplan-def $(FLOW_FLOORPLAN_DEF) > $(SPARES_BAD_DEF).log; then \
+		echo "check-spares-bad: the design with a cluster removed passed"; false; \
+	elif grep -q "^FAIL  spare reach" $(SPARES_BAD_DEF).log; then \
+		grep "^FAIL" $(SPARES_BAD_DEF).log | cut -c1-160; \
+		echo "check-spares-bad: the design with a cluster removed failed, as it must"; \
+	else \
+		cat $(SPARES_BAD_DEF).log; echo "check-spares-bad: failed, but not on the spares' reach"; false; \
 	fi
 
 # Setup paths by class (flow/path_classes.tcl) on a database of the flow:

@@ -31,6 +31,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable.tcl
 global_connect
 
+# Insert the spare clusters
+source [file dirname [info script]]/spares.tcl
+
 # Place for timing, then buffer the ports and repair slew, load and fanout
 global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement

@@ -21,6 +21,9 @@ TRACK_M4_UM = 0.048
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 REMOVED_LAYERS = ["M8", "M9", "V7", "V8", "V9", "Pad"]
 CLOCK_CHAINS = {"clk": range(0, 16), "pclk": range(16, 17)}
+SPARE_AREA_PCT = 2.0
+SPARE_MACRO_CLEARANCE_UM = 4.0
+SPARE_EDGE_CLEARANCE_UM = 2.0
 
 
 class Def:
@@ -228,6 +231,150 @@ def outline(design):
     return xs[0], ys[0], xs[-1], ys[-1]
 
 
+def segment_distance(point, start, end):
+    """Distance from a point to an axis-parallel segment"""
+    (x, y), (x1, y1), (x2, y2) = point, start, end
+    dx = max(min(x1, x2) - x, 0.0, x - max(x1, x2))
+    dy = max(min(y1, y2) - y, 0.0, y - max(y1, y2))
+    return math.hypot(dx, dy)
+
+
+def read_spare_cluster(path):
+    """Kinds of one spare cluster, with their cells and counts, and the tie cell's fanout"""
+    kinds = {}
+    tie = None
+    with open(path) as stream:
+        rows = csv.DictReader(line for line in stream if not line.startswith("#"))
+        for row in rows:
+            if row["kind"] == "tie":
+                tie = (row["master"], int(row["count"]))
+            else:
+                kinds[row["kind"]] = (row["master"], int(row["count"]))
+    return kinds, tie
+
+
+def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxes, core, args):
+    """The spare clusters against the specification's spare plan"""
+    kinds, tie = read_spare_cluster(args.spare_cluster)
+    centre = {}
+    for name, (master, status) in design.components.items():
+        if status and master in sizes:
+            _, x, y, orient = status
+            w, h = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
+            centre[name] = (x + w / 2, y + h / 2)
+
+    # Clusters: every kind in its count, placed and held
+    clusters = {}
+    for name, (master, status) in design.components.items():
+        match = re.fullmatch(r"(spare_\d+)_(\w+?)_(\d+)", name)
+        if match:
+            clusters.setdefault(match.group(1), []).append((match.group(2), master, status))
+    faults = []
+    for cluster, members in sorted(clusters.items()):
+        for kind, (master, count) in kinds.items():
+            held = [m for k, m, _ in members if k == kind and m == master]
+            if len(held) != count:
+                faults.append(f"{cluster} has {len(held)} {kind} of {count}")
+        if not any(k == "tie" and m == tie[0] for k, m, _ in members):
+            faults.append(f"{cluster} has no tie cell")
+        loose = [k for k, _, status in members if not status or status[0] not in ("FIRM", "FIXED")]
+        if loose:
+            faults.append(f"{cluster} has {len(loose)} cells not held in place")
+    spare_names = {f"{cluster}_{kind}" for cluster, members in clusters.items() for kind, _, _ in members}
+    spares = {name for name in design.components if re.fullmatch(r"spare_\d+_\w+?_\d+", name)}
+    checker.rule("spare clusters", bool(clusters) and not faults,
+                 f"{len(clusters)} clusters of {sum(c for _, c in kinds.values())} cells and their ties, "
+                 f"{len(spares)} spare cells" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+
+    # Connections: inputs on the cluster's tie cells, outputs free, so no
+    # spare is on a scan chain, a clock or any net of the logic
+    faults = []
+    for name in sorted(spares):
+        master = design.components[name][0]
+        cluster = re.match(r"spare_\d+", name).group(0)
+        for pin, direction in lef_pins.get(master, {}).items():
+            net = pin_nets.get((name, pin))
+            if direction == "OUTPUT":
+                if master == tie[0]:
+                    others = [i for i, _ in loads.get(net, []) if not i.startswith(cluster + "_")]
+                    if net is None or others or len(loads.get(net, [])) > tie[1]:
+                        faults.append(f"{name}/{pin} ties {len(loads.get(net, []))} pins, "
+                                      f"{len(others)} outside its cluster")
+                elif net is not None and loads.get(net):
+                    faults.append(f"{name}/{pin} drives {loads[net][0][0]}")
+            elif direction == "INPUT":
+                driver = drivers.get(net, [(None, None)])[0][0]
+                if not (driver and driver.startswith(cluster + "_tie_")):
+                    faults.append(f"{name}/{pin} is on {net}, not on its cluster's tie cell")
+    checker.rule("spare connections", bool(spares) and not faults,
+                 f"{len(spares)} spare cells, inputs tied low in their cluster, outputs free"
+                 + (f"; {len(faults)} faults such as {'; '.join(faults[:3])}" if faults else ""))
+
+    # Clearance from the macros and the core's edges
+    near = []
+    for name in sorted(spares):
+        if name not in centre:
+            continue
+        x, y = centre[name]
+        for macro, box in boxes.items():
+            gap = max(box[0] - x, x - box[2], box[1] - y, y - box[3])
+            if gap < SPARE_MACRO_CLEARANCE_UM:
+                near.append(f"{name} {gap:.1f} um from {macro}")
+        edge = min(segment_distance((x, y), core[i - 1], core[i]) for i in range(len(core)))
+        if edge < SPARE_EDGE_CLEARANCE_UM:
+            near.append(f"{name} {edge:.1f} um from the core's edge")
+    checker.rule("spare clearance", not near,
+                 f"spare cells at least {SPARE_MACRO_CLEARANCE_UM} um from every macro and "
+                 f"{SPARE_EDGE_CLEARANCE_UM} um from the core's edges"
+                 + (f"; {len(near)} closer, such as {'; '.join(near[:3])}" if near else ""))
+
+    # Reach: the farthest logic cell from each kind
+    logic = {name: point for name, point in centre.items()
+             if name not in spares and not design.components[name][0].startswith(
+                 ("fakeram", "TAPCELL", "FILLER", "DECAP"))}
+    bucket = args.spare_reach_um
+    worst = {}
+    by_unit = {}
+    for kind in list(kinds) + ["tie"]:
+        points = [centre[n] for n in spares if n in centre and re.fullmatch(rf"spare_\d+_{kind}_\d+", n)]
+        grid = {}
+        for x, y in points:
+            grid.setdefault((int(x // bucket), int(y // bucket)), []).append((x, y))
+        farthest = (0.0, None)
+        for name, (x, y) in logic.items():
+            column, row = int(x // bucket), int(y // bucket)
+            best = math.inf
+            for radius in range(0, 16):
+                for dc in range(-radius, radius + 1):
+                    for dr in range(-radius, radius + 1):
+                        if max(abs(dc), abs(dr)) != radius:
+                            continue
+                        for px, py in grid.get((column + dc, row + dr), []):
+                            best = min(best, abs(px - x) + abs(py - y))
+                if best <= radius * bucket:
+                    break
+            if best > farthest[0]:
+                farthest = (best, name)
+            unit = re.sub(r"\[.*", "", name.split(".")[0]) if "." in name else "top"
+            by_unit[unit] = max(by_unit.get(unit, 0.0), best)
+        worst[kind] = farthest
+    beyond = {kind: value for kind, value in worst.items() if value[0] > args.spare_reach_um}
+    checker.rule("spare reach", bool(logic) and not beyond,
+                 f"farthest logic cell from each kind, at most {args.spare_reach_um:.1f} um: "
+                 + ", ".join(f"{kind} {value[0]:.1f}" for kind, value in worst.items())
+                 + f"; by unit: " + ", ".join(f"{unit} {value:.1f}" for unit, value in sorted(by_unit.items()))
+                 + (f"; beyond: " + ", ".join(f"{kind} at {value[1]}" for kind, value in beyond.items())
+                    if beyond else ""))
+
+    # Area: the spares' share of the logic's cell area
+    spare_area = sum(sizes[design.components[n][0]][0] * sizes[design.components[n][0]][1] for n in spares)
+    logic_area = sum(sizes[design.components[n][0]][0] * sizes[design.components[n][0]][1] for n in logic)
+    share = 100.0 * spare_area / logic_area if logic_area else math.inf
+    checker.rule("spare area", share <= SPARE_AREA_PCT,
+                 f"{spare_area:.1f} um2 of spares, {share:.2f}% of {logic_area:.0f} um2 of logic cells "
+                 f"(at most {SPARE_AREA_PCT:.0f}%)")
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     platform = os.path.join(flow_home, "platforms", "asap7", "lef")
@@ -236,13 +383,16 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF written at the floorplan, for its utilization")
     parser.add_argument("--kit", default="build/kit", help="folder of the stack script's output")
     parser.add_argument("--pin-order", default="flow/pin_order.csv")
+    parser.add_argument("--spare-cluster", default="flow/spare_cluster.csv", help="cells of one spare cluster")
+    parser.add_argument("--spare-reach-um", type=float, required=True,
+                        help="farthest that a logic cell may lie from each kind of spare")
     parser.add_argument("--lef", nargs="*", default=sorted(
         glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
         + [os.path.join(platform, "fakeram_256x64.lef"), os.path.join(platform, "fakeram7_128x64.lef")]))
     args = parser.parse_args()
 
     checker = Checker()
-    for path in [args.placed, args.pin_order, os.path.join(args.kit, "tech.lef"),
+    for path in [args.placed, args.pin_order, args.spare_cluster, os.path.join(args.kit, "tech.lef"),
                  os.path.join(args.kit, "fastroute.tcl")] + args.lef \
             + ([args.floorplan_def] if args.floorplan_def else []):
         if not os.path.isfile(path):
@@ -577,6 +727,8 @@ def main():
                  f"{min(clk_lengths) if clk_lengths else 0} to {max(clk_lengths) if clk_lengths else 0} long, "
                  f"pclk chain {lengths.get(16, 0)}"
                  + (f"; {'; '.join(chain_faults[:4])}" if chain_faults else ""))
+
+    spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxes, core, args)
 
     print(f"check_floorplan: {checker.failures} rules failed")
     return 1 if checker.failures else 0

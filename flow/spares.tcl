@@ -1,0 +1,318 @@
+# Spare cell clusters
+
+# The clusters are placed after the first global placement, where every
+# logic cell has its neighbourhood. Each logic cell must lie within
+# SPARE_REACH_UM (Manhattan) of a cluster once placed for timing, so the
+# cover is planned with the bins' half size and the clusters' own spread
+# taken off.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set reach_um $::env(SPARE_REACH_UM)
+set bin_um 2.0
+set step_um 2.0
+set spread_um 3.0
+set cover_um [expr {$reach_um - $bin_um - $spread_um}]
+set bin [expr {round($bin_um * $micron)}]
+set cover_bins [expr {int(floor($cover_um / $bin_um))}]
+set step [expr {round($step_um / $bin_um)}]
+
+# Read the cluster's cells and the tie cell's fanout
+set kinds {}
+set tie_master ""
+set tie_fanout 0
+set plan [open $::env(SPARE_CLUSTER)]
+foreach line [split [read $plan] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "kind,*" $line]} {
+    continue
+  }
+  lassign [split $line ","] kind master count
+  if {[$db findMaster $master] eq "NULL"} {
+    error "spares: no cell $master in the libraries"
+  }
+  if {$kind eq "tie"} {
+    set tie_master $master
+    set tie_fanout $count
+  } else {
+    lappend kinds [list $kind $master $count]
+  }
+}
+close $plan
+if {$tie_master eq "" || $tie_fanout < 1} {
+  error "spares: $::env(SPARE_CLUSTER) names no tie cell with its fanout"
+}
+
+# Collect the areas that a cluster must keep clear of
+#
+# A cluster keeps 6 um from every macro, 2 um beyond its 4 um halo, so that
+# the rows at the macros' pins stay free for their logic and hold buffers,
+# 3.5 um from the core's edges, where the ports' buffers stand at the pins,
+# and out of the lower half of the AXI port registers' band.
+set macro_clearance [expr {round(6.0 * $micron)}]
+set edge_clearance [expr {round(3.5 * $micron)}]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [expr {[$box xMin] - $macro_clearance}] [expr {[$box yMin] - $macro_clearance}] \
+      [expr {[$box xMax] + $macro_clearance}] [expr {[$box yMax] + $macro_clearance}]]
+  }
+}
+set core [$block getCoreArea]
+set core_margin [expr {[$core xMin] - [[$block getDieArea] xMin]}]
+foreach blockage [$block getBlockages] {
+  set box [[$blockage getBBox] getBox]
+  set clearance [expr {$edge_clearance + $core_margin}]
+  lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set core_left [expr {[$core xMin] + $edge_clearance}]
+set core_bottom [expr {[$core yMin] + $edge_clearance}]
+set core_right [expr {[$core xMax] - $edge_clearance}]
+set core_top [expr {[$core yMax] - $edge_clearance}]
+
+proc spare_site_clear {x y} {
+  global keep_out core_left core_bottom core_right core_top
+  if {$x < $core_left || $x > $core_right || $y < $core_bottom || $y > $core_top} {
+    return 0
+  }
+  foreach box $keep_out {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Bin the rows that logic can take
+#
+# Repair, the clock tree and hold repair add cells after this step, so the
+# cover takes every bin of the rows outside the macros' halos and the notch,
+# not only those that the logic fills now.
+set halo [expr {round(4.0 * $micron)}]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [[$blockage getBBox] getBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+array unset occupied
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + $bin / 2}]} {$x < [$box xMax]} {incr x $bin} {
+    set free 1
+    foreach area $taken {
+      lassign $area left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set occupied([expr {$x / $bin}],[expr {$y / $bin}]) 1
+    }
+  }
+}
+set open_bins [array size occupied]
+set logic_cells [llength [$block getInsts]]
+
+# List the bins that each clear site covers
+array unset covers
+set sites {}
+set columns [expr {[$core xMax] / $bin + 1}]
+set rows [expr {[$core yMax] / $bin + 1}]
+for {set column 0} {$column < $columns} {incr column $step} {
+  for {set row 0} {$row < $rows} {incr row $step} {
+    set x [expr {$column * $bin + $bin / 2}]
+    set y [expr {$row * $bin + $bin / 2}]
+    if {![spare_site_clear $x $y]} {
+      continue
+    }
+    set covered {}
+    for {set dx -$cover_bins} {$dx <= $cover_bins} {incr dx} {
+      set span [expr {$cover_bins - abs($dx)}]
+      for {set dy -$span} {$dy <= $span} {incr dy} {
+        set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+        if {[info exists occupied($key)]} {
+          lappend covered $key
+        }
+      }
+    }
+    if {[llength $covered] > 0} {
+      set covers($column,$row) $covered
+      lappend sites [list $column,$row [llength $covered]]
+    }
+  }
+}
+
+# Choose sites for the hardest bins first
+#
+# The bin that fewest sites reach takes, of those sites, the one that covers
+# most bins still open. This serves the narrow channels before the open
+# areas, where any of many sites will do.
+array unset reached_by
+foreach entry $sites {
+  set site [lindex $entry 0]
+  foreach key $covers($site) {
+    lappend reached_by($key) $site
+  }
+}
+set open_keys [lsort -command {apply {{a b} {
+  expr {[llength $::reached_by($a)] - [llength $::reached_by($b)]}
+}}} [array names reached_by]]
+array unset done
+set chosen {}
+foreach key $open_keys {
+  if {[info exists done($key)]} {
+    continue
+  }
+  set best ""
+  set best_fresh -1
+  foreach site $reached_by($key) {
+    set fresh 0
+    foreach other $covers($site) {
+      if {![info exists done($other)]} {
+        incr fresh
+      }
+    }
+    if {$fresh > $best_fresh} {
+      set best $site
+      set best_fresh $fresh
+    }
+  }
+  lappend chosen $best
+  foreach other $covers($best) {
+    set done($other) 1
+  }
+}
+set uncovered [expr {$open_bins - [array size done]}]
+
+# Drop each chosen site whose bins all have another chosen site, the
+# sites that cover fewest first
+array unset times
+foreach site $chosen {
+  foreach key $covers($site) {
+    incr times($key)
+  }
+}
+set ranked [lsort -command {apply {{a b} {
+  expr {[llength $::covers($a)] - [llength $::covers($b)]}
+}}} $chosen]
+set kept {}
+foreach site $ranked {
+  set needed 0
+  foreach key $covers($site) {
+    if {$times($key) < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    lappend kept $site
+  } else {
+    foreach key $covers($site) {
+      incr times($key) -1
+    }
+  }
+}
+set chosen $kept
+
+# Place each cluster's cells in rows centred on its site
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set cells_per_row 6
+set spare_cells {}
+set spare_area 0
+set cluster 0
+foreach site [lsort -dictionary $chosen] {
+  lassign [split $site ","] column row
+  set centre_x [expr {$column * $bin + $bin / 2}]
+  set centre_y [expr {$row * $bin + $bin / 2}]
+  set prefix [format "spare_%02d" $cluster]
+  set members {}
+  foreach entry $kinds {
+    lassign $entry kind master count
+    for {set index 1} {$index <= $count} {incr index} {
+      lappend members [list ${prefix}_${kind}_$index $master]
+    }
+  }
+
+  # Tie every input low, at most tie_fanout inputs on each tie cell
+  set inputs {}
+  foreach member $members {
+    lassign $member name master
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    lappend inputs {*}[lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+  }
+  set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
+  for {set index 1} {$index <= $ties} {incr index} {
+    set name ${prefix}_tie_$index
+    set inst [odb::dbInst_create $block [$db findMaster $tie_master] $name]
+    set net [odb::dbNet_create $block ${prefix}_low_$index]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    foreach iterm [lrange $inputs [expr {($index - 1) * $tie_fanout}] [expr {$index * $tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    lappend members [list $name $tie_master]
+  }
+
+  set lines [expr {([llength $members] + $cells_per_row - 1) / $cells_per_row}]
+  for {set line 0} {$line < $lines} {incr line} {
+    set group [lrange $members [expr {$line * $cells_per_row}] [expr {($line + 1) * $cells_per_row - 1}]]
+    set span 0
+    foreach member $group {
+      incr span [[[$block findInst [lindex $member 0]] getMaster] getWidth]
+    }
+    set x [expr {$centre_x - $span / 2}]
+    set x [expr {$x - $x % $site_width}]
+    set y [expr {$centre_y + ($line - $lines / 2) * $row_height}]
+    set y [expr {$y - $y % $row_height}]
+    foreach member $group {
+      set inst [$block findInst [lindex $member 0]]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      lappend spare_cells $inst
+      set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+  incr cluster
+}
+set spare_area [expr {$spare_area / $micron / $micron}]
+puts [format "spares: %d clusters of %d cells, %.1f um2, covering %d of %d bins of the rows, for %d cells, within %.1f um of a site" \
+  $cluster [expr {[llength $spare_cells] / max($cluster, 1)}] $spare_area [array size done] $open_bins $logic_cells $cover_um]
+if {$uncovered > 0} {
+  puts "spares: $uncovered bins of the rows lie beyond every clear site"
+}
+
+# Legalize the clusters with the logic and hold them there
+#
+# Fixed before the timing-driven placement, the clusters are obstacles that
+# the logic flows round, and no later legalization or repair moves, sizes or
+# removes them.
+global_connect
+detailed_placement
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
