@@ -3546,6 +3546,124 @@ module lsu_tb;
     if (!case_stopped()) control.require_case("no_entry_order: new miss while a load waits for a free entry");
   endtask
 
+  // The miss table is full of held reads of threads 4 to 7. A load of
+  // thread 0 or 3 waits for a free entry behind none to three loads of its
+  // thread that joined held fills, so that it waits in each place of its
+  // thread's load buffer, and no other load waits for an entry. One held
+  // read is released, and a miss of thread 1 to a new line is accepted 0 to
+  // 11 cycles after that fill's bubble. The release moves by a cycle from
+  // trial to trial, so that it meets each phase of the 16-cycle tick on which
+  // waiting loads are tried again. The freed entry must go to an access that
+  // was already waiting: the waiting load, or the new miss once it has been
+  // refused and waits too. A new miss read within 6 edges of its acceptance
+  // allocated at its first lookup, which breaks the rule if the waiting load
+  // was not read before it. The waiting and new lines are held as well, so
+  // exactly one of them is read until the other held reads go.
+  task automatic no_entry_handover();
+    int waiter_threads[2];
+    int trials;
+    int raced;
+    waiter_threads = '{0, 3};
+    trials = 0;
+    raced = 0;
+    foreach (waiter_threads[w]) begin
+      for (int place = 0; place < 4 && !case_stopped(); place++) begin
+        for (int offset = 0; offset < 12 && !case_stopped(); offset++) begin
+          logic [39:0] held[$];
+          logic [39:0] waiting;
+          logic [39:0] fresh;
+          longint unsigned pending;
+          int thread;
+          int reads_before;
+          int waiter;
+          int missed;
+          int last;
+          thread = waiter_threads[w];
+          if (trials > 0) begin
+            fresh_trial("no_entry_handover");
+          end
+          trials++;
+          phase($sformatf("no_entry_handover: thread %0d's load waits in place %0d, new miss %0d cycles after the bubble",
+                          thread, place, offset));
+
+          // Fill the table with held reads of threads 4 to 7
+          for (int i = 0; i < MISS_ENTRIES; i++) begin
+            held.push_back(control.fresh_line(100 + i));
+            u_l2.held_lines[longint'(held[i])] = 1;
+            last = load(i % 2, 4 + i % 4, 3, held[i], edge_number + 1 + longint'(i / 2));
+          end
+          wait_accepted(last, 200);
+          cycles(20);
+
+          // Join held fills, then miss on a new line
+          for (int k = 0; k < place; k++) begin
+            void'(load(k % 2, thread, 3, held[1 + k] + 40'(8 * (k + 1)), edge_number + 1));
+            cycles(2);
+          end
+          waiting = control.fresh_line(120);
+          held.push_back(waiting);
+          u_l2.held_lines[longint'(waiting)] = 1;
+          waiter = load(place % 2, thread, 3, waiting, edge_number + 1);
+          cycles(20);
+          if (u_l2.reads_outstanding() != MISS_ENTRIES || u_l2.ar_count.exists(longint'(waiting))
+              || !accepted_edge.exists(waiter)) begin
+            case_error($sformatf("no_entry_handover: %0d reads outstanding, expected %0d, and thread %0d's load of %h %s",
+                                 u_l2.reads_outstanding(), MISS_ENTRIES, thread, waiting,
+                                 u_l2.ar_count.exists(longint'(waiting)) ? "read" : edge_text(waiter)));
+          end
+
+          // Free one entry and offer a new miss around the free
+          cycles((trials - 1) % 16);
+          reads_before = u_l2.reads_total;
+          release_after(held[0], edge_number);
+          wait_bubble(held[0], pending);
+          fresh = control.fresh_line(121);
+          held.push_back(fresh);
+          u_l2.held_lines[longint'(fresh)] = 1;
+          missed = load(offset % 2, 1, 3, fresh, pending + longint'(offset));
+          cycles(40);
+
+          // Check which access took the freed entry
+          if (!accepted_edge.exists(missed)) begin
+            case_error($sformatf("no_entry_handover: new miss to %h not accepted", fresh));
+          end else if (u_l2.ar_count.exists(longint'(fresh))
+                       && u_l2.ar_edge[longint'(fresh)] <= accepted_edge[missed] + 6
+                       && (!u_l2.ar_count.exists(longint'(waiting))
+                           || u_l2.ar_edge[longint'(waiting)] > u_l2.ar_edge[longint'(fresh)])) begin
+            case_error($sformatf("no_entry_handover: thread 1's new miss to %h, accepted at edge %0d, allocated at its first lookup (read at edge %0d) while thread %0d's load of %h waited for a free entry in place %0d (%s)",
+                                 fresh, accepted_edge[missed], u_l2.ar_edge[longint'(fresh)], thread, waiting,
+                                 place, edge_text(waiter)));
+          end else if (u_l2.reads_total - reads_before != 1
+                       || u_l2.ar_count.exists(longint'(waiting)) == u_l2.ar_count.exists(longint'(fresh))) begin
+            case_error($sformatf("no_entry_handover: %0d reads after one entry was freed (waiting line %h %s, new line %h %s), expected one of the two",
+                                 u_l2.reads_total - reads_before, waiting,
+                                 u_l2.ar_count.exists(longint'(waiting)) ? "read" : "not read", fresh,
+                                 u_l2.ar_count.exists(longint'(fresh)) ? "read" : "not read"));
+          end else begin
+            phase($sformatf("  new miss accepted at edge %0d; freed entry read for the %s line at edge %0d",
+                            accepted_edge[missed], u_l2.ar_count.exists(longint'(waiting)) ? "waiting" : "new",
+                            u_l2.ar_count.exists(longint'(waiting)) ? u_l2.ar_edge[longint'(waiting)]
+                                                                   : u_l2.ar_edge[longint'(fresh)]));
+          end
+          if (accepted_edge.exists(missed)
+              && (!u_l2.ar_count.exists(longint'(waiting)) || u_l2.ar_edge[longint'(waiting)] > accepted_edge[missed])) begin
+            raced++;
+            control.reached($sformatf("no_entry_handover: new miss while the load in place %0d waits for a free entry", place));
+          end
+
+          foreach (held[i]) begin
+            u_l2.held_lines[longint'(held[i])] = 0;
+          end
+          wait_quiet(1000, 5);
+        end
+      end
+    end
+    phase($sformatf("no_entry_handover: %0d of %0d new misses accepted before the waiting load's read", raced, trials));
+    for (int place = 0; place < 4 && !case_stopped(); place++) begin
+      control.require_case($sformatf("no_entry_handover: new miss while the load in place %0d waits for a free entry", place));
+    end
+  endtask
+
   // Miss-mix counters. With loads alone no store-buffer cause lowers ready,
   // so both readys are low only for a fill's bubble, one cycle a fill, or
   // while the wait queue holds a load. Both-low cycles beyond the fills
@@ -3698,7 +3816,7 @@ module lsu_tb;
               "order_drain_ahead", "error_rejoin_load", "error_rejoin_store", "error_store_unmapped",
               "error_store_live", "parked_load", "parked_load_tick", "queued_load_store",
               "discard_behind_lookup", "victim_reload_after_write", "spoiled_readout", "no_entry_order",
-              "miss_mix", "apb_core_pulse"};
+              "no_entry_handover", "miss_mix", "apb_core_pulse"};
     if (hazard_case != "") begin
       bit known;
       known = 0;
@@ -3732,6 +3850,7 @@ module lsu_tb;
         "victim_reload_after_write": victim_reload_after_write();
         "spoiled_readout":      spoiled_readout();
         "no_entry_order":       no_entry_order();
+        "no_entry_handover":    no_entry_handover();
         "miss_mix":             miss_mix();
         default:                apb_core_pulse();
       endcase
