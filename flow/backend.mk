@@ -274,8 +274,8 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 		| tee $(FLOW_BUILD)/5_final/cell_classes.txt
 	@echo "layout-reports: picture in $(FLOW_BUILD)/5_final/layout.png"
 	@rm -f $(FLOW_BUILD)/5_final/layout.png
-	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -gui flow/final_image.tcl \
-		> $(FLOW_BUILD)/5_final/image.log 2>&1
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PYTHON_KLAYOUT=$(PYTHON_KLAYOUT) $(OPENROAD) -no_init -no_splash -gui \
+		flow/final_image.tcl > $(FLOW_BUILD)/5_final/image.log 2>&1
 	@test -s $(FLOW_BUILD)/5_final/layout.png
 
 # The strap check must fail on a report over the limits
