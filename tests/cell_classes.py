@@ -9,6 +9,7 @@ from check_floorplan import read_lefs
 
 # Instance names and masters of the cells that each layout step inserts
 ADDED_CLASSES = [
+    ("spare clusters, counted apart", r"^spare_\d+_", r""),
     ("port buffers", r"^(input|output)\d+$", r""),
     ("tie cells, one per load", r"", r"^TIE"),
     ("scan-enable tree", r"^scan_en_tree_", r""),
@@ -231,7 +232,7 @@ def main():
         row = rows[name]
         print(f"{name:52s} {row['stages'][0]:10d} {row['stages'][1]:10d} {row['stages'][2]:8d} "
               f"{row['stages'][3]:6d} {row['count']:7d} {row['area']:9.1f}")
-        if name != "taps and row ends":
+        if name not in ("taps and row ends", "spare clusters, counted apart"):
             added += row["count"]
             added_area += row["area"]
     print()
@@ -239,8 +240,10 @@ def main():
     print(f"  removed by repair               {removed:7d}")
     print(f"  resized by repair               {resized:7d} ({resized_area:+.1f} um2)")
     print(f"  threshold swapped by repair     {swapped:7d}")
-    print(f"added cells, without taps         {added:7d} ({added_area:.1f} um2)")
-    print(f"final standard cells, without taps {kept + added:6d} ({kept_area + added_area:.1f} um2)")
+    spares = rows["spare clusters, counted apart"]
+    print(f"added cells, without taps or spares {added:5d} ({added_area:.1f} um2)")
+    print(f"final standard cells, without taps or spares {kept + added:6d} ({kept_area + added_area:.1f} um2)")
+    print(f"spare cells                       {spares['count']:7d} ({spares['area']:.1f} um2)")
     if rows["other added cells"]["count"]:
         others = sorted(i for i, m in components.items()
                         if i not in synthesized and not is_filler(m) and not is_block(m) and not is_tap(m)
