@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 set out_dir $::env(RESULTS_DIR)/4_eco
 set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
 set setup_margin 10
-set hold_margin 10
+
+# The flow's hold margin is 10 ps. This stage repairs to 11 ps, because
+# sign-off read hold at FF 0.06 ps below the stage's own timing on the
+# first spare-cell layout (run R14).
+set hold_margin 11
 
 # Hold buffers on setup paths below this slack are taken back where both
 # corners keep the hold margin and 5 ps more
