@@ -43,11 +43,14 @@ def main():
     leakage = read_leakage(options.lib)
     print(f"leakage_by_vt: {len(leakage)} cells read from {len(options.lib)} Liberty files")
     masters = Counter()
+    spares = Counter()
     with open(options.netlist) as handle:
         for line in handle:
-            match = re.match(r"\s*(\w+_ASAP7_75t_(?:SL|L|R))\s+\S+\s*\(", line)
+            match = re.match(r"\s*(\w+_ASAP7_75t_(?:SL|L|R))\s+(\S+)\s*\(", line)
             if match:
                 masters[match.group(1)] += 1
+                if match.group(2).startswith("spare_"):
+                    spares[match.group(1)] += 1
     if not masters:
         sys.exit(f"leakage_by_vt: no standard cell found in {options.netlist}")
 
@@ -80,6 +83,8 @@ def main():
     print(f"leakage_by_vt: all   {sum(count.values()):6d} cells  {overall / 1e9:8.4f} mW")
     print(f"leakage_by_vt: the SLVT cells as LVT would leak {as_lvt / 1e9:.4f} mW, so SLVT costs "
           f"{(total['SLVT'] - as_lvt) / 1e9:.4f} mW")
+    spare_leakage = sum(number * leakage[master] for master, number in spares.items())
+    print(f"leakage_by_vt: of all, {sum(spares.values())} spare cells leak {spare_leakage / 1e9:.4f} mW")
 
 
 if __name__ == "__main__":
