@@ -576,13 +576,77 @@ the RTL, whose scan outputs are tied low. On a netlist the inverted
 flip-flop would appear in a shifted-out chain, but the chains carry no
 meaning at the ports in operation. No test is added for it.
 
-The draw on release 2.0's RTL (run R12) has a second survivor, 102: the
+The draw on release 2.0's RTL (run R12) had a second survivor, 102: the
 write strobe ``written`` of load-buffer slot 0 stuck at 1 in the logic of
-that slot's ``no_entry`` flag. Read from the RTL, the flag then follows the outcome of the pipe
-that the slot's fields select in every cycle, not only when a load is
+that slot's ``no_entry`` flag. The flag then follows the outcome of the
+pipe that the slot's fields select in every cycle, not only when a load is
 written into the slot, so a load in slot 0 that waits for a free miss entry
-can lose or gain its place in ``no_entry_waiters``, which holds new misses
-back from a freed entry. That changes which load takes the next free entry,
-not the data that any load returns, and no bench run tells it apart. It is not shown to be equivalent, and a directed case
-for it belongs in the bench, which is locked for release 2.0, so it stays
-open.
+can lose its place in ``no_entry_waiters``, which holds new misses back
+from a freed entry, and a new miss can take the entry first. The case
+``no_entry_handover`` of ``+test=hazard`` (release 2.1's bench) makes a
+load of thread 0 or 3 wait for an entry in each place of its load buffer,
+frees one entry at every phase of the 16-cycle retry tick, and offers a new
+miss 0 to 11 cycles after the fill's bubble. At the AR port it checks the
+interface specification's rule (When requests meet, Full miss table): the
+freed entry goes to an access that was already waiting. The mutant fails it
+in slot 0, and the sign-off's mutant run on release 2.1 counts 102 as
+caught by ``+test=hazard``.
+
+A third mutant, not in the sign-off's draws, makes the miss table take an
+R beat with ID 12 to 15 as one of its 12 entries' (``r_id_known`` held at 1
+in ``rtl/lsu_miss_table.sv``). The design reads 0 for such an ID from the
+awaiting bits, beat counts, sets and ways. In the two-state simulator every
+one of those indexed reads has its own bounds check that returns 0 past the
+12 entries, so the mutant equals the design in every cycle from every state,
+and no case can tell them apart there. The four-state simulator reads past
+the entries as unknown, and ``+test=axi_error +stray`` fails on the mutant
+there (``ret0_valid`` unknown at edge 2985). A case with stray beats of IDs
+12 to 15 while all 12 entries await their lines was tried and passed on the
+mutant in both simulators, so it was not added. The sign-off's mutant
+netlist maps the same reads to constant 0 as well.
+
+Changes for release 2.1
+-----------------------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, for fixes
+in metal only (the specification, Spare cells). The RTL is unchanged. The
+spares are tied and unconnected, so they add no path and change no
+function, and the sign-off's equivalence and RTL checks compare the layout
+with the unchanged RTL. The release's review findings and what was done:
+
+.. list-table:: Findings for release 2.1
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - F1
+     - The README's layout picture of release 2.0 was 1.87 MB at
+       1400 x 1000 px, and its M6 and M7 wiring hid the floorplan.
+     - low
+     - ``flow/final_image.tcl`` draws the macros, the placed cells and the
+       spare clusters at about 800 px, with the wiring hidden.
+     - run R14, ``doc/layout.png``
+   * - F2
+     - Mutant 102 survived every bench run: the bench did not check which
+       waiting access takes a freed miss entry.
+     - medium
+     - Case ``no_entry_handover`` in ``+test=hazard``.
+     - mutant run of run R14
+   * - F3
+     - A mutant that takes IDs 12 to 15 as known escapes the two-state
+       simulator.
+     - low
+     - Stays listed: equal to the design under two-state semantics, caught
+       by the four-state simulator (see `Surviving mutant`_).
+     - ``+test=axi_error +stray`` in the four-state simulator
+   * - F4
+     - A spare flip-flop off the clock tree has a tied clock pin, and
+       sign-off's constraint check fails a register that no clock reaches.
+     - medium
+     - No spare flip-flop. A fix that adds a register needs the base
+       layers (the specification, Spare cells).
+     - early sign-off of a trial placement, run R14

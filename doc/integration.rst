@@ -327,6 +327,25 @@ hierarchy the drops of the levels add. The specification allows 3% of
 the bumps to the block's straps must drop no more than 1.02% (7.2 mV) at the same
 activity.
 
+Spare cells
+-----------
+
+Release 2.1 carries clusters of spare gates in its base layers, so that a
+logic fix found after the base masks are made can be wired in metal only.
+The clusters cover the rows, so every logic cell lies within 21 um of a
+spare of each kind, which costs a fixed path at most about 40 ps of detour
+at SS. Each cluster holds two ``NAND2x1``, two ``NOR2x1``, one ``NAND3x1``,
+one ``NOR3x1``, two ``INVx1``, one each of ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1`` and ``AO22x1`` (a multiplexer with one of the
+inverters), a ``BUFx2`` and a ``BUFx4``, all LVT, and a ``TIELOx1``. The
+cells are named ``spare_NN_KIND_I`` and their tie net ``spare_NN_low_1``.
+Every input is on the tie net and every output is free, so the spares are
+on no scan chain and no clock net. The spares are included in the netlist,
+the SPEF and the GDS of the hand-off and in the block's power.
+
+A fix that adds a register can't be made in metal on this release, since
+it has no spare flip-flop (the design specification, Spare cells).
+
 Programming the quotas
 ----------------------
 

@@ -1456,13 +1456,15 @@ Clusters are placed on the rows outside the macros' halos and the notch,
 not only where the logic lies at the time, because the clock tree, repair
 and hold repair add cells later. The flow bins the rows by 2 um and covers
 every bin within 16 um of a cluster's site, which leaves 2 um for the bin
-and 3 um for the spread of the cluster's cells about its site. A square
-grid would need a pitch of 16 um for that cover, about 140 clusters over
-the L. The flow instead places clusters where the rows need them, the bins
-that fewest sites can reach first, and then drops every cluster whose bins
-all have another, so the narrow channels beside the banks, the tag
-macros' channel, the band between the bank groups and the strips along
-the notch get a line of clusters, and the lower band a looser field.
+and 3 um for the spread of the cluster's cells about its site. The flow
+places clusters where the rows need them, the bins that fewest sites can
+reach first, and then drops every cluster whose bins all have another. The
+narrow channels beside the banks, the tag macros' channel, the band
+between the bank groups and the strips along the notch and the AXI band
+each get a line of clusters, and the lower band a looser field. Release
+2.1's placement takes 91 clusters, 1,456 cells and 148.6 um\ :sup:`2`,
+1.71% of the 8,703 um\ :sup:`2` of its logic cells (run R14), within the
+2% that the spares may take.
 
 Keep-outs
 ~~~~~~~~~
