@@ -203,3 +203,15 @@ without taps and fill; the macros add 12,680 um2.
        DRC window draws
      - 8,716
      - `r13 <r13-release-2.0.rst>`_
+   * - R14
+     - release 2.1, commit 1980d1e (2.0's RTL)
+     - sign-off of both grades, and the 1 GHz release run
+     - 49,679 synthesized, 58,249 placed and 1,456 spare cells
+     - +52.6 at 1.000 ns; +163.6 at 1.111 ns
+     - 0
+     - +11.0
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck), 0 in four more
+       DRC window draws
+     - 8,710 and 149 of spares
+     - `r14 <r14-release-2.1.rst>`_

@@ -1,7 +1,7 @@
 name,figure,value
 lsu,bench_accesses_per_kcycle,1806
-lsu,bench_miss_mix_hit_accesses_per_kcycle_limited,1143
-lsu,bench_miss_mix_hit_accesses_per_kcycle_unlimited,514
+lsu,bench_miss_mix_hit_accesses_per_kcycle_limited,1141
+lsu,bench_miss_mix_hit_accesses_per_kcycle_unlimited,496
 lsu,bench_stray_ar_backlog_peak,12
 lsu,bench_stray_beats_between_beats,373
 lsu,bench_stray_beats_dropped,882
@@ -14,22 +14,22 @@ lsu,bench_stray_beats_unknown_id,547
 lsu,bench_uncontended_hit_latency_cycles,6
 lsu,bench_workload_end_ns,6202
 lsu,bench_workload_start_ns,1758
-lsu,cell_area_um2,8716.27
+lsu,cell_area_um2,8858.22
 lsu,core_area_um2,52070.9
 lsu,die_area_um2,54090.2
 lsu,excepted_endpoints,634
 lsu,exceptions,18
-lsu,hold_slack_ns,0.013025
+lsu,hold_slack_ns,0.01104
 lsu,max_delays_ns,11.111
 lsu,period_ns,1.111
-lsu,power_mw,129.669
-lsu,setup_slack_ns,0.145912
+lsu,power_mw,129.413
+lsu,setup_slack_ns,0.163576
 lsu,synth_cells,49679
 lsu,timed_endpoints,45020
-lsu,wire_length_um,677334
+lsu,wire_length_um,679095
 lsu_1ghz,bench_accesses_per_kcycle,1806
-lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_limited,1165
-lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_unlimited,516
+lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_limited,1159
+lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_unlimited,513
 lsu_1ghz,bench_stray_ar_backlog_peak,12
 lsu_1ghz,bench_stray_beats_between_beats,370
 lsu_1ghz,bench_stray_beats_dropped,939
@@ -42,19 +42,19 @@ lsu_1ghz,bench_stray_beats_unknown_id,618
 lsu_1ghz,bench_uncontended_hit_latency_cycles,6
 lsu_1ghz,bench_workload_end_ns,5596
 lsu_1ghz,bench_workload_start_ns,1596
-lsu_1ghz,cell_area_um2,8716.27
+lsu_1ghz,cell_area_um2,8858.22
 lsu_1ghz,core_area_um2,52070.9
 lsu_1ghz,die_area_um2,54090.2
 lsu_1ghz,excepted_endpoints,634
 lsu_1ghz,exceptions,18
-lsu_1ghz,hold_slack_ns,0.013025
+lsu_1ghz,hold_slack_ns,0.01104
 lsu_1ghz,max_delays_ns,11
 lsu_1ghz,period_ns,1
-lsu_1ghz,power_mw,143.904
-lsu_1ghz,setup_slack_ns,0.034912
+lsu_1ghz,power_mw,143.625
+lsu_1ghz,setup_slack_ns,0.052576
 lsu_1ghz,synth_cells,49679
 lsu_1ghz,timed_endpoints,45020
-lsu_1ghz,wire_length_um,677334
+lsu_1ghz,wire_length_um,679095
 lsu_eco1,bench_accesses_per_kcycle,1806
 lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_limited,1143
 lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_unlimited,514
