@@ -7,11 +7,11 @@ pipeline, which fills the notch of the block's L outline. This note gives what
 you need to place, connect, clock, reset, test and power the block. The ports
 and registers are specified in the `interface specification <interface.rst>`_
 and the structure, floorplan and budgets in the `design specification
-<plan.rst>`_. This note is for release 2.0, which is built for the 1 GHz
-grade and is signed off at both 1 GHz and the specification's 900 MHz.
-Figures come from run R13 (commit 4cef891), the run that signed release
-2.0 off; ``runs/`` keeps its record. `Earlier releases`_ says what differs
-for releases 1.0 and 1.1.
+<plan.rst>`_. This note is for release 2.1, which is built for the 1 GHz
+grade, is signed off at both 1 GHz and the specification's 900 MHz, and
+carries spare cells for fixes in metal only. Figures come from run R14
+(commit 1980d1e), the run that signed release 2.1 off; ``runs/`` keeps its
+record. `Earlier releases`_ says what differs for releases 1.0 to 2.0.
 
 Outline and keep-outs
 ---------------------
@@ -137,17 +137,17 @@ the routed block.
      - TT, mean
      - FF, mean (min to max)
    * - ``clk`` to registers
-     - 187.7 ps (179.6 to 198.7)
-     - 138.7 ps
-     - 111.7 ps (102.7 to 122.1)
+     - 178.7 ps (169.2 to 191.1)
+     - 131.9 ps
+     - 106.2 ps (98.9 to 116.4)
    * - ``clk`` to macros
-     - 208.2 ps (202.2 to 224.5)
-     - 153.0 ps
-     - 122.5 ps (116.4 to 134.3)
+     - 198.1 ps (184.0 to 214.3)
+     - 145.1 ps
+     - 116.0 ps (107.7 to 128.1)
    * - ``pclk`` to registers
-     - 124.8 ps (122.8 to 128.0)
-     - 91.8 ps
-     - 73.3 ps (71.7 to 76.5)
+     - 117.5 ps (116.3 to 119.5)
+     - 87.5 ps
+     - 70.5 ps (69.1 to 73.8)
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -228,8 +228,8 @@ same figure against the same reference.
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
 The port registers' clock arrivals measured at sign-off lie within
-10.9 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 10.9 ps at
-900 MHz (bound 55.6 ps), and 10.9 ps in mode ``shift`` (bound 500 ps).
+11.0 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 11.0 ps at
+900 MHz (bound 55.6 ps), and 11.0 ps in mode ``shift`` (bound 500 ps).
 
 The return ports have no ready, so your logic must take up to two returns in
 each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
@@ -300,32 +300,32 @@ each strap, which is what the block's drop below assumes. The straps take
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run R13)
+   * - Figure (run R14)
      - At 1 GHz
      - At 900 MHz
    * - Static drop, fed every 20 um on the straps, VDD
-     - 1.98% (13.8 mV)
+     - 1.97% (13.8 mV)
      - 1.78% (12.5 mV)
    * - Static drop, VSS
      - 1.87% (13.1 mV)
      - 1.69% (11.8 mV)
    * - Power at TT, sustained workload
-     - 143.9 mW
-     - 129.7 mW
+     - 143.6 mW
+     - 129.4 mW
    * - of which leakage
-     - 2.71 mW
-     - 2.71 mW
+     - 2.65 mW
+     - 2.65 mW
    * - of which the 20 macros
      - 119.0 mW
-     - 107.3 mW
+     - 107.2 mW
 
 The drop takes each macro's power as 3.34 mW (256x64) and 2.23 mW
 (128x64) at 1 GHz, and 3 mW and 2 mW at 900 MHz, and the power rests on the
 macros' typical-only views, so all these figures are estimates. In a
 hierarchy the drops of the levels add. The specification allows 3% of
-0.7 V (21 mV) per rail. At 1 GHz the block takes 1.98% (13.8 mV) of it on VDD, 66% of the budget, so your grid from
-the bumps to the block's straps must drop no more than 1.02% (7.2 mV) at the same
-activity.
+0.7 V (21 mV) per rail. At 1 GHz the block takes 1.97% (13.8 mV) of it on
+VDD, 66% of the budget, so your grid from the bumps to the block's straps
+must drop no more than 1.03% (7.2 mV) at the same activity.
 
 Spare cells
 -----------
@@ -388,7 +388,7 @@ above.
 - A thread scheduler that lets one thread go beyond four loads outstanding
   can hold both request ports low for an L2 round trip (finding S4, see
   `The scheduler's load rule`_).
-- The worst hold slack inside the block is +13.4 ps at FF, against the flow's
+- The worst hold slack inside the block is +11.0 ps at FF, against the flow's
   stated margin of 10 ps. Flat timing of a top level can read hold inside a
   block 4 to 6 ps worse than the block alone, so time the block flat with
   its SPEF at the top's sign-off.
@@ -454,7 +454,7 @@ The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
 flat, model and model minus flat, in ps, at the worst port of each kind, on
-the layout of run R13:
+the layout of run R14:
 
 .. list-table::
    :header-rows: 1
@@ -466,40 +466,40 @@ the layout of run R13:
      - ``pclk``: flat, model, difference
    * - SS
      - input setup
-     - 248.9, 249.1, +0.2
-     - 320.0, 320.9, +0.9
+     - 252.2, 252.2, 0.0
+     - 299.9, 300.4, +0.5
    * - SS
      - input hold
-     - 114.7, 114.8, +0.1
-     - 45.9, 45.9, 0.0
+     - 117.3, 117.3, 0.0
+     - 38.0, 43.0, +4.9
    * - SS
      - latest output
-     - 541.0, 540.9, -0.1
-     - 588.6, 588.6, 0.0
+     - 574.4, 574.2, -0.2
+     - 716.5, 716.9, +0.4
    * - SS
      - earliest output
-     - 268.2, 268.3, +0.1
-     - 202.5, 202.6, +0.1
+     - 257.9, 257.9, 0.0
+     - 203.4, 203.3, -0.1
    * - FF
      - input setup
-     - 132.0, 132.2, +0.2
-     - 150.2, 150.6, +0.4
+     - 121.8, 122.1, +0.4
+     - 137.8, 138.2, +0.4
    * - FF
      - input hold
-     - 80.3, 80.3, -0.1
-     - 37.5, 37.6, 0.0
+     - 78.3, 78.3, 0.0
+     - 38.5, 41.3, +2.8
    * - FF
      - latest output
-     - 312.7, 313.1, +0.4
-     - 311.6, 311.7, +0.1
+     - 331.3, 331.2, -0.1
+     - 364.8, 365.2, +0.4
    * - FF
      - earliest output
-     - 151.3, 151.4, +0.1
-     - 113.4, 113.4, 0.0
+     - 144.7, 144.7, 0.0
+     - 113.2, 113.2, 0.0
 
 The model is never more than 1 ps optimistic at any port. It is more
-pessimistic than flat timing on some inputs, up to 15.2 ps on setup and
-35.9 ps on hold, where OpenSTA and the router's timer, which
+pessimistic than flat timing on some inputs, up to 20.9 ps on setup and
+47.4 ps on hold, where OpenSTA and the router's timer, which
 writes the model, read the state-dependent arcs of some complex cells
 differently. Against the router's own flat timing every port is within
 1 ps. Ports whose flat
@@ -510,40 +510,50 @@ clock checks.
 Earlier releases
 ----------------
 
-Release 2.0 keeps the outline, the pins and their order, so its abstract is
-the same file as that of releases 1.0 and 1.1, ``views/lsu.lef``, and the
-block drops into a floorplan made for them. Its logic was synthesized and
-laid out anew, so its netlist, parasitics, clock arrivals and timing models
-are its own, and a top that was timed with release 1.x's models must be
-timed again with those of release 2.0.
+Releases 2.0 and 2.1 keep the outline, the pins and their order, so their
+abstract is the same file as that of releases 1.0 and 1.1,
+``views/lsu.lef``, and the block drops into a floorplan made for them.
+Each was laid out anew, so its netlist, parasitics, clock arrivals and
+timing models are its own, and a top that was timed with an earlier
+release's models must be timed again with those of release 2.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 21 21 21 21
 
    * - Item
      - 1.0 (R8, commit c73cbf9)
      - 1.1 (R10, commit b69c2ae)
      - 2.0 (R13, commit 4cef891)
+     - 2.1 (R14, commit 1980d1e)
    * - Core clock signed off
      - 1.111 ns
      - 1.111 ns
+     - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
    * - Stray R beats
      - written into the cache
      - dropped (interface specification, Stray read beats)
      - dropped, as 1.1
+     - dropped, as 1.1
    * - ``clk`` mean arrival at SS
      - 194.3 ps
      - 194.3 ps
      - 187.7 ps
+     - 178.7 ps
+   * - Spare cells
+     - none
+     - none
+     - none
+     - 91 clusters (`Spare cells`_)
    * - Timing models
      - ``views/`` at its commit
      - ``views/1.1/`` at its commit
+     - ``views/`` at its commit
      - ``views/``
 
 Release 1.1 was release 1.0 with one functional ECO in the miss table, and
-release 2.0 has the same fix in its RTL. The rule under `Reset the L2 port
+releases 2.0 and 2.1 have the same fix in their RTL. The rule under `Reset the L2 port
 with rst_n`_ stands for both: a beat is dropped only while no entry awaits
 its ID, and a beat of an old read that names an entry which has issued a
 new AR is taken as that read's.
