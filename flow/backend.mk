@@ -53,10 +53,12 @@ $(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(call content,flow/route.tcl
 	@grep "^route:" $(FLOW_BUILD)/4_route/log.txt
 
 # Change list, last timing repair on the sign-off extraction, routing of the
-# changed nets and a wiring check. ECO_METAL_ONLY=1 keeps the base layers.
+# changed nets and a wiring check. ECO_METAL_ONLY=1 keeps the base layers and
+# starts from the release's ECO database, named by ECO_START.
 ECO_CHANGES ?= flow/eco_changes.txt
 ECO_METAL_ONLY ?= 0
-ECO_ENV = ECO_CHANGES=$(ECO_CHANGES) ECO_METAL_ONLY=$(ECO_METAL_ONLY) EXTRACTOR=$(OPENROAD)
+ECO_START ?=
+ECO_ENV = ECO_CHANGES=$(ECO_CHANGES) ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_START=$(ECO_START) EXTRACTOR=$(OPENROAD)
 EXTRACTION = $(call content,flow/extract.tcl)
 
 eco: $(FLOW_BUILD)/4_eco.odb

@@ -2,7 +2,18 @@
 
 source [file dirname [info script]]/corners.tcl
 source $::env(PNR_HOOKS)
-read_db $::env(RESULTS_DIR)/4_route.odb
+
+# Start from the routed database, or for a metal-only change from the
+# release's own ECO output (ECO_START), whose hold buffers and repairs are in
+# the base layers that the change keeps
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
+if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} {
+  read_db $::env(ECO_START)
+} elseif {$metal_only} {
+  error "eco: a metal-only change starts from the release's ECO database; set ECO_START"
+} else {
+  read_db $::env(RESULTS_DIR)/4_route.odb
+}
 pnr_time_as_signoff
 set ::clock_tree_built 1
 source $::env(SET_RC_TCL)
@@ -12,7 +23,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set flow_dir [file dirname [info script]]
 set block [ord::get_db_block]
 set out_dir $::env(RESULTS_DIR)/4_eco
-set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
 set setup_margin 10
 
 # The flow's hold margin is 10 ps. This stage repairs to 11 ps, because
@@ -81,12 +91,32 @@ proc eco_net {net} {
   make_net $net
 }
 
+# Free a spare cell and its tie net for wiring. Spares are don't-touch so
+# that no repair changes them, and the database refuses to rewire such a
+# cell or net.
+proc release_spare {instance} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL" || ![$inst isDoNotTouch]} {
+    return
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  puts "eco: $instance taken from the spares"
+}
+
 proc eco_connect {instance pin net} {
+  release_spare $instance
   touch $net
   connect_pin [get_nets $net] [get_pins $instance/$pin]
 }
 
 proc eco_disconnect {instance pin} {
+  release_spare $instance
   set net [get_nets -of_objects [get_pins $instance/$pin]]
   touch [get_full_name $net]
   disconnect_pin $net [get_pins $instance/$pin]
