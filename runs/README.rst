@@ -215,3 +215,15 @@ without taps and fill; the macros add 12,680 um2.
        DRC window draws
      - 8,710 and 149 of spares
      - `r14 <r14-release-2.1.rst>`_
+   * - R15
+     - release 2.1's, one spare buffer wired in by a metal-only change
+     - equivalence, frozen base layers, routing, slack and electrical
+       checks
+     - as R14
+     - +52.6 at 1.000 ns
+     - 0
+     - +11.0
+     - none
+     - 0 in sign-off's routing check
+     - as R14
+     - `r15 <r15-metal-only-trial.rst>`_
