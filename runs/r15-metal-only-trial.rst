@@ -39,7 +39,9 @@ ECO stage always read. A metal-only change must start from the release's
 own ECO output, whose hold buffers are base-layer cells; from the routed
 database the stage read hold at FF as +5.5 ps and would have dropped those
 buffers. The stage now reads ``ECO_START`` and refuses a metal-only change
-without it.
+without it. Without ``ECO_START`` and a change list the stage takes its
+old path: ``make finish`` at commit a1d0580 rebuilt R14's final DEF byte for
+byte.
 
 Result
 ------
