@@ -40,11 +40,22 @@ package lsu_ref_model;
     bit              doubtful;
   } store_entry;
 
-  // Read-error window after the last beat of a failed fill, in cycles. A
-  // store accepted before the failed fill's bubble may join it and be
-  // discarded, and the bubble follows the last beat by a few cycles unless
-  // other bubbles go first.
+  // Read-error window after the last beat of a failed fill, in cycles. An
+  // access accepted before the failed fill's bubble may join it, and the
+  // bubble follows the last beat by a few cycles unless other bubbles go
+  // first.
   localparam int ERROR_WINDOW = 32;
+
+  // One read of a line, from its AR to its last beat
+  typedef struct {
+    longint unsigned request_edge;
+    longint unsigned done_edge;
+    bit              done;
+    bit              failed;
+  } fill_record;
+
+  // Where a returned load can have taken its data from
+  typedef enum int {FROM_LINE, FROM_ERROR, FROM_EITHER} load_origin_t;
 
   // Stores accepted after a store that is still buffered, at most. The
   // buffer has eight entries and releases them in order.
@@ -83,13 +94,11 @@ package lsu_ref_model;
     longint unsigned order;
     longint unsigned edge_number;
     longint unsigned horizon;
-    int              error_generation;
-    bit              unchecked;
   endclass
 
   class line_record;
     longint unsigned store_sequences[$];
-    int              error_generation;
+    fill_record      fills[$];
     bit              unchecked;
     bit              stored;
     bit              write_error;
@@ -111,11 +120,14 @@ package lsu_ref_model;
     longint unsigned horizon_pending[THREADS];
     longint unsigned next_sequence;
     longint unsigned last_store_edge;
+    longint unsigned store_edges[$];
     int              epoch;
     int              loads_accepted;
     int              stores_accepted;
     int              loads_returned;
     int              loads_unchecked;
+    int              loads_after_error;
+    int              loads_either;
     int              bytes_unchecked;
     int              stores_doubtful;
     int              write_backs_checked;
@@ -191,6 +203,7 @@ package lsu_ref_model;
         line.stored = 1;
         line.store_sequences.push_back(order);
         last_store_edge = edge_number;
+        store_edges.push_back(edge_number);
         for (int i = 0; i < (1 << size); i++) begin
           store_entry entry;
           byte_history bytes;
@@ -223,8 +236,6 @@ package lsu_ref_model;
         load.order = order;
         load.edge_number = edge_number;
         load.horizon = horizon[thread];
-        load.error_generation = line.error_generation;
-        load.unchecked = line.unchecked;
         outstanding[key] = load;
         loads_accepted++;
       end
@@ -233,9 +244,12 @@ package lsu_ref_model;
     // Check a returned load; returns the load's record, or null
     function load_record take_return(int port, int thread, int tag, logic [63:0] data,
                                      longint unsigned edge_number);
-      load_record load;
-      line_record line;
-      int key;
+      load_record      load;
+      line_record      line;
+      load_origin_t    source;
+      longint unsigned known_edge;
+      string           mismatches;
+      int              key;
       key = key_of(thread, tag);
       if (!outstanding.exists(key)) begin
         model_error($sformatf("edge %0d: return on port %0d for thread %0d tag %0d with no load outstanding",
@@ -246,7 +260,7 @@ package lsu_ref_model;
       outstanding.delete(key);
       loads_returned++;
       line = line_state(line_of(load.address));
-      if (load.unchecked || line.unchecked || line.error_generation != load.error_generation) begin
+      if (line.write_error) begin
         loads_unchecked++;
         return load;
       end
@@ -259,23 +273,162 @@ package lsu_ref_model;
         model_error($sformatf("edge %0d: load #%0d thread %0d tag %0d size %0d address %h not zero-extended: %h",
                               edge_number, load.order, thread, tag, load.size, load.address, data));
       end
+      source = load_source(load, line, edge_number, known_edge);
+      if (source == FROM_LINE) begin
+        for (int i = 0; i < (1 << load.size); i++) begin
+          check_byte(load, load.address + 40'(i), data[8 * i +: 8], edge_number);
+        end
+        return load;
+      end
+
+      // Report a load after a failed fill once, with every wrong byte
+      loads_after_error++;
+      loads_either += source == FROM_EITHER;
+      mismatches = "";
       for (int i = 0; i < (1 << load.size); i++) begin
-        check_byte(load, load.address + 40'(i), data[8 * i +: 8], edge_number);
+        string allowed;
+        if (!check_error_byte(load, load.address + 40'(i), data[8 * i +: 8], edge_number, known_edge,
+                              source == FROM_EITHER, allowed)) begin
+          mismatches = {mismatches, $sformatf(" [%0d] %h, allowed%s;", i, data[8 * i +: 8], allowed)};
+        end
+      end
+      if (mismatches != "") begin
+        model_error($sformatf("edge %0d: load #%0d port %0d thread %0d tag %0d size %0d address %h (accepted at edge %0d) after a failed fill returned %h; bytes:%s",
+                              edge_number, load.order, load.port, load.thread, load.tag, load.size,
+                              load.address, load.edge_number, data, mismatches));
       end
       return load;
     endfunction
 
-    function void check_byte(load_record load, logic [39:0] address, logic [7:0] value,
-                             longint unsigned edge_number);
+    // Decide from the line's reads whether a load waited for a failed fill.
+    // It may have if a failed fill ended after its acceptance, or up to the
+    // window before it, and before its return. It may have read the line
+    // instead if the last read of the line issued by its acceptance was good,
+    // or a good read issued later ended before its return. The load's replay
+    // after a failed fill comes no earlier than known_edge.
+    function load_origin_t load_source(load_record load, line_record line, longint unsigned edge_number,
+                                       output longint unsigned known_edge);
+      bit              installed;
+      bit              refilled;
+      bit              failed;
+      longint unsigned first_done;
+      installed = 0;
+      refilled = 0;
+      failed = 0;
+      first_done = 0;
+      foreach (line.fills[i]) begin
+        if (line.fills[i].request_edge <= load.edge_number) begin
+          installed = !line.fills[i].failed;
+        end
+        if (!line.fills[i].done || line.fills[i].done_edge >= edge_number) begin
+          continue;
+        end
+        if (!line.fills[i].failed && line.fills[i].request_edge > load.edge_number) begin
+          refilled = 1;
+        end
+        if (line.fills[i].failed && load.edge_number <= line.fills[i].done_edge + ERROR_WINDOW) begin
+          if (!failed || line.fills[i].done_edge < first_done) begin
+            first_done = line.fills[i].done_edge;
+          end
+          failed = 1;
+        end
+      end
+      known_edge = first_done > load.edge_number ? first_done : load.edge_number;
+      if (!failed) begin
+        return FROM_LINE;
+      end
+      return (installed || refilled) ? FROM_EITHER : FROM_ERROR;
+    endfunction
+
+    // Stores accepted up to and including an edge
+    function int stores_by(longint unsigned edge_number);
+      int count;
+      count = store_edges.size();
+      while (count > 0 && store_edges[count - 1] > edge_number) begin
+        count--;
+      end
+      return count;
+    endfunction
+
+    // Values a byte may take in a load after a failed fill: zero, or the
+    // youngest older store of the load's thread that is still buffered and
+    // not discarded. The ports don't show when a store drains, so a store
+    // counts as buffered until eight later stores were accepted by the
+    // replay. They don't show either which doubtful store joined a failed
+    // fill, so behind a doubtful store the next older one of the thread is
+    // allowed too.
+    function void error_values(load_record load, logic [39:0] address, longint unsigned known_edge,
+                               ref logic [7:0] values[$]);
+      byte_history bytes;
+      int          known;
+      values.push_back(8'h00);
+      if (!histories.exists(longint'(address))) begin
+        return;
+      end
+      bytes = histories[longint'(address)];
+      known = stores_by(known_edge);
+      for (int j = bytes.stores.size() - 1; j >= 0; j--) begin
+        if (bytes.stores[j].thread != load.thread || bytes.stores[j].order > load.order) begin
+          continue;
+        end
+        if (known - bytes.stores[j].serial >= STORE_ENTRIES) begin
+          break;
+        end
+        values.push_back(bytes.stores[j].value);
+        if (!bytes.stores[j].doubtful) begin
+          break;
+        end
+      end
+    endfunction
+
+    // Check a byte of a load that waited, or may have waited, for a failed
+    // fill, and list the allowed values. Such a load sets no bound for later
+    // loads.
+    function bit check_error_byte(load_record load, logic [39:0] address, logic [7:0] value,
+                                  longint unsigned edge_number, longint unsigned known_edge, bit either,
+                                  output string allowed);
+      logic [7:0] values[$];
+      int         lowest;
+      int         highest;
+      allowed = "";
+      error_values(load, address, known_edge, values);
+      foreach (values[k]) begin
+        if (values[k] == value) begin
+          return 1;
+        end
+        allowed = {allowed, $sformatf(" %h", values[k])};
+      end
+      if (either) begin
+        byte_history bytes;
+        if (!byte_bounds(load, address, edge_number, lowest, highest)) begin
+          bytes_unchecked++;
+          return 1;
+        end
+        bytes = history(address);
+        for (int j = lowest; j <= highest; j++) begin
+          if (bytes.value_at(j) == value) begin
+            return 1;
+          end
+        end
+        for (int j = lowest; j <= highest && j < lowest + 6; j++) begin
+          allowed = {allowed, $sformatf(" %h", bytes.value_at(j))};
+        end
+      end
+      return 0;
+    endfunction
+
+    // History indices that a byte of a load may take. Returns 0 while a
+    // doubtful store could still decide the value, that is unless a later
+    // store that is kept bounds the load from below. The bench can't tell
+    // whether a store near a failed fill joined it and was discarded.
+    function bit byte_bounds(load_record load, logic [39:0] address, longint unsigned edge_number,
+                             output int lowest, output int highest);
       byte_history bytes;
       seen_list list;
       longint unsigned key;
       int count;
-      int lowest;
-      int highest;
-      int earliest;
-      int latest;
-      string candidates;
+      int last_doubtful;
+      bit settled;
       bytes = history(address);
       count = bytes.stores.size();
 
@@ -308,29 +461,21 @@ package lsu_ref_model;
         end
       end
 
-      // Leave a byte unchecked while a doubtful store could still decide its
-      // value, that is unless a later store that is kept bounds the load from
-      // below. The bench can't tell whether a store near a failed fill joined
-      // it and was discarded.
-      begin
-        int last_doubtful;
-        bit settled;
-        last_doubtful = 0;
-        for (int j = 0; j < count && j < highest; j++) begin
-          if (bytes.stores[j].doubtful) begin
-            last_doubtful = j + 1;
-          end
+      // Leave the byte to doubtful stores
+      last_doubtful = 0;
+      for (int j = 0; j < count && j < highest; j++) begin
+        if (bytes.stores[j].doubtful) begin
+          last_doubtful = j + 1;
         end
-        settled = last_doubtful == 0;
-        for (int j = last_doubtful; j < lowest; j++) begin
-          if (!bytes.stores[j].doubtful) begin
-            settled = 1;
-          end
+      end
+      settled = last_doubtful == 0;
+      for (int j = last_doubtful; j < lowest; j++) begin
+        if (!bytes.stores[j].doubtful) begin
+          settled = 1;
         end
-        if (!settled) begin
-          bytes_unchecked++;
-          return;
-        end
+      end
+      if (!settled) begin
+        return 0;
       end
 
       // Program order against returned loads of the thread
@@ -345,10 +490,27 @@ package lsu_ref_model;
             highest = list.entries[k].last_index;
           end
         end
-      end else begin
-        list = new();
-        seen[key] = list;
       end
+      return 1;
+    endfunction
+
+    function void check_byte(load_record load, logic [39:0] address, logic [7:0] value,
+                             longint unsigned edge_number);
+      byte_history bytes;
+      seen_list list;
+      longint unsigned key;
+      int count;
+      int lowest;
+      int highest;
+      int earliest;
+      int latest;
+      string candidates;
+      if (!byte_bounds(load, address, edge_number, lowest, highest)) begin
+        bytes_unchecked++;
+        return;
+      end
+      bytes = history(address);
+      count = bytes.stores.size();
 
       earliest = -1;
       latest = -1;
@@ -374,6 +536,11 @@ package lsu_ref_model;
         return;
       end
 
+      key = seen_key(load.thread, address);
+      if (!seen.exists(key)) begin
+        seen[key] = new();
+      end
+      list = seen[key];
       begin
         seen_entry entry;
         entry.order = load.order;
@@ -486,16 +653,21 @@ package lsu_ref_model;
       state.cut_last = last_cut;
     endfunction
 
-    // Read error on a line, known when its read is accepted. Loads of the
-    // line are unchecked until a read of it succeeds. Every store to the line
-    // that may still be buffered may wait for this fill and be discarded, and
-    // so may every store to it accepted until the window after the last beat
-    // has passed.
-    function void read_error(longint unsigned line);
+    // Read error on a line, known when its read is accepted. Write-backs and
+    // newest values of the line are not judged until a read of it succeeds.
+    // Every store to the line that may still be buffered may wait for this
+    // fill and be discarded, and so may every store to it accepted until the
+    // window after the last beat has passed.
+    function void read_error(longint unsigned line, longint unsigned edge_number);
       line_record state;
+      fill_record fill;
       state = line_state(line);
+      fill.request_edge = edge_number;
+      fill.done_edge = 0;
+      fill.done = 0;
+      fill.failed = 1;
+      state.fills.push_back(fill);
       state.unchecked = 1;
-      state.error_generation++;
       state.error_open = 1;
       for (int i = 0; i < LINE_BYTES; i++) begin
         longint unsigned key;
@@ -516,6 +688,23 @@ package lsu_ref_model;
       state = line_state(line);
       state.error_open = 0;
       state.error_window_end = edge_number + ERROR_WINDOW;
+      fill_done(state, edge_number);
+    endfunction
+
+    // Last beat of a good fill
+    function void read_filled(longint unsigned line, longint unsigned edge_number);
+      fill_done(line_state(line), edge_number);
+    endfunction
+
+    // Close the line's open read
+    function void fill_done(line_record state, longint unsigned edge_number);
+      for (int i = state.fills.size() - 1; i >= 0; i--) begin
+        if (!state.fills[i].done) begin
+          state.fills[i].done = 1;
+          state.fills[i].done_edge = edge_number;
+          return;
+        end
+      end
     endfunction
 
     // Write error on a line: the L2 copy is undefined
@@ -524,16 +713,20 @@ package lsu_ref_model;
       state = line_state(line);
       state.unchecked = 1;
       state.write_error = 1;
-      state.error_generation++;
     endfunction
 
-    // A successful read of a line that had a read error. Loads accepted from
-    // now on are checked again. A line that no store wrote starts again from
-    // the L2 copy, and a stored line keeps its history with the doubtful
-    // stores marked.
-    function void read_again(longint unsigned line);
+    // A successful read of a line, accepted. After a read error, a line that
+    // no store wrote starts again from the L2 copy, and a stored line keeps
+    // its history with the doubtful stores marked.
+    function void read_again(longint unsigned line, longint unsigned edge_number);
       line_record state;
+      fill_record fill;
       state = line_state(line);
+      fill.request_edge = edge_number;
+      fill.done_edge = 0;
+      fill.done = 0;
+      fill.failed = 0;
+      state.fills.push_back(fill);
       if (!state.unchecked || state.write_error) begin
         return;
       end

@@ -178,10 +178,22 @@ module lsu_store_buffer
     end
   end
 
+  // A load replayed after its line's fill failed. It takes every byte from
+  // the forwarding path: its own thread's older stores where they write, and
+  // zero elsewhere (interface specification, AXI error responses).
+  logic [1:0] t_error;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      t_error[p] = (t_request[p].source == SOURCE_REPLAY) & t_request[p].error;
+    end
+  end
+
   // Youngest older store for each byte at T, picked one-hot. With no writer
-  // the head's byte is taken, as a rotate by the head would give. A rotate,
-  // priority pick and add of the head ahead of the data mux missed 1 GHz on
-  // the path from head and match_q into the pipes' D registers.
+  // the head's byte is taken, as a rotate by the head would give, except for
+  // a load after a failed fill, which takes zero. A rotate, priority pick and
+  // add of the head ahead of the data mux missed 1 GHz on the path from head
+  // and match_q into the pipes' D registers.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int b = 0; b < 8; b++) begin
@@ -191,9 +203,9 @@ module lsu_store_buffer
           writers[j] = match_q[p][j] & t_request[p].older_stores[j] & bytes[j][b];
         end
         for (int j = 0; j < E; j++) begin
-          pick[j] = (writers[j] & ~|(writers & younger[j])) | (~|writers & head_select[j]);
+          pick[j] = (writers[j] & ~|(writers & younger[j])) | (~|writers & ~t_error[p] & head_select[j]);
         end
-        forward_valid[p][b]       = |writers;
+        forward_valid[p][b]       = |writers | t_error[p];
         forward_data[p][8*b +: 8] = '0;
         for (int j = 0; j < E; j++) begin
           forward_data[p][8*b +: 8] |= {8{pick[j]}} & data[j][8*b +: 8];

@@ -235,10 +235,10 @@ module lsu_l2_model
       read.error = 1;
       read_errors++;
       error_filled[line] = 1;
-      reference.read_error(line);
+      reference.read_error(line, edge_number);
     end else begin
       error_filled[line] = 0;
-      reference.read_again(line);
+      reference.read_again(line, edge_number);
     end
     if (!ar_count.exists(line)) begin
       ar_count[line] = 0;
@@ -510,6 +510,8 @@ module lsu_l2_model
           end
           if (reads[beat_read].error) begin
             reference.read_error_done(reads[beat_read].line, edge_number);
+          end else begin
+            reference.read_filled(reads[beat_read].line, edge_number);
           end
           reads.delete(beat_read);
         end

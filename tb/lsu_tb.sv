@@ -560,9 +560,9 @@ module lsu_tb;
     if (req0_ready !== 1'b1 || req1_ready !== 1'b1) begin
       bench_error($sformatf("ready not high once idle: %b %b", req0_ready, req1_ready));
     end
-    $display("accepted %0d loads and %0d stores, returned %0d (%0d unchecked after errors); L2 reads %0d writes %0d; write-backs checked %0d; APB accesses %0d; replay turns %0d",
+    $display("accepted %0d loads and %0d stores, returned %0d (%0d after read errors, %0d of them maybe from a good read, %0d unchecked after write errors); L2 reads %0d writes %0d; write-backs checked %0d; APB accesses %0d; replay turns %0d",
              u_scoreboard.accepted_loads, u_scoreboard.accepted_stores, reference.loads_returned,
-             reference.loads_unchecked, u_l2.reads_total, u_l2.writes_total, reference.write_backs_checked,
+             reference.loads_after_error, reference.loads_either, reference.loads_unchecked, u_l2.reads_total, u_l2.writes_total, reference.write_backs_checked,
              u_apb.accesses, u_scoreboard.replay_turns);
     if (reference.stores_doubtful > 0) begin
       $display("%0d stores accepted near a failed fill, %0d returned bytes left unchecked behind them",
@@ -1642,18 +1642,25 @@ module lsu_tb;
     logic [39:0] second;
     logic [39:0] dirty;
     int          set;
+    int          merged[3];
+    int          failed;
     errored = {27'h7ABCD, 7'd9, 6'd0};
     clean = {27'h7ABCE, 7'd10, 6'd0};
     second = {27'h6F00F, 7'd11, 6'd0};
     dirty = {27'h5E001, 7'd12, 6'd0};
 
+    error_beside_other_thread();
+
     phase("read error under three merged loads");
     apb_check(STATUS, 32'h0);
     u_l2.read_error_lines[longint'(errored)] = 1;
-    void'(load(0, 0, 3, errored, edge_number + 1));
-    void'(load(1, 1, 2, errored + 40'd12, edge_number + 2));
-    void'(load(0, 2, 0, errored + 40'd33, edge_number + 3));
+    merged[0] = load(0, 0, 3, errored, edge_number + 1);
+    merged[1] = load(1, 1, 2, errored + 40'd12, edge_number + 2);
+    merged[2] = load(0, 2, 0, errored + 40'd33, edge_number + 3);
     wait_quiet(800, 5);
+    foreach (merged[i]) begin
+      expect_error_zero("axi_error", merged[i]);
+    end
     apb_check(STATUS, 32'h1);
     apb_check(ERROR_ADDRESS_LOW, {errored[31:6], 6'd0});
     apb_check(ERROR_ADDRESS_HIGH, {24'd0, errored[39:32]});
@@ -1675,8 +1682,9 @@ module lsu_tb;
 
     phase("second error while STATUS is set, and a clean re-read");
     u_l2.read_error_lines[longint'(clean)] = 1;
-    void'(load(1, 5, 3, clean));
+    failed = load(1, 5, 3, clean);
     wait_quiet(800, 5);
+    expect_error_zero("axi_error", failed);
     apb_check(ERROR_ADDRESS_LOW, {errored[31:6], 6'd0});
     apb_check(ERROR_ADDRESS_HIGH, {24'd0, errored[39:32]});
     void'(load(0, 6, 3, clean + 40'd8));
@@ -1688,8 +1696,9 @@ module lsu_tb;
     apb_write(STATUS, 32'h1, 0);
     apb_check(STATUS, 32'h0);
     u_l2.read_error_lines[longint'(second)] = 1;
-    void'(load(0, 7, 3, second));
+    failed = load(0, 7, 3, second);
     wait_quiet(800, 5);
+    expect_error_zero("axi_error", failed);
     apb_check(STATUS, 32'h1);
     apb_check(ERROR_ADDRESS_LOW, {second[31:6], 6'd0});
     apb_check(ERROR_ADDRESS_HIGH, {24'd0, second[39:32]});
@@ -1723,12 +1732,119 @@ module lsu_tb;
     errors_in_every_slot();
   endtask
 
+  // A load after a failed fill with no older store of its thread buffered
+  // returns zero
+  function automatic void expect_error_zero(string name, int id);
+    expect_value(name, id, 64'h0, "zero after the failed fill, since no older store of the thread is buffered");
+  endfunction
+
+  // Another thread writes every way of a set, then a load misses there and
+  // its fill fails. Four fills into an empty set each take an invalid way, so
+  // all four ways, way 0 among them, hold thread 1's data when the miss
+  // chooses its victim. Way 0 keeps that data through the failed fill
+  // unless it is the victim itself, which the LFSR decides, so three sets
+  // are tried. In the third, a store of the load's thread waits for the same
+  // fill and is discarded, so it gives nothing.
+  task automatic error_beside_other_thread();
+    logic [39:0] lines[3][4];
+    logic [39:0] missed[3];
+    int          near[3];
+    int          far[3];
+    int          again;
+    phase("read error in sets whose four ways hold another thread's lines");
+    apb_check(STATUS, 32'h0);
+
+    // Fill each set with four lines of thread 1, one at a time
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        lines[s][k] = control.fresh_line(40 + s);
+        for (int w = 0; w < 8; w++) begin
+          void'(store(w % 2, 1, 3, lines[s][k] + 40'(8 * w), owner_word(k, w), edge_number + 1));
+        end
+        wait_quiet(800, 20);
+      end
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(load(k % 2, 1, 3, lines[s][k] + 40'd16, edge_number + 1));
+      end
+    end
+    wait_quiet(800, 5);
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        expect_reads(longint'(lines[s][k]), 1, "thread 1's lines stay resident");
+      end
+    end
+
+    // Miss in each set to a line whose read fails
+    for (int s = 0; s < 3; s++) begin
+      missed[s] = control.fresh_line(40 + s);
+      u_l2.read_error_lines[longint'(missed[s])] = 1;
+      phase($sformatf("set %0d: thread 2 misses to line %h, whose read fails", 40 + s, missed[s]));
+      if (s == 2) begin
+        void'(store(0, 2, 2, missed[s] + 40'd16, 64'hD15C_A4DE_D15C_A4DE, edge_number + 1));
+      end
+      near[s] = load(1, 2, 3, missed[s] + 40'd16, edge_number + 1);
+      far[s] = load(0, 3, 1, missed[s] + 40'd42, edge_number + 3);
+      wait_quiet(800, 5);
+      if (s == 0) begin
+        apb_check(STATUS, 32'h1);
+        apb_check(ERROR_ADDRESS_LOW, {missed[s][31:6], 6'd0});
+        apb_check(ERROR_ADDRESS_HIGH, {24'd0, missed[s][39:32]});
+      end
+      expect_reads(longint'(missed[s]), 1, "one read of the failing line");
+      expect_other_thread_zero(near[s], lines[s], s == 2 ? "the older store of the thread waited for the failed fill and is discarded"
+                                                          : "no older store of the thread is buffered");
+      expect_other_thread_zero(far[s], lines[s], "no older store of the thread is buffered");
+    end
+
+    // The discarded store never writes
+    phase("the store that waited for the failed fill is discarded");
+    again = load(0, 2, 3, missed[2] + 40'd16, edge_number + 1);
+    wait_quiet(800, 5);
+    expect_value("error_beside_other_thread", again, l2_word(missed[2] + 40'd16),
+                 "the L2's data, since the store that waited for the failed fill is discarded");
+    apb_check(STATUS, 32'h1);
+    apb_write(STATUS, 32'h1, 0);
+  endtask
+
+  // Word w of thread 1's line k, every byte distinct from the other lines' and nonzero
+  function automatic logic [63:0] owner_word(int k, int w);
+    logic [63:0] word;
+    for (int b = 0; b < 8; b++) begin
+      word[8 * b +: 8] = {1'b1, 3'(w), 2'(k), 2'(b)};
+    end
+    return word;
+  endfunction
+
+  // Zero after the failed fill; name the data if it is thread 1's line or the failed read's
+  function automatic void expect_other_thread_zero(int id, logic [39:0] lines[4], string why);
+    string       reason;
+    logic [39:0] address;
+    logic [63:0] mask;
+    address = control.sent[id].address;
+    mask = ~(64'hFFFF_FFFF_FFFF_FFFF << (8 << control.sent[id].size));
+    reason = $sformatf("zero after the failed fill, since %s", why);
+    if (has_returned(id)) begin
+      for (int k = 0; k < 4; k++) begin
+        if (control.returned(id) === ((owner_word(k, int'(address[5:3])) >> (8 * address[2:0])) & mask)) begin
+          reason = $sformatf("%s; it returned thread 1's data of line %h", reason, lines[k]);
+        end
+      end
+      if (control.returned(id) === ((l2_word(address) >> (8 * address[2:0])) & mask)) begin
+        reason = $sformatf("%s; it returned the failed read's data", reason);
+      end
+    end
+    expect_value("error_beside_other_thread", id, 64'h0, reason);
+  endfunction
+
   // Every load-buffer slot of every thread waits for a fill that returns a read
   // error. The L2 keeps failing these lines, so a load that reads its line
   // again instead of returning after the failed fill never returns.
   task automatic errors_in_every_slot();
     logic [39:0] failing[4];
     int          last;
+    int          waiting[$];
     phase("loads in every load-buffer slot wait for fills with read errors");
     for (int k = 0; k < 4; k++) begin
       failing[k] = control.fresh_line(100 + k);
@@ -1741,6 +1857,7 @@ module lsu_tb;
       thread = i / 4;
       slot = i % 4;
       last = load(i % 2, thread, 3, failing[slot] + 40'(8 * (thread % 8)), edge_number + 1 + longint'(i / 2));
+      waiting.push_back(last);
     end
     wait_accepted(last, 200);
     cycles(20);
@@ -1751,6 +1868,9 @@ module lsu_tb;
       u_l2.held_lines[longint'(failing[k])] = 0;
     end
     wait_quiet(1500, 5);
+    foreach (waiting[i]) begin
+      expect_error_zero("errors_in_every_slot", waiting[i]);
+    end
     for (int k = 0; k < 4; k++) begin
       expect_reads(longint'(failing[k]), 1, "loads waiting for a failed fill");
       u_l2.read_error_lines[longint'(failing[k])] = 0;
