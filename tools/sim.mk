@@ -17,21 +17,21 @@ TB_BINARY  := $(TB_BUILD)/verilator/V$(TB_TOP)
 
 .PHONY: bench bench-verilator bench-one
 
-# Four-state runs, one simulator call each
+# Four-state runs, one simulator call each. The loop is unrolled by make,
+# so that each run gets its own plusargs.
 bench:
 	@mkdir -p $(TB_BUILD)/poppy
 	@failed=0; \
-	for test in $(TB_TESTS); do \
-	  if poppy sim -f $(TB_LIST) --top $(TB_TOP) --timescale 1ns/1ps --threads 1 \
-	       --build-threads $(TB_THREADS) --cache $(TB_BUILD)/poppy/cache \
-	       $(call tb_args,$$test) > $(TB_BUILD)/poppy/$$test.log 2>&1 \
-	     && [ "$$(grep -v '^- ' $(TB_BUILD)/poppy/$$test.log | tail -n 1)" = "BENCH PASS" ] \
-	     && ! grep -q 'BENCH FAIL' $(TB_BUILD)/poppy/$$test.log; then \
-	    echo "bench: $$test pass"; \
-	  else \
-	    echo "bench: $$test FAIL, see $(TB_BUILD)/poppy/$$test.log"; failed=1; \
-	  fi; \
-	done; \
+	$(foreach test,$(TB_TESTS), \
+	if poppy sim -f $(TB_LIST) --top $(TB_TOP) --timescale 1ns/1ps --threads 1 \
+	     --build-threads $(TB_THREADS) --cache $(TB_BUILD)/poppy/cache \
+	     $(call tb_args,$(test)) > $(TB_BUILD)/poppy/$(test).log 2>&1 \
+	   && [ "$$(grep -v '^- ' $(TB_BUILD)/poppy/$(test).log | tail -n 1)" = "BENCH PASS" ] \
+	   && ! grep -q 'BENCH FAIL' $(TB_BUILD)/poppy/$(test).log; then \
+	  echo "bench: $(test) pass ($(strip $(call tb_args,$(test))))"; \
+	else \
+	  echo "bench: $(test) FAIL, see $(TB_BUILD)/poppy/$(test).log"; failed=1; \
+	fi;) \
 	exit $$failed
 
 # Two-state runs through the simulator's Verilator front end
@@ -43,19 +43,18 @@ $(TB_BINARY): $(TB_LIST) $(TB_SOURCES)
 
 bench-verilator: $(TB_BINARY)
 	@failed=0; \
-	for test in $(TB_TESTS); do \
-	  start=$$(date +%s%N); \
-	  $(TB_BINARY) $(call tb_args,$$test) > $(TB_BUILD)/verilator/$$test.log 2>&1; \
-	  status=$$?; \
-	  elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  last=$$(grep -v '^- ' $(TB_BUILD)/verilator/$$test.log | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	     && ! grep -q 'BENCH FAIL' $(TB_BUILD)/verilator/$$test.log; then \
-	    echo "bench-verilator: $$test pass in $$elapsed ms"; \
-	  else \
-	    echo "bench-verilator: $$test FAIL in $$elapsed ms, see $(TB_BUILD)/verilator/$$test.log"; failed=1; \
-	  fi; \
-	done; \
+	$(foreach test,$(TB_TESTS), \
+	start=$$(date +%s%N); \
+	$(TB_BINARY) $(call tb_args,$(test)) > $(TB_BUILD)/verilator/$(test).log 2>&1; \
+	status=$$?; \
+	elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	last=$$(grep -v '^- ' $(TB_BUILD)/verilator/$(test).log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	   && ! grep -q 'BENCH FAIL' $(TB_BUILD)/verilator/$(test).log; then \
+	  echo "bench-verilator: $(test) pass in $$elapsed ms"; \
+	else \
+	  echo "bench-verilator: $(test) FAIL in $$elapsed ms, see $(TB_BUILD)/verilator/$(test).log"; failed=1; \
+	fi;) \
 	exit $$failed
 
 # One run in both simulators: make bench-one TEST=miss
@@ -72,9 +71,9 @@ GATE_THREADS := 3
 GATE_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATE_MACROS := sim/fakeram_256x64.sv sim/fakeram7_128x64.sv
 GATE_SYNTH_NETLIST := $(BUILD)/synth/lsu.v
-GATE_PLACED_NETLIST := $(BUILD)/flow/2_place.v
+GATE_PLACED_NETLIST ?= $(BUILD)/flow/2_place.v
 GATE_FINAL_NETLIST := $(BUILD)/flow/5_final/lsu.v
-GATE_CHAIN_LISTING := $(BUILD)/flow/2_place/log.txt
+GATE_CHAIN_LISTING ?= $(BUILD)/flow/2_place/log.txt
 SCAN_BUILD := $(BUILD)/scan
 XCHECK_BUILD := $(BUILD)/xcheck
 
