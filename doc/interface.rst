@@ -796,14 +796,15 @@ A read beat with ``m_axi_rresp[1]`` set (SLVERR or DECERR) is an error for its
 whole line. EXOKAY is not expected, since the unit issues no exclusive
 accesses, and is taken as OKAY. After a read error on line X:
 
-* the fill completes, and each load waiting for X returns once. Its bytes
-  come from store-to-load forwarding alone: a byte written by a store of the
-  load's own thread that is older than the load, and that is still in the
-  store buffer (neither written to the cache nor discarded), holds the
-  youngest such store's value, and every other byte of the access is zero.
-  A store that waited for the failed fill is discarded with it (see below),
-  so it gives nothing. Releases 1.0 to 2.1 return the bytes of way 0 of the
-  load's set in place of the zero bytes, which may be another thread's data,
+* the fill completes, and each load waiting for X returns once. From
+  release 2.2 on, its bytes come from store-to-load forwarding alone: a
+  byte written by a store of the load's own thread that is older than the
+  load, and that is still in the store buffer (neither written to the cache
+  nor discarded), holds the youngest such store's value, and every other
+  byte of the access is zero. A store that waited for the failed fill is
+  discarded with it (see below), so it gives nothing. Releases 1.0 to 2.1
+  return the bytes of way 0 of the load's set in place of the zero bytes,
+  which may be another thread's data,
 * ``STATUS`` bit 0 is set, and the error address is captured as described
   under `Registers`_,
 * X is not installed in the cache, so it is never written back from that
