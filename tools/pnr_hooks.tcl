@@ -19,3 +19,8 @@ proc pnr_time_as_signoff {} {
 proc pnr_check_wiring {} {
   return [check_wiring]
 }
+
+# Check the routing as it stands against the rules, routing nothing
+proc pnr_check_routing {report} {
+  detailed_route -check_only -output_drc $report
+}
