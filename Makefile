@@ -22,7 +22,9 @@ $(STAMPS)/%.sha1: FORCE
 # Not phony on purpose, so that an unchanged stamp keeps its date
 FORCE:
 
-# Tool invocations and stage recipes
+# Tool invocations and stage recipes. The release's change on the base
+# layout comes first, since it sets the stages' inputs.
+include eco/eco.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
@@ -36,11 +38,13 @@ GRADE_CONFIG := signoff/lsu_1ghz.toml
 GRADE_DESIGN := $(BUILD)/lsu_1ghz/design.json
 GRADE_PERIOD_NS := 1.0
 
-.PHONY: help lock grade-design bench-check ci signoff early power-sources own-checks
+.PHONY: help lock grade-design bench-check ci ci-steps signoff early power-sources own-checks
 
 help:
 	@echo "make ci        checks run on every landing (bench, coverage, mutants, synthesis, placement, equivalence, early sign-off)"
-	@echo "make signoff   full rebuild to GDS and the whole sign-off, at 900 MHz and at 1 GHz"
+	@echo "make signoff   release 2.1's layout from its commit, release 2.2's metal-only change on it,"
+	@echo "               the GDS and views, and the whole sign-off at 900 MHz and at 1 GHz"
+	@echo "make base      release 2.1's layout from its commit, held to run R14's checksum"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make synth | floorplan | place | cts | route | eco | finish   one stage of the flow"
@@ -69,11 +73,16 @@ early: $(FLOW_PLACED_DEF) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Show each own check failing once on a bad input
-bad-inputs: check-floorplan-bad check-spares-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
+bad-inputs: check-floorplan-bad check-spares-bad check-spares-used-bad check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
-ci: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad check-spares-bad
+# CI checks the current RTL through the flow's placement, without the
+# release's base layout
+ci:
+	$(MAKE) ECO_METAL_ONLY=0 ci-steps
 	@echo "ci: every step finished"
+
+ci-steps: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad check-spares-bad
 
 # Feed points on the M7 straps of the final layout
 power-sources: $(FLOW_BUILD)/5_final.def flow/power_sources.py
@@ -81,7 +90,7 @@ power-sources: $(FLOW_BUILD)/5_final.def flow/power_sources.py
 
 # Targets the sign-off command does not measure
 own-checks: scan-sim xcheck layout-reports views-check bad-inputs
-	$(FLOW_CHECK) --def $(FLOW_BUILD)/5_final.def --floorplan-def $(FLOW_BUILD)/1_floorplan.def
+	$(FLOW_CHECK) --def $(FLOW_BUILD)/5_final.def --floorplan-def $(LAYOUT_FLOORPLAN_DEF) $(SPARES_USED)
 	@echo "own-checks: every own check passed"
 
 # Full rebuild to GDS, hand-off views, the whole sign-off of both
