@@ -58,16 +58,33 @@ $(FLOW_BUILD)/4_route.odb: $(FLOW_BUILD)/3_cts.odb $(call content,flow/route.tcl
 ECO_CHANGES ?= flow/eco_changes.txt
 ECO_METAL_ONLY ?= 0
 ECO_START ?=
+ECO_INPUT ?= $(FLOW_BUILD)/4_route.odb
+ECO_HOLD_SCRIPT = eco/hold_route.py
+ECO_HOLD_FILES = eco/hold_route.py eco/hold_route.tcl
+ECO_LAYERS ?= M2-M3
 ECO_ENV = ECO_CHANGES=$(ECO_CHANGES) ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_START=$(ECO_START) EXTRACTOR=$(OPENROAD)
 EXTRACTION = $(call content,flow/extract.tcl)
 
 eco: $(FLOW_BUILD)/4_eco.odb
 
-$(FLOW_BUILD)/4_eco.odb: $(FLOW_BUILD)/4_route.odb $(call content,flow/eco.tcl $(ECO_CHANGES)) $(EXTRACTION) $(BACKEND_SCRIPTS)
+$(FLOW_BUILD)/4_eco.odb: $(ECO_INPUT) $(call content,flow/eco.tcl $(ECO_CHANGES) $(ECO_HOLD_FILES)) $(EXTRACTION) $(BACKEND_SCRIPTS)
 	@mkdir -p $(FLOW_BUILD)/4_eco
-	@echo "eco: $< to $@ with $(ECO_CHANGES), log in $(FLOW_BUILD)/4_eco/log.txt"
+	@echo "eco: $(or $(ECO_START),$<) to $@ with $(ECO_CHANGES), log in $(FLOW_BUILD)/4_eco/log.txt"
+ifeq ($(ECO_METAL_ONLY),1)
+	@$(BACKEND_ENV) $(ECO_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/4_eco/apply.txt flow/eco.tcl > /dev/null \
+		|| (grep "^eco:" $(FLOW_BUILD)/4_eco/apply.txt; false)
+	@grep "^eco: [0-9]" $(FLOW_BUILD)/4_eco/apply.txt
+	@$(BACKEND_ENV) python3 $(ECO_HOLD_SCRIPT) --change $(FLOW_BUILD)/4_eco/changed.def \
+		--nets $(FLOW_BUILD)/4_eco/changed_nets.txt --layers $(ECO_LAYERS) --work $(FLOW_BUILD)/4_eco \
+		--router "$(PNR) -no_init -exit" --out $(FLOW_BUILD)/4_eco/held.def > $(FLOW_BUILD)/4_eco/hold_route.txt 2>&1 \
+		|| (tail -5 $(FLOW_BUILD)/4_eco/hold_route.txt; false)
+	@grep "^hold_route:" $(FLOW_BUILD)/4_eco/hold_route.txt
+	@$(BACKEND_ENV) $(ECO_ENV) ECO_ROUTED_DEF=$(FLOW_BUILD)/4_eco/held.def $(PNR) -no_init -exit \
+		-log $(FLOW_BUILD)/4_eco/log.txt flow/eco.tcl > /dev/null || (grep "^eco:" $(FLOW_BUILD)/4_eco/log.txt; false)
+else
 	@$(BACKEND_ENV) $(ECO_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/4_eco/log.txt flow/eco.tcl > /dev/null \
 		|| (grep "^eco:" $(FLOW_BUILD)/4_eco/log.txt; false)
+endif
 	@grep "^eco:" $(FLOW_BUILD)/4_eco/log.txt
 
 # Fill, router DRC check, final database, netlist and parasitics

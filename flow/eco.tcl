@@ -3,11 +3,52 @@
 source [file dirname [info script]]/corners.tcl
 source $::env(PNR_HOOKS)
 
+# A layout read from DEF gets its supply pins first, where the flow's
+# database has them last, and the abstract lists pins in the database's
+# order. Make the supply pins again at the end, with the same shapes.
+proc restore_supply_pin_order {} {
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set io [$bterm getIoType]
+    set signal [$bterm getSigType]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io
+    $bterm setSigType $signal
+    $bterm setSpecial
+    foreach pin $pins {
+      lassign $pin status boxes
+      set bpin [odb::dbBPin_create $bterm]
+      $bpin setPlacementStatus $status
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+    }
+  }
+}
+
 # Start from the routed database, or for a metal-only change from the
 # release's own ECO output (ECO_START), whose hold buffers and repairs are in
-# the base layers that the change keeps
+# the base layers that the change keeps. A metal-only change is made in two
+# calls: the first applies the change list and writes the layout with the
+# changed nets unrouted, which eco/hold_route.py routes with every other
+# wire held; the second (ECO_ROUTED_DEF) reads that result and times it.
 set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)}]
-if {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} {
+set routed_def [expr {[info exists ::env(ECO_ROUTED_DEF)] ? $::env(ECO_ROUTED_DEF) : ""}]
+if {$routed_def ne ""} {
+  read_def $routed_def
+  restore_supply_pin_order
+} elseif {[info exists ::env(ECO_START)] && $::env(ECO_START) ne ""} {
   read_db $::env(ECO_START)
 } elseif {$metal_only} {
   error "eco: a metal-only change starts from the release's ECO database; set ECO_START"
@@ -42,6 +83,7 @@ proc touch {net_name} {
   if {$net eq "NULL"} {
     error "no net $net_name"
   }
+  dict set ::changed_nets [$net getName] 1
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -124,6 +166,8 @@ proc eco_disconnect {instance pin} {
 
 # Apply the change list, a command a line
 set changes 0
+set changed_nets {}
+if {$routed_def eq ""} {
 global_route -start_incremental
 set change_file [open $::env(ECO_CHANGES) r]
 set line_number 0
@@ -146,13 +190,26 @@ while {[gets $change_file line] >= 0} {
 close $change_file
 puts "eco: $changes changes from $::env(ECO_CHANGES)"
 
+# Write a metal-only change with its changed nets unrouted, for the router
+# that holds every other wire
+if {$metal_only} {
+  global_route -end_incremental
+  set net_file [open $out_dir/changed_nets.txt w]
+  puts $net_file [join [lsort [dict keys $changed_nets]] "\n"]
+  close $net_file
+  write_def $out_dir/changed.def
+  puts "eco: [dict size $changed_nets] changed nets unrouted in $out_dir/changed.def"
+  exit 0
+}
+
 # Legalize the new and resized cells, then wire the changed nets
-if {$changes && !$metal_only} {
+if {$changes} {
   detailed_placement
 }
 global_route -end_incremental -congestion_report_file $out_dir/congestion_changes.rpt
 if {$changes} {
   detailed_route -output_drc $out_dir/drc_changes.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 }
 
 # Write the layout and read back the parasitics of the sign-off extraction,
