@@ -286,10 +286,22 @@ def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxe
                  f"{len(clusters)} clusters of {sum(c for _, c in kinds.values())} cells and their ties, "
                  f"{len(spares)} spare cells" + (f"; {'; '.join(faults[:4])}" if faults else ""))
 
+    # Spares that a metal-only change took must each drive a net of the logic
+    used = set()
+    if args.spares_used:
+        for line in open(args.spares_used):
+            used.update(re.findall(r"\b(spare_\d+_\w+?_\d+)\b", line) if not line.startswith("#") else [])
+        used.discard("")
+        idle = [name for name in sorted(used) if name not in spares
+                or not loads.get(pin_nets.get((name, "Y")))]
+        checker.rule("spares used", bool(used) and not idle,
+                     f"{len(used)} spare cells taken by {args.spares_used}, each driving the logic"
+                     + (f"; not so: {', '.join(idle[:4])}" if idle else ""))
+
     # Connections: inputs on the cluster's tie cells, outputs free, so no
     # spare is on a scan chain, a clock or any net of the logic
     faults = []
-    for name in sorted(spares):
+    for name in sorted(spares - used):
         master = design.components[name][0]
         cluster = re.match(r"spare_\d+", name).group(0)
         for pin, direction in lef_pins.get(master, {}).items():
@@ -307,7 +319,7 @@ def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxe
                 if not (driver and driver.startswith(cluster + "_tie_")):
                     faults.append(f"{name}/{pin} is on {net}, not on its cluster's tie cell")
     checker.rule("spare connections", bool(spares) and not faults,
-                 f"{len(spares)} spare cells, inputs tied low in their cluster, outputs free"
+                 f"{len(spares - used)} spare cells, inputs tied low in their cluster, outputs free"
                  + (f"; {len(faults)} faults such as {'; '.join(faults[:3])}" if faults else ""))
 
     # Clearance from the macros and the core's edges
@@ -386,6 +398,7 @@ def main():
     parser.add_argument("--spare-cluster", default="flow/spare_cluster.csv", help="cells of one spare cluster")
     parser.add_argument("--spare-reach-um", type=float, required=True,
                         help="farthest that a logic cell may lie from each kind of spare")
+    parser.add_argument("--spares-used", help="change list of a metal-only change, whose spares are taken")
     parser.add_argument("--lef", nargs="*", default=sorted(
         glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
         + [os.path.join(platform, "fakeram_256x64.lef"), os.path.join(platform, "fakeram7_128x64.lef")]))
