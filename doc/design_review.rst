@@ -650,3 +650,50 @@ with the unchanged RTL. The release's review findings and what was done:
      - No spare flip-flop. A fix that adds a register needs the base
        layers (the specification, Spare cells).
      - early sign-off of a trial placement, run R14
+
+Changes for release 2.2
+-----------------------
+
+Release 2.2 fixes one fault found after release 2.1's base layers were
+made. The fix is a metal-only change on release 2.1's layout, with its
+spare cells (run R16).
+
+.. list-table:: Findings for release 2.2
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - G3
+     - Thread 1 writes four lines of set 40, which fill all four ways.
+       Thread 2 then loads line X of set 40, and the L2 answers X with
+       SLVERR. The load replays as a hit on way 0 of the set and returns
+       thread 1's bytes (``a3a2a1a0a3a2a1a0``), so an L2 error shows one
+       thread's data to another.
+     - high
+     - A load after a failed fill takes every byte from the forwarding
+       path: its own thread's older buffered stores where they write, zero
+       elsewhere (interface specification, AXI error responses). The
+       store buffer forces ``forward_valid`` and drops the head's byte for
+       such a load. Made in metal with 34 spare cells.
+     - Phase ``error_beside_other_thread`` of ``+test=axi_error``, which
+       fails on release 2.1's RTL; every error load of ``+test=axi_error``
+       is checked for its value; run R16
+   * - G1
+     - The README said that the lock holds release 1.1's bench and that
+       ``signoff lock`` fails on four files at the commits of releases 1.0
+       and 1.1. It holds the two limits files, and fails there on
+       ``signoff/lsu_1ghz.limits.toml`` alone.
+     - low
+     - README corrected from ``signoff lock`` run at both commits.
+     - ``signoff lock`` at c73cbf9 and b69c2ae
+   * - G2
+     - Run R15's trial configuration of a metal-only change was not
+       committed, and its DRC, LVS and grid checks were not run.
+     - medium
+     - The configurations of release 2.2 carry the ``[frozen]`` table,
+       and their whole sign-off runs.
+     - run R16

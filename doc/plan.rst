@@ -1498,6 +1498,33 @@ each kind is within 21 um; and the spare cells take at most 2% of the logic
 cells' area. ``make check-spares-bad`` removes the cluster in the channel
 between banks 4 and 5 and sees the reach rule fail.
 
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix on the spares is made on the base release's own layout. Release 2.2,
+the first, is made on release 2.1: ``make base`` rebuilds release 2.1 from
+its commit and holds its final DEF to the checksum of run R14's, the change
+list rewires spares and existing nets of that layout, and no cell, fill or
+tap is added, removed, resized or moved.
+
+The change is routed on M2 to M4. Its nets are short, except the one from
+each pipe's T stage to the store buffer (up to 140 um), which has over
+200 ps of slack on M2 to M4. A net that the change rewires is routed
+anew, so it must lie on M1 to M4 already, and the change list picks its
+nets so. The router of the flow moves neighbouring wires to make way, so
+the changed nets are routed with every other net held as fixed shapes
+(``eco/hold_route.py``), and only their wiring enters the layout. The
+change then redraws M1 to M4 and the vias V1 to V3, and V4, M5, V5, M6,
+V6 and M7 keep release 2.1's masks, which sign-off's ``[frozen]`` table
+holds.
+
+The change list is derived from the RTL difference by
+``eco/spare_changes.py`` (see ``eco/README.rst``). Each gate of the fix
+takes the nearest free spare that can serve: a NAND2, or an OAI21 or a
+NAND3 with its spare inputs tied or joined; an inverter, or a NOR2, NOR3
+or AOI21 with its other inputs tied low. A fix that adds a register can't
+be made this way (see `Fixes to plan for`_).
+
 Throughput estimate
 -------------------
 

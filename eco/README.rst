@@ -1,33 +1,70 @@
-Functional ECO scripts
-======================
+ECO scripts
+===========
 
-Release 1.1 was made as a functional ECO on the routed release 1.0 layout
-(run R9). Its RTL change now stands in ``rtl/``, and release 1.1 is rebuilt
-from its release commit (see the README). These scripts stay for the next
-change that must be made on a routed layout:
+Release 2.2 is a metal-only change on release 2.1's layout: its fix (the
+interface specification, AXI error responses) is made with release 2.1's
+spare cells, and every cell, fill and tap of release 2.1 stays where it is.
+``make signoff`` builds it in these steps:
 
-``design_copy.py``
-    writes the design file of a patched copy of the sources, with its file
-    names under the copy.
+#. ``make base`` exports commit 1980d1e (release 2.1) into
+   ``build/base/src``, builds it to its final layout there, and compares
+   that layout's DEF with ``base_2.1.sha256``, the checksum of run R14's
+   final DEF. The change is applied only to a byte-for-byte copy of R14.
+#. ``make eco-changes`` times the candidate gate inputs on that layout
+   (``input_slack.tcl``) and writes the change list with
+   ``spare_changes.py``, which must equal the committed
+   ``release_2.2.txt``.
+#. The flow's ECO stage (``flow/eco.tcl``) applies the list to release
+   2.1's ``4_eco.odb`` and writes the layout with the changed nets unrouted.
+   ``hold_route.py`` routes those nets on M2 to M4 with every other net
+   held as fixed shapes, and splices their wiring alone into the layout.
+   The stage then times the result on the sign-off extraction.
+#. The finishing stage, the GDS and the views follow as for any layout.
 
-``derive_changes.py``
-    derives a change list from the patched copy's synthesized netlist
-    against the released final netlist: the cells to add and the pins to
-    move, found by random simulation of both netlists from a cut register
-    (``--cut``). Only the sign-off's equivalence check proves the result.
+The change
+----------
 
-``functional_eco.tcl``
-    applies a change list to a routed database with every released cell
-    locked, legalizes the new cells beside their loads, routes the nets that
-    the list touches and checks that no released cell moved. It reads
-    ``ECO_START``, ``ECO_CHANGES`` and ``RESULTS_DIR`` from the environment,
-    with the flow's stage settings (``flow/backend.mk``), and writes
-    ``4_route.odb``; the flow's ECO, finishing and GDS stages follow.
+The RTL difference is in the store buffer's forwarding terms: for a load
+after a failed fill (``t_error``), ``forward_valid`` is forced high and the
+head's byte is dropped from the data pick. In release 2.1's netlist both
+terms come from one AND (or NAND) gate for each pipe and byte, the one that
+forms ``~|writers``. ``spare_changes.py`` gates one input of that gate with
+``no_error``, the inverse of ``t_error``:
 
-``eco_image.tcl``
-    draws the new cells (names starting with ``ECO_PREFIX``) on the final
-    layout.
+::
 
-The make rules, the sign-off configuration with its ``[frozen]`` section
-and the goals on added cells and rerouted nets are those of commit b69c2ae
-(``eco/eco.mk``, ``signoff/lsu_eco1.toml``); a next ECO starts from them.
+    input' = INV(NAND2(input, no_error))
+
+It takes the input with a single load and the most setup slack among those
+whose net lies on M1 to M4 and keeps at least 120 ps. Each pipe's
+``no_error`` reaches the store buffer through a spare ``BUFx4``. Pipe 1 takes
+it from the pipe's own OR3. Pipe 0's OR3 output is wired up to M6, so the
+change forms it again from the ``t_q`` registers with two inverters and a
+``NAND3``. Each function is served by the nearest free spare that can take
+it: an ``OAI21`` with ``A2`` tied low, or a ``NAND3`` with two inputs
+joined, serves as a ``NAND2``, and a ``NOR2``, ``NOR3`` or ``AOI21`` with
+its other inputs tied low as an inverter. An ``OAI22`` is not taken: its
+used and tied inputs sit side by side, and their two nets left an
+end-of-line violation that the router could not clear.
+
+Files
+-----
+
+``eco.mk``
+    the make rules above.
+
+``spare_changes.py``, ``input_slack.tcl``
+    derive the change list, as above. The list uses the flow's ECO commands
+    (``flow/eco_changes.txt`` lists them).
+
+``hold_route.py``
+    routes the changed nets with every other wire held. The flow's router
+    moves neighbouring wires to make way for changed nets, and did so on
+    M4 to M7 in the first trial of release 2.2 (run R16).
+
+``derive_changes.py``, ``design_copy.py``, ``functional_eco.tcl``, ``eco_image.tcl``
+    the scripts of release 1.1's functional ECO (run R9), which added cells
+    to the routed release 1.0 layout. ``derive_changes.py`` finds the cells
+    to add by random simulation of both netlists, and only the sign-off's
+    equivalence check proves its result. Their make rules and sign-off
+    configuration are those of commit b69c2ae.
