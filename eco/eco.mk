@@ -32,7 +32,7 @@ else
 LAYOUT_FLOORPLAN_DEF = $(FLOW_BUILD)/1_floorplan.def
 endif
 
-.PHONY: base eco-changes check-spares-used-bad
+.PHONY: base eco-changes check-spares-used-bad eco-image
 
 base: $(BASE_CHECKED)
 
@@ -77,3 +77,12 @@ check-spares-used-bad: $(BASE_CHECKED)
 		grep "^FAIL  spares used" $(ECO_WORK)/spares_used_bad.log; \
 		echo "check-spares-used-bad: the rule failed on idle spares, as it must"; \
 	fi
+
+# Picture of the change's spares and nets on the final layout, for the run record
+eco-image: $(BUILD)/flow/5_final.odb
+	@mkdir -p $(ECO_WORK)
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE_DEF=$(FLOW_BUILD)/5_final.def ECO_CHANGES=$(ECO_CHANGES) \
+		ECO_NETS=$(FLOW_BUILD)/4_eco/rerouted_nets.txt IMAGE=$(ECO_WORK)/change.png IMAGE_WIDTH=480 \
+		$(OPENROAD) -no_init -no_splash -gui eco/eco_image.tcl > $(ECO_WORK)/image.log 2>&1 \
+		|| (tail -5 $(ECO_WORK)/image.log; false)
+	@grep "^eco_image:" $(ECO_WORK)/image.log
