@@ -56,7 +56,12 @@ SPARE_SCRIPT = python3 eco/spare_changes.py --netlist $(BASE_FLOW)/5_final/lsu.v
 
 eco-changes: $(ECO_DERIVED)
 
-$(ECO_WORK)/slacks.txt: $(BASE_CHECKED) $(call content,eco/spare_changes.py eco/input_slack.tcl) $(BACKEND_SCRIPTS)
+# The kit's files and the stage scripts are named in full, since this file
+# is read before the flow's
+ECO_KIT_FILES := $(addprefix $(BUILD)/kit/,tech.lef make_tracks.tcl setRC.tcl fastroute.tcl)
+
+$(ECO_WORK)/slacks.txt: $(BASE_CHECKED) $(ECO_KIT_FILES) \
+		$(call content,eco/spare_changes.py eco/input_slack.tcl flow/corners.tcl tools/pnr_hooks.tcl)
 	@mkdir -p $(@D)
 	$(SPARE_SCRIPT) --pins $(ECO_WORK)/pins.txt
 	@$(BACKEND_ENV) CORNERS=slow SLACK_DB=$(BASE_FLOW)/5_final.odb SLACK_SPEF=$(BASE_FLOW)/5_final/lsu_slow.spef \
@@ -69,7 +74,7 @@ $(ECO_DERIVED): $(ECO_WORK)/slacks.txt $(call content,eco/release_2.2.txt)
 	@cmp $@ eco/release_2.2.txt || (echo "eco-changes: eco/release_2.2.txt differs from what the script writes"; false)
 
 # The used-spare rule must fail on release 2.1's layout, whose spares are all idle
-check-spares-used-bad: $(BASE_CHECKED)
+check-spares-used-bad: $(BASE_CHECKED) $(ECO_KIT_FILES)
 	@if $(FLOW_CHECK) --def $(BASE_FLOW)/5_final.def --floorplan-def $(BASE_FLOW)/1_floorplan.def \
 			--spares-used eco/release_2.2.txt > $(ECO_WORK)/spares_used_bad.log; then \
 		echo "check-spares-used-bad: release 2.1's idle spares passed"; false; \
