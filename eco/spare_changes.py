@@ -346,19 +346,38 @@ def main():
         handle.write("# final netlist, DEF and input slacks; do not edit.\n")
         handle.write("\n".join(line if line.startswith("#") else escape(line) for line in changes) + "\n")
 
-    # Spares taken, by kind and cluster, with the farthest connected cell
+    # Loads of each net after the change
+    after = {net: {name for name, _ in pins} for net, pins in loads.items()}
+    pin_net = {}
+    for line in changes:
+        words = line.split()
+        if words[0] == "disconnect":
+            net = pin_net.get((words[1], words[2]), instances[words[1]][1].get(words[2]))
+            after.get(net, set()).discard(words[1])
+        elif words[0] == "connect":
+            pin_net[(words[1], words[2])] = words[3]
+            if words[2] not in OUTPUTS:
+                after.setdefault(words[3], set()).add(words[1])
+
+    # Spares taken, by kind and cluster, with the farthest load and driver
     farthest = 0.0
     with open(args.summary, "w") as handle:
-        handle.write("spare,kind,cluster,x_um,y_um,farthest_um\n")
+        handle.write("spare,kind,cluster,x_um,y_um,farthest_load_um,farthest_driver_um\n")
         for spare, kind, connected in taken:
-            reach = max(distance(places[spare], places[name]) for name in connected)
+            output = pin_net[(spare, "Y")]
+            sinks = after.get(output, set())
+            if not sinks:
+                fail(f"{spare} drives nothing")
+            reach = max(distance(places[spare], places[name]) for name in sinks)
+            sources = [name for name in connected if name not in sinks] or [spare]
+            back = max(distance(places[spare], places[name]) for name in sources)
             farthest = max(farthest, reach)
             cluster = SPARE.match(spare).group(1)
             x, y = places[spare]
-            handle.write(f"{spare},{kind},{cluster},{x:.2f},{y:.2f},{reach:.1f}\n")
+            handle.write(f"{spare},{kind},{cluster},{x:.2f},{y:.2f},{reach:.1f},{back:.1f}\n")
     clusters = sorted({SPARE.match(spare).group(1) for spare, _, _ in taken})
     print(f"spare_changes: {len(taken)} spares from {len(clusters)} clusters ({', '.join(clusters)}), "
-          f"{len(changes)} lines, farthest connected cell {farthest:.1f} um", flush=True)
+          f"{len(changes)} lines, farthest load {farthest:.1f} um from its spare", flush=True)
 
 
 if __name__ == "__main__":
