@@ -1456,7 +1456,10 @@ Clusters are placed on the rows outside the macros' halos and the notch,
 not only where the logic lies at the time, because the clock tree, repair
 and hold repair add cells later. The flow bins the rows by 2 um and covers
 every bin within 16 um of a cluster's site, which leaves 2 um for the bin
-and 3 um for the spread of the cluster's cells about its site. The flow
+and 3 um for the spread of the cluster's cells about its site. The cells
+stand four to a row in four rows. Six to a row, as in release 2.1, spread
+3.4 um once legalized on the placement of release 2.2's RTL, and three
+logic cells then lay 21.2 to 21.4 um from a kind. The flow
 places clusters where the rows need them, the bins that fewest sites can
 reach first, and then drops every cluster whose bins all have another. The
 narrow channels beside the banks, the tag macros' channel, the band

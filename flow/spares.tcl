@@ -233,7 +233,7 @@ set chosen $kept
 # Place each cluster's cells in rows centred on its site
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set cells_per_row 6
+set cells_per_row 4
 set spare_cells {}
 set spare_area 0
 set cluster 0
