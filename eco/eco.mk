@@ -28,6 +28,8 @@ LAYOUT_FLOORPLAN_DEF := $(BASE_FLOW)/1_floorplan.def
 GATE_PLACED_NETLIST := $(BASE_FLOW)/2_place.v
 GATE_CHAIN_LISTING := $(BASE_FLOW)/2_place/log.txt
 SPARES_USED := --spares-used $(ECO_CHANGES)
+LAYOUT_NETLIST := $(BASE_SOURCES)/build/synth/lsu.v
+LAYOUT_STAGES := $(BASE_FLOW)
 else
 LAYOUT_FLOORPLAN_DEF = $(FLOW_BUILD)/1_floorplan.def
 endif

@@ -59,6 +59,10 @@ ECO_CHANGES ?= flow/eco_changes.txt
 ECO_METAL_ONLY ?= 0
 ECO_START ?=
 ECO_INPUT ?= $(FLOW_BUILD)/4_route.odb
+
+# The synthesized netlist and the stages that the final layout grew from
+LAYOUT_NETLIST ?= $(FLOW_NETLIST)
+LAYOUT_STAGES ?= $(FLOW_BUILD)
 ECO_HOLD_SCRIPT = eco/hold_route.py
 ECO_HOLD_FILES = eco/hold_route.py eco/hold_route.tcl
 ECO_LAYERS ?= M2-M3
@@ -287,8 +291,8 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 		--lib $(filter-out %fakeram_256x64.lib %fakeram7_128x64.lib,$(FLOW_TYPICAL_LIBS)) \
 		| tee $(FLOW_BUILD)/5_final/leakage.txt
 	@echo "layout-reports: cells that layout added to the synthesized netlist"
-	@python3 tests/cell_classes.py --netlist $(FLOW_NETLIST) \
-		--stages $(FLOW_BUILD)/2_place.def $(FLOW_BUILD)/3_cts.def $(FLOW_BUILD)/4_route.def \
+	@python3 tests/cell_classes.py --netlist $(LAYOUT_NETLIST) \
+		--stages $(LAYOUT_STAGES)/2_place.def $(LAYOUT_STAGES)/3_cts.def $(LAYOUT_STAGES)/4_route.def \
 		--def $(FLOW_BUILD)/5_final.def --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
 		| tee $(FLOW_BUILD)/5_final/cell_classes.txt
 	@echo "layout-reports: picture in $(FLOW_BUILD)/5_final/layout.png"
