@@ -842,6 +842,8 @@ module lsu_tb;
     wait_quiet(1000, 5);
     l2_fast();
 
+    forward_behind_miss(base);
+
     phase("loads of a word while its store drains, with the bank busy");
     for (int delay = 0; delay < 8; delay++) begin
       longint unsigned at;
@@ -891,6 +893,91 @@ module lsu_tb;
 
     control.require_case("older load and younger store together");
     control.require_case("flag seen by a polling thread");
+    control.require_case("hit forwarded behind another thread's miss");
+  endtask
+
+  // A hit load forwards from its own thread's store, which waits behind
+  // another thread's store whose fill is held at the L2. Stores drain in
+  // acceptance order, so both stay buffered. The head store holds the
+  // complement of the forwarded bytes, so that any head byte that leaks in
+  // shows. A third store in each round moves the head through all eight
+  // entries, because the forwarding pick is built for each entry.
+  task automatic forward_behind_miss(logic [39:0] base);
+    phase("warm-up for forwarding behind another thread's miss");
+    for (int round = 0; round < 8; round++) begin
+      warm_line(base + 40'(64 * (32 + round)), round % THREADS);
+      warm_line(base + 40'(64 * (44 + round)), (round + 1) % THREADS);
+    end
+    wait_quiet(1000, 20);
+
+    for (int load_port = 0; load_port < 2; load_port++) begin
+      phase($sformatf("hit forwarded behind another thread's miss, loads on port %0d", load_port));
+      for (int round = 0; round < 8; round++) begin
+        logic [39:0]     head_line;
+        logic [39:0]     word;
+        logic [63:0]     pattern;
+        int              store_port;
+        int              stored;
+        int              same;
+        int              wide;
+        int              narrow;
+        longint unsigned at;
+        store_port = round % 2;
+        head_line = control.fresh_line(56 + round);
+        word = base + 40'(64 * (32 + round)) + 40'(8 * round);
+        pattern = 64'h1234_5678_9ABC_DEF0 ^ {8{8'(16 * load_port + 37 * round)}};
+        u_l2.hold_reads = 1;
+
+        // Draining store, then the head store of thread 3 that misses
+        at = edge_number + 1;
+        void'(store(store_port, 1, 3, base + 40'(64 * (44 + round)) + 40'(8 * round), random_data(), at));
+        void'(store(store_port, 3, 3, head_line + 40'(8 * round), ~pattern, at + 1));
+        wait_read(longint'(head_line));
+
+        // Store of thread 2 to the cached word, then its loads
+        at = edge_number + 20;
+        same = 0;
+        stored = store(store_port, 2, 3, word, pattern, at);
+        if (store_port == 0 && load_port == 1) begin
+          same = load(1, 2, 0, word + 40'(1), at);
+        end
+        wide = load(load_port, 2, 3, word, at + 2);
+        narrow = load(load_port, 2, 1, word + 40'(4), at + 3);
+
+        // Wait for the returns with the head's fill still held
+        wait_accepted(wide, 100);
+        wait_accepted(narrow, 100);
+        for (int waited = 0; load_outstanding(wide) || load_outstanding(narrow) || (same != 0 && load_outstanding(same));
+             waited++) begin
+          if (waited > 300) begin
+            bench_error("loads behind another thread's held miss did not return");
+            break;
+          end
+          @(posedge clk);
+        end
+
+        // Check each value against the thread's own buffered store
+        if (control.returned(wide) !== pattern) begin
+          bench_error($sformatf("round %0d: load on port %0d returned %h, its thread's buffered store wrote %h",
+                                round, load_port, control.returned(wide), pattern));
+        end else if (control.returned(narrow) !== {48'h0, pattern[47:32]}) begin
+          bench_error($sformatf("round %0d: half-word load on port %0d returned %h, its thread's buffered store wrote %h",
+                                round, load_port, control.returned(narrow), pattern[47:32]));
+        end else if (same != 0 && control.returned(same) !== {56'h0, pattern[15:8]}) begin
+          bench_error($sformatf("round %0d: byte load on port 1 beside its store returned %h, the store wrote %h",
+                                round, control.returned(same), pattern[15:8]));
+        end else if (u_l2.reads_outstanding() > 0) begin
+          control.reached("hit forwarded behind another thread's miss");
+        end
+        if (same != 0) begin
+          control.same_edge("store on port 0 and load on port 1 together", stored, same);
+        end
+
+        // Release the fill and let the stores drain
+        u_l2.hold_reads = 0;
+        wait_quiet(1000, 5);
+      end
+    end
   endtask
 
   // One thread polls a flag with a load in every cycle while another stores
