@@ -11,13 +11,17 @@ connect spare_62_inv_1 Y eco_error_0
 disconnect spare_62_inv_2 A
 connect spare_62_inv_2 A g_pipe\[0\].u_pipe._0069_
 connect spare_62_inv_2 Y eco_source0_0
+net eco_no_error_formed_0
 disconnect spare_62_nand3_1 A
 connect spare_62_nand3_1 A eco_error_0
 disconnect spare_62_nand3_1 B
 connect spare_62_nand3_1 B eco_source0_0
 disconnect spare_62_nand3_1 C
 connect spare_62_nand3_1 C g_pipe\[0\].u_pipe._0070_
-connect spare_62_nand3_1 Y eco_no_error_local_0
+connect spare_62_nand3_1 Y eco_no_error_formed_0
+disconnect spare_62_buf4_1 A
+connect spare_62_buf4_1 A eco_no_error_formed_0
+connect spare_62_buf4_1 Y eco_no_error_local_0
 net eco_no_error_0
 disconnect spare_32_buf4_1 A
 connect spare_32_buf4_1 A eco_no_error_local_0

@@ -300,10 +300,17 @@ def main():
                          [f"g_pipe[{pipe}].u_pipe.t_q[0]$_DFF_P_"])
             second = wire("inv", flops[1:2] + [places[or3]], {"a": source0_n}, source0,
                           [f"g_pipe[{pipe}].u_pipe.t_q[65]$_DFF_P_"])
-            source = wire("nand3", [places[first], places[second], flops[2]],
-                          {"a": error, "b": source0, "c": source1_n},
-                          no_error, [first, second, f"g_pipe[{pipe}].u_pipe.t_q[66]$_DFF_P_"])
-            print(f"spare_changes: pipe {pipe} no_error formed again by {source}, since "
+            formed = f"eco_no_error_formed_{pipe}"
+            changes.append(f"net {formed}")
+            nand3 = wire("nand3", [places[first], places[second], flops[2]],
+                         {"a": error, "b": source0, "c": source1_n},
+                         formed, [first, second, f"g_pipe[{pipe}].u_pipe.t_q[66]$_DFF_P_"])
+
+            # An x1 gate can't drive the long wire to the store buffer
+            # within the slew limit (340 ps against 320 at SS, run R16), so a
+            # BUFx4 beside it drives the wire
+            source = wire("buffer", [places[nand3]], {"a": formed}, no_error, [nand3])
+            print(f"spare_changes: pipe {pipe} no_error formed again by {nand3} and driven by {source}, since "
                   f"{instances[or3][1]['Y']} is wired above M{args.top_layer}", flush=True)
 
         # One buffer carries no_error to the store buffer
