@@ -568,8 +568,8 @@ inverted. Neither is reset and the macros power up with unknown contents, so
 for every starting state of the design the mutant has one (contents
 exchanged, flip-flop inverted) from which every input sequence gives the
 same outputs in every cycle, and the reverse. This covers reads of words
-that were never written since power-up, such as the way 0 word that a load
-of a failed fill returns, the read and write of a partial store, which pass
+that were never written since power-up, the read and write of a partial
+store, which pass
 through the same select, and every access after a reset, which clears
 neither. Both macros use one simulation model. The scan chains are not in
 the RTL, whose scan outputs are tied low. On a netlist the inverted
@@ -591,6 +591,18 @@ interface specification's rule (When requests meet, Full miss table): the
 freed entry goes to an access that was already waiting. The mutant fails it
 in slot 0, and the sign-off's mutant run on release 2.1 counts 102 as
 caught by ``+test=hazard``.
+
+The draw on release 2.2's RTL had a new survivor, 25: in the logic of
+pipe 1's forwarded data, the no-writer term of one store-buffer entry's
+pick (``~|writers & ~t_error[p]``) stuck at 1. The head entry's bytes are
+then ORed into the youngest writer's, but only while the head sits in that
+entry and a load of port 1 forwards from another store, which no bench run
+did. The phase ``forward_behind_miss`` of ``+test=forward`` holds an L2
+fill, so that another thread's missing store stays at the head, moves the
+head through all eight entries, and checks every value that port 0 and
+port 1 forward behind it. On the mutant it returns ``b690f2dc3e18ff54``
+where the store wrote ``b690f2dc3e187a54``, and the mutant run of run R16
+counts 25 as caught.
 
 A third mutant, not in the sign-off's draws, makes the miss table take an
 R beat with ID 12 to 15 as one of its 12 entries' (``r_id_known`` held at 1
@@ -678,7 +690,7 @@ spare cells (run R16).
        path: its own thread's older buffered stores where they write, zero
        elsewhere (interface specification, AXI error responses). The
        store buffer forces ``forward_valid`` and drops the head's byte for
-       such a load. Made in metal with 34 spare cells.
+       such a load. Made in metal with 38 spare cells.
      - Phase ``error_beside_other_thread`` of ``+test=axi_error``, which
        fails on release 2.1's RTL; every error load of ``+test=axi_error``
        is checked for its value; run R16

@@ -7,11 +7,13 @@ pipeline, which fills the notch of the block's L outline. This note gives what
 you need to place, connect, clock, reset, test and power the block. The ports
 and registers are specified in the `interface specification <interface.rst>`_
 and the structure, floorplan and budgets in the `design specification
-<plan.rst>`_. This note is for release 2.1, which is built for the 1 GHz
-grade, is signed off at both 1 GHz and the specification's 900 MHz, and
-carries spare cells for fixes in metal only. Figures come from run R14
-(commit 1980d1e), the run that signed release 2.1 off; ``runs/`` keeps its
-record. `Earlier releases`_ says what differs for releases 1.0 to 2.0.
+<plan.rst>`_. This note is for release 2.2, which is release 2.1 with
+one fix made in metal only: a load whose line's fill failed returns no
+other line's data (the interface specification, AXI error responses).
+Release 2.2 keeps release 2.1's base layers, outline, pins and abstract, is
+signed off at both 1 GHz and the specification's 900 MHz, and its figures
+come from run R16 (commit cd10500); ``runs/`` keeps its record.
+`Earlier releases`_ says what differs for releases 1.0 to 2.1.
 
 Outline and keep-outs
 ---------------------
@@ -228,8 +230,8 @@ same figure against the same reference.
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
 The port registers' clock arrivals measured at sign-off lie within
-11.0 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 11.0 ps at
-900 MHz (bound 55.6 ps), and 11.0 ps in mode ``shift`` (bound 500 ps).
+11.1 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 11.1 ps at
+900 MHz (bound 55.6 ps), and 11.1 ps in mode ``shift`` (bound 500 ps).
 
 The return ports have no ready, so your logic must take up to two returns in
 each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
@@ -300,7 +302,7 @@ each strap, which is what the block's drop below assumes. The straps take
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run R14)
+   * - Figure (run R16)
      - At 1 GHz
      - At 900 MHz
    * - Static drop, fed every 20 um on the straps, VDD
@@ -343,8 +345,12 @@ Every input is on the tie net and every output is free, so the spares are
 on no scan chain and no clock net. The spares are included in the netlist,
 the SPEF and the GDS of the hand-off and in the block's power.
 
-A fix that adds a register can't be made in metal on this release, since
-it has no spare flip-flop (the design specification, Spare cells).
+Release 2.2's fix takes 38 of the spares, in six clusters beside the
+store buffer and pipe 0's T stage (the design specification, Metal-only
+fixes), and the other 1,418 stay tied. The taken spares drive logic, so
+they are no longer on their tie nets. A fix that adds a register can't be
+made in metal on these releases, since they have no spare flip-flop (the
+design specification, Spare cells).
 
 Programming the quotas
 ----------------------
@@ -388,7 +394,7 @@ above.
 - A thread scheduler that lets one thread go beyond four loads outstanding
   can hold both request ports low for an L2 round trip (finding S4, see
   `The scheduler's load rule`_).
-- The worst hold slack inside the block is +11.0 ps at FF, against the flow's
+- The worst hold slack inside the block is +10.6 ps at FF, against the flow's
   stated margin of 10 ps. Flat timing of a top level can read hold inside a
   block 4 to 6 ps worse than the block alone, so time the block flat with
   its SPEF at the top's sign-off.
@@ -454,7 +460,9 @@ The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
 flat, model and model minus flat, in ps, at the worst port of each kind, on
-the layout of run R14:
+the layout of run R14. Release 2.2's fix moves no port's figure by more
+than 2.7 ps at SS and 1.0 ps at FF, flat and model alike, and its read-back
+passed with the same bound (run R16):
 
 .. list-table::
    :header-rows: 1
@@ -510,25 +518,28 @@ clock checks.
 Earlier releases
 ----------------
 
-Releases 2.0 and 2.1 keep the outline, the pins and their order, so their
+Releases 2.0 to 2.2 keep the outline, the pins and their order, so their
 abstract is the same file as that of releases 1.0 and 1.1,
 ``views/lsu.lef``, and the block drops into a floorplan made for them.
-Each was laid out anew, so its netlist, parasitics, clock arrivals and
-timing models are its own, and a top that was timed with an earlier
-release's models must be timed again with those of release 2.1.
+Releases 2.0 and 2.1 were each laid out anew, and release 2.2 changes
+release 2.1's wiring on M1 to M4, so each release's netlist, parasitics
+and timing models are its own, and a top that was timed with an earlier
+release's models must be timed again with those of release 2.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 15 17 17 17 17 17
 
    * - Item
      - 1.0 (R8, commit c73cbf9)
      - 1.1 (R10, commit b69c2ae)
      - 2.0 (R13, commit 4cef891)
      - 2.1 (R14, commit 1980d1e)
+     - 2.2 (R16, commit cd10500)
    * - Core clock signed off
      - 1.111 ns
      - 1.111 ns
+     - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
    * - Stray R beats
@@ -536,19 +547,30 @@ release's models must be timed again with those of release 2.1.
      - dropped (interface specification, Stray read beats)
      - dropped, as 1.1
      - dropped, as 1.1
+     - dropped, as 1.1
+   * - A load after a failed fill
+     - returns way 0 of its set
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - its own buffered stores' bytes, zero elsewhere (interface
+       specification, AXI error responses)
    * - ``clk`` mean arrival at SS
      - 194.3 ps
      - 194.3 ps
      - 187.7 ps
      - 178.7 ps
+     - 178.7 ps, release 2.1's tree
    * - Spare cells
      - none
      - none
      - none
      - 91 clusters (`Spare cells`_)
+     - as 2.1, 38 spares taken by the fix
    * - Timing models
      - ``views/`` at its commit
      - ``views/1.1/`` at its commit
+     - ``views/`` at its commit
      - ``views/`` at its commit
      - ``views/``
 

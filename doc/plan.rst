@@ -1499,7 +1499,11 @@ spare input is on its cluster's tie cell and every output free; no spare
 cell lies in a halo or near the core's edges; the farthest logic cell from
 each kind is within 21 um; and the spare cells take at most 2% of the logic
 cells' area. ``make check-spares-bad`` removes the cluster in the channel
-between banks 4 and 5 and sees the reach rule fail.
+between banks 4 and 5 and sees the reach rule fail. On a layout with a
+metal-only fix the check takes the change list's spares as used, holds
+each to driving the logic and the rest to their ties, and
+``make check-spares-used-bad`` sees that rule fail on release 2.1's idle
+spares.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -1527,6 +1531,17 @@ takes the nearest free spare that can serve: a NAND2, or an OAI21 or a
 NAND3 with its spare inputs tied or joined; an inverter, or a NOR2, NOR3
 or AOI21 with its other inputs tied low. A fix that adds a register can't
 be made this way (see `Fixes to plan for`_).
+
+Release 2.2's fix takes 38 spares of six clusters: for each pipe and byte a
+NAND2 and an inverter, which gate one input of the gate that forms
+``~|writers`` in the store buffer, and for each pipe a BUFx4 that carries
+``no_error`` to the store buffer. Pipe 0's ``no_error`` is formed again
+beside its T stage from the ``t_q`` registers, since the pipe's own OR3
+output is wired up to M6. The gates lie up to 32.1 um from their loads,
+beyond the plan's 21 um, where the nearest clusters had run out of a kind,
+and the worst setup path lost 19.7 ps to the fix (run R16). 66 nets are
+routed anew, the 64 that the change list names and two held nets that the
+router's check named, all on M1 to M4.
 
 Throughput estimate
 -------------------

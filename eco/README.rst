@@ -17,7 +17,8 @@ spare cells, and every cell, fill and tap of release 2.1 stays where it is.
 #. The flow's ECO stage (``flow/eco.tcl``) applies the list to release
    2.1's ``4_eco.odb`` and writes the layout with the changed nets unrouted.
    ``hold_route.py`` routes those nets on M2 to M4 with every other net
-   held as fixed shapes, and splices their wiring alone into the layout.
+   held as fixed shapes, splices their wiring alone into the layout, and
+   checks the result with every wire whole.
    The stage then times the result on the sign-off extraction.
 #. The finishing stage, the GDS and the views follow as for any layout.
 
@@ -35,12 +36,13 @@ forms ``~|writers``. ``spare_changes.py`` gates one input of that gate with
 
     input' = INV(NAND2(input, no_error))
 
-It takes the input with a single load and the most setup slack among those
-whose net lies on M1 to M4 and keeps at least 120 ps. Each pipe's
+Among the inputs whose net lies on M1 to M4, it takes one of a single load
+if that keeps at least 160 ps of setup slack on release 2.1's layout, and
+else the one with the most slack, which must be 120 ps or more. Each pipe's
 ``no_error`` reaches the store buffer through a spare ``BUFx4``. Pipe 1 takes
 it from the pipe's own OR3. Pipe 0's OR3 output is wired up to M6, so the
 change forms it again from the ``t_q`` registers with two inverters and a
-``NAND3``. Each function is served by the nearest free spare that can take
+``NAND3``, and a ``BUFx4`` beside them drives the 138 um wire. Each function is served by the nearest free spare that can take
 it: an ``OAI21`` with ``A2`` tied low, or a ``NAND3`` with two inputs
 joined, serves as a ``NAND2``, and a ``NOR2``, ``NOR3`` or ``AOI21`` with
 its other inputs tied low as an inverter. An ``OAI22`` is not taken: its
@@ -60,9 +62,13 @@ Files
 ``hold_route.py``
     routes the changed nets with every other wire held. The flow's router
     moves neighbouring wires to make way for changed nets, and did so on
-    M4 to M7 in the first trial of release 2.2 (run R16).
+    M4 to M7 in the first trials of release 2.2 (run R16).
 
-``derive_changes.py``, ``design_copy.py``, ``functional_eco.tcl``, ``eco_image.tcl``
+``eco_image.tcl``
+    draws the spares that a change list takes and the rerouted nets on the
+    final layout (``make eco-image``).
+
+``derive_changes.py``, ``design_copy.py``, ``functional_eco.tcl``
     the scripts of release 1.1's functional ECO (run R9), which added cells
     to the routed release 1.0 layout. ``derive_changes.py`` finds the cells
     to add by random simulation of both netlists, and only the sign-off's

@@ -227,3 +227,15 @@ without taps and fill; the macros add 12,680 um2.
      - 0 in sign-off's routing check
      - as R14
      - `r15 <r15-metal-only-trial.rst>`_
+   * - R16
+     - release 2.2's: a load after a failed fill takes only its own
+       buffered stores; made on release 2.1's layout with 38 spares
+     - sign-off of both grades, release run
+     - as R14; 38 spares serve the fix
+     - +32.9 at 1.000 ns
+     - 0
+     - +10.6
+     - none
+     - 0 in sign-off's routing check and DRC
+     - as R14
+     - `r16 <r16-release-2.2.rst>`_

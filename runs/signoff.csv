@@ -3,14 +3,14 @@ lsu,bench_accesses_per_kcycle,1806
 lsu,bench_miss_mix_hit_accesses_per_kcycle_limited,1141
 lsu,bench_miss_mix_hit_accesses_per_kcycle_unlimited,496
 lsu,bench_stray_ar_backlog_peak,12
-lsu,bench_stray_beats_between_beats,373
-lsu,bench_stray_beats_dropped,882
-lsu,bench_stray_beats_fifth,212
-lsu,bench_stray_beats_idle_channel,492
-lsu,bench_stray_beats_idle_id,123
-lsu,bench_stray_beats_idle_id_ar_held,49
-lsu,bench_stray_beats_reset_entry,59
-lsu,bench_stray_beats_unknown_id,547
+lsu,bench_stray_beats_between_beats,343
+lsu,bench_stray_beats_dropped,828
+lsu,bench_stray_beats_fifth,202
+lsu,bench_stray_beats_idle_channel,468
+lsu,bench_stray_beats_idle_id,110
+lsu,bench_stray_beats_idle_id_ar_held,47
+lsu,bench_stray_beats_reset_entry,55
+lsu,bench_stray_beats_unknown_id,516
 lsu,bench_uncontended_hit_latency_cycles,6
 lsu,bench_workload_end_ns,6202
 lsu,bench_workload_start_ns,1758
@@ -19,26 +19,26 @@ lsu,core_area_um2,52070.9
 lsu,die_area_um2,54090.2
 lsu,excepted_endpoints,634
 lsu,exceptions,18
-lsu,hold_slack_ns,0.01104
+lsu,hold_slack_ns,0.010634
 lsu,max_delays_ns,11.111
 lsu,period_ns,1.111
-lsu,power_mw,129.413
-lsu,setup_slack_ns,0.163576
-lsu,synth_cells,49679
+lsu,power_mw,129.417
+lsu,setup_slack_ns,0.143922
+lsu,synth_cells,49633
 lsu,timed_endpoints,45020
-lsu,wire_length_um,679095
+lsu,wire_length_um,680190
 lsu_1ghz,bench_accesses_per_kcycle,1806
 lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_limited,1159
 lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_unlimited,513
 lsu_1ghz,bench_stray_ar_backlog_peak,12
-lsu_1ghz,bench_stray_beats_between_beats,370
-lsu_1ghz,bench_stray_beats_dropped,939
-lsu_1ghz,bench_stray_beats_fifth,213
-lsu_1ghz,bench_stray_beats_idle_channel,555
-lsu_1ghz,bench_stray_beats_idle_id,108
-lsu_1ghz,bench_stray_beats_idle_id_ar_held,50
-lsu_1ghz,bench_stray_beats_reset_entry,47
-lsu_1ghz,bench_stray_beats_unknown_id,618
+lsu_1ghz,bench_stray_beats_between_beats,421
+lsu_1ghz,bench_stray_beats_dropped,882
+lsu_1ghz,bench_stray_beats_fifth,232
+lsu_1ghz,bench_stray_beats_idle_channel,445
+lsu_1ghz,bench_stray_beats_idle_id,100
+lsu_1ghz,bench_stray_beats_idle_id_ar_held,34
+lsu_1ghz,bench_stray_beats_reset_entry,57
+lsu_1ghz,bench_stray_beats_unknown_id,550
 lsu_1ghz,bench_uncontended_hit_latency_cycles,6
 lsu_1ghz,bench_workload_end_ns,5596
 lsu_1ghz,bench_workload_start_ns,1596
@@ -47,14 +47,14 @@ lsu_1ghz,core_area_um2,52070.9
 lsu_1ghz,die_area_um2,54090.2
 lsu_1ghz,excepted_endpoints,634
 lsu_1ghz,exceptions,18
-lsu_1ghz,hold_slack_ns,0.01104
+lsu_1ghz,hold_slack_ns,0.010634
 lsu_1ghz,max_delays_ns,11
 lsu_1ghz,period_ns,1
-lsu_1ghz,power_mw,143.625
-lsu_1ghz,setup_slack_ns,0.052576
-lsu_1ghz,synth_cells,49679
+lsu_1ghz,power_mw,143.629
+lsu_1ghz,setup_slack_ns,0.032922
+lsu_1ghz,synth_cells,49633
 lsu_1ghz,timed_endpoints,45020
-lsu_1ghz,wire_length_um,679095
+lsu_1ghz,wire_length_um,680190
 lsu_eco1,bench_accesses_per_kcycle,1806
 lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_limited,1143
 lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_unlimited,514
