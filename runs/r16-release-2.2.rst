@@ -10,7 +10,7 @@ layout off with ``signoff/lsu.toml`` (1.111 ns) and
 ``signoff/lsu_1ghz.toml`` (1.000 ns). Both
 ended in SIGNOFF PASS with 30 checks, the ``[frozen]`` table's among them,
 and every own check passed. ``signoff run signoff/lsu_1ghz.toml
---release`` followed on the same checkout. The sign-off lines are in
+--release`` on the same checkout passed all 32 checks with nothing open, with the own checks' bad inputs planted as faults (7 of 7 items passed, 55 s). The sign-off lines are in
 ``r16-signoff.txt``.
 
 Cause
