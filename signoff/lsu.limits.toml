@@ -112,3 +112,9 @@ min = 12680
 figure = "die_area_um2"
 min = 54080
 max = 54100
+
+# power at TT on the sustained workload, from release 3.0 on: at least 20%
+# below release 2.2's 129.42 mW
+[[goal]]
+figure = "power_mw"
+max = 103.5
