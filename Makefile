@@ -93,6 +93,32 @@ own-checks: scan-sim xcheck layout-reports views-check bad-inputs
 	$(FLOW_CHECK) --def $(FLOW_BUILD)/5_final.def --floorplan-def $(LAYOUT_FLOORPLAN_DEF) $(SPARES_USED)
 	@echo "own-checks: every own check passed"
 
+# Power by line, macro duty and clock gates, from each configuration's
+# sign-off output and the final layout
+POWER_BUILD := $(BUILD)/power
+POWER_BREAKDOWN = python3 flow/power_breakdown.py --def $(FLOW_BUILD)/5_final.def \
+	--macro-lib fakeram_256x64=$(FLOW_LIB_DIR)/fakeram_256x64.lib fakeram7_128x64=$(FLOW_LIB_DIR)/fakeram7_128x64.lib
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	@mkdir -p $(POWER_BUILD)
+	$(POWER_BREAKDOWN) --signoff $(BUILD)/signoff/lsu --out $(POWER_BUILD)/lsu.txt
+	$(POWER_BREAKDOWN) --signoff $(BUILD)/signoff/lsu_1ghz --out $(POWER_BUILD)/lsu_1ghz.txt
+
+# The breakdown must stop on an activity line that it can't read
+power-breakdown-bad:
+	@rm -rf $(POWER_BUILD)/bad && mkdir -p $(POWER_BUILD)/bad/activity
+	@ln -s $(abspath $(BUILD)/signoff/lsu_1ghz/report.json $(BUILD)/signoff/lsu_1ghz/power) $(POWER_BUILD)/bad/
+	@{ cat $(BUILD)/signoff/lsu_1ghz/activity/activity.tcl; echo 'set "::so::activity(clk)" {2e+09}'; } \
+		> $(POWER_BUILD)/bad/activity/activity.tcl
+	@if $(POWER_BREAKDOWN) --signoff $(POWER_BUILD)/bad --out $(POWER_BUILD)/bad/out.txt 2> $(POWER_BUILD)/bad/log.txt; then \
+		echo "power-breakdown-bad: an unparsed activity line passed"; false; \
+	else \
+		grep "unparsed line" $(POWER_BUILD)/bad/log.txt; \
+		echo "power-breakdown-bad: the breakdown failed on its bad input, as it must"; \
+	fi
+
 # Full rebuild to GDS, hand-off views, the whole sign-off of both
 # configurations and the own checks.
 # SIGNOFF_ARGS passes --record after a change that moves the figures.
