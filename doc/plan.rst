@@ -54,6 +54,9 @@ Targets
    * - Power grid
      - static drop at most 3% of 0.7 V per rail, straps within 20% of M6 and
        30% of M7 tracks
+   * - Power at TT on the sustained workload
+     - from release 3.0, at most 103.5 mW at 900 MHz and 114.9 mW at 1 GHz,
+       20% below release 2.2 (see `Power`_)
 
 Units
 -----
@@ -741,10 +744,58 @@ built from instantiated kit gates, two AND gates and an OR, in which
 mapped multiplexer with a consensus term, which synthesis made of it before,
 did not allow that.
 
-There are 42 clock gates, each an ``lsu_clock_gate`` (one
-``ICGx2_ASAP7_75t_L``). They gate the payload registers of the 32 load-buffer
-entries, the 8 store-buffer entries and the 2 write-back buffers. Their test
-enable is ``scan_en``, so all gates are open during shift.
+There are 68 clock gates, each an ``lsu_clock_gate`` (one
+``ICGx2_ASAP7_75t_L``, which latches its enable while the clock is low).
+Their test enable is ``scan_en``, so all gates are open during shift, and
+in capture (``scan_en`` low) each follows its functional enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - Gated
+     - Gates
+     - Enable
+     - Since
+   * - payload registers of the 32 load-buffer entries
+     - 32
+     - a pipe aiming a load at the entry
+     - release 1.0
+   * - payload registers of the 8 store-buffer entries
+     - 8
+     - a store accepted into the entry
+     - release 1.0
+   * - data of the 2 write-back buffers
+     - 2
+     - the buffer's capture
+     - release 1.0
+   * - clock pin of each of the 16 data macros, in ``lsu_sram_256x64``
+     - 16
+     - the macro's own chip enable (the bank's read or write on the macro's
+       way pair), formed at T by bank arbitration
+     - release 3.0
+   * - the 64-bit bank read register of each of the 8 banks, in ``lsu_bank``
+     - 8
+     - ``read_q``, a flip-flop holding the bank's read enable of the cycle
+       before
+     - release 3.0
+   * - the miss table's two 128-bit fill beat registers, ``beat1_data`` and
+       ``beat_data``
+     - 2
+     - ``r_valid_q`` (a beat in the R pin register) and ``beat1_valid``
+     - release 3.0
+
+A gated data macro sees a clock edge only in a cycle in which it reads or
+writes, which is all that its chip enable lets it do on an edge; its output
+then holds the last word read instead of changing. The bank read register
+loads only in the cycle after a read of its bank, and every reader (the
+pipes' R stage, the write-back capture and the store drain's merge) takes it
+in exactly that cycle, so it holds the value the reader takes. The fill
+beat registers load only when a beat is in the stage before them, and the
+banks take ``beat_data`` only with ``beat_write``. The four tag macros stay
+on the free-running clock: the lookup reads them in 98.5% of the sustained
+workload's cycles (run R17), so a gate would save 0.2 mW and lengthen the
+tag read, which begins the hit path at T.
 
 Memories
 --------
@@ -995,6 +1046,63 @@ The left edge is the tightest. Its 115 pins share the 20.224 um between the
 bank groups, 0.176 um or 3.7 M4 tracks (0.048 um) a pin. The 905 pins in all
 form the pin order that is handed over with the abstract.
 
+Power
+-----
+
+Release 2.2 drew 129.42 mW at 900 MHz and 143.63 mW at 1 GHz at TT on the
+sustained workload (run R16). From release 3.0 the target is 20% less:
+0.8 x 129.42 = 103.5 mW and 0.8 x 143.63 = 114.9 mW. Run R17 broke release
+2.2's figure down (``flow/power_breakdown.py``, from sign-off's figures,
+instance power and workload activity), at 1 GHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Line
+     - mW
+     - Notes
+   * - macro clock pins
+     - 53.80
+     - 20 macros, 1.345 pJ on each clock edge in the kit's views, every
+       cycle
+   * - macro fixed estimate and leakage
+     - 62.36 + 2.58
+     - the specification's macro estimates, fixed
+   * - macro data pins
+     - 0.27
+     -
+   * - clock-tree buffers and gates
+     - 4.30
+     -
+   * - register clock pins
+     - 8.62
+     - 0.63 fJ a clock edge; 6,855 of 10,311 registers behind no gate
+   * - register data
+     - 2.38
+     -
+   * - combinational logic
+     - 9.26
+     -
+   * - standard-cell leakage
+     - 0.07
+     -
+   * - total
+     - 143.63
+     -
+
+The data macros' chip enables are high in 12.7 to 15.6% of cycles, the tag
+macros' in 98.5%. Gating the 16 data macros' clocks on their chip enables
+keeps about 14% of their 43.0 mW of clock-pin power, which saves about
+37 mW at 1 GHz and 33 mW at 900 MHz, more than the 28.7 and 25.9 mW that the
+targets ask. The bank read registers (520 registers, loaded every cycle) and
+the fill beat registers (256) come next, at about 0.6 mW. The two pipes
+return loads in 62 to 64% of the workload's cycles, so their 1,088 stage
+registers idle in about a third of them, worth at most 0.5 mW, and a gate's
+enable would join the request path at I. The miss table's 2,005 registers
+and the line state's 1,084 load through per-entry and per-line enables that
+are formed on the allocation and lookup paths at T. Neither is gated.
+
 Power grid
 ----------
 
@@ -1156,10 +1264,19 @@ workload's activity on the routed grid.
 Clocking
 --------
 
-One ``clk`` tree reaches all registers, the 42 clock gates and the 20 macros'
-clock pins. The macros' clock pins are balanced with the registers, not on a
+One ``clk`` tree reaches all registers, the 68 clock gates and the four
+tag macros' clock pins. The macros are balanced with the registers, not on a
 separate tree, so that the T stage's tag-to-data-macro path and the macros'
-hold checks see little skew. Port registers on the notch and bottom edges stay
+hold checks see little skew: the tree is built without them, and then each
+tag macro's clock pin gets a buffer of its own beside the leaf buffer
+nearest to it, on that buffer's input net. A data macro's clock gate takes
+the place of that buffer: its clock pin is hung on the input net of the
+leaf buffer nearest to the macro, so the gate's delay stands where a leaf
+buffer's would, and its output drives only the macro's clock pin. The
+gate's enable is the chip enable that reaches the macro in the same cycle;
+it must settle a setup time before the gate's clock edge, one leaf buffer
+earlier than the registers' edge, where the chip enable had the macro's
+own setup time after it. Port registers on the notch and bottom edges stay
 within signoff's bound on their offset from the mean clock arrival (for ASAP7,
 5% of the period or 30 ps). The ``pclk`` tree is small and lies in the west
 channel. In shift both trees run at 10 ns, and all clock gates are open.
