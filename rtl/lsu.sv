@@ -380,6 +380,7 @@ module lsu #(
     .ID_WIDTH     (READ_ID_WIDTH)
   ) u_miss_table (
     .clk                     (clk),
+    .scan_en                 (scan_en),
     .rst_sync_n              (rst_sync_n),
     .lookup_line             (lookup_line),
     .t_line                  (t_line),
@@ -656,6 +657,7 @@ module lsu #(
   for (genvar b = 0; b < 8; b++) begin : g_bank
     lsu_bank u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (bank_read[b]),
       .read_set     (bank_read_set[b]),
       .read_way     (bank_read_way[b]),

@@ -3,6 +3,7 @@ module lsu_bank
   import lsu_pkg::*;
 (
   input  logic                clk,
+  input  logic                scan_en,
 
   // One access a cycle, chosen by the arbiter
   input  logic                read_enable,
@@ -22,6 +23,8 @@ module lsu_bank
   logic [63:0] word_way01;
   logic [63:0] word_way23;
   logic        half_q;
+  logic        read_q;
+  logic        register_clk;
 
   assign address = write_enable ? {write_set, write_way[0]} : {read_set, read_way[0]};
   assign half    = write_enable ? write_way[1] : read_way[1];
@@ -29,6 +32,7 @@ module lsu_bank
 
   lsu_sram_256x64 u_sram_way01 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (enable & ~half),
     .write_enable (write_enable & ~half),
     .address      (address),
@@ -38,6 +42,7 @@ module lsu_bank
 
   lsu_sram_256x64 u_sram_way23 (
     .clk          (clk),
+    .test_enable  (scan_en),
     .chip_enable  (enable & half),
     .write_enable (write_enable & half),
     .address      (address),
@@ -45,10 +50,21 @@ module lsu_bank
     .read_data    (word_way23)
   );
 
-  // Select the way half into the bank read register. It loads every cycle,
-  // because each reader takes it in the cycle after its read.
+  // Select the way half into the bank read register. It loads only in the
+  // cycle after a read, the one cycle in which its reader takes it.
   always_ff @(posedge clk) begin
-    half_q    <= half;
+    half_q <= half;
+    read_q <= read_enable;
+  end
+
+  lsu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     read_data <= half_q ? word_way23 : word_way01;
   end
 

@@ -7,6 +7,7 @@ module lsu_miss_table
 ) (
   input  logic                          clk,
   input  logic                          rst_sync_n,
+  input  logic                          scan_en,
 
   // Line match at I
   input  logic [1:0][LINE_BITS-1:0]     lookup_line,
@@ -183,11 +184,35 @@ module lsu_miss_table
     beat1_pair <= r_pair;
     beat1_set  <= r_id_known ? entry_line[r_id_q[IW-1:0]][SET_BITS-1:0] : '0;
     beat1_way  <= r_id_known ? entry_way[r_id_q[IW-1:0]] : '0;
-    beat1_data <= r_data_q;
     beat_pair  <= beat1_pair;
     beat_set   <= beat1_set;
     beat_way   <= beat1_way;
-    beat_data  <= beat1_data;
+  end
+
+  // Beat data through gated clocks, loaded only behind a beat
+  logic beat1_clk;
+  logic beat_clk;
+
+  lsu_clock_gate u_beat1_gate (
+    .clk         (clk),
+    .enable      (r_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (beat1_clk)
+  );
+
+  lsu_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat1_clk) begin
+    beat1_data <= r_data_q;
+  end
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= beat1_data;
   end
 
   assign beat_write = beat2_valid;

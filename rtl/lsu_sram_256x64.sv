@@ -1,6 +1,7 @@
 // Data macro wrapper
 module lsu_sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -8,8 +9,18 @@ module lsu_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in cycles that read or write it
+  lsu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
