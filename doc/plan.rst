@@ -330,8 +330,8 @@ word holds two ways of 27 tag bits, ways 0 and 1 in ``u_sram_way01`` and ways
 2 and 3 in ``u_sram_way23``, addressed by ``set[6:0]``. Each port has a pair
 of tag macros (``u_tag_array0``, ``u_tag_array1``), and each tag write goes to
 both pairs. Valid and dirty bits are flip-flops, so a reset clears the cache
-in one cycle. The bank read registers load every cycle, because each reader
-takes the register in the cycle after its read.
+in one cycle. Each reader takes a bank read register in the cycle after its
+read, so the register loads only then (see `Scan and clock gating`_).
 
 Injection and replay
 ~~~~~~~~~~~~~~~~~~~~
@@ -789,7 +789,7 @@ A gated data macro sees a clock edge only in a cycle in which it reads or
 writes, which is all that its chip enable lets it do on an edge; its output
 then holds the last word read instead of changing. The bank read register
 loads only in the cycle after a read of its bank, and every reader (the
-pipes' R stage, the write-back capture and the store drain's merge) takes it
+pipes' X stage, the write-back capture and the store drain's merge) takes it
 in exactly that cycle, so it holds the value the reader takes. The fill
 beat registers load only when a beat is in the stage before them, and the
 banks take ``beat_data`` only with ``beat_write``. The four tag macros stay
@@ -1095,7 +1095,7 @@ The data macros' chip enables are high in 12.7 to 15.6% of cycles, the tag
 macros' in 98.5%. Gating the 16 data macros' clocks on their chip enables
 keeps about 14% of their 43.0 mW of clock-pin power, which saves about
 37 mW at 1 GHz and 33 mW at 900 MHz, more than the 28.7 and 25.9 mW that the
-targets ask. The bank read registers (520 registers, loaded every cycle) and
+targets ask. The bank read registers (512 registers, loaded every cycle) and
 the fill beat registers (256) come next, at about 0.6 mW. The two pipes
 return loads in 62 to 64% of the workload's cycles, so their 1,088 stage
 registers idle in about a third of them, worth at most 0.5 mW, and a gate's
