@@ -18,20 +18,40 @@ set_wire_rc -clock -layer M5
 #
 # The tree builder would put the 20 macros on a tree of their own and clock
 # them well ahead of the registers that they talk to. Each clock pin is hung
-# on the register tree of the same net once that tree is built.
+# on the register tree of the same net once that tree is built. A data
+# macro's clock gate stays on the macro, and the gate's own clock pin is
+# taken off instead.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} {
+      continue
+    }
+    set gate [driver_of [$iterm getNet]]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_gates [list $gate_clock [$gate_clock getNet]]
+      $gate_clock disconnect
+    } else {
       lappend macro_clocks [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
+puts "cts: [llength $macro_clocks] macro clock pins and [llength $macro_gates] macro clock gates taken off their nets"
 
 # Build the trees of clk and pclk from buffers alone, so that a macro hung on
 # any leaf keeps the clock's polarity
@@ -70,24 +90,8 @@ proc register_sinks {root} {
   return $sinks
 }
 
-# Give each macro a buffer of its own, a sibling of the leaf buffer nearest
-# to its clock pin on the macro's own net, so that the macro is clocked with
-# its registers. Hung on a leaf net instead, a macro was clocked over 100 ps
-# after them.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-set dbu [$block getDbUnitsPerMicron]
-foreach pair $macro_clocks {
-  lassign $pair macro_pin root
-  set macro [$macro_pin getInst]
-  lassign [$macro_pin getAvgXY] placed pin_x pin_y
+# Find the leaf buffer of a net's register tree nearest to a point
+proc nearest_leaf_buffer {root x y} {
   set leaf_buffer ""
   set nearest_distance 0
   foreach sink [register_sinks $root] {
@@ -95,23 +99,56 @@ foreach pair $macro_clocks {
     if {$driver eq "" || ![is_clock_buffer $driver]} {
       continue
     }
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$leaf_buffer eq "" || $distance < $nearest_distance} {
       set leaf_buffer $driver
       set nearest_distance $distance
     }
   }
+  return [list $leaf_buffer $nearest_distance]
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Hang each data macro's clock gate on the input net of the leaf buffer
+# nearest to it, where the gate's delay stands in for a leaf buffer's
+set dbu [$block getDbUnitsPerMicron]
+foreach pair $macro_gates {
+  lassign $pair gate_clock root
+  set gate [$gate_clock getInst]
+  lassign [$gate_clock getAvgXY] placed pin_x pin_y
+  lassign [nearest_leaf_buffer $root $pin_x $pin_y] leaf_buffer nearest_distance
+  if {$leaf_buffer eq ""} {
+    error "cts: [$gate getName] has no leaf buffer on [$root getName]"
+  }
+  $gate_clock connect [input_net $leaf_buffer]
+  puts [format "cts: %s beside %s on %s, %.1f um away" [$gate getName] [$leaf_buffer getName] \
+    [[input_net $leaf_buffer] getName] [expr {double($nearest_distance) / $dbu}]]
+}
+
+# Give each other macro a buffer of its own, a sibling of the leaf buffer
+# nearest to its clock pin on the macro's own net, so that the macro is
+# clocked with its registers. Hung on a leaf net instead, a macro was
+# clocked over 100 ps after them.
+foreach pair $macro_clocks {
+  lassign $pair macro_pin root
+  set macro [$macro_pin getInst]
+  lassign [$macro_pin getAvgXY] placed pin_x pin_y
+  lassign [nearest_leaf_buffer $root $pin_x $pin_y] leaf_buffer nearest_distance
   if {$leaf_buffer eq ""} {
     $macro_pin connect $root
     puts "cts: [$macro getName] on [$root getName], which has no buffer tree"
     continue
   }
-  foreach iterm [$leaf_buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
+  set parent [input_net $leaf_buffer]
   $macro_pin connect $parent
 
   # Place the buffer halfway between the leaf buffer and the clock pin, which

@@ -23,6 +23,9 @@ set clock_gates [count_clock_gates $block]
 # Hold the AXI port registers under their pins
 source [file dirname [info script]]/port_registers.tcl
 
+# Hold the data macros' clock gates at their clock pins
+source [file dirname [info script]]/macro_gates.tcl
+
 # Place once for the scan chains' order
 global_placement -density $density
 
