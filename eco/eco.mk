@@ -1,18 +1,27 @@
-# Release 2.2, a metal-only change on release 2.1's layout
+# Metal-only changes on a base release's layout
+#
+# A metal-only release names its base release's commit and the checksum of
+# that release's final DEF, and its change list. The defaults are release
+# 2.2's, a change on release 2.1, which commit cd10500 builds. A change on
+# release 3.0 would give BASE_COMMIT, BASE_CHECKSUM and BASE_RELEASE_CHANGES
+# of its own.
 
-# Release 2.1 is rebuilt from its own commit in a folder of its own, and its
-# final DEF must match run R14's byte for byte before the change is applied
-BASE_COMMIT := 1980d1e
+# The base is rebuilt from its own commit in a folder of its own, and its
+# final DEF must match the base run's byte for byte before the change is
+# applied
+BASE_COMMIT ?= 1980d1e
+BASE_CHECKSUM ?= eco/base_2.1.sha256
+BASE_RELEASE_CHANGES ?= eco/release_2.2.txt
 BASE_SOURCES := $(BUILD)/base/src
 BASE_FLOW := $(BASE_SOURCES)/build/flow
-BASE_CHECKSUM := eco/base_2.1.sha256
 BASE_CHECKED := $(BUILD)/base/checked
-# run R14's thread count, since the router's result depends on it
-BASE_THREADS := 8
+# the base run's thread count, since the router's result depends on it
+BASE_THREADS ?= 8
 
-# The layout stages from the ECO on take the change list on the base's ECO
-# database. ECO_METAL_ONLY=0 builds the current RTL through the whole flow.
-ECO_METAL_ONLY ?= 1
+# ECO_METAL_ONLY=1 takes the change list on the base's ECO database for the
+# layout stages from the ECO on. The default builds the current RTL through
+# the whole flow.
+ECO_METAL_ONLY ?= 0
 
 # The change is routed on M2 to M4, so that M5 to M7 and the vias above M4
 # keep release 2.1's masks. A net that the change rewires must lie on these
@@ -22,16 +31,18 @@ ECO_LAYERS := M2-M$(ECO_TOP_METAL)
 
 ifeq ($(ECO_METAL_ONLY),1)
 ECO_START := $(BASE_FLOW)/4_eco.odb
-ECO_CHANGES := eco/release_2.2.txt
+ECO_CHANGES := $(BASE_RELEASE_CHANGES)
 ECO_INPUT = $(ECO_DERIVED)
 LAYOUT_FLOORPLAN_DEF := $(BASE_FLOW)/1_floorplan.def
 GATE_PLACED_NETLIST := $(BASE_FLOW)/2_place.v
 GATE_CHAIN_LISTING := $(BASE_FLOW)/2_place/log.txt
 SPARES_USED := --spares-used $(ECO_CHANGES)
+ECO_BAD_INPUTS := check-spares-used-bad
 LAYOUT_NETLIST := $(BASE_SOURCES)/build/synth/lsu.v
 LAYOUT_STAGES := $(BASE_FLOW)
 else
 LAYOUT_FLOORPLAN_DEF = $(FLOW_BUILD)/1_floorplan.def
+ECO_BAD_INPUTS :=
 endif
 
 .PHONY: base eco-changes check-spares-used-bad eco-image
@@ -41,7 +52,7 @@ base: $(BASE_CHECKED)
 # Export the release commit, build it to its final database and compare.
 # The sub-make gets none of this make's variables.
 $(BASE_CHECKED): $(call content,$(BASE_CHECKSUM))
-	@echo "base: release 2.1 from commit $(BASE_COMMIT) into $(BASE_SOURCES)"
+	@echo "base: commit $(BASE_COMMIT) into $(BASE_SOURCES)"
 	rm -rf $(BUILD)/base
 	mkdir -p $(BASE_SOURCES)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCES)
@@ -50,10 +61,10 @@ $(BASE_CHECKED): $(call content,$(BASE_CHECKSUM))
 	cd $(BASE_FLOW) && sha256sum -c $(CURDIR)/$(BASE_CHECKSUM)
 	touch $@
 
-# Write the change list from release 2.1's netlist, placement and input
-# slacks, and hold it to the committed copy
+# Write the change list from the base release's netlist, placement and
+# input slacks, and hold it to the committed copy
 ECO_WORK := $(BUILD)/eco
-ECO_DERIVED := $(ECO_WORK)/release_2.2.txt
+ECO_DERIVED := $(ECO_WORK)/$(notdir $(BASE_RELEASE_CHANGES))
 SPARE_SCRIPT = python3 eco/spare_changes.py --netlist $(BASE_FLOW)/5_final/lsu.v --def $(BASE_FLOW)/5_final.def
 
 eco-changes: $(ECO_DERIVED)
@@ -71,15 +82,15 @@ $(ECO_WORK)/slacks.txt: $(BASE_CHECKED) $(ECO_KIT_FILES) \
 		eco/input_slack.tcl > /dev/null || (tail -5 $(ECO_WORK)/input_slack.log; rm -f $@; false)
 	@grep "^input_slack:" $(ECO_WORK)/input_slack.log
 
-$(ECO_DERIVED): $(ECO_WORK)/slacks.txt $(call content,eco/release_2.2.txt)
+$(ECO_DERIVED): $(ECO_WORK)/slacks.txt $(call content,$(BASE_RELEASE_CHANGES))
 	$(SPARE_SCRIPT) --slacks $< --top-layer $(ECO_TOP_METAL) --out $@ --summary $(ECO_WORK)/spares.csv
-	@cmp $@ eco/release_2.2.txt || (echo "eco-changes: eco/release_2.2.txt differs from what the script writes"; false)
+	@cmp $@ $(BASE_RELEASE_CHANGES) || (echo "eco-changes: $(BASE_RELEASE_CHANGES) differs from what the script writes"; false)
 
-# The used-spare rule must fail on release 2.1's layout, whose spares are all idle
+# The used-spare rule must fail on the base release's layout, whose spares are all idle
 check-spares-used-bad: $(BASE_CHECKED) $(ECO_KIT_FILES)
 	@if $(FLOW_CHECK) --def $(BASE_FLOW)/5_final.def --floorplan-def $(BASE_FLOW)/1_floorplan.def \
-			--spares-used eco/release_2.2.txt > $(ECO_WORK)/spares_used_bad.log; then \
-		echo "check-spares-used-bad: release 2.1's idle spares passed"; false; \
+			--spares-used $(BASE_RELEASE_CHANGES) > $(ECO_WORK)/spares_used_bad.log; then \
+		echo "check-spares-used-bad: the base release's idle spares passed"; false; \
 	else \
 		grep "^FAIL  spares used" $(ECO_WORK)/spares_used_bad.log; \
 		echo "check-spares-used-bad: the rule failed on idle spares, as it must"; \

@@ -78,34 +78,6 @@ scheme = "reset"
 from = ["u_reset_sync.second_stage"]
 reason = "the synchronized core reset; the APB side samples it through a two-stage synchronizer to refuse accesses while the core is in reset"
 
-# Release 2.2 is a metal-only change on release 2.1's final layout, which
-# make base rebuilds from its commit and holds to run R14's checksum. The
-# change is routed on M2 to M4, so M1 to M4 and the vias V1 to V3 are made
-# again, and the masks above stay release 2.1's.
-[frozen]
-start = "build/base/src/build/flow/5_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
-
-# Change list of release 2.2, written again from release 2.1's netlist
-[[rebuilt]]
-committed = "eco/release_2.2.txt"
-built = "build/eco/release_2.2.txt"
-
-# Cost of the change: no base-layer cell, and the 63 nets of the change
-# list with the few held nets that the router may take up again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 70
-
 # Committed hand-off views, rebuilt by make views
 [[rebuilt]]
 committed = "views/lsu.lef"
@@ -160,14 +132,12 @@ says = "FAIL, M7 straps take 34.00%"
 release = true
 
 # Keep make from remaking the netlists that these two builds change
-# Release 2.2's scan chains are release 2.1's, so the placed netlist that
-# the shift simulation reads is the base layout's
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/scan/cut_chain.py build/base/src/build/flow/2_place.v --chain 5 -o build/base/src/build/flow/2_place.v"
-command = "make -o build/base/src/build/flow/2_place.v scan-sim"
+build = "python3 tests/scan/cut_chain.py build/flow/2_place.v --chain 5 -o build/flow/2_place.v"
+command = "make -o build/flow/2_place.v scan-sim"
 says = "chains: chain 5:"
-needs = ["build/base/src/build/flow/2_place.v", "build/base/src/build/flow/2_place/log.txt", "build/flow/5_final/lsu.v"]
+needs = ["build/flow/2_place.v", "build/flow/2_place/log.txt", "build/flow/5_final/lsu.v"]
 release = true
 
 [[fault]]
@@ -175,7 +145,7 @@ name = "reset_removed"
 build = "python3 tests/xcheck/remove_reset.py build/synth/lsu.v --output-port apb_pslverr -o build/synth/lsu.v"
 command = "make -o build/synth/lsu.v xcheck"
 says = "apb_pslverr    unknown"
-needs = ["build/synth/lsu.v", "build/base/src/build/flow/2_place.v", "build/flow/5_final/lsu.v"]
+needs = ["build/synth/lsu.v", "build/flow/2_place.v", "build/flow/5_final/lsu.v"]
 release = true
 
 # Stray R beats that the AXI error run drives and the unit must drop, by kind
