@@ -1595,7 +1595,12 @@ Keep-outs
 * A site keeps 3.5 um from the core's edges, the notch edges included, where
   the ports' buffers stand at the pins. No spare cell lies within 2 um of
   them.
-* No site lies in the lower half of the AXI port registers' band.
+* No site lies in the lower half of the AXI port registers' band. A
+  cluster sited in the band's upper half joins the band's placement group,
+  since the legalizer keeps other cells out of the band. Outside the group,
+  such clusters were pushed up to 5 um out of the band, and a logic cell in
+  the band's bottom row then lay 22.0 um from a kind (release 3.0's first
+  placement).
 
 Placement, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -242,6 +242,23 @@ foreach site [lsort -dictionary $chosen] {
   set centre_x [expr {$column * $bin + $bin / 2}]
   set centre_y [expr {$row * $bin + $bin / 2}]
   set prefix [format "spare_%02d" $cluster]
+
+  # Join the group of a region that holds the site, such as the AXI
+  # registers' band. Outside the group, legalization pushed a cluster sited
+  # in the band's upper half out of it, up to 5 um, and logic in the band's
+  # bottom row then lay 22 um from a kind.
+  set site_group ""
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax]} {
+        set site_group $group
+      }
+    }
+  }
   set members {}
   foreach entry $kinds {
     lassign $entry kind master count
@@ -293,6 +310,9 @@ foreach site [lsort -dictionary $chosen] {
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
       lappend spare_cells $inst
+      if {$site_group ne ""} {
+        $site_group addInst $inst
+      }
       set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
       incr x [[$inst getMaster] getWidth]
     }
