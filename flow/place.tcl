@@ -41,6 +41,15 @@ source [file dirname [info script]]/spares.tcl
 global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Keep each port on its own buffer. Timing repair once moved a gate onto
+# the net of req0_store, which sign-off's port-buffer check failed.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 detailed_placement
 check_placement

@@ -3,8 +3,11 @@
 # Split the loads of scan_en by location into groups of at most 24, give
 # each group a buffer at its centre, and group the buffers the same way
 # until the port drives no more than 24. Repair leaves the tree as built.
+# The buffers above the first level drive wires that span a twentieth of
+# the core, where a BUFx4 gave 334 ps of slew against the 320 ps limit.
 set fanout_limit 24
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set upper_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # Centre of an instance pin's cell
 proc pin_centre {iterm} {
@@ -48,7 +51,7 @@ while {[llength $loads] > $fanout_limit} {
     # Name the net apart from its buffer, because a parasitics reader takes
     # a node of a net that shares its driver's name for a pin of that driver
     set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block [expr {$level ? $upper_master : $leaf_master}] $name]
     set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $root
