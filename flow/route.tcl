@@ -35,7 +35,10 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
-# Route in detail only where timing is within 5% of the period
+# Route in detail only where timing is within 15% of the period. On release
+# 3.0's layouts the slack on global routes read 64 to 121 ps below the slack
+# on the extracted wires after detailed routing (run R18), against 20 ps on
+# release 2.1's, so a limit of 5% stopped layouts that close.
 estimate_parasitics -global_routing
 set hold_slack [worst_slack -min]
 report_checks -path_delay min -group_path_count 5 > $out_dir/hold_global.txt
@@ -44,7 +47,7 @@ set setup_slack [worst_slack -max]
 report_tns
 report_checks -path_delay max -group_path_count 5 > $out_dir/setup_global.txt
 puts [format "route: on global routes setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT)] ? $::env(ROUTE_SLACK_LIMIT) : -0.05 * $period}]
+set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT)] ? $::env(ROUTE_SLACK_LIMIT) : -0.15 * $period}]
 if {$setup_slack < $slack_limit || $hold_slack < $slack_limit} {
   puts "route: slack is below $slack_limit ps, so detailed routing is not started; paths in $out_dir"
   exit 1
