@@ -15,7 +15,8 @@ macros' Liberty (energy of a clock edge). Writes one table:
   register clock pins      per register cell, energy per clock toggle fitted
                            over all its instances (internal power against
                            clock, D and Q toggle rates), times each register's
-                           clock toggle rate
+                           clock toggle rate; a cell of fewer than 20
+                           instances takes the most numerous cell's fit
   register data            the rest of the registers' internal and switching
   combinational logic      every other standard cell, internal and switching
   standard-cell leakage
@@ -241,9 +242,20 @@ def main():
         else:
             lines["combinational logic"] += (internal + switching) * 1e3
 
-    # Fit each register cell's internal power as a * clock + b * D + c * Q
+    # Fit each register cell's internal power as a * clock + b * D + c * Q.
+    # A cell with few instances takes the fit of the most numerous one, since
+    # a handful of points gives no stable fit.
     fitted = {}
-    for cell, rows in registers.items():
+    common = max(registers, key=lambda cell: len(registers[cell])) if registers else None
+    for cell in sorted(registers, key=lambda cell: cell != common):
+        rows = registers[cell]
+        if cell != common and len(rows) < 20 and not all(row[4] == 0 and row[5] == 0 for row in rows):
+            fitted[cell] = fitted[common]
+            for inst, internal, switching, clock_rate, _, _ in rows:
+                clock_mw = min(fitted[cell][0] * clock_rate, internal) * 1e3
+                lines["register clock pins"] += clock_mw
+                lines["register data"] += (internal + switching) * 1e3 - clock_mw
+            continue
         matrix = [[0.0] * 3 for _ in range(3)]
         vector = [0.0] * 3
         for _, internal, _, clock_rate, d_rate, q_rate in rows:
@@ -297,7 +309,8 @@ def main():
     out.append("register clock energy fitted per cell (fJ per clock toggle, per D toggle, per Q toggle):")
     for cell in sorted(fitted):
         a, b, c = fitted[cell]
-        out.append(f"  {cell:28s} {a * 1e15:7.3f} {b * 1e15:7.3f} {c * 1e15:7.3f}  ({len(registers[cell])} instances)")
+        note = f", fit of {common}" if fitted[cell] is fitted[common] and cell != common else ""
+        out.append(f"  {cell:28s} {a * 1e15:7.3f} {b * 1e15:7.3f} {c * 1e15:7.3f}  ({len(registers[cell])} instances{note})")
     out.append("")
     out.append(f"{'macro':52s} {'cell':16s} {'ce high':>8s} {'clocked':>8s} {'gate':s}")
     for inst in sorted(macro_gate):
