@@ -43,10 +43,15 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Keep each port on its own buffer. Timing repair once moved a gate onto
-# the net of req0_store, which sign-off's port-buffer check failed.
+# the net of req0_store, which sign-off's port-buffer check failed. A port
+# with more loads, such as scan_en on its tree, stays free for repair.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
   }
 }
