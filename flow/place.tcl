@@ -45,16 +45,19 @@ buffer_ports -inputs -outputs
 # Keep each port on its own buffer. Timing repair once moved a gate onto
 # the net of req0_store, which sign-off's port-buffer check failed. A port
 # with more loads, such as scan_en on its tree, stays free for repair.
+set held_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
+    incr held_ports
   }
 }
+puts "place: $held_ports port nets held on their buffers"
 repair_design
 detailed_placement
 check_placement
