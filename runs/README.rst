@@ -239,3 +239,26 @@ without taps and fill; the macros add 12,680 um2.
      - 0 in sign-off's routing check and DRC
      - as R14
      - `r16 <r16-release-2.2.rst>`_
+   * - R17
+     - release 2.2's, run R16's sign-off output
+     - power breakdown by line (``make power-breakdown``)
+     - as R14
+     - as R16
+     - 0
+     - as R16
+     - none
+     - as R16
+     - as R14
+     - `r17 <r17-power-breakdown.rst>`_
+   * - R18
+     - release 3.0's clock gates, commits 363994e to 487b3a3
+     - five builds to the final layout, sign-off's slack, electrical,
+       clocks and power checks on three
+     - 49,911 synthesized, 61,639 placed
+     - +48.3, +39.9, +16.2 and +31.7 on the final layouts
+     - 0
+     - +11.5 to +13.7
+     - none
+     - 772 router markers
+     - 8,901
+     - `r18 <r18-clock-gates-layout.rst>`_
