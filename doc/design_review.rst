@@ -709,3 +709,108 @@ spare cells (run R16).
      - The configurations of release 2.2 carry the ``[frozen]`` table,
        and their whole sign-off runs.
      - run R16
+
+Review of release 3.0's clock gates
+-----------------------------------
+
+Release 3.0 gates the clocks of the 16 data macros on their chip enables
+and of the bank read and fill beat registers on their loads (the design
+specification, Power and Scan and clock gating). Before the RTL was
+written, the change was reviewed against the two specifications and the
+change's own description alone. The review worked a fill over all eight
+banks, a bank conflict and its replay, a store drain beside loads into its
+bank, scan shift and capture, a reset of ``clk`` alone in mid-traffic, the
+gates' enable timing at 1 GHz, hold at the macros' inputs at FF and the
+port registers' offset. It found no functional fault in the first five
+cases. Its findings are below, with the run that measures each.
+
+.. list-table:: Findings for release 3.0
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - P1
+     - A data macro's gate is clocked one leaf buffer before the registers
+       and needs about 56 ps of setup on its enable, so at 1 GHz the
+       chip-enable path that had +71.8 ps at the macro could fall to
+       between +45 and -17 ps at the gate, depending on the leaf buffer.
+       A missed enable drops the macro's clock edge, so a read returns
+       the word before it and a write is lost.
+     - high
+     - Measured instead of widened. The gate stands at the macro's clock
+       pin and is hung on the input net of the leaf buffer nearest to it.
+       The 16 gates' enable paths have +95.6 to +132.7 ps at 1 GHz SS on
+       the routed layout (run R19).
+     - sign-off's setup check at the 16 gates' enable pins, 1 GHz, run
+       R19
+   * - P2
+     - An ``ICGx2`` driving the 25 fF macro clock pin is slower than the
+       buffer it replaces, so the macro's capture edge moves later and
+       hold at the macros' inputs at FF loses 5 to 20 ps of release 2.2's
+       +18 ps.
+     - medium
+     - Shown: the data macros are clocked 48 to 74 ps after the
+       registers' mean at SS (run R19). The flow's hold repair pads the
+       macros' inputs with 251 cells (release 2.1: 96), and hold passes.
+       The cell stays ``ICGx2``, the one clock gate that the bench's cell
+       models cover, and the testbench is locked for this release.
+     - sign-off's hold check at FF, run R19
+   * - P3
+     - The gate's output slew on the macro clock pin could reach the
+       macro view's 227 ps limit at about 39 fF of load.
+     - low
+     - The gate is held in a box at the pin (``flow/macro_gates.tcl``).
+       Left to the placer it drove 42 fF and 276 ps (run R18); held
+       there, 120 to 123 ps on the routed layout (run R19).
+     - sign-off's electrical check, run R19
+   * - P4
+     - A mutant that holds a new gate open behaves as release 2.2 at the
+       ports, so it survives every bench run, and a change that loses the
+       saving would go unseen until a power run.
+     - medium
+     - Not fixed: the testbench is locked for this release. Such a
+       survivor changes power alone; the power goals of both
+       configurations cover it.
+     - sign-off's mutant and power checks
+   * - P5
+     - The specification still said that the bank read registers load
+       every cycle, and named the pipes' R stage as a reader, where the X
+       stage takes the register.
+     - low
+     - Corrected (commit 3f64070).
+     - reading of the specification
+
+Two findings of release 2.2's review stay open in release 3.0, whose
+testbench is locked and which has no metal-only fix:
+
+.. list-table:: Open from release 2.2
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - H1
+     - No case builds a load after a failed fill that forwards from its
+       own thread's buffered store, and the reference model allows either
+       that store's value or zero, so that half of the rule in the
+       interface specification (AXI error responses) is not tested.
+     - medium
+     - Open. It needs a bench case, and the testbench is locked for
+       release 3.0.
+     - none
+   * - H2
+     - Release 2.2's fix took gates up to 32.1 um from their loads, since
+       the nearest clusters, with two ``NAND2`` and two inverters each,
+       had run out.
+     - low
+     - Open, for the next base release's spare mix, with F4's lack of a
+       spare flip-flop. Release 3.0 keeps the cluster of the
+       specification.
+     - run R16
