@@ -1103,6 +1103,56 @@ enable would join the request path at I. The miss table's 2,005 registers
 and the line state's 1,084 load through per-entry and per-line enables that
 are formed on the allocation and lookup paths at T. Neither is gated.
 
+Release 3.0 met the targets (run R19, estimates on the macros' typical-only
+views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Line (mW)
+     - Release 2.2, 1 GHz
+     - Release 3.0, 1 GHz
+     - Release 3.0, 900 MHz
+   * - macro clock pins
+     - 53.80
+     - 16.75
+     - 15.08
+   * - register clock pins
+     - 8.62
+     - 7.82
+     - 7.04
+   * - register data
+     - 2.37
+     - 1.70
+     - 1.53
+   * - clock-tree buffers and gates
+     - 4.30
+     - 3.92
+     - 3.53
+   * - combinational logic
+     - 9.26
+     - 8.95
+     - 8.06
+   * - macro fixed estimate, leakage and data pins
+     - 65.21
+     - 65.18
+     - 58.79
+   * - standard-cell leakage
+     - 0.07
+     - 0.16
+     - 0.16
+   * - total, against the target
+     - 143.63
+     - 104.47 (114.9)
+     - 94.19 (103.5)
+
+The macros' clock pins gave 37.05 mW at 1 GHz, as expected, and the
+registers' 0.80 mW. The data macros are clocked in 12.1 to 15.6% of the
+cycles at the two grades, the bank read registers in 19.5 to 22.3%, and the
+fill beat registers in none of the workload's window, which hits in the
+cache.
+
 Power grid
 ----------
 
@@ -1270,13 +1320,19 @@ separate tree, so that the T stage's tag-to-data-macro path and the macros'
 hold checks see little skew: the tree is built without them, and then each
 tag macro's clock pin gets a buffer of its own beside the leaf buffer
 nearest to it, on that buffer's input net. A data macro's clock gate takes
-the place of that buffer: its clock pin is hung on the input net of the
-leaf buffer nearest to the macro, so the gate's delay stands where a leaf
-buffer's would, and its output drives only the macro's clock pin. The
-gate's enable is the chip enable that reaches the macro in the same cycle;
-it must settle a setup time before the gate's clock edge, one leaf buffer
-earlier than the registers' edge, where the chip enable had the macro's
-own setup time after it. Port registers on the notch and bottom edges stay
+the place of that buffer. The placement holds the gate in a small box just
+outside the macro's halo at its clock pin (``flow/macro_gates.tcl``), so
+its output drives only a few microns of wire and the pin, and the tree step
+hangs the gate's clock pin on the input net of the leaf buffer nearest to
+it. An ``ICGx2`` into the 25 fF pin is slower than a leaf buffer, with
+120 to 123 ps of slew at the pin, so the data macros are clocked 48 to
+74 ps after the registers' mean at SS, and the tag macros 11 to 27 ps after
+it (run R19). The flow's hold repair pads the macros' inputs with 251
+cells, against 96 in release 2.1. The gate's enable is the chip enable
+that reaches the macro in the same cycle. It must settle a setup time
+(about 55 ps at SS) before the gate's clock edge, one leaf buffer earlier
+than the registers' edge, where the chip enable had the macro's own 50 ps
+after the macro's edge. Port registers on the notch and bottom edges stay
 within signoff's bound on their offset from the mean clock arrival (for ASAP7,
 5% of the period or 30 ps). The ``pclk`` tree is small and lies in the west
 channel. In shift both trees run at 10 ns, and all clock gates are open.
