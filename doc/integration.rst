@@ -7,13 +7,13 @@ pipeline, which fills the notch of the block's L outline. This note gives what
 you need to place, connect, clock, reset, test and power the block. The ports
 and registers are specified in the `interface specification <interface.rst>`_
 and the structure, floorplan and budgets in the `design specification
-<plan.rst>`_. This note is for release 2.2, which is release 2.1 with
-one fix made in metal only: a load whose line's fill failed returns no
-other line's data (the interface specification, AXI error responses).
-Release 2.2 keeps release 2.1's base layers, outline, pins and abstract, is
-signed off at both 1 GHz and the specification's 900 MHz, and its figures
-come from run R16 (commit cd10500); ``runs/`` keeps its record.
-`Earlier releases`_ says what differs for releases 1.0 to 2.1.
+<plan.rst>`_. This note is for release 3.0, which has release 2.2's
+function with its power cut by over 20%: each data macro is clocked only
+in the cycles that read or write it (the design specification, Power).
+Release 3.0 is laid out anew in the same outline, with the same pins,
+macros and abstract, is signed off at both 1 GHz and the specification's
+900 MHz, and its figures come from run R19 (commit ad97078); ``runs/`` keeps
+its record. `Earlier releases`_ says what differs for releases 1.0 to 2.2.
 
 Outline and keep-outs
 ---------------------
@@ -139,17 +139,21 @@ the routed block.
      - TT, mean
      - FF, mean (min to max)
    * - ``clk`` to registers
-     - 178.7 ps (169.2 to 191.1)
-     - 131.9 ps
-     - 106.2 ps (98.9 to 116.4)
+     - 219.0 ps (202.8 to 257.9)
+     - 163.2 ps
+     - 131.8 ps (117.3 to 167.4)
    * - ``clk`` to macros
-     - 198.1 ps (184.0 to 214.3)
-     - 145.1 ps
-     - 116.0 ps (107.7 to 128.1)
+     - 267.2 ps (225.4 to 287.3)
+     - 193.8 ps
+     - 153.0 ps (138.2 to 163.1)
    * - ``pclk`` to registers
-     - 117.5 ps (116.3 to 119.5)
-     - 87.5 ps
-     - 70.5 ps (69.1 to 73.8)
+     - 108.4 ps (105.2 to 111.7)
+     - 79.7 ps
+     - 63.5 ps (59.8 to 67.8)
+
+The data macros are clocked through their own clock gates and arrive
+later than the tag macros. Both are inside the block and are not your
+tree's concern.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -230,8 +234,8 @@ same figure against the same reference.
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
 The port registers' clock arrivals measured at sign-off lie within
-11.1 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 11.1 ps at
-900 MHz (bound 55.6 ps), and 11.1 ps in mode ``shift`` (bound 500 ps).
+20.8 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 20.8 ps at
+900 MHz (bound 55.6 ps), and 20.8 ps in mode ``shift`` (bound 500 ps).
 
 The return ports have no ready, so your logic must take up to two returns in
 each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
@@ -273,7 +277,7 @@ flip-flop. There are 17 chains, and none crosses a clock domain:
    * - 0 to 15
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - 638 or 639 flip-flops
+     - 639 or 640 flip-flops
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``pclk``
@@ -284,7 +288,7 @@ at 1 and both resets released. ``test_mode`` bypasses the reset
 synchronizers so that the reset pins act directly, and ``scan_en`` opens
 every clock gate. The kit's scan flip-flop has only an inverted output, so
 each chain inverts the data from flip-flop to flip-flop. Loading the
-longest chain takes 639 x 10 ns = 6.39 us. For capture, set ``scan_en`` to 0
+longest chain takes 640 x 10 ns = 6.40 us. For capture, set ``scan_en`` to 0
 and keep ``test_mode`` at 1.
 
 Power
@@ -302,32 +306,35 @@ each strap, which is what the block's drop below assumes. The straps take
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run R16)
+   * - Figure (run R19)
      - At 1 GHz
      - At 900 MHz
    * - Static drop, fed every 20 um on the straps, VDD
-     - 1.97% (13.8 mV)
-     - 1.78% (12.5 mV)
+     - 1.89% (13.2 mV)
+     - 1.70% (11.9 mV)
    * - Static drop, VSS
-     - 1.87% (13.1 mV)
-     - 1.69% (11.8 mV)
+     - 1.79% (12.6 mV)
+     - 1.62% (11.3 mV)
    * - Power at TT, sustained workload
-     - 143.6 mW
-     - 129.4 mW
+     - 104.5 mW (release 2.2: 143.6 mW)
+     - 94.2 mW (release 2.2: 129.4 mW)
    * - of which leakage
-     - 2.65 mW
-     - 2.65 mW
+     - 2.73 mW
+     - 2.73 mW
    * - of which the 20 macros
-     - 119.0 mW
-     - 107.2 mW
+     - 81.9 mW
+     - 73.9 mW
 
 The drop takes each macro's power as 3.34 mW (256x64) and 2.23 mW
 (128x64) at 1 GHz, and 3 mW and 2 mW at 900 MHz, and the power rests on the
-macros' typical-only views, so all these figures are estimates. In a
-hierarchy the drops of the levels add. The specification allows 3% of
-0.7 V (21 mV) per rail. At 1 GHz the block takes 1.97% (13.8 mV) of it on
-VDD, 66% of the budget, so your grid from the bumps to the block's straps
-must drop no more than 1.03% (7.2 mV) at the same activity.
+macros' typical-only views, so all these figures are estimates. The views
+charge 1.345 pJ on each edge of a macro's clock, and release 3.0's saving
+is mostly that charge on the edges that the gates now stop. A real SRAM's
+power on a clock edge while it is deselected differs. In a hierarchy the
+drops of the levels add. The specification allows 3% of 0.7 V (21 mV) per
+rail. At 1 GHz the block takes 1.89% (13.2 mV) of it on VDD, 63% of the
+budget, so your grid from the bumps to the block's straps must drop no
+more than 1.11% (7.8 mV) at the same activity.
 
 Spare cells
 -----------
@@ -345,12 +352,11 @@ Every input is on the tie net and every output is free, so the spares are
 on no scan chain and no clock net. The spares are included in the netlist,
 the SPEF and the GDS of the hand-off and in the block's power.
 
-Release 2.2's fix takes 38 of the spares, in six clusters beside the
-store buffer and pipe 0's T stage (the design specification, Metal-only
-fixes), and the other 1,418 stay tied. The taken spares drive logic, so
-they are no longer on their tie nets. A fix that adds a register can't be
-made in metal on these releases, since they have no spare flip-flop (the
-design specification, Spare cells).
+Release 3.0 has all 1,456 spares tied, in the same 91-cluster plan as
+release 2.1, with every logic cell within 20.4 um of a spare of each kind.
+Release 2.2's fix took 38 of release 2.1's spares. A fix that adds a
+register can't be made in metal on these releases, since they have no
+spare flip-flop (the design specification, Spare cells).
 
 Programming the quotas
 ----------------------
@@ -460,9 +466,7 @@ The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
 flat, model and model minus flat, in ps, at the worst port of each kind, on
-the layout of run R14. Release 2.2's fix moves no port's figure by more
-than 2.7 ps at SS and 1.0 ps at FF, flat and model alike, and its read-back
-passed with the same bound (run R16):
+the layout of run R19:
 
 .. list-table::
    :header-rows: 1
@@ -474,40 +478,40 @@ passed with the same bound (run R16):
      - ``pclk``: flat, model, difference
    * - SS
      - input setup
-     - 252.2, 252.2, 0.0
-     - 299.9, 300.4, +0.5
+     - 223.8, 224.2, +0.4
+     - 472.1, 472.6, +0.5
    * - SS
      - input hold
-     - 117.3, 117.3, 0.0
-     - 38.0, 43.0, +4.9
+     - 144.1, 154.2, +10.2
+     - 22.7, 28.5, +5.8
    * - SS
      - latest output
-     - 574.4, 574.2, -0.2
-     - 716.5, 716.9, +0.4
+     - 609.6, 610.0, +0.4
+     - 687.4, 688.1, +0.7
    * - SS
      - earliest output
-     - 257.9, 257.9, 0.0
-     - 203.4, 203.3, -0.1
+     - 299.7, 299.8, +0.1
+     - 189.9, 189.9, 0.0
    * - FF
      - input setup
-     - 121.8, 122.1, +0.4
-     - 137.8, 138.2, +0.4
+     - 113.8, 114.0, +0.2
+     - 218.7, 218.9, +0.2
    * - FF
      - input hold
-     - 78.3, 78.3, 0.0
-     - 38.5, 41.3, +2.8
+     - 89.2, 95.6, +6.4
+     - 29.1, 31.5, +2.4
    * - FF
      - latest output
-     - 331.3, 331.2, -0.1
-     - 364.8, 365.2, +0.4
+     - 359.7, 360.2, +0.5
+     - 356.6, 357.2, +0.6
    * - FF
      - earliest output
-     - 144.7, 144.7, 0.0
-     - 113.2, 113.2, 0.0
+     - 168.9, 168.7, -0.2
+     - 104.6, 104.6, 0.0
 
 The model is never more than 1 ps optimistic at any port. It is more
-pessimistic than flat timing on some inputs, up to 20.9 ps on setup and
-47.4 ps on hold, where OpenSTA and the router's timer, which
+pessimistic than flat timing on some inputs, up to 12.9 ps on setup and
+33.6 ps on hold, where OpenSTA and the router's timer, which
 writes the model, read the state-dependent arcs of some complex cells
 differently. Against the router's own flat timing every port is within
 1 ps. Ports whose flat
@@ -518,13 +522,17 @@ clock checks.
 Earlier releases
 ----------------
 
-Releases 2.0 to 2.2 keep the outline, the pins and their order, so their
+Releases 2.0 to 3.0 keep the outline, the pins and their order, so their
 abstract is the same file as that of releases 1.0 and 1.1,
 ``views/lsu.lef``, and the block drops into a floorplan made for them.
-Releases 2.0 and 2.1 were each laid out anew, and release 2.2 changes
+Releases 2.0, 2.1 and 3.0 were each laid out anew, and release 2.2 changes
 release 2.1's wiring on M1 to M4, so each release's netlist, parasitics
 and timing models are its own, and a top that was timed with an earlier
-release's models must be timed again with those of release 2.2.
+release's models must be timed again with those of release 3.0. Releases
+1.0 to 2.2 clock every macro in every cycle. At TT on the sustained
+workload they draw 129.4 to 129.75 mW at 900 MHz, and releases 2.0 to 2.2
+143.6 to 143.9 mW at 1 GHz (estimates), where release 3.0 draws 94.2 and
+104.5 mW.
 
 .. list-table::
    :header-rows: 1
