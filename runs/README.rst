@@ -262,3 +262,15 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers
      - 8,901
      - `r18 <r18-clock-gates-layout.rst>`_
+   * - R19
+     - release 3.0, commit ad97078: the data macros' clocks gated on their
+       chip enables, the bank read and fill beat registers on their loads
+     - sign-off of both grades, release run
+     - 49,911 synthesized, 62,006 placed and 1,456 spare cells
+     - +62.1 at 1.000 ns; +173.1 at 1.111 ns
+     - 0
+     - +13.4
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck)
+     - 8,996
+     - `r19 <r19-release-3.0.rst>`_
