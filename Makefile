@@ -42,9 +42,9 @@ GRADE_PERIOD_NS := 1.0
 
 help:
 	@echo "make ci        checks run on every landing (bench, coverage, mutants, synthesis, placement, equivalence, early sign-off)"
-	@echo "make signoff   release 2.1's layout from its commit, release 2.2's metal-only change on it,"
-	@echo "               the GDS and views, and the whole sign-off at 900 MHz and at 1 GHz"
-	@echo "make base      release 2.1's layout from its commit, held to run R14's checksum"
+	@echo "make signoff   the layout, GDS and views, and the whole sign-off at 900 MHz and at 1 GHz"
+	@echo "make power-breakdown   power by line, macro duty and clock gates, after make signoff"
+	@echo "make base      with ECO_METAL_ONLY=1: the base release's layout from its commit, held to its checksum"
 	@echo "make bench     every testbench run in the simulator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make synth | floorplan | place | cts | route | eco | finish   one stage of the flow"
