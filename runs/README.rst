@@ -251,11 +251,11 @@ without taps and fill; the macros add 12,680 um2.
      - as R14
      - `r17 <r17-power-breakdown.rst>`_
    * - R18
-     - release 3.0's clock gates, commits 363994e to 487b3a3
-     - five builds to the final layout, sign-off's slack, electrical,
-       clocks and power checks on three
+     - release 3.0's clock gates, commits 363994e to 3b6acf7
+     - six builds to the final layout, sign-off's slack, electrical,
+       clocks and power checks on four
      - 49,911 synthesized, 61,639 placed
-     - +48.3, +39.9, +16.2 and +31.7 on the final layouts
+     - +48.3, +39.9, +16.2, +31.7 and +62.0 on the final layouts
      - 0
      - +11.5 to +13.7
      - none

@@ -62,13 +62,19 @@ and hung a gate on the port's net, so each port net that carries one
 buffer load after ``buffer_ports`` is held don't-touch. Held as well, the
 net of ``scan_en``, which drives the 19 buffers of its tree's upper level,
 reached 842 ps of slew, so the rule now skips a port net with more loads.
+The next build (commit 487b3a3) passed every other check of both
+configurations, but its tree's first level, ``BUFx4``, gave 338 ps of slew
+at five of the load buffer's clock gates' ``SE`` pins, so that level is
+``BUFx6f`` now (commit 3b6acf7), and the build of that commit passed
+sign-off's electrical and slack checks at 1.000 ns.
 
 Routing guard
 -------------
 
 The route stage stopped a build before detailed routing when the slack on
-global routes was below 5% of the period. On three 3.0 layouts that slack
-read well below the slack on extracted wires after detailed routing:
+global routes was below 5% of the period. On every 3.0 layout that slack
+read 54 to 121 ps below the slack on extracted wires after detailed
+routing:
 
 .. list-table:: Setup at SS, 1.000 ns (ps)
    :header-rows: 1
@@ -90,12 +96,20 @@ read well below the slack on extracted wires after detailed routing:
      - -104.8, stopped
      - +15.9 (routed with the limit lifted)
      - +16.2
+   * - commit 487b3a3 (port nets with one buffer load)
+     - -30.2
+     - +24.0
+     - +31.7
+   * - commit 3b6acf7 (scan enable's first level), run R19's layout
+     - -19.7
+     - +62.0
+     - +62.0
    * - release 2.1 (run R14)
      - +30.4
      - +50.8
      - +52.6
 
-The limit is now 15% of the period.
+The limit is now 15% of the period, set after the first three.
 
 The clock tree
 --------------
