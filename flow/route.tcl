@@ -36,7 +36,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
 # Route in detail only where timing is within 15% of the period. On release
-# 3.0's layouts the slack on global routes read 64 to 121 ps below the slack
+# 3.0's layouts the slack on global routes read 54 to 121 ps below the slack
 # on the extracted wires after detailed routing (run R18), against 20 ps on
 # release 2.1's, so a limit of 5% stopped layouts that close.
 estimate_parasitics -global_routing
