@@ -58,16 +58,16 @@ commit 4636b53:
 
 The scan enable tree's upper level now uses ``BUFx8`` in place of
 ``BUFx4``. Timing repair had restructured the logic behind ``req0_store``
-and hung a gate on the port's net, so each port net that carries one
-buffer load after ``buffer_ports`` is held don't-touch. Held as well, the
-net of ``scan_en``, which drives the 19 buffers of its tree's upper level,
-reached 842 ps of slew, so the rule now skips a port net with more loads.
-The next build (commit 487b3a3) passed every check of
-``signoff/lsu.toml`` but three: the committed views and the record, which
-a new layout moves, and electrical, where its tree's first level, ``BUFx4``, gave 338 ps of slew
-at five of the load buffer's clock gates' ``SE`` pins, so that level is
-``BUFx6f`` now (commit 3b6acf7), and the build of that commit passed
-sign-off's electrical and slack checks at 1.000 ns.
+and hung a gate on the port's net, so each port net that carries one buffer
+load after ``buffer_ports`` is held don't-touch. Held as well, the net of
+``scan_en``, which drives the 19 buffers of its tree's upper level, reached
+842 ps of slew, so the rule now skips a port net with more loads. The next
+build (commit 487b3a3) passed every check of ``signoff/lsu.toml`` but
+three: the committed views and the record, which a new layout moves, and
+electrical, where its tree's first level, ``BUFx4``, gave 338 ps of slew at
+five of the load buffer's clock gates' ``SE`` pins, so that level is
+``BUFx6f`` now (commit 3b6acf7), and the build of that commit passed sign-
+off's electrical and slack checks at 1.000 ns.
 
 Routing guard
 -------------
