@@ -66,8 +66,8 @@ build (commit 487b3a3) passed every check of ``signoff/lsu.toml`` but
 three: the committed views and the record, which a new layout moves, and
 electrical, where its tree's first level, ``BUFx4``, gave 338 ps of slew at
 five of the load buffer's clock gates' ``SE`` pins, so that level is
-``BUFx6f`` now (commit 3b6acf7), and the build of that commit passed sign-
-off's electrical and slack checks at 1.000 ns.
+``BUFx6f`` now (commit 3b6acf7), and the build of that commit passed
+sign-off's electrical and slack checks at 1.000 ns.
 
 Routing guard
 -------------
