@@ -118,3 +118,15 @@ max = 54100
 [[goal]]
 figure = "power_mw"
 max = 103.5
+
+# standard-cell area, from release 3.1 on: at least 3.2% below release 3.0's
+# 9,144.4 um2, and so below release 2.2's 8,858.2 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 8850
+
+# routed wire length, from release 3.1 on: at least 7% below release 3.0's
+# 744,100 um
+[[goal]]
+figure = "wire_length_um"
+max = 692000
