@@ -118,8 +118,10 @@ proc input_net {inst} {
   return ""
 }
 
-# Hang each data macro's clock gate on the input net of the leaf buffer
-# nearest to it, where the gate's delay stands in for a leaf buffer's
+# Hang each data macro's clock gate on the input net of the buffer above
+# the leaf buffer nearest to it. The gate is slower than two buffers of the
+# tree, and hung beside the leaf buffer it clocked its macro 48 to 74 ps
+# after the registers, which cost 251 hold cells on the macros' inputs.
 set dbu [$block getDbUnitsPerMicron]
 foreach pair $macro_gates {
   lassign $pair gate_clock root
@@ -129,9 +131,14 @@ foreach pair $macro_gates {
   if {$leaf_buffer eq ""} {
     error "cts: [$gate getName] has no leaf buffer on [$root getName]"
   }
-  $gate_clock connect [input_net $leaf_buffer]
-  puts [format "cts: %s beside %s on %s, %.1f um away" [$gate getName] [$leaf_buffer getName] \
-    [[input_net $leaf_buffer] getName] [expr {double($nearest_distance) / $dbu}]]
+  set clock_net [input_net $leaf_buffer]
+  set upper_buffer [driver_of $clock_net]
+  if {$upper_buffer ne "" && [is_clock_buffer $upper_buffer]} {
+    set clock_net [input_net $upper_buffer]
+  }
+  $gate_clock connect $clock_net
+  puts [format "cts: %s above %s on %s, %.1f um from the leaf" [$gate getName] [$leaf_buffer getName] \
+    [$clock_net getName] [expr {double($nearest_distance) / $dbu}]]
 }
 
 # Give each other macro a buffer of its own, a sibling of the leaf buffer

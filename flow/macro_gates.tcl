@@ -1,9 +1,12 @@
 # Data macros' clock gates
 
-# Hold each data macro's clock gate in a small box just outside the macro's
-# halo at its clock pin. Left to the placer, a gate sat by the enable logic
-# and drove 42 fF of wire and pin, which clocked its macro 100 ps after the
-# registers and cost seven hold buffers an input.
+# Move each data macro's clock gate, once placed, to just outside the
+# macro's halo at its clock pin, where legalization seats it. Left to the
+# placer, a gate sat by the enable logic and drove 42 fF of wire and pin,
+# which clocked its macro 100 ps after the registers and cost seven hold
+# buffers an input. Regions of one gate each held them there as well, but
+# made the first placement take 739 iterations for 139 and spread the gated
+# groups (run R20).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set gate_halo 4.0
@@ -47,11 +50,8 @@ foreach inst [$block getInsts] {
   set bottom [expr {max([$core yMin], $pin_y - $half_height)}]
   set top [expr {min([$core yMax], $pin_y + $half_height)}]
 
-  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
-  set region [odb::dbRegion_create $block gate_$name]
-  odb::dbBox_create $region $left $bottom $right $top
-  set group [odb::dbGroup_create $region gate_$name]
-  $group addInst $gate
+  $gate setLocation [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+  $gate setPlacementStatus PLACED
   incr gates
 }
-puts "place: $gates macro clock gates held at their macros' clock pins"
+puts "place: $gates macro clock gates moved to their macros' clock pins"

@@ -23,8 +23,8 @@ set clock_gates [count_clock_gates $block]
 # Hold the AXI port registers under their pins
 source [file dirname [info script]]/port_registers.tcl
 
-# Hold the data macros' clock gates at their clock pins
-source [file dirname [info script]]/macro_gates.tcl
+# Hold the line-state array east of the upper banks
+source [file dirname [info script]]/unit_regions.tcl
 
 # Place once for the scan chains' order
 global_placement -density $density
@@ -39,6 +39,9 @@ source [file dirname [info script]]/spares.tcl
 
 # Place for timing, then buffer the ports and repair slew, load and fanout
 global_placement -timing_driven -density $density -skip_initial_place
+
+# Seat the data macros' clock gates at their clock pins
+source [file dirname [info script]]/macro_gates.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 

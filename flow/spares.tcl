@@ -67,6 +67,9 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
 foreach region [$block getRegions] {
+  if {[$region getName] ne "axi_registers"} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
