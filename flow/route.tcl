@@ -11,7 +11,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set out_dir $::env(RESULTS_DIR)/4_route
 set period [get_property [get_clocks clk] period]
 set setup_margin 10
-set hold_margin 10
 
 # Route globally on M2 to M7, the layers that the stack script leaves, and
 # stop on any overflow
@@ -23,15 +22,16 @@ if {[catch {global_route -guide_file $out_dir/route.guide -congestion_report_fil
 }
 puts "route: global routing ends without overflow"
 
-# Repair on the global routes, then route the changed nets again. Setup is
-# repaired in the functional mode and hold with scan_en free, as on the tree.
+# Repair setup on the global routes in the functional mode, then route the
+# changed nets again. Hold is left to the ECO stage, on extracted wires and
+# after the last setup repair. Repaired here as well, it took 894 buffers
+# that the ECO stage then topped up by 316 more (run R20).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 

@@ -4,11 +4,11 @@
 # each group a buffer at its centre, and group the buffers the same way
 # until the port drives no more than 24. Repair leaves the tree as built.
 # The buffers above the first level drive wires that span a twentieth of
-# the core, where a BUFx4 gave 334 ps of slew against the 320 ps limit, and
-# a BUFx4 of the first level gave 338 ps at clock gates among spread
-# registers.
+# the core, where a BUFx4 gave 334 ps of slew against the 320 ps limit. The
+# first level keeps BUFx4, whose worst slew is 213 ps now that each gate's
+# registers lie together again (run R20).
 set fanout_limit 24
-set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set upper_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # Centre of an instance pin's cell
