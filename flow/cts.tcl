@@ -14,13 +14,15 @@ set out_dir $::env(RESULTS_DIR)/3_cts
 # average for clock wires
 set_wire_rc -clock -layer M5
 
-# Take the macros' clock pins off their nets
+# Take the tag macros' clock pins off their nets
 #
-# The tree builder would put the 20 macros on a tree of their own and clock
+# The tree builder would put these macros on a tree of their own and clock
 # them well ahead of the registers that they talk to. Each clock pin is hung
 # on the register tree of the same net once that tree is built. A data
-# macro's clock gate stays on the macro, and the gate's own clock pin is
-# taken off instead.
+# macro's clock gate stays on the tree, which counts the gate's delay to
+# the macro like that of a register's gate. Taken off and hung beside a
+# leaf buffer, the gate clocked its macro 48 to 74 ps after the registers
+# and cost 251 hold cells on the macros' inputs (run R20).
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -31,7 +33,7 @@ proc driver_of {net} {
 }
 
 set macro_clocks {}
-set macro_gates {}
+set gated_macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -42,16 +44,14 @@ foreach inst [$block getInsts] {
     }
     set gate [driver_of [$iterm getNet]]
     if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
-      set gate_clock [$gate findITerm CLK]
-      lappend macro_gates [list $gate_clock [$gate_clock getNet]]
-      $gate_clock disconnect
+      incr gated_macros
     } else {
       lappend macro_clocks [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins and [llength $macro_gates] macro clock gates taken off their nets"
+puts "cts: [llength $macro_clocks] macro clock pins taken off their nets, $gated_macros behind clock gates left on the tree"
 
 # Build the trees of clk and pclk from buffers alone, so that a macro hung on
 # any leaf keeps the clock's polarity
@@ -118,28 +118,7 @@ proc input_net {inst} {
   return ""
 }
 
-# Hang each data macro's clock gate on the input net of the buffer above
-# the leaf buffer nearest to it. The gate is slower than two buffers of the
-# tree, and hung beside the leaf buffer it clocked its macro 48 to 74 ps
-# after the registers, which cost 251 hold cells on the macros' inputs.
 set dbu [$block getDbUnitsPerMicron]
-foreach pair $macro_gates {
-  lassign $pair gate_clock root
-  set gate [$gate_clock getInst]
-  lassign [$gate_clock getAvgXY] placed pin_x pin_y
-  lassign [nearest_leaf_buffer $root $pin_x $pin_y] leaf_buffer nearest_distance
-  if {$leaf_buffer eq ""} {
-    error "cts: [$gate getName] has no leaf buffer on [$root getName]"
-  }
-  set clock_net [input_net $leaf_buffer]
-  set upper_buffer [driver_of $clock_net]
-  if {$upper_buffer ne "" && [is_clock_buffer $upper_buffer]} {
-    set clock_net [input_net $upper_buffer]
-  }
-  $gate_clock connect $clock_net
-  puts [format "cts: %s above %s on %s, %.1f um from the leaf" [$gate getName] [$leaf_buffer getName] \
-    [$clock_net getName] [expr {double($nearest_distance) / $dbu}]]
-}
 
 # Give each other macro a buffer of its own, a sibling of the leaf buffer
 # nearest to its clock pin on the macro's own net, so that the macro is
