@@ -27,7 +27,7 @@ BACKEND_ENV = $(FLOW_ENV) \
 	FUNCTIONAL_SDC=$(FUNCTIONAL_SDC) \
 	EXTRACTION_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules
 
-BACKEND_SCRIPTS = $(call content,flow/corners.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc)) $(FLOW_KIT_FILES)
+BACKEND_SCRIPTS = $(call content,flow/corners.tcl flow/layer_rc.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc)) $(FLOW_KIT_FILES)
 
 .PHONY: cts route eco finish gds views layout-reports check-gds-layers-bad check-straps-bad check-vt-bad notch-pins
 
@@ -301,6 +301,14 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PYTHON_KLAYOUT=$(PYTHON_KLAYOUT) $(OPENROAD) -no_init -no_splash -gui \
 		flow/final_image.tcl > $(FLOW_BUILD)/5_final/image.log 2>&1
 	@test -s $(FLOW_BUILD)/5_final/layout.png
+
+# Fit the layers' wire resistance and capacitance to the extraction of a
+# routed build, for the estimates of every stage
+.PHONY: layer-rc
+layer-rc:
+	@test -s $(FLOW_BUILD)/4_eco/round_1.spef || (echo "layer-rc: no extraction of a routed build; run make eco first" && false)
+	python3 flow/fit_layer_rc.py --lef $(FLOW_KIT)/tech.lef --def $(FLOW_BUILD)/4_route.def \
+		--spef $(FLOW_BUILD)/4_eco/round_1.spef --out flow/layer_rc.tcl
 
 # The strap check must fail on a report over the limits
 check-straps-bad:

@@ -5,6 +5,11 @@ source $::env(PNR_HOOKS)
 read_db $::env(PLACED_DB)
 read_sdc $::env(STAGE_SDC)
 source $::env(SET_RC_TCL)
+
+# Estimate wires with the layers' resistance and capacitance fitted to an
+# extraction of this block's routing (run R20)
+source [file dirname [info script]]/layer_rc.tcl
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 set block [ord::get_db_block]

@@ -58,6 +58,11 @@ if {$routed_def ne ""} {
 pnr_time_as_signoff
 set ::clock_tree_built 1
 source $::env(SET_RC_TCL)
+
+# Estimate wires with the layers' resistance and capacitance fitted to an
+# extraction of this block's routing (run R20)
+source [file dirname [info script]]/layer_rc.tcl
+
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 

@@ -81,7 +81,7 @@ $(FLOW_FLOORPLAN_DEF): $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST): $(FLOW_BUILD)/2_place.odb
 
 $(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,$(FLOW_SDC) flow/setup.tcl flow/place.tcl \
-		flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_registers.tcl flow/unit_regions.tcl flow/macro_gates.tcl flow/spares.tcl $(SPARE_CLUSTER) flow/image.tcl)
+		flow/layer_rc.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/port_registers.tcl flow/unit_regions.tcl flow/macro_gates.tcl flow/spares.tcl $(SPARE_CLUSTER) flow/image.tcl)
 	@test -n "$(PNR)" || (echo "PNR is not set; tools/tools.mk names the place-and-route tool" && false)
 	@mkdir -p $(FLOW_BUILD)/2_place
 	@echo "place: $(FLOW_BUILD)/1_floorplan.odb to $@, log in $(FLOW_BUILD)/2_place/log.txt"

@@ -4,6 +4,11 @@ source [file dirname [info script]]/setup.tcl
 read_db $::env(RESULTS_DIR)/1_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+
+# Estimate wires with the layers' resistance and capacitance fitted to an
+# extraction of this block's routing (run R20)
+source [file dirname [info script]]/layer_rc.tcl
+
 source $::env(FASTROUTE_TCL)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set block [ord::get_db_block]

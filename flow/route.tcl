@@ -5,6 +5,11 @@ read_db $::env(RESULTS_DIR)/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 source $::env(SET_RC_TCL)
+
+# Estimate wires with the layers' resistance and capacitance fitted to an
+# extraction of this block's routing (run R20)
+source [file dirname [info script]]/layer_rc.tcl
+
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
