@@ -73,7 +73,7 @@ early: $(FLOW_PLACED_DEF) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Show each own check failing once on a bad input
-bad-inputs: check-floorplan-bad check-spares-bad $(ECO_BAD_INPUTS) check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
+bad-inputs: check-floorplan-bad check-spares-bad layout-spread-bad $(ECO_BAD_INPUTS) check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
 # CI checks the current RTL through the flow's placement, without the

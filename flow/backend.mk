@@ -29,7 +29,7 @@ BACKEND_ENV = $(FLOW_ENV) \
 
 BACKEND_SCRIPTS = $(call content,flow/corners.tcl flow/layer_rc.tcl $(BACKEND_HOOKS) $(wildcard constraints/*.sdc)) $(FLOW_KIT_FILES)
 
-.PHONY: cts route eco finish gds views layout-reports check-gds-layers-bad check-straps-bad check-vt-bad notch-pins
+.PHONY: cts route eco finish gds views layout-reports layout-spread-bad check-gds-layers-bad check-straps-bad check-vt-bad notch-pins
 
 # Clock tree, and timing repair against the tree
 cts: $(FLOW_BUILD)/3_cts.odb
@@ -296,6 +296,15 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 		--stages $(LAYOUT_STAGES)/2_place.def $(LAYOUT_STAGES)/3_cts.def $(LAYOUT_STAGES)/4_route.def \
 		--def $(FLOW_BUILD)/5_final.def --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
 		| tee $(FLOW_BUILD)/5_final/cell_classes.txt
+	@echo "layout-reports: clock gates' register boxes, added cells and wire length by class"
+	@python3 tests/layout_spread.py --def $(FLOW_BUILD)/5_final.def --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
+		--out $(FLOW_BUILD)/5_final/spread.txt > $(FLOW_BUILD)/5_final/spread.log
+	@sed -n '/^gate kind/,$$p' $(FLOW_BUILD)/5_final/spread.txt
+	@echo "layout-reports: load-buffer slot 5 and store-buffer entry 3 in $(FLOW_BUILD)/5_final/groups.png"
+	@rm -f $(FLOW_BUILD)/5_final/groups.png
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE_DEF=$(FLOW_BUILD)/5_final.def IMAGE_OUT=$(FLOW_BUILD)/5_final/groups.png \
+		$(OPENROAD) -no_init -no_splash -gui flow/group_image.tcl > $(FLOW_BUILD)/5_final/groups.log 2>&1
+	@test -s $(FLOW_BUILD)/5_final/groups.png || (tail -3 $(FLOW_BUILD)/5_final/groups.log; false)
 	@echo "layout-reports: picture in $(FLOW_BUILD)/5_final/layout.png"
 	@rm -f $(FLOW_BUILD)/5_final/layout.png
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PYTHON_KLAYOUT=$(PYTHON_KLAYOUT) $(OPENROAD) -no_init -no_splash -gui \
@@ -309,6 +318,21 @@ layer-rc:
 	@test -s $(FLOW_BUILD)/4_eco/round_1.spef || (echo "layer-rc: no extraction of a routed build; run make eco first" && false)
 	python3 flow/fit_layer_rc.py --lef $(FLOW_KIT)/tech.lef --def $(FLOW_BUILD)/4_route.def \
 		--spef $(FLOW_BUILD)/4_eco/round_1.spef --out flow/layer_rc.tcl
+
+# The spread report must fail on a placed design with one cell's location cut short
+SPREAD_BAD_DEF = $(FLOW_BUILD)/2_place/spread_bad.def
+
+layout-spread-bad: $(FLOW_PLACED_DEF)
+	@sed '0,/+ PLACED ( \([0-9]*\) [0-9]* )/s//+ PLACED ( \1 )/' $(FLOW_PLACED_DEF) > $(SPREAD_BAD_DEF)
+	@if python3 tests/layout_spread.py --def $(SPREAD_BAD_DEF) --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
+			--out $(SPREAD_BAD_DEF).txt > $(SPREAD_BAD_DEF).log 2>&1; then \
+		echo "layout-spread-bad: the cut placement passed"; false; \
+	elif grep -q "cannot parse the COMPONENTS statement" $(SPREAD_BAD_DEF).log; then \
+		grep "FAIL" $(SPREAD_BAD_DEF).log | cut -c1-160; \
+		echo "layout-spread-bad: the cut placement failed, as it must"; \
+	else \
+		cat $(SPREAD_BAD_DEF).log; echo "layout-spread-bad: failed, but not on the cut line"; false; \
+	fi
 
 # The strap check must fail on a report over the limits
 check-straps-bad:
