@@ -24,3 +24,10 @@ proc pnr_check_wiring {} {
 proc pnr_check_routing {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# Repair setup on global routes in steps that change a few cells each. By
+# default the repair sizes every cell for slack and area, which on run R20's
+# build F2 changed 14,773 cells and added 58 um2 for nine failing ends.
+proc pnr_route_repair_options {} {
+  return {-few_cells}
+}
