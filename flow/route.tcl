@@ -1,6 +1,7 @@
 # Routing
 
 source [file dirname [info script]]/corners.tcl
+source $::env(PNR_HOOKS)
 read_db $::env(RESULTS_DIR)/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
@@ -27,23 +28,24 @@ if {[catch {global_route -guide_file $out_dir/route.guide -congestion_report_fil
 }
 puts "route: global routing ends without overflow"
 
-# Repair setup on the global routes in the functional mode, then route the
-# changed nets again. Hold is left to the ECO stage, on extracted wires and
-# after the last setup repair. Repaired here as well, it took 894 buffers
-# that the ECO stage then topped up by 316 more (run R20).
+# Repair setup on the global routes in the functional mode, a few cells at
+# a time, then route the changed nets again. Hold is left to the ECO stage,
+# on extracted wires and after the last setup repair. Repaired here as well,
+# it took 894 buffers that the ECO stage then topped up by 316 more, and a
+# repair that sized every cell made paths that met faster too (run R20).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[pnr_route_repair_options]
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
-# Route in detail only where timing is within 15% of the period. On release
-# 3.0's layouts the slack on global routes read 54 to 121 ps below the slack
-# on the extracted wires after detailed routing (run R18), against 20 ps on
-# release 2.1's, so a limit of 5% stopped layouts that close.
+# Route in detail only where timing is within 5% of the period. The slack
+# on global routes reads 13 to 20 ps below the slack on extracted wires
+# after detailed routing, with the fitted layer RC (run R20). On release
+# 3.0's spread placement it read 54 to 121 ps below.
 estimate_parasitics -global_routing
 set hold_slack [worst_slack -min]
 report_checks -path_delay min -group_path_count 5 > $out_dir/hold_global.txt
@@ -52,7 +54,7 @@ set setup_slack [worst_slack -max]
 report_tns
 report_checks -path_delay max -group_path_count 5 > $out_dir/setup_global.txt
 puts [format "route: on global routes setup slack %.1f ps, hold slack %.1f ps" $setup_slack $hold_slack]
-set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT)] ? $::env(ROUTE_SLACK_LIMIT) : -0.15 * $period}]
+set slack_limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT)] ? $::env(ROUTE_SLACK_LIMIT) : -0.05 * $period}]
 if {$setup_slack < $slack_limit || $hold_slack < $slack_limit} {
   puts "route: slack is below $slack_limit ps, so detailed routing is not started; paths in $out_dir"
   exit 1
