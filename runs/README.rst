@@ -274,3 +274,17 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off (routing, deck)
      - 8,996
      - `r19 <r19-release-3.0.rst>`_
+   * - R20
+     - release 3.0's RTL; line-state region, macro gates on the tree, fitted
+       layer RC, hold repaired once, commits 8576d61 to 3d64b3b
+     - twelve placements, eight builds to the final layout, sign-off's
+       placement, electrical, slack and routing checks on two
+     - 49,911 synthesized
+     - +60.1, +66.1, +64.7, +58.7, +56.4, +56.6, +48.6 and +39.6 on the
+       final layouts
+     - 0
+     - +11.1 to +12.3
+     - none
+     - 772 router markers
+     - 8,804 (F1) to 8,645 (F3)
+     - `r20 <r20-placement-spread.rst>`_
