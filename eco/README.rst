@@ -4,8 +4,8 @@ ECO scripts
 Release 2.2 is a metal-only change on release 2.1's layout: its fix (the
 interface specification, AXI error responses) is made with release 2.1's
 spare cells, and every cell, fill and tap of release 2.1 stays where it is.
-Release 3.0 is a new layout, built by the whole flow, so ``make signoff``
-runs none of these scripts from its commit on. At release 2.2's commit
+Releases 3.0 and 3.1 are new layouts, built by the whole flow, so
+``make signoff`` runs none of these scripts from release 3.0's commit on. At release 2.2's commit
 (cd10500) ``make signoff`` builds release 2.2 in these steps:
 
 #. ``make base`` exports commit 1980d1e (release 2.1) into
@@ -80,11 +80,12 @@ Files
 A later fix
 -----------
 
-The scripts take their base as make variables, so that a fix on release
-3.0's layout can start from it: ``ECO_METAL_ONLY=1`` with ``BASE_COMMIT``
+The scripts take their base as make variables, so that a fix on a later
+release's layout can start from it: ``ECO_METAL_ONLY=1`` with ``BASE_COMMIT``
 (the base release's commit), ``BASE_CHECKSUM`` (a file with the
 ``sha256sum`` of that release's ``5_final.def``, as ``base_2.1.sha256``
 holds run R14's), ``BASE_RELEASE_CHANGES`` (the fix's change list) and
 ``BASE_THREADS`` (the base run's thread count). Their defaults are release
-2.2's. ``base_3.0.sha256`` holds the checksum of release 3.0's final DEF.
-No run of these scripts on release 3.0 has been made.
+2.2's. ``base_3.0.sha256`` and ``base_3.1.sha256`` hold the checksums of
+releases 3.0's and 3.1's final DEFs. No run of these scripts on either has
+been made.
