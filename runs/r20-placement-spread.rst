@@ -204,6 +204,18 @@ detailed routing. The median slot box is 40.7 x 66.2 um from F1 on and
 44.3 x 67.9 um on F2, and the median entry box 125.4 x 59.9 um on F2, where
 release 2.1 had 38.6 x 42.3 and 120.6 x 78.0 um.
 
+.. list-table:: Load-buffer slot 5 (red) and store-buffer entry 3 (green), release 3.0 and build F3
+   :widths: 50 50
+
+   * - .. image:: r20-groups-3.0.png
+          :width: 380
+     - .. image:: r20-groups-3.1.png
+          :width: 380
+
+The pictures come from ``flow/group_image.tcl`` (``make layout-reports``)
+on release 3.0's final DEF (run R19) and on build F3's, with the standard
+cells hidden.
+
 Hold cells
 ~~~~~~~~~~
 
