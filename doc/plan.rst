@@ -57,6 +57,9 @@ Targets
    * - Power at TT on the sustained workload
      - from release 3.0, at most 103.5 mW at 900 MHz and 114.9 mW at 1 GHz,
        20% below release 2.2 (see `Power`_)
+   * - Standard-cell area and routed wire
+     - from release 3.1, at most 8,850 um\ :sup:`2` of cells, spares
+       included, and 692,000 um of wire, in both grades
 
 Units
 -----
@@ -269,7 +272,9 @@ After the tree they come mostly from setup repair, which also removes
 buffers, remaps logic, resizes 2,363 synthesized cells and changes the
 threshold of 32,859. Routing adds buffers and hold buffers while it repairs
 on the global routes, and the ECO stage adds the last hold buffers on
-extracted wires.
+extracted wires. From release 3.1 routing repairs setup only, a few cells
+at a time, and the ECO stage repairs hold once, on extracted wires after the
+last setup repair (run R20).
 
 The hold buffers on scan shift paths were the class that could be avoided.
 The chains are stitched by location before the clock tree exists. In the
@@ -964,8 +969,16 @@ banks each, and both read crossbars gather from all eight banks.
   0.18 um west of the channel's centre, and the upper tag macros end at
   86.112 um, 10 um below the core's notch edge.
 * Each pipe's I and R stages sit along its notch edge.
-* The miss table, its beat registers and the write-back buffers fill the
-  lower band east of the tag macros, between the banks and the AXI pins.
+* The line-state array sits east of banks 0 to 3, in a region from the
+  banks' halo to 6 um short of the notch edge and from the banks' lower edge
+  to the core's top (``flow/unit_regions.tcl``). Left to the placer, it went
+  to the east end of the lower band on release 3.0's netlist and split the
+  load buffer between there and this channel (run R20). The placer keeps
+  every other cell out of a region, so the region leaves the channel
+  between the bank groups and the strip along the notch edge free.
+* The load buffer, the miss table, its beat registers and the write-back
+  buffers fill the lower band east of the tag macros, between the banks and
+  the AXI pins.
 * The APB slave and its synchronizers sit in the west channel between the two
   bank groups, next to the APB pins.
 
@@ -1317,22 +1330,26 @@ Clocking
 One ``clk`` tree reaches all registers, the 68 clock gates and the four
 tag macros' clock pins. The macros are balanced with the registers, not on a
 separate tree, so that the T stage's tag-to-data-macro path and the macros'
-hold checks see little skew: the tree is built without them, and then each
-tag macro's clock pin gets a buffer of its own beside the leaf buffer
-nearest to it, on that buffer's input net. A data macro's clock gate takes
-the place of that buffer. The placement holds the gate in a small box just
-outside the macro's halo at its clock pin (``flow/macro_gates.tcl``), so
-its output drives only a few microns of wire and the pin, and the tree step
-hangs the gate's clock pin on the input net of the leaf buffer nearest to
-it. An ``ICGx2`` into the 25 fF pin is slower than a leaf buffer, with
-120 to 123 ps of slew at the pin, so the data macros are clocked 48 to
-74 ps after the registers' mean at SS, and the tag macros 11 to 27 ps after
-it (run R19). The flow's hold repair pads the macros' inputs with 251
-cells, against 96 in release 2.1. The gate's enable is the chip enable
-that reaches the macro in the same cycle. It must settle a setup time
-(about 55 ps at SS) before the gate's clock edge, one leaf buffer earlier
-than the registers' edge, where the chip enable had the macro's own 50 ps
-after the macro's edge. Port registers on the notch and bottom edges stay
+hold checks see little skew. The tree is built without the tag macros, and
+then each tag macro's clock pin gets a buffer of its own beside the leaf
+buffer nearest to it, on that buffer's input net. A data macro's clock gate
+stays on the tree as a sink, and the tree builder counts the gate's delay to
+its macro as it does for the gates of register groups. The placement moves
+the gate to just outside the macro's halo at its clock pin
+(``flow/macro_gates.tcl``), so its output drives only a few microns of wire
+and the pin. In release 3.1 the data macros are clocked 2.8 to 19.0 ps after
+the registers' mean at SS and the tag macros -0.9 to +10.2 ps, without
+derates, and hold repair pads the macros' inputs with 25 cells (build F3 of
+run R20). Release 3.0 hung each gate beside the nearest leaf buffer instead,
+which clocked the data macros 48 to 74 ps after the mean and took 251
+cells.
+
+The gate's enable is the chip enable that reaches the macro in the same
+cycle. It must settle a setup time (about 55 ps at SS) before the gate's
+clock edge, which comes about the gate's own delay ahead of the registers'
+edge, where the chip enable had the macro's own 50 ps after the macro's
+edge. It keeps 122 to 149 ps at 1.000 ns in the flow's timing on build F3.
+Port registers on the notch and bottom edges stay
 within signoff's bound on their offset from the mean clock arrival (for ASAP7,
 5% of the period or 30 ps). The ``pclk`` tree is small and lies in the west
 channel. In shift both trees run at 10 ns, and all clock gates are open.
