@@ -288,3 +288,15 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers
      - 8,804 (F1) to 8,645 (F3)
      - `r20 <r20-placement-spread.rst>`_
+   * - R21
+     - release 3.1, commit 9e5a3d7: release 3.0's RTL with run R20's
+       placement, clock and repair fixes
+     - sign-off of both grades, release run
+     - 49,911 synthesized, 57,923 placed and 1,456 spare cells
+     - +40.1 at 1.000 ns; +151.1 at 1.111 ns
+     - 0
+     - +11.3
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck)
+     - 8,645
+     - `r21 <r21-release-3.1.rst>`_

@@ -14,19 +14,19 @@ lsu,bench_stray_beats_unknown_id,516
 lsu,bench_uncontended_hit_latency_cycles,6
 lsu,bench_workload_end_ns,6202
 lsu,bench_workload_start_ns,1758
-lsu,cell_area_um2,9144.37
+lsu,cell_area_um2,8793.77
 lsu,core_area_um2,52070.9
 lsu,die_area_um2,54090.2
 lsu,excepted_endpoints,634
 lsu,exceptions,18
-lsu,hold_slack_ns,0.01342
+lsu,hold_slack_ns,0.011307
 lsu,max_delays_ns,11.111
 lsu,period_ns,1.111
-lsu,power_mw,94.1904
-lsu,setup_slack_ns,0.173144
+lsu,power_mw,93.2882
+lsu,setup_slack_ns,0.151126
 lsu,synth_cells,49911
 lsu,timed_endpoints,45104
-lsu,wire_length_um,744096
+lsu,wire_length_um,680927
 lsu_1ghz,bench_accesses_per_kcycle,1806
 lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_limited,1159
 lsu_1ghz,bench_miss_mix_hit_accesses_per_kcycle_unlimited,513
@@ -42,19 +42,19 @@ lsu_1ghz,bench_stray_beats_unknown_id,550
 lsu_1ghz,bench_uncontended_hit_latency_cycles,6
 lsu_1ghz,bench_workload_end_ns,5596
 lsu_1ghz,bench_workload_start_ns,1596
-lsu_1ghz,cell_area_um2,9144.37
+lsu_1ghz,cell_area_um2,8793.77
 lsu_1ghz,core_area_um2,52070.9
 lsu_1ghz,die_area_um2,54090.2
 lsu_1ghz,excepted_endpoints,634
 lsu_1ghz,exceptions,18
-lsu_1ghz,hold_slack_ns,0.01342
+lsu_1ghz,hold_slack_ns,0.011307
 lsu_1ghz,max_delays_ns,11
 lsu_1ghz,period_ns,1
-lsu_1ghz,power_mw,104.475
-lsu_1ghz,setup_slack_ns,0.062144
+lsu_1ghz,power_mw,103.484
+lsu_1ghz,setup_slack_ns,0.040126
 lsu_1ghz,synth_cells,49911
 lsu_1ghz,timed_endpoints,45104
-lsu_1ghz,wire_length_um,744096
+lsu_1ghz,wire_length_um,680927
 lsu_eco1,bench_accesses_per_kcycle,1806
 lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_limited,1143
 lsu_eco1,bench_miss_mix_hit_accesses_per_kcycle_unlimited,514
