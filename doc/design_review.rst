@@ -757,8 +757,11 @@ cases. Its findings are below, with the run that measures each.
        registers' mean at SS (run R19). The flow's hold repair pads the
        macros' inputs with 251 cells (release 2.1: 96), and hold passes.
        The cell stays ``ICGx2``, the one clock gate that the bench's cell
-       models cover, and the testbench is locked for this release.
-     - sign-off's hold check at FF, run R19
+       models cover, and the testbench is locked for this release. In
+       release 3.1 the gates stay on the clock tree as sinks, which clocks
+       the data macros 2.8 to 19.0 ps after the mean and takes 25 hold
+       cells (run R20).
+     - sign-off's hold check at FF, runs R19 and R21
    * - P3
      - The gate's output slew on the macro clock pin could reach the
        macro view's 227 ps limit at about 39 fF of load.

@@ -7,13 +7,18 @@ pipeline, which fills the notch of the block's L outline. This note gives what
 you need to place, connect, clock, reset, test and power the block. The ports
 and registers are specified in the `interface specification <interface.rst>`_
 and the structure, floorplan and budgets in the `design specification
-<plan.rst>`_. This note is for release 3.0, which has release 2.2's
-function with its power cut by over 20%: each data macro is clocked only
-in the cycles that read or write it (the design specification, Power).
-Release 3.0 is laid out anew in the same outline, with the same pins,
-macros and abstract, is signed off at both 1 GHz and the specification's
-900 MHz, and its figures come from run R19 (commit ad97078); ``runs/`` keeps
-its record. `Earlier releases`_ says what differs for releases 1.0 to 2.2.
+<plan.rst>`_. This note is for release 3.1. It has release 3.0's RTL,
+function, outline, pins, macros, spare plan and clock gates, and each data
+macro is still clocked only in the cycles that read or write it (the design
+specification, Power). Release 3.1 was synthesized, laid out and signed off
+again, at both 1 GHz and the specification's 900 MHz, and takes back the
+cell area and wire that release 3.0's placement had added. Run R20 found
+the cause. The placer had swapped the line-state array and the load buffer,
+and one-gate regions had spread the placement. Release 3.1's figures come
+from commit 9e5a3d7, run R21, and ``runs/`` keeps the records. The abstract
+is unchanged and the timing models are new, so a top that was timed with
+release 3.0's models must be timed again with those of release 3.1.
+`Earlier releases`_ says what differs for releases 1.0 to 3.0.
 
 Outline and keep-outs
 ---------------------
@@ -139,21 +144,24 @@ the routed block.
      - TT, mean
      - FF, mean (min to max)
    * - ``clk`` to registers
-     - 219.0 ps (202.8 to 257.9)
-     - 163.2 ps
-     - 131.8 ps (117.3 to 167.4)
+     - 196.5 ps (184.9 to 217.4)
+     - 144.9 ps
+     - 116.2 ps (106.3 to 127.4)
    * - ``clk`` to macros
-     - 267.2 ps (225.4 to 287.3)
-     - 193.8 ps
-     - 153.0 ps (138.2 to 163.1)
+     - 207.9 ps (195.8 to 215.9)
+     - 152.9 ps
+     - 122.3 ps (112.6 to 128.0)
    * - ``pclk`` to registers
-     - 108.4 ps (105.2 to 111.7)
-     - 79.7 ps
-     - 63.5 ps (59.8 to 67.8)
+     - 133.0 ps (131.4 to 134.5)
+     - 98.8 ps
+     - 80.0 ps (78.6 to 81.8)
 
-The data macros are clocked through their own clock gates and arrive
-later than the tag macros. Both are inside the block and are not your
-tree's concern.
+The macros are balanced with the registers. Each data macro is clocked
+through its own clock gate, which is a sink of the tree as the registers'
+gates are. At SS the 20 macros are clocked from 0.7 ps before to 19.4 ps
+after the registers' mean, and the data and tag macros overlap in that
+range (the design specification, Clocking). Both are inside the block and
+are not your tree's concern.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -234,8 +242,8 @@ same figure against the same reference.
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
 The port registers' clock arrivals measured at sign-off lie within
-20.8 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 20.8 ps at
-900 MHz (bound 55.6 ps), and 20.8 ps in mode ``shift`` (bound 500 ps).
+21.0 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 21.0 ps at
+900 MHz (bound 55.6 ps), and 21.0 ps in mode ``shift`` (bound 500 ps).
 
 The return ports have no ready, so your logic must take up to two returns in
 each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
@@ -306,35 +314,35 @@ each strap, which is what the block's drop below assumes. The straps take
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run R19)
+   * - Figure (run R21)
      - At 1 GHz
      - At 900 MHz
    * - Static drop, fed every 20 um on the straps, VDD
      - 1.89% (13.2 mV)
      - 1.70% (11.9 mV)
    * - Static drop, VSS
-     - 1.79% (12.6 mV)
-     - 1.62% (11.3 mV)
+     - 1.80% (12.6 mV)
+     - 1.62% (11.4 mV)
    * - Power at TT, sustained workload
-     - 104.5 mW (release 2.2: 143.6 mW)
-     - 94.2 mW (release 2.2: 129.4 mW)
+     - 103.5 mW (release 3.0: 104.5 mW)
+     - 93.3 mW (release 3.0: 94.2 mW)
    * - of which leakage
-     - 2.73 mW
-     - 2.73 mW
+     - 2.67 mW
+     - 2.67 mW
    * - of which the 20 macros
      - 81.9 mW
-     - 73.9 mW
+     - 73.8 mW
 
 The drop takes each macro's power as 3.34 mW (256x64) and 2.23 mW
 (128x64) at 1 GHz, and 3 mW and 2 mW at 900 MHz, and the power rests on the
 macros' typical-only views, so all these figures are estimates. The views
-charge 1.345 pJ on each edge of a macro's clock, and release 3.0's saving
-is mostly that charge on the edges that the gates now stop. A real SRAM's
-power on a clock edge while it is deselected differs. In a hierarchy the
-drops of the levels add. The specification allows 3% of 0.7 V (21 mV) per
-rail. At 1 GHz the block takes 1.89% (13.2 mV) of it on VDD, 63% of the
-budget, so your grid from the bumps to the block's straps must drop no
-more than 1.11% (7.8 mV) at the same activity.
+charge 1.345 pJ on each edge of a macro's clock, and the saving of the
+data macros' clock gates is mostly that charge on the edges that the gates
+stop. A real SRAM's power on a clock edge while it is deselected differs.
+In a hierarchy the drops of the levels add. The specification allows 3% of
+0.7 V (21 mV) per rail. At 1 GHz the block takes 1.89% (13.2 mV) of it on
+VDD, 63% of the budget, so your grid from the bumps to the block's straps
+must drop no more than 1.11% (7.8 mV) at the same activity.
 
 Spare cells
 -----------
@@ -352,11 +360,13 @@ Every input is on the tie net and every output is free, so the spares are
 on no scan chain and no clock net. The spares are included in the netlist,
 the SPEF and the GDS of the hand-off and in the block's power.
 
-Release 3.0 has all 1,456 spares tied, in the same 91-cluster plan as
-release 2.1, with every logic cell within 20.4 um of a spare of each kind.
-Release 2.2's fix took 38 of release 2.1's spares. A fix that adds a
-register can't be made in metal on these releases, since they have no
-spare flip-flop (the design specification, Spare cells).
+Releases 3.0 and 3.1 have all 1,456 spares tied, in the same 91-cluster
+plan as release 2.1. In release 3.1 every logic cell lies within 20.3 um of
+a spare of each kind and 19.4 um of a tie cell, and the spares take
+148.6 um2, 1.72% of the 8,645 um2 of logic cells. Release 2.2's fix took 38
+of release 2.1's spares. A fix that adds a register can't be made in metal
+on these releases, since they have no spare flip-flop (the design
+specification, Spare cells).
 
 Programming the quotas
 ----------------------
@@ -400,7 +410,7 @@ above.
 - A thread scheduler that lets one thread go beyond four loads outstanding
   can hold both request ports low for an L2 round trip (finding S4, see
   `The scheduler's load rule`_).
-- The worst hold slack inside the block is +10.6 ps at FF, against the flow's
+- The worst hold slack of the block is +11.3 ps at FF, against the flow's
   stated margin of 10 ps. Flat timing of a top level can read hold inside a
   block 4 to 6 ps worse than the block alone, so time the block flat with
   its SPEF at the top's sign-off.
@@ -466,7 +476,7 @@ The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
 flat, model and model minus flat, in ps, at the worst port of each kind, on
-the layout of run R19:
+release 3.1's layout (run R21):
 
 .. list-table::
    :header-rows: 1
@@ -478,43 +488,43 @@ the layout of run R19:
      - ``pclk``: flat, model, difference
    * - SS
      - input setup
-     - 223.8, 224.2, +0.4
-     - 472.1, 472.6, +0.5
+     - 271.7, 271.7, 0.0
+     - 428.2, 429.0, +0.8
    * - SS
      - input hold
-     - 144.1, 154.2, +10.2
-     - 22.7, 28.5, +5.8
+     - 136.3, 139.0, +2.7
+     - 42.2, 52.4, +10.2
    * - SS
      - latest output
-     - 609.6, 610.0, +0.4
-     - 687.4, 688.1, +0.7
+     - 604.4, 605.1, +0.7
+     - 664.5, 664.5, 0.0
    * - SS
      - earliest output
-     - 299.7, 299.8, +0.1
-     - 189.9, 189.9, 0.0
+     - 278.1, 278.1, 0.0
+     - 216.0, 216.0, 0.0
    * - FF
      - input setup
-     - 113.8, 114.0, +0.2
-     - 218.7, 218.9, +0.2
+     - 140.3, 144.3, +4.1
+     - 194.9, 194.5, -0.4
    * - FF
      - input hold
-     - 89.2, 95.6, +6.4
-     - 29.1, 31.5, +2.4
+     - 86.2, 86.2, 0.0
+     - 44.1, 49.2, +5.0
    * - FF
      - latest output
-     - 359.7, 360.2, +0.5
-     - 356.6, 357.2, +0.6
+     - 361.3, 361.7, +0.4
+     - 355.4, 355.5, +0.1
    * - FF
      - earliest output
-     - 168.9, 168.7, -0.2
-     - 104.6, 104.6, 0.0
+     - 156.5, 156.4, -0.1
+     - 122.6, 122.6, 0.0
 
 The model is never more than 1 ps optimistic at any port. It is more
-pessimistic than flat timing on some inputs, up to 12.9 ps on setup and
-33.6 ps on hold, where OpenSTA and the router's timer, which
+pessimistic than flat timing on some inputs, up to 21.9 ps on setup and
+38.7 ps on hold, where OpenSTA and the router's timer, which
 writes the model, read the state-dependent arcs of some complex cells
 differently. Against the router's own flat timing every port is within
-1 ps. Ports whose flat
+1.6 ps. Ports whose flat
 paths are maximum-delay bounds (``rst_n``, ``presetn``, ``scan_in``,
 ``scan_out``) are left out of the table, because the model turns them into
 clock checks.
@@ -522,21 +532,24 @@ clock checks.
 Earlier releases
 ----------------
 
-Releases 2.0 to 3.0 keep the outline, the pins and their order, so their
+Releases 2.0 to 3.1 keep the outline, the pins and their order, so their
 abstract is the same file as that of releases 1.0 and 1.1,
 ``views/lsu.lef``, and the block drops into a floorplan made for them.
-Releases 2.0, 2.1 and 3.0 were each laid out anew, and release 2.2 changes
-release 2.1's wiring on M1 to M4, so each release's netlist, parasitics
-and timing models are its own, and a top that was timed with an earlier
-release's models must be timed again with those of release 3.0. Releases
-1.0 to 2.2 clock every macro in every cycle. At TT on the sustained
-workload they draw 129.4 to 129.75 mW at 900 MHz, and releases 2.0 to 2.2
-143.6 to 143.9 mW at 1 GHz (estimates), where release 3.0 draws 94.2 and
-104.5 mW.
+Releases 2.0, 2.1, 3.0 and 3.1 were each laid out anew, and release 2.2
+changes release 2.1's wiring on M1 to M4. Each release's netlist,
+parasitics and timing models are therefore its own, and a top that was
+timed with an earlier release's models must be timed again with those of
+release 3.1. Releases 1.0 to 2.2 clock every macro in every cycle. At TT
+on the sustained workload they draw 129.4 to 129.75 mW at 900 MHz, and
+releases 2.0 to 2.2 143.6 to 143.9 mW at 1 GHz (estimates). Release 3.0
+draws 94.2 mW at 900 MHz and 104.5 mW at 1 GHz, and release 3.1 draws
+93.3 mW and 103.5 mW. Release 3.0's placement was spread (run R20), and
+its layout has 9,144.4 um2 of standard cells and 744,096 um of wire, where
+release 3.1's has 8,793.8 um2 and 680,927 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 17 17 17 17 17
+   :widths: 10 15 15 15 15 15 15
 
    * - Item
      - 1.0 (R8, commit c73cbf9)
@@ -544,15 +557,18 @@ workload they draw 129.4 to 129.75 mW at 900 MHz, and releases 2.0 to 2.2
      - 2.0 (R13, commit 4cef891)
      - 2.1 (R14, commit 1980d1e)
      - 2.2 (R16, commit cd10500)
+     - 3.0 (R19, commit ad97078)
    * - Core clock signed off
      - 1.111 ns
      - 1.111 ns
      - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
+     - 1.000 ns, and 1.111 ns
    * - Stray R beats
      - written into the cache
      - dropped (interface specification, Stray read beats)
+     - dropped, as 1.1
      - dropped, as 1.1
      - dropped, as 1.1
      - dropped, as 1.1
@@ -563,24 +579,35 @@ workload they draw 129.4 to 129.75 mW at 900 MHz, and releases 2.0 to 2.2
      - as 1.0
      - its own buffered stores' bytes, zero elsewhere (interface
        specification, AXI error responses)
+     - as 2.2
+   * - Data macros' clocks
+     - every cycle
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - as 1.0
+     - gated, and clocked 48 to 74 ps after the registers' mean at SS
    * - ``clk`` mean arrival at SS
      - 194.3 ps
      - 194.3 ps
      - 187.7 ps
      - 178.7 ps
      - 178.7 ps, release 2.1's tree
+     - 219.0 ps
    * - Spare cells
      - none
      - none
      - none
      - 91 clusters (`Spare cells`_)
      - as 2.1, 38 spares taken by the fix
+     - as 2.1, all tied
    * - Timing models
      - ``views/`` at its commit
      - ``views/1.1/`` at its commit
      - ``views/`` at its commit
      - ``views/`` at its commit
-     - ``views/``
+     - ``views/`` at its commit
+     - ``views/`` at its commit
 
 Release 1.1 was release 1.0 with one functional ECO in the miss table, and
 releases 2.0 and 2.1 have the same fix in their RTL. The rule under `Reset the L2 port

@@ -1166,6 +1166,11 @@ cycles at the two grades, the bank read registers in 19.5 to 22.3%, and the
 fill beat registers in none of the workload's window, which hits in the
 cache.
 
+Release 3.1 draws 103.48 mW at 1 GHz and 93.29 mW at 900 MHz (run R21,
+estimates), 0.99 and 0.90 mW below release 3.0, mostly in the
+combinational line and the clock tree, whose repair buffers and wire it
+recovered. Its lines are in run R21's record.
+
 Power grid
 ----------
 
