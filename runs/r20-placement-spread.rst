@@ -3,14 +3,17 @@ Run R20: the cause of release 3.0's spread placement, and its fixes
 
 Release 3.0's layout was larger than release 2.2's in every figure that the
 clock gates should not have moved: 9,144.4 against 8,858.2 um2 of cells,
-744,096 against 679,095 um of wire, and 2,432 against 1,455 hold cells. R20
+744,096 against 680,190 um of wire, and 2,432 against 1,455 hold cells. R20
 split the netlist from the flow at placement, found the cause there, and
 then built the whole layout eight times on eight threads while the fixes
 went in, one or two at a time. Each build was judged on its final layout
-with ``tests/layout_spread.py`` and the flow's own timing, and build F1
-also with sign-off's ``placement``, ``electrical``, ``slack`` and
-``routing`` checks at 1.000 ns. Release 2.1's layout (run R14) is release
-2.2's, since 2.2 changed metal only.
+with ``tests/layout_spread.py`` and the flow's own timing. Build F1 also
+ran sign-off's ``placement``, ``electrical``, ``slack`` and ``routing``
+checks at 1.000 ns, build B its ``electrical`` check, and build F3 a whole
+sign-off of ``signoff/lsu.toml``, which failed only the rebuilt check (the
+timing models, committed next) and the record check (3.0's figures).
+Release 2.1's layout (run R14) is release 2.2's, since 2.2 changed metal
+only.
 
 The cause
 ---------
@@ -279,7 +282,6 @@ Not done
 --------
 
 The load-buffer slots stay taller than release 2.1's (66 to 68 um against
-42 um), and the hold chains between gated and free registers stay. Only
-build F1 ran sign-off's checks before the release build. The trials of the
-first region, of the 2.1 scripts and of the netlists with gates taken out
-are placements only.
+42 um), and the hold chains between gated and free registers stay. The
+trials of the first region, of the 2.1 scripts and of the netlists with
+gates taken out are placements only.
