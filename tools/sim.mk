@@ -65,6 +65,28 @@ bench-one: $(TB_BINARY)
 	  --build-threads $(TB_THREADS) --cache $(TB_BUILD)/poppy/cache \
 	  $(call tb_args,$(TEST)) | tee $(TB_BUILD)/poppy/$(TEST).log
 
+# The gate check must fail on RTL with a data macro's chip enable tied high.
+# The patch goes into a copy of the sources, built apart from the bench.
+GATE_BAD_BUILD := $(TB_BUILD)/gate-bad
+GATE_BAD_PATCH := tests/cases/gate_enable_high.patch
+
+.PHONY: gate-check-bad
+
+gate-check-bad:
+	@rm -rf $(GATE_BAD_BUILD) && mkdir -p $(GATE_BAD_BUILD)/src
+	@cp -r rtl sim model tb $(GATE_BAD_BUILD)/src/
+	@patch -s -d $(GATE_BAD_BUILD)/src -p1 < $(GATE_BAD_PATCH)
+	@cd $(GATE_BAD_BUILD)/src && poppy verilate --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps -f tb/bench.f --top-module $(TB_TOP) -Mdir ../verilator > ../build.log 2>&1
+	@$(GATE_BAD_BUILD)/verilator/V$(TB_TOP) $(call tb_args,latency) > $(GATE_BAD_BUILD)/latency.log 2>&1 || true
+	@if grep -q "gated edges in a cycle whose enable was 0" $(GATE_BAD_BUILD)/latency.log \
+	   && grep -q "BENCH FAIL" $(GATE_BAD_BUILD)/latency.log; then \
+	  grep -m1 "gated edges in a cycle whose enable was 0" $(GATE_BAD_BUILD)/latency.log | cut -c1-160; \
+	  echo "gate-check-bad: the gate check failed on a macro enable tied high, as it must"; \
+	else \
+	  echo "gate-check-bad: the gate check did not fail, see $(GATE_BAD_BUILD)/latency.log"; false; \
+	fi
+
 # Gate-level runs on the synthesized and laid-out netlists, with the kit's
 # cell models (renamed for each threshold flavour) and the macros' own models
 GATE_THREADS := 3
