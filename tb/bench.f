@@ -29,3 +29,4 @@ tb/lsu_scoreboard.sv
 tb/lsu_l2_model.sv
 tb/lsu_apb_driver.sv
 tb/lsu_tb.sv
+tb/lsu_gate_check.sv

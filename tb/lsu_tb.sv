@@ -456,6 +456,7 @@ module lsu_tb;
       @(posedge clk);
     end
     armed = 1;
+    first_reset_done = 1;
     u_scoreboard.armed = 1;
     phase("out of reset");
   endtask
@@ -3092,6 +3093,101 @@ module lsu_tb;
     end
   endtask
 
+  // H1: a load that joined a failed fill returns the bytes of an older store
+  // of its own thread that is still buffered, and zero for the rest. Thread 0
+  // is at its quota of one, with a held read, so its store to line X waits in
+  // the store buffer without joining a fill. Thread 1's load then allocates
+  // the read of X, which fails, and thread 0's load of the store's word joins
+  // it. The waiting store looks up again on the 16-cycle tick, and joins the
+  // failed fill if the tick falls while that fill is read, so each trial
+  // starts at another phase of the tick. Once the held read goes, a store
+  // still waiting reads X again and writes, so a later load of another thread
+  // tells which trials kept the store. Both outcomes have exact values.
+  task automatic error_forward_store();
+    longint unsigned start;
+    int kept;
+    int discarded;
+
+    // Let the APB side see the clk domain out of reset first
+    cycles(60);
+    set_quota(0, 1);
+    start = edge_number;
+    kept = 0;
+    discarded = 0;
+    for (int trial = 0; trial < 16 && !case_stopped(); trial++) begin
+      logic [39:0] held;
+      logic [39:0] failing;
+      logic [63:0] value;
+      logic [63:0] old;
+      logic [63:0] written;
+      int joined;
+      int other;
+      int later;
+      held = control.fresh_line(20 + trial);
+      failing = control.fresh_line(40 + trial);
+      old = l2_word(failing + 40'd8);
+      value = random_data();
+      if (value[31:0] == old[31:0]) begin
+        value = ~value;
+      end
+      written = {old[63:32], value[31:0]};
+      u_l2.read_delay_min = 1;
+      u_l2.read_delay_max = 1;
+
+      // Take thread 0's one quota slot with a held read
+      u_l2.held_lines[longint'(held)] = 1;
+      u_l2.read_error_lines[longint'(failing)] = 1;
+      void'(load(0, 0, 3, held + 40'd8, edge_number + 1));
+      wait_read(longint'(held));
+      cycles(4);
+      while ((edge_number - start) % 16 != longint'(trial)) begin
+        @(posedge clk);
+      end
+      phase($sformatf("error_forward_store: trial %0d, store to %h at edge %0d of 16", trial, failing + 40'd8, trial));
+
+      // Store, another thread's miss and the joining load
+      void'(store(0, 0, 2, failing + 40'd8, value, edge_number + 1));
+      other = load(1, 1, 3, failing + 40'd16, edge_number + 3);
+      joined = load(0, 0, 3, failing + 40'd8, edge_number + 4);
+      wait_read(longint'(failing));
+      for (int k = 0; k < 200 && !(has_returned(joined) && has_returned(other)); k++) begin
+        @(posedge clk);
+      end
+      expect_reads(longint'(failing), 1, "error_forward_store: one read before the held read goes");
+
+      // Let the held read go, then read the word from another thread
+      u_l2.held_lines[longint'(held)] = 0;
+      wait_quiet(800, 40);
+      later = load(1, 2, 3, failing + 40'd8, edge_number + 1);
+      wait_quiet(400, 2);
+      expect_value("error_forward_store", other, 64'h0, "zero after the failed fill, since thread 1 has no buffered store");
+      if (has_returned(later) && has_returned(joined)) begin
+        phase($sformatf("  thread 2 reads %h after the new read, and the joining load returned %h",
+                        control.returned(later), control.returned(joined)));
+      end
+      if (!has_returned(later)) begin
+        case_error($sformatf("error_forward_store: load of %h did not return (%s)", failing + 40'd8, edge_text(later)));
+      end else if (control.returned(later) === written) begin
+        kept++;
+        control.reached("error_forward_store: the store stays buffered through the failed fill");
+        expect_value("error_forward_store", joined, {32'h0, value[31:0]},
+                     "the buffered store's bytes and zero, since the store did not wait for the failed fill");
+      end else if (control.returned(later) === old) begin
+        discarded++;
+        expect_value("error_forward_store", joined, 64'h0,
+                     "zero, since the store joined the failed fill on the tick and was discarded");
+      end else begin
+        case_error($sformatf("error_forward_store: thread 2's load of %h returned %h, neither the store's %h nor the L2's %h",
+                             failing + 40'd8, control.returned(later), written, old));
+      end
+      u_l2.read_delay_min = 4;
+      u_l2.read_delay_max = 12;
+    end
+    phase($sformatf("error_forward_store: the store stayed buffered in %0d trials and joined the failed fill in %0d",
+                    kept, discarded));
+    if (!case_stopped()) control.require_case("error_forward_store: the store stays buffered through the failed fill");
+  endtask
+
   // Bound on every access of the parked-load cases, counted from the release
   // of the held reads: four L2 round trips of up to 30 cycles (12 cycles of
   // delay, four beats, the bubble, AR issue) and four 16-cycle ticks, one
@@ -3753,12 +3849,13 @@ module lsu_tb;
     if (!case_stopped()) control.require_case("no_entry_order: new miss while a load waits for a free entry");
   endtask
 
-  // The miss table is full of held reads of threads 4 to 7. A load of
-  // thread 0 or 3 waits for a free entry behind none to three loads of its
-  // thread that joined held fills, so that it waits in each place of its
-  // thread's load buffer, and no other load waits for an entry. One held
-  // read is released, and a miss of thread 1 to a new line is accepted 0 to
-  // 11 cycles after that fill's bubble. The release moves by a cycle from
+  // The miss table is full of held reads of threads 4 to 7, with thread 2 in
+  // place of thread 6 when thread 6 waits. A load of thread 0, 3 or 6 waits
+  // for a free entry behind none to three loads of its thread that joined
+  // held fills, so that it waits in each place of its thread's load buffer,
+  // and no other load waits for an entry. One held read is released, and a
+  // miss of thread 1 to a new line is accepted 0 to 11 cycles after that
+  // fill's bubble. The release moves by a cycle from
   // trial to trial, so that it meets each phase of the 16-cycle tick on which
   // waiting loads are tried again. The freed entry must go to an access that
   // was already waiting: the waiting load, or the new miss once it has been
@@ -3767,10 +3864,10 @@ module lsu_tb;
   // was not read before it. The waiting and new lines are held as well, so
   // exactly one of them is read until the other held reads go.
   task automatic no_entry_handover();
-    int waiter_threads[2];
+    int waiter_threads[3];
     int trials;
     int raced;
-    waiter_threads = '{0, 3};
+    waiter_threads = '{0, 3, 6};
     trials = 0;
     raced = 0;
     foreach (waiter_threads[w]) begin
@@ -3793,11 +3890,11 @@ module lsu_tb;
           phase($sformatf("no_entry_handover: thread %0d's load waits in place %0d, new miss %0d cycles after the bubble",
                           thread, place, offset));
 
-          // Fill the table with held reads of threads 4 to 7
+          // Fill the table with held reads of other threads
           for (int i = 0; i < MISS_ENTRIES; i++) begin
             held.push_back(control.fresh_line(100 + i));
             u_l2.held_lines[longint'(held[i])] = 1;
-            last = load(i % 2, 4 + i % 4, 3, held[i], edge_number + 1 + longint'(i / 2));
+            last = load(i % 2, 4 + i % 4 == thread ? 2 : 4 + i % 4, 3, held[i], edge_number + 1 + longint'(i / 2));
           end
           wait_accepted(last, 200);
           cycles(20);
@@ -4023,7 +4120,7 @@ module lsu_tb;
               "order_drain_ahead", "error_rejoin_load", "error_rejoin_store", "error_store_unmapped",
               "error_store_live", "parked_load", "parked_load_tick", "queued_load_store",
               "discard_behind_lookup", "victim_reload_after_write", "spoiled_readout", "no_entry_order",
-              "no_entry_handover", "miss_mix", "apb_core_pulse"};
+              "no_entry_handover", "miss_mix", "error_forward_store", "apb_core_pulse"};
     if (hazard_case != "") begin
       bit known;
       known = 0;
@@ -4059,6 +4156,7 @@ module lsu_tb;
         "no_entry_order":       no_entry_order();
         "no_entry_handover":    no_entry_handover();
         "miss_mix":             miss_mix();
+        "error_forward_store":  error_forward_store();
         default:                apb_core_pulse();
       endcase
       phase($sformatf("case %s: %0d errors", names[i], case_errors));

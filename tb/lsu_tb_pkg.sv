@@ -52,6 +52,7 @@ package lsu_tb_pkg;
   longint unsigned edge_number = 0;
   longint unsigned pclk_edge_number = 0;
   int              bench_error_count = 0;
+  bit              first_reset_done = 0;
   int              error_limit = 10;
   int              next_request_id = 1;
   lsu_reference    reference;
