@@ -73,7 +73,7 @@ early: $(FLOW_PLACED_DEF) $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 # Show each own check failing once on a bad input
-bad-inputs: check-floorplan-bad check-spares-bad layout-spread-bad $(ECO_BAD_INPUTS) check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
+bad-inputs: check-floorplan-bad check-spares-bad check-spares-register-bad check-spares-clock-bad layout-spread-bad gate-check-bad $(ECO_BAD_INPUTS) check-gds-layers-bad check-straps-bad check-vt-bad scan-sim-bad xcheck-bad views-check-bad
 	@echo "bad-inputs: every own check failed on its bad input"
 
 # CI checks the current RTL through the flow's placement, without the
@@ -82,14 +82,14 @@ ci:
 	$(MAKE) ECO_METAL_ONLY=0 ci-steps
 	@echo "ci: every step finished"
 
-ci-steps: lock bench-check place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad check-spares-bad
+ci-steps: lock bench-check bench-verilator place check-floorplan equivalence-placed early scan-sim xcheck check-floorplan-bad check-spares-bad check-spares-register-bad check-spares-clock-bad
 
 # Feed points on the M7 straps of the final layout
 power-sources: $(FLOW_BUILD)/5_final.def flow/power_sources.py
 	python3 flow/power_sources.py --def $(FLOW_BUILD)/5_final.def --out signoff/lsu.sources.toml
 
 # Targets the sign-off command does not measure
-own-checks: scan-sim xcheck layout-reports views-check bad-inputs
+own-checks: bench-verilator scan-sim xcheck layout-reports views-check bad-inputs
 	$(FLOW_CHECK) --def $(FLOW_BUILD)/5_final.def --floorplan-def $(LAYOUT_FLOORPLAN_DEF) $(SPARES_USED)
 	@echo "own-checks: every own check passed"
 

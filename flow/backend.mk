@@ -41,7 +41,7 @@ $(FLOW_BUILD)/3_cts.odb: $(BACKEND_PLACED) $(call content,flow/cts.tcl flow/scan
 	@$(BACKEND_ENV) $(PNR) -no_init -exit -log $(FLOW_BUILD)/3_cts/log.txt flow/cts.tcl > /dev/null
 
 # Global and detailed routing. ROUTE_SLACK_LIMIT (ps) lets a design that
-# misses timing on global routes by more than 15% of the period be routed
+# misses timing on global routes by more than 5% of the period be routed
 # all the same.
 route: $(FLOW_BUILD)/4_route.odb
 

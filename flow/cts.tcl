@@ -58,6 +58,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off their nets, $gated_macros behind clock gates left on the tree"
 
+# Take the spare flip-flops' clock pins off clk too
+#
+# The spare registers stand in the spare clusters, often in channels away
+# from other registers, and the tree builder gave them 98 buffers of their
+# own (run R22). Each is hung on the nearest leaf net once the tree is built.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_flop_\d+$} [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $spare_clocks] spare flip-flop clock pins taken off their nets"
+
 # Build the trees of clk and pclk from buffers alone, so that a macro hung on
 # any leaf keeps the clock's polarity
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -150,6 +165,40 @@ foreach pair $macro_clocks {
     -load_pins [list [get_pins "[$macro getName]/[[$macro_pin getMTerm] getName]"]] \
     -location $location -buffer_name macro_clock_buffer -net_name macro_clock
   puts [format "cts: %s behind a sibling of %s on %s, %.1f um away" [$macro getName] [$leaf_buffer getName] \
+    [$parent getName] [expr {double($nearest_distance) / $dbu}]]
+}
+
+# Hang each spare flip-flop on the leaf net nearest to it. One farther than
+# 20 um from every leaf buffer gets a buffer of its own beside that leaf
+# buffer, as a tag macro does, since a stub of up to 75 um would load the
+# leaf net and delay its registers (run R22).
+set spare_stub_limit [expr {20 * $dbu}]
+foreach pair $spare_clocks {
+  lassign $pair clock_pin root
+  set flop [$clock_pin getInst]
+  lassign [$clock_pin getAvgXY] placed pin_x pin_y
+  lassign [nearest_leaf_buffer $root $pin_x $pin_y] leaf_buffer nearest_distance
+  if {$leaf_buffer eq ""} {
+    error "cts: no leaf buffer on [$root getName] for [$flop getName]"
+  }
+  if {$nearest_distance <= $spare_stub_limit} {
+    foreach output [$leaf_buffer getITerms] {
+      if {[$output isOutputSignal]} {
+        $clock_pin connect [$output getNet]
+      }
+    }
+    puts [format "cts: %s on the leaf net of %s, %.1f um away" [$flop getName] [$leaf_buffer getName] \
+      [expr {double($nearest_distance) / $dbu}]]
+    continue
+  }
+  set parent [input_net $leaf_buffer]
+  $clock_pin connect $parent
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  set location [list [expr {($leaf_x + $pin_x) / 2.0 / $dbu}] [expr {($leaf_y + $pin_y) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+    -load_pins [list [get_pins "[$flop getName]/CLK"]] \
+    -location $location -buffer_name spare_clock_buffer -net_name spare_clock
+  puts [format "cts: %s behind a sibling of %s on %s, %.1f um away" [$flop getName] [$leaf_buffer getName] \
     [$parent getName] [expr {double($nearest_distance) / $dbu}]]
 }
 

@@ -14,6 +14,7 @@ OPENROAD ?= openroad
 # from each kind (the specification, Spare cells)
 SPARE_CLUSTER = flow/spare_cluster.csv
 SPARE_REACH_UM = 21
+SPARE_REGISTER_REACH_UM = 33
 
 # Slow corner of every threshold flavour, then the macros
 FLOW_VTS = L R SL
@@ -43,6 +44,7 @@ FLOW_ENV = DESIGN_NAME=lsu \
 	SDC_FILE=$(FLOW_SDC) \
 	SPARE_CLUSTER=$(SPARE_CLUSTER) \
 	SPARE_REACH_UM=$(SPARE_REACH_UM) \
+	SPARE_REGISTER_REACH_UM=$(SPARE_REGISTER_REACH_UM) \
 	RESULTS_DIR=$(FLOW_BUILD)
 
 # Files that other stages and checks take
@@ -52,7 +54,8 @@ FLOW_PLACED_NETLIST = $(FLOW_BUILD)/2_place.v
 
 FLOW_KIT_FILES = $(FLOW_KIT)/tech.lef $(FLOW_KIT)/make_tracks.tcl $(FLOW_KIT)/setRC.tcl $(FLOW_KIT)/fastroute.tcl
 
-.PHONY: kit floorplan place check-floorplan check-floorplan-bad check-spares-bad
+.PHONY: kit floorplan place check-floorplan check-floorplan-bad check-spares-bad check-spares-register-bad \
+	check-spares-clock-bad
 
 # Seven-layer stack, read from the installed kit on every call
 kit:
@@ -97,7 +100,8 @@ $(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(call content,$(FLOW_S
 
 # Floorplan targets on the placed design, and once on a bad input that must fail
 FLOW_CHECK = python3 tests/check_floorplan.py --kit $(FLOW_KIT) --pin-order flow/pin_order.csv \
-	--spare-cluster $(SPARE_CLUSTER) --spare-reach-um $(SPARE_REACH_UM) --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
+	--spare-cluster $(SPARE_CLUSTER) --spare-reach-um $(SPARE_REACH_UM) \
+	--spare-register-reach-um $(SPARE_REGISTER_REACH_UM) --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 
 check-floorplan: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES) $(SPARE_CLUSTER)
 	$(FLOW_CHECK) --def $(FLOW_PLACED_DEF) --floorplan-def $(FLOW_FLOORPLAN_DEF)
@@ -122,6 +126,39 @@ check-spares-bad: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES)
 		echo "check-spares-bad: the design with a cluster removed failed, as it must"; \
 	else \
 		cat $(SPARES_BAD_DEF).log; echo "check-spares-bad: failed, but not on the spares' reach"; false; \
+	fi
+
+# The register reach must fail with the register group in the channel
+# between banks 2 and 3 removed
+SPARES_REGISTER_BAD_DEF = $(FLOW_BUILD)/2_place/spares_register_bad.def
+
+check-spares-register-bad: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES)
+	python3 tests/spares/remove_cluster.py $(FLOW_PLACED_DEF) --near 81.4 181.6 --kinds flop mux muxinv \
+		-o $(SPARES_REGISTER_BAD_DEF)
+	@if $(FLOW_CHECK) --def $(SPARES_REGISTER_BAD_DEF) --floorplan-def $(FLOW_FLOORPLAN_DEF) \
+			> $(SPARES_REGISTER_BAD_DEF).log; then \
+		echo "check-spares-register-bad: the design with a register group removed passed"; false; \
+	elif grep -q "^FAIL  spare reach" $(SPARES_REGISTER_BAD_DEF).log; then \
+		grep "^FAIL" $(SPARES_REGISTER_BAD_DEF).log | cut -c1-240; \
+		echo "check-spares-register-bad: the design with a register group removed failed, as it must"; \
+	else \
+		cat $(SPARES_REGISTER_BAD_DEF).log; echo "check-spares-register-bad: failed, but not on the spares' reach"; false; \
+	fi
+
+# The spare connections must fail with a spare flip-flop's clock pin moved
+# onto its cluster's tie net
+SPARES_CLOCK_BAD_DEF = $(FLOW_BUILD)/2_place/spares_clock_bad.def
+
+check-spares-clock-bad: $(FLOW_PLACED_DEF) $(FLOW_FLOORPLAN_DEF) $(FLOW_KIT_FILES)
+	python3 tests/spares/move_pin.py $(FLOW_PLACED_DEF) --kind flop --pin CLK -o $(SPARES_CLOCK_BAD_DEF)
+	@if $(FLOW_CHECK) --def $(SPARES_CLOCK_BAD_DEF) --floorplan-def $(FLOW_FLOORPLAN_DEF) \
+			> $(SPARES_CLOCK_BAD_DEF).log; then \
+		echo "check-spares-clock-bad: the design with a spare flip-flop's clock tied low passed"; false; \
+	elif grep -q "^FAIL  spare connections" $(SPARES_CLOCK_BAD_DEF).log; then \
+		grep "^FAIL" $(SPARES_CLOCK_BAD_DEF).log | cut -c1-160; \
+		echo "check-spares-clock-bad: the design with a spare flip-flop's clock tied low failed, as it must"; \
+	else \
+		cat $(SPARES_CLOCK_BAD_DEF).log; echo "check-spares-clock-bad: failed, but not on the spare connections"; false; \
 	fi
 
 # Setup paths by class (flow/path_classes.tcl) on a database of the flow:

@@ -23,7 +23,6 @@ proc count_clock_gates {block} {
   }
   return $count
 }
-set clock_gates [count_clock_gates $block]
 
 # Hold the AXI port registers under their pins
 source [file dirname [info script]]/port_registers.tcl
@@ -31,16 +30,17 @@ source [file dirname [info script]]/port_registers.tcl
 # Hold the line-state array east of the upper banks
 source [file dirname [info script]]/unit_regions.tcl
 
-# Place once for the scan chains' order
+# Place once for the spare clusters and the scan chains' order
 global_placement -density $density
+
+# Insert the spare clusters, whose flip-flops the chains take
+source [file dirname [info script]]/spares.tcl
+set clock_gates [count_clock_gates $block]
 
 # Stitch the chains and buffer scan_en
 source [file dirname [info script]]/scan_stitch.tcl
 source [file dirname [info script]]/scan_enable.tcl
 global_connect
-
-# Insert the spare clusters
-source [file dirname [info script]]/spares.tcl
 
 # Place for timing, then buffer the ports and repair slew, load and fanout
 global_placement -timing_driven -density $density -skip_initial_place

@@ -2,23 +2,24 @@
 
 # The clusters are placed after the first global placement, where every
 # logic cell has its neighbourhood. Each logic cell must lie within
-# SPARE_REACH_UM (Manhattan) of a cluster once placed for timing, so the
+# SPARE_REACH_UM (Manhattan) of a cluster once placed for timing, and within
+# SPARE_REGISTER_REACH_UM of a cluster that holds a spare register, so each
 # cover is planned with the bins' half size and the clusters' own spread
 # taken off.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
-set reach_um $::env(SPARE_REACH_UM)
 set bin_um 2.0
 set step_um 2.0
 set spread_um 3.0
-set cover_um [expr {$reach_um - $bin_um - $spread_um}]
 set bin [expr {round($bin_um * $micron)}]
-set cover_bins [expr {int(floor($cover_um / $bin_um))}]
 set step [expr {round($step_um / $bin_um)}]
+set cover_bins [expr {int(floor(($::env(SPARE_REACH_UM) - $bin_um - $spread_um) / $bin_um))}]
+set register_cover_bins [expr {int(floor(($::env(SPARE_REGISTER_REACH_UM) - $bin_um - $spread_um) / $bin_um))}]
 
-# Read the cluster's cells and the tie cell's fanout
+# Read the cluster's cells, the tie cell's fanout and the register group
 set kinds {}
+set register_kinds {}
 set tie_master ""
 set tie_fanout 0
 set plan [open $::env(SPARE_CLUSTER)]
@@ -26,13 +27,15 @@ foreach line [split [read $plan] "\n"] {
   if {$line eq "" || [string match "#*" $line] || [string match "kind,*" $line]} {
     continue
   }
-  lassign [split $line ","] kind master count
+  lassign [split $line ","] kind master count group
   if {[$db findMaster $master] eq "NULL"} {
     error "spares: no cell $master in the libraries"
   }
   if {$kind eq "tie"} {
     set tie_master $master
     set tie_fanout $count
+  } elseif {$group eq "register"} {
+    lappend register_kinds [list $kind $master $count]
   } else {
     lappend kinds [list $kind $master $count]
   }
@@ -40,6 +43,11 @@ foreach line [split [read $plan] "\n"] {
 close $plan
 if {$tie_master eq "" || $tie_fanout < 1} {
   error "spares: $::env(SPARE_CLUSTER) names no tie cell with its fanout"
+}
+foreach needed {flop mux} {
+  if {[lsearch -index 0 $register_kinds $needed] < 0} {
+    error "spares: $::env(SPARE_CLUSTER) names no $needed in the register group"
+  }
 }
 
 # Collect the areas that a cluster must keep clear of
@@ -132,111 +140,128 @@ foreach row [$block getRows] {
 set open_bins [array size occupied]
 set logic_cells [llength [$block getInsts]]
 
-# List the bins that each clear site covers
-array unset covers
-set sites {}
-set columns [expr {[$core xMax] / $bin + 1}]
-set rows [expr {[$core yMax] / $bin + 1}]
-for {set column 0} {$column < $columns} {incr column $step} {
-  for {set row 0} {$row < $rows} {incr row $step} {
-    set x [expr {$column * $bin + $bin / 2}]
-    set y [expr {$row * $bin + $bin / 2}]
-    if {![spare_site_clear $x $y]} {
-      continue
-    }
-    set covered {}
-    for {set dx -$cover_bins} {$dx <= $cover_bins} {incr dx} {
-      set span [expr {$cover_bins - abs($dx)}]
-      for {set dy -$span} {$dy <= $span} {incr dy} {
-        set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-        if {[info exists occupied($key)]} {
-          lappend covered $key
-        }
+# Bins within a cover of a site
+proc site_cover {column row reach_bins} {
+  global occupied
+  set covered {}
+  for {set dx -$reach_bins} {$dx <= $reach_bins} {incr dx} {
+    set span [expr {$reach_bins - abs($dx)}]
+    for {set dy -$span} {$dy <= $span} {incr dy} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {[info exists occupied($key)]} {
+        lappend covered $key
       }
     }
-    if {[llength $covered] > 0} {
-      set covers($column,$row) $covered
-      lappend sites [list $column,$row [llength $covered]]
-    }
   }
+  return $covered
 }
 
 # Choose sites for the hardest bins first
 #
 # The bin that fewest sites reach takes, of those sites, the one that covers
 # most bins still open. This serves the narrow channels before the open
-# areas, where any of many sites will do.
-array unset reached_by
-foreach entry $sites {
-  set site [lindex $entry 0]
-  foreach key $covers($site) {
-    lappend reached_by($key) $site
+# areas, where any of many sites will do. Then each chosen site whose bins
+# all have another chosen site is dropped, the sites that cover fewest
+# first. The result is the chosen sites and the number of bins covered.
+proc choose_sites {candidates reach_bins} {
+  array set covers {}
+  array set reached_by {}
+  foreach site $candidates {
+    lassign [split $site ","] column row
+    set covered [site_cover $column $row $reach_bins]
+    if {[llength $covered] == 0} {
+      continue
+    }
+    set covers($site) $covered
+    foreach key $covered {
+      lappend reached_by($key) $site
+    }
   }
-}
-set open_keys [lsort -command {apply {{a b} {
-  expr {[llength $::reached_by($a)] - [llength $::reached_by($b)]}
-}}} [array names reached_by]]
-array unset done
-set chosen {}
-foreach key $open_keys {
-  if {[info exists done($key)]} {
-    continue
+  set open_keys {}
+  foreach key [array names reached_by] {
+    lappend open_keys [list $key [llength $reached_by($key)]]
   }
-  set best ""
-  set best_fresh -1
-  foreach site $reached_by($key) {
-    set fresh 0
-    foreach other $covers($site) {
-      if {![info exists done($other)]} {
-        incr fresh
+  array set done {}
+  set chosen {}
+  foreach entry [lsort -integer -index 1 $open_keys] {
+    set key [lindex $entry 0]
+    if {[info exists done($key)]} {
+      continue
+    }
+    set best ""
+    set best_fresh -1
+    foreach site $reached_by($key) {
+      set fresh 0
+      foreach other $covers($site) {
+        if {![info exists done($other)]} {
+          incr fresh
+        }
+      }
+      if {$fresh > $best_fresh} {
+        set best $site
+        set best_fresh $fresh
       }
     }
-    if {$fresh > $best_fresh} {
-      set best $site
-      set best_fresh $fresh
+    lappend chosen $best
+    foreach other $covers($best) {
+      set done($other) 1
     }
   }
-  lappend chosen $best
-  foreach other $covers($best) {
-    set done($other) 1
-  }
-}
-set uncovered [expr {$open_bins - [array size done]}]
 
-# Drop each chosen site whose bins all have another chosen site, the
-# sites that cover fewest first
-array unset times
-foreach site $chosen {
-  foreach key $covers($site) {
-    incr times($key)
-  }
-}
-set ranked [lsort -command {apply {{a b} {
-  expr {[llength $::covers($a)] - [llength $::covers($b)]}
-}}} $chosen]
-set kept {}
-foreach site $ranked {
-  set needed 0
-  foreach key $covers($site) {
-    if {$times($key) < 2} {
-      set needed 1
-      break
-    }
-  }
-  if {$needed} {
-    lappend kept $site
-  } else {
+  array set times {}
+  set ranked {}
+  foreach site $chosen {
     foreach key $covers($site) {
-      incr times($key) -1
+      incr times($key)
+    }
+    lappend ranked [list $site [llength $covers($site)]]
+  }
+  set kept {}
+  foreach entry [lsort -integer -index 1 $ranked] {
+    set site [lindex $entry 0]
+    set needed 0
+    foreach key $covers($site) {
+      if {$times($key) < 2} {
+        set needed 1
+        break
+      }
+    }
+    if {$needed} {
+      lappend kept $site
+    } else {
+      foreach key $covers($site) {
+        incr times($key) -1
+      }
+    }
+  }
+  return [list $kept [array size done]]
+}
+
+# Choose the clusters' sites among the clear ones, then the clusters that
+# also hold a spare register among those
+set candidates {}
+set columns [expr {[$core xMax] / $bin + 1}]
+set rows [expr {[$core yMax] / $bin + 1}]
+for {set column 0} {$column < $columns} {incr column $step} {
+  for {set row 0} {$row < $rows} {incr row $step} {
+    if {[spare_site_clear [expr {$column * $bin + $bin / 2}] [expr {$row * $bin + $bin / 2}]]} {
+      lappend candidates $column,$row
     }
   }
 }
-set chosen $kept
+lassign [choose_sites $candidates $cover_bins] chosen covered_bins
+lassign [choose_sites $chosen $register_cover_bins] register_sites register_covered_bins
+set uncovered [expr {$open_bins - $covered_bins}]
+set register_uncovered [expr {$open_bins - $register_covered_bins}]
 
 # Place each cluster's cells in rows centred on its site
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cells_per_row 4
+set clock_root [[$block findBTerm clk] getNet]
+set scan_enable_root [[$block findBTerm scan_en] getNet]
+set register_groups 0
+set clocked_cells {}
 set spare_cells {}
 set spare_area 0
 set cluster 0
@@ -279,6 +304,33 @@ foreach site [lsort -dictionary $chosen] {
       expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }]
   }
+  # Add the register group. Its flip-flop is a sink of the clk tree from the
+  # start and a link of a scan chain, with D tied low. Behind a spare clock
+  # gate with its enable tied low, sign-off found no clock at the flip-flop
+  # in either mode (run R22), so a fix loads it through the group's
+  # multiplexer instead.
+  if {$site in $register_sites} {
+    foreach entry $register_kinds {
+      lassign $entry kind master count
+      for {set index 1} {$index <= $count} {incr index} {
+        set name ${prefix}_${kind}_$index
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        lappend members [list $name $master]
+        if {$kind eq "flop"} {
+          [$inst findITerm CLK] connect $clock_root
+          [$inst findITerm SE] connect $scan_enable_root
+          lappend inputs [$inst findITerm D]
+          lappend clocked_cells $name
+        } else {
+          lappend inputs {*}[lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+          }]
+        }
+      }
+    }
+    incr register_groups
+  }
+
   set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set index 1} {$index <= $ties} {incr index} {
     set name ${prefix}_tie_$index
@@ -311,7 +363,10 @@ foreach site [lsort -dictionary $chosen] {
       set inst [$block findInst [lindex $member 0]]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
+      # A flip-flop held don't-touch stops the tree builder
+      if {[lindex $member 0] ni $clocked_cells} {
+        $inst setDoNotTouch 1
+      }
       lappend spare_cells $inst
       if {$site_group ne ""} {
         $site_group addInst $inst
@@ -323,10 +378,13 @@ foreach site [lsort -dictionary $chosen] {
   incr cluster
 }
 set spare_area [expr {$spare_area / $micron / $micron}]
-puts [format "spares: %d clusters of %d cells, %.1f um2, covering %d of %d bins of the rows, for %d cells, within %.1f um of a site" \
-  $cluster [expr {[llength $spare_cells] / max($cluster, 1)}] $spare_area [array size done] $open_bins $logic_cells $cover_um]
-if {$uncovered > 0} {
-  puts "spares: $uncovered bins of the rows lie beyond every clear site"
+puts [format "spares: %d clusters of %d gates and their ties, %d of them with a register group, %d cells, %.1f um2" \
+  $cluster [expr {[llength $kinds] ? [tcl::mathop::+ {*}[lmap entry $kinds {lindex $entry 2}]] : 0}] \
+  $register_groups [llength $spare_cells] $spare_area]
+puts [format "spares: gates cover %d of %d bins of the rows within %.1f um of a site, registers %d within %.1f um, for %d cells" \
+  $covered_bins $open_bins [expr {$cover_bins * $bin_um}] $register_covered_bins [expr {$register_cover_bins * $bin_um}] $logic_cells]
+if {$uncovered > 0 || $register_uncovered > 0} {
+  puts "spares: $uncovered bins of the rows lie beyond every gate site, $register_uncovered beyond every register site"
 }
 
 # Legalize the clusters with the logic and hold them there

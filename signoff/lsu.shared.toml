@@ -95,7 +95,7 @@ built = "build/views/lsu_fast.lib"
 [[fault]]
 name = "floorplan_targets"
 build = "cp tests/cases/bad_floorplan.def build/flow/2_place.def"
-command = "python3 tests/check_floorplan.py --kit build/kit --pin-order flow/pin_order.csv --spare-cluster flow/spare_cluster.csv --spare-reach-um 21 --def build/flow/2_place.def --floorplan-def build/flow/1_floorplan.def --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+command = "python3 tests/check_floorplan.py --kit build/kit --pin-order flow/pin_order.csv --spare-cluster flow/spare_cluster.csv --spare-reach-um 21 --spare-register-reach-um 33 --def build/flow/2_place.def --floorplan-def build/flow/1_floorplan.def --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 says = "FAIL  outline"
 needs = ["build/flow/2_place.def", "build/flow/1_floorplan.def"]
 release = true
@@ -103,9 +103,33 @@ release = true
 [[fault]]
 name = "spare_cluster_removed"
 build = "python3 tests/spares/remove_cluster.py build/flow/2_place.def --near 28.9 45.0 -o build/flow/2_place.def"
-command = "python3 tests/check_floorplan.py --kit build/kit --pin-order flow/pin_order.csv --spare-cluster flow/spare_cluster.csv --spare-reach-um 21 --def build/flow/2_place.def --floorplan-def build/flow/1_floorplan.def --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+command = "python3 tests/check_floorplan.py --kit build/kit --pin-order flow/pin_order.csv --spare-cluster flow/spare_cluster.csv --spare-reach-um 21 --spare-register-reach-um 33 --def build/flow/2_place.def --floorplan-def build/flow/1_floorplan.def --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
 says = "FAIL  spare reach"
 needs = ["build/flow/2_place.def", "build/flow/1_floorplan.def"]
+release = true
+
+[[fault]]
+name = "spare_register_group_removed"
+build = "python3 tests/spares/remove_cluster.py build/flow/2_place.def --near 81.4 181.6 --kinds flop mux muxinv -o build/flow/2_place.def"
+command = "python3 tests/check_floorplan.py --kit build/kit --pin-order flow/pin_order.csv --spare-cluster flow/spare_cluster.csv --spare-reach-um 21 --spare-register-reach-um 33 --def build/flow/2_place.def --floorplan-def build/flow/1_floorplan.def --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+says = "FAIL  spare reach"
+needs = ["build/flow/2_place.def", "build/flow/1_floorplan.def"]
+release = true
+
+[[fault]]
+name = "spare_flop_clock_tied"
+build = "python3 tests/spares/move_pin.py build/flow/2_place.def --kind flop --pin CLK -o build/flow/2_place.def"
+command = "python3 tests/check_floorplan.py --kit build/kit --pin-order flow/pin_order.csv --spare-cluster flow/spare_cluster.csv --spare-reach-um 21 --spare-register-reach-um 33 --def build/flow/2_place.def --floorplan-def build/flow/1_floorplan.def --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef $FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+says = "FAIL  spare connections"
+needs = ["build/flow/2_place.def", "build/flow/1_floorplan.def"]
+release = true
+
+# The bench's clock gate check on a data macro's chip enable tied high
+[[fault]]
+name = "gate_enable_high"
+build = "patch -s -p1 < tests/cases/gate_enable_high.patch"
+command = "make bench-verilator"
+says = "gated edges in a cycle whose enable was 0"
 release = true
 
 [[fault]]

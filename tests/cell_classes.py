@@ -13,7 +13,7 @@ ADDED_CLASSES = [
     ("port buffers", r"^(input|output)\d+$", r""),
     ("tie cells, one per load", r"", r"^TIE"),
     ("scan-enable tree", r"^scan_en_tree_", r""),
-    ("clock-tree buffers", r"^(clkbuf_|clkload|macro_clock_buffer|(clk|pclk)_root_buffer)", r""),
+    ("clock-tree buffers", r"^(clkbuf_|clkload|macro_clock_buffer|spare_clock_buffer|(clk|pclk)_root_buffer)", r""),
     ("buffers on long, loaded or slow nets", r"^(rebuffer|load_slew|max_cap|max_length|fanout|wire|split)\d+$", r""),
     ("setup repair, remapped and cloned logic", r"^(remap|clone)\d+$", r""),
     ("hold repair", r"^hold\d+$", r""),

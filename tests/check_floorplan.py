@@ -24,6 +24,10 @@ CLOCK_CHAINS = {"clk": range(0, 16), "pclk": range(16, 17)}
 SPARE_AREA_PCT = 2.0
 SPARE_MACRO_CLEARANCE_UM = 4.0
 SPARE_EDGE_CLEARANCE_UM = 2.0
+SPARE_GROUPS = ("gate", "register")
+SPARE_CLOCK = "clk"
+SPARE_SCAN_ENABLE = "scan_en"
+REPEATERS = ("BUF", "INV", "HB", "CKINV")
 
 
 class Def:
@@ -224,6 +228,59 @@ class Checker:
             self.failures += 1
 
 
+class Connectivity:
+    """Drivers and loads of each net, by the pins' directions in the LEF"""
+
+    def __init__(self, design, lef_pins):
+        self.design = design
+        self.lef_pins = lef_pins
+        self.pin_nets = {}
+        self.drivers = {}
+        self.loads = {}
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                self.pin_nets[(instance, pin)] = net
+                if instance == "PIN":
+                    direction = design.pins.get(pin, {}).get("direction", "")
+                    (self.drivers if direction == "INPUT" else self.loads).setdefault(net, []).append((instance, pin))
+                    continue
+                direction = lef_pins.get(self.master(instance), {}).get(pin, "INPUT")
+                (self.drivers if direction == "OUTPUT" else self.loads).setdefault(net, []).append((instance, pin))
+
+    def master(self, instance):
+        return self.design.components.get(instance, ("", None))[0]
+
+    def pins_of(self, instance, direction):
+        return [p for p, d in self.lef_pins.get(self.master(instance), {}).items() if d == direction]
+
+    def fanout(self, net, passes=REPEATERS):
+        """Loads of a net, through any cells whose master starts with one of passes"""
+        found = []
+        pending = [net]
+        for _ in range(64):
+            if not pending:
+                break
+            current = pending.pop()
+            for instance, pin in self.loads.get(current, []):
+                if instance == "PIN" or not self.master(instance).startswith(passes):
+                    found.append((instance, pin))
+                    continue
+                outputs = self.pins_of(instance, "OUTPUT")
+                if outputs and self.pin_nets.get((instance, outputs[0])):
+                    pending.append(self.pin_nets[(instance, outputs[0])])
+        return found
+
+    def source(self, net, passes=REPEATERS):
+        """Driver of a net, back through any cells whose master starts with one of passes"""
+        for _ in range(64):
+            driver = self.drivers.get(net, [None])[0] if net else None
+            if driver is None or driver[0] == "PIN" or not self.master(driver[0]).startswith(passes):
+                return driver
+            inputs = self.pins_of(driver[0], "INPUT")
+            net = self.pin_nets.get((driver[0], inputs[0])) if inputs else None
+        return None
+
+
 def outline(design):
     """The die's L: box, notch and its corner"""
     xs = sorted({x for x, _ in design.die})
@@ -240,22 +297,38 @@ def segment_distance(point, start, end):
 
 
 def read_spare_cluster(path):
-    """Kinds of one spare cluster, with their cells and counts, and the tie cell's fanout"""
+    """Kinds of one spare cluster with their cells, counts and groups, the tie
+    cell and its fanout, and the lines that did not parse"""
     kinds = {}
     tie = None
+    unparsed = []
     with open(path) as stream:
-        rows = csv.DictReader(line for line in stream if not line.startswith("#"))
-        for row in rows:
-            if row["kind"] == "tie":
-                tie = (row["master"], int(row["count"]))
-            else:
-                kinds[row["kind"]] = (row["master"], int(row["count"]))
-    return kinds, tie
+        rows = [(number, [field.strip() for field in fields]) for number, fields in enumerate(csv.reader(stream), 1)
+                if fields and not fields[0].startswith("#")]
+    header = rows[0][1] if rows else []
+    if not {"kind", "master", "count"} <= set(header):
+        return kinds, tie, [f"{path} has no kind, master and count columns"]
+    for number, fields in rows[1:]:
+        row = dict(zip(header, fields))
+        group = row.get("group", "gate")
+        if len(fields) != len(header) or not row["count"].isdigit() or group not in SPARE_GROUPS:
+            unparsed.append(f"{path} line {number} unparsed: {','.join(fields)}")
+        elif row["kind"] == "tie":
+            tie = (row["master"], int(row["count"]))
+        else:
+            kinds[row["kind"]] = (row["master"], int(row["count"]), group)
+    if tie is None:
+        unparsed.append(f"{path} names no tie cell")
+    return kinds, tie, unparsed
 
 
-def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxes, core, args):
+def spare_rules(checker, design, sizes, connectivity, boxes, core, plan, args):
     """The spare clusters against the specification's spare plan"""
-    kinds, tie = read_spare_cluster(args.spare_cluster)
+    kinds, tie = plan
+    gate_kinds = {kind: cell for kind, cell in kinds.items() if cell[2] == "gate"}
+    register_kinds = {kind: cell for kind, cell in kinds.items() if cell[2] == "register"}
+    pin_nets, drivers, loads = connectivity.pin_nets, connectivity.drivers, connectivity.loads
+    lef_pins = connectivity.lef_pins
     centre = {}
     for name, (master, status) in design.components.items():
         if status and master in sizes:
@@ -263,50 +336,103 @@ def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxe
             w, h = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
             centre[name] = (x + w / 2, y + h / 2)
 
-    # Clusters: every kind in its count, placed and held
+    # Clusters: every gate kind in its count, the register group whole or
+    # absent, placed and held
     clusters = {}
     for name, (master, status) in design.components.items():
         match = re.fullmatch(r"(spare_\d+)_(\w+?)_(\d+)", name)
         if match:
             clusters.setdefault(match.group(1), []).append((match.group(2), master, status))
     faults = []
+    register_groups = 0
     for cluster, members in sorted(clusters.items()):
-        for kind, (master, count) in kinds.items():
-            held = [m for k, m, _ in members if k == kind and m == master]
-            if len(held) != count:
-                faults.append(f"{cluster} has {len(held)} {kind} of {count}")
+        held = {kind: len([m for k, m, _ in members if k == kind and m == cell[0]]) for kind, cell in kinds.items()}
+        for kind, (_, count, _) in gate_kinds.items():
+            if held[kind] != count:
+                faults.append(f"{cluster} has {held[kind]} {kind} of {count}")
+        if any(held[kind] for kind in register_kinds):
+            register_groups += 1
+            for kind, (_, count, _) in register_kinds.items():
+                if held[kind] != count:
+                    faults.append(f"{cluster} has {held[kind]} {kind} of {count} in its register group")
         if not any(k == "tie" and m == tie[0] for k, m, _ in members):
             faults.append(f"{cluster} has no tie cell")
+        strangers = [k for k, _, _ in members if k not in kinds and k != "tie"]
+        if strangers:
+            faults.append(f"{cluster} has {len(strangers)} cells of kinds outside the plan, such as {strangers[0]}")
         loose = [k for k, _, status in members if not status or status[0] not in ("FIRM", "FIXED")]
         if loose:
             faults.append(f"{cluster} has {len(loose)} cells not held in place")
-    spare_names = {f"{cluster}_{kind}" for cluster, members in clusters.items() for kind, _, _ in members}
+    if register_kinds and not register_groups:
+        faults.append("no cluster holds the register group")
     spares = {name for name in design.components if re.fullmatch(r"spare_\d+_\w+?_\d+", name)}
+    registers = ""
+    if register_kinds:
+        registers = (f"{register_groups} of them with a register group of "
+                     f"{sum(cell[1] for cell in register_kinds.values())} cells, ")
     checker.rule("spare clusters", bool(clusters) and not faults,
-                 f"{len(clusters)} clusters of {sum(c for _, c in kinds.values())} cells and their ties, "
-                 f"{len(spares)} spare cells" + (f"; {'; '.join(faults[:4])}" if faults else ""))
+                 f"{len(clusters)} clusters of {sum(cell[1] for cell in gate_kinds.values())} gates and their ties, "
+                 + registers + f"{len(spares)} spare cells" + (f"; {'; '.join(faults[:4])}" if faults else ""))
 
-    # Spares that a metal-only change took must each drive a net of the logic
+    # Scan links: a scan flip-flop's QN or SI, or a scan port
+    def scan_source(terminal):
+        if terminal is None:
+            return False
+        if terminal[0] == "PIN":
+            return re.fullmatch(r"scan_in(\[\d+\])?", terminal[1]) is not None
+        return terminal[1] == "QN" and connectivity.master(terminal[0]).startswith("SDFH")
+
+    def scan_sink(terminal):
+        if terminal[0] == "PIN":
+            return re.fullmatch(r"scan_out(\[\d+\])?", terminal[1]) is not None
+        return terminal[1] == "SI" and connectivity.master(terminal[0]).startswith("SDFH")
+
+    def describe(terminal):
+        return "nothing" if terminal is None else "/".join(terminal)
+
+    # Spares that a metal-only change took must each drive a net of the logic,
+    # beyond any scan link
     used = set()
     if args.spares_used:
         for line in open(args.spares_used):
             used.update(re.findall(r"\b(spare_\d+_\w+?_\d+)\b", line) if not line.startswith("#") else [])
         used.discard("")
         idle = [name for name in sorted(used) if name not in spares
-                or not loads.get(pin_nets.get((name, "Y")))]
+                or not any(not scan_sink(load) for pin in connectivity.pins_of(name, "OUTPUT")
+                           for load in connectivity.fanout(pin_nets.get((name, pin))))]
         checker.rule("spares used", bool(used) and not idle,
                      f"{len(used)} spare cells taken by {args.spares_used}, each driving the logic"
                      + (f"; not so: {', '.join(idle[:4])}" if idle else ""))
 
-    # Connections: inputs on the cluster's tie cells, outputs free, so no
-    # spare is on a scan chain, a clock or any net of the logic
+    # Connections: inputs on the cluster's tie cells and outputs free, so no
+    # spare gate is on a scan chain, a clock or any net of the logic. A spare
+    # flip-flop is clocked from clk and enabled from scan_en through buffers
+    # only, and is a link of a scan chain.
     faults = []
     for name in sorted(spares - used):
         master = design.components[name][0]
         cluster = re.match(r"spare_\d+", name).group(0)
+        clocked = "CLK" in lef_pins.get(master, {})
         for pin, direction in lef_pins.get(master, {}).items():
             net = pin_nets.get((name, pin))
-            if direction == "OUTPUT":
+            if clocked and pin in ("CLK", "SE"):
+                port = SPARE_CLOCK if pin == "CLK" else SPARE_SCAN_ENABLE
+                driver = connectivity.source(net, passes=("BUF",))
+                if driver != ("PIN", port):
+                    faults.append(f"{name}/{pin} is on {net or 'no net'}, driven from {describe(driver)}, "
+                                  f"not from {port} through buffers")
+            elif clocked and pin == "SI":
+                driver = connectivity.source(net)
+                if not scan_source(driver):
+                    faults.append(f"{name}/SI is on {net or 'no net'}, driven from {describe(driver)}, "
+                                  f"not by a scan link")
+            elif clocked and direction == "OUTPUT":
+                targets = connectivity.fanout(net) if net else []
+                others = [t for t in targets if not scan_sink(t)]
+                if not targets or others:
+                    faults.append(f"{name}/{pin} drives {describe(others[0]) if others else 'nothing'}, "
+                                  f"not only a scan link")
+            elif direction == "OUTPUT":
                 if master == tie[0]:
                     others = [i for i, _ in loads.get(net, []) if not i.startswith(cluster + "_")]
                     if net is None or others or len(loads.get(net, [])) > tie[1]:
@@ -318,8 +444,10 @@ def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxe
                 driver = drivers.get(net, [(None, None)])[0][0]
                 if not (driver and driver.startswith(cluster + "_tie_")):
                     faults.append(f"{name}/{pin} is on {net}, not on its cluster's tie cell")
+    flops = len([name for name in spares - used if "CLK" in lef_pins.get(design.components[name][0], {})])
     checker.rule("spare connections", bool(spares) and not faults,
                  f"{len(spares - used)} spare cells, inputs tied low in their cluster, outputs free"
+                 + (f", {flops} flip-flops on {SPARE_CLOCK}, {SPARE_SCAN_ENABLE} and a scan chain" if flops else "")
                  + (f"; {len(faults)} faults such as {'; '.join(faults[:3])}" if faults else ""))
 
     # Clearance from the macros and the core's edges
@@ -340,14 +468,18 @@ def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxe
                  f"{SPARE_EDGE_CLEARANCE_UM} um from the core's edges"
                  + (f"; {len(near)} closer, such as {'; '.join(near[:3])}" if near else ""))
 
-    # Reach: the farthest logic cell from each kind
+    # Reach: the farthest logic cell from each kind, the register kinds by
+    # their own limit
     logic = {name: point for name, point in centre.items()
              if name not in spares and not design.components[name][0].startswith(
                  ("fakeram", "TAPCELL", "FILLER", "DECAP"))}
     bucket = args.spare_reach_um
+    limits = {kind: args.spare_register_reach_um if cell[2] == "register" else args.spare_reach_um
+              for kind, cell in kinds.items()}
+    limits["tie"] = args.spare_reach_um
     worst = {}
     by_unit = {}
-    for kind in list(kinds) + ["tie"]:
+    for kind in limits:
         points = [centre[n] for n in spares if n in centre and re.fullmatch(rf"spare_\d+_{kind}_\d+", n)]
         grid = {}
         for x, y in points:
@@ -367,14 +499,20 @@ def spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxe
                     break
             if best > farthest[0]:
                 farthest = (best, name)
-            unit = re.sub(r"\[.*", "", name.split(".")[0]) if "." in name else "top"
-            by_unit[unit] = max(by_unit.get(unit, 0.0), best)
+            if kind not in register_kinds:
+                unit = re.sub(r"\[.*", "", name.split(".")[0]) if "." in name else "top"
+                by_unit[unit] = max(by_unit.get(unit, 0.0), best)
         worst[kind] = farthest
-    beyond = {kind: value for kind, value in worst.items() if value[0] > args.spare_reach_um}
+    beyond = {kind: value for kind, value in worst.items() if value[0] > limits[kind]}
+    register_reach = ""
+    if register_kinds:
+        register_reach = (f"; from each register kind, at most {args.spare_register_reach_um:.1f} um: "
+                          + ", ".join(f"{kind} {worst[kind][0]:.1f}" for kind in register_kinds))
     checker.rule("spare reach", bool(logic) and not beyond,
-                 f"farthest logic cell from each kind, at most {args.spare_reach_um:.1f} um: "
-                 + ", ".join(f"{kind} {value[0]:.1f}" for kind, value in worst.items())
-                 + f"; by unit: " + ", ".join(f"{unit} {value:.1f}" for unit, value in sorted(by_unit.items()))
+                 f"farthest logic cell from each gate kind, at most {args.spare_reach_um:.1f} um: "
+                 + ", ".join(f"{kind} {value[0]:.1f}" for kind, value in worst.items() if kind not in register_kinds)
+                 + register_reach
+                 + "; gates by unit: " + ", ".join(f"{unit} {value:.1f}" for unit, value in sorted(by_unit.items()))
                  + (f"; beyond: " + ", ".join(f"{kind} at {value[1]}" for kind, value in beyond.items())
                     if beyond else ""))
 
@@ -397,7 +535,10 @@ def main():
     parser.add_argument("--pin-order", default="flow/pin_order.csv")
     parser.add_argument("--spare-cluster", default="flow/spare_cluster.csv", help="cells of one spare cluster")
     parser.add_argument("--spare-reach-um", type=float, required=True,
-                        help="farthest that a logic cell may lie from each kind of spare")
+                        help="farthest that a logic cell may lie from each gate kind of spare")
+    parser.add_argument("--spare-register-reach-um", type=float,
+                        help="farthest that a logic cell may lie from each register kind; needed when the "
+                             "cluster file lists any")
     parser.add_argument("--spares-used", help="change list of a metal-only change, whose spares are taken")
     parser.add_argument("--lef", nargs="*", default=sorted(
         glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -411,6 +552,14 @@ def main():
         if not os.path.isfile(path):
             checker.rule("inputs", False, f"{path} is missing")
             return 1
+
+    # Spare plan, read before the DEF so that a bad one fails at once
+    kinds, tie, unparsed = read_spare_cluster(args.spare_cluster)
+    if any(cell[2] == "register" for cell in kinds.values()) and args.spare_register_reach_um is None:
+        unparsed.append(f"{args.spare_cluster} lists register kinds, but no --spare-register-reach-um is given")
+    if unparsed:
+        checker.rule("inputs", False, "; ".join(unparsed))
+        return 1
 
     print(f"check_floorplan: reading {args.placed}")
     design = Def(args.placed)
@@ -643,19 +792,9 @@ def main():
                  f"{cells - far} of {cells} cells within {TAP_REACH_UM:.0f} um of a tap in their row")
 
     # Scan chains from scan_in to scan_out, one clock each
-    pin_nets = {}
-    loads = {}
-    drivers = {}
-    for net, connections in design.nets.items():
-        for instance, pin in connections:
-            pin_nets[(instance, pin)] = net
-            if instance == "PIN":
-                direction = design.pins.get(pin, {}).get("direction", "")
-                (drivers if direction == "INPUT" else loads).setdefault(net, []).append((instance, pin))
-                continue
-            master = design.components.get(instance, ("", None))[0]
-            direction = lef_pins.get(master, {}).get(pin, "INPUT")
-            (drivers if direction == "OUTPUT" else loads).setdefault(net, []).append((instance, pin))
+    connectivity = Connectivity(design, lef_pins)
+    pin_nets, drivers = connectivity.pin_nets, connectivity.drivers
+    reached = connectivity.fanout
 
     def clock_of(instance):
         net = pin_nets.get((instance, "CLK"))
@@ -674,28 +813,6 @@ def main():
                 inputs = [p for p, d in lef_pins.get(master, {}).items() if d == "INPUT"]
                 net = pin_nets.get((driver[0], inputs[0])) if inputs else None
         return None
-
-    def is_repeater(instance):
-        master = design.components.get(instance, ("", None))[0]
-        return master.startswith(("BUF", "INV", "HB")) or master.startswith("CKINV")
-
-    def reached(net):
-        """Loads of a net, through any buffers and inverters that repair put on it"""
-        found = []
-        pending = [net]
-        for _ in range(64):
-            if not pending:
-                break
-            current = pending.pop()
-            for instance, pin in loads.get(current, []):
-                if instance != "PIN" and is_repeater(instance):
-                    master = design.components[instance][0]
-                    outputs = [p for p, d in lef_pins.get(master, {}).items() if d == "OUTPUT"]
-                    if outputs and pin_nets.get((instance, outputs[0])):
-                        pending.append(pin_nets[(instance, outputs[0])])
-                else:
-                    found.append((instance, pin))
-        return found
 
     scan_flops = {n for n, (m, _) in design.components.items() if m.startswith("SDFH")}
     on_chain = set()
@@ -741,7 +858,7 @@ def main():
                  f"pclk chain {lengths.get(16, 0)}"
                  + (f"; {'; '.join(chain_faults[:4])}" if chain_faults else ""))
 
-    spare_rules(checker, design, sizes, lef_pins, pin_nets, drivers, loads, boxes, core, args)
+    spare_rules(checker, design, sizes, connectivity, boxes, core, (kinds, tie), args)
 
     print(f"check_floorplan: {checker.failures} rules failed")
     return 1 if checker.failures else 0
