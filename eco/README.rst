@@ -77,6 +77,43 @@ Files
     equivalence check proves its result. Their make rules and sign-off
     configuration are those of commit b69c2ae.
 
+Spare-register trial
+--------------------
+
+``trial_3.2/`` holds a trial of the method on release 3.2's spare registers.
+It adds ``STATUS`` bit 2, set when the miss table drops a read beat whose ID
+names an entry (``stray_status.patch``), on a copy of a built release 3.2
+layout. ``register_change.py`` finds the terms in the base netlist by
+structure, times the nets that it taps on the base layout, and takes the
+nearest register group and gate spares. The flip-flop's load-enable
+multiplexer is the group's ``AO22``, with the reset folded into the enable
+and the value, since ``SDFHx1`` has no reset. The flip-flop keeps its clock,
+scan enable and chain links.
+
+With ``build/`` a copy of the base layout's build folder:
+
+::
+
+    make eco-trial BASE=BASE_BUILD
+    signoff run eco/trial_3.2/lsu_trial.toml --only frozen,equiv \
+        -D base=BASE_BUILD -D synth=PATCHED_SYNTH_NETLIST --out OUT
+
+``make eco-trial`` derives the list into ``build/eco_trial/`` and runs the
+ECO stage, ``hold_route.py``, the finishing stage and the GDS in
+``build/flow``. The base is only read. ``register_change.txt`` is the list
+that the script wrote for release 3.2's layout (run R23).
+
+In the first trial, on an earlier candidate layout, ``make equivalence``
+did not pair the used spare flip-flop
+with the RTL's register and ended inconclusive, so its proof against the
+patched RTL ran on a copy of the final netlist in which the flip-flop
+carries the register's name. Sign-off's equiv check paired it as it is.
+
+In the first trial's base, ``r_valid_q`` lay only on nets wired up to M5 or
+higher, so a change routed on M2 to M4 could not see a dropped beat of ID 12
+to 15, and the patch reports the 12 entries' IDs alone. Release 3.2's
+layout was not searched for a low net of ``r_valid_q``.
+
 A later fix
 -----------
 
@@ -86,6 +123,7 @@ release's layout can start from it: ``ECO_METAL_ONLY=1`` with ``BASE_COMMIT``
 ``sha256sum`` of that release's ``5_final.def``, as ``base_2.1.sha256``
 holds run R14's), ``BASE_RELEASE_CHANGES`` (the fix's change list) and
 ``BASE_THREADS`` (the base run's thread count). Their defaults are release
-2.2's. ``base_3.0.sha256`` and ``base_3.1.sha256`` hold the checksums of
-releases 3.0's and 3.1's final DEFs. No run of these scripts on either has
-been made.
+2.2's. ``base_3.0.sha256``, ``base_3.1.sha256`` and ``base_3.2.sha256``
+hold the checksums of releases 3.0's, 3.1's and 3.2's final DEFs. Run R23
+used release 3.2's layout, built from the same commit, for the trial above,
+and no fix has been released on these three.

@@ -104,3 +104,34 @@ eco-image: $(BUILD)/flow/5_final.odb
 		$(OPENROAD) -no_init -no_splash -gui eco/eco_image.tcl > $(ECO_WORK)/image.log 2>&1 \
 		|| (tail -5 $(ECO_WORK)/image.log; false)
 	@grep "^eco_image:" $(ECO_WORK)/image.log
+
+# Trial of a spare register on the release 3.2 candidate (eco/trial_3.2):
+# make eco-trial BASE=FOLDER, where FOLDER is the base layout's build folder
+# and build/ holds a copy of it, whose flow stages the trial overwrites from
+# the ECO stage on. The base itself is only read.
+TRIAL := eco/trial_3.2
+TRIAL_WORK := $(BUILD)/eco_trial
+TRIAL_CHANGES := $(TRIAL_WORK)/register_change.txt
+TRIAL_SCRIPT = python3 $(TRIAL)/register_change.py --base $(BASE)
+
+.PHONY: eco-trial eco-trial-changes
+
+eco-trial-changes: $(TRIAL_CHANGES)
+
+$(TRIAL_WORK)/slacks.txt: $(ECO_KIT_FILES) $(call content,$(TRIAL)/register_change.py eco/input_slack.tcl flow/corners.tcl tools/pnr_hooks.tcl)
+	@test -n "$(BASE)" || (echo "eco-trial: give BASE, the base layout's build folder" && false)
+	@mkdir -p $(@D)
+	$(TRIAL_SCRIPT) --pins $(TRIAL_WORK)/pins.txt
+	@$(BACKEND_ENV) CORNERS=slow SLACK_DB=$(BASE)/flow/5_final.odb SLACK_SPEF=$(BASE)/flow/5_final/lsu_slow.spef \
+		PIN_LIST=$(TRIAL_WORK)/pins.txt SLACK_OUT=$@ $(PNR) -no_init -exit -log $(TRIAL_WORK)/input_slack.log \
+		eco/input_slack.tcl > /dev/null || (tail -5 $(TRIAL_WORK)/input_slack.log; rm -f $@; false)
+	@grep "^input_slack:" $(TRIAL_WORK)/input_slack.log
+
+$(TRIAL_CHANGES): $(TRIAL_WORK)/slacks.txt
+	$(TRIAL_SCRIPT) --slacks $< --top-layer $(ECO_TOP_METAL) --out $@ --summary $(TRIAL_WORK)/spares.csv
+
+# Apply the list to the base's ECO database in metal only, route the changed
+# nets with every other wire held, and finish to the GDS
+eco-trial: $(TRIAL_CHANGES)
+	$(MAKE) ECO_METAL_ONLY=1 BASE_FLOW=$(abspath $(BASE))/flow BASE_RELEASE_CHANGES=$(TRIAL_CHANGES) \
+		ECO_INPUT=$(TRIAL_CHANGES) gds
