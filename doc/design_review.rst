@@ -817,3 +817,170 @@ testbench is locked and which has no metal-only fix:
        spare flip-flop. Release 3.0 keeps the cluster of the
        specification.
      - run R16
+
+Review of release 3.2's spare plan
+----------------------------------
+
+Release 3.2 adds spare registers to the clock tree, so the revised Spare
+cells section of the design specification was reviewed before the release
+build, by a reviewer who had no part in it, with the requirements, the
+revised section and the first trial layouts of run R22 at hand. The review
+came after those trial builds. Its cases were a fix that adds a
+load-enabled register at the worst site, hold on the new sinks, scan, power
+at both grades, the area budget and the mix.
+
+.. list-table:: Review of the revised spare plan
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Test or run
+   * - R32-1
+     - The mix assumed that a fix draws on about five clusters. On the
+       trial layout release 2.2's 16 writer gates lie within 21 um of three
+       clusters, with 12 NAND2-capable cells, and release 1.1's site of
+       two. 44% of the logic cells have two clusters or fewer within
+       21 um.
+     - high
+     - The mix is sized for release 2.2's fix within three clusters, and
+       the specification states that release 1.1's fix draws on the next
+       ring. ``tests/spares/replay_fixes.py`` replays both fixes on the
+       final layout.
+     - replay on run R24: 38 of 38 gates within 21 um (release 3.1: 34),
+       and 28 of 66 (release 3.1: 20)
+   * - R32-2
+     - The first revised cluster had four NAND2-capable cells, as release
+       2.1's had, though NAND2 was the kind that release 2.2's fix ran
+       out of. On release 2.1's layout a matching would have put all its
+       gates within 21 um, so the change list's nearest-first order was
+       part of the cause of finding H2.
+     - medium
+     - Five ``NAND2`` and a ``NAND3`` in each cluster. A change list
+       assigns its spares by a matching over the whole fix.
+     - replay on run R24
+   * - R32-3
+     - The first trial hung every spare flip-flop directly on its nearest
+       leaf net, eight of them 27 to 75.5 um away, and the registers on
+       the two leaves with the longest stubs arrived late at FF.
+     - medium
+     - A flip-flop farther than 20 um from every leaf buffer gets a buffer
+       of its own beside that leaf buffer (``flow/cts.tcl``). 10 of the
+       35 do in release 3.2, and the longest stub is 18.2 um.
+     - run R22, build S3 on; run R24
+   * - R32-4
+     - One register group lies within 33 um of a fifth of the logic cells,
+       so a fix that adds two or more bits of state at such a site can't
+       keep them all within reach.
+     - medium
+     - The specification states that the plan serves one added register
+       near any cell, and that a second one is judged on its own paths.
+     - none
+   * - R32-5
+     - The register reach counted one x1 level, but a late enable passes
+       the select inverter and the ``AO22``. The new wire also loads the
+       captured net, and the gates' 35 ps margin is 3.4 ps on release
+       3.1's tail at 1 GHz.
+     - low
+     - Derivation rewritten: at the 2% tail at 1 GHz the reach would be
+       8.6 um, beyond any budget, so the reach is set by the budget and the
+       117 ps that a fix at 33 um needs is stated (every endpoint at
+       900 MHz, 90% at 1 GHz).
+     - run R22 (release 3.1's endpoint slacks)
+   * - R32-6
+     - The share and the power of the spare registers were left out.
+     - low
+     - Filled in from run R24.
+     - run R24
+   * - R32-7
+     - Arithmetic slips, and the text called the spares counted apart from
+       the block's size figures while the cell-area goal counts them.
+     - low
+     - Corrected. The spares count in the cell area, not in the planned
+       cell count.
+     - none
+   * - R32-8
+     - "98 more clock buffers" was only part of the story: with the
+       flip-flops off the tree, the same placement still had 57 more than
+       release 3.1.
+     - low
+     - The specification gives both parts. Release 3.2's tree has 534
+       buffers, against release 3.1's 564.
+     - run R22, run R24
+   * - R32-9
+     - A fix's register can be clocked up to 16 ps after the earliest
+       register within 33 um, and a metal-only fix can add no hold cell.
+     - low
+     - The specification states the check and the remedy (a spare
+       ``BUFx4`` or an inverter pair in the path).
+     - trial run R23 (hold into the new register +34 ps)
+   * - R32-10
+     - The metal-only section still offered ``OAI21`` and ``AOI21``
+       substitutes, and cited run R22 before it was recorded.
+     - low
+     - Worded as release 2.2's, with release 3.2's substitutes. Run R22 is
+       recorded.
+     - ``runs/r22-spare-registers.rst``
+
+Findings closed in release 3.2
+------------------------------
+
+The testbench is no longer locked, and release 3.2 is a base-layer release.
+
+.. list-table:: Findings closed in release 3.2
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - ID
+     - Finding
+     - Status
+     - Test or run
+   * - H1
+     - No case built a load after a failed fill that forwards from its own
+       thread's buffered store.
+     - Case ``error_forward_store`` of ``+test=hazard`` checks the exact
+       bytes that the interface specification gives, in 16 trials across
+       the retry tick. The RTL agrees.
+     - ``+test=hazard``
+   * - P4
+     - The bench could not see a clock gate held open.
+     - ``tb/lsu_gate_check.sv`` checks in every cycle that each gated
+       clock pulses exactly when its enable or test enable is set, for
+       every clock gate, data macro and bank read register.
+       ``make gate-check-bad`` ties one data macro's chip enable high and
+       sees it fail. The check runs in the project's own bench runs, not
+       in sign-off's, whose bench may not reference the design's inner
+       signals, so sign-off's mutant run does not count it.
+     - ``make bench-verilator``, ``make gate-check-bad``
+   * - F2, survivor 102
+     - Slot 25's ``written`` held at 1 in the ``no_entry`` update survived
+       every bench run.
+     - ``no_entry_handover`` also makes thread 6 wait, with its second
+       place in slot 25. Sign-off's mutant run counts 102 as caught.
+     - mutant run of run R24
+   * - Survivor 103
+     - Bank 1's half select inverted.
+     - Stays a listed survivor: no port sequence tells it apart (see
+       `Surviving mutant`_). The gate check sees it, since the inverted
+       select clocks the other macro, but sign-off's mutant run can't use
+       that check.
+     - ``make bench-verilator`` on the mutant, run R22
+   * - F3
+     - A mutant that takes IDs 12 to 15 as known escapes the two-state
+       simulator.
+     - Stays listed: ``r_id_known`` only selects between a read of the
+       12-entry array and zero, and two-state reads past the array return
+       zero, so no two-state case can tell it apart.
+     - ``+test=axi_error +stray`` in the four-state simulator
+   * - F4
+     - No spare flip-flop.
+     - 35 register groups (the specification, Spare cells). A metal-only
+       change that adds a load-enabled register was made on a copy of
+       release 3.2's layout and not released.
+     - run R23
+   * - H2
+     - Release 2.2's fix took gates up to 32.1 um from their loads.
+     - The new mix serves release 2.2's fix within 21 um (R32-1, R32-2).
+     - replay on run R24

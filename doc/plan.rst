@@ -1169,7 +1169,10 @@ cache.
 Release 3.1 draws 103.48 mW at 1 GHz and 93.29 mW at 900 MHz (run R21,
 estimates), 0.99 and 0.90 mW below release 3.0, mostly in the
 combinational line and the clock tree, whose repair buffers and wire it
-recovered. Its lines are in run R21's record.
+recovered. Its lines are in run R21's record. Release 3.2 draws 103.49 and
+93.29 mW (run R24). Its spare flip-flops and their clock buffers add about
+0.12 mW at 1 GHz, which its 180 fewer hold cells and smaller SLVT share
+offset (see `Register budget`_ and run R24's record).
 
 Power grid
 ----------
@@ -1345,7 +1348,8 @@ the gate to just outside the macro's halo at its clock pin
 and the pin. In release 3.1 the data macros are clocked 2.8 to 19.0 ps after
 the registers' mean at SS and the tag macros -0.9 to +10.2 ps, without
 derates, and hold repair pads the macros' inputs with 25 cells (build F3 of
-run R20). Release 3.0 hung each gate beside the nearest leaf buffer instead,
+run R20). In release 3.2 the 20 macros are clocked 1.5 to 12.7 ps after the
+registers' mean at SS, and hold repair takes 15 cells there (run R24). Release 3.0 hung each gate beside the nearest leaf buffer instead,
 which clocked the data macros 48 to 74 ps after the mean and took 251
 cells.
 
@@ -1509,19 +1513,21 @@ is signed off against both the specification's constraints
 Spare cells
 -----------
 
-Release 2.1 carries clusters of spare gates in its base layers, so that a
+The block carries clusters of spare cells in its base layers, so that a
 logic fix found after the base masks are made can be wired in metal only.
-The spares serve later fixes and nothing else. They are counted apart from
-the block's size figures and from the planned cell count.
+Release 2.1 brought clusters of spare gates. Release 3.2 gives the clusters a
+mix drawn from the two fixes that the block has taken, and gives a part of
+them a spare register, so that a fix that adds state can be made in metal
+too. The spares serve later fixes and nothing else. They are counted apart
+from the block's size figures and from the planned cell count.
 
 Fixes to plan for
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1's change is the one fix that the block has taken. It added 28
-cells in the miss table's completion logic: six OR5, four OR3, three OR2,
-three AND4, two OR4, one each of OA332, OA331, AO32, AND2 and NOR2, and five
-inverters, all of them x1 or x2 LVT cells. Spare cells are general gates, so
-a fix is rebuilt from them:
+Release 1.1's change added 28 cells in the miss table's completion logic:
+six OR5, four OR3, three OR2, three AND4, two OR4, one each of OA332, OA331,
+AO32, AND2 and NOR2, and five inverters, all of them x1 or x2 LVT cells.
+Spare cells are general gates, so a fix is rebuilt from them:
 
 .. list-table::
    :header-rows: 1
@@ -1552,77 +1558,303 @@ a fix is rebuilt from them:
      - themselves
      - 6
 
-The change takes 66 spare gates, nearly all NAND2, NOR2, NOR3 and
-inverters. A fix that adds state needs a flip-flop, a 2-input multiplexer
-for its load enable and a gate or two for its reset. The kit has no
-multiplexer cell, so the spare multiplexer is an AO22 whose select is
-inverted by a spare inverter.
+Release 2.2's change, made in metal on release 2.1, took 38 spares: for each
+pipe and byte a NAND2 and an inverter, one NAND3 and two inverters that form
+pipe 0's ``no_error`` again, and three ``BUFx4``. Where the nearest clusters
+had run out of ``NAND2`` and inverters, it took ``OAI21``, ``NAND3``,
+``NOR2`` and ``AOI21`` cells with inputs tied or joined instead (run R16).
+By function the two fixes used:
 
-A spare flip-flop is not provided. Kept off the clock tree, its clock pin is
-tied, and sign-off's constraint check fails a register that no clock
-reaches in any mode. An early sign-off of a trial placement with one such
-flip-flop failed on it, and the configuration has no entry that excuses
-it. Clocked from the tree instead, every spare flip-flop would be a sink
-of the tree and a load on a clock net from the start, which this plan
-excludes. A fix that adds a register therefore can't be made in metal on
-release 2.1. It needs a new flip-flop in the base layers, placed beside its
-loads as release 1.1's cells were. Fixes in the combinational logic,
-multiplexers included, can be made in metal.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Function
+     - Release 1.1
+     - Release 2.2
+     - Served by
+   * - NAND2
+     - 17
+     - 16
+     - ``NAND2``, or a ``NAND3`` with two inputs joined
+   * - NOR2
+     - 18
+     - 0
+     - ``NOR2``, or a ``NOR3`` with one input left tied low
+   * - NOR3
+     - 16
+     - 0
+     - ``NOR3``
+   * - NAND3
+     - 1
+     - 1
+     - ``NAND3``
+   * - Inverter
+     - 14
+     - 18
+     - ``INV``, or a ``NOR2`` or ``NOR3`` with the other inputs tied low
+   * - Buffer
+     - 0
+     - 3
+     - ``BUFx4``
+
+No fix has used an AOI, OAI or AO cell as itself, nor a ``BUFx2``.
+
+A fix that adds state needs a flip-flop, a 2-input multiplexer for its load
+enable and an inverter for the multiplexer's select. The kit has no
+multiplexer cell, so the spare multiplexer is an ``AO22``. ``SDFHx1`` has
+only ``QN``, so a second inverter gives the register's ``Q`` to the
+multiplexer's hold input.
 
 Cluster
 ~~~~~~~
 
-One cluster holds the cells below, all LVT, the flavour of release 1.1's
-change, with the drive strengths that such a fix used. Each input is tied
-low, so every output is constant and no input floats. The outputs are left
-unconnected. A fix cuts a spare's inputs from the tie net and wires them
-and the output in metal.
+A fix's gates must lie within 21 um of their loads (`Reach and pitch`_),
+and few clusters lie that near any one load. On release 3.2's layout a logic
+cell has one to seven clusters within 21 um, three at the median, and 43% of
+the cells have two or fewer (run R22). Release 2.2's 16 writer gates lie
+within 21 um of three clusters, and release 1.1's site in the miss table of
+two. The 2% that the spares may take (`Register budget`_), with margin for
+the placed design, whose logic is smaller than the final one, leaves about
+1.5 um\ :sup:`2` for each cluster's gates, about 15 x1 gates. No cluster of
+that size lets release 1.1's 66 gates lie within 21 um of two clusters, so
+the mix is sized for a fix of release 2.2's size within three clusters, and
+a fix of release 1.1's size draws on the next ring:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 32
+   :widths: 30 10 16 44
+
+   * - Cell
+     - Count
+     - Area (um\ :sup:`2`)
+     - Three clusters give
+   * - ``NAND2x1``
+     - 5
+     - 0.437
+     - 15, and with the ``NAND3`` cells 18 NAND2 functions for 16
+   * - ``NOR2x1``
+     - 3
+     - 0.262
+     - 9 NOR2 or inverter functions
+   * - ``NOR3x1``
+     - 2
+     - 0.321
+     - 6 NOR3, NOR2 or inverter functions
+   * - ``NAND3x1``
+     - 1
+     - 0.160
+     - 3 for 1
+   * - ``INVx1``
+     - 3
+     - 0.131
+     - 9, and with the ``NOR2`` and ``NOR3`` cells 24 inverters for 18
+   * - ``BUFx4``
+     - 1
+     - 0.102
+     - 3 for 3
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+     - ties the 29 inputs (and the register group's 7)
+   * - Total
+     - 16
+     - 1.458
+     -
+
+``tests/spares/replay_fixes.py`` replays both fixes on a final layout. It
+finds release 2.2's 16 writer gates and pipe 0's T stage, and release 1.1's
+site at the miss table's ``beat1_valid`` register, and assigns each gate of
+the fix a spare of its own that can serve it, by a matching that keeps the
+farthest spare as near as it can:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Gates within 21 um of their site
+     - Release 3.1's cluster (run R21)
+     - Release 3.2's cluster (run R22)
+   * - Release 2.2's fix, 38 gates
+     - 34, all within 27.0 um
+     - 38, all within 19.9 um
+   * - Release 1.1's fix, 66 gates
+     - 20, all within 70.7 um
+     - 28, all within 54.3 um
+
+The NAND2 cells were the kind that release 2.2's fix ran out of (finding
+H2). The ``AOI21``, ``OAI21``, ``AOI22``, ``OAI22`` and ``BUFx2`` cells of
+release 2.1's cluster give way, and the ``AO22`` moves into the register
+group. Release 2.2's change list took the nearest free spare for each gate
+in turn, and on release 2.1's layout a matching would have put all its
+gates within 21 um. A later change list must assign its spares by such a
+matching. Each input is tied low, so every output is constant and no input
+floats. The outputs are left unconnected. A fix cuts a spare's inputs from
+the tie net and wires them and the output in metal.
+
+A cluster within the register reach (`Register reach`_) also holds a
+register group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 16 44
 
    * - Cell
      - Count
      - Area (um\ :sup:`2`)
      - Serves
-   * - ``NAND2x1``, ``NOR2x1``
-     - 2 each
-     - 0.350
-     - wide AND and OR trees
-   * - ``NAND3x1``, ``NOR3x1``
-     - 1 each
-     - 0.321
-     - wide AND and OR trees
-   * - ``INVx1``
-     - 2
-     - 0.087
-     - polarity, the multiplexer's select
-   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
-     - 1 each
-     - 0.525
-     - AND-OR terms, a reset or enable term
+   * - ``SDFHx1``
+     - 1
+     - 0.365
+     - the register, on the ``clk`` tree and a scan chain
    * - ``AO22x1``
      - 1
      - 0.131
-     - 2-input multiplexer
-   * - ``BUFx2``, ``BUFx4``
-     - 1 each
-     - 0.175
-     - a long detour or a larger fanout
-   * - ``TIELOx1``
-     - 1
-     - 0.044
-     - ties the 36 inputs
+     - its load-enable multiplexer
+   * - ``INVx1``
+     - 2
+     - 0.087
+     - the multiplexer's select, and ``Q`` from ``QN``
    * - Total
-     - 16
-     - 1.633
+     - 4
+     - 0.583
      -
 
-A tie cell ties at most 40 inputs, so one serves a cluster. The eight basic
-gates of a cluster and its four AOI and OAI cells cover about a sixth of
-release 1.1's change, so a fix of that size draws on the clusters within
-reach of its site and the next ring beyond.
+Register clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flop's clock pin is on ``clk`` from the start, so that
+placement, sign-off's early run and every later stage time it as a register,
+and a fix rewires only its ``D``, its load and the multiplexer's enable in
+metal. Its ``D`` is tied low. A register that no clock reaches would fail
+sign-off's constraint check, and a spare register hung on a clock net later
+would change the tree's arrivals in metal.
+
+A spare clock gate with its enable tied low was tried first, to keep the
+flip-flops' clock power near zero: 35 flip-flops, each behind an ``ICGx1``
+with ``ENA`` on its cluster's tie cell and ``SE`` on ``scan_en``. Sign-off's
+early run of that placement found no clock at any of them in either mode,
+and failed the 34 scan inputs that they feed as unconstrained in ``func``
+and ``shift`` (run R22). The timer passes no rising edge through a gate
+whose enable is constant, and ``scan_en`` is held at 1 in ``shift``. The
+flip-flops are therefore clocked from the tree's leaf nets, and their clock
+pins draw power in every cycle (see `Register budget`_).
+
+Left to the tree builder, the 35 spare flip-flops, many of them in channels
+away from other registers, came with 98 more clock buffers than release
+3.1's tree (run R22). Part of that came with the new placement: with the
+flip-flops taken off, the same placement still had 57 more. The tree step
+therefore takes them off ``clk`` before the tree is built, as it does the
+tag macros, and hangs each on the leaf net nearest to it once the tree is
+built. A flip-flop farther than 20 um from every leaf buffer gets a buffer
+of its own, the same cell as that leaf buffer and placed halfway to it, on
+the leaf buffer's input net, so that no leaf net carries a long stub. Each
+spare flip-flop is then clocked with the registers of that leaf. In release
+3.2, 25 of them hang on leaf nets, at most 18.2 um from the leaf buffer,
+and 10 have a buffer of their own. Its tree has 534 buffers, those 10
+included, against release 3.1's 564.
+
+The spare flip-flops are scan flip-flops on the chains, in full scan like
+every other register. The chains are stitched after the clusters are
+placed, so each spare flip-flop is a link of the chain that passes it, in
+its clock domain and ordered by location like its neighbours. A fix rewires
+only ``D`` (through the multiplexer) and the loads of ``QN``, and leaves
+``SI``, ``SE`` and the link from ``QN`` to the next ``SI`` in place, so the
+added register stays on its chain and is tested like the rest. Outside the
+chains, the spare flip-flops would be the only registers that scan can't
+set or observe, and a fix's register would stay so.
+
+Register reach
+~~~~~~~~~~~~~~
+
+A register added by a fix starts new paths instead of lengthening old ones.
+The path into it ends at ``D`` through the ``AO22``. Its latest input can
+be the enable, which passes the select inverter as well, so the path carries
+the old logic up to the enable or the captured signal, two x1 levels (about
+50 ps at SS) and one wire out to the spare, which also loads the net that it
+leaves. The path out of it starts at the clock edge and carries at most one
+inverter (``Q`` from ``QN``) and one wire back to the load. Each new path
+thus takes a detour one way, driven by an x1 gate:
+
+  5.1 kohm x 0.169 fF/um x d + 0.0413 kohm/um x 0.169 fF/um x d\ :sup:`2` / 2
+  = 0.862 d + 0.0035 d\ :sup:`2` ps,
+
+and the old path through the captured net gains the first term alone.
+
+Derived as the gates' reach is, from the 2% tail at 1 GHz, the reach is
+short. 98% of the functional endpoints of release 3.1's layout keep 92.7 ps
+(run R22, scan inputs left out). With 50 ps for the two levels and 35 ps
+for the difference between the estimate and the routed fix, 7.7 ps stays
+for the detour, which is reached at d = 8.6 um. With the bin and the
+cluster's spread taken off, a group's site would cover only the bins
+within 3.6 um, and the 5,233 bins of the rows would need over 1,000 groups
+and 600 um\ :sup:`2`, beyond the whole spare budget.
+
+The reach is therefore set by the budget, and the slack that it needs is
+stated. At 33 um a register fix needs 35 + 50 + 28.4 + 3.8 = 117 ps of
+slack at its site. Every functional endpoint of release 3.1 has 151 ps or
+more at the specification's 900 MHz, and 90% have 118 ps at 1 GHz. A fix
+at one of the other 10% is judged on its own paths' slack at 1 GHz, as a
+gate fix on the worst 2% is. The old path through the captured net loses
+28 ps at 33 um, which every endpoint with 63 ps of slack at 1 GHz can take.
+
+The flow covers every bin of the rows within 28 um of a register group's
+site (33 um less the bin and the cluster's spread) and chooses the sites
+among the clusters' own, the bins that fewest sites reach first, as for the
+gates. On release 3.2's placement that takes 35 of the 91 clusters, and
+every logic cell has a group within 33 um, but a fifth of them only one.
+The plan therefore serves one added register near any cell. A fix that
+adds more takes the next group for the second and judges that register's
+paths on their own slack.
+
+A fix's register holds its ``D`` path at the fast corner against its own
+clock arrival, which can be up to 16 ps after the earliest register within
+33 um (run R22). A metal-only fix can add no hold cell, so a short path
+into the register is lengthened with a spare ``BUFx4`` or a pair of
+inverters.
+
+Register budget
+~~~~~~~~~~~~~~~
+
+The spares are counted in the cell area that the specification's goal
+bounds, and apart from the planned cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Spares
+     - Count
+     - Area (um\ :sup:`2`)
+     - Share of logic cells
+   * - Gate clusters
+     - 91 of 16 cells
+     - 132.7
+     -
+   * - Register groups
+     - 35 of 4 cells
+     - 20.4
+     -
+   * - Total
+     - 1,596 cells
+     - 153.1
+     - 1.82% placed, 1.77% final
+
+The floorplan check holds the share on the placed design, whose 8,407
+um\ :sup:`2` of logic cells allow 168 um\ :sup:`2` of spares, and again on the
+final one (8,654 um\ :sup:`2`, run R22). A cluster of 17 cells, with a third
+``NOR3``, took 2.00% of the placed logic and was cut back. One register
+group in each of the 91 clusters would take 53.1 um\ :sup:`2`, and the
+spares 186 um\ :sup:`2`, over both that share and the cell-area goal's
+headroom.
+
+The spare flip-flops are clocked in every cycle, and their ``D`` never
+changes. At TT on the sustained workload their clock pins draw 0.044 mW at
+1 GHz and 0.040 mW at 900 MHz, the 10 buffers beside them 0.072 and
+0.065 mW, and the tied gates 0.001 mW of leakage. The stubs of the other 25
+on their leaf nets, about 46 fF with the pins, add an estimated 0.02 mW.
+In all the spares take about 0.14 mW at 1 GHz and 0.13 mW at 900 MHz, about
+1.2% and 1.3% of the headroom to the two grades' power goals (run R24).
 
 Reach and pitch
 ~~~~~~~~~~~~~~~
@@ -1646,6 +1878,13 @@ by the spare back, then adds
 
 which is 39.3 ps at d = 21 um. Every logic cell must therefore lie within
 21 um (Manhattan, between cell centres) of a spare of each kind.
+
+Release 3.1's layout has less slack in that tail. 98% of its functional
+endpoints keep 92.7 ps at 1 GHz (run R22), so a two-level fix at 21 um on
+such an endpoint leaves 3.4 ps for the estimate rather than 35. The gates'
+reach stays at 21 um in release 3.2, whose clusters keep their sites. A fix
+on one of the worst 2% of endpoints is judged on its own path's slack, as
+release 2.2's was, and at 900 MHz every path has 111 ps more.
 
 Clusters are placed on the rows outside the macros' halos and the notch,
 not only where the logic lies at the time, because the clock tree, repair
@@ -1684,24 +1923,35 @@ Placement, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/spares.tcl`` places the clusters after the first global placement,
-when the scan chains are stitched and before the timing-driven placement.
+before the scan chains are stitched and before the timing-driven placement.
 It legalizes them with the logic and fixes them there, so the timing-driven
-placement works round them, and marks every spare cell and tie net
-don't-touch, so no repair, tree step, hold repair or ECO step sizes, moves,
-buffers or removes them. The spares are combinational and tied, so they are
-on no scan chain and no clock net, draw no switching power and add no
-timing path. ``flow/spare_cluster.csv`` lists the cluster, and the flow and
-the floorplan check both read it.
+placement works round them, and marks every spare cell but the flip-flops,
+and every tie net, don't-touch, so no repair, tree step, hold repair or ECO
+step sizes, moves, buffers or removes them. A flip-flop held don't-touch
+stops the tree builder, so the spare flip-flops are only held in place, and
+the flow's list of cells that repair may not choose keeps them ``SDFHx1``.
+The spare gates are combinational and tied, so they draw no switching power
+and add no timing path. The spare flip-flops hang on the ``clk`` tree's
+leaf nets and are links of the scan chains, and their ``D`` is tied, so
+they add shift paths and no functional path. ``flow/spare_cluster.csv``
+lists the cluster and the register group, and the flow and the floorplan
+check both read it.
 
 ``tests/check_floorplan.py`` holds the placed design to this plan on every
-landing: every cluster has each cell in its count, held in place; every
-spare input is on its cluster's tie cell and every output free; no spare
-cell lies in a halo or near the core's edges; the farthest logic cell from
-each kind is within 21 um; and the spare cells take at most 2% of the logic
-cells' area. ``make check-spares-bad`` removes the cluster in the channel
-between banks 4 and 5 and sees the reach rule fail. On a layout with a
-metal-only fix the check takes the change list's spares as used, holds
-each to driving the logic and the rest to their ties, and
+landing: every cluster has each gate in its count and the register groups
+have each of their cells, all held in place; every spare input is on its
+cluster's tie cell and every output free, except the flip-flops', whose
+clock is on ``clk`` through buffers only, scan enable on ``scan_en``, and
+``SI`` and ``QN`` links of a chain; no spare cell lies in a halo or near the
+core's edges; the farthest logic cell from each gate kind is within 21 um and from
+each register kind within 33 um; and the spare cells take at most 2% of the
+logic cells' area. ``make check-spares-bad`` removes the cluster in the
+channel between banks 4 and 5 and sees the reach rule fail.
+``make check-spares-register-bad`` removes a register group and sees the
+register reach fail, and ``make check-spares-clock-bad`` moves a spare
+flip-flop's clock onto its tie net and sees the connection rule fail. On a
+layout with a metal-only fix the check takes the change list's spares as
+used, holds each to driving the logic and the rest to their ties, and
 ``make check-spares-used-bad`` sees that rule fail on release 2.1's idle
 spares.
 
@@ -1725,12 +1975,24 @@ change then redraws M1 to M4 and the vias V1 to V3, and V4, M5, V5, M6,
 V6 and M7 keep release 2.1's masks, which sign-off's ``[frozen]`` table
 holds.
 
-The change list is derived from the RTL difference by
-``eco/spare_changes.py`` (see ``eco/README.rst``). Each gate of the fix
-takes the nearest free spare that can serve: a NAND2, or an OAI21 or a
+Release 2.2's change list was derived from the RTL difference by
+``eco/spare_changes.py`` (see ``eco/README.rst``). Each gate of that fix
+took the nearest free spare that could serve: a NAND2, or an OAI21 or a
 NAND3 with its spare inputs tied or joined; an inverter, or a NOR2, NOR3
-or AOI21 with its other inputs tied low. A fix that adds a register can't
-be made this way (see `Fixes to plan for`_).
+or AOI21 with its other inputs tied low. Release 3.2's clusters have no
+OAI21 or AOI21. A NAND2 function is served by a NAND2 or a NAND3 with two
+inputs joined, a NOR2 function by a NOR2 or a NOR3 with one input left
+tied low, and an inverter by an INV, NOR2 or NOR3 with the other inputs
+tied low. A change list assigns the spares by a matching over the whole
+fix (see `Cluster`_).
+
+From release 3.2 a fix can add a register. It takes the nearest register
+group, cuts the flip-flop's ``D`` from the tie net onto the ``AO22``'s
+output, and wires the ``AO22`` as the load-enable multiplexer: the new value
+and the enable on one AND pair, and ``Q`` (``QN`` through one of the
+group's inverters) and the enable inverted by the other on the second.
+``QN`` or the group's ``Q`` then drives the new loads. The flip-flop's
+clock, scan enable and chain links stay as placed.
 
 Release 2.2's fix takes 38 spares of six clusters: for each pipe and byte a
 NAND2 and an inverter, which gate one input of the gate that forms
