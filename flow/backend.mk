@@ -300,6 +300,9 @@ layout-reports: $(FLOW_BUILD)/5_final.odb
 	@python3 tests/layout_spread.py --def $(FLOW_BUILD)/5_final.def --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
 		--out $(FLOW_BUILD)/5_final/spread.txt > $(FLOW_BUILD)/5_final/spread.log
 	@sed -n '/^gate kind/,$$p' $(FLOW_BUILD)/5_final/spread.txt
+	@echo "layout-reports: release 1.1's and 2.2's fixes replayed on the spares"
+	@python3 tests/spares/replay_fixes.py --netlist $(FLOW_BUILD)/5_final/lsu.v --def $(FLOW_BUILD)/5_final.def \
+		| tee $(FLOW_BUILD)/5_final/spare_replay.txt
 	@echo "layout-reports: load-buffer slot 5 and store-buffer entry 3 in $(FLOW_BUILD)/5_final/groups.png"
 	@rm -f $(FLOW_BUILD)/5_final/groups.png
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) IMAGE_DEF=$(FLOW_BUILD)/5_final.def IMAGE_OUT=$(FLOW_BUILD)/5_final/groups.png \
