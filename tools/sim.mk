@@ -54,6 +54,7 @@ bench-verilator: $(TB_BINARY)
 	  echo "bench-verilator: $(test) pass in $$elapsed ms"; \
 	else \
 	  echo "bench-verilator: $(test) FAIL in $$elapsed ms, see $(TB_BUILD)/verilator/$(test).log"; failed=1; \
+	  grep -m1 '^ERROR' $(TB_BUILD)/verilator/$(test).log | cut -c1-200 | sed 's/^/bench-verilator:   /'; \
 	fi;) \
 	exit $$failed
 
