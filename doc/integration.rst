@@ -7,18 +7,18 @@ pipeline, which fills the notch of the block's L outline. This note gives what
 you need to place, connect, clock, reset, test and power the block. The ports
 and registers are specified in the `interface specification <interface.rst>`_
 and the structure, floorplan and budgets in the `design specification
-<plan.rst>`_. This note is for release 3.1. It has release 3.0's RTL,
-function, outline, pins, macros, spare plan and clock gates, and each data
-macro is still clocked only in the cycles that read or write it (the design
-specification, Power). Release 3.1 was synthesized, laid out and signed off
-again, at both 1 GHz and the specification's 900 MHz, and takes back the
-cell area and wire that release 3.0's placement had added. Run R20 found
-the cause. The placer had swapped the line-state array and the load buffer,
-and one-gate regions had spread the placement. Release 3.1's figures come
-from commit 9e5a3d7, run R21, and ``runs/`` keeps the records. The abstract
-is unchanged and the timing models are new, so a top that was timed with
-release 3.0's models must be timed again with those of release 3.1.
-`Earlier releases`_ says what differs for releases 1.0 to 3.0.
+<plan.rst>`_. This note is for release 3.2. It has release 3.1's RTL,
+function, outline, pins, macros and clock gates, and each data macro is
+still clocked only in the cycles that read or write it (the design
+specification, Power). Release 3.2 changes the spare cells in the base
+layers: 35 clusters now hold a spare register, a scan flip-flop on the
+``clk`` tree and a scan chain, so that a fix that adds a register can be
+made in metal (`Spare cells`_). It was laid out and signed off again, at
+both 1 GHz and the specification's 900 MHz. Release 3.2's figures come from
+commit f71673b, run R24, and ``runs/`` keeps the records. The abstract is
+unchanged and the timing models are new, so a top that was timed with
+release 3.1's models must be timed again with those of release 3.2.
+`Earlier releases`_ says what differs for releases 1.0 to 3.1.
 
 Outline and keep-outs
 ---------------------
@@ -133,7 +133,8 @@ Clocks and resets
 The block's clock tree starts at the ``clk`` pin. Your tree must balance the
 pin against the integer pipeline's and the L2 port's registers by the
 insertion delay below, measured from the pin to the block's registers on
-the routed block.
+the routed block of release 3.2 (run R24). The spare flip-flops are among
+the registers.
 
 .. list-table::
    :header-rows: 1
@@ -144,23 +145,22 @@ the routed block.
      - TT, mean
      - FF, mean (min to max)
    * - ``clk`` to registers
-     - 196.5 ps (184.9 to 217.4)
-     - 144.9 ps
-     - 116.2 ps (106.3 to 127.4)
+     - 194.0 ps (177.6 to 217.0)
+     - 143.8 ps
+     - 116.2 ps (104.6 to 131.2)
    * - ``clk`` to macros
-     - 207.9 ps (195.8 to 215.9)
-     - 152.9 ps
-     - 122.3 ps (112.6 to 128.0)
+     - 201.9 ps (195.5 to 206.7)
+     - 149.5 ps
+     - 120.4 ps (114.3 to 124.4)
    * - ``pclk`` to registers
-     - 133.0 ps (131.4 to 134.5)
-     - 98.8 ps
-     - 80.0 ps (78.6 to 81.8)
+     - 120.2 ps (118.4 to 122.1)
+     - 88.3 ps
+     - 70.7 ps (68.8 to 72.7)
 
 The macros are balanced with the registers. Each data macro is clocked
 through its own clock gate, which is a sink of the tree as the registers'
-gates are. At SS the 20 macros are clocked from 0.7 ps before to 19.4 ps
-after the registers' mean, and the data and tag macros overlap in that
-range (the design specification, Clocking). Both are inside the block and
+gates are. At SS the 20 macros are clocked from 1.5 to 12.7 ps after the
+registers' mean, and the data and tag macros overlap in that range (the design specification, Clocking). Both are inside the block and
 are not your tree's concern.
 
 Each reset alone
@@ -314,7 +314,7 @@ each strap, which is what the block's drop below assumes. The straps take
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run R21)
+   * - Figure (run R24)
      - At 1 GHz
      - At 900 MHz
    * - Static drop, fed every 20 um on the straps, VDD
@@ -322,13 +322,13 @@ each strap, which is what the block's drop below assumes. The straps take
      - 1.70% (11.9 mV)
    * - Static drop, VSS
      - 1.80% (12.6 mV)
-     - 1.62% (11.4 mV)
+     - 1.63% (11.4 mV)
    * - Power at TT, sustained workload
-     - 103.5 mW (release 3.0: 104.5 mW)
-     - 93.3 mW (release 3.0: 94.2 mW)
+     - 103.5 mW (release 3.1: 103.5 mW)
+     - 93.3 mW (release 3.1: 93.3 mW)
    * - of which leakage
-     - 2.67 mW
-     - 2.67 mW
+     - 2.66 mW
+     - 2.66 mW
    * - of which the 20 macros
      - 81.9 mW
      - 73.8 mW
@@ -347,26 +347,34 @@ must drop no more than 1.11% (7.8 mV) at the same activity.
 Spare cells
 -----------
 
-Release 2.1 carries clusters of spare gates in its base layers, so that a
+The block carries clusters of spare cells in its base layers, so that a
 logic fix found after the base masks are made can be wired in metal only.
-The clusters cover the rows, so every logic cell lies within 21 um of a
-spare of each kind, which costs a fixed path at most about 40 ps of detour
-at SS. Each cluster holds two ``NAND2x1``, two ``NOR2x1``, one ``NAND3x1``,
-one ``NOR3x1``, two ``INVx1``, one each of ``AOI21x1``, ``OAI21x1``,
-``AOI22x1``, ``OAI22x1`` and ``AO22x1`` (a multiplexer with one of the
-inverters), a ``BUFx2`` and a ``BUFx4``, all LVT, and a ``TIELOx1``. The
-cells are named ``spare_NN_KIND_I`` and their tie net ``spare_NN_low_1``.
-Every input is on the tie net and every output is free, so the spares are
-on no scan chain and no clock net. The spares are included in the netlist,
-the SPEF and the GDS of the hand-off and in the block's power.
+From release 3.2 each of the 91 clusters holds three ``NAND2x1``, three
+``NOR2x1``, one ``NAND3x1``, four ``NOR3x1``, three ``INVx1`` and a
+``BUFx4``, all LVT, and a ``TIELOx1`` that ties every input. The clusters
+cover the rows, so every logic cell lies within 21 um of a spare gate of
+each kind. 35 of the clusters also hold a register group: an ``SDFHx1``, an
+``AO22x1`` that serves as its load-enable multiplexer, and two ``INVx1``.
+Every logic cell lies within 33 um of a register group. The cells are named
+``spare_NN_KIND_I`` and their tie net ``spare_NN_low_1``.
 
-Releases 3.0 and 3.1 have all 1,456 spares tied, in the same 91-cluster
-plan as release 2.1. In release 3.1 every logic cell lies within 20.3 um of
-a spare of each kind and 19.4 um of a tie cell, and the spares take
-148.6 um2, 1.72% of the 8,645 um2 of logic cells. Release 2.2's fix took 38
-of release 2.1's spares. A fix that adds a register can't be made in metal
-on these releases, since they have no spare flip-flop (the design
-specification, Spare cells).
+Every input of a spare gate is on the tie net and every output is free, so
+the gates are on no scan chain and no clock net and draw no switching
+power. The spare flip-flop is different. Its ``D`` is tied low, but its
+clock pin hangs on a leaf net of the ``clk`` tree (or on a buffer of its
+own beside a leaf buffer), its ``SE`` is on ``scan_en``, and it is a link
+of a scan chain. It is clocked in every cycle and counted in the block's
+clock and sequential power, and your scan patterns shift through it like
+any other register. The spares are included in the netlist, the SPEF and
+the GDS of the hand-off and in the block's power.
+
+In release 3.2 the spares are 1,596 cells of 153.1 um2, 1.77% of the
+8,654 um2 of logic cells. Every logic cell lies within 19.7 um of a spare
+gate of each kind and 31.0 um of each kind of the register group (run R24).
+Release 2.2's fix took 38 of release 2.1's spares. A fix that adds a
+register was made in metal on a copy of release 3.2's layout and not
+released (run R23). Releases 3.0 and 3.1 had the 1,456 tied spare gates of
+release 2.1's plan and no spare flip-flop.
 
 Programming the quotas
 ----------------------
@@ -476,7 +484,8 @@ The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
 flat, model and model minus flat, in ps, at the worst port of each kind, on
-release 3.1's layout (run R21):
+release 3.1's layout (run R21). The table was not made again for release
+3.2, whose views check passed on the same rules (run R24):
 
 .. list-table::
    :header-rows: 1
@@ -532,24 +541,25 @@ clock checks.
 Earlier releases
 ----------------
 
-Releases 2.0 to 3.1 keep the outline, the pins and their order, so their
+Releases 2.0 to 3.2 keep the outline, the pins and their order, so their
 abstract is the same file as that of releases 1.0 and 1.1,
 ``views/lsu.lef``, and the block drops into a floorplan made for them.
-Releases 2.0, 2.1, 3.0 and 3.1 were each laid out anew, and release 2.2
+Releases 2.0, 2.1, 3.0, 3.1 and 3.2 were each laid out anew, and release 2.2
 changes release 2.1's wiring on M1 to M4. Each release's netlist,
 parasitics and timing models are therefore its own, and a top that was
 timed with an earlier release's models must be timed again with those of
-release 3.1. Releases 1.0 to 2.2 clock every macro in every cycle. At TT
+release 3.2. Releases 1.0 to 2.2 clock every macro in every cycle. At TT
 on the sustained workload they draw 129.4 to 129.75 mW at 900 MHz, and
 releases 2.0 to 2.2 143.6 to 143.9 mW at 1 GHz (estimates). Release 3.0
-draws 94.2 mW at 900 MHz and 104.5 mW at 1 GHz, and release 3.1 draws
-93.3 mW and 103.5 mW. Release 3.0's placement was spread (run R20), and
+draws 94.2 mW at 900 MHz and 104.5 mW at 1 GHz, and releases 3.1 and 3.2
+draw 93.3 mW and 103.5 mW. Release 3.0's placement was spread (run R20), and
 its layout has 9,144.4 um2 of standard cells and 744,096 um of wire, where
-release 3.1's has 8,793.8 um2 and 680,927 um.
+release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
+8,807.3 um2 and 690,803 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 15 15 15 15 15
+   :widths: 9 13 13 13 13 13 13 13
 
    * - Item
      - 1.0 (R8, commit c73cbf9)
@@ -558,6 +568,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um.
      - 2.1 (R14, commit 1980d1e)
      - 2.2 (R16, commit cd10500)
      - 3.0 (R19, commit ad97078)
+     - 3.1 (R21, commit 9e5a3d7)
    * - Core clock signed off
      - 1.111 ns
      - 1.111 ns
@@ -565,9 +576,11 @@ release 3.1's has 8,793.8 um2 and 680,927 um.
      - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
+     - 1.000 ns, and 1.111 ns
    * - Stray R beats
      - written into the cache
      - dropped (interface specification, Stray read beats)
+     - dropped, as 1.1
      - dropped, as 1.1
      - dropped, as 1.1
      - dropped, as 1.1
@@ -580,6 +593,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um.
      - its own buffered stores' bytes, zero elsewhere (interface
        specification, AXI error responses)
      - as 2.2
+     - as 2.2
    * - Data macros' clocks
      - every cycle
      - as 1.0
@@ -587,6 +601,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um.
      - as 1.0
      - as 1.0
      - gated, and clocked 48 to 74 ps after the registers' mean at SS
+     - gated, and clocked 2.8 to 19.0 ps after the registers' mean at SS
    * - ``clk`` mean arrival at SS
      - 194.3 ps
      - 194.3 ps
@@ -594,6 +609,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um.
      - 178.7 ps
      - 178.7 ps, release 2.1's tree
      - 219.0 ps
+     - 196.5 ps
    * - Spare cells
      - none
      - none
@@ -601,9 +617,11 @@ release 3.1's has 8,793.8 um2 and 680,927 um.
      - 91 clusters (`Spare cells`_)
      - as 2.1, 38 spares taken by the fix
      - as 2.1, all tied
+     - as 2.1, all tied
    * - Timing models
      - ``views/`` at its commit
      - ``views/1.1/`` at its commit
+     - ``views/`` at its commit
      - ``views/`` at its commit
      - ``views/`` at its commit
      - ``views/`` at its commit
