@@ -79,6 +79,17 @@ Releases
        (run R20): 8,793.8 um2 and 680,927 um, against the locked 8,850 and
        692,000. Outline, pins, macros, clock gates, spare plan and abstract
        are release 3.0's, and the timing models are new.
+   * - 3.2
+     - f71673b
+     - R24
+     - Release 3.1's RTL and function with a new spare plan in its base
+       layers (the design specification, Spare cells): 35 spare register
+       groups, each a scan flip-flop on the ``clk`` tree with a load-enable
+       multiplexer and two inverters, so that a fix that adds a register
+       can be made in metal, and a gate mix drawn from the two fixes so
+       far. The bench checks every gated clock against its enable and has
+       cases for findings H1 and mutant 102. Outline, pins, macros, clock
+       gates and abstract are release 3.1's, and the timing models are new.
 
 Rebuilding a release
 --------------------
@@ -101,6 +112,8 @@ each release from its own commit, in a clean checkout with an empty
     signoff run signoff/lsu_1ghz.toml --release             # after the line above
     git checkout 9e5a3d7 && make signoff THREADS=8          # release 3.1, both grades
     signoff run signoff/lsu_1ghz.toml --release             # after the line above
+    git checkout f71673b && make signoff THREADS=8          # release 3.2, both grades
+    signoff run signoff/lsu_1ghz.toml --release             # after the line above
 
 Release 1.1's commit builds release 1.0 first, since its ECO starts from
 the routed release 1.0 database. The timing models of release 1.1 are
@@ -112,36 +125,33 @@ applies the change (``eco/README.rst``).
 The lock
 ~~~~~~~~
 
-The sign-off's lock check compares a checkout with the locked files. These
-are the two limits files, ``signoff/lsu.limits.toml`` and
-``signoff/lsu_1ghz.limits.toml``, and the testbench of commit 839036f in
-``tb/`` with its pending list ``tb/pending``. The limits files carry the
-power goals from release 3.0 on, and the cell area and wire goals from
-release 3.1 on. Of the release commits only release 3.1's (9e5a3d7)
-passes the lock now.
+The sign-off's lock check compares a checkout with the locked files. From
+release 3.2 on these are the two limits files alone,
+``signoff/lsu.limits.toml`` and ``signoff/lsu_1ghz.limits.toml``, which
+carry the power goals from release 3.0 on and the cell area and wire goals
+from release 3.1 on. Up to release 3.1 the lock also held the testbench of
+commit 839036f in ``tb/`` with its pending list ``tb/pending``. Release 3.2's
+testbench has new cases and an empty ``tb/pending``. Of the release commits,
+those of releases 3.1 (9e5a3d7) and 3.2 (f71673b) pass the lock now.
 
 Release 3.0's commit ad97078 no longer passes it, because both limits files
 have since gained two goals (``cell_area_um2`` at most 8,850 um2 and
-``wire_length_um`` at most 692,000 um). ``signoff lock`` reports each of
-them as a changed locked file there. At the same time ``tb/pending`` went
-back to the locked list with the single row ``*``, which release 3.0's
-commit has empty. A project's pending list may drop rows of the locked one,
-so that difference passes, and ad97078 fails on the two limits files alone,
-as cd10500 (release 2.2) does. At 4cef891 and 1980d1e (2.0 and 2.1) the
-lock also fails on ``tb/lsu_l2_model.sv`` and ``tb/lsu_tb.sv``, and at
-c73cbf9 and b69c2ae (1.0 and 1.1) also on ``tb/lsu_tb_pkg.sv``. A rebuild
-there ends in SIGNOFF FAIL on the lock check, and the other checks stand as
-recorded in runs R8, R10, R13, R14, R16 and R19.
+``wire_length_um`` at most 692,000 um), and ``signoff lock`` reports both
+as changed there. The limits files of the older release commits lack the
+same goals, so their lock checks fail in the same way (not run again for
+release 3.2). A rebuild there ends in SIGNOFF FAIL on the lock check, and
+the other checks stand as recorded in runs R8, R10, R13, R14, R16 and R19.
 
 Results by release
 ------------------
 
-Release 2.0's figures come from run R13 (commit 4cef891), release 2.1's
-from run R14 (commit 1980d1e), release 2.2's from run R16 (commit
-cd10500), release 3.0's from run R19 (commit ad97078) and release 3.1's
-from run R21 (commit 9e5a3d7). These are the clean-checkout runs of
-``make signoff`` that the sign-off command passed in full. ``runs/`` holds their records, and those of releases 1.0 and 1.1
-(runs R8 and R10). The columns give each release's figures at the 1 GHz
+Release 2.1's figures come from run R14 (commit 1980d1e), release 2.2's
+from run R16 (commit cd10500), release 3.0's from run R19 (commit
+ad97078), release 3.1's from run R21 (commit 9e5a3d7) and release 3.2's
+from run R24 (commit f71673b). These are the clean-checkout runs of
+``make signoff`` that the sign-off command passed in full. ``runs/`` holds
+their records, and those of releases 1.0, 1.1 and 2.0 (runs R8, R10 and
+R13). The columns give each release's figures at the 1 GHz
 grade's 1.000 ns, with those at the specification's 1.111 ns where they
 differ. Figures that rest on the SRAMs' typical-only views are estimates.
 Release 3.0's power saving is what those views charge on a macro's clock
@@ -154,15 +164,13 @@ differs.
 
    * - Target
      - Specification
-     - Release 2.0 (R13)
      - Release 2.1 (R14)
      - Release 2.2 (R16)
      - Release 3.0 (R19)
      - Release 3.1 (R21)
+     - Release 3.2 (R24)
    * - Core clock at SS, 0.63 V, 100 C
      - 1.111 ns (900 MHz), and 1.000 ns for the 1 GHz grade
-     - met at 1.000 ns, setup +34.9 ps in func; at 1.111 ns +145.9 ps in
-       func and +388.6 ps in shift
      - met at 1.000 ns, setup +52.6 ps in func and +308.9 ps in shift; at
        1.111 ns +163.6 ps in func and +419.9 ps in shift
      - met at 1.000 ns, setup +32.9 ps in func and +308.9 ps in shift; at
@@ -171,12 +179,14 @@ differs.
        1.111 ns +173.1 ps in func and +379.5 ps in shift
      - met at 1.000 ns, setup +40.1 ps in func and +235.1 ps in shift; at
        1.111 ns +151.1 ps in func and +346.1 ps in shift
+     - met at 1.000 ns, setup +60.8 ps in func and +198.6 ps in shift; at
+       1.111 ns +171.8 ps in func and +309.6 ps in shift
    * - Hold, every corner and mode
      - no violation
-     - worst +13.0 ps (FF) in both configurations
      - worst +11.0 ps (FF), the flow's margin 10 ps
      - worst +10.6 ps (FF), the flow's margin 10 ps
      - worst +13.4 ps (FF), the flow's margin 10 ps
+     - worst +11.3 ps (FF), the flow's margin 10 ps
      - worst +11.3 ps (FF), the flow's margin 10 ps
    * - Sustained accesses, cache-resident random addresses
      - at least 1,700 per 1,000 cycles
@@ -188,8 +198,6 @@ differs.
    * - Power at TT, sustained workload
      - from release 3.0, at most 114.9 mW at 1 GHz and 103.5 mW at
        900 MHz, 20% below release 2.2; reported before
-     - 143.9 mW at 1 GHz, of which leakage 2.71 mW (129.7 mW at
-       900 MHz), estimate
      - 143.6 mW at 1 GHz, of which leakage 2.65 mW (129.4 mW at 900 MHz),
        estimate
      - 143.6 mW at 1 GHz, of which leakage 2.65 mW (129.4 mW at 900 MHz),
@@ -198,6 +206,8 @@ differs.
        27.3% and 27.2% below release 2.2, estimate
      - 103.5 mW at 1 GHz, of which leakage 2.67 mW (93.3 mW at 900
        MHz), estimate
+     - 103.5 mW at 1 GHz, of which leakage 2.66 mW (93.3 mW at 900 MHz),
+       estimate; the spares take about 0.14 mW
    * - Hit latency without contention
      - at most 6 cycles
      - 6
@@ -208,7 +218,6 @@ differs.
    * - Size
      - 20 SRAM macros, and about 59,000 placed cells planned in the
        specification
-     - 49,679 synthesized, 58,380 placed besides the taps, 20 macros
      - 49,679 synthesized, 58,249 placed besides the taps and the 1,456
        spare cells, 20 macros
      - as release 2.1, with 38 of the spare cells serving the fix
@@ -216,20 +225,22 @@ differs.
        spare cells, 20 macros
      - 49,911 synthesized, 57,923 placed besides the taps and the 1,456
        spare cells; 20 macros
+     - 49,911 synthesized, 57,820 placed besides the taps and the 1,596
+       spare cells; 20 macros
    * - Standard-cell area, spares included
      - at most 8,850 um2 from release 3.1
-     - 8,716.3 um2
      - 8,858.2 um2
      - 8,858.2 um2
      - 9,144.4 um2
      - 8,793.8 um2
+     - 8,807.3 um2
    * - Routed wire
      - at most 692,000 um from release 3.1
-     - 677,334 um
      - 679,095 um
      - 680,190 um
      - 744,096 um
      - 680,927 um
+     - 690,803 um
    * - Miss-table entries
      - 12 to 24
      - 12
@@ -241,24 +252,24 @@ differs.
      - L, 1.4:1, upper-right quarter notched, die area 54,080 to 54,100
        um2
      - unchanged, and the abstract equals release 1.0's
-     - unchanged, and the abstract equals release 1.0's
      - unchanged (frozen), and the abstract equals release 1.0's
      - unchanged, and the abstract equals release 1.0's
      - unchanged; the abstract equals release 1.0's
+     - unchanged; the abstract equals release 1.0's
    * - Metal stack
      - M1 to M7, no shape above M7
-     - as release 1.0
      - as release 1.0
      - as release 1.0, except that the fix rewires M1 to M4 and V1 to V3
        (V4 to M7 are release 2.1's)
      - as release 1.0
      - as release 1.0
+     - as release 1.0
    * - Static IR drop per rail
      - at most 3% (21 mV)
-     - 1.98% (13.8 mV) at 1 GHz, 1.78% (12.5 mV) at 900 MHz, estimate
      - 1.97% (13.8 mV) at 1 GHz, 1.78% (12.5 mV) at 900 MHz, estimate
      - 1.97% (13.8 mV) at 1 GHz, 1.78% (12.5 mV) at 900 MHz, estimate
      - 1.89% (13.2 mV) at 1 GHz, 1.70% (11.9 mV) at 900 MHz, estimate
+     - 1.89% at 1 GHz, 1.70% (11.9 mV) at 900 MHz, estimate
      - 1.89% at 1 GHz, 1.70% (11.9 mV) at 900 MHz, estimate
    * - Strap share of tracks
      - M6 at most 20%, M7 at most 30%
@@ -269,39 +280,37 @@ differs.
      - M6 16.2%, M7 7.2%
    * - SLVT share of cells
      - at most 32%
-     - 13.1%, which leaks 0.098 mW more at TT than LVT would
      - 3.4%, which leaks 0.025 mW more at TT than LVT would
      - 3.4%, as release 2.1
      - 14.3%, which leaks 0.121 mW more at TT than LVT would
      - 7.6%, which leaks 0.054 mW more at TT than LVT would
+     - 5.4%, which leaks 0.039 mW more at TT than LVT would
    * - Port registers' clock offset from the mean arrival
      - 5% of the period (50 ps at 1 GHz and 55.6 ps at 900 MHz in func,
        500 ps in shift)
-     - 10.9 ps in func at both clocks, 10.9 ps in shift
      - 11.0 ps in func at both clocks, 11.0 ps in shift
      - 11.1 ps in func at both clocks, 11.1 ps in shift
      - 20.8 ps in func at both clocks, 20.8 ps in shift
      - 21.0 ps in func at both clocks
+     - 18.4 ps in func at both clocks
    * - Router violations, DRC and LVS
      - none beyond a stock block's
-     - as release 1.0, and DRC also clean on four more window draws
-       (run R13)
      - as release 1.0, and DRC also clean on four more window draws
        (run R14)
      - as release 1.0, and DRC also clean on two more window draws
        (run R16)
      - as release 1.0, with no extra DRC window draws
      - as release 1.0
+     - as release 1.0, and DRC on four more window draws (run R24)
    * - Mutants caught
      - 26 of 30, and 14 of 20 in control logic
-     - 30 of 30, and 18 of 20 (survivor 102 is new, and
-       ``no_entry_handover`` catches it from release 2.1 on)
      - 30 of 30, and 19 of 20 (102 now caught)
      - 30 of 30, and 19 of 20 (mutant 25 of this draw is caught by
        ``+test=forward``)
      - 30 of 30, and 18 of 20 (survivor 102 of this draw is new, see the
        open items of release 3.0)
      - 30 of 30, and 18 of 20 (survivors 102 and 103, as release 3.0)
+     - 30 of 30, and 19 of 20 (102 caught again, 103 survives)
    * - RTL line and branch coverage
      - 90%
      - 100% and 98.4%
@@ -311,26 +320,26 @@ differs.
      - 100% and 98.4%
    * - Stray R beats dropped (release 1.1)
      - each kind dropped, nothing changed
-     - 882, as release 1.1
      - 882, as release 1.1 (939 in the 1 GHz bench)
      - 828, as release 1.1 (882 in the 1 GHz bench, and the ``axi_error``
        run now opens with its new phase)
      - 828, as release 2.2 (882 in the 1 GHz bench)
      - 828, as release 3.0 (882 in the 1 GHz bench)
+     - 828, as release 3.1 (882 in the 1 GHz bench)
    * - ECO cost (releases 1.1 and 2.2)
      - own goals, at most 28 cells added and 80 nets rerouted with no
        release cell moved (1.1), and no cell added or moved with at most
        70 nets rerouted (2.2)
      - none, a new layout
-     - none, a new layout
      - metal only, with no cell added, removed, resized or moved and 66
        nets rerouted
      - none, a new layout
      - none, a new layout
+     - none, a new layout; a trial change on a spare register (run R23)
+       was not released
    * - Spare cells (release 2.1)
      - at most 2% of the logic cells' area, and every logic cell within
        21 um of a spare of each kind
-     - none
      - 91 clusters, 1,456 cells, 148.6 um2 (1.71%), with the farthest
        logic cell 20.8 um from a gate kind and 21.0 um from a tie cell
      - as release 2.1, and the fix takes 38 spares of six clusters, so
@@ -340,6 +349,9 @@ differs.
        cell
      - 91 clusters, 1,456 cells, 148.6 um2 (1.72%), all tied; farthest
        logic cell 20.3 um from a gate kind and 19.4 um from a tie cell
+     - 91 clusters of a new mix and 35 register groups, 1,596 cells,
+       153.1 um2 (1.77%); farthest logic cell 19.7 um from a gate kind
+       and 31.0 um from a register kind
 
 Hand-off
 --------
@@ -396,7 +408,7 @@ power and the views with their figures.
        supply pins on the M7 straps (generated by ``flow/abstract.tcl``)
      - ``make views``
    * - Timing models
-     - ``views/lsu_slow.lib``, ``views/lsu_fast.lib`` of release 3.0, from
+     - ``views/lsu_slow.lib``, ``views/lsu_fast.lib`` of release 3.2, from
        the 1 GHz grade's functional constraints (generated by
        ``flow/timing_model.tcl``, one session a corner)
      - ``make views``
@@ -729,3 +741,51 @@ Release 3.0's open items stand, but for the three that release 3.1 mends:
 the deeper clock tree of the spread placement, the late data macros and the
 global-route pessimism. The load-buffer slots stay taller than release
 2.1's (run R20).
+
+Release 3.2
+-----------
+
+Release 3.2 is the next base-layer release after 3.1, with release 3.1's
+RTL, outline, pins, macros and clock gates. Two findings had waited for it
+since release 2.2. A fix that adds a register could not be made in metal,
+since the spare plan had no flip-flop (F4), and release 2.2's fix took
+gates up to 32.1 um from their loads, where the nearest clusters had run
+out of ``NAND2`` and inverters (H2). The limits are unchanged, and the
+testbench is no longer locked.
+
+- The specification's Spare cells section was revised first and reviewed
+  (the design review, Review of release 3.2's spare plan). 35 of the 91
+  clusters hold a register group: an ``SDFHx1`` on a ``clk`` leaf net and a
+  scan chain, with ``D`` tied low, an ``AO22`` for its load enable and two
+  inverters. A spare clock gate with its enable tied low hid the clock from
+  sign-off's timer in both modes (run R22), so the flip-flops are clocked
+  in every cycle, for about 0.14 mW at 1 GHz.
+- The register reach of 33 um is set by the spare budget. A register fix
+  there needs 117 ps of slack at its site, which every functional endpoint
+  has at 900 MHz and 90% have at 1 GHz.
+- The gate mix has five ``NAND2``, three ``NOR2``, a ``NAND3``, two
+  ``NOR3``, three inverters and a ``BUFx4`` a cluster. Replayed on release
+  3.2's layout, release 2.2's fix finds all 38 gates within 21 um, and
+  release 1.1's 66 gates lie within 54.3 um.
+- The bench checks every gated clock against its enable (P4), has a case
+  for a load after a failed fill that forwards from its own buffered store
+  (H1), and catches mutant 102 again.
+- Run R23 made a metal-only change on a copy of release 3.2's layout that
+  adds ``STATUS`` bit 2 on a spare register. The base layers stayed
+  unchanged, the netlist proved equal to the patched RTL, and both grades
+  met timing. The change is not released.
+
+Run R24 rebuilt release 3.2 from a clean checkout of commit f71673b.
+``make signoff`` with ``--record`` ended in SIGNOFF PASS for both
+configurations, 29 checks each, with every own check passing, and the final
+DEF is ``eco/base_3.2.sha256``'s. The cell area was 8,807.3 um2 and the
+wire 690,803 um, against the goals of 8,850 and 692,000. The power was
+103.5 mW at 1 GHz and 93.3 mW at 900 MHz (estimates), as release 3.1's,
+with setup +60.8 ps at 1.000 ns and hold +11.3 ps. The release run of
+``signoff/lsu_1ghz.toml`` on the same checkout passed all 31 checks with
+nothing open (``runs/r24-release-3.2.rst``). The first release commit,
+bd1f67b, failed only that run's new ``gate_enable_high`` fault, since
+``make bench-verilator`` did not print its error lines, and f71673b mends
+that.
+Release 3.2 is commit f71673b, and its run records and these figures were
+committed after it. The README lists the items that stay open.

@@ -300,3 +300,41 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off (routing, deck)
      - 8,645
      - `r21 <r21-release-3.1.rst>`_
+   * - R22
+     - release 3.1's RTL; spare register groups and a new gate mix, commits
+       e9c7d74 and bd1f67b
+     - seven builds to the final layout, S1 to S7; sign-off's early,
+       slack, power, routing and structure checks on some
+     - 49,911 synthesized
+     - +59.3 (S2) and +39.9 (S5) at 1.000 ns in sign-off, +25.7 to +53.5
+       from the flow
+     - 0
+     - +10.7 to +11.3
+     - none
+     - 772 router markers
+     - 8,643 (S6) to 8,678 (S1)
+     - `r22 <r22-spare-registers.rst>`_
+   * - R23
+     - release 3.2 with STATUS bit 2 on a spare register, not released
+     - metal-only change on a copy of release 3.2's layout; frozen, equiv,
+       slack and structure checks
+     - 49,911 synthesized, as release 3.2; 14 spares taken
+     - +60.6 at 1.000 ns; +171.6 at 1.111 ns
+     - 0
+     - +11.3
+     - none
+     - 772 router markers
+     - as release 3.2
+     - `r23 <r23-register-trial.rst>`_
+   * - R24
+     - release 3.2, commit f71673b: release 3.1's RTL with the spare
+       register groups and gate mix of run R22
+     - sign-off of both grades, release run, four more DRC draws
+     - 49,911 synthesized, 57,820 placed and 1,596 spare cells
+     - +60.8 at 1.000 ns; +171.8 at 1.111 ns
+     - 0
+     - +11.3
+     - none
+     - 772 router markers; 0 in sign-off (routing, deck, five draws)
+     - 8,654
+     - `r24 <r24-release-3.2.rst>`_
