@@ -484,8 +484,8 @@ The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
 flat, model and model minus flat, in ps, at the worst port of each kind, on
-release 3.1's layout (run R21). The table was not made again for release
-3.2, whose views check passed on the same rules (run R24):
+release 3.2's layout, from the views check of run R25 (a clean rebuild of
+release 3.2, whose final layout equals run R24's byte for byte):
 
 .. list-table::
    :header-rows: 1
@@ -497,43 +497,44 @@ release 3.1's layout (run R21). The table was not made again for release
      - ``pclk``: flat, model, difference
    * - SS
      - input setup
-     - 271.7, 271.7, 0.0
-     - 428.2, 429.0, +0.8
+     - 252.4, 252.9, +0.5
+     - 523.9, 524.6, +0.7
    * - SS
      - input hold
-     - 136.3, 139.0, +2.7
-     - 42.2, 52.4, +10.2
+     - 134.3, 134.4, +0.1
+     - 30.8, 38.4, +7.7
    * - SS
      - latest output
-     - 604.4, 605.1, +0.7
-     - 664.5, 664.5, 0.0
+     - 593.6, 594.4, +0.8
+     - 662.7, 662.2, -0.5
    * - SS
      - earliest output
-     - 278.1, 278.1, 0.0
-     - 216.0, 216.0, 0.0
+     - 282.3, 282.4, +0.1
+     - 199.0, 199.0, 0.0
    * - FF
      - input setup
-     - 140.3, 144.3, +4.1
-     - 194.9, 194.5, -0.4
+     - 129.2, 129.2, 0.0
+     - 235.5, 235.3, -0.2
    * - FF
      - input hold
-     - 86.2, 86.2, 0.0
-     - 44.1, 49.2, +5.0
+     - 85.2, 85.3, +0.1
+     - 36.5, 39.7, +3.2
    * - FF
      - latest output
-     - 361.3, 361.7, +0.4
-     - 355.4, 355.5, +0.1
+     - 338.3, 338.4, +0.1
+     - 351.6, 351.9, +0.3
    * - FF
      - earliest output
-     - 156.5, 156.4, -0.1
-     - 122.6, 122.6, 0.0
+     - 157.7, 157.6, -0.1
+     - 113.1, 113.1, 0.0
 
-The model is never more than 1 ps optimistic at any port. It is more
-pessimistic than flat timing on some inputs, up to 21.9 ps on setup and
-38.7 ps on hold, where OpenSTA and the router's timer, which
+The model is never more than 1 ps optimistic at any port (at most 0.8 ps,
+at a ``pclk`` input's setup at FF). It is more pessimistic than flat timing
+on some inputs, up to 21.4 ps on setup (``req1_wdata[20]``) and 43.2 ps on
+hold (``req1_wdata[37]``), where OpenSTA and the router's timer, which
 writes the model, read the state-dependent arcs of some complex cells
 differently. Against the router's own flat timing every port is within
-1.6 ps. Ports whose flat
+0.9 ps. Ports whose flat
 paths are maximum-delay bounds (``rst_n``, ``presetn``, ``scan_in``,
 ``scan_out``) are left out of the table, because the model turns them into
 clock checks.

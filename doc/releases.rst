@@ -787,5 +787,10 @@ nothing open (``runs/r24-release-3.2.rst``). The first release commit,
 bd1f67b, failed only that run's new ``gate_enable_high`` fault, since
 ``make bench-verilator`` did not print its error lines, and f71673b mends
 that.
+Run R25 rebuilt commit 5dc3de4, which changes no layout input of
+f71673b, from a fresh clone on a replaced machine: the same final DEF,
+models and abstract, the same sign-off figures, both configurations and
+the release run passing (the lock check was not applicable in that clone,
+``runs/r25-release-3.2-rebuild.rst``).
 Release 3.2 is commit f71673b, and its run records and these figures were
 committed after it. The README lists the items that stay open.

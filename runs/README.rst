@@ -338,3 +338,14 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off (routing, deck, five draws)
      - 8,654
      - `r24 <r24-release-3.2.rst>`_
+   * - R25
+     - release 3.2, as R24, rebuilt on a replaced machine
+     - sign-off of both grades, release run
+     - as R24
+     - +60.8 at 1.000 ns; +171.8 at 1.111 ns
+     - 0
+     - +11.3
+     - none
+     - 772 router markers; 0 in sign-off
+     - 8,654
+     - `r25 <r25-release-3.2-rebuild.rst>`_
