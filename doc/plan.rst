@@ -346,7 +346,8 @@ replay staged for it in the previous cycle, and a new request. A bubble takes
 the slot of both pipes. The replay logic stages one request a cycle and gives
 the pipes turns. It takes the head of the shared wait queue first. Otherwise
 it alternates between a ready load from a load buffer, picked round-robin by
-thread, and a store that must look up again.
+thread and then round-robin among the thread's four entries, and a store that
+must look up again.
 
 A load that can't finish at T waits in its thread's load buffer. That is a
 load that loses its bank, misses, loses the cycle's one allocation to the
@@ -461,7 +462,12 @@ not had its B response. The fill wakes its loads. The other reasons are
 checked again when an entry frees, when a B response arrives, and on the
 16-cycle tick. While a load waits for a free entry, new misses do not
 allocate, so a freed entry goes to an access that was already waiting, and
-waiting loads replay round-robin by thread. A load counts as waiting for an
+waiting loads replay round-robin by thread and by entry. The order within a
+thread matters: a woken load's entry frees only after its replay, and loads
+of the same set that are refused for want of a way become ready again on
+every resource event and tick. Were the lowest ready entry always taken, such
+loads could pass a woken load in a higher entry for ever and the set's tag
+words would never be released. A load counts as waiting for an
 entry from its refusal until its replay is judged again at T, because the
 event that frees the entry also ends its wait a few cycles before that
 replay. A time-out that frees a busy
@@ -589,8 +595,13 @@ Read errors
 A read beat with ``m_axi_rresp[1]`` set marks its entry as failed. The fill
 still takes its bubble, so that no access waits forever, but it installs
 nothing. The tag word and the valid bit are not written, and the way stays
-invalid. The entry's loads are woken with the error and return undefined data
-(the replay reads way 0 of the set). ``STATUS`` bit 0 and the error address
+invalid. The entry's loads are woken with the error. A load-buffer entry
+keeps the index of its last fill wait after that wait ends, so only an entry
+that still waits for a fill takes a wake and its error. A woken load replays
+as a hit that reads no bank and takes every byte from forwarding: its own
+thread's older stores, zero elsewhere (interface specification, AXI error
+responses). Because it reads nothing, a load of the same word in the other
+pipe reads its own way rather than sharing the replay's read. ``STATUS`` bit 0 and the error address
 are set in the bubble's I cycle. At the end of that cycle the entry leaves
 the miss-table line match, as every entry does after its bubble, so the next
 access to the line misses, allocates a new entry and reads the line again.

@@ -168,7 +168,7 @@ module lsu #(
   logic [1:0][3:0]                  t_started_pinned;
   logic [1:0]                       grant;
   logic [1:0]                       load_request;
-  logic [1:0]                       load_hit;
+  logic [1:0]                       load_read;
   logic [1:0][1:0]                  hit_way;
   logic [1:0]                       alloc_request;
   logic [1:0]                       alloc_grant;
@@ -314,7 +314,7 @@ module lsu #(
       .forward_valid       (forward_valid[p]),
       .forward_data        (forward_data[p]),
       .load_request        (load_request[p]),
-      .load_hit            (load_hit[p]),
+      .load_read           (load_read[p]),
       .hit_way             (hit_way[p]),
       .alloc_request       (alloc_request[p]),
       .outcome             (outcome[p]),
@@ -623,7 +623,7 @@ module lsu #(
     .one_replay         (one_replay),
     .pipe0_older        (pipe0_older),
     .load_set           ({t_request[1].addr[12:6], t_request[0].addr[12:6]}),
-    .load_hit           (load_hit),
+    .load_read          (load_read),
     .load_way           (hit_way),
     .grant              (grant),
     .drain_write        (drain_write),

@@ -13,7 +13,7 @@ module lsu_bank_arbiter
   input  logic                           one_replay,
   input  logic                           pipe0_older,
   input  logic [1:0][SET_BITS-1:0]       load_set,
-  input  logic [1:0]                     load_hit,
+  input  logic [1:0]                     load_read,
   input  logic [1:0][1:0]                load_way,
   output logic [1:0]                     grant,
 
@@ -94,8 +94,8 @@ module lsu_bank_arbiter
     logic drain_here;
     logic beat_here;
 
-    assign pipe0_read = grant[0] & load_hit[0] & (load_bank[0] == 3'(b));
-    assign pipe1_read = grant[1] & load_hit[1] & (load_bank[1] == 3'(b));
+    assign pipe0_read = grant[0] & load_read[0] & (load_bank[0] == 3'(b));
+    assign pipe1_read = grant[1] & load_read[1] & (load_bank[1] == 3'(b));
     assign drain_read = drain_read_grant & (drain_read_bank == 3'(b));
     assign drain_here = drain_write & (drain_write_bank == 3'(b));
     assign beat_here  = beat_write & (beat_pair == 2'(b / 2));

@@ -191,6 +191,14 @@ module lsu_load_buffer
     end
   endfunction
 
+  // First set bit at or after start, wrapping round
+  function automatic logic [1:0] next_slot(input logic [3:0] mask, input logic [1:0] start);
+    logic [7:0] doubled;
+
+    doubled   = {mask, mask} >> start;
+    next_slot = start + first_slot(doubled[3:0]);
+  endfunction
+
   assign same_thread = t_request[0].thread == t_request[1].thread;
 
   // Choose slots from early signals. Only valid waits for the outcome.
@@ -240,7 +248,10 @@ module lsu_load_buffer
     end
   end
 
-  // Replay choice: overflow head, then load buffers and store lookups in turn
+  // Replay choice: overflow head, then load buffers and store lookups in turn.
+  // Threads and the slots of each thread are taken round-robin, because a
+  // load that a fill has woken must not wait behind slots that are refused
+  // again and again; its miss entry frees only after its replay.
   logic [THREADS-1:0] thread_ready;
   logic [SLOTS-1:0]   ready;
   logic [2:0]         round_robin;
@@ -253,6 +264,8 @@ module lsu_load_buffer
   logic               take_lookup;
   logic               any_ready;
   logic [THREADS-1:0] at_or_after;
+  logic [THREADS-1:0][1:0] slot_pointer;
+  logic [THREADS-1:0][1:0] thread_slot;
 
   // Ready loads, registered. A ready load leaves that state only by being
   // picked, so the last pick is masked and the rest is exact.
@@ -270,6 +283,7 @@ module lsu_load_buffer
     ready = ready_q & ~picked_q;
     for (int t = 0; t < THREADS; t++) begin
       thread_ready[t] = |ready[4*t +: 4];
+      thread_slot[t]  = next_slot(ready[4*t +: 4], slot_pointer[t]);
     end
     any_ready = |thread_ready;
 
@@ -281,7 +295,7 @@ module lsu_load_buffer
         chosen_thread = 3'(t);
       end
     end
-    chosen_slot = first_slot(ready[4*chosen_thread +: 4]);
+    chosen_slot = thread_slot[chosen_thread];
 
     take_queue  = ~bubble_next & queue_valid[queue_head] & queue_kick & ~queue_inflight;
     take_load   = ~bubble_next & ~take_queue & any_ready & (~lookup_turn | ~lookup_valid);
@@ -327,12 +341,14 @@ module lsu_load_buffer
     if (!rst_sync_n) begin
       staged_valid <= 1'b0;
       round_robin  <= '0;
+      slot_pointer <= '0;
       lookup_turn  <= 1'b0;
       target       <= 1'b0;
     end else begin
       staged_valid <= take_queue | take_load | take_lookup;
       if (take_load) begin
-        round_robin <= chosen_thread + 3'd1;
+        round_robin                 <= chosen_thread + 3'd1;
+        slot_pointer[chosen_thread] <= chosen_slot + 2'd1;
       end
       if (take_load && lookup_valid) begin
         lookup_turn <= 1'b1;
@@ -418,13 +434,15 @@ module lsu_load_buffer
         if (outcome[source_pipe].wait_fill) begin
           fill_index[i] <= outcome[source_pipe].fill_index;
           is_bound[i]   <= 1'b1;
-          error[i]      <= wake_error;
+          error[i]      <= woken & wake_error;
         end else if (|targeted) begin
           is_bound[i] <= 1'b0;
           error[i]    <= 1'b0;
         end
       end else begin
-        if (wake_valid && wake_index == fill_index[i]) begin
+        // Only a load that waits for this fill takes its error. The index
+        // of an earlier wait stays in the slot after that wait has ended.
+        if (wait_fill[i] && wake_valid && wake_index == fill_index[i]) begin
           wait_fill[i] <= 1'b0;
           error[i]     <= wake_error;
         end

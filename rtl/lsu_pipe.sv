@@ -55,7 +55,7 @@ module lsu_pipe
 
   // T stage results
   output logic                     load_request,
-  output logic                     load_hit,
+  output logic                     load_read,
   output logic [1:0]               hit_way,
   output logic                     alloc_request,
   output outcome_t                 outcome,
@@ -115,6 +115,7 @@ module lsu_pipe
   logic [3:0] hit_vector;
   logic       tag_hit;
   logic       error_hit;
+  logic       load_hit;
   logic [1:0] way;
 
   assign is_load  = t_q.valid & ~t_q.store;
@@ -127,10 +128,14 @@ module lsu_pipe
     way = {hit_vector[3] | hit_vector[2], hit_vector[3] | hit_vector[1]};
   end
 
+  // A replay after a failed fill completes as a hit but takes every byte
+  // from forwarding, so it reads no bank. Were it to read, a same-word load
+  // in the other pipe would share that read.
   assign tag_hit   = |hit_vector;
   assign error_hit = (t_q.source == SOURCE_REPLAY) & t_q.error;
   assign load_hit  = tag_hit | error_hit;
-  assign hit_way   = error_hit ? 2'd0 : way;
+  assign load_read = tag_hit & ~error_hit;
+  assign hit_way   = way;
 
   // Loads of one thread to one line keep their order
   logic order_block;
