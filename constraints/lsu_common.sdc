@@ -20,11 +20,17 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The macros are characterized at the typical corner only, so they take twice the standard derate.
+# The macros are characterized at the typical corner only, so they take twice the standard derate
+# on their delays. Their setup and hold times grow by the same 10%: a late factor lengthens setup
+# and an early factor above 1 lengthens hold.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
 
 # Crossings between clk and pclk
 

@@ -58,8 +58,9 @@ set_max_delay $func_period -ignore_clock_latency -to $scan_outputs
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # rst_n is asynchronous. Bound it to one core period so that its assertion reaches the reset
 # synchronizer and the gated ready and AXI valid outputs within a cycle, and drop its hold
-# check, because its release passes the reset synchronizer. The timer also follows rst_n through
-# the test-mode bypass to the synchronous resets, which the same bound covers.
+# check, because its release passes the reset synchronizer. The timer follows its assertion through
+# the synchronizer's clear arcs to the synchronous resets, which the same bound covers. Case analysis
+# on test_mode cuts the test-mode bypass in this mode.
 set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
