@@ -25,7 +25,7 @@ behind it is in the `design specification <plan.rst>`_.
    * - Byte order
      - little-endian (the byte at the lowest address is in bits [7:0])
    * - Miss table
-     - ``MISS_ENTRIES`` = 12 entries shared by all threads
+     - ``MISS_ENTRIES`` entries (12 in this release), shared by all threads
    * - Load buffers
      - four entries for each thread
    * - Wait queue
@@ -46,7 +46,7 @@ Ports
 The request, return and AXI ports are synchronous to ``clk``. The APB ports
 are synchronous to ``pclk``. Port N stands for port 0 and port 1, which are
 identical. The read ID is as wide as the base-2 logarithm of
-``MISS_ENTRIES``, rounded up, which is 4 bits for the 12 entries.
+``MISS_ENTRIES``, rounded up, which is 4 bits in this release.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -64,8 +64,9 @@ Clock and reset
      - 1
      - in
      -
-     - Core clock, 1.111 ns (900 MHz) in operation, or 1.000 ns (1 GHz) for
-       release 2.0's grade, and 10 ns in scan shift.
+     - Core clock, 1.111 ns (900 MHz) in operation, or 1.000 ns (1 GHz) in
+       the 1 GHz grade of every release from 2.0 on, and 10 ns in scan
+       shift.
    * - ``rst_n``
      - 1
      - in
@@ -204,7 +205,7 @@ not driven by the unit.
      - 4
      - out
      - clk
-     - Miss-table entry, 0 to 11.
+     - Miss-table entry, 0 to ``MISS_ENTRIES`` - 1.
    * - ``m_axi_araddr``
      - 40
      - out
@@ -391,7 +392,8 @@ inserts wait states, as described under `Registers`_.
      - 1
      - out
      - pclk
-     - The access failed and changed nothing. Valid while ``apb_pready`` is
+     - The access failed. It changed nothing, except for an access that
+       meets a clk reset (see `Resets`_). Valid while ``apb_pready`` is
        high.
 
 Test ports
@@ -536,22 +538,27 @@ is no older than each of these:
 * the value that an older load of the same thread returned for that byte,
 * for each load of the same thread that returned before this load was
   accepted and returned a value written by another thread's store S, the
-  value of the youngest store to the byte accepted no later than S.
+  value of the youngest store to the byte accepted no later than S,
+* the value of every store to the byte that was written into the cache
+  before the load was accepted.
 
 The value is no younger than the last store to the byte accepted before the
 edge at which you take the return, and it is never a value written by a store
 of the load's own thread that is younger than the load. The first rule is
 store-to-load forwarding, the second keeps one thread's loads of one address
-in program order, and the third makes stores visible in acceptance order.
-Within these bounds, any value may be returned.
+in program order, the third makes stores visible in acceptance order, and
+the fourth limits how long a store can stay unseen. Within these bounds, any
+value may be returned.
 
-A store becomes visible to other threads when it is written into the cache,
-in acceptance order. A store of fewer than eight bytes first reads its word,
-merges its bytes and writes the word two cycles later. Once a store is the
-oldest that has not started and it may start, loads delay its start by at
-most 2 cycles. In the third cycle its read is urgent and takes the bank, and
-the load at T in that bank replays. Fill beats, victim read-outs and the
-writes of earlier drains can still delay the start. A thread that polls a
+A store becomes visible to other threads when it is written into the cache, in
+acceptance order. A store that is not discarded is written before the store
+eight places younger in acceptance order is accepted, and before any load of
+another thread returns its value. A store of fewer than eight bytes first
+reads its word, merges its bytes and writes the word two cycles later. Once a
+store is the oldest that has not started and it may start, loads delay its
+start by at most 2 cycles. In the third cycle its read is urgent and takes the
+bank, and the load at T in that bank replays. Fill beats, victim read-outs and
+the writes of earlier drains can still delay the start. A thread that polls a
 word therefore can't keep back the store that it waits for.
 
 Loads and stores to different addresses may complete in any order, and the
@@ -567,7 +574,7 @@ that already reads its line, and the entry issues one read on AR with its
 index as ID. A store that misses reads its line like a load, even when it
 writes all eight bytes of a word. When the line that the fill replaces is
 dirty, the AR is issued only after that line has been read out of the cache
-into a write-back buffer. Up to ``MISS_ENTRIES`` (12) reads are outstanding,
+into a write-back buffer. Up to ``MISS_ENTRIES`` reads are outstanding,
 no two with the same ID, and the order in which ready entries issue AR is not
 specified. R beats of different IDs may interleave and come in any order
 between IDs, and the unit takes each beat in the cycle it arrives.
@@ -606,9 +613,9 @@ live in the clk domain and are reset by ``rst_n``.
    * - 0x00 + 4t
      - ``QUOTA[t]``, t = 0 to 7
      - RW
-     - 12
-     - [4:0]: the most miss-table entries that thread t may hold, 1 to 12
-       (``MISS_ENTRIES``).
+     - ``MISS_ENTRIES``
+     - [4:0]: the most miss-table entries that thread t may hold, 1 to
+       ``MISS_ENTRIES``.
    * - 0x20
      - ``STATUS``
      - RW1C
@@ -619,7 +626,7 @@ live in the clk domain and are reset by ``rst_n``.
      - ``ERROR_ADDRESS_LOW``
      - RO
      - 0
-     - [31:6]: address bits [31:6] of the line of the first read error.
+     - [31:6]: address bits [31:6] of the line of the captured read error.
        [5:0] read zero.
    * - 0x28
      - ``ERROR_ADDRESS_HIGH``
@@ -629,16 +636,16 @@ live in the clk domain and are reset by ``rst_n``.
    * - 0x2C
      - ``CONFIG``
      - RO
-     - 12
-     - [4:0]: ``MISS_ENTRIES``, which reads 12.
+     - ``MISS_ENTRIES``
+     - [4:0]: ``MISS_ENTRIES``.
 
 The error address is captured by a read error that finds ``STATUS`` bit 0
-clear, and it holds while the bit is set. A read error in the cycle in which a
-write clears bit 0 sets the bit again and is captured. A quota counts the
+clear, and it holds until the next capture. A read error in the cycle in which
+a write clears bit 0 sets the bit again and is captured. A quota counts the
 entries that the thread has allocated. Joining another entry's line does not
 count. Lowering a quota below the thread's current count frees nothing, and
 the thread allocates again once its count is below the new quota. The quotas
-need not add up to 12.
+need not add up to ``MISS_ENTRIES``.
 
 Every access crosses into the clk domain through a four-phase handshake.
 ``apb_pready`` stays low in the access phase until the clk side has performed
@@ -651,10 +658,10 @@ An access completes with ``apb_pslverr`` high and changes nothing when
 * its address is not one of the registers above, including each address with
   ``apb_paddr[1:0]`` not zero,
 * it writes a ``QUOTA`` register with ``apb_pwdata``, read as a 32-bit
-  unsigned number, outside 1 to 12,
+  unsigned number, outside 1 to ``MISS_ENTRIES``,
 * it writes ``ERROR_ADDRESS_LOW``, ``ERROR_ADDRESS_HIGH`` or ``CONFIG``,
-* the clk domain is in reset. Such an access completes in its first access
-  cycle, without the handshake.
+* the clk domain is in reset as the APB side sees it when it begins the
+  access. Such an access completes without the handshake (see `Resets`_).
 
 Writes to ``STATUS`` are always legal.
 
@@ -829,23 +836,24 @@ Stray read beats
 ----------------
 
 A read beat is awaited when its ID names a miss-table entry that holds a miss,
-has issued that miss's AR, and has received fewer than four beats. A beat that
+has raised ``m_axi_arvalid`` for that miss's AR, at the latest at the edge at
+which the beat transfers, and has received fewer than four beats. A beat that
 is not awaited (a stray beat) can come only from an L2 that breaks the AXI
 protocol, or from a read that was in flight when ``rst_n`` fell on a system
-that does not reset the L2 with the unit (see `Resets`_). Releases 1.1 and
-2.0 accept a stray beat, since ``m_axi_rready`` stays high, and drop it. No bank, tag,
-valid or dirty bit, miss-table entry, load buffer, store buffer or return port
-changes, and its ``m_axi_rresp`` is ignored. Release 1.0 writes stray beats
-into the cache, as the table shows.
+that does not reset the L2 with the unit (see `Resets`_). From release 1.1
+on, the unit accepts a stray beat, since ``m_axi_rready`` stays high, and
+drops it. No bank, tag, valid or dirty bit, miss-table entry, load buffer,
+store buffer or return port changes, and its ``m_axi_rresp`` is ignored.
+Release 1.0 writes stray beats into the cache, as the table shows.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 22 50
 
    * - Stray beat
-     - Releases 1.1 and 2.0
+     - From release 1.1 on
      - Release 1.0
-   * - ID 12 to 15
+   * - ID ``MISS_ENTRIES`` or above
      - Dropped.
      - Written over bytes 0 to 15 of the line in set 0, way 0.
    * - ID of an entry that holds no miss
@@ -853,7 +861,7 @@ into the cache, as the table shows.
      - Written into the set and way of the entry's last miss, at the 16-byte
        position of its beat count, and counted. The count starts again when
        the entry is next allocated.
-   * - ID of an entry that has not issued its AR
+   * - ID of an entry that has not raised ``m_axi_arvalid`` for its AR
      - Dropped.
      - Written into the entry's reserved way and counted, so the fill
        completes one beat early with wrong data.
@@ -894,7 +902,8 @@ same way.
    * - Lost
      - Every accepted load that has not returned (it never returns), every
        buffered store, every miss-table entry and write-back buffer, and the
-       whole cache contents, dirty lines included. Quotas return to 12, and
+       whole cache contents, dirty lines included. Quotas return to
+       ``MISS_ENTRIES``, and
        ``STATUS`` and the error address to zero.
      - An APB access in progress is abandoned. It may or may not have taken
        effect.
@@ -915,21 +924,33 @@ same way.
 
 The AXI slave must be reset together with ``rst_n`` (``ARESETn`` on the same
 net or a copy of it), because R beats of a read issued before the reset would
-otherwise complete a new entry with the same ID. Releases 1.1 and 2.0 drop
-such beats while no entry awaits their ID (see `Stray read beats`_).
+otherwise complete a new entry with the same ID. From release 1.1 on, the
+unit drops such beats while no entry awaits their ID (see `Stray read
+beats`_).
 
 The pclk side learns of the clk domain's reset at the first ``pclk`` edge
 after ``rst_n`` falls, however short the pulse, and of its end three or four
 ``pclk`` edges after the clk domain leaves reset. An APB access whose setup
-phase lies between these two points completes with PSLVERR in its first
-access cycle. An access whose request is waiting for the clk side when
-``rst_n`` falls completes with PSLVERR at the second or third ``pclk`` edge
-after the fall, or normally if the clk side answered first. One that overlaps
-the end of the reset completes with PSLVERR or normally. The APB bus never waits for ``presetn`` to recover
-from a clk reset. An access that the clk side performed before its reset is
-undone by the reset. The clk side acts only on a request that rises after its
-own reset has ended, so a request pending across the reset is not performed
-after it.
+phase starts at or after the first of these edges, and before the second,
+completes with PSLVERR without the handshake. It completes in its first
+access cycle when at least two idle ``pclk`` cycles separate it from the
+previous access. Otherwise the APB side first waits for the clk side to
+withdraw its answer to the previous access, if it gave one. The access then
+completes in its second or third access cycle when it follows the previous
+access back to back, and in its first or second after one idle cycle. If
+the pclk side learns of the end of the reset before it rejects the access,
+the access instead completes normally and is performed after the reset.
+
+An access whose setup phase contains the fall of ``rst_n``, or whose request
+is waiting for the clk side when ``rst_n`` falls, completes with PSLVERR at
+the third or fourth ``pclk`` edge after the fall, or normally if the clk side
+answered first. An access that meets a clk reset in this way can have taken
+effect even when it completes with PSLVERR. This happens when a short pulse
+of ``rst_n`` ends before the clk side sees the request. An access that the
+clk side performed before its reset is undone by the reset. The clk side
+acts only on a request that rises after its own reset has ended, so a
+request pending across the reset is not performed after it. The APB bus
+never waits for ``presetn`` to recover from a clk reset.
 
 Performance
 -----------
