@@ -168,12 +168,12 @@ Each reset alone
 
 The two resets are independent. ``rst_n`` alone empties the cache, the
 buffers and the miss table, drops every load that has not returned, and
-returns the quotas to 12 and the status to zero. The APB side keeps working
-during it, and its accesses complete with PSLVERR. ``presetn`` alone returns
-the APB side to idle and abandons an access in progress, while the cache,
-the buffers, the quotas and the request, return and AXI ports keep working.
-The interface specification gives the full table, with the ports during each
-reset.
+returns the quotas to ``MISS_ENTRIES`` and the status to zero. The APB side
+keeps working during it, and its accesses complete with PSLVERR. ``presetn``
+alone returns the APB side to idle and abandons an access in progress, while
+the cache, the buffers, the quotas and the request, return and AXI ports
+keep working. The interface specification gives the full table, with the
+ports during each reset.
 
 Reset at power-up
 ~~~~~~~~~~~~~~~~~
@@ -241,9 +241,9 @@ same figure against the same reference.
      - its domain's clock
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
-The port registers' clock arrivals measured at sign-off lie within
-21.0 ps of the mean in mode ``func`` at 1 GHz (bound 50 ps), 21.0 ps at
-900 MHz (bound 55.6 ps), and 21.0 ps in mode ``shift`` (bound 500 ps).
+The port registers' clock arrivals measured at sign-off of release 3.2
+(run R24) lie within 18.4 ps of the mean at SS. The bound is 50 ps in mode
+``func`` at 1 GHz, 55.6 ps at 900 MHz and 500 ps in mode ``shift``.
 
 The return ports have no ready, so your logic must take up to two returns in
 each cycle. ``reqN_ready`` comes from a flip-flop and is valid early in the
@@ -263,10 +263,11 @@ takes an L2 round trip, and every other thread's hits wait with it (finding
 S4 of the review table).
 
 With two threads streaming misses and six hitting, on an L2 that answers in
-20 to 30 cycles, the hitting threads got 1,143 accesses per 1,000 cycles
-under this rule and 514 without it (the ``miss_mix`` case of the bench's
-``hazard`` run). Under the rule both readys were low only for the one-cycle
-bubble of each fill.
+20 to 30 cycles, the hitting threads got 1,163 accesses per 1,000 cycles
+under this rule and 521 without it at 900 MHz, and 1,170 and 504 at 1 GHz
+(the ``miss_mix`` case of the bench's ``hazard`` run, in the sign-off of
+run R24). Under the rule both readys were low only for the one-cycle bubble
+of each fill.
 
 Scan
 ----
@@ -348,9 +349,9 @@ Spare cells
 -----------
 
 The block carries clusters of spare cells in its base layers, so that a
-logic fix found after the base masks are made can be wired in metal only.
-From release 3.2 each of the 91 clusters holds three ``NAND2x1``, three
-``NOR2x1``, one ``NAND3x1``, four ``NOR3x1``, three ``INVx1`` and a
+logic fix found after the base masks are made can be wired in metal only. In
+release 3.2 (run R24) each of the 91 clusters holds five ``NAND2x1``, three
+``NOR2x1``, one ``NAND3x1``, two ``NOR3x1``, three ``INVx1`` and a
 ``BUFx4``, all LVT, and a ``TIELOx1`` that ties every input. The clusters
 cover the rows, so every logic cell lies within 21 um of a spare gate of
 each kind. 35 of the clusters also hold a register group: an ``SDFHx1``, an
@@ -379,22 +380,24 @@ release 2.1's plan and no spare flip-flop.
 Programming the quotas
 ----------------------
 
-The miss table has ``MISS_ENTRIES`` = 12 entries. Every thread's quota resets
-to 12, so by default any thread may hold the whole miss table. A quota is a
-cap and reserves nothing. To keep a thread from being starved of misses by
-the others, lower the others' quotas so that their sum leaves room for it.
+The miss table has ``MISS_ENTRIES`` entries, 12 in this release. Every
+thread's quota resets to ``MISS_ENTRIES``, so by default any thread may hold
+the whole miss table. A quota is a cap and reserves nothing. To keep a
+thread from being starved of misses by the others, lower the others' quotas
+so that their sum leaves room for it.
 
-#. Read ``CONFIG`` (0x2C) for ``MISS_ENTRIES``, which reads 12.
-#. Write each ``QUOTA[t]`` (0x00 + 4t) with a value from 1 to 12. A value
-   outside that range gets PSLVERR and changes nothing.
+#. Read ``CONFIG`` (0x2C) for ``MISS_ENTRIES``.
+#. Write each ``QUOTA[t]`` (0x00 + 4t) with a value from 1 to
+   ``MISS_ENTRIES``. A value outside that range gets PSLVERR and changes
+   nothing.
 #. Read the quotas back if you need to confirm them.
 
 For example, quotas of 2 for threads 0 and 1 and 1 for threads 2 to 7 sum to
-10 and keep two entries free for whichever thread misses next. A quota can
-be changed while the block runs. Lowering it below a thread's current count
-frees nothing, and the thread allocates again once it is under the new
-value. A clk-domain reset returns every quota to 12, so program them again
-after it.
+10 and keep the other two entries free for whichever thread misses next. A
+quota can be changed while the block runs. Lowering it below a thread's
+current count frees nothing, and the thread allocates again once it is under
+the new value. A clk-domain reset returns every quota to ``MISS_ENTRIES``,
+so program them again after it.
 
 After an AXI error, read ``STATUS`` (0x20). If bit 0 is set, read
 ``ERROR_ADDRESS_LOW`` (0x24) and ``ERROR_ADDRESS_HIGH`` (0x28) for the line,
@@ -629,10 +632,10 @@ release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
      - ``views/`` at its commit
 
 Release 1.1 was release 1.0 with one functional ECO in the miss table, and
-releases 2.0 and 2.1 have the same fix in their RTL. The rule under `Reset the L2 port
-with rst_n`_ stands for both: a beat is dropped only while no entry awaits
-its ID, and a beat of an old read that names an entry which has issued a
-new AR is taken as that read's.
+every later release has the same fix in its RTL. The rule under `Reset the
+L2 port with rst_n`_ stands for all of them: a beat is dropped only while no
+entry awaits its ID, and a beat of an old read that names an entry which
+has raised ``m_axi_arvalid`` for a new AR is taken as that read's.
 
 Estimates
 ---------
