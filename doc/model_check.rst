@@ -176,9 +176,9 @@ the staging of replays.
   the queue. Ready falls on both ports while the queue holds a load. The
   replay logic stages one request a cycle, the queue's head first when its
   thread has a free entry or on the tick, otherwise a ready load (round-robin
-  by thread) and a store that looks up again in turn, and gives the pipes
-  turns. The head stays in the queue until it reads or takes a load-buffer
-  entry. While it is staged and in I and T it still sets the queue flag, is
+  by thread and then by entry) and a store that looks up again in turn, and
+  gives the pipes turns. The head stays in the queue until it reads or takes
+  a load-buffer entry. While it is staged and in I and T it still sets the queue flag, is
   listed in a store's older loads and holds both readys low.
 * A store looks up again when the other pipe holds an older load of its thread
   and line at T, and when its way becomes a victim. The
@@ -331,7 +331,7 @@ Results
    * - ``lsu_messages``
      - 1,550,981
      - 5,208,866
-     - 123 s
+     - 121 s
      - no error
    * - ``lsu_messages_unmapped``
      - 1,248,976
@@ -341,28 +341,34 @@ Results
    * - ``lsu_pipeline``
      - 3,957,697
      - 5,759,730
-     - 122 s
+     - 123 s
      - no error
    * - ``lsu_pipeline_pairs``
-     - 1,247,583
-     - 1,974,590
-     - 44 s
+     - 1,291,386
+     - 2,028,368
+     - 45 s
      - no error
    * - ``lsu_pipeline_evict``
      - 1,714,118
      - 2,472,292
-     - 49 s
+     - 48 s
      - no error
    * - ``lsu_pipeline_unmapped``
      - 2,899,044
      - 4,126,374
-     - 88 s
+     - 87 s
      - no error
    * - ``lsu_pipeline_three``
      - 3,149,509
      - 4,954,830
-     - 105 s
+     - 110 s
      - no error
+
+No size has more than two load-buffer entries a thread, or enough requests
+to hold a set's ways while a woken load waits, so the models can't show a
+woken load passed for ever by its thread's refused loads. Release
+3.2 took a thread's lowest ready entry first and stopped on such traffic in
+simulation. The bench's replay livelock cases cover it.
 
 The pipeline model counts the state between a cycle's input step and its
 clock step as a state of its own. Each size is the largest that ran well
@@ -542,7 +548,8 @@ decisions.
 * A queue head that must still wait and finds no free entry stays at the
   head of the queue, which it never left. Loads enter the queue in age
   order.
-* Within a thread, ready loads replay lowest entry first.
+* Within a thread, ready loads replay round-robin by entry, starting after
+  the entry of the thread's last replay.
 * A store keeps the list of older loads that it took at its lookup while it
   waits for its fill, and takes a new list at each new lookup.
 * A drain starts only for a store whose way was known at the start of the

@@ -163,6 +163,7 @@ var
   turn: pipe_t;
   store_turn: boolean;
   round_robin: thread_t;
+  slot_pointer: array [thread_t] of load_slot_t;
   ready: array [pipe_t] of boolean;
   loads: array [thread_t] of array [load_slot_t] of load_r;
   queue: array [queue_slot_t] of queued_r;
@@ -658,6 +659,9 @@ begin
   store_turn := false;
   round_robin := 0;
   for t: thread_t do
+    slot_pointer[t] := 0;
+  endfor;
+  for t: thread_t do
     for s: load_slot_t do
       ClearLoad(t, s);
     endfor;
@@ -811,6 +815,7 @@ ruleset port0: choice_t; port1: choice_t do
     next_i: array [pipe_t] of request_r;
     ready_at_start: array [store_slot_t] of boolean;
     taken: boolean;
+    rotated: load_slot_t;
     moving: queued_r;
     clean_victim: boolean;
   begin
@@ -1489,22 +1494,24 @@ ruleset port0: choice_t; port1: choice_t do
       endif;
       for pass: 0..1 do
         if !taken & ((pass = 0) != store_turn) then
-          -- Ready load, by thread round-robin, lowest entry first
+          -- Ready load, by thread and then by entry round-robin
           for k: thread_t do
             t := (round_robin + k) % THREADS;
-            for s: load_slot_t do
-              if !taken & loads[t][s].state = LOAD_READY then
+            for j: load_slot_t do
+              rotated := (slot_pointer[t] + j) % LOAD_SLOTS;
+              if !taken & loads[t][rotated].state = LOAD_READY then
                 staged.kind := SLOT_LOAD;
                 staged.thread := t;
-                staged.line := loads[t][s].line;
-                staged.age := loads[t][s].age;
+                staged.line := loads[t][rotated].line;
+                staged.age := loads[t][rotated].age;
                 staged.source := FROM_BUFFER;
-                staged.slot := s;
-                if !isundefined(loads[t][s].entry) then
-                  staged.entry := loads[t][s].entry;
+                staged.slot := rotated;
+                if !isundefined(loads[t][rotated].entry) then
+                  staged.entry := loads[t][rotated].entry;
                 endif;
-                loads[t][s].state := LOAD_INFLIGHT;
+                loads[t][rotated].state := LOAD_INFLIGHT;
                 round_robin := (t + 1) % THREADS;
+                slot_pointer[t] := (rotated + 1) % LOAD_SLOTS;
                 taken := true;
                 store_turn := true;
               endif;
