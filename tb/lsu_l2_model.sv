@@ -85,6 +85,8 @@ module lsu_l2_model
   int  write_error_lines[longint unsigned];
   bit  held_lines[longint unsigned];
   int  last_beat_gap = 0;
+  int  error_beat = 2;
+  bit  error_data_random = 0;
 
   // Stray beats, which name no read that the unit awaits
   int  entries = 12;
@@ -233,6 +235,11 @@ module lsu_l2_model
     if (read_error_lines.exists(line) && read_error_lines[line] > 0) begin
       read_error_lines[line]--;
       read.error = 1;
+      if (error_data_random) begin
+        for (int k = 0; k < 8; k++) begin
+          read.data[64 * k +: 64] = own.next();
+        end
+      end
       read_errors++;
       error_filled[line] = 1;
       reference.read_error(line, edge_number);
@@ -574,7 +581,7 @@ module lsu_l2_model
           rvalid <= 1'b1;
           rid <= ID_WIDTH'(reads[beat_read].id);
           rdata <= reads[beat_read].data[128 * reads[beat_read].beats_sent +: 128];
-          rresp <= (reads[beat_read].error && reads[beat_read].beats_sent == 2) ? 2'b10 : 2'b00;
+          rresp <= (reads[beat_read].error && reads[beat_read].beats_sent == error_beat) ? 2'b10 : 2'b00;
           rlast <= reads[beat_read].beats_sent == 3;
         end else begin
           rvalid <= 1'b0;

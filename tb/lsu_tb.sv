@@ -515,6 +515,8 @@ module lsu_tb;
     u_l2.hold_writes = 0;
     u_l2.write_delay_min = 2;
     u_l2.write_delay_max = 8;
+    u_l2.error_beat = 2;
+    u_l2.error_data_random = 0;
   endfunction
 
   // Check that every sampled stored word shows its newest value once idle
@@ -4112,6 +4114,380 @@ module lsu_tb;
     if (!case_stopped()) control.require_case("miss_mix: wait queue holding both ports without the limit");
   endtask
 
+  // Track the last edge with a transfer on any port
+  localparam int STALL_EDGES = 300;
+
+  bit              stall_watch = 0;
+  longint unsigned transfer_edge = 0;
+
+  always @(posedge clk) begin
+    if (stall_watch && ((req0_valid === 1'b1 && req0_ready === 1'b1) || (req1_valid === 1'b1 && req1_ready === 1'b1)
+        || ret0_valid === 1'b1 || ret1_valid === 1'b1 || (arvalid === 1'b1 && arready === 1'b1)
+        || (rvalid === 1'b1 && rready === 1'b1) || (awvalid === 1'b1 && awready === 1'b1)
+        || (wvalid === 1'b1 && wready === 1'b1) || (bvalid === 1'b1 && bready === 1'b1))) begin
+      transfer_edge = edge_number;
+    end
+  end
+
+  function automatic bit stalled_now();
+    return edge_number >= transfer_edge + STALL_EDGES && !quiet();
+  endfunction
+
+  // Offer the generators' traffic for a number of edges, if any, then drain.
+  // A unit that makes no transfer on any port for STALL_EDGES edges while
+  // work is left has stopped, and the case fails at once instead of at the
+  // watchdog.
+  task automatic traffic_until_stall(string name, int length, output bit stalled);
+    longint unsigned start;
+    int accepted_start;
+    int returned_start;
+    start = edge_number;
+    accepted_start = u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+    returned_start = reference.loads_returned;
+    transfer_edge = edge_number;
+    stall_watch = 1;
+    stalled = 0;
+    stream(length > 0);
+    while (edge_number < start + longint'(length) && !stalled) begin
+      @(posedge clk);
+      stalled = stalled_now();
+      if ((edge_number - start) % 500 == 0) begin
+        phase($sformatf("%s: %0d edges, %0d requests accepted, %0d loads returned, %0d outstanding", name,
+                        edge_number - start, u_scoreboard.accepted[0] + u_scoreboard.accepted[1] - accepted_start,
+                        reference.loads_returned - returned_start, reference.outstanding_loads()));
+      end
+    end
+    stream(0);
+    while (!quiet() && !stalled) begin
+      @(posedge clk);
+      stalled = stalled_now();
+    end
+    stall_watch = 0;
+    if (stalled) begin
+      string counts;
+      counts = "";
+      for (int t = 0; t < THREADS; t++) begin
+        counts = {counts, $sformatf(" %0d", reference.outstanding_loads_of(t))};
+      end
+      case_error($sformatf("%s: the unit stopped: no transfer on any port for %0d edges since edge %0d, %0d loads outstanding (by thread:%s), readys %b %b, L2 reads %0d and writes %0d outstanding",
+                           name, edge_number - transfer_edge, transfer_edge, reference.outstanding_loads(), counts,
+                           req0_ready, req1_ready, u_l2.reads_outstanding(), u_l2.writes_outstanding()));
+    end else begin
+      phase($sformatf("%s: drained at edge %0d, %0d requests accepted and %0d loads returned in all", name,
+                      edge_number, u_scoreboard.accepted[0] + u_scoreboard.accepted[1] - accepted_start,
+                      reference.loads_returned - returned_start));
+    end
+  endtask
+
+  // Loads of many lines of one set, under the four-load rule. Fills of the
+  // set hold both of its tag words until their woken loads have replayed,
+  // and every other miss to the set is refused until then, so a woken load
+  // must not be passed over for ever by refused loads of its thread. The
+  // first input builds that state: threads 4 and 6 join the two fills with
+  // their fourth loads, behind three refused ones. The second input is
+  // random traffic of eight threads on twelve lines of a set, and the third
+  // adds one thread's stores to the set, which fill the store buffer if the
+  // set stops.
+  task automatic woken_load_starved();
+    for (int input_index = 0; input_index < 3 && !case_stopped(); input_index++) begin
+      set_load_generator traffic;
+      logic [39:0] lines[$];
+      bit stalled;
+      int set;
+      if (input_index > 0) begin
+        fresh_trial("woken_load_starved");
+      end
+      set = 20 + 40 * input_index;
+      for (int k = 0; k < (input_index == 2 ? 8 : 12); k++) begin
+        lines.push_back(control.fresh_line(set));
+      end
+      u_l2.read_delay_min = 20;
+      u_l2.read_delay_max = 20;
+
+      if (input_index == 0) begin
+        int last;
+        phase($sformatf("woken_load_starved: threads 4 and 6 join the two fills of set %0d behind three refused loads each", set));
+
+        // Take both tag words of the set with two held fills
+        u_l2.held_lines[line_of(lines[0])] = 1;
+        u_l2.held_lines[line_of(lines[1])] = 1;
+        void'(load(0, 0, 3, lines[0], edge_number + 1));
+        void'(load(1, 1, 3, lines[1], edge_number + 1));
+        wait_read(lines[0]);
+        wait_read(lines[1]);
+
+        // Queue refused loads of the other ten lines, then the two joining loads
+        for (int t = 0; t < THREADS; t++) begin
+          int count;
+          count = (t == 0 || t == 1 || t == 4 || t == 6) ? 3 : 4;
+          for (int k = 0; k < count; k++) begin
+            void'(load(t % 2, t, 3, lines[2 + (t + 3 * k) % 10] + 40'(8 * k), edge_number + 1));
+          end
+        end
+        void'(load(0, 4, 3, lines[0] + 40'd24, edge_number + 1));
+        last = load(0, 6, 3, lines[1] + 40'd24, edge_number + 1);
+        wait_accepted(last, 200);
+        cycles(20);
+        if (u_l2.reads_outstanding() != 2) begin
+          case_error($sformatf("woken_load_starved: %0d reads outstanding with both tag words of set %0d taken, expected two",
+                               u_l2.reads_outstanding(), set));
+        end
+        u_l2.held_lines.delete();
+        traffic_until_stall("woken_load_starved", 0, stalled);
+      end else begin
+        // Offer random traffic on the set
+        traffic = new();
+        traffic.idle_percent = 30;
+        traffic.lines = lines;
+        if (input_index == 1) begin
+          phase($sformatf("woken_load_starved: eight threads load twelve lines of set %0d, fills 20 cycles after AR", set));
+        end else begin
+          phase($sformatf("woken_load_starved: thread 0 stores to a line of set %0d, threads 1 to 7 load eight others, fills 5 to 80 cycles after AR",
+                          set));
+          traffic.thread_mask = 8'hFE;
+          traffic.store_thread = 0;
+          traffic.store_line = control.fresh_line(set);
+          traffic.store_percent = 15;
+          u_l2.read_delay_min = 5;
+          u_l2.read_delay_max = 80;
+        end
+        generator[0] = traffic;
+        generator[1] = traffic;
+        traffic_until_stall("woken_load_starved", 800, stalled);
+        generator[0] = new(0);
+        generator[1] = new(1);
+      end
+      l2_fast();
+    end
+  endtask
+
+  // Thread 0's loads of lines P and Q leave load-buffer entries 0 and 1 with
+  // miss entries 0 and 1 as their last fill waits. Then its load of Y takes
+  // miss entry 0, and its next load waits in load-buffer entry 1 without a
+  // fill wait: behind the load of Y for Y's word 1, or for its quota for a
+  // line Z. Thread 1's miss to X takes miss entry 1, and X's read fails. The
+  // waiting load never waited for X, so it returns its own line's data.
+  task automatic error_stale_fill();
+    for (int variant = 0; variant < 2 && !case_stopped(); variant++) begin
+      logic [39:0] p;
+      logic [39:0] q;
+      logic [39:0] x;
+      logic [39:0] y;
+      logic [39:0] waited;
+      string       reason;
+      longint unsigned base;
+      longint unsigned at;
+      int older;
+      int waiting;
+      int failed;
+      int first[2];
+      if (variant > 0) begin
+        fresh_trial("error_stale_fill");
+      end
+      p = control.fresh_line(10 + variant);
+      q = control.fresh_line(12 + variant);
+      y = control.fresh_line(14 + variant);
+      x = control.fresh_line(16 + variant);
+      if (variant == 0) begin
+        waited = y + 40'd8;
+        reason = "behind the older load of Y";
+      end else begin
+        waited = control.fresh_line(18 + variant) + 40'd8;
+        reason = "for its quota of one entry";
+      end
+      phase($sformatf("error_stale_fill: thread 0's second load waits %s while thread 1's read of %h fails", reason, x));
+
+      // Leave entries 0 and 1 with the fill waits of P and Q
+      u_l2.read_delay_min = 6;
+      u_l2.read_delay_max = 6;
+      base = edge_number + 2;
+      first[0] = load(0, 0, 3, p, base - 1);
+      first[1] = load(1, 0, 3, q, base - 1);
+      wait_quiet(400, 2);
+      at = base + 75;
+      if (variant == 1) begin
+        repeat (4) @(posedge pclk);
+        set_quota(0, 1);
+        at = edge_number + 1;
+      end
+
+      // Hold Y, and fail X's read after 10 cycles
+      u_l2.read_delay_min = 10;
+      u_l2.read_delay_max = 10;
+      u_l2.error_beat = 0;
+      u_l2.held_lines[line_of(y)] = 1;
+      u_l2.read_error_lines[line_of(x)] = 1;
+      older = load(0, 0, 3, y, at);
+      waiting = load(0, 0, 3, waited, at + 1);
+      failed = load(1, 1, 3, x, at + 2);
+      release_after(y, at + 64);
+      wait_quiet(600, 2);
+      phase($sformatf("  P, Q, Y and X read by entries %0d, %0d, %0d and %0d; Y's loads %s and %s; X's load %s",
+                      u_l2.ar_id[line_of(p)], u_l2.ar_id[line_of(q)], u_l2.ar_id[line_of(y)], u_l2.ar_id[line_of(x)],
+                      edge_text(older), edge_text(waiting), edge_text(failed)));
+      if (u_l2.ar_id[line_of(q)] == 1 && u_l2.ar_id[line_of(x)] == 1 && u_l2.ar_id[line_of(y)] == 0
+          && accepted_in_order(first[0], first[1]) && accepted_edge.exists(older) && accepted_edge.exists(waiting)
+          && accepted_edge.exists(failed) && accepted_edge[older] + 1 == accepted_edge[waiting]
+          && accepted_edge[waiting] + 1 == accepted_edge[failed]) begin
+        control.reached($sformatf("error_stale_fill: variant %0d with the planned entries and edges", variant));
+      end
+      expect_value("error_stale_fill", older, l2_word(y), "Y's word 0, read after the failed fill of X");
+      expect_value("error_stale_fill", failed, 64'h0, "zero after the failed fill, since thread 1 has no buffered store");
+      expect_value("error_stale_fill", waiting, l2_word(waited),
+                   $sformatf("the L2's word, since the load waited %s and not for the failed fill of X", reason));
+      if (variant == 1) begin
+        set_quota(0, MISS_ENTRIES);
+      end
+      l2_fast();
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      if (!case_stopped()) control.require_case($sformatf("error_stale_fill: variant %0d with the planned entries and edges", variant));
+    end
+  endtask
+
+  // Record the edges at which a replay took port 0's slot while port 1 was ready
+  bit replay_slot_watch = 0;
+  bit replay_slot_edge[longint unsigned];
+
+  always @(posedge clk) begin
+    if (replay_slot_watch && req0_ready === 1'b0 && req1_ready === 1'b1) begin
+      replay_slot_edge[edge_number] = 1;
+    end
+  end
+
+  // Set s holds four lines. Threads 1 to 6 load word w of a line X of the
+  // set, whose read fails, each behind three loads of its own that wait for
+  // fills of lines G0 to G2 in other sets. Those fills end just before X's,
+  // so the loads woken by the failed fill replay late, after thread 7 has
+  // read X again and X is back in a way of the set. Thread 0 then loads word
+  // w on port 1 as fast as the four-load rule lets it, beside those replays.
+  // A woken load takes all its bytes from forwarding, so a hit of the same
+  // word beside it must still read X's own way. The failed read returns
+  // random data, so that no way holds X's word from the failed fill.
+  task automatic error_shared_read();
+    int beside;
+    beside = 0;
+    for (int trial = 0; trial < 6 && !case_stopped(); trial++) begin
+      set_load_generator scheduler;
+      logic [39:0] resident[4];
+      logic [39:0] held[3];
+      logic [39:0] x;
+      logic [63:0] expected;
+      longint unsigned pending;
+      longint unsigned refilled;
+      int woken[$];
+      int hits[$];
+      int set;
+      int word;
+      int wrong;
+      int again;
+      if (trial > 0) begin
+        fresh_trial("error_shared_read");
+      end
+      set = 70 + trial;
+      word = (3 * trial) % 8;
+      phase($sformatf("error_shared_read: trial %0d, four lines of set %0d resident, word %0d", trial, set, word));
+      for (int k = 0; k < 4; k++) begin
+        resident[k] = control.fresh_line(set);
+        void'(load(k % 2, 7, 3, resident[k] + 40'(8 * word)));
+        wait_quiet(300, 2);
+      end
+
+      // Load the held lines, then X, into load-buffer entries 0 to 3
+      x = control.fresh_line(set);
+      expected = l2_word(x + 40'(8 * word));
+      u_l2.read_delay_min = 1;
+      u_l2.read_delay_max = 1;
+      u_l2.read_error_lines[line_of(x)] = 1;
+      u_l2.error_data_random = 1;
+      u_l2.held_lines[line_of(x)] = 1;
+      for (int k = 0; k < 3; k++) begin
+        held[k] = control.fresh_line(set + 10 + k);
+        u_l2.held_lines[line_of(held[k])] = 1;
+        for (int t = 1; t < 7; t++) begin
+          void'(load(t % 2, t, 3, held[k] + 40'(8 * t), edge_number + 1));
+        end
+      end
+      for (int t = 1; t < 7; t++) begin
+        woken.push_back(load(t % 2, t, 3, x + 40'(8 * word), edge_number + 1));
+      end
+      wait_accepted(woken[woken.size() - 1], 200);
+      cycles(10);
+
+      // End the fills of G0 to G2 back to back, then the failed fill of X
+      for (int k = 0; k < 3; k++) begin
+        release_after(held[k], edge_number + longint'(k == 0 ? 0 : 4));
+      end
+      release_after(x, edge_number + 4);
+      wait_bubble(x, pending);
+
+      // Read X again for thread 7, then start thread 0 after the new fill's last beat
+      again = load(1, 7, 3, x + 40'(8 * ((word + 1) % 8)), edge_number + 1);
+      for (int waited = 0; !(u_l2.ar_count[line_of(x)] == 2 && u_l2.beats_seen[line_of(x)] == 4); waited++) begin
+        if (waited > 200) begin
+          case_error($sformatf("error_shared_read: no second read of %h within 200 edges of the failed fill (%s)",
+                               x, edge_text(again)));
+          break;
+        end
+        @(posedge clk);
+      end
+      refilled = edge_number;
+      @(posedge clk);
+      scheduler = new();
+      scheduler.lines.push_back(x);
+      scheduler.thread_mask = 8'h01;
+      scheduler.port_mask = 2;
+      scheduler.word = word;
+      generator[0] = scheduler;
+      generator[1] = scheduler;
+      replay_slot_edge.delete();
+      replay_slot_watch = 1;
+      stream(1);
+      cycles(30);
+      stream(0);
+      wait_quiet(600, 2);
+      replay_slot_watch = 0;
+      generator[0] = new(0);
+      generator[1] = new(1);
+
+      // Check thread 0's loads for X's word and the woken loads for zero
+      wrong = 0;
+      foreach (scheduler.offered[i]) begin
+        string reason;
+        int id;
+        id = scheduler.offered[i].id;
+        control.sent[id] = scheduler.offered[i];
+        hits.push_back(id);
+        if (accepted_edge.exists(id) && replay_slot_edge.exists(accepted_edge[id])) begin
+          beside++;
+          control.reached("error_shared_read: thread 0's load accepted beside a replay in port 0's slot");
+        end
+        reason = "X's word, since the load was accepted after X was read again";
+        if (has_returned(id) && control.returned(id) !== expected) begin
+          wrong++;
+          for (int k = 0; k < 4; k++) begin
+            if (control.returned(id) === l2_word(resident[k] + 40'(8 * word))) begin
+              reason = $sformatf("%s; it returned the word of resident line %h", reason, resident[k]);
+            end
+          end
+          if (replay_slot_edge.exists(accepted_edge[id])) begin
+            reason = $sformatf("%s; it was accepted beside a replay in port 0's slot", reason);
+          end
+        end
+        expect_value("error_shared_read", id, expected, reason);
+      end
+      foreach (woken[i]) begin
+        expect_value("error_shared_read", woken[i], 64'h0, "zero after the failed fill, since no older store of the thread is buffered");
+      end
+      expect_value("error_shared_read", again, l2_word(x + 40'(8 * ((word + 1) % 8))), "the L2's data from the second read");
+      phase($sformatf("  failed fill's bubble at edge %0d, second fill's last beat at edge %0d; %0d of thread 0's %0d loads wrong",
+                      pending, refilled, wrong, hits.size()));
+      l2_fast();
+    end
+    phase($sformatf("error_shared_read: %0d of thread 0's loads accepted beside a replay in port 0's slot", beside));
+    if (!case_stopped()) control.require_case("error_shared_read: thread 0's load accepted beside a replay in port 0's slot");
+  endtask
+
   task automatic run_hazard();
     string names[$];
     void'($value$plusargs("case=%s", hazard_case));
@@ -4120,7 +4496,8 @@ module lsu_tb;
               "order_drain_ahead", "error_rejoin_load", "error_rejoin_store", "error_store_unmapped",
               "error_store_live", "parked_load", "parked_load_tick", "queued_load_store",
               "discard_behind_lookup", "victim_reload_after_write", "spoiled_readout", "no_entry_order",
-              "no_entry_handover", "miss_mix", "error_forward_store", "apb_core_pulse"};
+              "no_entry_handover", "miss_mix", "error_forward_store", "woken_load_starved",
+              "error_stale_fill", "error_shared_read", "apb_core_pulse"};
     if (hazard_case != "") begin
       bit known;
       known = 0;
@@ -4157,6 +4534,9 @@ module lsu_tb;
         "no_entry_handover":    no_entry_handover();
         "miss_mix":             miss_mix();
         "error_forward_store":  error_forward_store();
+        "woken_load_starved":   woken_load_starved();
+        "error_stale_fill":     error_stale_fill();
+        "error_shared_read":    error_shared_read();
         default:                apb_core_pulse();
       endcase
       phase($sformatf("case %s: %0d errors", names[i], case_errors));
@@ -4489,6 +4869,8 @@ module lsu_tb;
       edge_limit = 120000;
     end else if (test_name == "evict") begin
       edge_limit = 90000;
+    end else if (test_name == "hazard") begin
+      edge_limit = 75000;
     end
     $display("run %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
     start_up();

@@ -114,6 +114,18 @@ package lsu_tb_pkg;
     return request;
   endfunction
 
+  // Requests waiting for a port, and the request each port holds
+  class request_queue;
+    request_t items[$];
+    bit       holding;
+
+    function bit idle();
+      return !holding && items.size() == 0;
+    endfunction
+  endclass
+
+  request_queue port_queue[2];
+
   // Random traffic for one or both ports
   class request_generator;
     int          thread_mask;
@@ -347,19 +359,96 @@ package lsu_tb_pkg;
     endfunction
   endclass
 
-  request_generator generator[2];
+  // Thread scheduler for the lines of one set: loads of the listed lines by
+  // the threads of a mask, each thread kept below a limit of outstanding
+  // loads, and the stores of one thread to one line. A fixed word gives
+  // 8-byte loads of that word alone. Like the miss mix, one object plans
+  // both ports at the first call of a cycle.
+  class set_load_generator extends request_generator;
+    logic [39:0]     lines[$];
+    int              limit;
+    int              port_mask;
+    int              word;
+    int              store_thread;
+    logic [39:0]     store_line;
+    int              store_percent;
+    request_t        offered[$];
+    longint unsigned planned_edge;
+    bit              planned_valid[2];
+    request_t        planned[2];
 
-  // Requests waiting for a port, and the request each port holds
-  class request_queue;
-    request_t items[$];
-    bit       holding;
+    function new();
+      super.new(0);
+      source = new(longint'(run_seed) * 16 + 5);
+      limit = 4;
+      port_mask = 3;
+      word = -1;
+      store_thread = -1;
+      store_line = 40'h0;
+      store_percent = 0;
+      planned_edge = '1;
+      planned_valid = '{0, 0};
+    endfunction
 
-    function bit idle();
-      return !holding && items.size() == 0;
+    function bit pick(int port, output request_t request);
+      int eligible[$];
+      int thread;
+      int size;
+      logic [39:0] address;
+      if (!port_mask[port] || source.percent(idle_percent)) begin
+        return 0;
+      end
+
+      // Store of the storing thread, which no limit holds back
+      if (store_thread >= 0 && source.percent(store_percent)) begin
+        request = make_request(port, store_thread, 1, 3, store_line + 40'(8 * source.below(8)), {source.next()});
+        return 1;
+      end
+
+      // Load of a thread under the limit
+      for (int t = 0; t < THREADS; t++) begin
+        if (thread_mask[t] && t != store_thread && loads_outstanding(t) < limit) begin
+          eligible.push_back(t);
+        end
+      end
+      if (eligible.size() == 0) begin
+        return 0;
+      end
+      thread = eligible[source.below(eligible.size())];
+      if (word >= 0) begin
+        size = 3;
+        address = lines[source.below(lines.size())] + 40'(8 * word);
+      end else begin
+        size = source.below(4);
+        address = lines[source.below(lines.size())] + 40'(source.below(64));
+        address = address & ~((40'd1 << size) - 40'd1);
+      end
+      request = make_request(port, thread, 0, size, address, 64'h0);
+      if (request.tag < 0) begin
+        return 0;
+      end
+      offered.push_back(request);
+      return 1;
+    endfunction
+
+    // Plan both ports at the first call of a cycle
+    virtual function bit next(int port, output request_t request);
+      if (planned_edge != edge_number) begin
+        planned_edge = edge_number;
+        for (int p = 0; p < 2; p++) begin
+          planned_valid[p] = 0;
+          if (enabled && !port_queue[p].holding && port_queue[p].items.size() == 0) begin
+            planned_valid[p] = pick(p, planned[p]);
+          end
+        end
+      end
+      request = planned[port];
+      next = planned_valid[port];
+      planned_valid[port] = 0;
     endfunction
   endclass
 
-  request_queue port_queue[2];
+  request_generator generator[2];
 
   // Returned data by thread and tag, for tests that compare two loads
   logic [63:0]     returned_data[int];
