@@ -366,9 +366,8 @@ Results
 
 No size has more than two load-buffer entries a thread, or enough requests
 to hold a set's ways while a woken load waits, so the models can't show a
-woken load passed for ever by its thread's refused loads. Release
-3.2 took a thread's lowest ready entry first and stopped on such traffic in
-simulation. The bench's replay livelock cases cover it.
+woken load passed for ever by its thread's refused loads. Case
+``woken_load_starved`` of the bench's ``+test=hazard`` run covers that.
 
 The pipeline model counts the state between a cycle's input step and its
 clock step as a state of its own. Each size is the largest that ran well
