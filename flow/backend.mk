@@ -174,7 +174,11 @@ $(VIEWS)/lsu_%.lib: $(FLOW_BUILD)/5_final.odb $(MODEL_SDC) $(call content,flow/t
 CHECK_VIEWS ?= $(VIEWS)
 VIEWS_CHECK = $(VIEWS)/check
 TIMER ?= sta
-MODEL_TOLERANCE_PS = 1
+# Allow the model 2 ps of optimism. Its arcs come from the router's timer,
+# which interpolates them within about 1.2 ps of its own flat timing and
+# differs from the sign-off timer by up to 1.4 ps where a cell drives less
+# than the first load of its table (run R26). 2 ps is 0.2% of the period.
+MODEL_TOLERANCE_PS = 2
 OVERLAP_TECH_LEF = $(VIEWS_CHECK)/tech_overlap.lef
 COMPARE_ENV = WORK_DIR=$(VIEWS_CHECK) MODEL_SDC=$(MODEL_SDC) TOLERANCE_PS=$(MODEL_TOLERANCE_PS)
 COMPARE_SCRIPT = $(call content,tests/compare_model.tcl)
