@@ -984,3 +984,55 @@ The testbench is no longer locked, and release 3.2 is a base-layer release.
      - Release 2.2's fix took gates up to 32.1 um from their loads.
      - The new mix serves release 2.2's fix within 21 um (R32-1, R32-2).
      - replay on run R24
+
+Faults found after release 3.2
+------------------------------
+
+Three functional faults and one constraint fault of release 3.2 were
+reported after its sign-off, each with the traffic that shows it. Release
+3.3 mends all four in a new layout.
+
+.. list-table:: Faults mended in release 3.3
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - ID
+     - Finding
+     - Fix
+     - Test or run
+   * - L1
+     - A load woken by its fill in a thread's fourth load-buffer entry was
+       passed for ever by the thread's lower entries, which a set with both
+       tag words reserved refused again on every resource event and tick.
+       Its miss entry never freed, so the set's tag words were never
+       released and the unit stopped on legal traffic.
+     - The replay choice takes a thread's entries round-robin, from the
+       entry after the thread's last pick (the design specification,
+       Injection and replay).
+     - Case ``woken_load_starved`` of ``+test=hazard``
+   * - L2
+     - An entry that was not waiting for a fill took a wake's error when
+       the index of its last fill wait matched, so a load that waited for
+       order or for a resource returned zeros after another line's failed
+       fill. An entry written with a fill wait took the error of any wake
+       in that cycle.
+     - A wake counts only in an entry that waits for it, and an entry
+       written with a fill wait takes only its own fill's wake (the design
+       specification, Read errors). The second fault shows at no port,
+       because the entry's own wake later overwrote the flag, so no case
+       covers it alone.
+     - Case ``error_stale_fill`` of ``+test=hazard``, waits for order and
+       for a quota
+   * - L3
+     - A replay after a failed fill was forced to hit way 0 and shared that
+       bank read with a load of the same word in the other pipe, which then
+       returned way 0's word.
+     - The replay reads no bank, since it takes every byte from
+       forwarding.
+     - Case ``error_shared_read`` of ``+test=hazard``
+   * - L4
+     - The macros' setup and hold checks took no derate, since the
+       constraints derated their delays alone.
+     - The constraints add a 1.10 late and early check derate on both
+       macros, which lengthens setup and hold by 10%.
+     - sign-off of run R26

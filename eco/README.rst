@@ -4,8 +4,9 @@ ECO scripts
 Release 2.2 is a metal-only change on release 2.1's layout: its fix (the
 interface specification, AXI error responses) is made with release 2.1's
 spare cells, and every cell, fill and tap of release 2.1 stays where it is.
-Releases 3.0 and 3.1 are new layouts, built by the whole flow, so
-``make signoff`` runs none of these scripts from release 3.0's commit on. At release 2.2's commit
+Releases 3.0 to 3.3 are new layouts, built by the whole flow, so
+``make signoff`` runs none of these scripts from release 3.0's commit on,
+and CI runs none of them. At release 2.2's commit
 (cd10500) ``make signoff`` builds release 2.2 in these steps:
 
 #. ``make base`` exports commit 1980d1e (release 2.1) into
@@ -80,7 +81,8 @@ Files
 Spare-register trial
 --------------------
 
-``trial_3.2/`` holds a trial of the method on release 3.2's spare registers.
+``trial_3.2/`` holds a trial of the method on release 3.2's spare registers,
+which runs on a layout built from release 3.2's commit f71673b.
 It adds ``STATUS`` bit 2, set when the miss table drops a read beat whose ID
 names an entry (``stray_status.patch``), on a copy of a built release 3.2
 layout. ``register_change.py`` finds the terms in the base netlist by
