@@ -7,17 +7,16 @@ pipeline, which fills the notch of the block's L outline. This note gives what
 you need to place, connect, clock, reset, test and power the block. The ports
 and registers are specified in the `interface specification <interface.rst>`_
 and the structure, floorplan and budgets in the `design specification
-<plan.rst>`_. This note is for release 3.2. It has release 3.1's RTL,
-function, outline, pins, macros and clock gates, and each data macro is
-still clocked only in the cycles that read or write it (the design
-specification, Power). Release 3.2 changes the spare cells in the base
-layers: 35 clusters now hold a spare register, a scan flip-flop on the
-``clk`` tree and a scan chain, so that a fix that adds a register can be
-made in metal (`Spare cells`_). It was laid out and signed off again, at
-both 1 GHz and the specification's 900 MHz. Release 3.2's figures come from
-commit f71673b, run R24, and ``runs/`` keeps the records. The abstract is
-unchanged and the timing models are new, so a top that was timed with
-release 3.1's models must be timed again with those of release 3.2.
+<plan.rst>`_. This note is for release 3.3. It has release 3.2's outline,
+pins, macros, clock gates and spare plan, and mends three functional faults
+of release 3.2 (the review table, L1 to L3) and the macros' timing check
+derate (L4). It was laid out and signed off again, at both 1 GHz and the
+specification's 900 MHz. Release 3.3's figures come from commit ae03b69,
+run R27, and ``runs/`` keeps the records; figures that name run R24 are
+release 3.2's and were not measured again where this note says so. The
+abstract is unchanged and the timing models are new, so a top that was
+timed with release 3.2's models must be timed again with those of release
+3.3.
 `Earlier releases`_ says what differs for releases 1.0 to 3.1.
 
 Outline and keep-outs
@@ -241,8 +240,8 @@ same figure against the same reference.
      - its domain's clock
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
-The port registers' clock arrivals measured at sign-off of release 3.2
-(run R24) lie within 18.4 ps of the mean at SS. The bound is 50 ps in mode
+The port registers' clock arrivals measured at sign-off of release 3.3
+(run R27) lie within 18.9 ps of the mean at SS. The bound is 50 ps in mode
 ``func`` at 1 GHz, 55.6 ps at 900 MHz and 500 ps in mode ``shift``.
 
 The return ports have no ready, so your logic must take up to two returns in
@@ -531,8 +530,9 @@ release 3.2, whose final layout equals run R24's byte for byte):
      - 157.7, 157.6, -0.1
      - 113.1, 113.1, 0.0
 
-The model is never more than 1 ps optimistic at any port (at most 0.8 ps,
-at a ``pclk`` input's setup at FF). It is more pessimistic than flat timing
+The table above is release 3.2's. On release 3.3's layout (run R27) the
+model is at most 1.2 ps optimistic at any port, at the slow corner, and
+the views check allows 2 ps. On release 3.2's layout the model is more pessimistic than flat timing
 on some inputs, up to 21.4 ps on setup (``req1_wdata[20]``) and 43.2 ps on
 hold (``req1_wdata[37]``), where OpenSTA and the router's timer, which
 writes the model, read the state-dependent arcs of some complex cells

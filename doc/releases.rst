@@ -90,6 +90,17 @@ Releases
        far. The bench checks every gated clock against its enable and has
        cases for findings H1 and mutant 102. Outline, pins, macros, clock
        gates and abstract are release 3.1's, and the timing models are new.
+   * - 3.3
+     - ae03b69
+     - R27
+     - Release 3.2 with three functional faults and one constraint fault
+       mended (the review table, L1 to L4): a thread's load-buffer entries
+       replay round-robin, so a woken load is never passed for ever; a
+       fill's wake and error reach only an entry that waits for it; a
+       replay after a failed fill reads no bank; and the macros' setup and
+       hold checks are derated by 10%. Laid out and signed off anew at both
+       grades in the same outline, pins, macros and spare plan. The
+       abstract is unchanged and the timing models are new.
 
 Rebuilding a release
 --------------------
@@ -113,6 +124,8 @@ each release from its own commit, in a clean checkout with an empty
     git checkout 9e5a3d7 && make signoff THREADS=8          # release 3.1, both grades
     signoff run signoff/lsu_1ghz.toml --release             # after the line above
     git checkout f71673b && make signoff THREADS=8          # release 3.2, both grades
+    signoff run signoff/lsu_1ghz.toml --release             # after the line above
+    git checkout ae03b69 && make signoff THREADS=8          # release 3.3, both grades
     signoff run signoff/lsu_1ghz.toml --release             # after the line above
 
 Release 1.1's commit builds release 1.0 first, since its ECO starts from
@@ -462,6 +475,8 @@ review finding or failing test that called for it:
 - commit ab9c77a (finding G3, the bench phase
   ``error_beside_other_thread``)
 - commit 363994e (release 3.0's power target, the breakdown of run R17)
+- commit 7efa7f9 (faults L1 to L3, the bench cases ``woken_load_starved``,
+  ``error_stale_fill`` and ``error_shared_read``)
 
 Release 2.1 changes no RTL.
 

@@ -349,3 +349,27 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off
      - 8,654
      - `r25 <r25-release-3.2-rebuild.rst>`_
+   * - R26
+     - commit d3eacbc: release 3.2 with the replay, wake and bank-read
+       mends and the macros' check derate
+     - 900 MHz sign-off (rebuilt and record failed, views check failed at
+       1 ps)
+     - 50,003 synthesized, 57,649 placed and 1,596 spare cells
+     - +39.8 at 1.000 ns in the flow; +153.1 at 1.111 ns
+     - 0
+     - +11.3
+     - none
+     - 772 router markers; 0 in sign-off
+     - 8,629
+     - `r26 <r26-release-3.3-first-layout.rst>`_
+   * - R27
+     - release 3.3, commit ae03b69
+     - sign-off of both grades, release run
+     - as R26
+     - +42.1 at 1.000 ns; +153.1 at 1.111 ns
+     - 0
+     - +11.3
+     - none
+     - 772 router markers; 0 in sign-off
+     - 8,629
+     - `r27 <r27-release-3.3.rst>`_
