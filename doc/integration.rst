@@ -11,13 +11,13 @@ and the structure, floorplan and budgets in the `design specification
 pins, macros, clock gates and spare plan, and mends three functional faults
 of release 3.2 (the review table, L1 to L3) and the macros' timing check
 derate (L4). It was laid out and signed off again, at both 1 GHz and the
-specification's 900 MHz. Release 3.3's figures come from commit ae03b69,
-run R27, and ``runs/`` keeps the records; figures that name run R24 are
-release 3.2's and were not measured again where this note says so. The
-abstract is unchanged and the timing models are new, so a top that was
-timed with release 3.2's models must be timed again with those of release
-3.3.
-`Earlier releases`_ says what differs for releases 1.0 to 3.1.
+specification's 900 MHz. Outside `Earlier releases`_, which says what
+differs for releases 1.0 to 3.2, every figure in this note is release
+3.3's, from commit ae03b69, and each measured figure names its run: R27,
+the release's sign-off, or R28, whose final layout equals R27's byte for
+byte. ``runs/`` keeps the records. The abstract is unchanged and the timing
+models are new, so a top that was timed with release 3.2's models must be
+timed again with those of release 3.3.
 
 Outline and keep-outs
 ---------------------
@@ -52,8 +52,9 @@ is the lower-left corner, and the L runs through these vertices (um):
      - 196.560
 
 The bounding box is 275.184 x 196.560 um (54,090 um2) and the notch is
-137.592 x 98.280 um. The L itself covers 40,567 um2, of which the cells and
-macros fill 53.1% inside a 2.16 um margin. The notch belongs to the integer
+137.592 x 98.280 um. The L itself covers 40,567 um2. Inside a 2.16 um
+margin (38,548 um2), the netlist's cells and the macros fill 53.5% of it
+at the floorplan (run R28). The notch belongs to the integer
 pipeline. The block has no cells, wires, pins or supply shapes in it on any
 layer, and its abstract carries an OVERLAP obstruction of the L, so your
 placer and router see the notch as free.
@@ -132,8 +133,7 @@ Clocks and resets
 The block's clock tree starts at the ``clk`` pin. Your tree must balance the
 pin against the integer pipeline's and the L2 port's registers by the
 insertion delay below, measured from the pin to the block's registers on
-the routed block of release 3.2 (run R24). The spare flip-flops are among
-the registers.
+the routed block (run R28). The spare flip-flops are among the registers.
 
 .. list-table::
    :header-rows: 1
@@ -144,23 +144,24 @@ the registers.
      - TT, mean
      - FF, mean (min to max)
    * - ``clk`` to registers
-     - 194.0 ps (177.6 to 217.0)
-     - 143.8 ps
-     - 116.2 ps (104.6 to 131.2)
+     - 201.2 ps (186.2 to 220.1)
+     - 149.0 ps
+     - 119.6 ps (110.0 to 132.4)
    * - ``clk`` to macros
-     - 201.9 ps (195.5 to 206.7)
-     - 149.5 ps
-     - 120.4 ps (114.3 to 124.4)
+     - 215.4 ps (203.3 to 223.7)
+     - 159.4 ps
+     - 127.8 ps (118.4 to 133.8)
    * - ``pclk`` to registers
-     - 120.2 ps (118.4 to 122.1)
-     - 88.3 ps
-     - 70.7 ps (68.8 to 72.7)
+     - 109.8 ps (109.1 to 112.9)
+     - 81.3 ps
+     - 65.5 ps (64.8 to 68.2)
 
 The macros are balanced with the registers. Each data macro is clocked
 through its own clock gate, which is a sink of the tree as the registers'
-gates are. At SS the 20 macros are clocked from 1.5 to 12.7 ps after the
-registers' mean, and the data and tag macros overlap in that range (the design specification, Clocking). Both are inside the block and
-are not your tree's concern.
+gates are. At SS the 20 macros are clocked from 2.1 to 22.5 ps after the
+registers' mean, the four tag macros from 2.1 to 10.3 ps and the 16 data
+macros from 7.4 to 22.5 ps (run R28; the design specification, Clocking).
+Both are inside the block and are not your tree's concern.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -262,17 +263,18 @@ takes an L2 round trip, and every other thread's hits wait with it (finding
 S4 of the review table).
 
 With two threads streaming misses and six hitting, on an L2 that answers in
-20 to 30 cycles, the hitting threads got 1,163 accesses per 1,000 cycles
-under this rule and 521 without it at 900 MHz, and 1,170 and 504 at 1 GHz
+20 to 30 cycles, the hitting threads got 1,151 accesses per 1,000 cycles
+under this rule and 492 without it at 900 MHz, and 1,160 and 502 at 1 GHz
 (the ``miss_mix`` case of the bench's ``hazard`` run, in the sign-off of
-run R24). Under the rule both readys were low only for the one-cycle bubble
+run R27). Under the rule both readys were low only for the one-cycle bubble
 of each fill.
 
 Scan
 ----
 
 Every flip-flop except the six of the three reset synchronizers is a scan
-flip-flop. There are 17 chains, and none crosses a clock domain:
+flip-flop. There are 17 chains, and none crosses a clock domain (lengths
+from the floorplan check of run R28):
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +287,7 @@ flip-flop. There are 17 chains, and none crosses a clock domain:
    * - 0 to 15
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - 639 or 640 flip-flops
+     - 642 (even chains) or 643 (odd chains) flip-flops
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``pclk``
@@ -296,7 +298,7 @@ at 1 and both resets released. ``test_mode`` bypasses the reset
 synchronizers so that the reset pins act directly, and ``scan_en`` opens
 every clock gate. The kit's scan flip-flop has only an inverted output, so
 each chain inverts the data from flip-flop to flip-flop. Loading the
-longest chain takes 640 x 10 ns = 6.40 us. For capture, set ``scan_en`` to 0
+longest chain takes 643 x 10 ns = 6.43 us. For capture, set ``scan_en`` to 0
 and keep ``test_mode`` at 1.
 
 Power
@@ -307,14 +309,14 @@ are its supply pins in the abstract. There are 13 VDD and 14 VSS straps.
 Each rail's straps are 19.968 um apart, and the two rails 9.984 um apart.
 Connect your grid to them with feed points no more than 20 um apart along
 each strap, which is what the block's drop below assumes. The straps take
-16.2% of the M6 tracks and 7.2% of the M7 tracks (limits 20% and
+16.2% of the M6 tracks and 7.2% of the M7 tracks (run R28; limits 20% and
 30%).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (run R24)
+   * - Figure (run R28)
      - At 1 GHz
      - At 900 MHz
    * - Static drop, fed every 20 um on the straps, VDD
@@ -322,13 +324,13 @@ each strap, which is what the block's drop below assumes. The straps take
      - 1.70% (11.9 mV)
    * - Static drop, VSS
      - 1.80% (12.6 mV)
-     - 1.63% (11.4 mV)
+     - 1.62% (11.4 mV)
    * - Power at TT, sustained workload
-     - 103.5 mW (release 3.1: 103.5 mW)
-     - 93.3 mW (release 3.1: 93.3 mW)
+     - 103.5 mW
+     - 93.3 mW
    * - of which leakage
-     - 2.66 mW
-     - 2.66 mW
+     - 2.67 mW
+     - 2.67 mW
    * - of which the 20 macros
      - 81.9 mW
      - 73.8 mW
@@ -349,7 +351,7 @@ Spare cells
 
 The block carries clusters of spare cells in its base layers, so that a
 logic fix found after the base masks are made can be wired in metal only. In
-release 3.2 (run R24) each of the 91 clusters holds five ``NAND2x1``, three
+release 3.3 (run R28) each of the 91 clusters holds five ``NAND2x1``, three
 ``NOR2x1``, one ``NAND3x1``, two ``NOR3x1``, three ``INVx1`` and a
 ``BUFx4``, all LVT, and a ``TIELOx1`` that ties every input. The clusters
 cover the rows, so every logic cell lies within 21 um of a spare gate of
@@ -368,13 +370,15 @@ clock and sequential power, and your scan patterns shift through it like
 any other register. The spares are included in the netlist, the SPEF and
 the GDS of the hand-off and in the block's power.
 
-In release 3.2 the spares are 1,596 cells of 153.1 um2, 1.77% of the
-8,654 um2 of logic cells. Every logic cell lies within 19.7 um of a spare
-gate of each kind and 31.0 um of each kind of the register group (run R24).
-Release 2.2's fix took 38 of release 2.1's spares. A fix that adds a
-register was made in metal on a copy of release 3.2's layout and not
-released (run R23). Releases 3.0 and 3.1 had the 1,456 tied spare gates of
-release 2.1's plan and no spare flip-flop.
+The spares are 1,596 cells of 153.1 um2, 1.77% of the 8,629 um2 of logic
+cells in the final layout (1.82% of the 8,416 um2 of the placed design).
+Every logic cell lies within 19.8 um of a spare gate of each kind and
+30.8 um of each kind of the register group, in the placed and the final
+layout (run R28). Release 2.2's fix took 38 of release 2.1's spares. A fix
+that adds a register was made in metal on a copy of release 3.2's layout,
+whose spare plan release 3.3 keeps, and not released (run R23). Releases
+3.0 and 3.1 had the 1,456 tied spare gates of release 2.1's plan and no
+spare flip-flop.
 
 Programming the quotas
 ----------------------
@@ -485,9 +489,8 @@ the timer.
 The same target compares each model with flat timing of the routed block on
 the same constraints and the finishing stage's parasitics, which are
 extracted as sign-off extracts them. Flat timing is OpenSTA's. Figures are
-flat, model and model minus flat, in ps, at the worst port of each kind, on
-release 3.2's layout, from the views check of run R25 (a clean rebuild of
-release 3.2, whose final layout equals run R24's byte for byte):
+flat, model and model minus flat, in ps, at the worst port of each kind,
+from the views check of run R28:
 
 .. list-table::
    :header-rows: 1
@@ -499,71 +502,71 @@ release 3.2, whose final layout equals run R24's byte for byte):
      - ``pclk``: flat, model, difference
    * - SS
      - input setup
-     - 252.4, 252.9, +0.5
-     - 523.9, 524.6, +0.7
+     - 241.1, 243.0, +1.9
+     - 368.8, 369.9, +1.1
    * - SS
      - input hold
-     - 134.3, 134.4, +0.1
-     - 30.8, 38.4, +7.7
+     - 141.4, 147.8, +6.5
+     - 46.0, 46.0, 0.0
    * - SS
      - latest output
-     - 593.6, 594.4, +0.8
-     - 662.7, 662.2, -0.5
+     - 564.5, 565.2, +0.7
+     - 584.7, 584.8, +0.1
    * - SS
      - earliest output
-     - 282.3, 282.4, +0.1
-     - 199.0, 199.0, 0.0
+     - 284.9, 284.9, 0.0
+     - 191.3, 191.3, 0.0
    * - FF
      - input setup
-     - 129.2, 129.2, 0.0
-     - 235.5, 235.3, -0.2
+     - 133.4, 138.0, +4.6
+     - 166.6, 167.4, +0.8
    * - FF
      - input hold
-     - 85.2, 85.3, +0.1
-     - 36.5, 39.7, +3.2
+     - 86.6, 86.8, +0.2
+     - 32.6, 35.9, +3.3
    * - FF
      - latest output
-     - 338.3, 338.4, +0.1
-     - 351.6, 351.9, +0.3
+     - 340.9, 340.5, -0.4
+     - 319.3, 319.0, -0.3
    * - FF
      - earliest output
-     - 157.7, 157.6, -0.1
-     - 113.1, 113.1, 0.0
+     - 162.4, 162.3, -0.1
+     - 107.0, 107.0, 0.0
 
-The table above is release 3.2's. On release 3.3's layout (run R27) the
-model is at most 1.2 ps optimistic at any port, at the slow corner, and
-the views check allows 2 ps. On release 3.2's layout the model is more pessimistic than flat timing
-on some inputs, up to 21.4 ps on setup (``req1_wdata[20]``) and 43.2 ps on
-hold (``req1_wdata[37]``), where OpenSTA and the router's timer, which
-writes the model, read the state-dependent arcs of some complex cells
-differently. Against the router's own flat timing every port is within
-0.9 ps. Ports whose flat
-paths are maximum-delay bounds (``rst_n``, ``presetn``, ``scan_in``,
-``scan_out``) are left out of the table, because the model turns them into
-clock checks.
+At every port the model is at most 1.2 ps optimistic against either flat
+timing, at the slow corner, and the views check allows 2 ps. It is more
+pessimistic than OpenSTA's flat timing on some inputs, up to 17.0 ps on
+setup (``req1_wdata[25]``) and 34.8 ps on hold (``req1_wdata[39]``), both
+at SS. Against the router's own flat timing, whose timer writes the model,
+every port is within 1.2 ps, so those gaps lie between the two timers. Ports
+whose flat paths are maximum-delay bounds (``rst_n``, ``presetn``,
+``scan_in``, ``scan_out``) are left out of the table, because the model
+turns them into clock checks.
 
 Earlier releases
 ----------------
 
-Releases 2.0 to 3.2 keep the outline, the pins and their order, so their
+Releases 2.0 to 3.3 keep the outline, the pins and their order, so their
 abstract is the same file as that of releases 1.0 and 1.1,
 ``views/lsu.lef``, and the block drops into a floorplan made for them.
-Releases 2.0, 2.1, 3.0, 3.1 and 3.2 were each laid out anew, and release 2.2
+Releases 2.0, 2.1 and 3.0 to 3.3 were each laid out anew, and release 2.2
 changes release 2.1's wiring on M1 to M4. Each release's netlist,
 parasitics and timing models are therefore its own, and a top that was
 timed with an earlier release's models must be timed again with those of
-release 3.2. Releases 1.0 to 2.2 clock every macro in every cycle. At TT
+release 3.3. Release 3.2 has the faults L1 to L3 of the review table, which
+release 3.3 mends, and its macros' timing checks took no derate (L4).
+Releases 1.0 to 2.2 clock every macro in every cycle. At TT
 on the sustained workload they draw 129.4 to 129.75 mW at 900 MHz, and
 releases 2.0 to 2.2 143.6 to 143.9 mW at 1 GHz (estimates). Release 3.0
-draws 94.2 mW at 900 MHz and 104.5 mW at 1 GHz, and releases 3.1 and 3.2
+draws 94.2 mW at 900 MHz and 104.5 mW at 1 GHz, and releases 3.1 to 3.3
 draw 93.3 mW and 103.5 mW. Release 3.0's placement was spread (run R20), and
 its layout has 9,144.4 um2 of standard cells and 744,096 um of wire, where
-release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
-8,807.3 um2 and 690,803 um.
+release 3.1's has 8,793.8 um2 and 680,927 um, release 3.2's 8,807.3 um2 and
+690,803 um, and release 3.3's 8,782.3 um2 and 671,140 um (run R27).
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 13 13 13 13 13 13 13
+   :widths: 9 11 11 11 11 11 12 12 12
 
    * - Item
      - 1.0 (R8, commit c73cbf9)
@@ -573,6 +576,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
      - 2.2 (R16, commit cd10500)
      - 3.0 (R19, commit ad97078)
      - 3.1 (R21, commit 9e5a3d7)
+     - 3.2 (R24, commit f71673b)
    * - Core clock signed off
      - 1.111 ns
      - 1.111 ns
@@ -581,9 +585,11 @@ release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
      - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
      - 1.000 ns, and 1.111 ns
+     - 1.000 ns, and 1.111 ns
    * - Stray R beats
      - written into the cache
      - dropped (interface specification, Stray read beats)
+     - dropped, as 1.1
      - dropped, as 1.1
      - dropped, as 1.1
      - dropped, as 1.1
@@ -598,6 +604,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
        specification, AXI error responses)
      - as 2.2
      - as 2.2
+     - as 2.2
    * - Data macros' clocks
      - every cycle
      - as 1.0
@@ -606,6 +613,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
      - as 1.0
      - gated, and clocked 48 to 74 ps after the registers' mean at SS
      - gated, and clocked 2.8 to 19.0 ps after the registers' mean at SS
+     - gated, and clocked 1.5 to 12.7 ps after the registers' mean at SS
    * - ``clk`` mean arrival at SS
      - 194.3 ps
      - 194.3 ps
@@ -614,6 +622,7 @@ release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
      - 178.7 ps, release 2.1's tree
      - 219.0 ps
      - 196.5 ps
+     - 194.0 ps
    * - Spare cells
      - none
      - none
@@ -622,9 +631,11 @@ release 3.1's has 8,793.8 um2 and 680,927 um, and release 3.2's
      - as 2.1, 38 spares taken by the fix
      - as 2.1, all tied
      - as 2.1, all tied
+     - 91 clusters, 35 of them with a register group
    * - Timing models
      - ``views/`` at its commit
      - ``views/1.1/`` at its commit
+     - ``views/`` at its commit
      - ``views/`` at its commit
      - ``views/`` at its commit
      - ``views/`` at its commit

@@ -373,3 +373,14 @@ without taps and fill; the macros add 12,680 um2.
      - 772 router markers; 0 in sign-off
      - 8,629
      - `r27 <r27-release-3.3.rst>`_
+   * - R28
+     - release 3.3, as R27, rebuilt for the integration notes' figures
+     - sign-off of both grades, power breakdown
+     - as R26
+     - +42.1 at 1.000 ns; +153.1 at 1.111 ns
+     - 0
+     - +11.3
+     - none
+     - 772 router markers; 0 in sign-off
+     - 8,629
+     - `r28 <r28-release-3.3-rebuild.rst>`_
