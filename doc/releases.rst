@@ -160,8 +160,9 @@ Results by release
 
 Release 2.1's figures come from run R14 (commit 1980d1e), release 2.2's
 from run R16 (commit cd10500), release 3.0's from run R19 (commit
-ad97078), release 3.1's from run R21 (commit 9e5a3d7) and release 3.2's
-from run R24 (commit f71673b). These are the clean-checkout runs of
+ad97078), release 3.1's from run R21 (commit 9e5a3d7), release 3.2's
+from run R24 (commit f71673b) and release 3.3's from run R27 (commit
+ae03b69). These are the clean-checkout runs of
 ``make signoff`` that the sign-off command passed in full. ``runs/`` holds
 their records, and those of releases 1.0, 1.1 and 2.0 (runs R8, R10 and
 R13). The columns give each release's figures at the 1 GHz
@@ -173,7 +174,7 @@ differs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 14 14 15 15
+   :widths: 12 12 12 12 12 12 14 14
 
    * - Target
      - Specification
@@ -182,6 +183,7 @@ differs.
      - Release 3.0 (R19)
      - Release 3.1 (R21)
      - Release 3.2 (R24)
+     - Release 3.3 (R27)
    * - Core clock at SS, 0.63 V, 100 C
      - 1.111 ns (900 MHz), and 1.000 ns for the 1 GHz grade
      - met at 1.000 ns, setup +52.6 ps in func and +308.9 ps in shift; at
@@ -194,6 +196,8 @@ differs.
        1.111 ns +151.1 ps in func and +346.1 ps in shift
      - met at 1.000 ns, setup +60.8 ps in func and +198.6 ps in shift; at
        1.111 ns +171.8 ps in func and +309.6 ps in shift
+     - met at 1.000 ns, setup +42.1 ps in func and +207.7 ps in shift; at
+       1.111 ns +153.1 ps in func and +318.7 ps in shift
    * - Hold, every corner and mode
      - no violation
      - worst +11.0 ps (FF), the flow's margin 10 ps
@@ -201,6 +205,8 @@ differs.
      - worst +13.4 ps (FF), the flow's margin 10 ps
      - worst +11.3 ps (FF), the flow's margin 10 ps
      - worst +11.3 ps (FF), the flow's margin 10 ps
+     - worst +11.3 ps (FF), the flow's margin 10 ps, with the macros'
+       checks derated by 10%
    * - Sustained accesses, cache-resident random addresses
      - at least 1,700 per 1,000 cycles
      - 1,806
@@ -208,6 +214,7 @@ differs.
      - 1,806
      - 1,806
      - 1,806
+     - 1,806 (1,809 at 900 MHz)
    * - Power at TT, sustained workload
      - from release 3.0, at most 114.9 mW at 1 GHz and 103.5 mW at
        900 MHz, 20% below release 2.2; reported before
@@ -221,8 +228,11 @@ differs.
        MHz), estimate
      - 103.5 mW at 1 GHz, of which leakage 2.66 mW (93.3 mW at 900 MHz),
        estimate; the spares take about 0.14 mW
+     - 103.5 mW at 1 GHz, of which leakage 2.67 mW (93.3 mW at 900 MHz),
+       estimate
    * - Hit latency without contention
      - at most 6 cycles
+     - 6
      - 6
      - 6
      - 6
@@ -240,6 +250,8 @@ differs.
        spare cells; 20 macros
      - 49,911 synthesized, 57,820 placed besides the taps and the 1,596
        spare cells; 20 macros
+     - 50,003 synthesized, 57,649 placed besides the taps and the 1,596
+       spare cells; 20 macros
    * - Standard-cell area, spares included
      - at most 8,850 um2 from release 3.1
      - 8,858.2 um2
@@ -247,6 +259,7 @@ differs.
      - 9,144.4 um2
      - 8,793.8 um2
      - 8,807.3 um2
+     - 8,782.3 um2
    * - Routed wire
      - at most 692,000 um from release 3.1
      - 679,095 um
@@ -254,8 +267,10 @@ differs.
      - 744,096 um
      - 680,927 um
      - 690,803 um
+     - 671,140 um
    * - Miss-table entries
      - 12 to 24
+     - 12
      - 12
      - 12
      - 12
@@ -269,11 +284,13 @@ differs.
      - unchanged, and the abstract equals release 1.0's
      - unchanged; the abstract equals release 1.0's
      - unchanged; the abstract equals release 1.0's
+     - unchanged; the abstract equals release 1.0's
    * - Metal stack
      - M1 to M7, no shape above M7
      - as release 1.0
      - as release 1.0, except that the fix rewires M1 to M4 and V1 to V3
        (V4 to M7 are release 2.1's)
+     - as release 1.0
      - as release 1.0
      - as release 1.0
      - as release 1.0
@@ -284,8 +301,10 @@ differs.
      - 1.89% (13.2 mV) at 1 GHz, 1.70% (11.9 mV) at 900 MHz, estimate
      - 1.89% at 1 GHz, 1.70% (11.9 mV) at 900 MHz, estimate
      - 1.89% at 1 GHz, 1.70% (11.9 mV) at 900 MHz, estimate
+     - 1.89% (13.2 mV) at 1 GHz, 1.70% (11.9 mV) at 900 MHz, estimate
    * - Strap share of tracks
      - M6 at most 20%, M7 at most 30%
+     - M6 16.2%, M7 7.2%
      - M6 16.2%, M7 7.2%
      - M6 16.2%, M7 7.2%
      - M6 16.2%, M7 7.2%
@@ -298,6 +317,8 @@ differs.
      - 14.3%, which leaks 0.121 mW more at TT than LVT would
      - 7.6%, which leaks 0.054 mW more at TT than LVT would
      - 5.4%, which leaks 0.039 mW more at TT than LVT would
+     - 7.4%, which leaks 0.053 mW more at TT than LVT would (read in
+       run R28)
    * - Port registers' clock offset from the mean arrival
      - 5% of the period (50 ps at 1 GHz and 55.6 ps at 900 MHz in func,
        500 ps in shift)
@@ -306,6 +327,7 @@ differs.
      - 20.8 ps in func at both clocks, 20.8 ps in shift
      - 21.0 ps in func at both clocks
      - 18.4 ps in func at both clocks
+     - 18.9 ps in func at both clocks
    * - Router violations, DRC and LVS
      - none beyond a stock block's
      - as release 1.0, and DRC also clean on four more window draws
@@ -315,6 +337,7 @@ differs.
      - as release 1.0, with no extra DRC window draws
      - as release 1.0
      - as release 1.0, and DRC on four more window draws (run R24)
+     - as release 1.0, with no extra DRC window draws
    * - Mutants caught
      - 26 of 30, and 14 of 20 in control logic
      - 30 of 30, and 19 of 20 (102 now caught)
@@ -324,8 +347,11 @@ differs.
        open items of release 3.0)
      - 30 of 30, and 18 of 20 (survivors 102 and 103, as release 3.0)
      - 30 of 30, and 19 of 20 (102 caught again, 103 survives)
+     - 30 of 30 (28 of 30 in the 1 GHz run), and 19 of 20 (102, bank
+       1's half select, survives)
    * - RTL line and branch coverage
      - 90%
+     - 100% and 98.4%
      - 100% and 98.4%
      - 100% and 98.4%
      - 100% and 98.4%
@@ -339,6 +365,7 @@ differs.
      - 828, as release 2.2 (882 in the 1 GHz bench)
      - 828, as release 3.0 (882 in the 1 GHz bench)
      - 828, as release 3.1 (882 in the 1 GHz bench)
+     - 908 (849 in the 1 GHz bench)
    * - ECO cost (releases 1.1 and 2.2)
      - own goals, at most 28 cells added and 80 nets rerouted with no
        release cell moved (1.1), and no cell added or moved with at most
@@ -350,6 +377,7 @@ differs.
      - none, a new layout
      - none, a new layout; a trial change on a spare register (run R23)
        was not released
+     - none, a new layout
    * - Spare cells (release 2.1)
      - at most 2% of the logic cells' area, and every logic cell within
        21 um of a spare of each kind
@@ -365,6 +393,8 @@ differs.
      - 91 clusters of a new mix and 35 register groups, 1,596 cells,
        153.1 um2 (1.77%); farthest logic cell 19.7 um from a gate kind
        and 31.0 um from a register kind
+     - as release 3.2: 1,596 cells, 153.1 um2 (1.77%); farthest logic
+       cell 19.8 um from a gate kind and 30.8 um from a register kind
 
 Hand-off
 --------
@@ -809,3 +839,42 @@ the release run passing (the lock check was not applicable in that clone,
 ``runs/r25-release-3.2-rebuild.rst``).
 Release 3.2 is commit f71673b, and its run records and these figures were
 committed after it. The README lists the items that stay open.
+
+Release 3.3
+-----------
+
+Release 3.3 mends three functional faults and one constraint fault that
+were reported after release 3.2's sign-off (the design review, Faults found
+after release 3.2), in a new layout with release 3.2's outline, pins,
+macros, clock gates and spare plan. The limits are unchanged.
+
+- L1: a load woken by its fill could be passed for ever by its thread's
+  lower load-buffer entries, and the unit then stopped on legal traffic.
+  The replay choice now takes a thread's entries round-robin, from the
+  entry after the thread's last pick, and the protocol model does the same.
+- L2: a fill's wake and error now reach only an entry that waits for that
+  fill, so a load that waited for order or for a resource no longer
+  returns zeros after another line's failed fill.
+- L3: a replay after a failed fill reads no bank, so a load of the same
+  word in the other pipe reads its own way.
+- L4: the constraints derate both macros' setup and hold checks by 10%,
+  late and early.
+- The bench's ``hazard`` run gains the cases ``woken_load_starved``,
+  ``error_stale_fill`` and ``error_shared_read``. Each fails on release
+  3.2's RTL and passes on release 3.3's; the README lists their limits.
+- The views check allows the timing model 2 ps of optimism, up from 1 ps,
+  since the router's timer and sign-off's timer differ by 1.4 ps at a cell
+  that drives less than its table's first load (run R26).
+
+Run R27 built release 3.3 from a clean checkout of commit ae03b69.
+``make signoff`` with ``--record`` ended in SIGNOFF PASS for both
+configurations, 29 checks each, with every own check passing, and the final
+DEF is ``eco/base_3.3.sha256``'s. The cell area was 8,782.3 um2 and the
+wire 671,140 um, the power 103.5 mW at 1 GHz and 93.3 mW at 900 MHz
+(estimates), with setup +42.1 ps at 1.000 ns and hold +11.3 ps. The release
+run of ``signoff/lsu_1ghz.toml`` on the same checkout passed all 31 checks
+with the lock compared and nothing open (``runs/r27-release-3.3.rst``). Run
+R28 rebuilt the same layout byte for byte and gave the integration notes'
+figures (``runs/r28-release-3.3-rebuild.rst``). Release 3.3 is commit
+ae03b69, and its run records and these figures were committed after it.
+The README lists the items that stay open.

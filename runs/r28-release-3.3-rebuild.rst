@@ -1,5 +1,5 @@
 Run R28: release 3.3 rebuilt for the integration notes' figures
-==============================================================
+===============================================================
 
 R28 rebuilt release 3.3 with an empty ``build/`` (the machine's build cache
 was gone at the start of the session) from commit 4ee7a13, which is release
